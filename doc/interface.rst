@@ -1,0 +1,106 @@
+Notornis-ZT interface
+=====================
+
+This document gives what is seen at the ports of ``nzt_top`` and in its
+registers. The data formats and the per-pixel function are in the
+specification (``doc/plan.rst``).
+
+Ports
+-----
+
+==================  ====  =====  =========  ======================================
+port                dir   width  clock      meaning
+==================  ====  =====  =========  ======================================
+clk                 in    1                 core clock, 1.125 GHz
+rst_n               in    1      async      core reset, active low
+quad_valid          in    1      clk        quad offered
+quad_ready          out   1      clk        quad taken at the edge if valid
+quad_data           in    920    clk        half-tile for one primitive
+fill_valid          in    1      clk        fill beat offered
+fill_ready          out   1      clk        fill beat taken at the edge if valid
+fill_data           in    256    clk        header or data beat
+pm_valid            out   1      clk        pass mask offered
+pm_ready            in    1      clk        receiver takes the mask
+pm_data             out   40     clk        ``pass[31:0]``, ``slot[7:0]``
+apb_pclk            in    1                 APB clock, 200 MHz
+apb_presetn         in    1      async      APB reset, active low
+apb_psel            in    1      apb_pclk   APB select
+apb_penable         in    1      apb_pclk   APB enable
+apb_pwrite          in    1      apb_pclk   APB write
+apb_paddr           in    12     apb_pclk   byte address
+apb_pwdata          in    32     apb_pclk   write data
+apb_prdata          out   32     apb_pclk   read data
+apb_pready          out   1      apb_pclk   access complete
+apb_pslverr         out   1      apb_pclk   access failed
+scan_en             in    1                 scan shift enable, 0 in use
+scan_in             in    20                scan chain inputs
+scan_out            out   20                scan chain outputs
+==================  ====  =====  =========  ======================================
+
+``quad_ready``, ``fill_ready``, ``pm_valid``, ``pm_data``, ``apb_prdata``,
+``apb_pready`` and ``apb_pslverr`` are driven from registers.
+
+APB registers
+-------------
+
+Accesses follow the APB protocol: a setup cycle with ``apb_psel`` high and
+``apb_penable`` low, then access cycles with both high until ``apb_pready``
+is high. Every access has at least one wait state. Decoding uses
+``apb_paddr[11:2]``; bits 1:0 are ignored. Registers marked ``clk`` live in
+the ``clk`` domain and are reached through a request and acknowledge
+handshake, so their accesses take several ``apb_pclk`` cycles.
+
+=======  ===============  ======  ======  ===========================================
+offset   name             access  domain  meaning
+=======  ===============  ======  ======  ===========================================
+0x000    ID               RO      pclk    0x4E5A5401
+0x004    CTRL             RW      clk     bit 0 ``COUNT_EN``, reset 1: the event
+                                          counters count while it is 1
+0x008    STATUS           W1C     clk     bit 0 ``FILL_ERROR``, sticky, set by a bad
+                                          fill header
+0x010    HALF_TILES       RW      clk     masks delivered on the pass-mask port
+0x014    PIXELS_PASSED    RW      clk     pass bits set in delivered masks
+0x018    IDENTITY_PASSES  RW      clk     pixels passed by the identity rule
+0x01C    EVALUATED        RW      clk     covered pixels of plane-format half-tiles
+                                          that were not identity passes
+0x020    STALL_CYCLES     RW      clk     cycles with ``stall_q`` high
+0x024    FILL_BEATS       RW      clk     fill beats taken
+0x028    FILL_ERRORS      RW      clk     bad fill headers taken
+=======  ===============  ======  ======  ===========================================
+
+Unused bits read as zero and ignore writes. The counters are 32 bits and
+wrap. A write loads a counter with the written value, which is how software
+clears it. ``IDENTITY_PASSES`` and ``EVALUATED`` count at stage G, when the
+tiles' results of a half-tile are gathered; ``HALF_TILES`` and
+``PIXELS_PASSED`` count when a mask is taken on the pass-mask port. All
+counters hold while ``COUNT_EN`` is 0.
+
+An access to any other offset completes with ``apb_pslverr`` = 1, reads
+zero and writes nothing. An access to a ``clk``-domain register while that
+domain is in reset completes with ``apb_pslverr`` = 1, reads zero and writes
+nothing.
+
+Where requests meet
+-------------------
+
+===============================================  ==================================================
+case                                             outcome
+===============================================  ==================================================
+a fill and a quad on one slot                    the order in which they are taken decides: a quad
+                                                 sees every beat taken before it and none after it
+the beats of one plane packet                    a quad never sees half a packet, since packets are
+                                                 granted whole and no quad is taken in between
+a fill beat taken while ``pm_ready`` is low      it waits in stage I with the pipeline and writes
+                                                 when stage I advances
+a counter written by APB in a cycle in which     the write wins; that cycle's event is not counted
+it counts an event
+``STATUS`` write 1 to clear in the cycle in      the new error wins and the bit stays set
+which a bad header sets it
+APB access to a ``clk`` register during a        completes with ``apb_pslverr`` = 1, no effect
+``clk``-domain reset
+APB access when ``apb_presetn`` falls            abandoned; ``apb_pready`` stays low until reset
+                                                 ends; a write in flight takes effect once or not
+                                                 at all, and the next access is unaffected
+APB access whose access phase starts in the      it waits with ``apb_pready`` low and starts when
+first cycles after ``apb_presetn`` rises         the domain leaves reset
+===============================================  ==================================================

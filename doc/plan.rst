@@ -1,0 +1,399 @@
+Notornis-ZT specification
+=========================
+
+Notornis-ZT runs the EQUAL depth test of one GPU render backend against a
+compressed depth surface. Every cycle it accepts one half of an 8x8 screen
+tile (32 pixels in eight 2x2 quads) for one primitive, reads that screen
+tile's stored depth planes or raw depths from its own stores, and returns a
+32-bit pass mask to the color pipeline. The block is built in ASAP7 at
+1.125 GHz as the top level ``nzt_top``, which holds seven SRAMs and eight
+copies of the hardened tile ``nzt_tile`` (instances ``u_tile0`` to
+``u_tile7``). Each tile tests one quad per cycle.
+
+The reference model in ``model/`` is the executable form of this document.
+Where the two disagree, the disagreement is a defect in one of them and is
+fixed in both.
+
+Names
+-----
+
+=====================  ====================================================
+kind                   names
+=====================  ====================================================
+levels                 ``nzt_top``, ``nzt_tile``
+clocks                 ``clk`` 1.125 GHz (0.88889 ns), ``apb_pclk`` 200 MHz,
+                       asynchronous to ``clk``
+modes                  ``func``; ``shift`` (scan shift, both clocks at
+                       100 MHz, ``scan_en`` = 1)
+resets                 ``rst_n`` (``clk`` domain), ``apb_presetn``
+                       (``apb_pclk`` domain), both active low
+port prefixes          ``quad_`` west, ``fill_`` north, ``pm_`` east,
+                       ``apb_`` and ``scan_`` south
+sizing parameter       ``EVALUATORS`` in ``nzt_pkg``: evaluators per tile,
+                       2 or 4
+=====================  ====================================================
+
+Quad port
+---------
+
+A quad transfer carries one half-tile for one primitive. It is taken at a
+rising edge of ``clk`` at which ``quad_valid`` and ``quad_ready`` are both
+high. The source must hold ``quad_valid`` and ``quad_data`` until the
+transfer is taken. ``quad_ready`` is driven from a register and never
+depends on ``quad_valid`` in the same cycle.
+
+``quad_data`` is 920 bits wide:
+
+===========  =======  =================================================
+bits         width    field
+===========  =======  =================================================
+767:0        768      ``z[p]`` at bits 24p+23:24p, primitive depth of
+                      pixel p, 24-bit unorm
+807:768      40       ``z0`` of the primitive plane, signed, 9 fraction bits
+831:808      24       ``dzdx`` of the primitive plane, signed, 8 fraction
+                      bits
+855:832      24       ``dzdy`` of the primitive plane, signed, 8 fraction
+                      bits
+887:856      32       ``coverage[p]`` at bit 856+p
+898:888      11       ``tile_x``, in screen tiles
+909:899      11       ``tile_y``, in screen tiles
+910          1        ``half``: 0 for rows 0 to 3, 1 for rows 4 to 7
+918:911      8        ``slot``: plane-store row of the screen tile
+919          1        reserved, ignored
+===========  =======  =================================================
+
+Bits 855:768 form the primitive plane in the plane format below.
+
+Pixel order
+~~~~~~~~~~~
+
+Pixel p of a half-tile lies in column ``c = p mod 8`` and row
+``r = p div 8`` of the half (r from 0 to 3). Its row in the screen tile is
+``4*half + r``. Pass masks, coverage, depths and raw rows all use this
+order.
+
+Plane format
+~~~~~~~~~~~~
+
+A plane is 88 bits: ``z0`` at bits 39:0, ``dzdx`` at 63:40 and ``dzdy`` at
+87:64, with the widths and scales given above. Two planes are identical
+when all 88 bits are equal.
+
+Per-pixel function
+------------------
+
+The centre of pixel (c, r) is given in half-pixel units, as unsigned
+15-bit numbers with one fraction bit::
+
+    x = 16*tile_x + 2*c + 1
+    y = 16*tile_y + 8*half + 2*r + 1
+
+The largest value is 32767. A plane ``P`` is evaluated at the centre as::
+
+    S = z0 + dzdx*x + dzdy*y
+
+in exact two's-complement arithmetic. Both products carry 9 fraction bits,
+as does ``z0``, so S is a signed fixed-point number with 9 fraction bits.
+Its magnitude stays below 2^40, so 41 bits hold it exactly. S is rounded to
+an integer, half to even::
+
+    q = floor(S / 512)
+    f = S mod 512                       (0 to 511)
+    q = q + 1 if f > 256, or if f = 256 and q is odd
+
+and clamped: the evaluated depth is 0 if q < 0, 2^24-1 if q > 2^24-1, and
+q otherwise.
+
+A pixel passes when it is covered and one of these holds:
+
+* the half-tile is in plane format and the stored plane chosen by the
+  pixel's selector is identical to the primitive plane (the identity pass,
+  taken whatever the depths are);
+* the stored depth equals the pixel's ``z``. The stored depth is the raw
+  depth in raw format, and the evaluated stored plane in plane format.
+
+An uncovered pixel never passes.
+
+Stores
+------
+
+Plane store
+~~~~~~~~~~~
+
+Four ``fakeram_256x128`` macros form 256 rows of 512 bits, one row per
+``slot``. Macro m holds row bits 128m+127:128m.
+
+=========  =====  ====================================================
+bits       width  field
+=========  =====  ====================================================
+351:0      352    stored plane i (0 to 3) at bits 88i+87:88i
+479:352    128    selector of screen-tile pixel (c, rr) at bit
+                  352+2*(8*rr+c), 2 bits each, for rows rr 0 to 7
+480        1      format: 0 planes, 1 raw
+511:481    31     unused, written as zero
+=========  =====  ====================================================
+
+Raw store
+~~~~~~~~~
+
+Three ``fakeram7_256x256`` macros form 256 rows of 768 bits. The row of a
+half-tile is ``{slot[6:0], half}``. Row bits 24p+23:24p hold the raw depth of
+pixel p of that half. Macro m holds row bits 256m+255:256m.
+
+Raw format is allowed only in slots 0 to 127. A quad with ``slot`` above 127
+is always treated as plane format, whatever its format bit holds, so both
+stores can be read in the same cycle from the quad's ``slot``.
+
+Fill port
+---------
+
+A fill beat is taken at a rising edge at which ``fill_valid`` and
+``fill_ready`` are both high. A fill packet is a header beat followed by its
+data beats. The header's kind sets the packet length.
+
+Header beat:
+
+=========  =====  ====================================================
+bits       width  field
+=========  =====  ====================================================
+0          1      kind: 0 plane row, 1 raw half-row
+8:1        8      slot
+9          1      half; must be zero in a plane header
+255:10     246    reserved, must be zero
+=========  =====  ====================================================
+
+=============  ===========  ==================================================
+kind           data beats   what each data beat writes
+=============  ===========  ==================================================
+0 plane row    2            beat 0: plane-store row bits 255:0 (macros 0, 1);
+                            beat 1: row bits 511:256 (macros 2, 3), with the
+                            format bit written as 0 whatever the data holds
+1 raw half-row 3            beat k: raw-store macro k, row {slot[6:0], half};
+                            every beat also writes plane-store macro 3 at row
+                            ``slot`` with the format bit 1 and all other
+                            bits of that macro's word zero
+=============  ===========  ==================================================
+
+A header is bad when any reserved bit is set, when bit 9 is set in a plane
+header, or when a raw header names a slot above 127. A bad header still
+takes its kind's number of data beats. Those beats write nothing, and the
+sticky ``FILL_ERROR`` status bit is set and the ``FILL_ERRORS`` counter
+counts the header. Framing is therefore never lost. After a ``clk``-domain
+reset the next beat taken is a header.
+
+Order of fills and quads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Quads and fill beats share stage I, and at most one of ``quad_ready`` and
+``fill_ready`` is high in a cycle. A quad sees every fill beat taken before
+it and none taken after it, so the order in which transfers are taken is
+the order in which they take effect. A data beat writes its macros at the
+edge at which it leaves stage I, and the quads taken after it read at the
+edge at which they leave stage I, which comes later.
+
+Arbiter
+~~~~~~~
+
+One registered arbiter drives both readies. A fill packet is granted whole:
+once its header is taken, ``fill_ready`` is the only ready offered until its
+last data beat is taken. After the last beat of a packet the quad port is
+offered the next stage I slot, whether or not ``quad_valid`` is high. At
+any other packet boundary the fill port is offered the slot if
+``fill_valid`` is high, and the quad port otherwise. Both readies are low
+in a cycle in which stage I will not advance. A plane packet costs three
+quad slots and a raw packet four.
+
+With ``EVALUATORS`` = 2 the quad port is offered at most every second
+slot, since each tile needs two cycles a quad.
+
+Pass-mask port
+--------------
+
+``pm_data`` is 40 bits: the pass mask ``pass[p]`` at bit p (31:0) and the
+quad's ``slot`` at bits 39:32. A mask is taken at a rising edge at which
+``pm_valid`` and ``pm_ready`` are both high. ``pm_valid`` and ``pm_data``
+come from registers. The receiver may wait for ``pm_valid`` before it
+raises ``pm_ready``. Masks leave in the order in which their quads were
+taken.
+
+Pipeline
+--------
+
+Edges are counted from the edge that takes a quad (edge 0), with no stall.
+
+======  =====  ======================  =========================================
+edge    stage  where                   work
+======  =====  ======================  =========================================
+0       I      top, west end           quad input register; ``slot`` addresses
+                                       both stores
+1       S      top                     stores read (or a fill beat writes)
+2       R      top, under the SRAMs    SRAM read registers, aligned quad data
+3       T0     tile                    tile input register: 440 broadcast plane
+                                       bits and the tile's own quad data
+4       T1     tile                    plane select, identity compare, Booth
+                                       recoding, partial products, first
+                                       compressor levels
+5       T2     tile                    remaining compressor levels, 41-bit
+                                       carry-propagate adder
+6       T3     tile                    rounding, clamp, compare; pass bits
+                                       registered as tile outputs
+7       G      top, east               gather register: 32 pass bits, slot
+8       O      top, east edge          two-entry output queue, whose head
+                                       drives ``pm_valid`` and ``pm_data``
+======  =====  ======================  =========================================
+
+The mask of a quad taken at edge 0 can be taken by the receiver at edge 9.
+The latency without stall is therefore 9 cycles, against the limit of 12.
+
+SRAM access per edge
+~~~~~~~~~~~~~~~~~~~~
+
+At each edge every macro does exactly one of these:
+
+* reads the row of the quad leaving stage I, when the pipeline advances;
+* writes the fill data beat leaving stage I, when the pipeline advances;
+* reads again the row of the quad held in stage S, when the pipeline is
+  frozen, because the macros leave ``rd_out`` undefined after a cycle
+  without ``ce_in``;
+* nothing (``ce_in`` low).
+
+Stall
+~~~~~
+
+``stall_q`` is a register loaded at every edge with
+``pm_valid && !pm_ready``. While ``stall_q`` is high, every pipeline
+register from stage I to stage G, in the top and in all eight tiles, keeps
+its value at the next edge. The output queue is not frozen: it takes the
+mask leaving G whenever G advances, and gives its head whenever
+``pm_valid`` and ``pm_ready`` are high. Because the freeze acts one cycle
+late, one more mask can arrive after ``pm_ready`` falls, and the second
+queue entry holds it. The readies are loaded from the same expression, so a
+transfer is taken exactly at the edges at which stage I advances.
+
+Each stage's registers sit behind clock gates whose enable holds
+``!stall_q``. ``stall_q`` may be copied into several registers with the same
+input, and the tiles receive such a copy on their ``stall`` input.
+
+Throughput
+~~~~~~~~~~
+
+With ``pm_ready`` held high and quads always offered, the block delivers one
+mask (32 pixels) a cycle with ``EVALUATORS`` = 4. In steady traffic it
+delivers one mask for every cycle in which ``pm_ready`` was high the cycle
+before, so a receiver that drops ``pm_ready`` in a random 30% of cycles
+sees 70% of peak.
+
+Tile
+----
+
+Tile t (0 to 7) tests quad column ``k = t mod 4`` and quad row
+``j = t div 4`` of the half-tile: columns 2k and 2k+1, rows 2j and 2j+1.
+Its pixel i (0 to 3) is half-tile pixel ``p = 8*(2j + i div 2) + 2k + i mod
+2``. The tile learns k and j from its ``tile_index`` input, which the top
+ties to t, so that all eight copies are one layout.
+
+Tile ports, all on the north edge:
+
+=================  ====  =====  ============================================
+port               dir   width  meaning
+=================  ====  =====  ============================================
+clk                in    1      core clock
+rst_n              in    1      synchronous reset from the top, active low
+stall              in    1      copy of ``stall_q``
+tile_index         in    3      t, tied in the top
+in_valid           in    1      stage R holds a quad
+in_planes          in    352    the four stored planes, row bits 351:0
+in_prim_plane      in    88     the primitive plane
+in_format_raw      in    1      format after the slot-127 rule
+in_tile_x          in    11     ``tile_x``
+in_tile_y          in    11     ``tile_y``
+in_half            in    1      ``half``
+in_selectors       in    8      selector of pixel i at bits 2i+1:2i
+in_raw_depths      in    96     raw depth of pixel i at bits 24i+23:24i
+in_prim_depths     in    96     ``z`` of pixel i at bits 24i+23:24i
+in_coverage        in    4      coverage of pixel i at bit i
+out_valid          out   1      T3 holds a quad
+out_pass           out   4      pass bit of pixel i
+out_identity       out   4      pixel i passed by the identity rule
+scan_en            in    1      scan shift enable
+scan_in            in    2      scan chain inputs
+scan_out           out   2      scan chain outputs
+=================  ====  =====  ============================================
+
+``out_identity[i]`` is high when pixel i is covered, the half-tile is in
+plane format and its selected stored plane equals the primitive plane.
+
+With four evaluators each pixel has its own. Each evaluator multiplies the
+two 24-bit gradients by the 15-bit coordinates with radix-4 Booth recoding
+of the coordinate (eight partial products each), reduces the sixteen partial
+products and ``z0`` to two 41-bit rows in a tree of 4:2 compressors, and adds
+the rows with a parallel-prefix adder, after "High Speed Wallace Tree
+Multiplier Using 4:2 Compressors", sections II and III, and "Module
+Generator for Tree Multipliers and Adders", section "Multiplier target
+architecture". With two evaluators each one serves pixels 0 and 1 of a quad
+in one cycle and pixels 2 and 3 in the next.
+
+Resets
+------
+
+Each reset enters its domain through ``nzt_reset_sync``: two flip-flops with
+asynchronous reset (outside the scan chains) followed by two plain
+flip-flops on the same clock. The domain's registers take the output as a
+synchronous reset, so the domain enters and leaves reset only at clock
+edges, and no output changes between edges.
+
+==================  ==========================================================
+event               effect
+==================  ==========================================================
+``rst_n`` falls     the ``clk`` domain is in reset from the third ``clk`` edge
+                    on; ``quad_ready``, ``fill_ready`` and ``pm_valid`` are
+                    low from that edge
+``rst_n`` rises     the ``clk`` domain leaves reset at the fourth ``clk``
+                    edge; the readies can rise at the edge after it
+``apb_presetn``     the same for the ``apb_pclk`` domain, counted in
+                    ``apb_pclk`` edges; ``apb_pready`` is low in reset
+==================  ==========================================================
+
+Only control registers are reset: valid bits, the arbiter, the fill
+parser, the output queue's pointers, ``stall_q``, the APB state and the
+counters and status bits. ``stall_q`` is held low in reset, so every stage
+clock gate is open and every valid bit is cleared.
+
+A ``clk``-domain reset discards every quad and fill beat in flight. Masks of
+quads taken before the domain entered reset are never delivered. The SRAM
+contents are kept. Because a fill beat writes only when it leaves stage I,
+and a stall can hold it there, the packet whose beats were last taken may be
+partly written. After a ``clk``-domain reset the fill source must send
+again, from its header, the last packet of which any beat was taken, even
+when all its beats were taken, before quads use that slot.
+
+While the ``clk`` domain is in reset, APB accesses to registers of that
+domain complete with ``apb_pslverr`` = 1. While ``apb_presetn`` is low the
+``clk`` domain keeps working, and a register handshake in flight is
+abandoned on both sides without effect on the next access.
+
+Both resets must be held low for at least 20 ns, the longer of 16 ``clk``
+cycles and 4 ``apb_pclk`` cycles. That covers the four-stage synchronizers
+and lets the other domain see the reset.
+
+Clocks, modes and scan
+----------------------
+
+``clk`` times every register but those of the APB block, which
+``apb_pclk`` times. The two are asynchronous. Every flip-flop outside the
+reset synchronizers is a scan flip-flop. Each chain holds at most 1,500
+flip-flops of one clock and never ends on a synchronizer's first stage.
+
+======================  ======  ==========================================
+chains                  count   ports
+======================  ======  ==========================================
+each tile               2       ``scan_in[1:0]``, ``scan_out[1:0]`` of the
+                                tile
+top, ``clk``            3       top ``scan_in[2:0]``
+top, ``apb_pclk``       1       top ``scan_in[3]``
+tiles 0 to 7            16      top ``scan_in[4+2t+1:4+2t]``
+======================  ======  ==========================================
+
+The top therefore has 20 scan inputs and 20 scan outputs. Clock gates are
+ASAP7 ``ICGx1`` cells behind the ``nzt_clock_gate`` wrapper, with the test
+enable tied to ``scan_en``.
