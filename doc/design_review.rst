@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was read against the requirements for ordinary operation, for
+limits, errors and mode changes, and for its area, timing and power budgets.
+Each finding below was worked through as a concrete case, and the plan was
+changed as stated. The last column names the test or run that covers the
+case. Bench runs are named by their plusargs.
+
+First round
+-----------
+
+=====  ========  ==================================================  =================================================  ========================================
+id     severity  failing case                                        fix                                                covered by
+=====  ========  ==================================================  =================================================  ========================================
+R1     high      A raw fill wrote only the raw macros, so the        The format bit is written from the header kind,    ``+test=fill_order`` (slot turned from
+                 format bit never changed, and a plane row with the  each raw beat also writes the plane-store word     planes to raw and back; raw header for
+                 bit set for slot 200 read slot 72's raw depths.     that holds it, and slots above 127 always read as  slot 200), ``+test=directed`` (slots
+                                                                     plane format.                                      127 and 128)
+R2     high      A plane-enable bit disabled the identity pass, so   The bit was removed; the identity pass applies to  ``+test=directed`` (identical plane with
+                 a covered pixel with an identical plane and a       every covered pixel of a plane-format half-tile.   ``z`` one above the evaluated depth)
+                 shader-written depth failed.
+R3     high      With quads and fills ordered beat by beat, a quad   One registered arbiter, never both readies,        ``+test=fill_order``
+                 could read macros 0-1 new and 2-3 old.              packets granted whole, each beat written as it
+                                                                     leaves stage I.
+R4     high      922 quad pins did not fit on the west edge beside   The SRAM row starts about 25 um from the west      top placement run and the floorplan
+                 the strip.                                          edge and the pins spread over about 110 um on M4.  check of pin sides
+R5     high      ``stall_q`` loaded from ``!pm_ready`` deadlocked a  ``stall_q`` and the arbiter are loaded with        ``+test=late_ready``
+                 receiver that waits for ``pm_valid``.               ``pm_valid && !pm_ready``.
+R6     high      Without framing, the data beats of a dropped        One-bit kind with a fixed length; a bad header     ``+test=bad_header``, ``+test=reset_core``
+                 header were parsed as headers and wrote a live      consumes its data beats and sets the error bit;
+                 slot.                                               the next beat after a reset is a header.
+R7     high      Registered readies and a scan-flop reset            Reset synchronizer of asynchronous-reset flops;    ``+test=reset_core``, ``+test=reset_both``
+                 synchronizer took quads in reset, and a held stall  readies from registers cleared in reset;
+                 kept clock gates closed so valid bits missed the    ``stall_q`` held low in reset.
+                 reset.
+R8     medium    A fill write timed from a withheld ``quad_ready``   The write follows the beat through stage I, and a  ``+test=fill_order`` (``pm_ready``
+                 could hit an edge at which a frozen quad needed its frozen quad in S reads its row again.              dropped at every phase of a packet)
+                 row read again.
+R9     high      One IR source point per bump gave about 3% drop at  Sources along each M9 strap under each 16 um pad;  sign-off ir at both levels and the sum
+                 the top alone.                                      3% split as 2.5% top and 0.5% tile.                of the two drops
+R10    medium    The top's pipeline flops and SRAM hold buffers      Hold repair on the 256 fill data bits before       first synthesis and placement cell
+                 nearly filled the 13,000-cell estimate.             their fan-out; pin channels sized for buffers.     counts; hold at the fast corner
+R11    low       The identity and evaluated-pixel counters had no    Tiles also return their identity bits.             ``+test=apb`` (counters against the
+                 source.                                                                                                scoreboard)
+=====  ========  ==================================================  =================================================  ========================================
+
+Second round
+------------
+
+=====  ========  ==================================================  =================================================  ========================================
+id     severity  failing case                                        fix                                                covered by
+=====  ========  ==================================================  =================================================  ========================================
+R12    high      A reset synchronizer that asserts at once and       Two plain flops follow the asynchronous pair, and  ``+test=reset_core`` (readies fall by the
+                 drives the readies and ``pm_valid`` directly lets   their output is the domain's synchronous reset,    third edge, no transfer in reset)
+                 them fall just before a ``clk`` edge, inside the    so the handshake outputs change only at edges.
+                 neighbours' setup window, so one neighbour flop
+                 can see a transfer that another does not.
+R13    high      The last beat of a plane packet is held in stage I  The specification requires the fill source to      ``+test=reset_core`` (last beat frozen
+                 by a stall when ``rst_n`` falls. It is discarded    send again, after a ``clk``-domain reset, the last in stage I, packet sent again)
+                 unwritten, so the row holds new data in macros 0-1  packet of which any beat was taken, even if it
+                 and old data in 2-3, with no error.                 was complete.
+R14    high      ``apb_pready`` was not held low while the APB       ``apb_pready`` is low in reset, and the APB state  ``+test=reset_apb`` (access in the first
+                 domain was still in its internal reset, so an       machine starts an access from its access phase,    cycle after the reset)
+                 access in the first cycle after ``apb_presetn``     so one already waiting when the domain leaves
+                 rose was lost or hung the bus.                      reset is served.
+=====  ========  ==================================================  =================================================  ========================================
+
+Open
+----
+
+The routing of about 680 inputs into each row-1 tile over row 0 on M7 is
+tight (about 67% of M7 tracks) and has not been shown to fail. It is judged
+at the top's global route.
