@@ -1,0 +1,123 @@
+module nzt_evaluator (
+  input  logic        clk_t1,
+  input  logic        clk_t2,
+  input  logic [39:0] z0,
+  input  logic [23:0] dzdx,
+  input  logic [23:0] dzdy,
+  input  logic [14:0] x,
+  input  logic [14:0] y,
+  input  logic [23:0] primitive_depth,
+  output logic        depth_match
+);
+
+  // sign compensation of the sixteen partial products and of z0, plus 256
+  // so that the carry-propagate sum comes out already rounded half up
+  localparam logic [40:0] CORRECTION = 41'h0D5_5600_0100;
+
+  logic [7:0]       x_one;
+  logic [7:0]       x_two;
+  logic [7:0]       x_negative;
+  logic [7:0]       y_one;
+  logic [7:0]       y_two;
+  logic [7:0]       y_negative;
+  logic [7:0][40:0] x_rows;
+  logic [7:0][40:0] y_rows;
+  logic [40:0]      z0_row;
+  logic [40:0]      x_first;
+  logic [40:0]      x_last;
+  logic [40:0]      early_sum;
+  logic [40:0]      early_carry;
+  logic [15:0][40:0] tree_rows;
+  logic [1:0][40:0] reduced;
+
+  logic [40:0]      sum_t1;
+  logic [40:1]      carry_t1;
+  logic [23:0]      primitive_depth_t1;
+
+  logic [40:0]      biased_sum;
+  logic [40:0]      biased_sum_t2;
+  logic [23:0]      primitive_depth_t2;
+  logic [23:0]      evaluated_depth;
+
+  // t1: booth recoding and partial products
+  nzt_booth_recoder u_x_recoder (
+    .coordinate     (x),
+    .digit_one      (x_one),
+    .digit_two      (x_two),
+    .digit_negative (x_negative)
+  );
+
+  nzt_booth_recoder u_y_recoder (
+    .coordinate     (y),
+    .digit_one      (y_one),
+    .digit_two      (y_two),
+    .digit_negative (y_negative)
+  );
+
+  nzt_partial_products u_x_products (
+    .gradient       (dzdx),
+    .digit_one      (x_one),
+    .digit_two      (x_two),
+    .digit_negative (x_negative),
+    .rows           (x_rows)
+  );
+
+  nzt_partial_products u_y_products (
+    .gradient       (dzdy),
+    .digit_one      (y_one),
+    .digit_two      (y_two),
+    .digit_negative (y_negative),
+    .rows           (y_rows)
+  );
+
+  // the lowest digit of either coordinate is +1 or -1 because the pixel
+  // centre is odd, so its rows are ready early and are merged with z0 in
+  // one carry-save row while the other products are still being selected
+  assign z0_row = {1'b0, ~z0[39], z0[38:0]};
+  assign x_first = x_rows[0] | {CORRECTION[40:25], 25'b0};
+  assign x_last = x_rows[7] | {32'b0, CORRECTION[8:0]};
+
+  assign early_sum = z0_row ^ x_first ^ y_rows[0];
+  assign early_carry = {(z0_row[39:0] & x_first[39:0]) | (z0_row[39:0] & y_rows[0][39:0]) | (x_first[39:0] & y_rows[0][39:0]), 1'b0};
+
+  // t1: three levels of 4:2 compressors
+  assign tree_rows = {y_rows[7:1], x_last, x_rows[6:1], early_carry, early_sum};
+
+  nzt_compressor_tree #(
+    .WIDTH      (41),
+    .INPUT_ROWS (16),
+    .LEVELS     (3)
+  ) u_tree (
+    .rows_in  (tree_rows),
+    .rows_out (reduced)
+  );
+
+  always_ff @(posedge clk_t1) begin
+    sum_t1 <= reduced[0];
+    carry_t1 <= reduced[1][40:1];
+    primitive_depth_t1 <= primitive_depth;
+  end
+
+  // t2: carry-propagate adder
+  nzt_prefix_adder #(
+    .WIDTH (41)
+  ) u_adder (
+    .augend (sum_t1),
+    .addend ({carry_t1, 1'b0}),
+    .sum    (biased_sum)
+  );
+
+  always_ff @(posedge clk_t2) begin
+    biased_sum_t2 <= biased_sum;
+    primitive_depth_t2 <= primitive_depth_t1;
+  end
+
+  // t3: rounding, clamp and compare
+  nzt_round_clamp u_round_clamp (
+    .biased_sum (biased_sum_t2),
+    .depth      (evaluated_depth)
+  );
+
+  assign depth_match = evaluated_depth == primitive_depth_t2;
+
+endmodule
