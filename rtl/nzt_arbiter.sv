@@ -26,7 +26,7 @@ module nzt_arbiter
   logic fill_ready_next;
   logic stall_next;
 
-  // pm_ready enters here late, so it meets the other terms in the last gate
+  // stall and readies share one expression, so a transfer is taken exactly when stage I advances
   assign hold_next = pm_valid & ~pm_ready;
   assign stall_next = rst_core_n & hold_next;
 

@@ -12,37 +12,44 @@ module nzt_output_queue
 );
 
   logic                push;
-  logic                pop;
   logic                second_valid_q;
   logic [PM_WIDTH-1:0] second_q;
-  logic                head_load;
-  logic                second_load;
+  logic                valid_taken;
+  logic                valid_kept;
+  logic                second_valid_taken;
+  logic                second_valid_kept;
+  logic [PM_WIDTH-1:0] data_taken;
+  logic [PM_WIDTH-1:0] data_kept;
 
   // the queue is never frozen: it takes what leaves stage G and gives its head
   assign push = ~stall & gather_valid;
-  assign pop = pm_valid & pm_ready;
 
-  assign head_load = pop | ~pm_valid;
-  assign second_load = push & pm_valid & ~(pop & ~second_valid_q);
+  // pm_ready arrives late, so it only chooses between values formed ahead of it;
+  // with the queue empty both choices agree
+  assign valid_taken = second_valid_q | push;
+  assign valid_kept = pm_valid | push;
+  assign second_valid_taken = second_valid_q & push;
+  assign second_valid_kept = second_valid_q | (pm_valid & push);
+  assign data_taken = second_valid_q ? second_q : gather_mask;
+  assign data_kept = pm_valid ? pm_data : gather_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       pm_valid <= 1'b0;
       second_valid_q <= 1'b0;
     end else begin
-      pm_valid <= pop ? (second_valid_q | push) : (pm_valid | push);
-      second_valid_q <= pop ? (second_valid_q & push) : (second_valid_q | (pm_valid & push));
+      pm_valid <= pm_ready ? valid_taken : valid_kept;
+      second_valid_q <= pm_ready ? second_valid_taken : second_valid_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      pm_data <= second_valid_q ? second_q : gather_mask;
-    end
+    pm_data <= pm_ready ? data_taken : data_kept;
   end
 
+  // the second entry may load a mask that is not kept, which keeps pm_ready off its enable
   always_ff @(posedge clk) begin
-    if (second_load) begin
+    if (push & pm_valid) begin
       second_q <= gather_mask;
     end
   end
@@ -50,12 +57,9 @@ module nzt_output_queue
 `ifndef SYNTHESIS
   // the freeze acts one cycle late, and the second entry takes the one mask that slips through
   no_overflow: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
-    !(push && !pop && second_valid_q));
+    !(push && !(pm_valid && pm_ready) && second_valid_q));
 
   no_underflow: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
-    pop |-> pm_valid);
-
-  entries_in_order: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
     second_valid_q |-> pm_valid);
 `endif
 
