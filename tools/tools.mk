@@ -1,0 +1,20 @@
+# synthesis
+SYNTH_EXE     ?= gatesyn
+SYNTH_SCRIPT  := $(abspath tools/synth.tcl)
+SYNTH_EFFORT  ?= medium
+SYNTH_SDC_DIR := /opt/signoff
+SYNTH_RUN      = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# place and route
+PNR_EXE       ?= /usr/local/bin/laypnr
+PNR_RUN        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence: the job is written by eqcheck_job.py next to this file
+EQ_EXE        ?= eqcheck
+REF_EXE       ?= gatesyn
+EQ_WALL_S     ?= 3600
+EQ_RUN         = python3 $(abspath tools/eqcheck_job.py) --eqcheck $(EQ_EXE) --ref-tool $(REF_EXE) \
+                 --threads $(THREADS) --wall $(EQ_WALL_S)
+
+# simulation
+SIM_EXE       ?= poppy
