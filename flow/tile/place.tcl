@@ -1,0 +1,3 @@
+# chains by location once the flops are placed
+source $::env(FLOW_COMMON)/scan_stitch.tcl
+estimate_parasitics -placement

@@ -1,0 +1,135 @@
+TILE_BUILD    := $(realpath build)/tile
+TILE_FLOW_DIR := $(abspath flow/tile)
+TILE_CONFIG   := $(TILE_FLOW_DIR)/config.mk
+TILE_RESULTS  := $(TILE_BUILD)/flow/results/asap7/nzt_tile/base
+TILE_REPORTS  := $(TILE_BUILD)/flow/reports/asap7/nzt_tile/base
+
+TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
+            rtl/nzt_partial_products.sv rtl/nzt_compressor_4to2.sv rtl/nzt_compressor_tree.sv \
+            rtl/nzt_prefix_adder.sv rtl/nzt_round_clamp.sv rtl/nzt_evaluator.sv rtl/nzt_tile.sv
+TILE_FUNC_SDC  := constraints/nzt_tile_func.sdc
+TILE_SHIFT_SDC := constraints/nzt_tile_shift.sdc
+
+# libraries: LVT first, so that flops and clock buffers are LVT, then SLVT for speed
+ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR  := $(ASAP7_DIR)/lib/NLDM
+asap7_libs = $(foreach vt,LVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TILE_LIBS_SS := $(call asap7_libs,SS)
+TILE_LIBS_TT := $(call asap7_libs,TT)
+TILE_LIBS_FF := $(call asap7_libs,FF)
+
+# flops without a scan twin, SLVT sequential cells, latches, the scan flops themselves
+# (the swap brings them in) and the platform's own list
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* \
+                 DFFLQN* DHL* DLL* *_ASAP7_75t_SL
+TILE_DONT_USE_SYNTH := $(filter-out ICG* *_ASAP7_75t_SL,$(TILE_DONT_USE)) DFF*_SL ICG*_SL SDF*_SL \
+                 DHL*_SL DLL*_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+TILE_CLOCK_GATES := *u_icg*
+
+# content stamps: the file changes only when what it lists does, so make follows content
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+.PHONY: synth-tile place-tile tile-abstract eqcheck-tile early-tile check-tile FORCE
+FORCE:
+
+# synthesis
+TILE_SYNTH := $(TILE_BUILD)/synth
+synth-tile: $(TILE_SYNTH)/nzt_tile.v
+
+$(TILE_SYNTH)/inputs.sha: FORCE
+	@$(call content_stamp,$@,$(TILE_RTL) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(TILE_DONT_USE_SYNTH) $(SYNTH_EFFORT))
+
+$(TILE_SYNTH)/nzt_tile.v: $(TILE_SYNTH)/inputs.sha
+	rm -rf $(TILE_SYNTH)/stages
+	SYNTH_TOP=nzt_tile SYNTH_OUT=$(TILE_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(TILE_LIBS_SS)" SYNTH_DONT_USE="$(TILE_DONT_USE_SYNTH)" \
+	SYNTH_SDC="$(abspath $(TILE_FUNC_SDC))" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_SOURCES="$(TILE_RTL)" SYNTH_CLOCK_GATES="$(TILE_CLOCK_GATES)" SYNTH_KEEP_MODULES="-all -across" \
+	$(SYNTH_RUN) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; exit 1; }
+	python3 flow/common/cell_report.py --netlist $@ --top nzt_tile --log $(TILE_SYNTH)/synth.log \
+	  > $(TILE_SYNTH)/cells.txt
+	cat $(TILE_SYNTH)/cells.txt
+
+# outline from the scan-swapped area; pins at two tracks on M3 and M5
+$(TILE_BUILD)/floorplan/size.mk: $(TILE_SYNTH)/nzt_tile.v flow/common/block_size.py
+	mkdir -p $(@D)
+	python3 flow/common/block_size.py --netlist $< --top nzt_tile $(addprefix --lib ,$(TILE_LIBS_SS)) \
+	  --swap DFFHQNx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_L --utilization 0.58 \
+	  --pin-pitch 0.072 --pin-pitch 0.096 --make $@ --record $(@D)/size.json
+
+# floorplan to global placement
+TILE_PLACE := $(TILE_BUILD)/place
+TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) \
+  $(wildcard $(TILE_FLOW_DIR)/*.tcl) $(wildcard flow/common/*.tcl) $(TILE_FUNC_SDC)
+TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_TIMING_ENV = TIMING_LIBS="$(TILE_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) \
+  PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb FUNC_SDC=$(abspath $(TILE_FUNC_SDC))
+
+place-tile: $(TILE_PLACE)/nzt_tile_placed.def
+
+$(TILE_PLACE)/inputs.sha: $(TILE_PLACE_INPUTS) FORCE
+	@$(call content_stamp,$@,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
+	rm -rf $(TILE_BUILD)/flow $(TILE_PLACE)/*.def $(TILE_PLACE)/*.v
+	mkdir -p $(TILE_PLACE)
+	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb > $(TILE_PLACE)/flow.log 2>&1 \
+	  || { tail -40 $(TILE_PLACE)/flow.log; exit 1; }
+	$(TILE_TIMING_ENV) PLACED_DEF=$@.new PLACED_NETLIST=$(TILE_PLACE)/nzt_tile_placed.v \
+	  $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl > $(TILE_PLACE)/timing.rpt 2>&1 \
+	  || { tail -40 $(TILE_PLACE)/timing.rpt; exit 1; }
+	mv $@.new $@
+	grep -A1 -E "^(tns|wns|worst slack)" $(TILE_PLACE)/timing.rpt | head -20
+
+# abstract for the top: LEF and one Liberty view a corner, each in its own session
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+tile-abstract: $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib \
+               $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib
+
+$(TILE_ABSTRACT)/nzt_tile_abstract.sdc: $(TILE_FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib &: \
+    $(TILE_PLACE)/nzt_tile_placed.def $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
+	ABSTRACT_LIBS="$(TILE_LIBS_SS)" ABSTRACT_CORNER=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/nzt_tile_slow.lib \
+	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
+	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
+	  $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/slow.log 2>&1 \
+	  || { tail -20 $(TILE_ABSTRACT)/slow.log; exit 1; }
+
+$(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABSTRACT)/nzt_tile_%.lib: \
+    $(TILE_PLACE)/nzt_tile_placed.def $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
+	ABSTRACT_LIBS="$(if $(filter typ,$*),$(TILE_LIBS_TT),$(TILE_LIBS_FF))" ABSTRACT_CORNER=$* \
+	ABSTRACT_LIB=$@ ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
+	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
+	  $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/$*.log 2>&1 \
+	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
+
+# equivalence of the placed netlist with the RTL, scan held off
+eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
+
+$(TILE_BUILD)/eqcheck/passed: $(TILE_PLACE)/nzt_tile_placed.def $(TILE_RTL)
+	rm -f $@
+	$(EQ_RUN) --work $(TILE_BUILD)/eqcheck --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
+	  --stages $(TILE_SYNTH)/stages --clock clk --const scan_en=0 --remove-port scan_out \
+	  $(addprefix --lib ,$(TILE_LIBS_SS)) $(TILE_RTL)
+	touch $@
+
+# sign-off before routing, on the placed DEF
+early-tile: $(TILE_PLACE)/nzt_tile_placed.def
+	signoff run signoff/nzt_tile.toml --early $<
+
+# floorplan and scan targets
+check-tile: $(TILE_PLACE)/nzt_tile_placed.def
+	python3 scripts/check_floorplan.py --def $< --config $(TILE_CONFIG) --side north \
+	  --utilization 0.58 --band 0.04 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
+	  --timing $(TILE_PLACE)/timing.rpt --flow-log $(TILE_PLACE)/flow.log
