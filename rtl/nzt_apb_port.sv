@@ -15,6 +15,7 @@ module nzt_apb_port (
   output logic        req_write,
   output logic [31:0] req_wdata,
   input  logic        ack,
+  input  logic        ack_error,
   input  logic [31:0] ack_rdata
 );
 
@@ -27,7 +28,6 @@ module nzt_apb_port (
   logic        access;
   logic        launch;
   logic        finish;
-  logic        abandon;
   logic        done;
   logic        error;
   logic [31:0] read_value;
@@ -49,10 +49,10 @@ module nzt_apb_port (
   // when the domain left reset is still served
   assign access = rst_apb_n && apb_psel && apb_penable && !apb_pready && !req;
   assign launch = access && core_hit && core_ready && !ack;
-  assign finish = rst_apb_n && req && core_ready && ack;
-  assign abandon = rst_apb_n && req && !core_ready;
-  assign done = (access && !core_hit) || (access && !core_ready) || finish || abandon;
-  assign error = (access && !core_hit && !id_hit) || (access && core_hit && !core_ready) || abandon;
+  assign finish = rst_apb_n && req && ack;
+  assign done = (access && !core_hit) || (access && !core_ready) || finish;
+  assign error = (access && !core_hit && !id_hit) || (access && core_hit && !core_ready) ||
+                 (finish && ack_error);
 
   always_ff @(posedge apb_pclk) begin
     if (!rst_apb_n) begin
@@ -62,7 +62,7 @@ module nzt_apb_port (
       apb_pready <= done;
       if (launch) begin
         req <= 1'b1;
-      end else if (finish || abandon) begin
+      end else if (finish) begin
         req <= 1'b0;
       end
     end
@@ -84,7 +84,7 @@ module nzt_apb_port (
     if (access && id_hit && !apb_pwrite) begin
       read_value = ID_VALUE;
     end
-    if (finish && !req_write) begin
+    if (finish && !req_write && !ack_error) begin
       read_value = ack_rdata;
     end
   end

@@ -31,6 +31,7 @@ module nzt_apb_regs (
   logic [31:0] req_wdata;
   logic        ack;
   logic        ack_sync;
+  logic        ack_error;
   logic [31:0] ack_rdata;
 
   // apb_pclk side
@@ -46,8 +47,8 @@ module nzt_apb_regs (
     .q(core_ready)
   );
 
-  // four-phase handshake, with each side reset on its own and a new request only after
-  // ack is seen low, so a reset on either side mid-transfer leaves both sides idle
+  // four-phase handshake, with a new request only after ack is seen low and an error ack
+  // from the clk side in its reset, so a reset on either side mid-transfer leaves both idle
   nzt_sync u_ack_sync (
     .clk(apb_pclk),
     .d(ack),
@@ -71,6 +72,7 @@ module nzt_apb_regs (
     .req_write(req_write),
     .req_wdata(req_wdata),
     .ack(ack_sync),
+    .ack_error(ack_error),
     .ack_rdata(ack_rdata)
   );
 
@@ -89,6 +91,7 @@ module nzt_apb_regs (
     .req_write(req_write),
     .req_wdata(req_wdata),
     .ack(ack),
+    .ack_error(ack_error),
     .ack_rdata(ack_rdata),
     .ev_mask_taken(ev_mask_taken),
     .ev_mask_pass(ev_mask_pass),

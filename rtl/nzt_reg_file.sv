@@ -6,6 +6,7 @@ module nzt_reg_file (
   input  logic        req_write,
   input  logic [31:0] req_wdata,
   output logic        ack,
+  output logic        ack_error,
   output logic [31:0] ack_rdata,
   input  logic        ev_mask_taken,
   input  logic [31:0] ev_mask_pass,
@@ -30,7 +31,6 @@ module nzt_reg_file (
   localparam int FILL_BEATS = 5;
   localparam int FILL_ERRORS = 6;
 
-  logic        armed_q;
   logic        pending_q;
   logic        start;
   logic [3:0]  index_q;
@@ -63,25 +63,22 @@ module nzt_reg_file (
   logic [31:0]             read_value;
 
   // request handshake
-  // after a reset the side waits to see req low before it serves one, so a request
-  // abandoned by the reset is never served late
-  assign start = req && armed_q && !pending_q && !ack;
+  // ack follows req in reset, with the error flag set, so a request is answered however
+  // long the reset lasts, and one seen in reset is never served after it
+  assign start = rst_core_n && req && !ack && !pending_q;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      armed_q <= 1'b0;
       pending_q <= 1'b0;
-      ack <= 1'b0;
     end else begin
       pending_q <= start;
-      if (!req) begin
-        armed_q <= 1'b1;
-      end
-      if (pending_q) begin
-        ack <= 1'b1;
-      end else if (!req) begin
-        ack <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ack <= req && (ack || pending_q || !rst_core_n);
+    if (!ack) begin
+      ack_error <= !rst_core_n;
     end
   end
 
