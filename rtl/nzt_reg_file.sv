@@ -53,14 +53,14 @@ module nzt_reg_file (
   logic [5:0]  identity_count;
   logic [5:0]  evaluated_count;
 
-  logic                    count_enable_q;
-  logic                    fill_error_status_q;
-  logic                    ctrl_write;
-  logic                    status_write;
-  logic [COUNTERS-1:0]     counter_write;
-  logic [COUNTERS-1:0][5:0] increment;
+  logic                      count_enable_q;
+  logic                      fill_error_status_q;
+  logic                      ctrl_write;
+  logic                      status_write;
+  logic [COUNTERS-1:0]       counter_write;
+  logic [COUNTERS-1:0][5:0]  increment;
   logic [COUNTERS-1:0][31:0] counter_q;
-  logic [31:0]             read_value;
+  logic [31:0]               read_value;
 
   // request handshake
   // ack follows req in reset, with the error flag set, so a request is answered however
