@@ -103,4 +103,11 @@ APB access when ``apb_presetn`` falls            abandoned; ``apb_pready`` stays
                                                  at all, and the next access is unaffected
 APB access whose access phase starts in the      it waits with ``apb_pready`` low and starts when
 first cycles after ``apb_presetn`` rises         the domain leaves reset
+APB access in the first three ``apb_pclk``       may complete with ``apb_pslverr`` = 1 and no
+cycles after the ``clk`` domain leaves reset     effect, because the APB block sees the ``clk``
+                                                 domain's reset through a synchronizer
+APB access that ends at the first or second      completes normally, because the ``apb_pclk``
+``apb_pclk`` edge after ``apb_presetn`` falls    domain enters reset at the third edge
+APB access held by the master through an         served again as a new access once the domain
+``apb_presetn`` pulse                            leaves reset
 ===============================================  ==================================================
