@@ -7,6 +7,7 @@ module nzt_evaluator (
   input  logic [14:0] x,
   input  logic [14:0] y,
   input  logic [23:0] primitive_depth,
+  input  logic [1:0]  late_negation,
   output logic        depth_match
 );
 
@@ -14,30 +15,36 @@ module nzt_evaluator (
   // so that the carry-propagate sum comes out already rounded half up
   localparam logic [40:0] CORRECTION = 41'h0D5_5600_0100;
 
-  logic [7:0]       x_one;
-  logic [7:0]       x_two;
-  logic [7:0]       x_negative;
-  logic [7:0]       y_one;
-  logic [7:0]       y_two;
-  logic [7:0]       y_negative;
-  logic [7:0][40:0] x_rows;
-  logic [7:0][40:0] y_rows;
-  logic [40:0]      z0_row;
-  logic [40:0]      x_first;
-  logic [40:0]      x_last;
-  logic [40:0]      early_sum;
-  logic [40:0]      early_carry;
+  logic [7:0]        x_one;
+  logic [7:0]        x_two;
+  logic [7:0]        x_negative;
+  logic [7:0]        y_one;
+  logic [7:0]        y_two;
+  logic [7:0]        y_negative;
+  logic [7:0][40:0]  x_rows;
+  logic [7:0][40:0]  y_rows;
+  logic [40:0]       z0_row;
+  logic [40:0]       x_first;
+  logic [40:0]       x_last;
+  logic [40:0]       early_sum;
+  logic [40:0]       early_carry;
   logic [15:0][40:0] tree_rows;
-  logic [1:0][40:0] reduced;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][40:0]  partial;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [40:0]      sum_t1;
-  logic [40:1]      carry_t1;
-  logic [23:0]      primitive_depth_t1;
+  logic [40:0]       partial0_t1;
+  logic [39:5]       partial1_t1;
+  logic [39:2]       partial2_t1;
+  logic [39:6]       partial3_t1;
+  logic [23:0]       primitive_depth_t1;
 
-  logic [40:0]      biased_sum;
-  logic [40:0]      biased_sum_t2;
-  logic [23:0]      primitive_depth_t2;
-  logic [23:0]      evaluated_depth;
+  logic [3:0][40:0]  last_rows;
+  logic [1:0][40:0]  reduced;
+  logic [40:0]       biased_sum;
+  logic [40:0]       biased_sum_t2;
+  logic [23:0]       primitive_depth_t2;
+  logic [23:0]       evaluated_depth;
 
   // t1: booth recoding and partial products
   nzt_booth_recoder u_x_recoder (
@@ -80,30 +87,51 @@ module nzt_evaluator (
   assign early_sum = z0_row ^ x_first ^ y_rows[0];
   assign early_carry = {(z0_row[39:0] & x_first[39:0]) | (z0_row[39:0] & y_rows[0][39:0]) | (x_first[39:0] & y_rows[0][39:0]), 1'b0};
 
-  // t1: three levels of 4:2 compressors
+  // t1: two levels of 4:2 compressors
   assign tree_rows = {y_rows[7:1], x_last, x_rows[6:1], early_carry, early_sum};
 
   nzt_compressor_tree #(
     .WIDTH      (41),
     .INPUT_ROWS (16),
-    .LEVELS     (3)
-  ) u_tree (
+    .LEVELS     (2)
+  ) u_first_levels (
     .rows_in  (tree_rows),
-    .rows_out (reduced)
+    .rows_out (partial)
   );
 
+  // bits that are zero for every input are not registered: low columns
+  // that no partial product reaches in that half of the tree, and column 40
+  // of the rows that no carry reaches
   always_ff @(posedge clk_t1) begin
-    sum_t1 <= reduced[0];
-    carry_t1 <= reduced[1][40:1];
+    partial0_t1 <= partial[0];
+    partial1_t1 <= partial[1][39:5];
+    partial2_t1 <= partial[2][39:2];
+    partial3_t1 <= partial[3][39:6];
     primitive_depth_t1 <= primitive_depth;
   end
 
-  // t2: carry-propagate adder
+  // t2: last 4:2 level and carry-propagate adder; the +1 of the lowest
+  // digits' negations enters here, in free column-0 slots, because it is a
+  // constant in most lanes and would leave constant bits in the t1 rows
+  assign last_rows[0] = partial0_t1;
+  assign last_rows[1] = {1'b0, partial1_t1, 4'b0, late_negation[0]};
+  assign last_rows[2] = {1'b0, partial2_t1, 2'b0};
+  assign last_rows[3] = {1'b0, partial3_t1, 5'b0, late_negation[1]};
+
+  nzt_compressor_tree #(
+    .WIDTH      (41),
+    .INPUT_ROWS (4),
+    .LEVELS     (1)
+  ) u_last_level (
+    .rows_in  (last_rows),
+    .rows_out (reduced)
+  );
+
   nzt_prefix_adder #(
     .WIDTH (41)
   ) u_adder (
-    .augend (sum_t1),
-    .addend ({carry_t1, 1'b0}),
+    .augend (reduced[0]),
+    .addend (reduced[1]),
     .sum    (biased_sum)
   );
 

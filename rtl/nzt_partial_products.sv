@@ -13,8 +13,9 @@ module nzt_partial_products (
   assign double = {gradient, 1'b0};
 
   // row m holds digit m's product at column 2m with its sign bit inverted
-  // (the sign extension is folded into a constant row elsewhere) and the
-  // +1 of digit m-1's negation in the free column 2m-2
+  // (the sign extension is folded into a constant row elsewhere) and, from
+  // row 2 on, the +1 of digit m-1's negation in the free column 2m-2; the
+  // caller places the +1 of digit 0
   for (genvar m = 0; m < 8; m++) begin : g_row
     logic [24:0] selected;
     logic [24:0] product;
@@ -24,7 +25,7 @@ module nzt_partial_products (
     assign product = selected ^ {25{digit_negative[m]}};
     assign placed = {16'b0, ~product[24], product[23:0]} << (2 * m);
 
-    if (m == 0) begin : g_first
+    if (m < 2) begin : g_first
       assign rows[m] = placed;
     end else begin : g_next
       assign rows[m] = placed | ({40'b0, digit_negative[m-1]} << (2 * m - 2));

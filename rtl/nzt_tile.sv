@@ -156,6 +156,7 @@ module nzt_tile (
     logic        clk_t1;
     logic        clk_t2;
     logic [1:0]  pixel;
+    logic [1:0]  pixel_t1;
     logic [1:0]  selector;
     logic [87:0] plane;
     logic [23:0] primitive_depth;
@@ -186,11 +187,13 @@ module nzt_tile (
       .gated_clk   (clk_t2)
     );
 
-    // pixel served by this lane in this cycle
+    // pixel served by this lane in this cycle, and one cycle later
     if (LANES == 4) begin : g_fixed
       assign pixel = 2'(lane);
+      assign pixel_t1 = 2'(lane);
     end else begin : g_paired
       assign pixel = {t0_second, 1'(lane)};
+      assign pixel_t1 = {t1_second, 1'(lane)};
     end
 
     assign selector = t0_selectors[2*pixel +: 2];
@@ -212,6 +215,7 @@ module nzt_tile (
       .x               (x),
       .y               (y),
       .primitive_depth (primitive_depth),
+      .late_negation   (pixel_t1),
       .depth_match     (depth_match)
     );
 
