@@ -14,7 +14,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -group_path_count 200 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-check_setup -verbose
+with_output_to_variable findings {check_setup -verbose}
+set findings [string trim $findings]
+puts "check_setup: [expr {$findings eq {} ? {clean} : {findings}}]"
+if {$findings ne ""} {
+    puts $findings
+}
 report_design_area
 
 write_def $::env(PLACED_DEF)

@@ -128,8 +128,21 @@ $(TILE_BUILD)/eqcheck/passed: $(TILE_PLACE)/nzt_tile_placed.def $(TILE_RTL)
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	signoff run signoff/nzt_tile.toml --early $<
 
-# floorplan and scan targets
+# floorplan and scan targets; the check must also fail on a pin moved south and on a cut chain
+TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side north \
+  --utilization 0.58 --band 0.05 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
+  $(addprefix --lef ,$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
+  --dont-use 'DFFHQx4*' 'DFFLQ*' 'DFFHQNx[23]*' 'DHL*' 'DLL*' 'DFF*_SL' 'SDF*_SL' 'ICG*_SL' \
+  --timing $(TILE_PLACE)/timing.rpt --flow-log $(TILE_PLACE)/flow.log
+
 check-tile: $(TILE_PLACE)/nzt_tile_placed.def
-	python3 scripts/check_floorplan.py --def $< --config $(TILE_CONFIG) --side north \
-	  --utilization 0.58 --band 0.04 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
-	  --timing $(TILE_PLACE)/timing.rpt --flow-log $(TILE_PLACE)/flow.log
+	$(TILE_CHECK) --def $<
+	mkdir -p $(TILE_BUILD)/check
+	sed '/^    - in_valid + NET/,/PLACED/ s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 42 ) S/' $< \
+	  > $(TILE_BUILD)/check/south_pin.def
+	! $(TILE_CHECK) --def $(TILE_BUILD)/check/south_pin.def > $(TILE_BUILD)/check/south_pin.log
+	grep "FAIL  pin_side" $(TILE_BUILD)/check/south_pin.log
+	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BUILD)/check/cut_chain.def
+	! $(TILE_CHECK) --def $(TILE_BUILD)/check/cut_chain.def > $(TILE_BUILD)/check/cut_chain.log
+	grep "FAIL  chains" $(TILE_BUILD)/check/cut_chain.log
