@@ -1,0 +1,62 @@
+export DESIGN_NAME        = nzt_top
+export DESIGN_NICKNAME    = nzt_top
+export PLATFORM           = asap7
+
+TOP_FLOW_DIR             := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT                 := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD                ?= $(TOP_ROOT)/build/top
+TOP_TILE_LEF             ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef
+TOP_TILE_LIB             ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile_slow.lib
+
+# inputs
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/nzt_top.v
+export SDC_FILE            = $(TOP_ROOT)/constraints/nzt_top_func.sdc
+export WORK_HOME           = $(TOP_BUILD)/flow
+
+# cells: LVT first for flops and clock buffers, SLVT for repair, RVT only for
+# the ports' driving cell, which the constraints name
+export ASAP7_USE_VT        = LVT SLVT RVT
+export CORNER              = WC
+export ADDITIONAL_LEFS     = $(TOP_TILE_LEF) \
+                             $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                             $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS     = $(TOP_TILE_LIB) \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                             $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(TOP_FLOW_DIR)pdn.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
+export PLACE_DENSITY       = 0.55
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# scan: flops become SDFH twins, reset synchronizers stay plain
+export FLOW_COMMON         = $(TOP_ROOT)/flow/common
+export SCAN_ENABLE_PORT    = scan_en
+export SCAN_ENABLE_PIN     = SE
+export SCAN_IN_PORT        = scan_in
+export SCAN_OUT_PORT       = scan_out
+export SCAN_IN_PIN         = SI
+export SCAN_OUT_PIN        = QN
+export SCAN_SWAP_CELLS     = DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
+                             DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                             DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+export SCAN_EXCLUDE        = u_reset_sync.* *.u_apb_reset_sync.*
+export SCAN_MAX_LENGTH     = 1500
+export SCAN_BAND_UM        = 5.4
+export SCAN_REPORT         = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base/scan_chains.txt
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,9 @@
+foreach lef $::env(TOP_LEFS) { read_lef $lef }
+read_def $::env(TOP_DEF)
+
+# without the supply mesh, which hides the cells
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+}
+save_image -resolution 0.25 $::env(TOP_IMAGE)

@@ -1,0 +1,86 @@
+TOP_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top
+TOP_CPUS      ?= 11-14
+TOP_THREADS   ?= 4
+TOP_PIN        = taskset -c $(TOP_CPUS)
+TOP_TILE_LEF  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef
+TOP_TILE_LIB  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile_slow.lib
+TOP_CONFIG     = $(TOP_ROOT)/flow/top/config.mk
+TOP_RESULTS    = $(TOP_BUILD)/flow/results/asap7/nzt_top/base
+TOP_REPORTS    = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base
+TOP_NETLIST    = $(TOP_BUILD)/synth/nzt_top.v
+TOP_PLACED_DEF = $(TOP_BUILD)/nzt_top_placed.def
+TOP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR    = $(TOP_PLATFORM)/lib/NLDM
+
+TOP_SOURCES    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_ROOT)/design.json'))['files']))")
+
+# slow corner: LVT first for flops and clock buffers, SLVT for speed, the RVT
+# buffer that drives the ports, then the macros
+top_cell_libs  = $(foreach vt,LVT SLVT,\
+                   $(TOP_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                   $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(TOP_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(TOP_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(TOP_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                 $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+TOP_SYNTH_LIBS = $(call top_cell_libs,SS) $(TOP_LIB_DIR)/fakeram_256x128.lib \
+                 $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_LIB)
+
+# flops without a scan twin, latches, the scan flops (the swap brings them in),
+# SLVT sequential cells, RVT cells and the platform's own list
+TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* \
+                 DFFLQN* DHL* DLL* DFF*_SL ICG*_SL *_ASAP7_75t_R
+TOP_DONT_USE_SYNTH = $(filter-out ICG*,$(TOP_DONT_USE)) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+synth-top place-top: THREADS = $(TOP_THREADS)
+
+TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+                 TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
+                 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                 -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth-top place-top early-top check-top top-tile-stub top-picture
+
+synth-top:
+	mkdir -p $(TOP_BUILD)/synth
+	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/nzt_top_func.sdc \
+	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_CLOCK_GATES="*u_icg*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_KEEP_MODULES= \
+	  $(TOP_PIN) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/cells.txt
+
+# floorplan, macros, grid, taps, scan, pins and placement; every stage keeps its database
+place-top: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_ROOT)/constraints/nzt_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cd $(TOP_BUILD) && $(TOP_FLOW) place
+	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) TOP_DEF=$(TOP_PLACED_DEF) \
+	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/placed_timing.log; exit 1; }
+	grep -A3 "^worst" $(TOP_REPORTS)/placed_timing.log
+	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture
+
+top-picture:
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_PLACED_DEF) \
+	  TOP_LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TOP_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_TILE_LEF)" \
+	  TOP_IMAGE=$(TOP_BUILD)/nzt_top_placed.png \
+	  $(TOP_PIN) openroad -no_init -exit $(TOP_ROOT)/flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+early-top:
+	cd $(TOP_ROOT) && signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
+
+check-top:
+	cd $(TOP_ROOT) && python3 scripts/top_check_floorplan.py --def $(TOP_PLACED_DEF) \
+	  --lef $(TOP_TILE_LEF) --chains $(TOP_REPORTS)/scan_chains.txt
+
+# stand-in tile views for trying the flow before the tile's abstract exists
+top-tile-stub:
+	python3 $(TOP_ROOT)/scripts/top_tile_stub.py $(TOP_ROOT)/build/top-scratch/tile
