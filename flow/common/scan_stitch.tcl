@@ -87,6 +87,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend order {*}$walk
     }
 
+    # the flop nearest the scan_out pin closes the chain, to keep the port path short
+    set box [[$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [lmap flop $order {
+        expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}
+    }]
+    set last [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    lappend order [lindex $order $last]
+    set order [lreplace $order $last $last]
+
     # wiring
     set previous [scan_port_net $block "$::env(SCAN_IN_PORT)\[$chain\]"]
     foreach flop $order {

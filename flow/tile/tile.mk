@@ -3,6 +3,8 @@ TILE_FLOW_DIR := $(abspath flow/tile)
 TILE_CONFIG   := $(TILE_FLOW_DIR)/config.mk
 TILE_RESULTS  := $(TILE_BUILD)/flow/results/asap7/nzt_tile/base
 TILE_REPORTS  := $(TILE_BUILD)/flow/reports/asap7/nzt_tile/base
+TILE_CPUS     ?= 0-5
+TILE_PIN       = taskset -c $(TILE_CPUS)
 
 TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
             rtl/nzt_partial_products.sv rtl/nzt_compressor_4to2.sv rtl/nzt_compressor_tree.sv \
@@ -51,7 +53,7 @@ $(TILE_SYNTH)/nzt_tile.v: $(TILE_SYNTH)/inputs.sha
 	SYNTH_LIBS="$(TILE_LIBS_SS)" SYNTH_DONT_USE="$(TILE_DONT_USE_SYNTH)" \
 	SYNTH_SDC="$(abspath $(TILE_FUNC_SDC))" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_SOURCES="$(TILE_RTL)" SYNTH_CLOCK_GATES="$(TILE_CLOCK_GATES)" SYNTH_KEEP_MODULES="-all -across" \
-	$(SYNTH_RUN) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; exit 1; }
+	$(TILE_PIN) $(SYNTH_RUN) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; exit 1; }
 	python3 flow/common/cell_report.py --netlist $@ --top nzt_tile --log $(TILE_SYNTH)/synth.log \
 	  > $(TILE_SYNTH)/cells.txt
 	cat $(TILE_SYNTH)/cells.txt
@@ -81,10 +83,10 @@ $(TILE_PLACE)/inputs.sha: $(TILE_PLACE_INPUTS) FORCE
 $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	rm -rf $(TILE_BUILD)/flow $(TILE_PLACE)/*.def $(TILE_PLACE)/*.v
 	mkdir -p $(TILE_PLACE)
-	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb > $(TILE_PLACE)/flow.log 2>&1 \
+	$(TILE_PIN) $(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb > $(TILE_PLACE)/flow.log 2>&1 \
 	  || { tail -40 $(TILE_PLACE)/flow.log; exit 1; }
 	$(TILE_TIMING_ENV) PLACED_DEF=$@.new PLACED_NETLIST=$(TILE_PLACE)/nzt_tile_placed.v \
-	  $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl > $(TILE_PLACE)/timing.rpt 2>&1 \
+	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl > $(TILE_PLACE)/timing.rpt 2>&1 \
 	  || { tail -40 $(TILE_PLACE)/timing.rpt; exit 1; }
 	mv $@.new $@
 	grep -A1 -E "^(tns|wns|worst slack)" $(TILE_PLACE)/timing.rpt | head -20
@@ -103,7 +105,7 @@ $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib &: \
 	ABSTRACT_LIBS="$(TILE_LIBS_SS)" ABSTRACT_CORNER=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/nzt_tile_slow.lib \
 	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
 	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
-	  $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/slow.log 2>&1 \
+	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/slow.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/slow.log; exit 1; }
 
 $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABSTRACT)/nzt_tile_%.lib: \
@@ -111,7 +113,7 @@ $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABS
 	ABSTRACT_LIBS="$(if $(filter typ,$*),$(TILE_LIBS_TT),$(TILE_LIBS_FF))" ABSTRACT_CORNER=$* \
 	ABSTRACT_LIB=$@ ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
 	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
-	  $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/$*.log 2>&1 \
+	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/$*.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL, scan held off
@@ -119,7 +121,7 @@ eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
 
 $(TILE_BUILD)/eqcheck/passed: $(TILE_PLACE)/nzt_tile_placed.def $(TILE_RTL)
 	rm -f $@
-	$(EQ_RUN) --work $(TILE_BUILD)/eqcheck --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
+	$(TILE_PIN) $(EQ_RUN) --work $(TILE_BUILD)/eqcheck --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
 	  --stages $(TILE_SYNTH)/stages --clock clk --const scan_en=0 --remove-port scan_out \
 	  $(addprefix --lib ,$(TILE_LIBS_SS)) $(TILE_RTL)
 	touch $@
