@@ -8,7 +8,8 @@ module nzt_prefix_adder #(
 
   localparam int STAGES = $clog2(WIDTH);
 
-  // kogge-stone carry tree: stage s combines spans 2^s apart
+  // sklansky carry tree: at stage s every bit in the upper half of a block
+  // of 2^(s+1) bits takes the group term of the block's lower half
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] group_generate  [STAGES+1];
   logic [WIDTH-1:0] group_propagate [STAGES+1];
@@ -21,9 +22,11 @@ module nzt_prefix_adder #(
     localparam int SPAN = 1 << stage;
 
     for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-      if (bit_index >= SPAN) begin : g_combine
-        assign group_generate[stage+1][bit_index] = group_generate[stage][bit_index] | (group_propagate[stage][bit_index] & group_generate[stage][bit_index-SPAN]);
-        assign group_propagate[stage+1][bit_index] = group_propagate[stage][bit_index] & group_propagate[stage][bit_index-SPAN];
+      localparam int SOURCE = (bit_index / (2 * SPAN)) * (2 * SPAN) + SPAN - 1;
+
+      if ((bit_index / SPAN) % 2 == 1) begin : g_combine
+        assign group_generate[stage+1][bit_index] = group_generate[stage][bit_index] | (group_propagate[stage][bit_index] & group_generate[stage][SOURCE]);
+        assign group_propagate[stage+1][bit_index] = group_propagate[stage][bit_index] & group_propagate[stage][SOURCE];
       end else begin : g_pass
         assign group_generate[stage+1][bit_index] = group_generate[stage][bit_index];
         assign group_propagate[stage+1][bit_index] = group_propagate[stage][bit_index];
