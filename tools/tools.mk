@@ -5,6 +5,9 @@ SYNTH_EFFORT  ?= medium
 SYNTH_SDC_DIR := /opt/signoff
 SYNTH_RUN      = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# optimised flat, with cells grouped under their modules for the counts
+SYNTH_BY_MODULE := -all -across
+
 # place and route
 PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_RUN        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
