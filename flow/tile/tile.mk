@@ -45,14 +45,14 @@ TILE_SYNTH := $(TILE_BUILD)/synth
 synth-tile: $(TILE_SYNTH)/nzt_tile.v
 
 $(TILE_SYNTH)/inputs.sha: FORCE
-	@$(call content_stamp,$@,$(TILE_RTL) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(TILE_DONT_USE_SYNTH) $(SYNTH_EFFORT))
+	@$(call content_stamp,$@,$(TILE_RTL) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT),$(TILE_DONT_USE_SYNTH) $(SYNTH_EFFORT) $(SYNTH_BY_MODULE) $(TILE_LIBS_SS))
 
 $(TILE_SYNTH)/nzt_tile.v: $(TILE_SYNTH)/inputs.sha
 	rm -rf $(TILE_SYNTH)/stages
 	SYNTH_TOP=nzt_tile SYNTH_OUT=$(TILE_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(TILE_LIBS_SS)" SYNTH_DONT_USE="$(TILE_DONT_USE_SYNTH)" \
 	SYNTH_SDC="$(abspath $(TILE_FUNC_SDC))" SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-	SYNTH_SOURCES="$(TILE_RTL)" SYNTH_CLOCK_GATES="$(TILE_CLOCK_GATES)" SYNTH_KEEP_MODULES="-all -across" \
+	SYNTH_SOURCES="$(TILE_RTL)" SYNTH_CLOCK_GATES="$(TILE_CLOCK_GATES)" SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
 	$(TILE_PIN) $(SYNTH_RUN) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; exit 1; }
 	python3 flow/common/cell_report.py --netlist $@ --top nzt_tile --log $(TILE_SYNTH)/synth.log \
 	  > $(TILE_SYNTH)/cells.txt
