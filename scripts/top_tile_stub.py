@@ -62,15 +62,19 @@ def write_lef(path, width, height):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_lib(path, area):
-    setup = 0.40 * PERIOD_PS
-    clock_to_out = 0.25 * PERIOD_PS
-    out = ["library (nzt_tile) {", "  delay_model : table_lookup;", '  time_unit : "1ps";',
+CORNERS = {"slow": (1.0, 0.63, 100), "typ": (0.8, 0.70, 25), "fast": (0.6, 0.77, 0)}
+
+
+def write_lib(path, area, corner):
+    scale, volts, degrees = CORNERS[corner]
+    setup = 0.40 * PERIOD_PS * scale
+    clock_to_out = 0.25 * PERIOD_PS * scale
+    out = [f"library (nzt_tile_{corner}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
            '  voltage_unit : "1V";', '  current_unit : "1mA";', '  leakage_power_unit : "1nW";',
            "  capacitive_load_unit (1, ff);", '  pulling_resistance_unit : "1kohm";',
-           "  nom_process : 1;", "  nom_temperature : 100;", "  nom_voltage : 0.63;",
-           "  operating_conditions (PVT_0P63V_100C) { process : 1; temperature : 100; voltage : 0.63; }",
-           "  default_operating_conditions : PVT_0P63V_100C;",
+           "  nom_process : 1;", f"  nom_temperature : {degrees};", f"  nom_voltage : {volts};",
+           f"  operating_conditions (corner) {{ process : 1; temperature : {degrees}; voltage : {volts}; }}",
+           "  default_operating_conditions : corner;",
            "  input_threshold_pct_rise : 50; input_threshold_pct_fall : 50;",
            "  output_threshold_pct_rise : 50; output_threshold_pct_fall : 50;",
            "  slew_lower_threshold_pct_rise : 10; slew_upper_threshold_pct_rise : 90;",
@@ -129,7 +133,8 @@ def main():
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     write_lef(args.out / "nzt_tile.lef", args.width, args.height)
-    write_lib(args.out / "nzt_tile_slow.lib", 0.58 * args.width * args.height)
+    for corner in ("slow", "typ", "fast"):
+        write_lib(args.out / f"nzt_tile_{corner}.lib", 0.58 * args.width * args.height, corner)
     write_verilog(args.out / "nzt_tile_stub.v")
 
 

@@ -78,8 +78,8 @@ early-top:
 	cd $(TOP_ROOT) && signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 check-top:
-	cd $(TOP_ROOT) && python3 scripts/top_check_floorplan.py --def $(TOP_PLACED_DEF) \
-	  --lef $(TOP_TILE_LEF) --chains $(TOP_REPORTS)/scan_chains.txt
+	cd $(TOP_ROOT) && python3 scripts/top_check_floorplan.py --def $(TOP_PLACED_DEF) --lef $(TOP_TILE_LEF) \
+	  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
 
 # stand-in tile views for trying the flow before the tile's abstract exists
 top-tile-stub:
