@@ -1,6 +1,6 @@
 TILE_FLOW    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
-TILE_BUILD   := $(realpath $(PROJECT_ROOT)/build)/tile
+TILE_BUILD   := $(abspath $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build))/tile
 
 export DESIGN_NAME     = nzt_tile
 export DESIGN_NICKNAME = nzt_tile

@@ -1,4 +1,4 @@
-TILE_BUILD    := $(realpath build)/tile
+TILE_BUILD    := $(abspath $(or $(realpath build),build))/tile
 TILE_FLOW_DIR := $(abspath flow/tile)
 TILE_CONFIG   := $(TILE_FLOW_DIR)/config.mk
 TILE_RESULTS  := $(TILE_BUILD)/flow/results/asap7/nzt_tile/base
