@@ -34,7 +34,7 @@ module nzt_evaluator (
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [40:0]       partial0_t1;
-  logic [39:5]       partial1_t1;
+  logic [35:0]       partial1_t1;
   logic [39:2]       partial2_t1;
   logic [39:6]       partial3_t1;
   logic [23:0]       primitive_depth_t1;
@@ -87,8 +87,9 @@ module nzt_evaluator (
   assign early_sum = z0_row ^ x_first ^ y_rows[0];
   assign early_carry = {(z0_row[39:0] & x_first[39:0]) | (z0_row[39:0] & y_rows[0][39:0]) | (x_first[39:0] & y_rows[0][39:0]), 1'b0};
 
-  // t1: two levels of 4:2 compressors
-  assign tree_rows = {y_rows[7:1], x_last, x_rows[6:1], early_carry, early_sum};
+  // t1: two levels of 4:2 compressors; the z0 rows come one xor later than
+  // the partial products, so they take the inputs that a compressor needs last
+  assign tree_rows = {y_rows[7:1], x_last, x_rows[6:3], early_sum, early_carry, x_rows[2:1]};
 
   nzt_compressor_tree #(
     .WIDTH      (41),
@@ -99,12 +100,12 @@ module nzt_evaluator (
     .rows_out (partial)
   );
 
-  // bits that are zero for every input are not registered: low columns
-  // that no partial product reaches in that half of the tree, and column 40
-  // of the rows that no carry reaches
+  // bits that are zero for every input are not registered: the low columns
+  // that the tree leaves empty in rows 1 to 3, column 40 of rows 2 and 3
+  // and column 39 of row 1, which no carry reaches
   always_ff @(posedge clk_t1) begin
     partial0_t1 <= partial[0];
-    partial1_t1 <= partial[1][39:5];
+    partial1_t1 <= {partial[1][40], partial[1][38:4]};
     partial2_t1 <= partial[2][39:2];
     partial3_t1 <= partial[3][39:6];
     primitive_depth_t1 <= primitive_depth;
@@ -114,7 +115,7 @@ module nzt_evaluator (
   // digits' negations enters here, in free column-0 slots, because it is a
   // constant in most lanes and would leave constant bits in the t1 rows
   assign last_rows[0] = partial0_t1;
-  assign last_rows[1] = {1'b0, partial1_t1, 4'b0, late_negation[0]};
+  assign last_rows[1] = {partial1_t1[35], 1'b0, partial1_t1[34:0], 3'b0, late_negation[0]};
   assign last_rows[2] = {1'b0, partial2_t1, 2'b0};
   assign last_rows[3] = {1'b0, partial3_t1, 5'b0, late_negation[1]};
 
