@@ -98,7 +98,8 @@ tile-abstract: $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib 
 
 $(TILE_ABSTRACT)/nzt_tile_abstract.sdc: $(TILE_FUNC_SDC)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib &: \
     $(TILE_PLACE)/nzt_tile_placed.def $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
@@ -119,7 +120,10 @@ $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABS
 # equivalence of the placed netlist with the RTL, scan held off
 eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
 
-$(TILE_BUILD)/eqcheck/passed: $(TILE_PLACE)/nzt_tile_placed.def $(TILE_RTL)
+$(TILE_BUILD)/eqcheck/inputs.sha: $(TILE_PLACE)/nzt_tile_placed.def FORCE
+	@$(call content_stamp,$@,$(TILE_PLACE)/nzt_tile_placed.v $(TILE_RTL) tools/eqcheck_job.py,$(TILE_LIBS_SS))
+
+$(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/eqcheck/inputs.sha
 	rm -f $@
 	$(TILE_PIN) $(EQ_RUN) --work $(TILE_BUILD)/eqcheck --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
 	  --stages $(TILE_SYNTH)/stages --clock clk --const scan_en=0 --remove-port scan_out \
