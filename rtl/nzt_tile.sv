@@ -29,7 +29,8 @@ module nzt_tile (
   // scan chains are stitched after placement
   assign scan_out = '0;
 
-  // stage clocks
+  // stage clocks; reset opens the control gate so that the valid bits clear
+  // even while stall is high
   logic clk_control;
   logic clk_t0;
   logic clk_t3;
