@@ -68,7 +68,7 @@ $(TILE_BUILD)/floorplan/size.mk: $(TILE_SYNTH)/nzt_tile.v flow/common/block_size
 # floorplan to global placement
 TILE_PLACE := $(TILE_BUILD)/place
 TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) \
-  $(wildcard $(TILE_FLOW_DIR)/*.tcl) $(wildcard flow/common/*.tcl) $(TILE_FUNC_SDC)
+  $(wildcard $(TILE_FLOW_DIR)/*.tcl) $(wildcard flow/common/*.tcl) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
@@ -88,8 +88,12 @@ $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	$(TILE_TIMING_ENV) PLACED_DEF=$@.new PLACED_NETLIST=$(TILE_PLACE)/nzt_tile_placed.v \
 	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl > $(TILE_PLACE)/timing.rpt 2>&1 \
 	  || { tail -40 $(TILE_PLACE)/timing.rpt; exit 1; }
+	$(TILE_TIMING_ENV) SHIFT_SDC=$(abspath $(TILE_SHIFT_SDC)) \
+	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_shift.tcl > $(TILE_PLACE)/timing_shift.rpt 2>&1 \
+	  || { tail -40 $(TILE_PLACE)/timing_shift.rpt; exit 1; }
 	mv $@.new $@
 	grep -A1 -E "^(tns|wns|worst slack)" $(TILE_PLACE)/timing.rpt | head -20
+	grep -E "^worst slack" $(TILE_PLACE)/timing_shift.rpt
 
 # abstract for the top: LEF and one Liberty view a corner, each in its own session
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
