@@ -7,6 +7,7 @@ set ::top_north_margin 8.64
 set ::top_tile_channel 10.0
 set ::top_strip_height 23.76
 set ::top_pin_channel 12.0
+set ::top_back_gap 2.0
 set ::top_core_inset 1.08
 
 # x on the M3, M5 and site grids together, y on rows and M4 tracks
@@ -56,9 +57,10 @@ proc top_plan {} {
   lappend srams raw1 [list $x $sram_y R0]
   set raw1_end [expr {$x + $raw_width}]
 
+  # raw 1 and plane 0 stand back to back, so only a small gap is needed there
   set planes_width [expr {4 * $plane_width + 2 * $gap}]
-  set x [top_snap_x [expr {$array_x + $array_width / 2 - $planes_width / 2}]]
-  if {$x < $raw1_end + $gap} { error "plane macros overlap raw 1 at x $x" }
+  set centred [expr {$array_x + $array_width / 2 - $planes_width / 2}]
+  set x [top_snap_x [expr {max($centred, $raw1_end + $::top_back_gap)}]]
   foreach {name orient} {plane0 MY plane1 R0 plane2 MY plane3 R0} {
     lappend srams $name [list $x $sram_y $orient]
     set x [expr {$orient eq "MY" ? $x + $plane_width + $gap : $x + $plane_width}]

@@ -8,8 +8,10 @@ estimate_parasitics -placement
 puts "worst setup slack [format %.1f [worst_slack -max]] ps"
 puts "worst hold slack [format %.1f [worst_slack -min]] ps"
 puts "total negative slack [format %.1f [total_negative_slack -max]] ps"
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 5 -digits 1
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # broadcast: stage R registers into the tiles
 report_checks -path_delay max -to [get_pins u_tile*/in_planes*] -group_path_count 3 -fields {fanout cap slew} -digits 1

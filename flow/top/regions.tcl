@@ -1,0 +1,29 @@
+# stage I beside the quad pins, G and O beside the pm pins, the apb_pclk side of the
+# APB block in the south-west
+source [file join [file dirname [info script]] geometry.tcl]
+
+set plan [top_plan]
+set block [ord::get_db_block]
+lassign [dict get $plan core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $plan array] array_x0 - array_x1 -
+lassign [dict get $plan strip] - strip_y - sram_y
+lassign [dict get $plan sram_row] - - row_x1 sram_top
+
+proc top_region {block name patterns box} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr count; break }
+    }
+  }
+  if {$count == 0} { error "region $name holds no instance" }
+  puts "region $name: $count instances in $box"
+}
+
+top_region $block stage_i {u_quad_input.*} [list $core_x0 $strip_y $array_x0 $sram_top]
+top_region $block gather {u_gather.* u_output_queue.*} [list $row_x1 $strip_y $core_x1 $sram_top]
+top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} [list $core_x0 $core_y0 $array_x0 $strip_y]
