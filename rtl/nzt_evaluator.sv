@@ -112,7 +112,8 @@ module nzt_evaluator (
   end
 
   // t2: last 4:2 level and carry-propagate adder; the +1 of the lowest
-  // digits' negations enters here, in free column-0 slots, because it is a
+  // digits' negations (bit 1 of x and of y, given a cycle later as
+  // late_negation) enters here, in free column-0 slots, because it is a
   // constant in most lanes and would leave constant bits in the t1 rows
   assign last_rows[0] = partial0_t1;
   assign last_rows[1] = {partial1_t1[35], 1'b0, partial1_t1[34:0], 3'b0, late_negation[0]};
