@@ -328,10 +328,11 @@ two 24-bit gradients by the 15-bit coordinates with radix-4 Booth recoding
 of the coordinate (eight partial products each), reduces the sixteen partial
 products and ``z0`` to two 41-bit rows in a tree of 4:2 compressors, and adds
 the rows with a parallel-prefix adder, after "High Speed Wallace Tree
-Multiplier Using 4:2 Compressors", sections II and III, and "Module
-Generator for Tree Multipliers and Adders", section "Multiplier target
-architecture". With two evaluators each one serves pixels 0 and 1 of a quad
-in one cycle and pixels 2 and 3 in the next.
+Multiplier", sections II and III, and the Module Generator's option notes,
+section "Multiplier target architecture". With two evaluators each one
+serves pixels 0 and 1 of a quad in one cycle and pixels 2 and 3 in the
+next, so the tile's results leave one edge later and the top's delay line
+beside the tiles is one stage longer.
 
 Resets
 ------

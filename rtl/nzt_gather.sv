@@ -19,7 +19,7 @@ module nzt_gather
   output logic [PIXELS-1:0]        ev_evaluated
 );
 
-  localparam int DELAY = 4;
+  localparam int DELAY = (nzt_pkg::EVALUATORS == 2) ? 5 : 4;
 
   logic                             clk_delay;
   logic                             clk_control;
