@@ -22,7 +22,12 @@ output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# no macro and no clock-domain crossing inside the tile
+# no macro and no clock-domain crossing inside the tile; the SRAMs stand beside it in the top's bench
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
 
 [[inserted]]
 hold = { scan_en = 0 }
