@@ -139,6 +139,28 @@ def trace_chains(design, masters, args):
     def loads(net, pin_name):
         return [inst for inst, pin in design["nets"].get(net, []) if pin == pin_name and inst in scan]
 
+    def buffered(net):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            master = masters.get(design["components"].get(inst, {}).get("master"), {})
+            if inst == "PIN" or not design["components"][inst]["master"].startswith("BUF"):
+                continue
+            if master.get("pins", {}).get(pin) == "INPUT":
+                outputs = [name for name, direction in master["pins"].items() if direction == "OUTPUT"]
+                found.append(owner.get((inst, outputs[0])))
+        return found
+
+    def through_buffer(net, target=None):
+        # buffers between a port and its chain end, a few deep at most
+        front = [net]
+        for _ in range(4):
+            front = [after for before in front for after in buffered(before)]
+            if target is not None and target in front:
+                return target
+            if target is None and len(front) == 1 and loads(front[0], args.scan_in_pin):
+                return front[0]
+        return None
+
     chains = []
     seen = set()
     for index in range(args.chains):
@@ -147,6 +169,12 @@ def trace_chains(design, masters, args):
         chain = []
         net = start
         while net is not None and net != end_net:
+            if through_buffer(net, end_net) is not None:
+                net = end_net
+                break
+            if not loads(net, args.scan_in_pin) and through_buffer(net) is not None:
+                net = through_buffer(net)
+                continue
             following = loads(net, args.scan_in_pin)
             if len(following) != 1:
                 chain = None

@@ -133,6 +133,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             odb::dbNet_destroy $old
         }
     }
+    # a buffer at the pin keeps the port load off the last flop, which also drives logic
+    if {[info exists ::env(SCAN_OUT_BUFFER)]} {
+        lassign $::env(SCAN_OUT_BUFFER) cell input output
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "scan_out_buffer_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm $input] connect $previous
+        [$buffer findITerm $output] connect $port_net
+        set core [$block getCoreArea]
+        set width [[$buffer getMaster] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        $buffer setLocation $x [expr {[$core yMax] - [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+        set previous $port_net
+    }
     $bterm connect $previous
     puts "scan_stitch: chain $chain holds [llength $order] flops"
 }

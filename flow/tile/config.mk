@@ -35,6 +35,8 @@ export FLOW_COMMON           = $(PROJECT_ROOT)/flow/common
 export TAPCELL_TCL           = $(TILE_FLOW)/tapcell.tcl
 export PDN_TCL               = $(TILE_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL    = $(TILE_FLOW)/floorplan.tcl
+export PIN_CONSTRAINTS       = $(TILE_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL  = $(PIN_CONSTRAINTS)
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place.tcl
 
 # scan
@@ -51,6 +53,7 @@ export SCAN_CLOCK       = clk
 export SCAN_CHAINS      = 2
 export SCAN_MAX_LENGTH  = 1500
 export SCAN_BAND_UM     = 2.7
+export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L A Y
 export SCAN_REPORT      = $(TILE_BUILD)/flow/scan_chains.txt
 
 # placement
