@@ -23,4 +23,4 @@ report_checks -path_delay max -to [get_ports {quad_ready fill_ready}] -group_pat
 report_checks -path_delay max -to [get_pins u_tile*/stall] -group_path_count 2 -digits 1
 
 report_design_area
-write_def $::env(TOP_DEF)
+if {[info exists ::env(TOP_DEF)]} { write_def $::env(TOP_DEF) }

@@ -49,13 +49,16 @@ synth-top:
 	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/nzt_top_func.sdc \
 	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_CLOCK_GATES="*u_icg*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  SYNTH_KEEP_MODULES= \
-	  $(TOP_PIN) $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	  SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
+	  $(TOP_PIN) $(SYNTH_RUN) > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/cells.txt
+	python3 $(TOP_ROOT)/flow/common/cell_report.py --netlist $(TOP_NETLIST) --top nzt_top \
+	  --log $(TOP_BUILD)/synth/synth.log > $(TOP_BUILD)/synth/modules.txt
 
 # floorplan, macros, grid, taps, scan, pins and placement; every stage keeps its database
 place-top: $(TOP_NETLIST)
+	rm -rf $(TOP_BUILD)/flow $(TOP_PLACED_DEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/nzt_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -64,7 +67,11 @@ place-top: $(TOP_NETLIST)
 	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
 	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/placed_timing.log; exit 1; }
-	grep -A3 "^worst" $(TOP_REPORTS)/placed_timing.log
+	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) \
+	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_shift.sdc \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing_shift.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/placed_timing_shift.log; exit 1; }
+	grep -H "^worst\|^total" $(TOP_REPORTS)/placed_timing.log $(TOP_REPORTS)/placed_timing_shift.log
 	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture
 
 top-picture:
