@@ -313,7 +313,8 @@ def main():
         checks.item(f"supply_{supply}", connected and pin is not None and pin["use"] == use and pin["layers"]
                     and all(layer == args.top_layer for layer in pin["layers"])
                     and {"M1", args.top_layer} <= (net["layers"] if net else set()),
-                    f"every cell joined, pin on {sorted(set(pin['layers'])) if pin else 'none'}, "
+                    f"cells joined {'by' if connected else 'without'} ( * {supply} ), "
+                    f"pin on {sorted(set(pin['layers'])) if pin else 'none'}, "
                     f"grid on {sorted(net['layers']) if net else 'none'}")
 
     # scan chains

@@ -138,21 +138,36 @@ $(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/eqcheck/inputs.sha
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	signoff run signoff/nzt_tile.toml --early $<
 
-# floorplan and scan targets; the check must also fail on a pin moved south and on a cut chain
+# floorplan and scan targets; the check must also fail on each kind of bad input below
 TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side north \
   --utilization 0.58 --band 0.05 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
   $(addprefix --lef ,$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
   --dont-use 'DFFHQx4*' 'DFFLQ*' 'DFFHQNx[23]*' 'DHL*' 'DLL*' 'DFF*_SL' 'SDF*_SL' 'ICG*_SL' \
-  --timing $(TILE_PLACE)/timing.rpt --flow-log $(TILE_PLACE)/flow.log
+  --flow-log $(TILE_PLACE)/flow.log
+TILE_BAD := $(TILE_BUILD)/check
 
 check-tile: $(TILE_PLACE)/nzt_tile_placed.def
-	$(TILE_CHECK) --def $<
-	mkdir -p $(TILE_BUILD)/check
-	sed '/^    - in_valid + NET/,/PLACED/ s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 42 ) S/' $< \
-	  > $(TILE_BUILD)/check/south_pin.def
-	! $(TILE_CHECK) --def $(TILE_BUILD)/check/south_pin.def > $(TILE_BUILD)/check/south_pin.log
-	grep "FAIL  pin_side" $(TILE_BUILD)/check/south_pin.log
-	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BUILD)/check/cut_chain.def
-	! $(TILE_CHECK) --def $(TILE_BUILD)/check/cut_chain.def > $(TILE_BUILD)/check/cut_chain.log
-	grep "FAIL  chains" $(TILE_BUILD)/check/cut_chain.log
+	$(TILE_CHECK) --def $< --timing $(TILE_PLACE)/timing.rpt
+	mkdir -p $(TILE_BAD)
+	sed '/^    - in_valid + NET/,/PLACED/ s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 42 ) S/' $< > $(TILE_BAD)/south_pin.def
+	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BAD)/cut_chain.def
+	sed 's/ ( \* VDD )//' $< > $(TILE_BAD)/no_supply.def
+	sed '0,/ SDFHx1_ASAP7_75t_L + PLACED/ s/ SDFHx1_ASAP7_75t_L + PLACED/ DFFHQx4_ASAP7_75t_L + PLACED/' $< > $(TILE_BAD)/barred_cell.def
+	grep -v '^set_output_delay' $(TILE_FUNC_SDC) > $(TILE_BAD)/unconstrained.sdc
+	{ cat $(TILE_FUNC_SDC); echo 'set_load 5 [get_ports no_such_port]'; } > $(TILE_BAD)/unmatched.sdc
+	for name in unconstrained unmatched; do \
+	  $(TILE_TIMING_ENV) FUNC_SDC=$(TILE_BAD)/$$name.sdc PLACED_DEF=$(TILE_BAD)/$$name.def \
+	    PLACED_NETLIST=$(TILE_BAD)/$$name.v $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl \
+	    > $(TILE_BAD)/$$name.rpt 2>&1 || exit 1; \
+	done
+	for case in south_pin:pin_side cut_chain:chains no_supply:supply_VDD barred_cell:cells; do \
+	  name=$${case%%:*}; \
+	  ! $(TILE_CHECK) --def $(TILE_BAD)/$$name.def --timing $(TILE_PLACE)/timing.rpt > $(TILE_BAD)/$$name.log || exit 1; \
+	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
+	done
+	for case in unconstrained:constrained unmatched:sdc_matches; do \
+	  name=$${case%%:*}; \
+	  ! $(TILE_CHECK) --def $< --timing $(TILE_BAD)/$$name.rpt > $(TILE_BAD)/$$name.log || exit 1; \
+	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
+	done
