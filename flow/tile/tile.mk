@@ -25,12 +25,12 @@ TILE_LIBS_SS := $(call asap7_libs,SS)
 TILE_LIBS_TT := $(call asap7_libs,TT)
 TILE_LIBS_FF := $(call asap7_libs,FF)
 
-# flops without a scan twin, SLVT sequential cells, latches, the scan flops themselves
-# (the swap brings them in) and the platform's own list
+# flops without a scan twin, SLVT flops, latches, the scan flops themselves (the swap
+# brings them in) and the platform's own list
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* \
-                 DFFLQN* DHL* DLL* *_ASAP7_75t_SL
-TILE_DONT_USE_SYNTH := $(filter-out ICG* *_ASAP7_75t_SL,$(TILE_DONT_USE)) DFF*_SL ICG*_SL SDF*_SL \
-                 DHL*_SL DLL*_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+                 DFFLQN* DHL* DLL* DFF*_ASAP7_75t_SL
+TILE_DONT_USE_SYNTH := $(filter-out ICG*,$(TILE_DONT_USE)) ICG*_SL ICGx2* ICGx3* ICGx4* ICGx5* \
+                 ICGx6* ICGx8*
 TILE_CLOCK_GATES := *u_icg*
 
 # content stamps: the file changes only when what it lists does, so make follows content
