@@ -72,13 +72,14 @@ TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
-TILE_TIMING_ENV = TIMING_LIBS="$(TILE_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) \
+TILE_STAGES := T0 t0_* T1 *_t1* T2 *_t2* T3 out_*
+TILE_TIMING_ENV = TIMING_LIBS="$(TILE_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) STAGE_REGISTERS="$(TILE_STAGES)" \
   PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb FUNC_SDC=$(abspath $(TILE_FUNC_SDC))
 
 place-tile: $(TILE_PLACE)/nzt_tile_placed.def
 
 $(TILE_PLACE)/inputs.sha: $(TILE_PLACE_INPUTS) FORCE
-	@$(call content_stamp,$@,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE))
+	@$(call content_stamp,$@,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE) $(TILE_STAGES))
 
 $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	rm -rf $(TILE_BUILD)/flow $(TILE_PLACE)/*.def $(TILE_PLACE)/*.v
@@ -94,6 +95,7 @@ $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	mv $@.new $@
 	grep -A1 -E "^(tns|wns|worst slack)" $(TILE_PLACE)/timing.rpt | head -20
 	grep -E "^worst slack" $(TILE_PLACE)/timing_shift.rpt
+	grep -A6 "^stage " $(TILE_PLACE)/timing.rpt | grep -E "^stage|MET|VIOLATED"
 
 # abstract for the top: LEF and one Liberty view a corner, each in its own session
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
