@@ -34,12 +34,14 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW_DIR)pdn.tcl
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+# pins follow a first placement, and the chains follow both, ahead of the second
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks
 export PLACE_DENSITY       = 0.55
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)wire_rc.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 

@@ -1,5 +1,5 @@
-# stage I beside the quad pins, the arbiter, G and O beside the pm pins, the
-# apb_pclk side of the APB block in the south-west
+# stage I beside the quad pins, the arbiter, G, O and the event counters beside
+# the pm pins, the apb_pclk side of the APB block in the south-west
 source [file join [file dirname [info script]] geometry.tcl]
 
 set plan [top_plan]
@@ -30,5 +30,6 @@ set arbiter_x0 [expr {$array_x0 + 0.25 * ($array_x1 - $array_x0)}]
 set arbiter_x1 [expr {$array_x0 + 0.45 * ($array_x1 - $array_x0)}]
 top_region $block arbiter {u_arbiter.*} [list $arbiter_x0 $strip_y $arbiter_x1 $sram_y]
 
-top_region $block gather {u_gather.* u_output_queue.*} [list $row_x1 $strip_y $core_x1 $sram_top]
+# the event counters and their request synchronizer sit with G and O, whose events they count
+top_region $block gather {u_gather.* u_output_queue.* u_apb_regs.u_reg_file.* u_apb_regs.u_req_sync.*} [list $row_x1 $strip_y $core_x1 $sram_top]
 top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} [list $core_x0 $core_y0 $array_x0 $strip_y]

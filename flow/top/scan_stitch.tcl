@@ -68,6 +68,17 @@ foreach row [lsort -integer [dict keys $bands]] {
 }
 if {[llength $order] > $::env(SCAN_MAX_LENGTH)} { error "apb_pclk chain holds [llength $order] flops" }
 
+# the flop nearest scan_out[3] closes the chain
+set box [[$block findBTerm "scan_out\[3\]"] getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set distances [lmap inst $order {
+  lassign [top_center $inst] x y
+  expr {abs($x - $pin_x) + abs($y - $pin_y)}
+}]
+set last [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+
 set previous [[$block findBTerm "scan_in\[3\]"] getNet]
 if {$previous eq "NULL"} {
   set previous [odb::dbNet_create $block "scan_in\[3\]"]
