@@ -82,7 +82,7 @@ top-picture:
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 
 early-top:
-	cd $(TOP_ROOT) && signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
+	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 check-top:
 	cd $(TOP_ROOT) && python3 scripts/top_check_floorplan.py --def $(TOP_PLACED_DEF) --lef $(TOP_TILE_LEF) \
