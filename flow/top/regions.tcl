@@ -33,3 +33,13 @@ top_region $block arbiter {u_arbiter.*} [list $arbiter_x0 $strip_y $arbiter_x1 $
 # the event counters and their request synchronizer sit with G and O, whose events they count
 top_region $block gather {u_gather.* u_output_queue.* u_apb_regs.u_reg_file.* u_apb_regs.u_req_sync.*} [list $row_x1 $strip_y $core_x1 $sram_top]
 top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} [list $core_x0 $core_y0 $array_x0 $strip_y]
+
+# the row-1 tile pins take their wires from M7 through the channel between the
+# tile rows, so the placer keeps logic out of it and leaves it to repair buffers
+set tiles [dict get $plan tiles]
+lassign [dict get $tiles 4] - row1_y -
+lassign [dict get $tiles 0] - row0_y -
+lassign [dict get $plan tile] - tile_height
+set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $array_x0] \
+  [ord::microns_to_dbu [expr {$row1_y + $tile_height}]] [ord::microns_to_dbu $array_x1] [ord::microns_to_dbu $row0_y]]
+$channel setSoft

@@ -33,7 +33,7 @@ TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* 
                  DFFLQN* DHL* DLL* DFF*_SL ICG*_SL *_ASAP7_75t_R
 TOP_DONT_USE_SYNTH = $(filter-out ICG*,$(TOP_DONT_USE)) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-synth-top place-top: THREADS = $(TOP_THREADS)
+synth-top place-top route-trial-top: THREADS = $(TOP_THREADS)
 
 TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                  TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
@@ -41,7 +41,7 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-top place-top early-top check-top top-tile-stub top-picture
+.PHONY: synth-top place-top early-top check-top route-trial-top top-tile-stub top-picture
 
 synth-top:
 	mkdir -p $(TOP_BUILD)/synth
@@ -80,6 +80,13 @@ top-picture:
 	  TOP_IMAGE=$(TOP_BUILD)/nzt_top_placed.png \
 	  $(TOP_PIN) openroad -no_init -exit $(TOP_ROOT)/flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+# congestion of a first global route, ahead of the tree
+route-trial-top:
+	cd $(TOP_BUILD) && TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/route_trial.tcl > $(TOP_REPORTS)/route_trial.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/route_trial.log; exit 1; }
+	grep -A12 "Final congestion report" $(TOP_REPORTS)/route_trial.log
 
 early-top:
 	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
