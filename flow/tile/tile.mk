@@ -144,7 +144,7 @@ early-tile: $(TILE_PLACE)/nzt_tile_placed.def
 TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side north \
   --utilization 0.58 --band 0.05 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
   $(addprefix --lef ,$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef) \
+    $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef) \
   --dont-use 'DFFHQx4*' 'DFFLQ*' 'DFFHQNx[23]*' 'DHL*' 'DLL*' 'DFF*_SL' 'SDF*_SL' 'ICG*_SL' \
   --flow-log $(TILE_PLACE)/flow.log
 TILE_BAD := $(TILE_BUILD)/check
@@ -156,6 +156,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BAD)/cut_chain.def
 	sed 's/ ( \* VDD )//' $< > $(TILE_BAD)/no_supply.def
 	sed '0,/ SDFHx1_ASAP7_75t_L + PLACED/ s/ SDFHx1_ASAP7_75t_L + PLACED/ DFFHQx4_ASAP7_75t_L + PLACED/' $< > $(TILE_BAD)/barred_cell.def
+	sed '0,/ BUFx2_ASAP7_75t_L + PLACED/ s/ BUFx2_ASAP7_75t_L + PLACED/ fakeram_256x128 + PLACED/' $< > $(TILE_BAD)/macro.def
 	grep -v '^set_output_delay' $(TILE_FUNC_SDC) > $(TILE_BAD)/unconstrained.sdc
 	{ cat $(TILE_FUNC_SDC); echo 'set_load 5 [get_ports no_such_port]'; } > $(TILE_BAD)/unmatched.sdc
 	for name in unconstrained unmatched; do \
@@ -163,7 +164,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	    PLACED_NETLIST=$(TILE_BAD)/$$name.v $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_place.tcl \
 	    > $(TILE_BAD)/$$name.rpt 2>&1 || exit 1; \
 	done
-	for case in south_pin:pin_side cut_chain:chains no_supply:supply_VDD barred_cell:cells; do \
+	for case in south_pin:pin_side cut_chain:chains no_supply:supply_VDD barred_cell:cells macro:macros; do \
 	  name=$${case%%:*}; \
 	  ! $(TILE_CHECK) --def $(TILE_BAD)/$$name.def --timing $(TILE_PLACE)/timing.rpt > $(TILE_BAD)/$$name.log || exit 1; \
 	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
