@@ -1,10 +1,9 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 set plan [top_plan]
-lassign [dict get $plan die] - - die_width die_height
+lassign [dict get $plan die] - - die_width -
 lassign [dict get $plan strip] - strip_y - -
 lassign [dict get $plan sram_row] row_x - - sram_top
-lassign [dict get $plan array] - - array_east -
 
 # quad port on the west, level with the strip and the SRAM row
 set_io_pin_constraint -pin_names [get_ports {quad_*}] -region left:${strip_y}-${sram_top}
