@@ -21,3 +21,4 @@ EQ_RUN         = python3 $(abspath tools/eqcheck_job.py) --eqcheck $(EQ_EXE) --r
 
 # simulation
 SIM_EXE       ?= poppy
+SIM_RUN        = $(SIM_EXE) sim --seed 1
