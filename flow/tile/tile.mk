@@ -37,7 +37,7 @@ TILE_CLOCK_GATES := *u_icg*
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth-tile place-tile tile-abstract eqcheck-tile early-tile check-tile FORCE
+.PHONY: synth-tile place-tile tile-abstract eqcheck-tile early-tile check-tile flush-tile FORCE
 FORCE:
 
 # synthesis
@@ -135,6 +135,27 @@ $(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/eqcheck/inputs.sha
 	  --stages $(TILE_SYNTH)/stages --clock clk --const scan_en=0 --remove-port scan_out \
 	  $(addprefix --lib ,$(TILE_LIBS_SS)) $(TILE_RTL)
 	touch $@
+
+# scan flush of the placed netlist: a pattern shifted through each chain must come out
+# after as many clocks as the chain has flops, inverted where that count is odd. The
+# kit's RVT models are renamed for LVT and SLVT, and a 50 ps clock-to-QN delay keeps the
+# flops behind clock gates from racing those on the bare clock in a zero-delay run.
+TILE_FLUSH := $(TILE_BUILD)/flush
+ASAP7_MODELS := $(addprefix $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_,INVBUF_RVT_TT_201020.v \
+  AO_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+flush-tile: $(TILE_PLACE)/nzt_tile_placed.def flow/tile/scan_flush_tb.sv
+	mkdir -p $(TILE_FLUSH)
+	for vt in L SL; do \
+	  cat $(ASAP7_MODELS) | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	    -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #(0.05) (QN, int_fwire_IQN);/' > $(TILE_FLUSH)/cells_$$vt.v; \
+	done
+	grep -v '^ TAPCELL_ASAP7_75t_L .*();$$' $(TILE_PLACE)/nzt_tile_placed.v > $(TILE_FLUSH)/nzt_tile_placed.v
+	$(TILE_PIN) $(SIM_RUN) $(TILE_FLUSH)/cells_L.v $(TILE_FLUSH)/cells_SL.v $(TILE_FLUSH)/nzt_tile_placed.v \
+	  flow/tile/scan_flush_tb.sv --top scan_flush_tb \
+	  $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' \
+	    $(TILE_BUILD)/flow/scan_chains.txt) > $(TILE_FLUSH)/flush.log 2>&1 || { tail -20 $(TILE_FLUSH)/flush.log; exit 1; }
+	tail -1 $(TILE_FLUSH)/flush.log
 
 # sign-off before routing, on the placed DEF
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
