@@ -16,7 +16,8 @@ PNR_RUN        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 EQ_EXE        ?= eqcheck
 REF_EXE       ?= gatesyn
 EQ_WALL_S     ?= 3600
-EQ_RUN         = python3 $(abspath tools/eqcheck_job.py) --eqcheck $(EQ_EXE) --ref-tool $(REF_EXE) \
+EQ_SCRIPT     := tools/eqcheck_job.py
+EQ_RUN         = python3 $(abspath $(EQ_SCRIPT)) --eqcheck $(EQ_EXE) --ref-tool $(REF_EXE) \
                  --threads $(THREADS) --wall $(EQ_WALL_S)
 
 # simulation
