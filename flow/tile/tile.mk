@@ -124,14 +124,14 @@ $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABS
 	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL, scan held off
-eqcheck-tile: $(TILE_BUILD)/eqcheck/passed
+eqcheck-tile: $(TILE_BUILD)/equivalence/passed
 
-$(TILE_BUILD)/eqcheck/inputs.sha: $(TILE_PLACE)/nzt_tile_placed.def FORCE
-	@$(call content_stamp,$@,$(TILE_PLACE)/nzt_tile_placed.v $(TILE_RTL) tools/eqcheck_job.py,$(TILE_LIBS_SS))
+$(TILE_BUILD)/equivalence/inputs.sha: $(TILE_PLACE)/nzt_tile_placed.def FORCE
+	@$(call content_stamp,$@,$(TILE_PLACE)/nzt_tile_placed.v $(TILE_RTL) $(EQ_SCRIPT),$(TILE_LIBS_SS))
 
-$(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/eqcheck/inputs.sha
+$(TILE_BUILD)/equivalence/passed: $(TILE_BUILD)/equivalence/inputs.sha
 	rm -f $@
-	$(TILE_PIN) $(EQ_RUN) --work $(TILE_BUILD)/eqcheck --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
+	$(TILE_PIN) $(EQ_RUN) --work $(TILE_BUILD)/equivalence --top nzt_tile --netlist $(TILE_PLACE)/nzt_tile_placed.v \
 	  --stages $(TILE_SYNTH)/stages --clock clk --const scan_en=0 --remove-port scan_out \
 	  $(addprefix --lib ,$(TILE_LIBS_SS)) $(TILE_RTL)
 	touch $@
