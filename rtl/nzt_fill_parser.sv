@@ -65,9 +65,10 @@ module nzt_fill_parser
   end
 
   // stage I
+  // reset opens this gate, so a beat frozen in stage I is dropped at the first reset edge
   nzt_clock_gate u_gate_control (
     .clk         (clk),
-    .enable      (~stall),
+    .enable      (~stall | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (clk_control)
   );
@@ -122,7 +123,7 @@ module nzt_fill_parser
   end
 
   // data beats write as they leave stage I
-  assign write_enable = ~stall & stage_beat & ~stage_header_q & ~packet_bad_q;
+  assign write_enable = rst_core_n & ~stall & stage_beat & ~stage_header_q & ~packet_bad_q;
 
   assign plane_write[0] = write_enable & ~stage_kind_q & (stage_beat_q == 2'd0);
   assign plane_write[1] = write_enable & ~stage_kind_q & (stage_beat_q == 2'd0);

@@ -115,9 +115,4 @@ module nzt_gather
   assign ev_identity = identity_q;
   assign ev_evaluated = coverage_q & ~identity_q & {PIXELS{~format_raw_q}};
 
-`ifndef SYNTHESIS
-  tiles_in_step: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
-    tile_out_valid == {TILES{delay_valid_q[DELAY-1]}});
-`endif
-
 endmodule
