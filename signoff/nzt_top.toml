@@ -63,3 +63,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops become scan flops and are stitched after placement; the tile chains pass through the tiles"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "quad_data[919]"]
+reason = "APB decoding ignores the byte offset in address bits 1:0, and quad bit 919 is reserved and ignored"
