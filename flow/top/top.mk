@@ -41,7 +41,7 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-top place-top early-top check-top route-trial-top top-tile-stub top-picture
+.PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top top-tile-stub top-picture
 
 synth-top:
 	mkdir -p $(TOP_BUILD)/synth
@@ -91,9 +91,15 @@ route-trial-top:
 early-top:
 	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
+TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
+  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
+
 check-top:
-	cd $(TOP_ROOT) && python3 scripts/top_check_floorplan.py --def $(TOP_PLACED_DEF) --lef $(TOP_TILE_LEF) \
-	  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
+	$(TOP_CHECK) --def $(TOP_PLACED_DEF)
+
+# the check must fail on each planted fault
+check-top-faults:
+	python3 $(TOP_ROOT)/scripts/top_check_faults.py --def $(TOP_PLACED_DEF) --work $(TOP_BUILD)/check -- $(TOP_CHECK)
 
 # stand-in tile views for trying the flow before the tile's abstract exists
 top-tile-stub:
