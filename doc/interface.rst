@@ -78,7 +78,9 @@ counters hold while ``COUNT_EN`` is 0.
 An access to any other offset completes with ``apb_pslverr`` = 1, reads
 zero and writes nothing. An access to a ``clk``-domain register while that
 domain is in reset completes with ``apb_pslverr`` = 1, reads zero and writes
-nothing.
+nothing. Once the ``clk`` domain has been in reset for three ``apb_pclk``
+cycles, such an access completes after exactly one wait state, without a
+request to the ``clk`` domain.
 
 Where requests meet
 -------------------
