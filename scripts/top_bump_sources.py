@@ -37,21 +37,27 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="pad width, um")
     parser.add_argument("--points", type=int, default=3, help="points along a strap under a pad")
     parser.add_argument("--unit", type=int, default=1000)
+    parser.add_argument("--vsrc", help="also write NET.vsrc files (x, y, size, volts) into this folder")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply for the VDD sources")
     args = parser.parse_args()
 
     with open(args.def_file) as text:
         die = next(line for line in text if line.startswith("DIEAREA"))
     x0, y0, x1, y1 = [int(v) / args.unit for v in re.findall(r"-?\d+", die)]
 
-    # VDD bumps on the pitch, VSS bumps between them in both directions
-    offsets = {"VDD": args.pitch / 2, "VSS": args.pitch}
+    # each rail's bumps on the pitch, VSS half a pitch from VDD in x and y, and
+    # the field centred on the die so that both rails have as many bumps
     half = args.pad / 2
+    margins = []
+    for low, high in ((x0, x1), (y0, y1)):
+        count = int((high - low - args.pad - args.pitch / 2) // args.pitch) + 1
+        margins.append(low + (high - low - (count - 1) * args.pitch - args.pitch / 2) / 2)
     for net, shapes in sorted(straps(args.def_file, "M9").items()):
         points = []
-        start = offsets[net]
+        shift = args.pitch / 2 if net == "VSS" else 0.0
         bumps = [(bx, by)
-                 for bx in frange(x0 + start, x1 - half, args.pitch)
-                 for by in frange(y0 + start, y1 - half, args.pitch)]
+                 for bx in frange(margins[0] + shift, x1 - half, args.pitch)
+                 for by in frange(margins[1] + shift, y1 - half, args.pitch)]
         for bx, by in bumps:
             for sx0, sy0, sx1, sy1 in shapes:
                 x = sx0 / args.unit
@@ -61,6 +67,10 @@ def main():
                     y = by - half + args.pad * (k + 0.5) / args.points
                     if sy0 / args.unit <= y <= sy1 / args.unit:
                         points.append((x, round(y, 3)))
+        if args.vsrc:
+            volts = args.volts if net == "VDD" else 0.0
+            with open(f"{args.vsrc}/{net}.vsrc", "w") as out:
+                out.writelines(f"{x:.3f}, {y:.3f}, 1.6, {volts}\n" for x, y in points)
         body = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{net} = [{body}]")
         print(f"# {net}: {len(bumps)} bumps, {len(points)} points")

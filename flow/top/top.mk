@@ -33,7 +33,7 @@ TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* 
                  DFFLQN* DHL* DLL* DFF*_SL ICG*_SL *_ASAP7_75t_R
 TOP_DONT_USE_SYNTH = $(filter-out ICG*,$(TOP_DONT_USE)) ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
-synth-top place-top route-trial-top: THREADS = $(TOP_THREADS)
+synth-top place-top route-trial-top ir-estimate-top: THREADS = $(TOP_THREADS)
 
 TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                  TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
@@ -41,7 +41,7 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top top-tile-stub top-picture
+.PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top ir-estimate-top top-tile-stub top-picture
 
 synth-top:
 	mkdir -p $(TOP_BUILD)/synth
@@ -80,6 +80,20 @@ top-picture:
 	  TOP_IMAGE=$(TOP_BUILD)/nzt_top_placed.png \
 	  $(TOP_PIN) openroad -no_init -exit $(TOP_ROOT)/flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+# static drop at TT from the bump points; a tile counts at its share of the
+# tile array's planned 150 mW until its own power run gives one
+TOP_TILE_MW ?= 18.75
+ir-estimate-top:
+	mkdir -p $(TOP_BUILD)/ir
+	python3 $(TOP_ROOT)/scripts/top_bump_sources.py $(TOP_PLACED_DEF) --vsrc $(TOP_BUILD)/ir > $(TOP_BUILD)/ir/sources.toml
+	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) TOP_VSRC=$(TOP_BUILD)/ir TOP_VOLTS=0.7 \
+	  TOP_LIBS="$(call top_cell_libs,TT) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(dir $(TOP_TILE_LIB))nzt_tile_typ.lib" \
+	  TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  TOP_MACRO_MW="nzt_tile $(TOP_TILE_MW) fakeram7_256x256 4.5 fakeram_256x128 2.5" \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/ir_estimate.tcl > $(TOP_BUILD)/ir/ir_estimate.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/ir/ir_estimate.log; exit 1; }
+	grep -E "^Total +[0-9]|Worstcase IR|Percentage" $(TOP_BUILD)/ir/ir_estimate.log
 
 # congestion of a first global route, ahead of the tree
 route-trial-top:
