@@ -10,7 +10,7 @@ export WORK_HOME       = $(TILE_BUILD)/flow
 # netlist from synthesis at the slow corner
 export SYNTH_NETLIST_FILES = $(TILE_BUILD)/synth/nzt_tile.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/nzt_tile_func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/nzt_tile_flow.sdc
 export ASAP7_USE_VT        = LVT SLVT
 export CORNER              = WC
 
@@ -62,3 +62,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # placement
 export PLACE_DENSITY       = 0.64
 export SKIP_REPORT_METRICS = 1
+
+# two corners from here on: setup at SS, hold at FF
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+
+# flow constraints leave scan_en free, so that shift paths get hold repair
+export TILE_FUNC_SDC   = $(PROJECT_ROOT)/constraints/nzt_tile_func.sdc
+export TILE_FLOW_SDC   = $(SDC_FILE)
+
+# stages after placement, kept apart so that their changes leave the placement standing
+include $(TILE_FLOW)/route.mk

@@ -11,6 +11,7 @@ TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
             rtl/nzt_prefix_adder.sv rtl/nzt_round_clamp.sv rtl/nzt_evaluator.sv rtl/nzt_tile.sv
 TILE_FUNC_SDC  := constraints/nzt_tile_func.sdc
 TILE_SHIFT_SDC := constraints/nzt_tile_shift.sdc
+TILE_FLOW_SDC  := constraints/nzt_tile_flow.sdc
 
 # libraries: LVT first, so that flops and clock buffers are LVT, then SLVT for speed
 ASAP7_DIR      := $(FLOW_HOME)/platforms/asap7
@@ -67,8 +68,10 @@ $(TILE_BUILD)/floorplan/size.mk: $(TILE_SYNTH)/nzt_tile.v flow/common/block_size
 
 # floorplan to global placement
 TILE_PLACE := $(TILE_BUILD)/place
+TILE_AFTER_PLACE := $(addprefix $(TILE_FLOW_DIR)/,cts.tcl cts_repair.tcl report_routed.tcl abstract.tcl final.tcl)
 TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) \
-  $(wildcard $(TILE_FLOW_DIR)/*.tcl) $(wildcard flow/common/*.tcl) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
+  $(filter-out $(TILE_AFTER_PLACE),$(wildcard $(TILE_FLOW_DIR)/*.tcl)) $(wildcard flow/common/*.tcl) \
+  $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_FLOW_SDC)
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
@@ -97,10 +100,19 @@ $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	grep -E "^worst slack" $(TILE_PLACE)/timing_shift.rpt
 	grep -A6 "^stage " $(TILE_PLACE)/timing.rpt | grep -E "^stage|MET|VIOLATED"
 
-# abstract for the top: LEF and one Liberty view a corner, each in its own session
+# abstract for the top: LEF and one Liberty view a corner, each in its own session. The
+# routed database is used once route-tile has built it, the placed one before that.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_ROUTED_DB := $(TILE_BUILD)/final/nzt_tile.odb
+TILE_ABSTRACT_FROM := $(if $(wildcard $(TILE_ROUTED_DB)),routed,placed)
+TILE_ABSTRACT_DB := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_ROUTED_DB),$(TILE_RESULTS)/3_3_place_gp.odb)
+TILE_ABSTRACT_INPUT := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_ROUTED_DB),$(TILE_PLACE)/nzt_tile_placed.def)
+TILE_ABSTRACT_ENV = ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
+  ABSTRACT_DB=$(TILE_ABSTRACT_DB) PLATFORM_DIR=$(ASAP7_DIR)
+
 tile-abstract: $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib \
                $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib
+	@echo "tile-abstract: views of the $(TILE_ABSTRACT_FROM) tile, $(TILE_ABSTRACT_DB)"
 
 $(TILE_ABSTRACT)/nzt_tile_abstract.sdc: $(TILE_FUNC_SDC)
 	mkdir -p $(@D)
@@ -108,18 +120,16 @@ $(TILE_ABSTRACT)/nzt_tile_abstract.sdc: $(TILE_FUNC_SDC)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib &: \
-    $(TILE_PLACE)/nzt_tile_placed.def $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
+    $(TILE_ABSTRACT_INPUT) $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
 	ABSTRACT_LIBS="$(TILE_LIBS_SS)" ABSTRACT_CORNER=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/nzt_tile_slow.lib \
-	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
-	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
+	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT_ENV) \
 	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/slow.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/slow.log; exit 1; }
 
 $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABSTRACT)/nzt_tile_%.lib: \
-    $(TILE_PLACE)/nzt_tile_placed.def $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
+    $(TILE_ABSTRACT_INPUT) $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
 	ABSTRACT_LIBS="$(if $(filter typ,$*),$(TILE_LIBS_TT),$(TILE_LIBS_FF))" ABSTRACT_CORNER=$* \
-	ABSTRACT_LIB=$@ ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc \
-	PLATFORM_DIR=$(ASAP7_DIR) PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb \
+	ABSTRACT_LIB=$@ $(TILE_ABSTRACT_ENV) \
 	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/$*.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
 
@@ -194,4 +204,38 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	  name=$${case%%:*}; \
 	  ! $(TILE_CHECK) --def $< --timing $(TILE_BAD)/$$name.rpt > $(TILE_BAD)/$$name.log || exit 1; \
 	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
+	done
+
+# clock tree to GDS on the placed database, on eight cores
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_ROUTE_INPUTS := $(TILE_PLACE)/nzt_tile_placed.def $(TILE_FLOW_DIR)/route.mk $(TILE_FLOW_DIR)/cts.tcl \
+  $(TILE_FLOW_DIR)/cts_repair.tcl
+TILE_ORFS_FROM_PLACE = $(TILE_ORFS) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
+  -o $(TILE_RESULTS)/3_3_place_gp.odb
+TILE_ROUTED_ENV = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DB=$(TILE_ROUTED_DB)
+
+.PHONY: route-tile report-routed-tile
+route-tile: $(TILE_FINAL)/nzt_tile.def
+	$(MAKE) --no-print-directory report-routed-tile
+
+$(TILE_FINAL)/nzt_tile.def: THREADS = 8
+$(TILE_FINAL)/nzt_tile.def: TILE_CPUS = 0-7
+$(TILE_FINAL)/nzt_tile.def: $(TILE_ROUTE_INPUTS)
+	rm -rf $(TILE_FINAL) $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* \
+	  $(TILE_RESULTS)/[456]_* $(TILE_BUILD)/flow/logs/asap7/nzt_tile/base/[3456]_[4-9]*
+	mkdir -p $(TILE_FINAL)
+	$(TILE_PIN) $(TILE_ORFS_FROM_PLACE) finish > $(TILE_FINAL)/flow.log 2>&1 || { tail -40 $(TILE_FINAL)/flow.log; exit 1; }
+	for kind in odb gds v sdc; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_FINAL)/nzt_tile.$$kind; done
+	cp $(TILE_RESULTS)/6_final.def $@
+
+# routed timing, func at SS, TT and FF and shift at SS and FF, one session each
+report-routed-tile:
+	for run in func:slow:SS func:typ:TT func:fast:FF shift:slow:SS shift:fast:FF; do \
+	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); libs=$${run##*:}; \
+	  sdc=$(TILE_FUNC_SDC); [ $$mode = shift ] && sdc=$(TILE_SHIFT_SDC); \
+	  $(TILE_ROUTED_ENV) MODE_SDC=$(abspath $$sdc) TIMING_LIBS="$(TILE_LIBS_SS)" \
+	    TIMING_LIBS="$$(case $$libs in SS) echo '$(TILE_LIBS_SS)';; TT) echo '$(TILE_LIBS_TT)';; FF) echo '$(TILE_LIBS_FF)';; esac)" \
+	    $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_routed.tcl > $(TILE_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
+	    || { tail -20 $(TILE_FINAL)/timing_$${mode}_$$corner.rpt; exit 1; }; \
+	  echo "$$mode $$corner:"; grep -E "^(tns|wns|worst slack|clock sinks)" $(TILE_FINAL)/timing_$${mode}_$$corner.rpt; \
 	done
