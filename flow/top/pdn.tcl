@@ -13,7 +13,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
 
 # the default via array breaks the M8 to M9 cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -21,10 +21,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # tiles: their M6 straps reach the M9 mesh through stacked vias; the stacks are
 # kept narrow because M7 over the tiles carries the row-1 inputs
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells nzt_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tile -layers {M6 M9} -max_columns 4
+add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2
 
 # SRAMs: M5 straps over their M4 pins, joined to the M8 mesh
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2
