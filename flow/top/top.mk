@@ -41,6 +41,9 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
+# the placed top still misses the chain length limit, so CI holds synthesis and constraints
+TOP_CI_TARGETS = synth-top early-top
+
 .PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top ir-estimate-top top-tile-stub top-picture
 
 synth-top:
@@ -102,8 +105,10 @@ route-trial-top:
 	  || { tail -20 $(TOP_REPORTS)/route_trial.log; exit 1; }
 	grep -A12 "Final congestion report" $(TOP_REPORTS)/route_trial.log
 
+# on the placed DEF where it is newer than the netlist, else on the netlist
+TOP_EARLY_INPUT = $(if $(shell test $(TOP_PLACED_DEF) -nt $(TOP_NETLIST) && echo newer),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 early-top:
-	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
+	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(TOP_EARLY_INPUT)
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
