@@ -4,7 +4,7 @@ foreach lib $::env(TIMING_LIBS) {
 }
 read_db $::env(ROUTED_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # budgets from the mean arrival of the tree, as sign-off reads them
 set ::clock_tree_built 1
@@ -18,17 +18,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
-# insertion and skew at the flops
-set latencies {}
-foreach pin [all_registers -clock_pins] {
-    with_output_to_variable text {report_arrival -digits 3 $pin}
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        lappend latencies [expr {($early + $late) / 2.0}]
-    }
+# insertion and skew at the flops, by the same measure as the port budgets
+dict for {corner pins} [::clock_arrival::sinks clk] {
+    set latencies [lsort -real [dict values $pins]]
+    puts [format "clock sinks %d, insertion min %.1f mean %.1f max %.1f, spread %.1f" [llength $latencies] \
+        [lindex $latencies 0] [::clock_arrival::mean $pins] [lindex $latencies end] \
+        [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 }
-set latencies [lsort -real $latencies]
-puts [format "clock sinks %d, insertion min %.1f mean %.1f max %.1f, spread %.1f" [llength $latencies] \
-    [lindex $latencies 0] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies end] \
-    [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
