@@ -23,3 +23,7 @@ EQ_RUN         = python3 $(abspath $(EQ_SCRIPT)) --eqcheck $(EQ_EXE) --ref-tool 
 # simulation
 SIM_EXE       ?= poppy
 SIM_RUN        = $(SIM_EXE) sim --seed 1
+
+# clock tree: the hook builds it within a skew bound, and the flow's own call then keeps it
+PNR_CTS_SKEW_ARGS = -max_skew $(1)
+PNR_CTS_KEEP_ARGS = -keep_tree
