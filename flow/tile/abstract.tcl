@@ -7,7 +7,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # the routed tile is extracted and timed through its own tree, the placed one on estimates with an ideal clock
 if {$::env(ABSTRACT_FROM) eq "routed"} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(ROUTED_SPEF)
+    read_spef $::env(ROUTED_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(ABSTRACT_SDC)
     set_propagated_clock [all_clocks]

@@ -3,8 +3,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
 # tree of LVT buffers
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
-    -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(TILE_CTS_LIMITS)
 
 estimate_parasitics -placement
 report_clock_latency -digits 1

@@ -4,7 +4,9 @@ foreach lib $::env(TIMING_LIBS) {
 }
 read_db $::env(ROUTED_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(ROUTED_SPEF)
+read_spef $::env(ROUTED_SPEF)
 
 # budgets from the mean arrival of the tree, as sign-off reads them
 set ::clock_tree_built 1

@@ -74,7 +74,9 @@ TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(
   $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_FLOW_SDC)
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(TILE_DONT_USE)"
+  DONT_USE_CELLS="$(TILE_DONT_USE)" CTS_ARGS="$(PNR_CTS_KEEP_ARGS)" \
+  TILE_CTS_LIMITS="$(call PNR_CTS_SKEW_ARGS,$(TILE_CTS_MAX_SKEW))"
+TILE_CTS_MAX_SKEW := 25
 TILE_STAGES := T0 t0_* T1 *_t1* T2 *_t2* T3 out_*
 TILE_TIMING_ENV = TIMING_LIBS="$(TILE_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) STAGE_REGISTERS="$(TILE_STAGES)" \
   PLACED_DB=$(TILE_RESULTS)/3_3_place_gp.odb FUNC_SDC=$(abspath $(TILE_FUNC_SDC))
@@ -122,14 +124,14 @@ $(TILE_ABSTRACT)/nzt_tile_abstract.sdc: $(TILE_FUNC_SDC)
 $(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT)/nzt_tile_slow.lib &: \
     $(TILE_ABSTRACT_INPUT) $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
 	ABSTRACT_LIBS="$(TILE_LIBS_SS)" ABSTRACT_CORNER=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/nzt_tile_slow.lib \
-	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef $(TILE_ABSTRACT_ENV) \
+	ABSTRACT_LEF=$(TILE_ABSTRACT)/nzt_tile.lef ROUTED_SPEF=$(TILE_ABSTRACT)/slow.spef $(TILE_ABSTRACT_ENV) \
 	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/slow.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/slow.log; exit 1; }
 
 $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABSTRACT)/nzt_tile_%.lib: \
     $(TILE_ABSTRACT_INPUT) $(TILE_ABSTRACT)/nzt_tile_abstract.sdc $(TILE_FLOW_DIR)/abstract.tcl
 	ABSTRACT_LIBS="$(if $(filter typ,$*),$(TILE_LIBS_TT),$(TILE_LIBS_FF))" ABSTRACT_CORNER=$* \
-	ABSTRACT_LIB=$@ $(TILE_ABSTRACT_ENV) \
+	ABSTRACT_LIB=$@ ROUTED_SPEF=$(TILE_ABSTRACT)/$*.spef $(TILE_ABSTRACT_ENV) \
 	  $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/abstract.tcl > $(TILE_ABSTRACT)/$*.log 2>&1 \
 	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
 
@@ -209,7 +211,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 # clock tree to GDS on the placed database, on eight cores
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_ROUTE_INPUTS := $(TILE_PLACE)/nzt_tile_placed.def $(TILE_FLOW_DIR)/route.mk $(TILE_FLOW_DIR)/cts.tcl \
-  $(TILE_FLOW_DIR)/cts_repair.tcl
+  $(TILE_FLOW_DIR)/cts_repair.tcl tools/tools.mk
 TILE_ORFS_FROM_PLACE = $(TILE_ORFS) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
   -o $(TILE_RESULTS)/3_3_place_gp.odb
 TILE_ROUTED_ENV = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DB=$(TILE_ROUTED_DB)
@@ -233,7 +235,7 @@ report-routed-tile:
 	for run in func:slow:SS func:typ:TT func:fast:FF shift:slow:SS shift:fast:FF; do \
 	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); libs=$${run##*:}; \
 	  sdc=$(TILE_FUNC_SDC); [ $$mode = shift ] && sdc=$(TILE_SHIFT_SDC); \
-	  $(TILE_ROUTED_ENV) MODE_SDC=$(abspath $$sdc) TIMING_LIBS="$(TILE_LIBS_SS)" \
+	  $(TILE_ROUTED_ENV) MODE_SDC=$(abspath $$sdc) ROUTED_SPEF=$(TILE_FINAL)/nzt_tile_$$corner.spef \
 	    TIMING_LIBS="$$(case $$libs in SS) echo '$(TILE_LIBS_SS)';; TT) echo '$(TILE_LIBS_TT)';; FF) echo '$(TILE_LIBS_FF)';; esac)" \
 	    $(TILE_PIN) $(PNR_RUN) $(TILE_FLOW_DIR)/report_routed.tcl > $(TILE_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
 	    || { tail -20 $(TILE_FINAL)/timing_$${mode}_$$corner.rpt; exit 1; }; \
