@@ -5,7 +5,6 @@ module nzt_gather
   input  logic                     rst_core_n,
   input  logic                     stall,
   input  logic                     scan_en,
-  input  logic                     tile_in_valid,
   input  logic [SLOT_WIDTH-1:0]    tile_in_slot,
   input  logic [PIXELS-1:0]        tile_in_coverage,
   input  logic                     tile_in_format_raw,
@@ -24,7 +23,6 @@ module nzt_gather
   logic                             clk_delay;
   logic                             clk_control;
   logic                             clk_data;
-  logic [DELAY-1:0]                 delay_valid_q;
   logic [DELAY-1:0][SLOT_WIDTH-1:0] delay_slot_q;
   logic [DELAY-1:0][PIXELS-1:0]     delay_coverage_q;
   logic [DELAY-1:0]                 delay_format_q;
@@ -36,6 +34,7 @@ module nzt_gather
   logic [PIXELS-1:0]                coverage_q;
   logic                             format_raw_q;
   logic                             gathered_q;
+  logic                             tiles_valid;
 
   // slot, coverage and format travel beside the four tile stages
   nzt_clock_gate u_gate_delay (
@@ -44,14 +43,6 @@ module nzt_gather
     .test_enable (scan_en),
     .gated_clk   (clk_delay)
   );
-
-  always_ff @(posedge clk_delay) begin
-    if (!rst_core_n) begin
-      delay_valid_q <= '0;
-    end else begin
-      delay_valid_q <= {delay_valid_q[DELAY-2:0], tile_in_valid};
-    end
-  end
 
   always_ff @(posedge clk_delay) begin
     delay_slot_q <= {delay_slot_q[DELAY-2:0], tile_in_slot};
@@ -70,6 +61,9 @@ module nzt_gather
   end
 
   // stage G
+  // validity comes from the tiles themselves, all eight in step
+  assign tiles_valid = &tile_out_valid;
+
   nzt_clock_gate u_gate_control (
     .clk         (clk),
     .enable      (~stall),
@@ -79,7 +73,7 @@ module nzt_gather
 
   nzt_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (~stall & delay_valid_q[DELAY-1]),
+    .enable      (~stall & tiles_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_data)
   );
@@ -88,7 +82,7 @@ module nzt_gather
     if (!rst_core_n) begin
       gather_valid <= 1'b0;
     end else begin
-      gather_valid <= delay_valid_q[DELAY-1];
+      gather_valid <= tiles_valid;
     end
   end
 
@@ -107,7 +101,7 @@ module nzt_gather
     if (!rst_core_n) begin
       gathered_q <= 1'b0;
     end else begin
-      gathered_q <= ~stall & delay_valid_q[DELAY-1];
+      gathered_q <= ~stall & tiles_valid;
     end
   end
 

@@ -403,7 +403,6 @@ module nzt_top
     .rst_core_n         (rst_core_n),
     .stall              (stall_east),
     .scan_en            (scan_en),
-    .tile_in_valid      (tile_valid),
     .tile_in_slot       (tile_in_slot),
     .tile_in_coverage   (tile_in_coverage),
     .tile_in_format_raw (tile_format_raw),
