@@ -55,7 +55,10 @@
     ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=fill_order",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
