@@ -1,0 +1,19 @@
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-function-top signoff-function-tile signoff-tile signoff-top
+
+# rtl checks of both levels: lock, design description, bench, coverage and mutants
+signoff-function-top:
+	signoff run signoff/nzt_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function-top
+
+signoff-function-tile:
+	signoff run signoff/nzt_tile.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function-tile
+
+# whole runs, tile first since the top's levels check reads its report
+signoff-tile:
+	signoff run signoff/nzt_tile.toml -j 8
+
+signoff-top:
+	signoff run signoff/nzt_top.toml -j 8
