@@ -103,12 +103,13 @@ $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 	grep -A6 "^stage " $(TILE_PLACE)/timing.rpt | grep -E "^stage|MET|VIOLATED"
 
 # abstract for the top: LEF and one Liberty view a corner, each in its own session. The
-# routed database is used once route-tile has built it, the placed one before that.
+# routed database is used once route-tile has built it, and routed again when the
+# placement changes; the placed one is used before that.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_ROUTED_DB := $(TILE_BUILD)/final/nzt_tile.odb
 TILE_ABSTRACT_FROM := $(if $(wildcard $(TILE_ROUTED_DB)),routed,placed)
 TILE_ABSTRACT_DB := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_ROUTED_DB),$(TILE_RESULTS)/3_3_place_gp.odb)
-TILE_ABSTRACT_INPUT := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_ROUTED_DB),$(TILE_PLACE)/nzt_tile_placed.def)
+TILE_ABSTRACT_INPUT := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_BUILD)/final/nzt_tile.def,$(TILE_PLACE)/nzt_tile_placed.def)
 TILE_ABSTRACT_ENV = ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
   ABSTRACT_DB=$(TILE_ABSTRACT_DB) PLATFORM_DIR=$(ASAP7_DIR)
 
