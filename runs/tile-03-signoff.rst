@@ -48,6 +48,6 @@ What went unchecked
 -------------------
 
 The deck ran on 36 of the die's 49 windows of 10 um. Equivalence and the
-RTL comparison hold ``scan_en`` at 0 and leave out ``scan_out``. The scan
-chains of the routed netlist were not flushed in simulation, only those of
-the placed one.
+RTL comparison hold ``scan_en`` at 0 and leave out ``scan_out``. The chains
+were checked apart from sign-off, by ``make flush-routed-tile`` on the
+routed netlist (830 and 829 flops, 0 errors).

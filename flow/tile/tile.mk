@@ -154,6 +154,7 @@ $(TILE_BUILD)/equivalence/passed: $(TILE_BUILD)/equivalence/inputs.sha
 # kit's RVT models are renamed for LVT and SLVT, and a 50 ps clock-to-QN delay keeps the
 # flops behind clock gates from racing those on the bare clock in a zero-delay run.
 TILE_FLUSH := $(TILE_BUILD)/flush
+TILE_FLUSH_NETLIST := $(TILE_PLACE)/nzt_tile_placed.v
 ASAP7_MODELS := $(addprefix $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_,INVBUF_RVT_TT_201020.v \
   AO_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 
@@ -163,12 +164,18 @@ flush-tile: $(TILE_PLACE)/nzt_tile_placed.def flow/tile/scan_flush_tb.sv
 	  cat $(ASAP7_MODELS) | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
 	    -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #(0.05) (QN, int_fwire_IQN);/' > $(TILE_FLUSH)/cells_$$vt.v; \
 	done
-	grep -v '^ TAPCELL_ASAP7_75t_L .*();$$' $(TILE_PLACE)/nzt_tile_placed.v > $(TILE_FLUSH)/nzt_tile_placed.v
-	$(TILE_PIN) $(SIM_RUN) $(TILE_FLUSH)/cells_L.v $(TILE_FLUSH)/cells_SL.v $(TILE_FLUSH)/nzt_tile_placed.v \
+	grep -v '^ TAPCELL_ASAP7_75t_L .*();$$' $(TILE_FLUSH_NETLIST) > $(TILE_FLUSH)/nzt_tile.v
+	$(TILE_PIN) $(SIM_RUN) $(TILE_FLUSH)/cells_L.v $(TILE_FLUSH)/cells_SL.v $(TILE_FLUSH)/nzt_tile.v \
 	  flow/tile/scan_flush_tb.sv --top scan_flush_tb \
 	  $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' \
 	    $(TILE_BUILD)/flow/scan_chains.txt) > $(TILE_FLUSH)/flush.log 2>&1 || { tail -20 $(TILE_FLUSH)/flush.log; exit 1; }
 	tail -1 $(TILE_FLUSH)/flush.log
+
+# the same flush on the routed netlist, hold buffers included
+.PHONY: flush-routed-tile
+flush-routed-tile: $(TILE_BUILD)/final/nzt_tile.def
+	$(MAKE) --no-print-directory flush-tile TILE_FLUSH=$(TILE_BUILD)/flush_routed \
+	  TILE_FLUSH_NETLIST=$(TILE_BUILD)/final/nzt_tile.v
 
 # sign-off before routing, on the placed DEF
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
