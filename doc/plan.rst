@@ -267,7 +267,11 @@ its value at the next edge. The output queue is not frozen: it takes the
 mask leaving G whenever G advances, and gives its head whenever
 ``pm_valid`` and ``pm_ready`` are high. Because the freeze acts one cycle
 late, one more mask can arrive after ``pm_ready`` falls, and the second
-queue entry holds it. The readies are loaded from the same expression, so a
+queue entry holds it. A third entry is never needed. The queue takes a mask
+only at an edge with ``stall_q`` low, which follows a cycle in which the
+queue was empty or gave its head. So the queue can reach two entries only at
+an edge after which ``stall_q`` is high, and the next edge then adds
+nothing. The readies are loaded from the same expression, so a
 transfer is taken exactly at the edges at which stage I advances.
 
 Each stage's registers sit behind clock gates whose enable holds

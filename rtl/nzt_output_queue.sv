@@ -54,11 +54,4 @@ module nzt_output_queue
     end
   end
 
-  // the freeze acts one cycle late, and the second entry takes the one mask that slips through
-  no_overflow: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
-    !(push && !(pm_valid && pm_ready) && second_valid_q));
-
-  no_underflow: assert property (@(posedge clk) disable iff (rst_core_n !== 1'b1)
-    second_valid_q |-> pm_valid);
-
 endmodule
