@@ -11,11 +11,13 @@ run         date        commit   level  stage        WNS      TNS   hold WNS   o
 tile-01     2026-12-22  aa4924f  tile   GDS          +66.2    0     +1.5       0         0      2,300.7
 tile-02     2026-12-23  a094b9b  tile   GDS          +47.0    0     +13.8      0         0      2,300.7
 tile-03     2026-12-23  24c36c0  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
+tile-04     2026-12-23  07a2c1b  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
+tile-05     2026-12-23  5d5d389  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
-by those of tile-02. DRC is the router's count, and for tile-03 sign-off's
-deck.
+by those of tile-02. DRC is the router's count, and for tile-03 to tile-05
+sign-off's deck.
 
 =======  ==============================================================
 run      record
@@ -23,6 +25,8 @@ run      record
 tile-01  ``tile-01-route.rst``, clock tree to GDS
 tile-02  ``tile-02-extracted.rst``, routed timing on extracted wires
 tile-03  ``tile-03-signoff.rst``, sign-off of the routed tile
+tile-04  ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
+tile-05  ``tile-05-signoff-pass.rst``, whole sign-off, passed
 =======  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01.
