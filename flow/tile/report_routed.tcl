@@ -20,12 +20,18 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
-# insertion and skew at the flops, by the same measure as the port budgets
-dict for {corner pins} [::clock_arrival::sinks clk] {
-    set latencies [lsort -real [dict values $pins]]
-    puts [format "clock sinks %d, insertion min %.1f mean %.1f max %.1f, spread %.1f" [llength $latencies] \
-        [lindex $latencies 0] [::clock_arrival::mean $pins] [lindex $latencies end] \
-        [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+# insertion and skew at the flops, each midway between early and late arrival as for the port budgets
+set latencies {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        lappend latencies [expr {($early + $late) / 2.0}]
+    }
 }
+set latencies [lsort -real $latencies]
+puts [format "clock sinks %d, insertion min %.1f mean %.1f max %.1f, spread %.1f" [llength $latencies] \
+    [lindex $latencies 0] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] [lindex $latencies end] \
+    [expr {[lindex $latencies end] - [lindex $latencies 0]}]]
+puts [format "mean clock arrival %.1f" [mean_clock_arrival clk]]
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
