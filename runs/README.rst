@@ -10,7 +10,7 @@ run         date        commit   level  stage        WNS      TNS   hold WNS   o
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 tile-01     2026-12-22  aa4924f  tile   GDS          +66.2    0     +1.5       0         0      2,300.7
 tile-02     2026-12-23  a094b9b  tile   GDS          +47.0    0     +13.8      0         0      2,300.7
-tile-03     2026-12-23  24c36c0  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
+tile-03     2026-12-23  fdb6c0c  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 tile-04     2026-12-23  07a2c1b  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 tile-05     2026-12-23  5d5d389  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========

@@ -3,7 +3,7 @@ Tile run 03: sign-off of the routed tile
 
 The routed tile of run 01, with the views of run 02, was run through the
 whole sign-off, ``signoff run signoff/nzt_tile.toml -j 8 --record``, at
-commit 24c36c0. Every check passed but gatesim, and the main figures were
+commit fdb6c0c. Every check passed but gatesim, and the main figures were
 written to ``runs/signoff.csv``.
 
 Results
