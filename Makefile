@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 include signoff/signoff.mk
+include signoff/own.mk
 
 # continuous integration; the top's own list, if its include sets one, runs after the tile's
 CI_TARGETS = signoff-function-top signoff-function-tile synth-tile place-tile check-tile flush-tile eqcheck-tile tile-abstract early-tile $(TOP_CI_TARGETS)

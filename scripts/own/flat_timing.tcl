@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+
+proc own_slack {label side args} {
+  set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {![llength $paths]} {
+    puts "own: $label none"
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "own: %s %.1f %s %s" $label [sta::time_sta_ui [$path slack]] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+
+# overall
+own_slack setup max
+own_slack hold min
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+
+# broadcast: stage R registers to the tiles' T0 registers
+set broadcast [get_cells -filter "is_sequential" u_broadcast.*]
+set stage_t0 [get_cells -filter "is_sequential" u_tile*/t0_*]
+puts "own: broadcast registers [llength $broadcast] to [llength $stage_t0]"
+own_slack broadcast_setup max -from $broadcast -to $stage_t0
+own_slack broadcast_hold min -from $broadcast -to $stage_t0
+report_checks -path_delay max -from $broadcast -to $stage_t0 -fields {slew cap fanout} -digits 1
+
+# stall: the stall_q copies to every clock-gate enable, and the readies' registers
+set stall [get_cells -filter "is_sequential" u_arbiter.stall_*]
+set enables [get_pins -filter "lib_pin_name == ENA" {*/ENA */*/ENA}]
+set readies [get_pins {u_arbiter.quad_ready*/D u_arbiter.fill_ready*/D}]
+puts "own: stall registers [llength $stall] to [llength $enables] enables and [llength $readies] readies"
+own_slack stall_setup max -from $stall -to $enables
+own_slack stall_hold min -from $stall -to $enables
+own_slack ready_setup max -to $readies
+own_slack ready_hold min -to $readies
+report_checks -path_delay max -from $stall -to $enables -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -to $readies -digits 1

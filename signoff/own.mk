@@ -1,0 +1,150 @@
+OWN_ROOT     := $(abspath $(or $(realpath build),build))
+OWN_BUILD    := $(OWN_ROOT)/own
+OWN_CPUS     ?= 6-9
+OWN_THREADS  ?= 4
+OWN_PIN       = taskset -c $(OWN_CPUS)
+OWN_SCRIPTS  := scripts/own
+
+# the top's latest layout: routed, then with its tree, then placed
+OWN_TOP_RESULTS := $(OWN_ROOT)/top/flow/results/asap7/nzt_top/base
+OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
+                  $(OWN_TOP_RESULTS)/5_route.odb $(OWN_TOP_RESULTS)/4_cts.odb) $(OWN_TOP_RESULTS)/3_place.odb)
+OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
+OWN_TOP_DEF  ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.def) $(OWN_ROOT)/top/nzt_top_placed.def)
+own_top_spef = $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef))
+OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
+OWN_TOP_SPEF_TT ?= $(call own_top_spef,typ,TT)
+OWN_TOP_SPEF_FF ?= $(call own_top_spef,fast,FF)
+
+OWN_TILE_FINAL   := $(OWN_ROOT)/tile/final
+OWN_TILE_NETLIST ?= $(OWN_TILE_FINAL)/nzt_tile.v
+OWN_TILE_DEF     ?= $(OWN_TILE_FINAL)/nzt_tile.def
+
+# cells of both levels, RVT only for the ports' driving cell, then the memories
+own_libs = $(call asap7_libs,$(1)) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
+
+OWN_TARGETS := own-flat-timing own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck own-scan-flush
+
+.PHONY: own-checks own-bad-inputs $(OWN_TARGETS)
+own-flat-timing own-clock-insertion own-scan-flush own-xcheck own-bad-inputs: THREADS = $(OWN_THREADS)
+
+# every check, each to its end, then the list of verdicts
+own-checks:
+	@mkdir -p $(OWN_BUILD)
+	@rm -f $(OWN_BUILD)/verdicts.txt
+	@for target in $(OWN_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(OWN_BUILD)/$$target.log 2>&1; then \
+	    echo "PASS  $$target" >> $(OWN_BUILD)/verdicts.txt; \
+	  else echo "FAIL  $$target" >> $(OWN_BUILD)/verdicts.txt; fi; \
+	done
+	@echo "commit $$(git rev-parse --short HEAD), top $(OWN_TOP_DB)" >> $(OWN_BUILD)/verdicts.txt
+	@cat $(OWN_BUILD)/verdicts.txt
+	@! grep -q '^FAIL' $(OWN_BUILD)/verdicts.txt
+
+# flat timing: the top's netlist over eight tiles, each level with its own parasitics
+OWN_FLAT := $(OWN_BUILD)/flat
+own_flat_env = FLAT_LIBS="$(call own_libs,$(1))" TOP_TREE=$(OWN_TOP_TREE) \
+  TILE_NETLIST=$(OWN_TILE_NETLIST) TILE_SPEF=$(OWN_TILE_FINAL)/nzt_tile_$(2).spef \
+  TOP_NETLIST=$(OWN_FLAT)/nzt_top.v TOP_SPEF=$(or $(OWN_TOP_SPEF_$(1)),$(OWN_FLAT)/nzt_top_estimate.spef)
+
+$(OWN_FLAT)/nzt_top.v: $(OWN_TOP_DB) $(OWN_SCRIPTS)/flat_prepare.tcl
+	mkdir -p $(@D)
+	rm -f $(OWN_FLAT)/nzt_top_estimate.spef
+	TOP_DB=$(OWN_TOP_DB) FLAT_DIR=$(OWN_FLAT) FLAT_LIBS="$(call own_libs,SS)" TOP_SPEF="$(OWN_TOP_SPEF_SS)" \
+	  TOP_FLOW_DIR=$(abspath flow/top) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_prepare.tcl > $(OWN_FLAT)/prepare.log 2>&1 \
+	  || { tail -20 $(OWN_FLAT)/prepare.log; exit 1; }
+
+own-flat-timing: $(OWN_FLAT)/nzt_top.v
+	for run in func:SS:slow shift:SS:slow func:FF:fast shift:FF:fast; do \
+	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); spef=$${run##*:}; \
+	  case $$corner in \
+	    SS) env $(call own_flat_env,SS,slow) MODE_SDC=$(abspath constraints/nzt_top_$$mode.sdc) \
+	          $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_FLAT)/$${mode}_SS.rpt 2>&1 ;; \
+	    FF) env $(call own_flat_env,FF,fast) MODE_SDC=$(abspath constraints/nzt_top_$$mode.sdc) \
+	          $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_FLAT)/$${mode}_FF.rpt 2>&1 ;; \
+	  esac; \
+	done
+	python3 $(OWN_SCRIPTS)/flat_verdict.py $(foreach run,func:SS shift:SS func:FF shift:FF,\
+	  --report $(subst :, ,$(run)) $(OWN_FLAT)/$(subst :,_,$(run)).rpt) > $(OWN_FLAT)/verdict.txt; \
+	  status=$$?; cat $(OWN_FLAT)/verdict.txt; exit $$status
+
+# insertion and skew from the top's clk pin; the tile alone until the top has a tree
+OWN_CLOCK := $(OWN_BUILD)/clock
+OWN_CLOCK_LEVEL := $(if $(filter 1,$(OWN_TOP_TREE)),flat,tile)
+
+own-clock-insertion: $(if $(filter flat,$(OWN_CLOCK_LEVEL)),$(OWN_FLAT)/nzt_top.v)
+	mkdir -p $(OWN_CLOCK)
+	for run in SS:slow TT:typ FF:fast; do \
+	  corner=$${run%%:*}; spef=$${run##*:}; \
+	  case $$corner in \
+	    SS) libs="$(call own_libs,SS)"; top_spef="$(or $(OWN_TOP_SPEF_SS),$(OWN_FLAT)/nzt_top_estimate.spef)";; \
+	    TT) libs="$(call own_libs,TT)"; top_spef="$(or $(OWN_TOP_SPEF_TT),$(OWN_FLAT)/nzt_top_estimate.spef)";; \
+	    FF) libs="$(call own_libs,FF)"; top_spef="$(or $(OWN_TOP_SPEF_FF),$(OWN_FLAT)/nzt_top_estimate.spef)";; \
+	  esac; \
+	  FLAT_LIBS="$$libs" TOP_SPEF=$$top_spef TOP_TREE=$(OWN_TOP_TREE) CLOCK_LEVEL=$(OWN_CLOCK_LEVEL) \
+	  TILE_NETLIST=$(OWN_TILE_NETLIST) TILE_SPEF=$(OWN_TILE_FINAL)/nzt_tile_$$spef.spef TOP_NETLIST=$(OWN_FLAT)/nzt_top.v \
+	  MODE_SDC=$(abspath $(if $(filter flat,$(OWN_CLOCK_LEVEL)),constraints/nzt_top_func.sdc,$(TILE_FUNC_SDC))) \
+	    $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/clock_insertion.tcl > $(OWN_CLOCK)/$$corner.rpt 2>&1; \
+	done
+	python3 $(OWN_SCRIPTS)/clock_verdict.py --level $(OWN_CLOCK_LEVEL) \
+	  $(foreach corner,SS TT FF,--report $(corner) $(OWN_CLOCK)/$(corner).rpt) > $(OWN_CLOCK)/verdict.txt; \
+	  status=$$?; cat $(OWN_CLOCK)/verdict.txt; exit $$status
+
+# SLVT share of the standard cells
+own-slvt:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_SCRIPTS)/slvt_share.py $(addprefix --lef ,$(OWN_LEFS)) --tile $(OWN_TILE_DEF) --top $(OWN_TOP_DEF) \
+	  --max-pct 25 > $(OWN_BUILD)/slvt.txt; \
+	  status=$$?; cat $(OWN_BUILD)/slvt.txt; exit $$status
+
+# utilization: tile from its 58% start up to what routing holds, top with its macros
+own-utilization:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
+	  --level tile $(OWN_TILE_DEF) 53 75 --level top $(OWN_TOP_DEF) 55 70 \
+	  > $(OWN_BUILD)/utilization.txt; \
+	  status=$$?; cat $(OWN_BUILD)/utilization.txt; exit $$status
+
+# static drop: the top's at the tile pins and the tile's own, summed per rail
+OWN_TILE_IR ?= $(OWN_ROOT)/signoff/nzt_tile/ir
+OWN_TOP_IR  ?= $(OWN_ROOT)/signoff/nzt_top/ir
+
+own-ir-sum:
+	mkdir -p $(OWN_BUILD)
+	python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_TOP_IR) --max-pct 3.0 \
+	  > $(OWN_BUILD)/ir_sum.txt; \
+	  status=$$?; cat $(OWN_BUILD)/ir_sum.txt; exit $$status
+
+# each check must fail on a bad input; a case passes here only when its check fails as named
+OWN_BAD := $(OWN_BUILD)/bad
+own_expect_fail = ! $(1) > $(OWN_BAD)/$(2).log 2>&1 && grep -E '$(3)' $(OWN_BAD)/$(2).log && echo "seen to fail: $(2)"
+
+own-bad-inputs: $(OWN_FLAT)/nzt_top.v
+	rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)/ir_drop/ir $(OWN_BAD)/ir_garbled/ir
+	sed -e '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(OWN_TILE_DEF) > $(OWN_BAD)/tile_slvt.def
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/slvt_share.py $(addprefix --lef ,$(OWN_LEFS)) \
+	  --tile $(OWN_BAD)/tile_slvt.def --top $(OWN_TOP_DEF),slvt,^tile .* FAIL$$)
+	awk '/^ROW / && ++rows > 100 { next } { print }' $(OWN_TILE_DEF) > $(OWN_BAD)/tile_rows.def
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
+	  --level tile $(OWN_BAD)/tile_rows.def 53 75,utilization,^tile .* FAIL)
+	cp $(OWN_TILE_IR)/VDD.log $(OWN_BAD)/ir_drop/ir/VDD.log
+	for rail in VDD VSS; do \
+	  awk -F, -v rail=$$rail 'NR == 1 { print; next } NR < 200 { $$1 = "u_tile3"; $$6 = (rail == "VDD") ? 0.672 : 0.003 } { print }' OFS=, \
+	    $(OWN_TILE_IR)/$$rail.voltage.csv > $(OWN_BAD)/ir_drop/ir/$$rail.voltage.csv; \
+	done
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir,ir_drop,^VDD +sum .* FAIL$$)
+	cp -r $(OWN_TILE_IR)/. $(OWN_BAD)/ir_garbled/ir/
+	sed -i '2 s/,[^,]*$$/,n\/a/' $(OWN_BAD)/ir_garbled/ir/VDD.voltage.csv
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR),ir_garbled,^FAIL +tile VDD)
+	sed 's/-period 888.89 /-period 600 /' constraints/nzt_top_func.sdc > $(OWN_BAD)/fast_clock.sdc
+	env $(call own_flat_env,SS,slow) MODE_SDC=$(OWN_BAD)/fast_clock.sdc \
+	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_BAD)/fast_clock.rpt 2>&1
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/fast_clock.rpt,flat_negative,^setup .* FAIL)
+	grep -v '^own: stall_setup' $(OWN_BAD)/fast_clock.rpt > $(OWN_BAD)/cut.rpt
+	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/cut.rpt,flat_cut,no figure stall_setup)
+	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_TREE=1 OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
+	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
