@@ -5,6 +5,8 @@ OWN_THREADS  ?= 4
 OWN_PIN       = taskset -c $(OWN_CPUS)
 OWN_SCRIPTS  := scripts/own
 
+include tools/own.mk
+
 # the top's latest layout: routed, then with its tree, then placed
 OWN_TOP_RESULTS := $(OWN_ROOT)/top/flow/results/asap7/nzt_top/base
 OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
@@ -119,6 +121,22 @@ own-ir-sum:
 	  > $(OWN_BUILD)/ir_sum.txt; \
 	  status=$$?; cat $(OWN_BUILD)/ir_sum.txt; exit $$status
 
+# four-state run of the RTL from X: reset, then traffic on every port
+OWN_XCHECK := $(OWN_BUILD)/xcheck
+OWN_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+OWN_MODELS := $(wildcard sim/models/*.sv)
+OWN_XCHECK_CYCLES ?= 20000
+
+own-xcheck:
+	mkdir -p $(OWN_XCHECK)
+	for seed in 1 2 3; do \
+	  $(OWN_PIN) $(call SIM_SEEDED_RUN,$$seed) $(OWN_RTL) $(OWN_MODELS) tb/xcheck/xcheck_tb.sv --top xcheck_tb \
+	    +cycles=$(OWN_XCHECK_CYCLES) > $(OWN_XCHECK)/seed$$seed.log 2>&1 \
+	    || { tail -12 $(OWN_XCHECK)/seed$$seed.log; exit 1; }; \
+	  grep -h '^xcheck:' $(OWN_XCHECK)/seed$$seed.log; \
+	  grep -q '^xcheck: PASS' $(OWN_XCHECK)/seed$$seed.log || exit 1; \
+	done
+
 # each check must fail on a bad input; a case passes here only when its check fails as named
 OWN_BAD := $(OWN_BUILD)/bad
 own_expect_fail = ! $(1) > $(OWN_BAD)/$(2).log 2>&1 && grep -E '$(3)' $(OWN_BAD)/$(2).log && echo "seen to fail: $(2)"
@@ -146,5 +164,8 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/fast_clock.rpt,flat_negative,^setup .* FAIL)
 	grep -v '^own: stall_setup' $(OWN_BAD)/fast_clock.rpt > $(OWN_BAD)/cut.rpt
 	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/cut.rpt,flat_cut,no figure stall_setup)
+	sed 's/second_valid_q <= 1.b0;/second_valid_q <= second_valid_q;/' rtl/nzt_output_queue.sv > $(OWN_BAD)/nzt_output_queue.sv
+	$(call own_expect_fail,$(SIM_RUN) $(subst rtl/nzt_output_queue.sv,$(OWN_BAD)/nzt_output_queue.sv,$(OWN_RTL)) \
+	  $(OWN_MODELS) tb/xcheck/xcheck_tb.sv --top xcheck_tb,xcheck_unreset,unknown clk-domain output)
 	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_TREE=1 OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
 	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
