@@ -137,6 +137,33 @@ own-xcheck:
 	  grep -q '^xcheck: PASS' $(OWN_XCHECK)/seed$$seed.log || exit 1; \
 	done
 
+# scan flush of the whole block: the top's netlist over eight tiles, every chain through
+# the top's ports, with the lengths that the two chain listings give. The kit's RVT models
+# are renamed for each Vt, and a 50 ps clock-to-QN delay keeps flops behind clock gates
+# from racing those on the bare clock in a zero-delay run.
+OWN_FLUSH := $(OWN_BUILD)/flush
+OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top/flow/reports/asap7/nzt_top/base/scan_chains.txt
+OWN_TILE_CHAINS ?= $(OWN_ROOT)/tile/flow/scan_chains.txt
+OWN_FLUSH_NETLIST ?= $(OWN_FLAT)/nzt_top.v
+own_chain_lengths = $$(awk 'FNR == 1 { file++ } file == 1 { top[$$1]++ } file == 2 { tile[$$1]++ } \
+  END { for (c = 0; c < 4; c++) printf "+length%d=%d ", c, top[c]; \
+        for (t = 0; t < 8; t++) for (k = 0; k < 2; k++) printf "+length%d=%d ", 4 + 2 * t + k, tile[k] }' $(1) $(2))
+
+$(OWN_FLUSH)/cells_L.v: $(ASAP7_MODELS)
+	mkdir -p $(@D)
+	for vt in L SL R; do \
+	  cat $(ASAP7_MODELS) | sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	    -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #(0.05) (QN, int_fwire_IQN);/' > $(@D)/cells_$$vt.v; \
+	done
+
+own-scan-flush: $(OWN_FLUSH)/cells_L.v $(OWN_FLUSH_NETLIST)
+	test -s $(OWN_TOP_CHAINS) && test -s $(OWN_TILE_CHAINS)
+	$(OWN_PIN) $(SIM_RUN) $(addprefix $(OWN_FLUSH)/cells_,L.v SL.v R.v) sim/models/fakeram_256x128.sv \
+	  sim/models/fakeram7_256x256.sv $(OWN_TILE_NETLIST) $(OWN_FLUSH_NETLIST) $(OWN_SCRIPTS)/scan_flush_top_tb.sv \
+	  --top scan_flush_top_tb +max_length=1500 $(call own_chain_lengths,$(OWN_TOP_CHAINS),$(OWN_TILE_CHAINS)) \
+	  > $(OWN_FLUSH)/flush.log 2>&1; status=$$?; grep -E '^chain|^scan flush|ERROR' $(OWN_FLUSH)/flush.log; \
+	  echo "netlist $(OWN_FLUSH_NETLIST) from $(OWN_TOP_DB)"; exit $$status
+
 # each check must fail on a bad input; a case passes here only when its check fails as named
 OWN_BAD := $(OWN_BUILD)/bad
 own_expect_fail = ! $(1) > $(OWN_BAD)/$(2).log 2>&1 && grep -E '$(3)' $(OWN_BAD)/$(2).log && echo "seen to fail: $(2)"
@@ -167,5 +194,11 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	sed 's/second_valid_q <= 1.b0;/second_valid_q <= second_valid_q;/' rtl/nzt_output_queue.sv > $(OWN_BAD)/nzt_output_queue.sv
 	$(call own_expect_fail,$(SIM_RUN) $(subst rtl/nzt_output_queue.sv,$(OWN_BAD)/nzt_output_queue.sv,$(OWN_RTL)) \
 	  $(OWN_MODELS) tb/xcheck/xcheck_tb.sv --top xcheck_tb,xcheck_unreset,unknown clk-domain output)
+	sed "0,/\.SI([^)]*)/ s/\.SI([^)]*)/.SI(1'b0)/" $(OWN_TILE_NETLIST) > $(OWN_BAD)/nzt_tile_cut.v
+	$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_cut \
+	  OWN_TILE_NETLIST=$(OWN_BAD)/nzt_tile_cut.v,flush_cut,^chain  4 .* [1-9][0-9]* errors  FAIL)
+	head -n -1 $(OWN_TILE_CHAINS) > $(OWN_BAD)/tile_chains_short.txt
+	$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
+	  OWN_TILE_CHAINS=$(OWN_BAD)/tile_chains_short.txt,flush_short,[1-9][0-9]* errors  FAIL)
 	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_TREE=1 OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
 	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
