@@ -33,6 +33,8 @@ set readies [get_pins {u_arbiter.quad_ready*/D u_arbiter.fill_ready*/D}]
 puts "own: stall registers [llength $stall] to [llength $enables] enables and [llength $readies] readies"
 own_slack stall_setup max -from $stall -to $enables
 own_slack stall_hold min -from $stall -to $enables
+own_slack stall_any_setup max -from $stall
+own_slack stall_any_hold min -from $stall
 own_slack ready_setup max -to $readies
 own_slack ready_hold min -to $readies
 report_checks -path_delay max -from $stall -to $enables -fields {slew cap fanout} -digits 1

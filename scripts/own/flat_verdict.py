@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 FIGURES = ("setup", "hold", "broadcast_setup", "broadcast_hold", "stall_setup", "stall_hold",
-           "ready_setup", "ready_hold")
+           "stall_any_setup", "stall_any_hold", "ready_setup", "ready_hold")
 LINE = re.compile(r"^own: (\w+) (-?[0-9.]+) (\S+) (\S+)$")
 
 
