@@ -55,7 +55,7 @@ own_flat_env = FLAT_LIBS="$(call own_libs,$(1))" TOP_TREE=$(OWN_TOP_TREE) \
 $(OWN_FLAT)/nzt_top.v: $(OWN_TOP_DB) $(OWN_SCRIPTS)/flat_prepare.tcl
 	mkdir -p $(@D)
 	rm -f $(OWN_FLAT)/nzt_top_estimate.spef
-	TOP_DB=$(OWN_TOP_DB) FLAT_DIR=$(OWN_FLAT) FLAT_LIBS="$(call own_libs,SS)" TOP_SPEF="$(OWN_TOP_SPEF_SS)" \
+	TOP_DB=$(OWN_TOP_DB) FLAT_DIR=$(OWN_FLAT) FLAT_LIBS="$(call own_libs,SS)" \
 	  TOP_FLOW_DIR=$(abspath flow/top) PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_prepare.tcl > $(OWN_FLAT)/prepare.log 2>&1 \
 	  || { tail -20 $(OWN_FLAT)/prepare.log; exit 1; }

@@ -17,6 +17,7 @@ def main():
     args = parser.parse_args()
 
     failed = False
+    estimate = False
     print(f"{'corner':6} {'sinks':>6} {'min ps':>7} {'mean ps':>8} {'max ps':>7} {'skew ps':>8}  verdict")
     for corner, path in args.report:
         try:
@@ -31,6 +32,7 @@ def main():
             print(f"FAIL  {corner}: no insertion figures in {path}")
             failed = True
             continue
+        estimate |= bool(re.search(r"^own: top spef .*estimate", text, re.M))
         low, mean, high, spread, _ = (float(value) for value in insertion.groups())
         if int(sinks.group(2)):
             print(f"FAIL  {corner}: {sinks.group(2)} clock pins see no arrival of clk")
@@ -46,8 +48,11 @@ def main():
     if args.level == "tile":
         print("FAIL  the top has no clock tree yet, so only the tile's own part from its clk pin was measured")
         failed = True
-    print("clock insertion:", "FAIL" if failed else "PASS")
-    return 1 if failed else 0
+    if estimate:
+        print("note: the top's wires are estimated from placement, not extracted, so the figures are estimates")
+    verdict = "FAIL" if failed else ("ESTIMATE" if estimate else "PASS")
+    print("clock insertion:", verdict)
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":
