@@ -1,0 +1,281 @@
+Own sign-off checks
+===================
+
+Notornis-ZT is signed off level by level: the tile and the top each pass the
+``signoff`` command on their own, and the top sees the tile only through its
+abstract views. The checks below judge what that leaves out: timing, clock
+insertion and static drop across both levels, the SLVT share, utilization
+against the floorplan targets, four-state behaviour from reset and the scan
+chains of the whole block. They are run by ``make own-checks``, which runs each
+target to its end and lists the verdicts. Their scripts are in
+``scripts/own/``, the four-state testbench in ``tb/xcheck/``, the targets in
+``signoff/own.mk`` and results under ``build/own/``.
+
+A check passes only on complete input. A missing file, a session that stops,
+a report line that cannot be read or a figure that is absent fails it, and
+so does a result that rests on estimated wires or ideal clocks.
+
+Inputs
+------
+
+Each target takes the top's most advanced layout. The database is the first
+that exists of ``build/top/final/nzt_top.odb``, ``6_final.odb``,
+``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` in the top's flow
+results, and the DEF is ``build/top/final/nzt_top.def`` or else the placed
+DEF. The top's extracted SPEF is ``build/top/final/nzt_top_CORNER.spef`` or
+the top sign-off's ``parasitics/CORNER.spef``. Each can be set on the make
+command line (``OWN_TOP_DB``, ``OWN_TOP_DEF``, ``OWN_TOP_SPEF_SS`` and so on).
+The tile is always the routed one in ``build/tile/final/``, with its SPEF of
+each corner.
+
+========================  ==================================================
+target                    checks
+========================  ==================================================
+``own-flat-timing``       setup at SS and hold at FF, func and shift, both
+                          levels flat
+``own-clock-insertion``   insertion and skew from the top's ``clk`` pin at
+                          SS, TT and FF
+``own-slvt``              SLVT share of the cells, per level and for the
+                          block
+``own-ir-sum``            the top's drop at the tile pins plus the tile's
+                          own, per rail
+``own-utilization``       cells, taps and macros over the core, per level
+``own-xcheck``            four-state run of the RTL from unknown state
+``own-scan-flush``        a pattern shifted through all 20 chains at the
+                          top's ports
+``own-bad-inputs``        every check above on an input it must fail on
+========================  ==================================================
+
+Flat timing
+-----------
+
+``flat_prepare.tcl`` writes the top's netlist from its database, without
+taps and fill. Where the top has no extraction yet, it also writes
+``nzt_top_estimate.spef`` from the placement, with the layer values of the
+top's flow. ``flat_timing.tcl`` then links that netlist over the tile's
+routed netlist, reads the tile's SPEF once for each of ``u_tile0`` to
+``u_tile7`` (``read_spef -path``) and the top's SPEF at the top, and reads the
+top's func or shift constraints, which carry the 5% derates. Clocks are
+propagated, and the port budgets count from the tree's mean arrival as at
+sign-off. One session is run for each mode at SS and at FF.
+
+``flat_verdict.py`` judges setup at SS and hold at FF and fails on any
+negative slack. Besides the worst slack overall it reports three groups:
+
+=============  ===============================  ==============================
+group          from                             to
+=============  ===============================  ==============================
+broadcast      registers of ``u_broadcast``     T0 registers (``t0_*``) of
+               (stage R)                        every tile
+stall          ``u_arbiter.stall_*``, the five  ``ENA`` of all 99 clock gates,
+               copies of ``stall_q``            top and tiles; also any
+                                                endpoint
+readies        any start                        ``D`` of the ``quad_ready``
+                                                and ``fill_ready`` registers
+=============  ===============================  ==============================
+
+Until the top has a clock tree its clock net is a single unbuffered wire,
+which gives several nanoseconds of false skew. Both levels are then timed
+with ideal clocks, and the verdict is ``ESTIMATE``, which exits as a failure.
+
+Clock insertion
+---------------
+
+``clock_insertion.tcl`` takes every flop and SRAM clock pin reached by
+``clk`` (clock gates are part of the tree and are not counted) and reads its
+arrival midway between early and late, as the port budgets do. Insertion is
+the latest arrival and skew the spread between the earliest and the latest
+over all sinks, which is stricter than the skew between launch and capture
+pairs. The specification's limits of 595 ps and 100 ps are judged at SS, and
+TT and FF are reported. While the top has no tree the tile is measured alone
+from its own ``clk`` pin, and the check fails for the missing top part.
+
+SLVT share and utilization
+--------------------------
+
+Both read the DEFs and the LEFs. The SLVT share counts standard cells whose
+master ends in ``_ASAP7_75t_SL``, leaving out taps, fill and macros, for the
+tile, the top and the block (eight tiles and the top). The limit is 25% at
+each.
+
+Utilization counts cells, taps and macros over the core, the box of the
+rows, as the sign-off's placement check does. It reproduces that check's
+69.03% for the routed tile. The bands held are:
+
+=====  ======  =============================================================
+level  band    reason
+=====  ======  =============================================================
+tile   53-75%  The core is sized for 58% of the scan-swapped cell area, and
+               ``check-tile`` holds the placed tile within 5 points of it.
+               The tree, hold repair and routing may add up to 17 points.
+top    55-70%  The specification sets no figure for the top. Tiles and
+               SRAMs alone fill 55.2% of the core, and 70% leaves room for
+               the tree and the hold buffers at the SRAMs.
+=====  ======  =============================================================
+
+Summed static drop
+------------------
+
+``ir_sum.py`` reads the sign-off's ``ir/NET.voltage.csv`` of both levels and
+the supply voltage from ``ir/VDD.log``. The tile's own drop is its worst
+node on each rail. The top's part is the worst drop over the rows that belong
+to a tile instance, so the two add up at the tile's pins. The sum of each rail
+is held to 3% of the supply, which is 0.7 V at the typical corner in both
+runs. A rail that only one level reports fails. The per-level shares of 0.5%
+and 2.5% are judged by the sign-off itself.
+
+Four-state simulation
+---------------------
+
+``tb/xcheck/xcheck_tb.sv`` runs ``nzt_top`` from its RTL, with the SRAM and
+cell models of ``sim/models/``, in the simulator's default four-state mode,
+so every register and memory starts unknown. The testbench first confirms
+that the control outputs are unknown before reset. It then holds ``rst_n``
+and ``apb_presetn`` low for 32 ``clk`` cycles and releases them. From the
+third edge of each clock in reset on, ``quad_ready``, ``fill_ready`` and
+``pm_valid`` must be known at every ``clk`` edge and low while in reset, and
+``apb_pready`` and ``apb_pslverr`` known at every ``apb_pclk`` edge. After
+reset, quads with random data, fill packets with some bad headers, a
+receiver that drops ``pm_ready`` in 30% of cycles and APB reads and writes
+run for 20,000 cycles. Three simulator seeds are run.
+
+Note that RTL four-state simulation is optimistic in ``if`` and ``case``
+conditions: an unknown condition takes the ``else`` branch. A register left
+out of reset whose value only steers such a branch is therefore not seen.
+With ``quad_owed_q`` of the arbiter left out of reset the check still
+passed, while ``second_valid_q`` of the output queue, which reaches
+``pm_valid`` through plain logic, failed it.
+
+Scan flush
+----------
+
+``scripts/own/scan_flush_top_tb.sv`` simulates the top's netlist over eight
+copies of the tile's routed netlist with the kit's cell models and the SRAM
+models, ``scan_en`` high and both clocks in phase at 100 MHz. A
+pseudo-random pattern enters each of the 20 ``scan_in`` ports, and each
+``scan_out`` must repeat it after as many clocks as its chain has flops,
+inverted where that count is odd. The lengths come from the top's chain
+listing (chains 0 to 3) and the tile's (chains 4 to 19, two a tile), so a
+listing that does not match the netlist fails. A chain longer than the
+specification's 1,500 flops also fails.
+
+Results
+-------
+
+Run own-01 is ``make own-checks`` at commit f103208, on the placed top
+(``3_place.odb``, no clock tree, no extraction) and the routed tile of run
+tile-05.
+
+======================  =======  ===================================================
+check                   verdict  figures
+======================  =======  ===================================================
+flat timing             FAIL     estimate only; hold -9.3 ps at FF into a raw-store
+                                 SRAM, before any hold repair at the top
+clock insertion         FAIL     tile alone 170.0 to 177.2 ps at SS; top part missing
+SLVT share              PASS     tile 2.21%, top 2.14%, block 2.20%
+summed drop             FAIL     tile 0.298% (VDD) and 0.287% (VSS); top part missing
+utilization             PASS     tile 69.03%, top 60.65%
+four-state simulation   PASS     three seeds of 20,000 cycles
+scan flush              FAIL     all 20 chains shift; chains 0 to 2 hold 1,687 flops
+======================  =======  ===================================================
+
+Flat timing, estimated top wires and ideal clocks (ps):
+
+================  ===========  ==========  ===========  ==========
+group             func setup   func hold   shift setup  shift hold
+================  ===========  ==========  ===========  ==========
+overall           +45.7        -9.3        +257.2       -9.3
+broadcast         +45.7        +74.0       +9156.8      +74.3
+stall, enables    +491.8       +36.4       +9602.9      +36.4
+stall, any        +201.0       +16.7       +9312.1      +16.7
+readies           +70.7        +74.7       +5626.8      +74.8
+================  ===========  ==========  ===========  ==========
+
+The worst setup path runs from ``u_broadcast.tile_prim_plane[86]`` to
+``u_tile6/t0_prim_plane[86]``, the far tile of the second row. The hold
+failure is ``u_fill_parser.stage_data_q[88]`` to ``wd_in[88]`` of
+``u_raw_store.g_macro[0]``, which the top's hold repair after its tree is
+expected to take up.
+
+Clock insertion of the tile alone, from its ``clk`` pin over 1,659 flops
+(ps):
+
+======  =====  =====  =====  ======
+corner  min    mean   max    spread
+======  =====  =====  =====  ======
+SS      170.0  174.0  177.2  7.2
+TT      123.8  126.9  130.0  6.2
+FF      96.8   99.9   103.2  6.5
+======  =====  =====  =====  ======
+
+SLVT share:
+
+================  =======  =====  ======
+level             cells    SLVT   share
+================  =======  =====  ======
+tile              16,824   372    2.21%
+top (placed)      25,275   540    2.14%
+block             159,867  3,516  2.20%
+================  =======  =====  ======
+
+Static drop of the tile at 0.7 V: 2.08 mV on VDD (0.298%) and 2.01 mV on
+VSS (0.287%), both at leaf clock buffers near the north edge.
+
+Utilization:
+
+=============  ===========  =========  ========  ===========  ======
+level          core, um2    cells      taps      macros       util
+=============  ===========  =========  ========  ===========  ======
+tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
+top (placed)   77,736.4     3,914.6    313.9     42,920.8     60.65%
+=============  ===========  =========  ========  ===========  ======
+
+The four-state runs took about 7,300 quads, 7,500 fill beats and 7,300 masks
+each, with every control output known from the third edge in reset on.
+
+Scan flush, 255 bits compared on each chain after it filled:
+
+============  ===========  ============  ======
+chains        ports        flops         result
+============  ===========  ============  ======
+0 to 2        0 to 2       1,687 each    shift correctly, over the limit
+3             3            76            pass
+4 to 19       4 to 19      830 and 829   pass
+============  ===========  ============  ======
+
+Failing inputs
+--------------
+
+``make own-bad-inputs`` runs each check on a bad input and passes only if
+the check fails with the expected message. All cases failed as intended in
+run own-01.
+
+===================  ================================================  ===========================
+check                bad input                                         seen
+===================  ================================================  ===========================
+SLVT share           every LVT cell of the tile turned SLVT            tile 100.00% FAIL
+utilization          the tile's rows cut after the hundredth           tile 148.41% FAIL
+summed drop          a top whose tile rows sit at 0.672 V              VDD sum 4.298% FAIL
+summed drop          a voltage of ``n/a`` in the tile's CSV            read error, FAIL
+flat timing          the func clock at 600 ps                          setup -243.2 ps FAIL
+flat timing          a report without the stall figure                 missing figure, FAIL
+clock insertion      the placed top, without a tree, timed flat        11,727.8 ps at SS FAIL
+four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
+scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
+scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
+===================  ================================================  ===========================
+
+Open items
+----------
+
+- The top has neither a clock tree nor an extraction yet, so flat timing is
+  an estimate, the insertion through both levels is not measured and the
+  summed drop lacks its top part. All three will be run again on the routed
+  top.
+- The top's three ``clk`` chains hold 1,687 flops each, against the
+  specification's 1,500.
+- The apb_pclk chain ends on ``u_apb_regs.u_core_reset_sync.meta_q``, the
+  first stage of a synchronizer, which the specification does not allow.
+  The sign-off's crossing check judges that, not these checks.
+- The four-state check does not see unknown values that only steer ``if``
+  and ``case`` branches in the RTL.
