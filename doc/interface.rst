@@ -33,8 +33,8 @@ apb_prdata          out   32     apb_pclk   read data
 apb_pready          out   1      apb_pclk   access complete
 apb_pslverr         out   1      apb_pclk   access failed
 scan_en             in    1                 scan shift enable, 0 in use
-scan_in             in    20                scan chain inputs
-scan_out            out   20                scan chain outputs
+scan_in             in    21                scan chain inputs
+scan_out            out   21                scan chain outputs
 ==================  ====  =====  =========  ======================================
 
 ``quad_ready``, ``fill_ready``, ``pm_valid``, ``pm_data``, ``apb_prdata``,

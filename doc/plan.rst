@@ -394,11 +394,14 @@ chains                  count   ports
 ======================  ======  ==========================================
 each tile               2       ``scan_in[1:0]``, ``scan_out[1:0]`` of the
                                 tile
-top, ``clk``            3       top ``scan_in[2:0]``
+top, ``clk``            4       top ``scan_in[2:0]`` and ``scan_in[20]``
 top, ``apb_pclk``       1       top ``scan_in[3]``
 tiles 0 to 7            16      top ``scan_in[4+2t+1:4+2t]``
 ======================  ======  ==========================================
 
-The top therefore has 20 scan inputs and 20 scan outputs. Clock gates are
+The top therefore has 21 scan inputs and 21 scan outputs. The top's 5,061
+``clk`` flops after synthesis need four chains of at most 1,500, and the
+fourth was added as the last port so that the tiles' ports kept their
+numbers. Clock gates are
 ASAP7 ``ICGx1`` cells behind the ``nzt_clock_gate`` wrapper, with the test
 enable tied to ``scan_en``.

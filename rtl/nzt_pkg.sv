@@ -36,8 +36,10 @@ package nzt_pkg;
 
   // scan
   localparam int TILE_CHAINS = 2;
-  localparam int TOP_CLK_CHAINS = 3;
+  localparam int TOP_CLK_CHAINS = 4;
   localparam int TOP_APB_CHAINS = 1;
   localparam int SCAN_CHAINS = TOP_CLK_CHAINS + TOP_APB_CHAINS + TILES * TILE_CHAINS;
+  localparam int TILE_CHAIN_BASE = 4;
+  localparam int LAST_CLK_CHAIN = SCAN_CHAINS - 1;
 
 endpackage

@@ -27,7 +27,6 @@ module nzt_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int TOP_CHAINS = TOP_CLK_CHAINS + TOP_APB_CHAINS;
 
   logic                       rst_core_n;
   logic [1:0]                 rst_tile_row_n;
@@ -73,12 +72,14 @@ module nzt_top
   logic                       ev_fill_beat;
   logic                       ev_fill_error;
   logic                       unused_quad_reserved;
-  logic [TOP_CHAINS-1:0]      unused_top_scan_in;
+  logic [TILE_CHAIN_BASE:0]   unused_top_scan_in;
 
   // the reserved quad bit is ignored, and the top chains are stitched after placement
   assign unused_quad_reserved = quad_data[QUAD_WIDTH-1];
-  assign unused_top_scan_in = scan_in[TOP_CHAINS-1:0];
-  assign scan_out[TOP_CHAINS-1:0] = '0;
+  // top chains: clk on 0 to 2 and the last port, apb_pclk on 3
+  assign unused_top_scan_in = {scan_in[LAST_CLK_CHAIN], scan_in[TILE_CHAIN_BASE-1:0]};
+  assign scan_out[TILE_CHAIN_BASE-1:0] = '0;
+  assign scan_out[LAST_CLK_CHAIN] = 1'b0;
 
   // resets
   nzt_reset_sync u_reset_sync (
