@@ -13,11 +13,13 @@ tile-02     2026-12-23  a094b9b  tile   GDS          +47.0    0     +13.8      0
 tile-03     2026-12-23  fdb6c0c  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 tile-04     2026-12-23  07a2c1b  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
 tile-05     2026-12-23  5d5d389  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
+top-00      2026-12-23  f103208  top    placement    -5.3     -5.3  +8.4 (SS)  21,505    -      -
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
 by those of tile-02. DRC is the router's count, and for tile-03 to tile-05
-sign-off's deck.
+sign-off's deck. The overflow of top-00 is that of a trial global route of
+the placed top, and its hold slack was read at SS with ideal clocks.
 
 =======  ==============================================================
 run      record
@@ -27,6 +29,7 @@ tile-02  ``tile-02-extracted.rst``, routed timing on extracted wires
 tile-03  ``tile-03-signoff.rst``, sign-off of the routed tile
 tile-04  ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
 tile-05  ``tile-05-signoff-pass.rst``, whole sign-off, passed
+top-00   ``top-00-placed.rst``, first placement of the top, trial global route
 =======  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01.
