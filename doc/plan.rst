@@ -405,3 +405,76 @@ fourth was added as the last port so that the tiles' ports kept their
 numbers. Clock gates are
 ASAP7 ``ICGx1`` cells behind the ``nzt_clock_gate`` wrapper, with the test
 enable tied to ``scan_en``.
+
+Sizing
+------
+
+``EVALUATORS`` is 4. The first synthesis of the tile at the slow corner
+gave 12,872 cells (1,659 flip-flops) with four evaluators and 7,168 cells
+(1,174 flip-flops) with two. Four is the larger of the two allowed values,
+nearer the planned 23,000 cells, and the only one that gives the
+specification's peak of 32 pixels a cycle. The evaluators take 10,707 of
+the tile's cells. The top synthesizes to 12,178 cells of its own, 5,145 of
+them flip-flops and 5,124 inverters on the flip-flops' ``QN`` outputs.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile's core is sized for 58% utilization of its cell area after the
+scan flip-flops are swapped in (1,943 um2), which gives 57.9 x 58.1 um and
+a die of 60.048 x 60.21 um. Its 689 signal pins stand on the north edge on
+M3 and M5, two tracks apart, which needs about 35 um of the edge. The tile
+routes on M1 to M6. Its grid has M1 and M2 rails and M5 and M6 straps 5.4 um
+apart, and the M6 straps are its power pins.
+
+Top
+~~~
+
+=====================  ===================================================
+region                 extent, um
+=====================  ===================================================
+die                    307.152 x 257.04
+tile array             x 25.056 to 295.056, y 8.64 to 140.13; four columns
+                       9.936 apart, two rows 11.07 apart
+stage I column         west of the array and the SRAM row, 25.056 wide
+strip                  y 140.13 to 164.16, stages I, S and R and the
+                       broadcast drivers
+SRAM row               y 164.16 to 248.16: raw 0 (MY), raw 1, plane 0 (MY),
+                       plane 1, plane 2 (MY), plane 3, raw 2
+east region            x 250.5 to 306.1, gather, output queue and counters
+=====================  ===================================================
+
+Tile t stands in column ``t mod 4`` and row ``t div 4``, row 0 nearer the
+strip, so each tile's column matches the screen columns that it tests. The
+plane SRAMs sit over the middle of the array and the raw SRAMs at both
+ends, in facing pairs that share a pin channel of about 12 um for their
+registers and hold buffers. The 922 quad pins stand on M4 along 108 um of
+the west edge, level with the strip and the SRAM row. The die is set by the
+tile array, the SRAM row and the quad pins, not by cell area. Signals route
+on M1 to M7, and the lower tile row is reached over the upper row on M7 and
+through the channel between the rows. The mesh on M8 and M9 feeds the
+tiles' M6 straps through stacked vias and the SRAMs' M4 pins through M5
+straps.
+
+Timing budgets
+--------------
+
+The period is 888.89 ps, with 27 ps of setup uncertainty. The broadcast
+from stage R to the tiles' T0 registers and the stall from ``stall_q`` to
+the clock-gate enables each take one cycle across the boundary. The tile's
+inputs are given 60% of the period (533 ps) from the mean clock arrival at
+the registers for the top's wire and repeaters, which leaves the tile
+about 330 ps after uncertainty and setup for its input buffers. The tile's
+outputs leave from T3 registers and must arrive within 25% of the period
+(222 ps), which leaves the top 75% to bring the pass bits to stage G at the
+east edge. The port budgets of the top are the specification's: quad
+355 ps, fill 445 ps, pass mask 400 ps and APB 2.5 ns.
+
+Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
+595 ps at SS through both levels, with skew within 100 ps. The tile's own
+tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top
+about 420 ps from its pin to the tiles' clock pins. The top's own
+flip-flops and SRAM clock pins are balanced to the tiles' flip-flops.
