@@ -261,7 +261,9 @@ def check_chains(design, results, args):
                 (components.get(inst, {}).get("master") == TILE and pin.startswith("scan_in"))]
 
     on_chain = {}
-    for chain in range(args.chains):
+    clock_chains = [int(chain) for chain in args.clock_chains.split(",")]
+    tile_chains = range(args.first_tile_chain, args.first_tile_chain + 16)
+    for chain in sorted(set(clock_chains) | {args.apb_chain} | set(tile_chains)):
         net = port_net(f"scan_in[{chain}]")
         flops = []
         seen = set()
@@ -287,9 +289,8 @@ def check_chains(design, results, args):
         last = flops[-1] if flops and flops[-1] else ""
         for inst in flops:
             on_chain[inst] = chain
-        tile_chain = chain >= args.top_chains
-        if tile_chain:
-            tile = (chain - args.top_chains) // 2
+        if chain in tile_chains:
+            tile = (chain - args.first_tile_chain) // 2
             good = reached and flops == [f"u_tile{tile}"]
             results.check(f"chain {chain}", good, f"through {flops} to scan_out[{chain}]")
             continue
@@ -318,8 +319,8 @@ def main():
     parser.add_argument("--min-pin-channel", type=float, default=8.0)
     parser.add_argument("--max-offset", type=float, default=15.0)
     parser.add_argument("--min-pin-pitch", type=float, default=0.096)
-    parser.add_argument("--chains", type=int, default=20)
-    parser.add_argument("--top-chains", type=int, default=4)
+    parser.add_argument("--clock-chains", default="0,1,2,20")
+    parser.add_argument("--first-tile-chain", type=int, default=4)
     parser.add_argument("--apb-chain", type=int, default=3)
     parser.add_argument("--max-length", type=int, default=1500)
     args = parser.parse_args()

@@ -41,8 +41,7 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-# the placed top still misses the chain length limit, so CI holds synthesis and constraints
-TOP_CI_TARGETS = synth-top early-top
+TOP_CI_TARGETS = synth-top place-top check-top early-top
 
 .PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top ir-estimate-top top-tile-stub top-picture
 
