@@ -7,8 +7,8 @@ proc own_slack {label side args} {
     return
   }
   set path [lindex $paths 0]
-  puts [format "own: %s %.1f %s %s" $label [sta::time_sta_ui [$path slack]] \
-    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts [format "own: %s %.1f %s %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
 # overall
@@ -18,16 +18,24 @@ report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
+proc own_registers {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} { lappend found $cell }
+  }
+  return $found
+}
+
 # broadcast: stage R registers to the tiles' T0 registers
-set broadcast [get_cells -filter "is_sequential" u_broadcast.*]
-set stage_t0 [get_cells -filter "is_sequential" u_tile*/t0_*]
+set broadcast [own_registers u_broadcast.*]
+set stage_t0 [own_registers u_tile*/t0_*]
 puts "own: broadcast registers [llength $broadcast] to [llength $stage_t0]"
 own_slack broadcast_setup max -from $broadcast -to $stage_t0
 own_slack broadcast_hold min -from $broadcast -to $stage_t0
 report_checks -path_delay max -from $broadcast -to $stage_t0 -fields {slew cap fanout} -digits 1
 
 # stall: the stall_q copies to every clock-gate enable, and the readies' registers
-set stall [get_cells -filter "is_sequential" u_arbiter.stall_*]
+set stall [own_registers u_arbiter.stall_*]
 set enables [get_pins -filter "lib_pin_name == ENA" {*/ENA */*/ENA}]
 set readies [get_pins {u_arbiter.quad_ready*/D u_arbiter.fill_ready*/D}]
 puts "own: stall registers [llength $stall] to [llength $enables] enables and [llength $readies] readies"
