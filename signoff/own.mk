@@ -138,7 +138,8 @@ own-xcheck:
 	done
 
 # scan flush of the whole block: the top's netlist over eight tiles, every chain through
-# the top's ports, with the lengths that the two chain listings give. The kit's RVT models
+# the top's ports, with the lengths that the two chain listings give. The top's listing
+# names each chain by its port, and tile t's chain k is on port 4 + 2t + k. The kit's RVT models
 # are renamed for each Vt, and a 50 ps clock-to-QN delay keeps flops behind clock gates
 # from racing those on the bare clock in a zero-delay run.
 OWN_FLUSH := $(OWN_BUILD)/flush
@@ -146,7 +147,7 @@ OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top/flow/reports/asap7/nzt_top/base/scan_chains.t
 OWN_TILE_CHAINS ?= $(OWN_ROOT)/tile/flow/scan_chains.txt
 OWN_FLUSH_NETLIST ?= $(OWN_FLAT)/nzt_top.v
 own_chain_lengths = $$(awk 'FNR == 1 { file++ } file == 1 { top[$$1]++ } file == 2 { tile[$$1]++ } \
-  END { for (c = 0; c < 4; c++) printf "+length%d=%d ", c, top[c]; \
+  END { for (c in top) printf "+length%d=%d ", c, top[c]; \
         for (t = 0; t < 8; t++) for (k = 0; k < 2; k++) printf "+length%d=%d ", 4 + 2 * t + k, tile[k] }' $(1) $(2))
 
 $(OWN_FLUSH)/cells_L.v: $(ASAP7_MODELS)
@@ -158,7 +159,7 @@ $(OWN_FLUSH)/cells_L.v: $(ASAP7_MODELS)
 
 own-scan-flush: $(OWN_FLUSH)/cells_L.v $(OWN_FLUSH_NETLIST)
 	test -s $(OWN_TOP_CHAINS) && test -s $(OWN_TILE_CHAINS)
-	$(OWN_PIN) $(SIM_RUN) $(addprefix $(OWN_FLUSH)/cells_,L.v SL.v R.v) sim/models/fakeram_256x128.sv \
+	$(OWN_PIN) $(SIM_RUN) rtl/nzt_pkg.sv $(addprefix $(OWN_FLUSH)/cells_,L.v SL.v R.v) sim/models/fakeram_256x128.sv \
 	  sim/models/fakeram7_256x256.sv $(OWN_TILE_NETLIST) $(OWN_FLUSH_NETLIST) $(OWN_SCRIPTS)/scan_flush_top_tb.sv \
 	  --top scan_flush_top_tb +max_length=1500 $(call own_chain_lengths,$(OWN_TOP_CHAINS),$(OWN_TILE_CHAINS)) \
 	  > $(OWN_FLUSH)/flush.log 2>&1; status=$$?; grep -E '^chain|^scan flush|ERROR' $(OWN_FLUSH)/flush.log; \

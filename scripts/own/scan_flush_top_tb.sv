@@ -2,7 +2,9 @@
 
 module scan_flush_top_tb;
 
-  localparam int CHAINS = 20;
+  import nzt_pkg::*;
+
+  localparam int CHAINS = SCAN_CHAINS;
 
   logic              clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
