@@ -41,7 +41,7 @@ target                    checks
                           own, per rail
 ``own-utilization``       cells, taps and macros over the core, per level
 ``own-xcheck``            four-state run of the RTL from unknown state
-``own-scan-flush``        a pattern shifted through all 20 chains at the
+``own-scan-flush``        a pattern shifted through every chain at the
                           top's ports
 ``own-bad-inputs``        every check above on an input it must fail on
 ========================  ==================================================
@@ -152,7 +152,8 @@ Scan flush
 ``scripts/own/scan_flush_top_tb.sv`` simulates the top's netlist over eight
 copies of the tile's routed netlist with the kit's cell models and the SRAM
 models, ``scan_en`` high and both clocks in phase at 100 MHz. A
-pseudo-random pattern enters each of the 20 ``scan_in`` ports, and each
+pseudo-random pattern enters each ``scan_in`` port (21 since the fourth
+``clk`` chain was added on port 20), and each
 ``scan_out`` must repeat it after as many clocks as its chain has flops,
 inverted where that count is odd. The lengths come from the top's chain
 listing (chains 0 to 3) and the tile's (chains 4 to 19, two a tile), so a
@@ -162,40 +163,61 @@ specification's 1,500 flops also fails.
 Results
 -------
 
-Run own-01 is ``make own-checks`` at commit f103208, on the placed top
-(``3_place.odb``, no clock tree, no extraction) and the routed tile of run
-tile-05.
+Run own-02 is ``make own-checks`` at commit 22a244f, on the top placed
+with four ``clk`` chains (``3_place.odb``, no clock tree, no extraction) and
+the routed tile of run tile-05. Run own-01, at commit f103208, had the
+earlier placement with three ``clk`` chains.
 
-======================  =======  ===================================================
-check                   verdict  figures
-======================  =======  ===================================================
-flat timing             FAIL     estimate only; hold -9.3 ps at FF into a raw-store
-                                 SRAM, before any hold repair at the top
-clock insertion         FAIL     tile alone 170.0 to 177.2 ps at SS; top part missing
-SLVT share              PASS     tile 2.21%, top 2.14%, block 2.20%
-summed drop             FAIL     tile 0.298% (VDD) and 0.287% (VSS); top part missing
-utilization             PASS     tile 69.03%, top 60.65%
-four-state simulation   PASS     three seeds of 20,000 cycles
-scan flush              FAIL     all 20 chains shift; chains 0 to 2 hold 1,687 flops
-======================  =======  ===================================================
+======================  =======  =======  =================================================
+check                   own-01   own-02   figures of own-02
+======================  =======  =======  =================================================
+flat timing             FAIL     FAIL     estimate only; broadcast setup -15.9 ps, hold
+                                          -11.9 ps at FF into a raw-store SRAM
+clock insertion         FAIL     FAIL     tile alone 170.0 to 177.2 ps at SS; top part
+                                          missing
+SLVT share              PASS     PASS     tile 2.21%, top 1.84%, block 2.15%
+summed drop             FAIL     FAIL     tile 0.298% (VDD) and 0.287% (VSS); top part
+                                          missing
+utilization             PASS     PASS     tile 69.03%, top 60.63%
+four-state simulation   PASS     PASS     three seeds of 20,000 cycles
+scan flush              FAIL     PASS     all 21 chains shift, the longest 1,266 flops
+======================  =======  =======  =================================================
 
 Flat timing, estimated top wires and ideal clocks (ps):
 
 ================  ===========  ==========  ===========  ==========
 group             func setup   func hold   shift setup  shift hold
 ================  ===========  ==========  ===========  ==========
-overall           +45.7        -9.3        +257.2       -9.3
-broadcast         +45.7        +74.0       +9156.8      +74.3
-stall, enables    +491.8       +36.4       +9602.9      +36.4
-stall, any        +201.0       +16.7       +9312.1      +16.7
-readies           +70.7        +74.7       +5626.8      +74.8
+overall           -15.9        -11.9       +239.2       -11.9
+broadcast         -15.9        +73.9       +9095.3      +74.1
+stall, enables    +350.3       +35.5       +9461.4      +35.5
+stall, any        +94.8        +18.6       +9205.9      +18.6
+readies           +71.9        +61.0       +5614.3      +61.4
 ================  ===========  ==========  ===========  ==========
 
-The worst setup path runs from ``u_broadcast.tile_prim_plane[86]`` to
-``u_tile6/t0_prim_plane[86]``, the far tile of the second row. The hold
-failure is ``u_fill_parser.stage_data_q[88]`` to ``wd_in[88]`` of
-``u_raw_store.g_macro[0]``, which the top's hold repair after its tree is
-expected to take up.
+The worst setup path runs from ``u_broadcast.tile_x[7]`` to
+``u_tile7/t0_tile_x[7]``, the far tile of the lower row. Fourteen buffers of
+the top bring the bit to the tile's pin at 734 ps, against the tile's input
+budget of 533 ps, and three hold buffers inside the tile add 67 ps before
+the T0 register:
+
+::
+
+     1   12.3   81.7   65.8  734.4 ^ max_length14645/Y (BUFx2_ASAP7_75t_L)
+     1    2.6   23.2   48.0  782.3 ^ u_tile7/input657/Y (BUFx2_ASAP7_75t_L)
+     1    0.6    9.6   23.5  805.8 ^ u_tile7/hold3130/Y (BUFx2_ASAP7_75t_L)
+     1    0.6    9.1   19.0  824.7 ^ u_tile7/hold3131/Y (BUFx2_ASAP7_75t_L)
+     1    0.6   11.3   25.0  849.7 ^ u_tile7/hold3132/Y (BUFx4_ASAP7_75t_L)
+                             -15.9   slack (VIOLATED)
+
+Those hold buffers answer the tile's minimum input delay of 0, while the
+broadcast has 73.9 ps of hold slack in place at FF. The hold failure is
+``u_fill_parser.stage_data_q[250]`` to ``wd_in[250]`` of
+``u_raw_store.g_macro[0]``, before any hold repair at the top.
+
+On the inputs of own-01, sta gave the same figures within 1 ps for every
+group but the broadcast, which it read 21 ps better (+66.7 ps against
++45.7 ps). The place-and-route tool's figure is the one judged.
 
 Clock insertion of the tile alone, from its ``clk`` pin over 1,659 flops
 (ps):
@@ -214,8 +236,8 @@ SLVT share:
 level             cells    SLVT   share
 ================  =======  =====  ======
 tile              16,824   372    2.21%
-top (placed)      25,275   540    2.14%
-block             159,867  3,516  2.20%
+top (placed)      25,050   460    1.84%
+block             159,642  3,436  2.15%
 ================  =======  =====  ======
 
 Static drop of the tile at 0.7 V: 2.08 mV on VDD (0.298%) and 2.01 mV on
@@ -227,28 +249,30 @@ Utilization:
 level          core, um2    cells      taps      macros       util
 =============  ===========  =========  ========  ===========  ======
 tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
-top (placed)   77,736.4     3,914.6    313.9     42,920.8     60.65%
+top (placed)   77,736.4     3,900.4    313.9     42,920.8     60.63%
 =============  ===========  =========  ========  ===========  ======
 
-The four-state runs took about 7,300 quads, 7,500 fill beats and 7,300 masks
-each, with every control output known from the third edge in reset on.
+The four-state runs took 7,249, 7,298 and 7,357 quads, 7,663, 7,541 and
+7,461 fill beats and 7,247, 7,288 and 7,352 masks, with every control output
+known from the third edge in reset on.
 
 Scan flush, 255 bits compared on each chain after it filled:
 
-============  ===========  ============  ======
-chains        ports        flops         result
-============  ===========  ============  ======
-0 to 2        0 to 2       1,687 each    shift correctly, over the limit
-3             3            76            pass
-4 to 19       4 to 19      830 and 829   pass
-============  ===========  ============  ======
+========  ========  ================  ================
+chains    ports     own-01, flops     own-02, flops
+========  ========  ================  ================
+0 to 2    0 to 2    1,687 each, FAIL  1,266 each
+3         3         76                76
+4 to 19   4 to 19   830 and 829       830 and 829
+20        20        none              1,263
+========  ========  ================  ================
 
 Failing inputs
 --------------
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-run own-01.
+runs own-01 and own-02.
 
 ===================  ================================================  ===========================
 check                bad input                                         seen
@@ -263,6 +287,7 @@ clock insertion      the placed top, without a tree, timed flat        11,727.8 
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
+scan flush           the placed top of own-01                          chains 0 to 2 over 1,500
 ===================  ================================================  ===========================
 
 Open items
@@ -272,8 +297,10 @@ Open items
   an estimate, the insertion through both levels is not measured and the
   summed drop lacks its top part. All three will be run again on the routed
   top.
-- The top's three ``clk`` chains hold 1,687 flops each, against the
-  specification's 1,500.
+- The estimate already misses setup on the broadcast to ``u_tile7`` by
+  15.9 ps. The top's repeaters use 734 ps of the 533 ps that the tile's
+  input budget allows, and the tile's hold buffers on its T0 inputs cost
+  another 67 ps that flat hold timing shows to be unneeded.
 - The apb_pclk chain ends on ``u_apb_regs.u_core_reset_sync.meta_q``, the
   first stage of a synchronizer, which the specification does not allow.
   The sign-off's crossing check judges that, not these checks.

@@ -172,34 +172,34 @@ own_expect_fail = ! $(1) > $(OWN_BAD)/$(2).log 2>&1 && grep -E '$(3)' $(OWN_BAD)
 own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)/ir_drop/ir $(OWN_BAD)/ir_garbled/ir
 	sed -e '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L /_ASAP7_75t_SL /' $(OWN_TILE_DEF) > $(OWN_BAD)/tile_slvt.def
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/slvt_share.py $(addprefix --lef ,$(OWN_LEFS)) \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/slvt_share.py $(addprefix --lef ,$(OWN_LEFS)) \
 	  --tile $(OWN_BAD)/tile_slvt.def --top $(OWN_TOP_DEF),slvt,^tile .* FAIL$$)
 	awk '/^ROW / && ++rows > 100 { next } { print }' $(OWN_TILE_DEF) > $(OWN_BAD)/tile_rows.def
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
 	  --level tile $(OWN_BAD)/tile_rows.def 53 75,utilization,^tile .* FAIL)
 	cp $(OWN_TILE_IR)/VDD.log $(OWN_BAD)/ir_drop/ir/VDD.log
 	for rail in VDD VSS; do \
 	  awk -F, -v rail=$$rail 'NR == 1 { print; next } NR < 200 { $$1 = "u_tile3"; $$6 = (rail == "VDD") ? 0.672 : 0.003 } { print }' OFS=, \
 	    $(OWN_TILE_IR)/$$rail.voltage.csv > $(OWN_BAD)/ir_drop/ir/$$rail.voltage.csv; \
 	done
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir,ir_drop,^VDD +sum .* FAIL$$)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir,ir_drop,^VDD +sum .* FAIL$$)
 	cp -r $(OWN_TILE_IR)/. $(OWN_BAD)/ir_garbled/ir/
 	sed -i '2 s/,[^,]*$$/,n\/a/' $(OWN_BAD)/ir_garbled/ir/VDD.voltage.csv
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR),ir_garbled,^FAIL +tile VDD)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR),ir_garbled,^FAIL +tile VDD)
 	sed 's/-period 888.89 /-period 600 /' constraints/nzt_top_func.sdc > $(OWN_BAD)/fast_clock.sdc
 	env $(call own_flat_env,SS,slow) MODE_SDC=$(OWN_BAD)/fast_clock.sdc \
 	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_BAD)/fast_clock.rpt 2>&1
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/fast_clock.rpt,flat_negative,^setup .* FAIL)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/fast_clock.rpt,flat_negative,^setup .* FAIL)
 	grep -v '^own: stall_setup' $(OWN_BAD)/fast_clock.rpt > $(OWN_BAD)/cut.rpt
-	$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/cut.rpt,flat_cut,no figure stall_setup)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/cut.rpt,flat_cut,no figure stall_setup)
 	sed 's/second_valid_q <= 1.b0;/second_valid_q <= second_valid_q;/' rtl/nzt_output_queue.sv > $(OWN_BAD)/nzt_output_queue.sv
-	$(call own_expect_fail,$(SIM_RUN) $(subst rtl/nzt_output_queue.sv,$(OWN_BAD)/nzt_output_queue.sv,$(OWN_RTL)) \
+	@$(call own_expect_fail,$(SIM_RUN) $(subst rtl/nzt_output_queue.sv,$(OWN_BAD)/nzt_output_queue.sv,$(OWN_RTL)) \
 	  $(OWN_MODELS) tb/xcheck/xcheck_tb.sv --top xcheck_tb,xcheck_unreset,unknown clk-domain output)
 	sed "0,/\.SI([^)]*)/ s/\.SI([^)]*)/.SI(1'b0)/" $(OWN_TILE_NETLIST) > $(OWN_BAD)/nzt_tile_cut.v
-	$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_cut \
+	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_cut \
 	  OWN_TILE_NETLIST=$(OWN_BAD)/nzt_tile_cut.v,flush_cut,^chain  4 .* [1-9][0-9]* errors  FAIL)
 	head -n -1 $(OWN_TILE_CHAINS) > $(OWN_BAD)/tile_chains_short.txt
-	$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
+	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
 	  OWN_TILE_CHAINS=$(OWN_BAD)/tile_chains_short.txt,flush_short,[1-9][0-9]* errors  FAIL)
 	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_TREE=1 OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
 	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
