@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
+tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
+its ports, its abstract and its timing views. The ports and registers are
+given in ``doc/interface.rst`` and the function in ``doc/plan.rst``.
+
+Views
+-----
+
+==================  ========================================  ==================
+view                file                                      state
+==================  ========================================  ==================
+tile GDS            ``build/tile/final/nzt_tile.gds``         routed, signed off
+tile LEF            ``build/tile/abstract/nzt_tile.lef``      routed
+tile Liberty        ``build/tile/abstract/nzt_tile_slow.lib``,  routed, one corner
+                    ``_typ.lib``, ``_fast.lib``               a session
+tile netlist        ``build/tile/final/nzt_tile.v``           routed
+top views           under ``build/top/``                      placed only
+==================  ========================================  ==================
+
+Every view is rebuilt from the repository by ``make``. None is committed.
+The top's routed GDS, LEF, Liberty, netlist and SPEF do not exist yet, and
+the chip cannot be closed against this block until they do.
+
+Placement and pins
+------------------
+
+The block is about 307 x 257 um. The 922 quad pins stand on the west edge on
+M4, the fill pins on the north edge, the pass-mask pins on the east edge,
+and the APB, scan, clock and reset pins on the south edge. The block's
+signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip
+feeds from bumps on a 50 um pitch for each rail. No chip route may cross
+the block on M1 to M7.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.125 GHz and ``apb_pclk`` at 200 MHz, asynchronous to it.
+The block's insertion delay from its ``clk`` pin to every flip-flop and
+SRAM is to be at most 595 ps at SS with at most 100 ps of skew, so that the
+rasterizer and the color pipeline can be balanced against it. Port budgets
+count from the mean clock arrival at the block's port registers.
+
+==================  ======================================================
+port group          budget from the mean clock arrival, SS
+==================  ======================================================
+``quad_*``          input 355 ps, ``quad_ready`` out 355 ps
+``fill_*``          input 445 ps, ``fill_ready`` out 445 ps
+``pm_*``            ``pm_ready`` in 400 ps, ``pm_valid`` and ``pm_data`` out
+                    400 ps
+``apb_*``           2.5 ns on ``apb_pclk``
+==================  ======================================================
+
+Both resets are asynchronous inputs, held low for at least 20 ns. Each is
+synchronized inside the block, so a domain enters and leaves reset only at
+its own clock edges (``doc/plan.rst``, Resets). After a ``clk``-domain reset
+the fill source must send again the last packet of which any beat was taken.
+
+Scan
+----
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` high. The block has
+21 chains, each of at most 1,500 flip-flops of one clock, and chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``. Chain 3 is on ``apb_pclk``, all
+others on ``clk``. The flip-flops have only an inverted output, so the data
+is inverted at each flip-flop along a chain, and the test program must
+allow for it. ``scan_en`` is low in functional use.
+
+Power
+-----
+
+The block is specified for static IR drop of at most 3% on each rail, shared
+as 2.5% in the top and 0.5% in the tiles, at typical power with 4.5 mW per
+raw SRAM and 2.5 mW per plane SRAM. The routed tile draws 9.49 mW in the
+sustained workload at TT with 0.30% of drop (run tile-05).
