@@ -1,15 +1,15 @@
 Own sign-off checks
 ===================
 
-Notornis-ZT is signed off level by level: the tile and the top each pass the
+Notornis-ZT is signed off level by level. The tile and the top each pass the
 ``signoff`` command on their own, and the top sees the tile only through its
-abstract views. The checks below judge what that leaves out: timing, clock
-insertion and static drop across both levels, the SLVT share, utilization
-against the floorplan targets, four-state behaviour from reset and the scan
-chains of the whole block. They are run by ``make own-checks``, which runs each
-target to its end and lists the verdicts. Their scripts are in
-``scripts/own/``, the four-state testbench in ``tb/xcheck/``, the targets in
-``signoff/own.mk`` and results under ``build/own/``.
+abstract views. The checks below judge what that leaves out, which is timing,
+clock insertion and static drop across both levels, the SLVT share,
+utilization against the floorplan targets, four-state behaviour from reset
+and the scan chains of the whole block. ``make own-checks`` runs each target
+to its end, the failing inputs included, and lists the verdicts. The scripts
+are in ``scripts/own/``, the four-state testbench in ``tb/xcheck/``, the
+targets in ``signoff/own.mk`` and the results under ``build/own/``.
 
 A check passes only on complete input. A missing file, a session that stops,
 a report line that cannot be read or a figure that is absent fails it, and

@@ -28,9 +28,10 @@ own_libs = $(call asap7_libs,$(1)) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
 
-OWN_TARGETS := own-flat-timing own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck own-scan-flush
+OWN_TARGETS := own-flat-timing own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck own-scan-flush \
+               own-bad-inputs
 
-.PHONY: own-checks own-bad-inputs $(OWN_TARGETS)
+.PHONY: own-checks $(OWN_TARGETS)
 own-flat-timing own-clock-insertion own-scan-flush own-xcheck own-bad-inputs: THREADS = $(OWN_THREADS)
 
 # every check, each to its end, then the list of verdicts
