@@ -50,9 +50,9 @@ Flat timing
 -----------
 
 ``flat_prepare.tcl`` writes the top's netlist from its database, without
-taps and fill. Where the top has no extraction yet, it also writes
-``nzt_top_estimate.spef`` from the placement, with the layer values of the
-top's flow. ``flat_timing.tcl`` then links that netlist over the tile's
+taps and fill, and ``nzt_top_estimate.spef`` from the placement, with the
+layer values of the top's flow. The estimate stands in at any corner for
+which the top has no extraction. ``flat_timing.tcl`` then links that netlist over the tile's
 routed netlist, reads the tile's SPEF once for each of ``u_tile0`` to
 ``u_tile7`` (``read_spef -path``) and the top's SPEF at the top, and reads the
 top's func or shift constraints, which carry the 5% derates. Clocks are
@@ -76,7 +76,8 @@ readies        any start                        ``D`` of the ``quad_ready``
 
 Until the top has a clock tree its clock net is a single unbuffered wire,
 which gives several nanoseconds of false skew. Both levels are then timed
-with ideal clocks, and the verdict is ``ESTIMATE``, which exits as a failure.
+with ideal clocks. With ideal clocks or estimated top wires the verdict is
+``ESTIMATE``, which exits as a failure.
 
 Clock insertion
 ---------------
@@ -88,7 +89,10 @@ the latest arrival and skew the spread between the earliest and the latest
 over all sinks, which is stricter than the skew between launch and capture
 pairs. The specification's limits of 595 ps and 100 ps are judged at SS, and
 TT and FF are reported. While the top has no tree the tile is measured alone
-from its own ``clk`` pin, and the check fails for the missing top part.
+from its own ``clk`` pin, and the check fails for the missing top part. The
+flat measurement was tried on a tree built from the placed top for that
+purpose only, and read all 18,344 sinks (13,272 tile flops, 7 SRAMs and the
+top's flops).
 
 SLVT share and utilization
 --------------------------
@@ -133,8 +137,9 @@ so every register and memory starts unknown. The testbench first confirms
 that the control outputs are unknown before reset. It then holds ``rst_n``
 and ``apb_presetn`` low for 32 ``clk`` cycles and releases them. From the
 third edge of each clock in reset on, ``quad_ready``, ``fill_ready`` and
-``pm_valid`` must be known at every ``clk`` edge and low while in reset, and
-``apb_pready`` and ``apb_pslverr`` known at every ``apb_pclk`` edge. After
+``pm_valid`` must be known at every ``clk`` edge and low while in reset.
+``apb_pready`` and ``apb_pslverr`` must be known at every ``apb_pclk`` edge,
+and ``apb_pready`` low while in reset. After
 reset, quads with random data, fill packets with some bad headers, a
 receiver that drops ``pm_ready`` in 30% of cycles and APB reads and writes
 run for 20,000 cycles. Three simulator seeds are run.
