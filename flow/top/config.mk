@@ -37,6 +37,11 @@ export PDN_TCL             = $(TOP_FLOW_DIR)pdn.tcl
 # pins follow a first placement, and the chains follow both, ahead of the second
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
+
+# No buffers on the ports: the quad port's settled just east of stage I's
+# region, so that each quad bit crossed the region's edge twice and the strip
+# overflowed there. The repairs still buffer a port net that breaks a limit.
+export DONT_BUFFER_PORTS    = 1
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks

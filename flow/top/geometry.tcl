@@ -5,7 +5,7 @@ set ::top_east_column 12.0
 set ::top_south_margin 8.64
 set ::top_north_margin 8.64
 set ::top_tile_channel 10.0
-set ::top_strip_height 23.76
+set ::top_strip_height 49.68
 set ::top_pin_channel 12.0
 set ::top_back_gap 2.0
 set ::top_core_inset 1.08

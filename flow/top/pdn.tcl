@@ -18,10 +18,13 @@ add_pdn_connect -grid top -layers {M5 M8} -max_rows 2
 # the default via array breaks the M8 to M9 cut spacing
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# tiles: their M6 straps reach the M9 mesh through stacked vias; the stacks are
-# kept narrow because M7 over the tiles carries the row-1 inputs
+# tiles: their M6 straps reach the M9 mesh through stacked vias. M7 over the
+# tiles carries the row-1 inputs, and the wide power via rule drew a 1.3 um M7
+# pad on every stack, a third of the M7 tracks over a tile. The stacks take
+# one column of plain cuts on M7's tracks instead.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells nzt_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tile -layers {M6 M9} -max_columns 2
+add_pdn_connect -grid tile -layers {M6 M9} -max_columns 1 -dont_use_vias {.*widePWR.*} \
+  -ongrid {M7} -min_width_layers {M7}
 
 # SRAMs: M5 straps over their M4 pins, joined to the M8 mesh
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x256} -halo {1.0 1.0 1.0 1.0}

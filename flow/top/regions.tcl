@@ -43,3 +43,52 @@ lassign [dict get $plan tile] - tile_height
 set channel [odb::dbBlockage_create $block [ord::microns_to_dbu $array_x0] \
   [ord::microns_to_dbu [expr {$row1_y + $tile_height}]] [ord::microns_to_dbu $array_x1] [ord::microns_to_dbu $row0_y]]
 $channel setSoft
+
+# The row-1 tile pins are driven from the strip straight down over row 0 on M7.
+# Repeaters in the columns between the tiles, under row 1 or east of the array pull
+# those wires round through the row channel, which then overflows. The rows
+# there are cut, so that those areas take no cells, taps included.
+lassign [dict get $plan tile] tile_width -
+lassign [dict get $plan channel] column_gap -
+set keep_out {}
+foreach column {0 1 2} {
+  lassign [dict get $tiles $column] tile_x - -
+  set gap_x0 [expr {$tile_x + $tile_width}]
+  lappend keep_out [list $gap_x0 $row1_y [expr {$gap_x0 + $column_gap}] [expr {$row0_y + $tile_height}]]
+}
+lappend keep_out [list $array_x0 $core_y0 $array_x1 $row1_y]
+lappend keep_out [list $array_x1 $core_y0 $core_x1 $strip_y]
+
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach area $keep_out {
+    lassign [lmap value $area { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$x1 <= $low || $x0 >= $high} { lappend kept $piece; continue }
+      if {$x0 > $low} { lappend kept [list $low [expr {$low + (($x0 - $low) / $site_width) * $site_width}]] }
+      if {$x1 < $high} { lappend kept [list [expr {$low + (($x1 - $low + $site_width - 1) / $site_width) * $site_width}] $high] }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1 && $pieces eq [list [list [$box xMin] [$box xMax]]]} continue
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set index 0
+  foreach piece $pieces {
+    lassign $piece low high
+    set sites [expr {($high - $low) / $site_width}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_[incr index] $site $low $y $orient HORIZONTAL $sites $site_width
+  }
+  incr cut
+}
+puts "regions: $cut rows cut under and between the tiles"
