@@ -67,3 +67,29 @@ export SCAN_BAND_UM        = 5.4
 export SCAN_REPORT         = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base/scan_chains.txt
 
 export SKIP_REPORT_METRICS = 1
+
+# two corners from here on: setup at SS, hold at FF; the SRAMs have one view
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(ADDITIONAL_LIBS))
+
+# clock tree from the hook, then the repairs on the constraints read again
+export TOP_FUNC_SDC        = $(TOP_ROOT)/constraints/nzt_top_func.sdc
+export PRE_CTS_TCL         = $(TOP_FLOW_DIR)cts.tcl
+export POST_CTS_TCL        = $(TOP_FLOW_DIR)cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_L
+
+# repair margins, in ps
+export HOLD_SLACK_MARGIN   = 15
+export SETUP_SLACK_MARGIN  = 0
+export TNS_END_PERCENT     = 100
+
+# routing on M2 to M7, trunks of the tree from M4
+export MIN_CLK_ROUTING_LAYER = M4
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# GDS: the tiles' own; the fakerams ship none
+export ADDITIONAL_GDS      = $(TOP_ROOT)/build/tile/final/nzt_tile.gds
+export GDS_ALLOW_EMPTY     = fakeram.*

@@ -122,3 +122,24 @@ check-top-faults:
 # stand-in tile views for trying the flow before the tile's abstract exists
 top-tile-stub:
 	python3 $(TOP_ROOT)/scripts/top_tile_stub.py $(TOP_ROOT)/build/top-scratch/tile
+
+# clock tree to GDS on the placed database, on eight cores; each stage keeps its database
+TOP_FINAL      = $(TOP_BUILD)/final
+TOP_CTS_MAX_SKEW ?= 40
+TOP_ROUTE_FLOW = taskset -c 7-14 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+                 TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                 CTS_ARGS="$(PNR_CTS_KEEP_ARGS)" TOP_CTS_LIMITS="$(call PNR_CTS_SKEW_ARGS,$(TOP_CTS_MAX_SKEW))" \
+                 $(foreach stage,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(TOP_RESULTS)/$(stage))
+
+.PHONY: route-top
+route-top:
+	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/[456]_* $(TOP_BUILD)/flow/logs/asap7/nzt_top/base/[456]_*
+	mkdir -p $(TOP_FINAL)
+	cd $(TOP_BUILD) && $(TOP_ROUTE_FLOW) finish > $(TOP_FINAL)/flow.log 2>&1 || { tail -40 $(TOP_FINAL)/flow.log; exit 1; }
+	for kind in odb gds v sdc def; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/nzt_top.$$kind; done
+
+# one stage of the same flow on the databases in place, such as STAGE=cts
+.PHONY: top-stage
+top-stage:
+	cd $(TOP_BUILD) && $(TOP_ROUTE_FLOW) $(STAGE)
