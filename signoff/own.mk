@@ -12,7 +12,6 @@ OWN_TOP_RESULTS := $(OWN_ROOT)/top/flow/results/asap7/nzt_top/base
 OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
                   $(OWN_TOP_RESULTS)/5_route.odb $(OWN_TOP_RESULTS)/4_cts.odb) $(OWN_TOP_RESULTS)/3_place.odb)
 OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
-OWN_TOP_DEF  ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.def) $(OWN_ROOT)/top/nzt_top_placed.def)
 own_top_spef = $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef))
 OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
 OWN_TOP_SPEF_TT ?= $(call own_top_spef,typ,TT)
@@ -48,7 +47,8 @@ own-checks:
 	@! grep -q '^FAIL' $(OWN_BUILD)/verdicts.txt
 
 # flat timing: the top's netlist over eight tiles, each level with its own parasitics
-OWN_FLAT := $(OWN_BUILD)/flat
+OWN_FLAT ?= $(OWN_BUILD)/flat
+OWN_TOP_DEF ?= $(OWN_FLAT)/nzt_top.def
 own_flat_env = FLAT_LIBS="$(call own_libs,$(1))" TOP_TREE=$(OWN_TOP_TREE) \
   TILE_NETLIST=$(OWN_TILE_NETLIST) TILE_SPEF=$(OWN_TILE_FINAL)/nzt_tile_$(2).spef \
   TOP_NETLIST=$(OWN_FLAT)/nzt_top.v TOP_SPEF=$(or $(OWN_TOP_SPEF_$(1)),$(OWN_FLAT)/nzt_top_estimate.spef)
@@ -98,17 +98,18 @@ own-clock-insertion: $(if $(filter flat,$(OWN_CLOCK_LEVEL)),$(OWN_FLAT)/nzt_top.
 	  status=$$?; cat $(OWN_CLOCK)/verdict.txt; exit $$status
 
 # SLVT share of the standard cells
-own-slvt:
+own-slvt: $(OWN_FLAT)/nzt_top.v
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_SCRIPTS)/slvt_share.py $(addprefix --lef ,$(OWN_LEFS)) --tile $(OWN_TILE_DEF) --top $(OWN_TOP_DEF) \
 	  --max-pct 25 > $(OWN_BUILD)/slvt.txt; \
 	  status=$$?; cat $(OWN_BUILD)/slvt.txt; exit $$status
 
-# utilization: tile from its 58% start up to what routing holds, top with its macros
-own-utilization:
+# utilization: tile from its 58% start up to what routing holds; the top's die is set by
+# its macros and pins, so it has only a ceiling
+own-utilization: $(OWN_FLAT)/nzt_top.v
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
-	  --level tile $(OWN_TILE_DEF) 53 75 --level top $(OWN_TOP_DEF) 55 70 \
+	  --level tile $(OWN_TILE_DEF) 53 75 --level top $(OWN_TOP_DEF) 0 70 \
 	  > $(OWN_BUILD)/utilization.txt; \
 	  status=$$?; cat $(OWN_BUILD)/utilization.txt; exit $$status
 
@@ -202,5 +203,6 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	head -n -1 $(OWN_TILE_CHAINS) > $(OWN_BAD)/tile_chains_short.txt
 	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
 	  OWN_TILE_CHAINS=$(OWN_BAD)/tile_chains_short.txt,flush_short,[1-9][0-9]* errors  FAIL)
-	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_TREE=1 OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
+	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_DB=$(OWN_TOP_RESULTS)/3_place.odb OWN_TOP_TREE=1 \
+	  OWN_FLAT=$(OWN_BAD)/flat_placed OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
 	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
