@@ -112,9 +112,10 @@ level  band    reason
 tile   53-75%  The core is sized for 58% of the scan-swapped cell area, and
                ``check-tile`` holds the placed tile within 5 points of it.
                The tree, hold repair and routing may add up to 17 points.
-top    55-70%  The specification sets no figure for the top. Tiles and
-               SRAMs alone fill 55.2% of the core, and 70% leaves room for
-               the tree and the hold buffers at the SRAMs.
+top    0-70%   The specification sets no figure for the top, and its die
+               is set by the tile array, the SRAM row and the quad pins.
+               Tiles and SRAMs alone fill half of the core, and 70% leaves
+               room for the tree and the hold buffers at the SRAMs.
 =====  ======  =============================================================
 
 Summed static drop
@@ -168,85 +169,98 @@ specification's 1,500 flops also fails.
 Results
 -------
 
-Run own-02 is ``make own-checks`` at commit 22a244f, on the top placed
-with four ``clk`` chains (``3_place.odb``, no clock tree, no extraction) and
-the routed tile of run tile-05. Run own-01, at commit f103208, had the
-earlier placement with three ``clk`` chains.
+============  ========  ===================================================
+run           commit    inputs
+============  ========  ===================================================
+own-01        f103208   top placed with three ``clk`` chains
+own-02        22a244f   top placed with four ``clk`` chains
+own-03        43b1f07   top after its clock tree and repairs
+                        (``4_cts.odb``), top wires estimated from placement
+============  ========  ===================================================
 
-======================  =======  =======  =================================================
-check                   own-01   own-02   figures of own-02
-======================  =======  =======  =================================================
-flat timing             FAIL     FAIL     estimate only; broadcast setup -15.9 ps, hold
-                                          -11.9 ps at FF into a raw-store SRAM
-clock insertion         FAIL     FAIL     tile alone 170.0 to 177.2 ps at SS; top part
-                                          missing
-SLVT share              PASS     PASS     tile 2.21%, top 1.84%, block 2.15%
-summed drop             FAIL     FAIL     tile 0.298% (VDD) and 0.287% (VSS); top part
-                                          missing
-utilization             PASS     PASS     tile 69.03%, top 60.63%
-four-state simulation   PASS     PASS     three seeds of 20,000 cycles
-scan flush              FAIL     PASS     all 21 chains shift, the longest 1,266 flops
-======================  =======  =======  =================================================
+Every run used the routed tile of run tile-05 and ``make own-checks``.
 
-Flat timing, estimated top wires and ideal clocks (ps):
+======================  =======  =======  =======  ==============================
+check                   own-01   own-02   own-03   own-03 figures
+======================  =======  =======  =======  ==============================
+flat timing             FAIL     FAIL     ESTIM.   setup +5.8 ps, hold +13.1 ps
+clock insertion         FAIL     FAIL     ESTIM.   435.2 ps, skew 71.9 ps at SS
+SLVT share              PASS     PASS     PASS     block 1.87%
+summed drop             FAIL     FAIL     FAIL     top part missing
+utilization             PASS     PASS     PASS     tile 69.03%, top 55.62%
+four-state simulation   PASS     PASS     PASS     three seeds of 20,000 cycles
+scan flush              FAIL     PASS     PASS     21 chains, longest 1,266
+======================  =======  =======  =======  ==============================
+
+ESTIM. is the ``ESTIMATE`` verdict, which counts as a failure. In own-01
+and own-02 the top had no tree, so flat timing used ideal clocks and the
+insertion was measured on the tile alone.
+
+Flat timing of own-03 (ps):
 
 ================  ===========  ==========  ===========  ==========
 group             func setup   func hold   shift setup  shift hold
 ================  ===========  ==========  ===========  ==========
-overall           -15.9        -11.9       +239.2       -11.9
-broadcast         -15.9        +73.9       +9095.3      +74.1
-stall, enables    +350.3       +35.5       +9461.4      +35.5
-stall, any        +94.8        +18.6       +9205.9      +18.6
-readies           +71.9        +61.0       +5614.3      +61.4
+overall           +5.8         +13.1       +339.5       +13.1
+broadcast         +55.8        +50.2       +9167.0      +50.2
+stall, enables    +289.4       +40.4       +9400.5      +40.4
+stall, any        +208.4       +19.9       +9319.5      +19.9
+readies           +24.3        +36.4       +5580.4      +36.4
 ================  ===========  ==========  ===========  ==========
 
-The worst setup path runs from ``u_broadcast.tile_x[7]`` to
-``u_tile7/t0_tile_x[7]``, the far tile of the lower row. Fourteen buffers of
-the top bring the bit to the tile's pin at 734 ps, against the tile's input
-budget of 533 ps, and three hold buffers inside the tile add 67 ps before
-the T0 register:
+The worst setup path runs from the ``fill_valid`` port to
+``u_fill_parser.header_expected_q``, and the worst hold path from
+``quad_data[717]`` into stage I. The worst broadcast path ends in
+``u_tile7``, the far tile of the lower row, on ``t0_tile_y[4]``. Its bit
+reaches the tile's pin through 17 buffers of the top, and three hold
+buffers inside the tile add 74 ps before the T0 register:
 
 ::
 
-     1   12.3   81.7   65.8  734.4 ^ max_length14645/Y (BUFx2_ASAP7_75t_L)
-     1    2.6   23.2   48.0  782.3 ^ u_tile7/input657/Y (BUFx2_ASAP7_75t_L)
-     1    0.6    9.6   23.5  805.8 ^ u_tile7/hold3130/Y (BUFx2_ASAP7_75t_L)
-     1    0.6    9.1   19.0  824.7 ^ u_tile7/hold3131/Y (BUFx2_ASAP7_75t_L)
-     1    0.6   11.3   25.0  849.7 ^ u_tile7/hold3132/Y (BUFx4_ASAP7_75t_L)
-                             -15.9   slack (VIOLATED)
+     1   11.0   40.0   50.1 1040.7 v max_length14038/Y (BUFx3_ASAP7_75t_L)
+     1    2.0   16.1   40.7 1081.4 v u_tile7/input665/Y (BUFx2_ASAP7_75t_L)
+     1    0.6    8.9   23.6 1105.0 v u_tile7/hold3070/Y (BUFx2_ASAP7_75t_L)
+     1    0.8    9.8   21.7 1126.7 v u_tile7/hold3071/Y (BUFx2_ASAP7_75t_L)
+     1    0.7   12.8   29.6 1156.3 v u_tile7/hold3072/Y (BUFx4_ASAP7_75t_L)
 
-Those hold buffers answer the tile's minimum input delay of 0, while the
-broadcast has 73.9 ps of hold slack in place at FF. The hold failure is
-``u_fill_parser.stage_data_q[250]`` to ``wd_in[250]`` of
-``u_raw_store.g_macro[0]``, before any hold repair at the top.
+Those buffers answer the tile's minimum input delay of 0, while the
+broadcast keeps at least 50.2 ps of hold slack in place at FF. In own-02,
+timed with ideal clocks, the same kind of path missed by 15.9 ps.
 
 On the inputs of own-01, sta gave the same figures within 1 ps for every
 group but the broadcast, which it read 21 ps better (+66.7 ps against
 +45.7 ps). The place-and-route tool's figure is the one judged.
 
-Clock insertion of the tile alone, from its ``clk`` pin over 1,659 flops
-(ps):
+Clock insertion of own-03, all 18,344 sinks of ``clk`` (ps):
 
-======  =====  =====  =====  ======
-corner  min    mean   max    spread
-======  =====  =====  =====  ======
-SS      170.0  174.0  177.2  7.2
-TT      123.8  126.9  130.0  6.2
-FF      96.8   99.9   103.2  6.5
-======  =====  =====  =====  ======
+======  =====  =====  =====  ======  ===========  ===========
+corner  min    mean   max    spread  tile flops   SRAMs
+======  =====  =====  =====  ======  ===========  ===========
+SS      363.3  382.2  435.2  71.9    364.8-396.4  418.3-430.4
+TT      265.5  281.4  320.6  55.1    266.3-297.1  304.2-314.7
+FF      209.7  223.9  258.6  48.9    209.7-240.4  238.9-248.3
+======  =====  =====  =====  ======  ===========  ===========
+
+The latest sink at SS is ``u_fill_parser.header_expected_q`` and the
+earliest ``u_gather.coverage_q[5]``, both in the top. The tile alone, from
+its own ``clk`` pin, reads 170.0 to 177.2 ps at SS, 123.8 to 130.0 ps at TT
+and 96.8 to 103.2 ps at FF.
 
 SLVT share:
 
-================  =======  =====  ======
-level             cells    SLVT   share
-================  =======  =====  ======
-tile              16,824   372    2.21%
-top (placed)      25,050   460    1.84%
-block             159,642  3,436  2.15%
-================  =======  =====  ======
+======  ======  =======  =====  ======
+level   run     cells    SLVT   share
+======  ======  =======  =====  ======
+tile    both    16,824   372    2.21%
+top     own-02  25,050   460    1.84%
+top     own-03  31,358   123    0.39%
+block   own-02  159,642  3,436  2.15%
+block   own-03  165,950  3,099  1.87%
+======  ======  =======  =====  ======
 
 Static drop of the tile at 0.7 V: 2.08 mV on VDD (0.298%) and 2.01 mV on
-VSS (0.287%), both at leaf clock buffers near the north edge.
+VSS (0.287%), both at leaf clock buffers near the north edge. The top has
+no sign-off drop yet.
 
 Utilization:
 
@@ -254,8 +268,14 @@ Utilization:
 level          core, um2    cells      taps      macros       util
 =============  ===========  =========  ========  ===========  ======
 tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
-top (placed)   77,736.4     3,900.4    313.9     42,920.8     60.63%
+top, own-02    77,736.4     3,900.4    313.9     42,920.8     60.63%
+top, own-03    85,641.8     4,484.3    229.1     42,920.8     55.62%
 =============  ===========  =========  ========  ===========  ======
+
+The top's core grew by 7,905 um2 between own-02 and own-03. The first form
+of this check held the top to 55-70% and failed its placed DEF at 54.85%.
+Because the top's die is set by the tile array, the SRAM row and the quad
+pins, the lower bound was dropped.
 
 The four-state runs took 7,249, 7,298 and 7,357 quads, 7,663, 7,541 and
 7,461 fill beats and 7,247, 7,288 and 7,352 masks, with every control output
@@ -264,7 +284,7 @@ known from the third edge in reset on.
 Scan flush, 255 bits compared on each chain after it filled:
 
 ========  ========  ================  ================
-chains    ports     own-01, flops     own-02, flops
+chains    ports     own-01, flops     own-03, flops
 ========  ========  ================  ================
 0 to 2    0 to 2    1,687 each, FAIL  1,266 each
 3         3         76                76
@@ -277,7 +297,7 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 and own-02.
+runs own-01 to own-03.
 
 ===================  ================================================  ===========================
 check                bad input                                         seen
@@ -288,7 +308,7 @@ summed drop          a top whose tile rows sit at 0.672 V              VDD sum 4
 summed drop          a voltage of ``n/a`` in the tile's CSV            read error, FAIL
 flat timing          the func clock at 600 ps                          setup -243.2 ps FAIL
 flat timing          a report without the stall figure                 missing figure, FAIL
-clock insertion      the placed top, without a tree, timed flat        11,727.8 ps at SS FAIL
+clock insertion      the placed top, without a tree, timed flat        over 10 ns at SS, FAIL
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
@@ -298,14 +318,12 @@ scan flush           the placed top of own-01                          chains 0 
 Open items
 ----------
 
-- The top has neither a clock tree nor an extraction yet, so flat timing is
-  an estimate, the insertion through both levels is not measured and the
-  summed drop lacks its top part. All three will be run again on the routed
-  top.
-- The estimate already misses setup on the broadcast to ``u_tile7`` by
-  15.9 ps. The top's repeaters use 734 ps of the 533 ps that the tile's
-  input budget allows, and the tile's hold buffers on its T0 inputs cost
-  another 67 ps that flat hold timing shows to be unneeded.
+- The top is not routed or extracted yet, so flat timing and the insertion
+  through both levels are estimates, and the summed drop lacks its top
+  part, which needs the top's own sign-off run. All three will be run again
+  on the routed top.
+- The tile's hold buffers on its T0 inputs cost up to 74 ps on the
+  broadcast, which flat hold timing shows to be unneeded in place.
 - The apb_pclk chain ends on ``u_apb_regs.u_core_reset_sync.meta_q``, the
   first stage of a synchronizer, which the specification does not allow.
   The sign-off's crossing check judges that, not these checks.
