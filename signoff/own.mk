@@ -12,7 +12,11 @@ OWN_TOP_RESULTS := $(OWN_ROOT)/top/flow/results/asap7/nzt_top/base
 OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
                   $(OWN_TOP_RESULTS)/5_route.odb $(OWN_TOP_RESULTS)/4_cts.odb) $(OWN_TOP_RESULTS)/3_place.odb)
 OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
-own_top_spef = $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef))
+OWN_TOP_ROUTED ?= $(if $(filter %/3_place.odb %/4_cts.odb,$(OWN_TOP_DB)),0,1)
+
+# the top's SPEF: its flow's, else its sign-off's, else extracted here from a routed top
+own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef \
+  $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
 OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
 OWN_TOP_SPEF_TT ?= $(call own_top_spef,typ,TT)
 OWN_TOP_SPEF_FF ?= $(call own_top_spef,fast,FF)
@@ -57,6 +61,7 @@ $(OWN_FLAT)/nzt_top.v: $(OWN_TOP_DB) $(OWN_SCRIPTS)/flat_prepare.tcl
 	mkdir -p $(@D)
 	rm -f $(OWN_FLAT)/nzt_top_estimate.spef
 	TOP_DB=$(OWN_TOP_DB) FLAT_DIR=$(OWN_FLAT) FLAT_LIBS="$(call own_libs,SS)" \
+	  TOP_EXTRACT=$(if $(filter $(OWN_FLAT)/nzt_top_extracted.spef,$(OWN_TOP_SPEF_SS) $(OWN_TOP_SPEF_TT) $(OWN_TOP_SPEF_FF)),1,0) \
 	  TOP_FLOW_DIR=$(abspath flow/top) PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_prepare.tcl > $(OWN_FLAT)/prepare.log 2>&1 \
 	  || { tail -20 $(OWN_FLAT)/prepare.log; exit 1; }

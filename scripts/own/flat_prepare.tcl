@@ -7,3 +7,10 @@ write_def $::env(FLAT_DIR)/nzt_top.def
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 source $::env(TOP_FLOW_DIR)/wire_rc.tcl
 estimate_parasitics -placement -spef_file $::env(FLAT_DIR)/nzt_top_estimate.spef
+
+# a routed top is extracted here unless its flow has written its own SPEF
+if {$::env(TOP_EXTRACT)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(FLAT_DIR)/nzt_top_extracted.spef
+}
