@@ -88,8 +88,15 @@ export TNS_END_PERCENT     = 100
 
 # routing on M2 to M7, trunks of the tree from M4
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The repairs after global route buffered 25,511 of 34,021 nets (35,555 cells)
+# for edges and wire lengths that no limit of the constraints or libraries
+# asks for, and the routes then overflowed. Timing is repaired after the tree
+# and checked again on the routed wires.
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# GDS: the tiles' own; the fakerams ship none
+# final report and GDS: the tiles' own GDS; the fakerams ship none
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)final_rc.tcl
 export ADDITIONAL_GDS      = $(TOP_ROOT)/build/tile/final/nzt_tile.gds
 export GDS_ALLOW_EMPTY     = fakeram.*

@@ -143,3 +143,19 @@ route-top:
 .PHONY: top-stage
 top-stage:
 	cd $(TOP_BUILD) && $(TOP_ROUTE_FLOW) $(STAGE)
+
+# routed timing, func at SS, TT and FF and shift at SS and FF, one session each
+TOP_TILE_VIEWS = $(dir $(TOP_TILE_LIB))
+.PHONY: report-routed-top
+report-routed-top:
+	for run in func:slow:SS:172.5 func:typ:TT:126.0 func:fast:FF:99.4 shift:slow:SS:172.5 shift:fast:FF:99.4; do \
+	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); libs=$$(echo $$run | cut -d: -f3); \
+	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_DB=$(TOP_FINAL)/nzt_top.odb \
+	    TOP_SPEF=$(TOP_FINAL)/nzt_top_$$corner.spef TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_$$mode.sdc \
+	    TILE_INSERTION=$$(echo $$run | cut -d: -f4) \
+	    TOP_LIBS="$$(case $$libs in SS) echo '$(call top_cell_libs,SS)';; TT) echo '$(call top_cell_libs,TT)';; FF) echo '$(call top_cell_libs,FF)';; esac) \
+	      $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_VIEWS)nzt_tile_$$corner.lib" \
+	    taskset -c 7-14 $(PNR_RUN) $(TOP_ROOT)/flow/top/report_routed.tcl > $(TOP_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
+	    || { tail -20 $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; exit 1; }; \
+	  echo "$$mode $$corner:"; grep -E "^(tns|wns|worst slack|insertion|mean clock)" $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; \
+	done
