@@ -7,15 +7,20 @@ tile_views = "build/tile/abstract"
 
 [files]
 synth = "build/top/synth/nzt_top.v"
-def = "build/top/nzt_top_placed.def"
+def = "build/top/final/nzt_top.def"
+gds = "build/top/final/nzt_top.gds"
+
+# signals and the clock on M2 to M7; M8 and M9 carry the supply mesh alone
+[routing]
+top_layer = "M7"
 
 # each source is a point on an M9 strap under a bump's 16 um pad, with each rail's
 # bumps on a 50 um pitch, the VSS bumps offset by half a pitch in x and y, and
 # the field centred on the die
-# (written from the placed DEF by scripts/top_bump_sources.py)
+# (written from the routed DEF by scripts/top_bump_sources.py)
 [power]
-sources.VDD = [["M9", 23.980, 10.687], ["M9", 23.980, 16.020], ["M9", 23.980, 21.353], ["M9", 18.580, 10.687], ["M9", 18.580, 16.020], ["M9", 18.580, 21.353], ["M9", 13.180, 10.687], ["M9", 13.180, 16.020], ["M9", 13.180, 21.353], ["M9", 23.980, 60.687], ["M9", 23.980, 66.020], ["M9", 23.980, 71.353], ["M9", 18.580, 60.687], ["M9", 18.580, 66.020], ["M9", 18.580, 71.353], ["M9", 13.180, 60.687], ["M9", 13.180, 66.020], ["M9", 13.180, 71.353], ["M9", 23.980, 110.687], ["M9", 23.980, 116.020], ["M9", 23.980, 121.353], ["M9", 18.580, 110.687], ["M9", 18.580, 116.020], ["M9", 18.580, 121.353], ["M9", 13.180, 110.687], ["M9", 13.180, 116.020], ["M9", 13.180, 121.353], ["M9", 23.980, 160.687], ["M9", 23.980, 166.020], ["M9", 23.980, 171.353], ["M9", 18.580, 160.687], ["M9", 18.580, 166.020], ["M9", 18.580, 171.353], ["M9", 13.180, 160.687], ["M9", 13.180, 166.020], ["M9", 13.180, 171.353], ["M9", 23.980, 210.687], ["M9", 23.980, 216.020], ["M9", 23.980, 221.353], ["M9", 18.580, 210.687], ["M9", 18.580, 216.020], ["M9", 18.580, 221.353], ["M9", 13.180, 210.687], ["M9", 13.180, 216.020], ["M9", 13.180, 221.353], ["M9", 72.580, 10.687], ["M9", 72.580, 16.020], ["M9", 72.580, 21.353], ["M9", 67.180, 10.687], ["M9", 67.180, 16.020], ["M9", 67.180, 21.353], ["M9", 61.780, 10.687], ["M9", 61.780, 16.020], ["M9", 61.780, 21.353], ["M9", 72.580, 60.687], ["M9", 72.580, 66.020], ["M9", 72.580, 71.353], ["M9", 67.180, 60.687], ["M9", 67.180, 66.020], ["M9", 67.180, 71.353], ["M9", 61.780, 60.687], ["M9", 61.780, 66.020], ["M9", 61.780, 71.353], ["M9", 72.580, 110.687], ["M9", 72.580, 116.020], ["M9", 72.580, 121.353], ["M9", 67.180, 110.687], ["M9", 67.180, 116.020], ["M9", 67.180, 121.353], ["M9", 61.780, 110.687], ["M9", 61.780, 116.020], ["M9", 61.780, 121.353], ["M9", 72.580, 160.687], ["M9", 72.580, 166.020], ["M9", 72.580, 171.353], ["M9", 67.180, 160.687], ["M9", 67.180, 166.020], ["M9", 67.180, 171.353], ["M9", 61.780, 160.687], ["M9", 61.780, 166.020], ["M9", 61.780, 171.353], ["M9", 72.580, 210.687], ["M9", 72.580, 216.020], ["M9", 72.580, 221.353], ["M9", 67.180, 210.687], ["M9", 67.180, 216.020], ["M9", 67.180, 221.353], ["M9", 61.780, 210.687], ["M9", 61.780, 216.020], ["M9", 61.780, 221.353], ["M9", 121.180, 10.687], ["M9", 121.180, 16.020], ["M9", 121.180, 21.353], ["M9", 115.780, 10.687], ["M9", 115.780, 16.020], ["M9", 115.780, 21.353], ["M9", 110.380, 10.687], ["M9", 110.380, 16.020], ["M9", 110.380, 21.353], ["M9", 121.180, 60.687], ["M9", 121.180, 66.020], ["M9", 121.180, 71.353], ["M9", 115.780, 60.687], ["M9", 115.780, 66.020], ["M9", 115.780, 71.353], ["M9", 110.380, 60.687], ["M9", 110.380, 66.020], ["M9", 110.380, 71.353], ["M9", 121.180, 110.687], ["M9", 121.180, 116.020], ["M9", 121.180, 121.353], ["M9", 115.780, 110.687], ["M9", 115.780, 116.020], ["M9", 115.780, 121.353], ["M9", 110.380, 110.687], ["M9", 110.380, 116.020], ["M9", 110.380, 121.353], ["M9", 121.180, 160.687], ["M9", 121.180, 166.020], ["M9", 121.180, 171.353], ["M9", 115.780, 160.687], ["M9", 115.780, 166.020], ["M9", 115.780, 171.353], ["M9", 110.380, 160.687], ["M9", 110.380, 166.020], ["M9", 110.380, 171.353], ["M9", 121.180, 210.687], ["M9", 121.180, 216.020], ["M9", 121.180, 221.353], ["M9", 115.780, 210.687], ["M9", 115.780, 216.020], ["M9", 115.780, 221.353], ["M9", 110.380, 210.687], ["M9", 110.380, 216.020], ["M9", 110.380, 221.353], ["M9", 169.780, 10.687], ["M9", 169.780, 16.020], ["M9", 169.780, 21.353], ["M9", 164.380, 10.687], ["M9", 164.380, 16.020], ["M9", 164.380, 21.353], ["M9", 158.980, 10.687], ["M9", 158.980, 16.020], ["M9", 158.980, 21.353], ["M9", 169.780, 60.687], ["M9", 169.780, 66.020], ["M9", 169.780, 71.353], ["M9", 164.380, 60.687], ["M9", 164.380, 66.020], ["M9", 164.380, 71.353], ["M9", 158.980, 60.687], ["M9", 158.980, 66.020], ["M9", 158.980, 71.353], ["M9", 169.780, 110.687], ["M9", 169.780, 116.020], ["M9", 169.780, 121.353], ["M9", 164.380, 110.687], ["M9", 164.380, 116.020], ["M9", 164.380, 121.353], ["M9", 158.980, 110.687], ["M9", 158.980, 116.020], ["M9", 158.980, 121.353], ["M9", 169.780, 160.687], ["M9", 169.780, 166.020], ["M9", 169.780, 171.353], ["M9", 164.380, 160.687], ["M9", 164.380, 166.020], ["M9", 164.380, 171.353], ["M9", 158.980, 160.687], ["M9", 158.980, 166.020], ["M9", 158.980, 171.353], ["M9", 169.780, 210.687], ["M9", 169.780, 216.020], ["M9", 169.780, 221.353], ["M9", 164.380, 210.687], ["M9", 164.380, 216.020], ["M9", 164.380, 221.353], ["M9", 158.980, 210.687], ["M9", 158.980, 216.020], ["M9", 158.980, 221.353], ["M9", 223.780, 10.687], ["M9", 223.780, 16.020], ["M9", 223.780, 21.353], ["M9", 218.380, 10.687], ["M9", 218.380, 16.020], ["M9", 218.380, 21.353], ["M9", 212.980, 10.687], ["M9", 212.980, 16.020], ["M9", 212.980, 21.353], ["M9", 223.780, 60.687], ["M9", 223.780, 66.020], ["M9", 223.780, 71.353], ["M9", 218.380, 60.687], ["M9", 218.380, 66.020], ["M9", 218.380, 71.353], ["M9", 212.980, 60.687], ["M9", 212.980, 66.020], ["M9", 212.980, 71.353], ["M9", 223.780, 110.687], ["M9", 223.780, 116.020], ["M9", 223.780, 121.353], ["M9", 218.380, 110.687], ["M9", 218.380, 116.020], ["M9", 218.380, 121.353], ["M9", 212.980, 110.687], ["M9", 212.980, 116.020], ["M9", 212.980, 121.353], ["M9", 223.780, 160.687], ["M9", 223.780, 166.020], ["M9", 223.780, 171.353], ["M9", 218.380, 160.687], ["M9", 218.380, 166.020], ["M9", 218.380, 171.353], ["M9", 212.980, 160.687], ["M9", 212.980, 166.020], ["M9", 212.980, 171.353], ["M9", 223.780, 210.687], ["M9", 223.780, 216.020], ["M9", 223.780, 221.353], ["M9", 218.380, 210.687], ["M9", 218.380, 216.020], ["M9", 218.380, 221.353], ["M9", 212.980, 210.687], ["M9", 212.980, 216.020], ["M9", 212.980, 221.353], ["M9", 272.380, 10.687], ["M9", 272.380, 16.020], ["M9", 272.380, 21.353], ["M9", 266.980, 10.687], ["M9", 266.980, 16.020], ["M9", 266.980, 21.353], ["M9", 261.580, 10.687], ["M9", 261.580, 16.020], ["M9", 261.580, 21.353], ["M9", 272.380, 60.687], ["M9", 272.380, 66.020], ["M9", 272.380, 71.353], ["M9", 266.980, 60.687], ["M9", 266.980, 66.020], ["M9", 266.980, 71.353], ["M9", 261.580, 60.687], ["M9", 261.580, 66.020], ["M9", 261.580, 71.353], ["M9", 272.380, 110.687], ["M9", 272.380, 116.020], ["M9", 272.380, 121.353], ["M9", 266.980, 110.687], ["M9", 266.980, 116.020], ["M9", 266.980, 121.353], ["M9", 261.580, 110.687], ["M9", 261.580, 116.020], ["M9", 261.580, 121.353], ["M9", 272.380, 160.687], ["M9", 272.380, 166.020], ["M9", 272.380, 171.353], ["M9", 266.980, 160.687], ["M9", 266.980, 166.020], ["M9", 266.980, 171.353], ["M9", 261.580, 160.687], ["M9", 261.580, 166.020], ["M9", 261.580, 171.353], ["M9", 272.380, 210.687], ["M9", 272.380, 216.020], ["M9", 272.380, 221.353], ["M9", 266.980, 210.687], ["M9", 266.980, 216.020], ["M9", 266.980, 221.353], ["M9", 261.580, 210.687], ["M9", 261.580, 216.020], ["M9", 261.580, 221.353]]
-sources.VSS = [["M9", 48.280, 35.687], ["M9", 48.280, 41.020], ["M9", 48.280, 46.353], ["M9", 42.880, 35.687], ["M9", 42.880, 41.020], ["M9", 42.880, 46.353], ["M9", 37.480, 35.687], ["M9", 37.480, 41.020], ["M9", 37.480, 46.353], ["M9", 48.280, 85.687], ["M9", 48.280, 91.020], ["M9", 48.280, 96.353], ["M9", 42.880, 85.687], ["M9", 42.880, 91.020], ["M9", 42.880, 96.353], ["M9", 37.480, 85.687], ["M9", 37.480, 91.020], ["M9", 37.480, 96.353], ["M9", 48.280, 135.687], ["M9", 48.280, 141.020], ["M9", 48.280, 146.353], ["M9", 42.880, 135.687], ["M9", 42.880, 141.020], ["M9", 42.880, 146.353], ["M9", 37.480, 135.687], ["M9", 37.480, 141.020], ["M9", 37.480, 146.353], ["M9", 48.280, 185.687], ["M9", 48.280, 191.020], ["M9", 48.280, 196.353], ["M9", 42.880, 185.687], ["M9", 42.880, 191.020], ["M9", 42.880, 196.353], ["M9", 37.480, 185.687], ["M9", 37.480, 191.020], ["M9", 37.480, 196.353], ["M9", 48.280, 235.687], ["M9", 48.280, 241.020], ["M9", 48.280, 246.353], ["M9", 42.880, 235.687], ["M9", 42.880, 241.020], ["M9", 42.880, 246.353], ["M9", 37.480, 235.687], ["M9", 37.480, 241.020], ["M9", 37.480, 246.353], ["M9", 96.880, 35.687], ["M9", 96.880, 41.020], ["M9", 96.880, 46.353], ["M9", 91.480, 35.687], ["M9", 91.480, 41.020], ["M9", 91.480, 46.353], ["M9", 86.080, 35.687], ["M9", 86.080, 41.020], ["M9", 86.080, 46.353], ["M9", 96.880, 85.687], ["M9", 96.880, 91.020], ["M9", 96.880, 96.353], ["M9", 91.480, 85.687], ["M9", 91.480, 91.020], ["M9", 91.480, 96.353], ["M9", 86.080, 85.687], ["M9", 86.080, 91.020], ["M9", 86.080, 96.353], ["M9", 96.880, 135.687], ["M9", 96.880, 141.020], ["M9", 96.880, 146.353], ["M9", 91.480, 135.687], ["M9", 91.480, 141.020], ["M9", 91.480, 146.353], ["M9", 86.080, 135.687], ["M9", 86.080, 141.020], ["M9", 86.080, 146.353], ["M9", 96.880, 185.687], ["M9", 96.880, 191.020], ["M9", 96.880, 196.353], ["M9", 91.480, 185.687], ["M9", 91.480, 191.020], ["M9", 91.480, 196.353], ["M9", 86.080, 185.687], ["M9", 86.080, 191.020], ["M9", 86.080, 196.353], ["M9", 96.880, 235.687], ["M9", 96.880, 241.020], ["M9", 96.880, 246.353], ["M9", 91.480, 235.687], ["M9", 91.480, 241.020], ["M9", 91.480, 246.353], ["M9", 86.080, 235.687], ["M9", 86.080, 241.020], ["M9", 86.080, 246.353], ["M9", 145.480, 35.687], ["M9", 145.480, 41.020], ["M9", 145.480, 46.353], ["M9", 140.080, 35.687], ["M9", 140.080, 41.020], ["M9", 140.080, 46.353], ["M9", 134.680, 35.687], ["M9", 134.680, 41.020], ["M9", 134.680, 46.353], ["M9", 145.480, 85.687], ["M9", 145.480, 91.020], ["M9", 145.480, 96.353], ["M9", 140.080, 85.687], ["M9", 140.080, 91.020], ["M9", 140.080, 96.353], ["M9", 134.680, 85.687], ["M9", 134.680, 91.020], ["M9", 134.680, 96.353], ["M9", 145.480, 135.687], ["M9", 145.480, 141.020], ["M9", 145.480, 146.353], ["M9", 140.080, 135.687], ["M9", 140.080, 141.020], ["M9", 140.080, 146.353], ["M9", 134.680, 135.687], ["M9", 134.680, 141.020], ["M9", 134.680, 146.353], ["M9", 145.480, 185.687], ["M9", 145.480, 191.020], ["M9", 145.480, 196.353], ["M9", 140.080, 185.687], ["M9", 140.080, 191.020], ["M9", 140.080, 196.353], ["M9", 134.680, 185.687], ["M9", 134.680, 191.020], ["M9", 134.680, 196.353], ["M9", 145.480, 235.687], ["M9", 145.480, 241.020], ["M9", 145.480, 246.353], ["M9", 140.080, 235.687], ["M9", 140.080, 241.020], ["M9", 140.080, 246.353], ["M9", 134.680, 235.687], ["M9", 134.680, 241.020], ["M9", 134.680, 246.353], ["M9", 194.080, 35.687], ["M9", 194.080, 41.020], ["M9", 194.080, 46.353], ["M9", 188.680, 35.687], ["M9", 188.680, 41.020], ["M9", 188.680, 46.353], ["M9", 183.280, 35.687], ["M9", 183.280, 41.020], ["M9", 183.280, 46.353], ["M9", 194.080, 85.687], ["M9", 194.080, 91.020], ["M9", 194.080, 96.353], ["M9", 188.680, 85.687], ["M9", 188.680, 91.020], ["M9", 188.680, 96.353], ["M9", 183.280, 85.687], ["M9", 183.280, 91.020], ["M9", 183.280, 96.353], ["M9", 194.080, 135.687], ["M9", 194.080, 141.020], ["M9", 194.080, 146.353], ["M9", 188.680, 135.687], ["M9", 188.680, 141.020], ["M9", 188.680, 146.353], ["M9", 183.280, 135.687], ["M9", 183.280, 141.020], ["M9", 183.280, 146.353], ["M9", 194.080, 185.687], ["M9", 194.080, 191.020], ["M9", 194.080, 196.353], ["M9", 188.680, 185.687], ["M9", 188.680, 191.020], ["M9", 188.680, 196.353], ["M9", 183.280, 185.687], ["M9", 183.280, 191.020], ["M9", 183.280, 196.353], ["M9", 194.080, 235.687], ["M9", 194.080, 241.020], ["M9", 194.080, 246.353], ["M9", 188.680, 235.687], ["M9", 188.680, 241.020], ["M9", 188.680, 246.353], ["M9", 183.280, 235.687], ["M9", 183.280, 241.020], ["M9", 183.280, 246.353], ["M9", 248.080, 35.687], ["M9", 248.080, 41.020], ["M9", 248.080, 46.353], ["M9", 242.680, 35.687], ["M9", 242.680, 41.020], ["M9", 242.680, 46.353], ["M9", 237.280, 35.687], ["M9", 237.280, 41.020], ["M9", 237.280, 46.353], ["M9", 248.080, 85.687], ["M9", 248.080, 91.020], ["M9", 248.080, 96.353], ["M9", 242.680, 85.687], ["M9", 242.680, 91.020], ["M9", 242.680, 96.353], ["M9", 237.280, 85.687], ["M9", 237.280, 91.020], ["M9", 237.280, 96.353], ["M9", 248.080, 135.687], ["M9", 248.080, 141.020], ["M9", 248.080, 146.353], ["M9", 242.680, 135.687], ["M9", 242.680, 141.020], ["M9", 242.680, 146.353], ["M9", 237.280, 135.687], ["M9", 237.280, 141.020], ["M9", 237.280, 146.353], ["M9", 248.080, 185.687], ["M9", 248.080, 191.020], ["M9", 248.080, 196.353], ["M9", 242.680, 185.687], ["M9", 242.680, 191.020], ["M9", 242.680, 196.353], ["M9", 237.280, 185.687], ["M9", 237.280, 191.020], ["M9", 237.280, 196.353], ["M9", 248.080, 235.687], ["M9", 248.080, 241.020], ["M9", 248.080, 246.353], ["M9", 242.680, 235.687], ["M9", 242.680, 241.020], ["M9", 242.680, 246.353], ["M9", 237.280, 235.687], ["M9", 237.280, 241.020], ["M9", 237.280, 246.353], ["M9", 296.680, 35.687], ["M9", 296.680, 41.020], ["M9", 296.680, 46.353], ["M9", 291.280, 35.687], ["M9", 291.280, 41.020], ["M9", 291.280, 46.353], ["M9", 285.880, 35.687], ["M9", 285.880, 41.020], ["M9", 285.880, 46.353], ["M9", 296.680, 85.687], ["M9", 296.680, 91.020], ["M9", 296.680, 96.353], ["M9", 291.280, 85.687], ["M9", 291.280, 91.020], ["M9", 291.280, 96.353], ["M9", 285.880, 85.687], ["M9", 285.880, 91.020], ["M9", 285.880, 96.353], ["M9", 296.680, 135.687], ["M9", 296.680, 141.020], ["M9", 296.680, 146.353], ["M9", 291.280, 135.687], ["M9", 291.280, 141.020], ["M9", 291.280, 146.353], ["M9", 285.880, 135.687], ["M9", 285.880, 141.020], ["M9", 285.880, 146.353], ["M9", 296.680, 185.687], ["M9", 296.680, 191.020], ["M9", 296.680, 196.353], ["M9", 291.280, 185.687], ["M9", 291.280, 191.020], ["M9", 291.280, 196.353], ["M9", 285.880, 185.687], ["M9", 285.880, 191.020], ["M9", 285.880, 196.353], ["M9", 296.680, 235.687], ["M9", 296.680, 241.020], ["M9", 296.680, 246.353], ["M9", 291.280, 235.687], ["M9", 291.280, 241.020], ["M9", 291.280, 246.353], ["M9", 285.880, 235.687], ["M9", 285.880, 241.020], ["M9", 285.880, 246.353]]
+sources.VDD = [["M9", 23.980, 23.647], ["M9", 23.980, 28.980], ["M9", 23.980, 34.313], ["M9", 18.580, 23.647], ["M9", 18.580, 28.980], ["M9", 18.580, 34.313], ["M9", 13.180, 23.647], ["M9", 13.180, 28.980], ["M9", 13.180, 34.313], ["M9", 23.980, 73.647], ["M9", 23.980, 78.980], ["M9", 23.980, 84.313], ["M9", 18.580, 73.647], ["M9", 18.580, 78.980], ["M9", 18.580, 84.313], ["M9", 13.180, 73.647], ["M9", 13.180, 78.980], ["M9", 13.180, 84.313], ["M9", 23.980, 123.647], ["M9", 23.980, 128.980], ["M9", 23.980, 134.313], ["M9", 18.580, 123.647], ["M9", 18.580, 128.980], ["M9", 18.580, 134.313], ["M9", 13.180, 123.647], ["M9", 13.180, 128.980], ["M9", 13.180, 134.313], ["M9", 23.980, 173.647], ["M9", 23.980, 178.980], ["M9", 23.980, 184.313], ["M9", 18.580, 173.647], ["M9", 18.580, 178.980], ["M9", 18.580, 184.313], ["M9", 13.180, 173.647], ["M9", 13.180, 178.980], ["M9", 13.180, 184.313], ["M9", 23.980, 223.647], ["M9", 23.980, 228.980], ["M9", 23.980, 234.313], ["M9", 18.580, 223.647], ["M9", 18.580, 228.980], ["M9", 18.580, 234.313], ["M9", 13.180, 223.647], ["M9", 13.180, 228.980], ["M9", 13.180, 234.313], ["M9", 72.580, 23.647], ["M9", 72.580, 28.980], ["M9", 72.580, 34.313], ["M9", 67.180, 23.647], ["M9", 67.180, 28.980], ["M9", 67.180, 34.313], ["M9", 61.780, 23.647], ["M9", 61.780, 28.980], ["M9", 61.780, 34.313], ["M9", 72.580, 73.647], ["M9", 72.580, 78.980], ["M9", 72.580, 84.313], ["M9", 67.180, 73.647], ["M9", 67.180, 78.980], ["M9", 67.180, 84.313], ["M9", 61.780, 73.647], ["M9", 61.780, 78.980], ["M9", 61.780, 84.313], ["M9", 72.580, 123.647], ["M9", 72.580, 128.980], ["M9", 72.580, 134.313], ["M9", 67.180, 123.647], ["M9", 67.180, 128.980], ["M9", 67.180, 134.313], ["M9", 61.780, 123.647], ["M9", 61.780, 128.980], ["M9", 61.780, 134.313], ["M9", 72.580, 173.647], ["M9", 72.580, 178.980], ["M9", 72.580, 184.313], ["M9", 67.180, 173.647], ["M9", 67.180, 178.980], ["M9", 67.180, 184.313], ["M9", 61.780, 173.647], ["M9", 61.780, 178.980], ["M9", 61.780, 184.313], ["M9", 72.580, 223.647], ["M9", 72.580, 228.980], ["M9", 72.580, 234.313], ["M9", 67.180, 223.647], ["M9", 67.180, 228.980], ["M9", 67.180, 234.313], ["M9", 61.780, 223.647], ["M9", 61.780, 228.980], ["M9", 61.780, 234.313], ["M9", 121.180, 23.647], ["M9", 121.180, 28.980], ["M9", 121.180, 34.313], ["M9", 115.780, 23.647], ["M9", 115.780, 28.980], ["M9", 115.780, 34.313], ["M9", 110.380, 23.647], ["M9", 110.380, 28.980], ["M9", 110.380, 34.313], ["M9", 121.180, 73.647], ["M9", 121.180, 78.980], ["M9", 121.180, 84.313], ["M9", 115.780, 73.647], ["M9", 115.780, 78.980], ["M9", 115.780, 84.313], ["M9", 110.380, 73.647], ["M9", 110.380, 78.980], ["M9", 110.380, 84.313], ["M9", 121.180, 123.647], ["M9", 121.180, 128.980], ["M9", 121.180, 134.313], ["M9", 115.780, 123.647], ["M9", 115.780, 128.980], ["M9", 115.780, 134.313], ["M9", 110.380, 123.647], ["M9", 110.380, 128.980], ["M9", 110.380, 134.313], ["M9", 121.180, 173.647], ["M9", 121.180, 178.980], ["M9", 121.180, 184.313], ["M9", 115.780, 173.647], ["M9", 115.780, 178.980], ["M9", 115.780, 184.313], ["M9", 110.380, 173.647], ["M9", 110.380, 178.980], ["M9", 110.380, 184.313], ["M9", 121.180, 223.647], ["M9", 121.180, 228.980], ["M9", 121.180, 234.313], ["M9", 115.780, 223.647], ["M9", 115.780, 228.980], ["M9", 115.780, 234.313], ["M9", 110.380, 223.647], ["M9", 110.380, 228.980], ["M9", 110.380, 234.313], ["M9", 169.780, 23.647], ["M9", 169.780, 28.980], ["M9", 169.780, 34.313], ["M9", 164.380, 23.647], ["M9", 164.380, 28.980], ["M9", 164.380, 34.313], ["M9", 158.980, 23.647], ["M9", 158.980, 28.980], ["M9", 158.980, 34.313], ["M9", 169.780, 73.647], ["M9", 169.780, 78.980], ["M9", 169.780, 84.313], ["M9", 164.380, 73.647], ["M9", 164.380, 78.980], ["M9", 164.380, 84.313], ["M9", 158.980, 73.647], ["M9", 158.980, 78.980], ["M9", 158.980, 84.313], ["M9", 169.780, 123.647], ["M9", 169.780, 128.980], ["M9", 169.780, 134.313], ["M9", 164.380, 123.647], ["M9", 164.380, 128.980], ["M9", 164.380, 134.313], ["M9", 158.980, 123.647], ["M9", 158.980, 128.980], ["M9", 158.980, 134.313], ["M9", 169.780, 173.647], ["M9", 169.780, 178.980], ["M9", 169.780, 184.313], ["M9", 164.380, 173.647], ["M9", 164.380, 178.980], ["M9", 164.380, 184.313], ["M9", 158.980, 173.647], ["M9", 158.980, 178.980], ["M9", 158.980, 184.313], ["M9", 169.780, 223.647], ["M9", 169.780, 228.980], ["M9", 169.780, 234.313], ["M9", 164.380, 223.647], ["M9", 164.380, 228.980], ["M9", 164.380, 234.313], ["M9", 158.980, 223.647], ["M9", 158.980, 228.980], ["M9", 158.980, 234.313], ["M9", 223.780, 23.647], ["M9", 223.780, 28.980], ["M9", 223.780, 34.313], ["M9", 218.380, 23.647], ["M9", 218.380, 28.980], ["M9", 218.380, 34.313], ["M9", 212.980, 23.647], ["M9", 212.980, 28.980], ["M9", 212.980, 34.313], ["M9", 223.780, 73.647], ["M9", 223.780, 78.980], ["M9", 223.780, 84.313], ["M9", 218.380, 73.647], ["M9", 218.380, 78.980], ["M9", 218.380, 84.313], ["M9", 212.980, 73.647], ["M9", 212.980, 78.980], ["M9", 212.980, 84.313], ["M9", 223.780, 123.647], ["M9", 223.780, 128.980], ["M9", 223.780, 134.313], ["M9", 218.380, 123.647], ["M9", 218.380, 128.980], ["M9", 218.380, 134.313], ["M9", 212.980, 123.647], ["M9", 212.980, 128.980], ["M9", 212.980, 134.313], ["M9", 223.780, 173.647], ["M9", 223.780, 178.980], ["M9", 223.780, 184.313], ["M9", 218.380, 173.647], ["M9", 218.380, 178.980], ["M9", 218.380, 184.313], ["M9", 212.980, 173.647], ["M9", 212.980, 178.980], ["M9", 212.980, 184.313], ["M9", 223.780, 223.647], ["M9", 223.780, 228.980], ["M9", 223.780, 234.313], ["M9", 218.380, 223.647], ["M9", 218.380, 228.980], ["M9", 218.380, 234.313], ["M9", 212.980, 223.647], ["M9", 212.980, 228.980], ["M9", 212.980, 234.313], ["M9", 272.380, 23.647], ["M9", 272.380, 28.980], ["M9", 272.380, 34.313], ["M9", 266.980, 23.647], ["M9", 266.980, 28.980], ["M9", 266.980, 34.313], ["M9", 261.580, 23.647], ["M9", 261.580, 28.980], ["M9", 261.580, 34.313], ["M9", 272.380, 73.647], ["M9", 272.380, 78.980], ["M9", 272.380, 84.313], ["M9", 266.980, 73.647], ["M9", 266.980, 78.980], ["M9", 266.980, 84.313], ["M9", 261.580, 73.647], ["M9", 261.580, 78.980], ["M9", 261.580, 84.313], ["M9", 272.380, 123.647], ["M9", 272.380, 128.980], ["M9", 272.380, 134.313], ["M9", 266.980, 123.647], ["M9", 266.980, 128.980], ["M9", 266.980, 134.313], ["M9", 261.580, 123.647], ["M9", 261.580, 128.980], ["M9", 261.580, 134.313], ["M9", 272.380, 173.647], ["M9", 272.380, 178.980], ["M9", 272.380, 184.313], ["M9", 266.980, 173.647], ["M9", 266.980, 178.980], ["M9", 266.980, 184.313], ["M9", 261.580, 173.647], ["M9", 261.580, 178.980], ["M9", 261.580, 184.313], ["M9", 272.380, 223.647], ["M9", 272.380, 228.980], ["M9", 272.380, 234.313], ["M9", 266.980, 223.647], ["M9", 266.980, 228.980], ["M9", 266.980, 234.313], ["M9", 261.580, 223.647], ["M9", 261.580, 228.980], ["M9", 261.580, 234.313]]
+sources.VSS = [["M9", 48.280, 48.647], ["M9", 48.280, 53.980], ["M9", 48.280, 59.313], ["M9", 42.880, 48.647], ["M9", 42.880, 53.980], ["M9", 42.880, 59.313], ["M9", 37.480, 48.647], ["M9", 37.480, 53.980], ["M9", 37.480, 59.313], ["M9", 48.280, 98.647], ["M9", 48.280, 103.980], ["M9", 48.280, 109.313], ["M9", 42.880, 98.647], ["M9", 42.880, 103.980], ["M9", 42.880, 109.313], ["M9", 37.480, 98.647], ["M9", 37.480, 103.980], ["M9", 37.480, 109.313], ["M9", 48.280, 148.647], ["M9", 48.280, 153.980], ["M9", 48.280, 159.313], ["M9", 42.880, 148.647], ["M9", 42.880, 153.980], ["M9", 42.880, 159.313], ["M9", 37.480, 148.647], ["M9", 37.480, 153.980], ["M9", 37.480, 159.313], ["M9", 48.280, 198.647], ["M9", 48.280, 203.980], ["M9", 48.280, 209.313], ["M9", 42.880, 198.647], ["M9", 42.880, 203.980], ["M9", 42.880, 209.313], ["M9", 37.480, 198.647], ["M9", 37.480, 203.980], ["M9", 37.480, 209.313], ["M9", 48.280, 248.647], ["M9", 48.280, 253.980], ["M9", 48.280, 259.313], ["M9", 42.880, 248.647], ["M9", 42.880, 253.980], ["M9", 42.880, 259.313], ["M9", 37.480, 248.647], ["M9", 37.480, 253.980], ["M9", 37.480, 259.313], ["M9", 96.880, 48.647], ["M9", 96.880, 53.980], ["M9", 96.880, 59.313], ["M9", 91.480, 48.647], ["M9", 91.480, 53.980], ["M9", 91.480, 59.313], ["M9", 86.080, 48.647], ["M9", 86.080, 53.980], ["M9", 86.080, 59.313], ["M9", 96.880, 98.647], ["M9", 96.880, 103.980], ["M9", 96.880, 109.313], ["M9", 91.480, 98.647], ["M9", 91.480, 103.980], ["M9", 91.480, 109.313], ["M9", 86.080, 98.647], ["M9", 86.080, 103.980], ["M9", 86.080, 109.313], ["M9", 96.880, 148.647], ["M9", 96.880, 153.980], ["M9", 96.880, 159.313], ["M9", 91.480, 148.647], ["M9", 91.480, 153.980], ["M9", 91.480, 159.313], ["M9", 86.080, 148.647], ["M9", 86.080, 153.980], ["M9", 86.080, 159.313], ["M9", 96.880, 198.647], ["M9", 96.880, 203.980], ["M9", 96.880, 209.313], ["M9", 91.480, 198.647], ["M9", 91.480, 203.980], ["M9", 91.480, 209.313], ["M9", 86.080, 198.647], ["M9", 86.080, 203.980], ["M9", 86.080, 209.313], ["M9", 96.880, 248.647], ["M9", 96.880, 253.980], ["M9", 96.880, 259.313], ["M9", 91.480, 248.647], ["M9", 91.480, 253.980], ["M9", 91.480, 259.313], ["M9", 86.080, 248.647], ["M9", 86.080, 253.980], ["M9", 86.080, 259.313], ["M9", 145.480, 48.647], ["M9", 145.480, 53.980], ["M9", 145.480, 59.313], ["M9", 140.080, 48.647], ["M9", 140.080, 53.980], ["M9", 140.080, 59.313], ["M9", 134.680, 48.647], ["M9", 134.680, 53.980], ["M9", 134.680, 59.313], ["M9", 145.480, 98.647], ["M9", 145.480, 103.980], ["M9", 145.480, 109.313], ["M9", 140.080, 98.647], ["M9", 140.080, 103.980], ["M9", 140.080, 109.313], ["M9", 134.680, 98.647], ["M9", 134.680, 103.980], ["M9", 134.680, 109.313], ["M9", 145.480, 148.647], ["M9", 145.480, 153.980], ["M9", 145.480, 159.313], ["M9", 140.080, 148.647], ["M9", 140.080, 153.980], ["M9", 140.080, 159.313], ["M9", 134.680, 148.647], ["M9", 134.680, 153.980], ["M9", 134.680, 159.313], ["M9", 145.480, 198.647], ["M9", 145.480, 203.980], ["M9", 145.480, 209.313], ["M9", 140.080, 198.647], ["M9", 140.080, 203.980], ["M9", 140.080, 209.313], ["M9", 134.680, 198.647], ["M9", 134.680, 203.980], ["M9", 134.680, 209.313], ["M9", 145.480, 248.647], ["M9", 145.480, 253.980], ["M9", 145.480, 259.313], ["M9", 140.080, 248.647], ["M9", 140.080, 253.980], ["M9", 140.080, 259.313], ["M9", 134.680, 248.647], ["M9", 134.680, 253.980], ["M9", 134.680, 259.313], ["M9", 194.080, 48.647], ["M9", 194.080, 53.980], ["M9", 194.080, 59.313], ["M9", 188.680, 48.647], ["M9", 188.680, 53.980], ["M9", 188.680, 59.313], ["M9", 183.280, 48.647], ["M9", 183.280, 53.980], ["M9", 183.280, 59.313], ["M9", 194.080, 98.647], ["M9", 194.080, 103.980], ["M9", 194.080, 109.313], ["M9", 188.680, 98.647], ["M9", 188.680, 103.980], ["M9", 188.680, 109.313], ["M9", 183.280, 98.647], ["M9", 183.280, 103.980], ["M9", 183.280, 109.313], ["M9", 194.080, 148.647], ["M9", 194.080, 153.980], ["M9", 194.080, 159.313], ["M9", 188.680, 148.647], ["M9", 188.680, 153.980], ["M9", 188.680, 159.313], ["M9", 183.280, 148.647], ["M9", 183.280, 153.980], ["M9", 183.280, 159.313], ["M9", 194.080, 198.647], ["M9", 194.080, 203.980], ["M9", 194.080, 209.313], ["M9", 188.680, 198.647], ["M9", 188.680, 203.980], ["M9", 188.680, 209.313], ["M9", 183.280, 198.647], ["M9", 183.280, 203.980], ["M9", 183.280, 209.313], ["M9", 194.080, 248.647], ["M9", 194.080, 253.980], ["M9", 194.080, 259.313], ["M9", 188.680, 248.647], ["M9", 188.680, 253.980], ["M9", 188.680, 259.313], ["M9", 183.280, 248.647], ["M9", 183.280, 253.980], ["M9", 183.280, 259.313], ["M9", 248.080, 48.647], ["M9", 248.080, 53.980], ["M9", 248.080, 59.313], ["M9", 242.680, 48.647], ["M9", 242.680, 53.980], ["M9", 242.680, 59.313], ["M9", 237.280, 48.647], ["M9", 237.280, 53.980], ["M9", 237.280, 59.313], ["M9", 248.080, 98.647], ["M9", 248.080, 103.980], ["M9", 248.080, 109.313], ["M9", 242.680, 98.647], ["M9", 242.680, 103.980], ["M9", 242.680, 109.313], ["M9", 237.280, 98.647], ["M9", 237.280, 103.980], ["M9", 237.280, 109.313], ["M9", 248.080, 148.647], ["M9", 248.080, 153.980], ["M9", 248.080, 159.313], ["M9", 242.680, 148.647], ["M9", 242.680, 153.980], ["M9", 242.680, 159.313], ["M9", 237.280, 148.647], ["M9", 237.280, 153.980], ["M9", 237.280, 159.313], ["M9", 248.080, 198.647], ["M9", 248.080, 203.980], ["M9", 248.080, 209.313], ["M9", 242.680, 198.647], ["M9", 242.680, 203.980], ["M9", 242.680, 209.313], ["M9", 237.280, 198.647], ["M9", 237.280, 203.980], ["M9", 237.280, 209.313], ["M9", 248.080, 248.647], ["M9", 248.080, 253.980], ["M9", 248.080, 259.313], ["M9", 242.680, 248.647], ["M9", 242.680, 253.980], ["M9", 242.680, 259.313], ["M9", 237.280, 248.647], ["M9", 237.280, 253.980], ["M9", 237.280, 259.313], ["M9", 296.680, 48.647], ["M9", 296.680, 53.980], ["M9", 296.680, 59.313], ["M9", 291.280, 48.647], ["M9", 291.280, 53.980], ["M9", 291.280, 59.313], ["M9", 285.880, 48.647], ["M9", 285.880, 53.980], ["M9", 285.880, 59.313], ["M9", 296.680, 98.647], ["M9", 296.680, 103.980], ["M9", 296.680, 109.313], ["M9", 291.280, 98.647], ["M9", 291.280, 103.980], ["M9", 291.280, 109.313], ["M9", 285.880, 98.647], ["M9", 285.880, 103.980], ["M9", 285.880, 109.313], ["M9", 296.680, 148.647], ["M9", 296.680, 153.980], ["M9", 296.680, 159.313], ["M9", 291.280, 148.647], ["M9", 291.280, 153.980], ["M9", 291.280, 159.313], ["M9", 285.880, 148.647], ["M9", 285.880, 153.980], ["M9", 285.880, 159.313], ["M9", 296.680, 198.647], ["M9", 296.680, 203.980], ["M9", 296.680, 209.313], ["M9", 291.280, 198.647], ["M9", 291.280, 203.980], ["M9", 291.280, 209.313], ["M9", 285.880, 198.647], ["M9", 285.880, 203.980], ["M9", 285.880, 209.313], ["M9", 296.680, 248.647], ["M9", 296.680, 253.980], ["M9", 296.680, 259.313], ["M9", 291.280, 248.647], ["M9", 291.280, 253.980], ["M9", 291.280, 259.313], ["M9", 285.880, 248.647], ["M9", 285.880, 253.980], ["M9", 285.880, 259.313]]
 
 [[mode]]
 name = "func"
@@ -34,6 +39,7 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "nzt_tile"
 lef = "$tile_views/nzt_tile.lef"
+gds = "build/tile/final/nzt_tile.gds"
 lib = { slow = "$tile_views/nzt_tile_slow.lib", typical = "$tile_views/nzt_tile_typ.lib", fast = "$tile_views/nzt_tile_fast.lib" }
 
 # APB handshake: request into clk, acknowledge and the clk-domain reset state into apb_pclk
