@@ -34,6 +34,11 @@ own_slack broadcast_setup max -from $broadcast -to $stage_t0
 own_slack broadcast_hold min -from $broadcast -to $stage_t0
 report_checks -path_delay max -from $broadcast -to $stage_t0 -fields {slew cap fanout} -digits 1
 
+# inside the tiles, for comparison with the tile timed alone
+set tile_registers [own_registers u_tile*/*]
+own_slack tile_setup max -from $tile_registers -to $tile_registers
+own_slack tile_hold min -from $tile_registers -to $tile_registers
+
 # stall: the stall_q copies to every clock-gate enable, and the readies' registers
 set stall [own_registers u_arbiter.stall_*]
 set enables [get_pins -filter "lib_pin_name == ENA" {*/ENA */*/ENA}]

@@ -3,8 +3,8 @@ import re
 import sys
 from pathlib import Path
 
-FIGURES = ("setup", "hold", "broadcast_setup", "broadcast_hold", "stall_setup", "stall_hold",
-           "stall_any_setup", "stall_any_hold", "ready_setup", "ready_hold")
+FIGURES = ("setup", "hold", "broadcast_setup", "broadcast_hold", "tile_setup", "tile_hold",
+           "stall_setup", "stall_hold", "stall_any_setup", "stall_any_hold", "ready_setup", "ready_hold")
 LINE = re.compile(r"^own: (\w+) (-?[0-9.]+) (\S+) (\S+)$")
 
 
