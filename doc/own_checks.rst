@@ -176,91 +176,121 @@ own-01        f103208   top placed with three ``clk`` chains
 own-02        22a244f   top placed with four ``clk`` chains
 own-03        43b1f07   top after its clock tree and repairs
                         (``4_cts.odb``), top wires estimated from placement
+own-04        000bad5   routed top (``build/top/final/``) with its SPEF of
+                        each corner
 ============  ========  ===================================================
 
 Every run used the routed tile of run tile-05 and ``make own-checks``.
 
-======================  =======  =======  =======  ==============================
-check                   own-01   own-02   own-03   own-03 figures
-======================  =======  =======  =======  ==============================
-flat timing             FAIL     FAIL     ESTIM.   setup +5.8 ps, hold +13.1 ps
-clock insertion         FAIL     FAIL     ESTIM.   435.2 ps, skew 71.9 ps at SS
-SLVT share              PASS     PASS     PASS     block 1.87%
-summed drop             FAIL     FAIL     FAIL     top part missing
-utilization             PASS     PASS     PASS     tile 69.03%, top 55.62%
-four-state simulation   PASS     PASS     PASS     three seeds of 20,000 cycles
-scan flush              FAIL     PASS     PASS     21 chains, longest 1,266
-======================  =======  =======  =======  ==============================
+======================  ======  ======  ======  ======  ===========================
+check                   own-01  own-02  own-03  own-04  own-04 figures
+======================  ======  ======  ======  ======  ===========================
+flat timing             FAIL    FAIL    ESTIM.  PASS    setup +15.9 ps, hold +5.2 ps
+clock insertion         FAIL    FAIL    ESTIM.  PASS    406.7 ps, skew 63.4 ps at SS
+SLVT share              PASS    PASS    PASS    PASS    block 1.87%
+summed drop             FAIL    FAIL    FAIL    FAIL    top part missing
+utilization             PASS    PASS    PASS    PASS    tile 69.03%, top 55.62%
+four-state simulation   PASS    PASS    PASS    PASS    3 seeds of 20,000 cycles
+scan flush              FAIL    PASS    PASS    PASS    21 chains, longest 1,266
+======================  ======  ======  ======  ======  ===========================
 
 ESTIM. is the ``ESTIMATE`` verdict, which counts as a failure. In own-01
 and own-02 the top had no tree, so flat timing used ideal clocks and the
 insertion was measured on the tile alone.
 
-Flat timing of own-03 (ps):
+Timing of the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================  ===========  ==========  ===========  ==========
-group             func setup   func hold   shift setup  shift hold
-================  ===========  ==========  ===========  ==========
-overall           +5.8         +13.1       +339.5       +13.1
-broadcast         +55.8        +50.2       +9167.0      +50.2
-stall, enables    +289.4       +40.4       +9400.5      +40.4
-stall, any        +208.4       +19.9       +9319.5      +19.9
-readies           +24.3        +36.4       +5580.4      +36.4
-================  ===========  ==========  ===========  ==========
+Run own-04, both levels on extracted wires (ps):
 
-The worst setup path runs from the ``fill_valid`` port to
-``u_fill_parser.header_expected_q``, and the worst hold path from
-``quad_data[717]`` into stage I. The worst broadcast path ends in
-``u_tile7``, the far tile of the lower row, on ``t0_tile_y[4]``. Its bit
-reaches the tile's pin through 17 buffers of the top, and three hold
-buffers inside the tile add 74 ps before the T0 register:
+====================  ===========  ==========  ===========  ==========
+group                 func setup   func hold   shift setup  shift hold
+====================  ===========  ==========  ===========  ==========
+overall               +15.9        +5.2        +328.0       +5.2
+broadcast             +34.7        +50.5       +9145.8      +50.5
+inside the tiles      +67.9        +14.3       +9179.0      +14.3
+stall, enables        +266.3       +39.8       +9377.5      +39.8
+stall, any endpoint   +196.4       +19.0       +9307.5      +19.0
+readies               +45.5        +30.8       +5601.6      +30.8
+====================  ===========  ==========  ===========  ==========
+
+The worst setup path lies inside the top, from
+``u_apb_regs.u_reg_file.single_second_q[3]`` to ``counter_q[223]``, and the
+worst hold path runs from ``u_fill_parser.stage_data_q[162]`` to ``wd_in[34]``
+of ``u_plane_store.g_macro[1]``. Inside the tiles, flat timing reads +67.9 ps
+of setup and +14.3 ps of hold, against +69.2 ps and +13.7 ps for the tile
+timed alone (run tile-05).
+
+The worst broadcast path ends in ``u_tile7``, the far tile of the lower
+row, on ``t0_tile_y[4]``. Its bit reaches the tile's input buffer through
+the top's repeaters at 1,046.7 ps, and three hold buffers inside the tile
+add 74.9 ps before the T0 register:
 
 ::
 
-     1   11.0   40.0   50.1 1040.7 v max_length14038/Y (BUFx3_ASAP7_75t_L)
-     1    2.0   16.1   40.7 1081.4 v u_tile7/input665/Y (BUFx2_ASAP7_75t_L)
-     1    0.6    8.9   23.6 1105.0 v u_tile7/hold3070/Y (BUFx2_ASAP7_75t_L)
-     1    0.8    9.8   21.7 1126.7 v u_tile7/hold3071/Y (BUFx2_ASAP7_75t_L)
-     1    0.7   12.8   29.6 1156.3 v u_tile7/hold3072/Y (BUFx4_ASAP7_75t_L)
+     1   10.4   38.9   49.7 1046.7 v max_length14038/Y (BUFx3_ASAP7_75t_L)
+     1    2.0   16.1   40.2 1086.8 v u_tile7/input665/Y (BUFx2_ASAP7_75t_L)
+     1    0.6    8.9   23.6 1110.4 v u_tile7/hold3070/Y (BUFx2_ASAP7_75t_L)
+     1    0.8    9.8   21.7 1132.1 v u_tile7/hold3071/Y (BUFx2_ASAP7_75t_L)
+     1    0.7   12.8   29.6 1161.7 v u_tile7/hold3072/Y (BUFx4_ASAP7_75t_L)
+                      343.9 1232.8   clock network delay (propagated)
+                              34.7   slack (MET)
 
 Those buffers answer the tile's minimum input delay of 0, while the
-broadcast keeps at least 50.2 ps of hold slack in place at FF. In own-02,
-timed with ideal clocks, the same kind of path missed by 15.9 ps.
+broadcast keeps at least 50.5 ps of hold slack in place at FF.
+
+Before routing the figures were (ps):
+
+=============  =============  =============  ============
+group          own-02, setup  own-03, setup  own-03, hold
+=============  =============  =============  ============
+overall        -15.9          +5.8           +13.1
+broadcast      -15.9          +55.8          +50.2
+stall          +350.3         +289.4         +40.4
+=============  =============  =============  ============
 
 On the inputs of own-01, sta gave the same figures within 1 ps for every
 group but the broadcast, which it read 21 ps better (+66.7 ps against
 +45.7 ps). The place-and-route tool's figure is the one judged.
 
-Clock insertion of own-03, all 18,344 sinks of ``clk`` (ps):
+Insertion in the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run own-04, all 18,344 sinks of ``clk`` (ps):
 
 ======  =====  =====  =====  ======  ===========  ===========
 corner  min    mean   max    spread  tile flops   SRAMs
 ======  =====  =====  =====  ======  ===========  ===========
-SS      363.3  382.2  435.2  71.9    364.8-396.4  418.3-430.4
-TT      265.5  281.4  320.6  55.1    266.3-297.1  304.2-314.7
-FF      209.7  223.9  258.6  48.9    209.7-240.4  238.9-248.3
+SS      343.3  364.7  406.7  63.4    347.6-378.9  394.7-402.4
+TT      250.7  267.3  295.9  45.3    251.4-280.8  287.0-294.4
+FF      197.1  212.6  235.5  38.4    197.1-225.7  226.0-233.0
 ======  =====  =====  =====  ======  ===========  ===========
 
 The latest sink at SS is ``u_fill_parser.header_expected_q`` and the
-earliest ``u_gather.coverage_q[5]``, both in the top. The tile alone, from
-its own ``clk`` pin, reads 170.0 to 177.2 ps at SS, 123.8 to 130.0 ps at TT
-and 96.8 to 103.2 ps at FF.
+earliest ``u_gather.coverage_q[5]``, both in the top. The latest late
+arrival at SS is 432.3 ps. The tile alone, from its own ``clk`` pin, reads
+170.0 to 177.2 ps at SS, 123.8 to 130.0 ps at TT and 96.8 to 103.2 ps at
+FF. In own-03, before routing, SS read 363.3 to 435.2 ps with a spread of
+71.9 ps.
+
+Other checks
+~~~~~~~~~~~~
 
 SLVT share:
 
-======  ======  =======  =====  ======
-level   run     cells    SLVT   share
-======  ======  =======  =====  ======
-tile    both    16,824   372    2.21%
-top     own-02  25,050   460    1.84%
-top     own-03  31,358   123    0.39%
-block   own-02  159,642  3,436  2.15%
-block   own-03  165,950  3,099  1.87%
-======  ======  =======  =====  ======
+======  ===========  =======  =====  ======
+level   runs         cells    SLVT   share
+======  ===========  =======  =====  ======
+tile    all          16,824   372    2.21%
+top     own-02       25,050   460    1.84%
+top     own-03, 04   31,358   123    0.39%
+block   own-02       159,642  3,436  2.15%
+block   own-03, 04   165,950  3,099  1.87%
+======  ===========  =======  =====  ======
 
 Static drop of the tile at 0.7 V: 2.08 mV on VDD (0.298%) and 2.01 mV on
 VSS (0.287%), both at leaf clock buffers near the north edge. The top has
-no sign-off drop yet.
+no sign-off drop of its routed layout yet.
 
 Utilization:
 
@@ -269,7 +299,7 @@ level          core, um2    cells      taps      macros       util
 =============  ===========  =========  ========  ===========  ======
 tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
 top, own-02    77,736.4     3,900.4    313.9     42,920.8     60.63%
-top, own-03    85,641.8     4,484.3    229.1     42,920.8     55.62%
+top, own-04    85,641.8     4,484.3    229.1     42,920.8     55.62%
 =============  ===========  =========  ========  ===========  ======
 
 The top's core grew by 7,905 um2 between own-02 and own-03. The first form
@@ -281,10 +311,11 @@ The four-state runs took 7,249, 7,298 and 7,357 quads, 7,663, 7,541 and
 7,461 fill beats and 7,247, 7,288 and 7,352 masks, with every control output
 known from the third edge in reset on.
 
-Scan flush, 255 bits compared on each chain after it filled:
+Scan flush on the routed netlists of both levels, 255 bits compared on each
+chain after it filled:
 
 ========  ========  ================  ================
-chains    ports     own-01, flops     own-03, flops
+chains    ports     own-01, flops     own-04, flops
 ========  ========  ================  ================
 0 to 2    0 to 2    1,687 each, FAIL  1,266 each
 3         3         76                76
@@ -297,7 +328,7 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-03.
+runs own-01 to own-04.
 
 ===================  ================================================  ===========================
 check                bad input                                         seen
@@ -318,14 +349,15 @@ scan flush           the placed top of own-01                          chains 0 
 Open items
 ----------
 
-- The top is not routed or extracted yet, so flat timing and the insertion
-  through both levels are estimates, and the summed drop lacks its top
-  part, which needs the top's own sign-off run. All three will be run again
-  on the routed top.
-- The tile's hold buffers on its T0 inputs cost up to 74 ps on the
-  broadcast, which flat hold timing shows to be unneeded in place.
+- The summed drop lacks its top part until the top's own sign-off run of
+  the routed layout writes ``ir/``.
+- The tile's hold buffers on its T0 inputs cost 74.9 ps on the worst
+  broadcast path, which flat hold timing shows to be unneeded in place.
 - The apb_pclk chain ends on ``u_apb_regs.u_core_reset_sync.meta_q``, the
   first stage of a synchronizer, which the specification does not allow.
   The sign-off's crossing check judges that, not these checks.
 - The four-state check does not see unknown values that only steer ``if``
   and ``case`` branches in the RTL.
+- Flat timing is judged at SS for setup and FF for hold only, in one
+  session a mode and corner, with the top's extraction of a single rule
+  set for all corners, as the tile's is.
