@@ -328,7 +328,10 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-04.
+runs own-01 to own-04. Up to own-03 the insertion case was the placed top
+without a tree, timed flat as if it had one, which read over 10 ns at SS.
+That database does not outlive the top's next placement, so the case now
+adds source latency to the constraints instead.
 
 ===================  ================================================  ===========================
 check                bad input                                         seen
@@ -339,7 +342,7 @@ summed drop          a top whose tile rows sit at 0.672 V              VDD sum 4
 summed drop          a voltage of ``n/a`` in the tile's CSV            read error, FAIL
 flat timing          the func clock at 600 ps                          setup -243.2 ps FAIL
 flat timing          a report without the stall figure                 missing figure, FAIL
-clock insertion      the placed top, without a tree, timed flat        over 10 ns at SS, FAIL
+clock insertion      500 ps of source latency on ``clk``               906.7 ps at SS, FAIL
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL

@@ -14,7 +14,7 @@ OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_T
 OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
 OWN_TOP_ROUTED ?= $(if $(filter %/3_place.odb %/4_cts.odb,$(OWN_TOP_DB)),0,1)
 
-# the top's SPEF: its flow's, else its sign-off's, else extracted here from a routed top
+# the top's SPEF from its flow or its sign-off, or else extracted here from a routed top
 own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef \
   $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
 OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
@@ -67,8 +67,8 @@ $(OWN_FLAT)/nzt_top.v: $(OWN_TOP_DB) $(OWN_SCRIPTS)/flat_prepare.tcl
 	  || { tail -20 $(OWN_FLAT)/prepare.log; exit 1; }
 
 own-flat-timing: $(OWN_FLAT)/nzt_top.v
-	for run in func:SS:slow shift:SS:slow func:FF:fast shift:FF:fast; do \
-	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); spef=$${run##*:}; \
+	for run in func:SS shift:SS func:FF shift:FF; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  case $$corner in \
 	    SS) env $(call own_flat_env,SS,slow) MODE_SDC=$(abspath constraints/nzt_top_$$mode.sdc) \
 	          $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_FLAT)/$${mode}_SS.rpt 2>&1 ;; \
@@ -80,9 +80,10 @@ own-flat-timing: $(OWN_FLAT)/nzt_top.v
 	  --report $(subst :, ,$(run)) $(OWN_FLAT)/$(subst :,_,$(run)).rpt) > $(OWN_FLAT)/verdict.txt; \
 	  status=$$?; cat $(OWN_FLAT)/verdict.txt; exit $$status
 
-# insertion and skew from the top's clk pin; the tile alone until the top has a tree
+# insertion and skew from the top's clk pin, or from the tile's while the top has no tree
 OWN_CLOCK := $(OWN_BUILD)/clock
 OWN_CLOCK_LEVEL := $(if $(filter 1,$(OWN_TOP_TREE)),flat,tile)
+OWN_CLOCK_SDC ?= $(abspath $(if $(filter flat,$(OWN_CLOCK_LEVEL)),constraints/nzt_top_func.sdc,$(TILE_FUNC_SDC)))
 
 own-clock-insertion: $(if $(filter flat,$(OWN_CLOCK_LEVEL)),$(OWN_FLAT)/nzt_top.v)
 	mkdir -p $(OWN_CLOCK)
@@ -95,7 +96,7 @@ own-clock-insertion: $(if $(filter flat,$(OWN_CLOCK_LEVEL)),$(OWN_FLAT)/nzt_top.
 	  esac; \
 	  FLAT_LIBS="$$libs" TOP_SPEF=$$top_spef TOP_TREE=$(OWN_TOP_TREE) CLOCK_LEVEL=$(OWN_CLOCK_LEVEL) \
 	  TILE_NETLIST=$(OWN_TILE_NETLIST) TILE_SPEF=$(OWN_TILE_FINAL)/nzt_tile_$$spef.spef TOP_NETLIST=$(OWN_FLAT)/nzt_top.v \
-	  MODE_SDC=$(abspath $(if $(filter flat,$(OWN_CLOCK_LEVEL)),constraints/nzt_top_func.sdc,$(TILE_FUNC_SDC))) \
+	  MODE_SDC=$(OWN_CLOCK_SDC) \
 	    $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/clock_insertion.tcl > $(OWN_CLOCK)/$$corner.rpt 2>&1; \
 	done
 	python3 $(OWN_SCRIPTS)/clock_verdict.py --level $(OWN_CLOCK_LEVEL) \
@@ -109,8 +110,8 @@ own-slvt: $(OWN_FLAT)/nzt_top.v
 	  --max-pct 25 > $(OWN_BUILD)/slvt.txt; \
 	  status=$$?; cat $(OWN_BUILD)/slvt.txt; exit $$status
 
-# utilization: tile from its 58% start up to what routing holds; the top's die is set by
-# its macros and pins, so it has only a ceiling
+# utilization from the tile's 58% start up to what routing holds, and only a ceiling for
+# the top, whose die is set by its macros and pins
 own-utilization: $(OWN_FLAT)/nzt_top.v
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
@@ -172,7 +173,7 @@ own-scan-flush: $(OWN_FLUSH)/cells_L.v $(OWN_FLUSH_NETLIST)
 	  > $(OWN_FLUSH)/flush.log 2>&1; status=$$?; grep -E '^chain|^scan flush|ERROR' $(OWN_FLUSH)/flush.log; \
 	  echo "netlist $(OWN_FLUSH_NETLIST) from $(OWN_TOP_DB)"; exit $$status
 
-# each check must fail on a bad input; a case passes here only when its check fails as named
+# each check must fail on a bad input, and a case passes here only when its check fails as named
 OWN_BAD := $(OWN_BUILD)/bad
 own_expect_fail = ! $(1) > $(OWN_BAD)/$(2).log 2>&1 && grep -E '$(3)' $(OWN_BAD)/$(2).log && echo "seen to fail: $(2)"
 
@@ -208,6 +209,6 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	head -n -1 $(OWN_TILE_CHAINS) > $(OWN_BAD)/tile_chains_short.txt
 	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
 	  OWN_TILE_CHAINS=$(OWN_BAD)/tile_chains_short.txt,flush_short,[1-9][0-9]* errors  FAIL)
-	$(MAKE) --no-print-directory own-clock-insertion OWN_TOP_DB=$(OWN_TOP_RESULTS)/3_place.odb OWN_TOP_TREE=1 \
-	  OWN_FLAT=$(OWN_BAD)/flat_placed OWN_CLOCK=$(OWN_BAD)/clock_no_tree \
-	  > $(OWN_BAD)/clock_no_tree.log 2>&1 && exit 1; grep -E '^SS .* FAIL$$' $(OWN_BAD)/clock_no_tree/verdict.txt
+	{ cat $(OWN_CLOCK_SDC); echo 'set_clock_latency -source 500 [get_clocks clk]'; } > $(OWN_BAD)/late_clock.sdc
+	@$(call own_expect_fail,$(MAKE) --no-print-directory own-clock-insertion OWN_CLOCK=$(OWN_BAD)/clock_late \
+	  OWN_CLOCK_SDC=$(OWN_BAD)/late_clock.sdc,clock_late,^SS .* FAIL$$)
