@@ -176,8 +176,8 @@ own-01        f103208   top placed with three ``clk`` chains
 own-02        22a244f   top placed with four ``clk`` chains
 own-03        43b1f07   top after its clock tree and repairs
                         (``4_cts.odb``), top wires estimated from placement
-own-04        000bad5   routed top (``build/top/final/``) with its SPEF of
-                        each corner
+own-04        000bad5   routed top of commit 77b38a2 (``build/top/final/``)
+                        with its SPEF of each corner
 ============  ========  ===================================================
 
 Every run used the routed tile of run tile-05 and ``make own-checks``.
@@ -249,9 +249,12 @@ broadcast      -15.9          +55.8          +50.2
 stall          +350.3         +289.4         +40.4
 =============  =============  =============  ============
 
-On the inputs of own-01, sta gave the same figures within 1 ps for every
-group but the broadcast, which it read 21 ps better (+66.7 ps against
-+45.7 ps). The place-and-route tool's figure is the one judged.
+The same script run in sta on the inputs of own-04 (func, SS) read the
+worst setup path and the paths inside the tiles within 0.1 ps, the stall
+within 3 ps, and the broadcast and the readies 12 ps better (+46.7 ps
+against +34.7 ps, +57.7 ps against +45.5 ps). On the placed top of own-01 it
+read the broadcast 21 ps better. The place-and-route tool's figures are the
+ones judged, and they are the more pessimistic on the top's long nets.
 
 Insertion in the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
