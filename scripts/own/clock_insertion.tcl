@@ -11,7 +11,7 @@ if {$::env(CLOCK_LEVEL) eq "flat"} {
   set_propagated_clock [all_clocks]
 }
 
-# every flop and memory clock pin of clk; clock gates are part of the tree, not sinks
+# every flop and memory clock pin of clk, leaving out the clock gates, which belong to the tree
 set arrivals {}
 set skipped 0
 foreach pin [all_registers -edge_triggered -clock_pins] {

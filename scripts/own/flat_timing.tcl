@@ -26,7 +26,7 @@ proc own_registers {pattern} {
   return $found
 }
 
-# broadcast: stage R registers to the tiles' T0 registers
+# broadcast from stage R to the tiles' T0 registers
 set broadcast [own_registers u_broadcast.*]
 set stage_t0 [own_registers u_tile*/t0_*]
 puts "own: broadcast registers [llength $broadcast] to [llength $stage_t0]"
@@ -39,7 +39,7 @@ set tile_registers [own_registers u_tile*/*]
 own_slack tile_setup max -from $tile_registers -to $tile_registers
 own_slack tile_hold min -from $tile_registers -to $tile_registers
 
-# stall: the stall_q copies to every clock-gate enable, and the readies' registers
+# stall copies to every clock-gate enable, and the readies
 set stall [own_registers u_arbiter.stall_*]
 set enables [get_pins -filter "lib_pin_name == ENA" {*/ENA */*/ENA}]
 set readies [get_pins {u_arbiter.quad_ready*/D u_arbiter.fill_ready*/D}]
