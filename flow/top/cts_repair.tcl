@@ -7,6 +7,37 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A port that meets logic gets a buffer, put in beside that logic; a port on
+# a register needs none. Put in before global placement, the quad port's
+# buffers settled east of stage I's region, and at the pins, some stood over
+# the cut rows under the tiles.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_pclk}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]] \
+          && ![string match BUF* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} continue
+  lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location -buffer_name port_buffer
+  } else {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location $location -buffer_name port_buffer
+  }
+  incr port_buffers
+}
+puts "cts_repair: $port_buffers ports meet logic and get a buffer"
+estimate_parasitics -placement
+
 # setup at SS
 repair_timing_helper -setup
 estimate_parasitics -placement
@@ -19,7 +50,6 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # The 256 fill data bits each reach four or five SRAMs: one delay cell ahead of
 # that fan-out serves them all, where the repair would give each pin its own.
-set block [ord::get_db_block]
 set fill_buffers 0
 foreach net [$block getNets] {
   set pins {}
@@ -30,7 +60,17 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $pins] < 2} continue
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pins -buffer_name sram_hold
+  set location {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  # the delay cell is weak, so a buffer drives the SRAM pins behind it; both
+  # stand at the driver
+  set driver [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location -buffer_name sram_fanout]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [get_pins [$driver getName]/A] -location $location -buffer_name sram_hold
   incr fill_buffers
 }
 puts "cts_repair: $fill_buffers delay cells ahead of the SRAM data fan-out"
@@ -39,6 +79,9 @@ estimate_parasitics -placement
 # hold at FF
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*]
+
+# Routed wires come out longer than the estimates, and a few slews then
+# passed the limit: the repair keeps 15% of each limit in hand.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

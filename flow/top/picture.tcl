@@ -9,4 +9,4 @@ foreach net [[ord::get_db_block] getNets] {
     foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
   }
 }
-save_image -resolution 0.3 $::env(TOP_IMAGE)
+save_image -resolution $::env(TOP_IMAGE_RESOLUTION) $::env(TOP_IMAGE)

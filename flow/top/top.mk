@@ -76,12 +76,17 @@ place-top: $(TOP_NETLIST)
 	grep -H "^worst\|^total" $(TOP_REPORTS)/placed_timing.log $(TOP_REPORTS)/placed_timing_shift.log
 	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture
 
+# pictures of the placed and routed top; the palette copies are small enough to keep with the run records
+TOP_PICTURE_DEF   ?= $(TOP_PLACED_DEF)
+TOP_PICTURE       ?= $(TOP_BUILD)/nzt_top_placed.png
+TOP_PICTURE_UM    ?= 0.25
 top-picture:
-	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_PLACED_DEF) \
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_PICTURE_DEF) \
 	  TOP_LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TOP_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_TILE_LEF)" \
-	  TOP_IMAGE=$(TOP_BUILD)/nzt_top_placed.png \
+	  TOP_IMAGE=$(TOP_PICTURE) TOP_IMAGE_RESOLUTION=$(TOP_PICTURE_UM) \
 	  $(TOP_PIN) openroad -no_init -exit $(TOP_ROOT)/flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	python3 $(TOP_ROOT)/scripts/top_png_palette.py $(TOP_PICTURE) $(basename $(TOP_PICTURE))_palette.png
 
 # static drop at TT from the bump points; a tile counts at its share of the
 # tile array's planned 150 mW until its own power run gives one
