@@ -119,13 +119,16 @@ own-utilization: $(OWN_FLAT)/nzt_top.v
 	  > $(OWN_BUILD)/utilization.txt; \
 	  status=$$?; cat $(OWN_BUILD)/utilization.txt; exit $$status
 
-# static drop: the top's at the tile pins and the tile's own, summed per rail
+# static drop: the top's at the tile pins and the tile's own, summed per rail, each from
+# the newest sign-off run that wrote one, and only if that run read the layout in hand
 OWN_TILE_IR ?= $(OWN_ROOT)/signoff/nzt_tile/ir
-OWN_TOP_IR  ?= $(OWN_ROOT)/signoff/nzt_top/ir
+OWN_TOP_IR  ?= $(or $(firstword $(shell ls -td $(OWN_ROOT)/signoff/nzt_top/ir $(OWN_ROOT)/signoff/top-*/ir 2>/dev/null)),$(OWN_ROOT)/signoff/nzt_top/ir)
+OWN_TOP_SIGNOFF_DEF ?= $(OWN_ROOT)/top/final/nzt_top.def
 
 own-ir-sum:
 	mkdir -p $(OWN_BUILD)
 	python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_TOP_IR) --max-pct 3.0 \
+	  --tile-def $(OWN_TILE_DEF) --top-def $(OWN_TOP_SIGNOFF_DEF) \
 	  > $(OWN_BUILD)/ir_sum.txt; \
 	  status=$$?; cat $(OWN_BUILD)/ir_sum.txt; exit $$status
 
@@ -186,14 +189,20 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/utilization.py $(addprefix --lef ,$(OWN_LEFS)) \
 	  --level tile $(OWN_BAD)/tile_rows.def 53 75,utilization,^tile .* FAIL)
 	cp $(OWN_TILE_IR)/VDD.log $(OWN_BAD)/ir_drop/ir/VDD.log
+	cp $(OWN_TILE_IR)/../report.json $(OWN_BAD)/ir_drop/report.json
 	for rail in VDD VSS; do \
 	  awk -F, -v rail=$$rail 'NR == 1 { print; next } NR < 200 { $$1 = "u_tile3"; $$6 = (rail == "VDD") ? 0.672 : 0.003 } { print }' OFS=, \
 	    $(OWN_TILE_IR)/$$rail.voltage.csv > $(OWN_BAD)/ir_drop/ir/$$rail.voltage.csv; \
 	done
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir,ir_drop,^VDD +sum .* FAIL$$)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir \
+	  --tile-def $(OWN_TILE_DEF) --top-def $(OWN_TILE_DEF),ir_drop,^VDD +sum .* FAIL$$)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_TILE_IR) --top-ir $(OWN_BAD)/ir_drop/ir \
+	  --tile-def $(OWN_TILE_DEF) --top-def $(OWN_BAD)/tile_rows.def,ir_other_layout,another layout)
 	cp -r $(OWN_TILE_IR)/. $(OWN_BAD)/ir_garbled/ir/
+	cp $(OWN_TILE_IR)/../report.json $(OWN_BAD)/ir_garbled/report.json
 	sed -i '2 s/,[^,]*$$/,n\/a/' $(OWN_BAD)/ir_garbled/ir/VDD.voltage.csv
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR),ir_garbled,^FAIL +tile VDD)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR) \
+	  --tile-def $(OWN_TILE_DEF) --top-def $(OWN_TILE_DEF),ir_garbled,^FAIL +tile VDD)
 	sed 's/-period 888.89 /-period 600 /' constraints/nzt_top_func.sdc > $(OWN_BAD)/fast_clock.sdc
 	env $(call own_flat_env,SS,slow) MODE_SDC=$(OWN_BAD)/fast_clock.sdc \
 	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_BAD)/fast_clock.rpt 2>&1

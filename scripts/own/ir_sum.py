@@ -1,6 +1,7 @@
 import argparse
 import csv
-import fnmatch
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -22,7 +23,7 @@ def rail_drop(folder, rail, volts, instances=None):
     rows = 0
     with open(path, newline="") as table:
         for row in csv.DictReader(table):
-            if instances and not fnmatch.fnmatchcase(row["Instance"], instances):
+            if instances and not re.fullmatch(instances, row["Instance"]):
                 continue
             voltage = float(row["Voltage"])
             drop = volts - voltage if RAILS[rail] == "power" else voltage
@@ -34,20 +35,34 @@ def rail_drop(folder, rail, volts, instances=None):
     return worst, rows
 
 
+def same_layout(folder, layout):
+    report = json.loads((Path(folder).parent / "report.json").read_text())
+    recorded = [digest for name, digest in report["inputs"].items() if name.endswith(".def")]
+    if not recorded:
+        raise ValueError(f"{folder}: the run's report names no DEF")
+    digest = hashlib.sha256(Path(layout).read_bytes()).hexdigest()
+    if digest not in recorded:
+        raise ValueError(f"{folder}: the drop is of another layout than {layout}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-ir", required=True, help="the tile's sign-off ir folder")
     parser.add_argument("--top-ir", required=True, help="the top's sign-off ir folder")
-    parser.add_argument("--tile-instances", default="u_tile*")
+    parser.add_argument("--tile-def", required=True, help="the tile's layout, which the tile's run must have read")
+    parser.add_argument("--top-def", required=True, help="the top's layout, which the top's run must have read")
+    parser.add_argument("--tile-instances", default=r"u_tile[0-7]", help="regular expression of whole names")
     parser.add_argument("--max-pct", type=float, default=3.0)
     args = parser.parse_args()
 
     failed = False
     print(f"{'rail':5} {'level':5} {'drop mV':>8} {'% supply':>9}  worst point")
     totals = {}
-    for level, folder, instances in (("tile", args.tile_ir, None), ("top", args.top_ir, args.tile_instances)):
+    for level, folder, instances, layout in (("tile", args.tile_ir, None, args.tile_def),
+                                             ("top", args.top_ir, args.tile_instances, args.top_def)):
         for rail in RAILS:
             try:
+                same_layout(folder, layout)
                 volts = supply_volts(Path(folder) / "VDD.log")
                 (drop, where, x, y), rows = rail_drop(folder, rail, volts, instances)
             except (OSError, ValueError, KeyError) as error:
