@@ -123,11 +123,16 @@ Summed static drop
 
 ``ir_sum.py`` reads the sign-off's ``ir/NET.voltage.csv`` of both levels and
 the supply voltage from ``ir/VDD.log``. The tile's own drop is its worst
-node on each rail. The top's part is the worst drop over the rows that belong
-to a tile instance, so the two add up at the tile's pins. The sum of each rail
-is held to 3% of the supply, which is 0.7 V at the typical corner in both
-runs. A rail that only one level reports fails. The per-level shares of 0.5%
-and 2.5% are judged by the sign-off itself.
+node on each rail. The top's part is the worst drop over the rows of the
+eight tile instances, matched by their whole names (``u_tile0`` to
+``u_tile7``), since tie cells placed beside a tile are named after it. The
+two parts therefore add up at the tile's pins. The sum of each rail is held
+to 3% of the supply, which is 0.7 V at the typical corner in both runs. The
+top's folder is taken from the newest run that wrote one, a whole sign-off
+or one with its own output folder. A level's drop is used only if its run's
+``report.json`` records the same DEF as the one in hand, and a rail that only
+one level reports fails. The per-level shares of 0.5% and 2.5% are judged
+by the sign-off itself.
 
 Four-state simulation
 ---------------------
@@ -343,6 +348,7 @@ SLVT share           every LVT cell of the tile turned SLVT            tile 100.
 utilization          the tile's rows cut after the hundredth           tile 148.41% FAIL
 summed drop          a top whose tile rows sit at 0.672 V              VDD sum 4.298% FAIL
 summed drop          a voltage of ``n/a`` in the tile's CSV            read error, FAIL
+summed drop          a run that read another DEF                       another layout, FAIL
 flat timing          the func clock at 600 ps                          setup -243.2 ps FAIL
 flat timing          a report without the stall figure                 missing figure, FAIL
 clock insertion      500 ps of source latency on ``clk``               906.7 ps at SS, FAIL
