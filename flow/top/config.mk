@@ -96,6 +96,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# the last slew and hold misses, as sign-off reads them on routed wires, are
+# mended by an ECO right after detailed routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)eco.tcl
+
 # final report and GDS: the tiles' own GDS; the fakerams ship none
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)final_rc.tcl
 export ADDITIONAL_GDS      = $(TOP_ROOT)/build/tile/final/nzt_tile.gds
