@@ -27,3 +27,6 @@ SIM_RUN        = $(SIM_EXE) sim --seed 1
 # clock tree: the hook builds it within a skew bound, and the flow's own call then keeps it
 PNR_CTS_SKEW_ARGS = -max_skew $(1)
 PNR_CTS_KEEP_ARGS = -keep_tree
+
+# power grid: a via stack whose metal on the given layers stays at the minimum width
+PNR_PDN_THIN_ARGS = -min_width_layers $(1)
