@@ -181,78 +181,81 @@ own-01        f103208   top placed with three ``clk`` chains
 own-02        22a244f   top placed with four ``clk`` chains
 own-03        43b1f07   top after its clock tree and repairs
                         (``4_cts.odb``), top wires estimated from placement
-own-04        000bad5   routed top of commit 77b38a2 (``build/top/final/``)
-                        with its SPEF of each corner
+own-04        000bad5   routed top of commit 77b38a2, with its SPEF of each
+                        corner
+own-05        b23af55   routed top of run top-02 (commit dfa0a16), with its
+                        SPEF of each corner
 ============  ========  ===================================================
 
 Every run used the routed tile of run tile-05 and ``make own-checks``.
 
-======================  ======  ======  ======  ======  ===========================
-check                   own-01  own-02  own-03  own-04  own-04 figures
-======================  ======  ======  ======  ======  ===========================
-flat timing             FAIL    FAIL    ESTIM.  PASS    setup +15.9 ps, hold +5.2 ps
-clock insertion         FAIL    FAIL    ESTIM.  PASS    406.7 ps, skew 63.4 ps at SS
-SLVT share              PASS    PASS    PASS    PASS    block 1.87%
-summed drop             FAIL    FAIL    FAIL    FAIL    top part missing
-utilization             PASS    PASS    PASS    PASS    tile 69.03%, top 55.62%
-four-state simulation   PASS    PASS    PASS    PASS    3 seeds of 20,000 cycles
-scan flush              FAIL    PASS    PASS    PASS    21 chains, longest 1,266
-======================  ======  ======  ======  ======  ===========================
+======================  ======  ======  ======  ======  ======  =========================
+check                   own-01  own-02  own-03  own-04  own-05  own-05 figures
+======================  ======  ======  ======  ======  ======  =========================
+flat timing             FAIL    FAIL    ESTIM.  PASS    PASS    setup +40.5, hold +9.3 ps
+clock insertion         FAIL    FAIL    ESTIM.  PASS    PASS    453.2 ps, skew 79.2 ps
+SLVT share              PASS    PASS    PASS    PASS    PASS    block 2.28%
+summed drop             FAIL    FAIL    FAIL    FAIL    FAIL    top part missing
+utilization             PASS    PASS    PASS    PASS    PASS    tile 69.03%, top 55.74%
+four-state simulation   PASS    PASS    PASS    PASS    PASS    3 seeds, 20,000 cycles
+scan flush              FAIL    PASS    PASS    PASS    PASS    21 chains, longest 1,266
+======================  ======  ======  ======  ======  ======  =========================
 
 ESTIM. is the ``ESTIMATE`` verdict, which counts as a failure. In own-01
 and own-02 the top had no tree, so flat timing used ideal clocks and the
-insertion was measured on the tile alone.
+insertion was measured on the tile alone. In own-05 the summed drop failed
+because the only drop of the top then on disk came from an earlier layout.
 
 Timing of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-04, both levels on extracted wires (ps):
+Run own-05, both levels on extracted wires (ps):
 
 ====================  ===========  ==========  ===========  ==========
 group                 func setup   func hold   shift setup  shift hold
 ====================  ===========  ==========  ===========  ==========
-overall               +15.9        +5.2        +328.0       +5.2
-broadcast             +34.7        +50.5       +9145.8      +50.5
-inside the tiles      +67.9        +14.3       +9179.0      +14.3
-stall, enables        +266.3       +39.8       +9377.5      +39.8
-stall, any endpoint   +196.4       +19.0       +9307.5      +19.0
-readies               +45.5        +30.8       +5601.6      +30.8
+overall               +40.5        +9.3        +315.4       +9.3
+broadcast             +40.5        +83.0       +9151.6      +83.0
+inside the tiles      +68.0        +14.3       +9179.1      +14.3
+stall, enables        +261.2       +32.1       +9372.3      +32.1
+stall, any endpoint   +208.5       +28.0       +9319.7      +28.0
+readies               +55.0        +32.7       +5611.1      +32.7
 ====================  ===========  ==========  ===========  ==========
 
-The worst setup path lies inside the top, from
-``u_apb_regs.u_reg_file.single_second_q[3]`` to ``counter_q[223]``, and the
-worst hold path runs from ``u_fill_parser.stage_data_q[162]`` to ``wd_in[34]``
-of ``u_plane_store.g_macro[1]``. Inside the tiles, flat timing reads +67.9 ps
-of setup and +14.3 ps of hold, against +69.2 ps and +13.7 ps for the tile
-timed alone (run tile-05).
+The worst setup path is the broadcast from
+``u_broadcast.tile_prim_plane[2]`` to ``u_tile7/t0_prim_plane[2]``, in the
+far tile of the lower row. The worst hold path runs from
+``u_gather.coverage_q[13]`` to ``u_apb_regs.u_reg_file.evaluated_q[13]`` in
+the top. Inside the tiles flat timing reads +68.0 ps of setup and +14.3 ps
+of hold, against +69.2 ps and +13.7 ps for the tile timed alone (run
+tile-05).
 
-The worst broadcast path ends in ``u_tile7``, the far tile of the lower
-row, on ``t0_tile_y[4]``. Its bit reaches the tile's input buffer through
-the top's repeaters at 1,046.7 ps, and three hold buffers inside the tile
-add 74.9 ps before the T0 register:
+On the broadcast path the bit reaches the tile's input buffer at
+1,115.5 ps, and three hold buffers inside the tile add 63.7 ps before the T0
+register:
 
 ::
 
-     1   10.4   38.9   49.7 1046.7 v max_length14038/Y (BUFx3_ASAP7_75t_L)
-     1    2.0   16.1   40.2 1086.8 v u_tile7/input665/Y (BUFx2_ASAP7_75t_L)
-     1    0.6    8.9   23.6 1110.4 v u_tile7/hold3070/Y (BUFx2_ASAP7_75t_L)
-     1    0.8    9.8   21.7 1132.1 v u_tile7/hold3071/Y (BUFx2_ASAP7_75t_L)
-     1    0.7   12.8   29.6 1161.7 v u_tile7/hold3072/Y (BUFx4_ASAP7_75t_L)
-                      343.9 1232.8   clock network delay (propagated)
-                              34.7   slack (MET)
+     1    0.5   11.8   37.8 1115.5 ^ u_tile7/input479/Y (BUFx2_ASAP7_75t_L)
+     1    0.5    8.9   19.4 1134.9 ^ u_tile7/hold3214/Y (BUFx2_ASAP7_75t_L)
+     1    0.7    9.8   19.1 1154.0 ^ u_tile7/hold3215/Y (BUFx2_ASAP7_75t_L)
+     1    0.6   11.2   25.2 1179.2 ^ u_tile7/hold3216/Y (BUFx4_ASAP7_75t_L)
+                      362.5 1251.4   clock network delay (propagated)
+                              40.5   slack (MET)
 
 Those buffers answer the tile's minimum input delay of 0, while the
-broadcast keeps at least 50.5 ps of hold slack in place at FF.
+broadcast keeps at least 83.0 ps of hold slack in place at FF.
 
-Before routing the figures were (ps):
+Across the runs (ps):
 
-=============  =============  =============  ============
-group          own-02, setup  own-03, setup  own-03, hold
-=============  =============  =============  ============
-overall        -15.9          +5.8           +13.1
-broadcast      -15.9          +55.8          +50.2
-stall          +350.3         +289.4         +40.4
-=============  =============  =============  ============
+=============  ======  ======  ======  ======
+figure         own-02  own-03  own-04  own-05
+=============  ======  ======  ======  ======
+setup          -15.9   +5.8    +15.9   +40.5
+hold           -11.9   +13.1   +5.2    +9.3
+broadcast      -15.9   +55.8   +34.7   +40.5
+stall          +350.3  +289.4  +266.3  +261.2
+=============  ======  ======  ======  ======
 
 The same script run in sta on the inputs of own-04 (func, SS) read the
 worst setup path and the paths inside the tiles within 0.1 ps, the stall
@@ -264,22 +267,21 @@ ones judged, and they are the more pessimistic on the top's long nets.
 Insertion in the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-04, all 18,344 sinks of ``clk`` (ps):
+Run own-05, all 18,344 sinks of ``clk`` (ps):
 
 ======  =====  =====  =====  ======  ===========  ===========
 corner  min    mean   max    spread  tile flops   SRAMs
 ======  =====  =====  =====  ======  ===========  ===========
-SS      343.3  364.7  406.7  63.4    347.6-378.9  394.7-402.4
-TT      250.7  267.3  295.9  45.3    251.4-280.8  287.0-294.4
-FF      197.1  212.6  235.5  38.4    197.1-225.7  226.0-233.0
+SS      374.1  393.7  453.2  79.2    374.1-395.9  415.5-434.7
+TT      273.1  289.2  325.5  52.4    273.1-292.5  300.7-312.9
+FF      214.0  230.6  261.5  47.5    216.0-236.4  236.6-244.3
 ======  =====  =====  =====  ======  ===========  ===========
 
-The latest sink at SS is ``u_fill_parser.header_expected_q`` and the
-earliest ``u_gather.coverage_q[5]``, both in the top. The latest late
-arrival at SS is 432.3 ps. The tile alone, from its own ``clk`` pin, reads
-170.0 to 177.2 ps at SS, 123.8 to 130.0 ps at TT and 96.8 to 103.2 ps at
-FF. In own-03, before routing, SS read 363.3 to 435.2 ps with a spread of
-71.9 ps.
+The latest sink at SS is ``u_broadcast.tile_valid`` and the earliest a T2
+register of ``u_tile0``. The latest late arrival at SS is 480.5 ps. The tile
+alone, from its own ``clk`` pin, reads 170.0 to 177.2 ps at SS, 123.8 to
+130.0 ps at TT and 96.8 to 103.2 ps at FF. At SS own-03 read 363.3 to
+435.2 ps before routing, and own-04 343.3 to 406.7 ps.
 
 Other checks
 ~~~~~~~~~~~~
@@ -292,13 +294,9 @@ level   runs         cells    SLVT   share
 tile    all          16,824   372    2.21%
 top     own-02       25,050   460    1.84%
 top     own-03, 04   31,358   123    0.39%
-block   own-02       159,642  3,436  2.15%
-block   own-03, 04   165,950  3,099  1.87%
+top     own-05       32,637   832    2.55%
+block   own-05       167,229  3,808  2.28%
 ======  ===========  =======  =====  ======
-
-Static drop of the tile at 0.7 V: 2.08 mV on VDD (0.298%) and 2.01 mV on
-VSS (0.287%), both at leaf clock buffers near the north edge. The top has
-no sign-off drop of its routed layout yet.
 
 Utilization:
 
@@ -307,13 +305,22 @@ level          core, um2    cells      taps      macros       util
 =============  ===========  =========  ========  ===========  ======
 tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
 top, own-02    77,736.4     3,900.4    313.9     42,920.8     60.63%
-top, own-04    85,641.8     4,484.3    229.1     42,920.8     55.62%
+top, own-05    85,641.8     4,584.6    229.1     42,920.8     55.74%
 =============  ===========  =========  ========  ===========  ======
 
 The top's core grew by 7,905 um2 between own-02 and own-03. The first form
 of this check held the top to 55-70% and failed its placed DEF at 54.85%.
 Because the top's die is set by the tile array, the SRAM row and the quad
 pins, the lower bound was dropped.
+
+Static drop of the tile at 0.7 V is 2.08 mV on VDD (0.298%) and 2.01 mV on
+VSS (0.287%), both at leaf clock buffers near the north edge. A sign-off run
+of the top with its own output folder (``build/signoff/top-layout``) read an
+earlier routed layout of the top, whose DEF differs from that of run top-02. With
+that drop the sum was 17.62 mV on VDD (2.518%) and 17.61 mV on VSS (2.516%),
+the top's part being 15.54 mV at ``u_tile6`` and 15.60 mV at ``u_tile7``.
+Those figures are not of the layout of own-05, and the check rightly
+refused them.
 
 The four-state runs took 7,249, 7,298 and 7,357 quads, 7,663, 7,541 and
 7,461 fill beats and 7,247, 7,288 and 7,352 masks, with every control output
@@ -323,7 +330,7 @@ Scan flush on the routed netlists of both levels, 255 bits compared on each
 chain after it filled:
 
 ========  ========  ================  ================
-chains    ports     own-01, flops     own-04, flops
+chains    ports     own-01, flops     own-05, flops
 ========  ========  ================  ================
 0 to 2    0 to 2    1,687 each, FAIL  1,266 each
 3         3         76                76
@@ -336,7 +343,7 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-04. Up to own-03 the insertion case was the placed top
+runs own-01 to own-05. Up to own-03 the insertion case was the placed top
 without a tree, timed flat as if it had one, which read over 10 ns at SS.
 That database does not outlive the top's next placement, so the case now
 adds source latency to the constraints instead.
@@ -363,7 +370,7 @@ Open items
 
 - The summed drop lacks its top part until the top's own sign-off run of
   the routed layout writes ``ir/``.
-- The tile's hold buffers on its T0 inputs cost 74.9 ps on the worst
+- The tile's hold buffers on its T0 inputs cost 63.7 ps on the worst
   broadcast path, which flat hold timing shows to be unneeded in place.
 - The apb_pclk chain ends on ``u_apb_regs.u_core_reset_sync.meta_q``, the
   first stage of a synchronizer, which the specification does not allow.
