@@ -21,12 +21,14 @@ Inputs
 Each target takes the top's most advanced layout. The database is the first
 that exists of ``build/top/final/nzt_top.odb``, ``6_final.odb``,
 ``5_route.odb``, ``4_cts.odb`` and ``3_place.odb`` in the top's flow
-results, and the DEF is ``build/top/final/nzt_top.def`` or else the placed
-DEF. The top's extracted SPEF is ``build/top/final/nzt_top_CORNER.spef`` or
-the top sign-off's ``parasitics/CORNER.spef``. Each can be set on the make
-command line (``OWN_TOP_DB``, ``OWN_TOP_DEF``, ``OWN_TOP_SPEF_SS`` and so on).
-The tile is always the routed one in ``build/tile/final/``, with its SPEF of
-each corner.
+results, and the top's netlist and DEF are written from it. The top's
+extracted SPEF is ``build/top/final/nzt_top_CORNER.spef`` or the top
+sign-off's ``parasitics/CORNER.spef``. A routed top without either is
+extracted here, and a top that is not routed yet is given wires estimated
+from its placement. Each input can be set on the make command line
+(``OWN_TOP_DB``, ``OWN_TOP_DEF``, ``OWN_TOP_SPEF_SS`` and so on). The tile is
+always the routed one in ``build/tile/final/``, with its SPEF of each
+corner.
 
 ========================  ==================================================
 target                    checks
@@ -51,9 +53,8 @@ Flat timing
 
 ``flat_prepare.tcl`` writes the top's netlist from its database, without
 taps and fill, and ``nzt_top_estimate.spef`` from the placement, with the
-layer values of the top's flow. The estimate stands in at any corner for
-which the top has no extraction. ``flat_timing.tcl`` then links that netlist over the tile's
-routed netlist, reads the tile's SPEF once for each of ``u_tile0`` to
+layer values of the top's flow. ``flat_timing.tcl`` then links that netlist
+over the tile's routed netlist, reads the tile's SPEF once for each of ``u_tile0`` to
 ``u_tile7`` (``read_spef -path``) and the top's SPEF at the top, and reads the
 top's func or shift constraints, which carry the 5% derates. Clocks are
 propagated, and the port budgets count from the tree's mean arrival as at
