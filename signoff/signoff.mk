@@ -17,3 +17,12 @@ signoff-tile:
 
 signoff-top:
 	signoff run signoff/nzt_top.toml -j 8
+
+# every level from the sources to GDS, the sign-off of both and the own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) synth-tile place-tile route-tile tile-abstract
+	$(MAKE) synth-top place-top route-top
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
