@@ -38,7 +38,7 @@ synth-top place-top route-trial-top ir-estimate-top: THREADS = $(TOP_THREADS)
 TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                  TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) \
-                 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                 DONT_USE_CELLS="$(TOP_DONT_USE)" TOP_STACK_ARGS="$(call PNR_PDN_THIN_ARGS,M7)" \
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_CI_TARGETS = synth-top place-top check-top early-top
