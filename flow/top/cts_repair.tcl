@@ -16,13 +16,13 @@ set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_pclk}} continue
+  # a register's data, scan and output pins need no buffer; its set and reset pins do
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]] \
-          && ![string match BUF* [$master getName]]} {
-      set logic 1
-    }
+    set register [expr {([string match *DFF* [$master getName]] || [string match SDF* [$master getName]]) \
+                          && [[$iterm getMTerm] getName] in {D SI Q QN}}]
+    if {![$master isBlock] && !$register && ![string match BUF* [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
   lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
