@@ -53,10 +53,11 @@ and wire lengths that no limit asks for, and the route then overflowed
     [INFO RSZ-9972] Found 9411 net(s) into or over blocks that need sharper edges.
     final |     +6.7% |   24278 |   35555 |         25511 |         0
 
-A design repair with a share of each slew limit in hand runs before routing
-instead. Sign-off's electrical check had found 32 pins over the 320 ps
-limit, 26 of them behind weak HB4 cells that drove the SRAM pins directly,
-and with 15% in hand one pin was still over, so 25% is kept.
+Sign-off's electrical check had found 32 pins over the 320 ps limit, 26 of
+them behind weak HB4 cells that drove the SRAM pins directly; each of those
+now drives a BUFx4. A design repair with 15% of each slew limit in hand
+before routing still left one pin over and was dropped, and the remaining
+slews are mended by the ECO below.
 
 ECO after detailed routing
 --------------------------

@@ -80,8 +80,6 @@ estimate_parasitics -placement
 repair_timing_helper -hold -max_buffer_percent 40
 set_dont_use [get_lib_cells */HB*]
 
-# Routed wires come out longer than the estimates, and a few slews then
-# passed the limit: the repair keeps 15% of each limit in hand.
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
