@@ -436,19 +436,23 @@ Top
 =====================  ===================================================
 region                 extent, um
 =====================  ===================================================
-die                    307.152 x 257.04
+die                    307.152 x 282.96
 tile array             x 25.056 to 295.056, y 8.64 to 140.13; four columns
                        9.936 apart, two rows 11.07 apart
 stage I column         west of the array and the SRAM row, 25.056 wide
-strip                  y 140.13 to 164.16, stages I, S and R and the
-                       broadcast drivers
-SRAM row               y 164.16 to 248.16: raw 0 (MY), raw 1, plane 0 (MY),
+strip                  y 140.13 to 190.08 (49.68 high), stages I, S and R
+                       and the broadcast drivers
+SRAM row               y 190.08 to 274.08: raw 0 (MY), raw 1, plane 0 (MY),
                        plane 1, plane 2 (MY), plane 3, raw 2
 east region            x 250.5 to 306.1, gather, output queue and counters
 =====================  ===================================================
 
 Tile t stands in column ``t mod 4`` and row ``t div 4``, row 0 nearer the
-strip, so each tile's column matches the screen columns that it tests. The
+strip, so each tile's column matches the screen columns that it tests.
+The strip is as tall as the wires to the lower tile row need: at 23.76 um
+the trial global route overflowed 23,904 tracks, and at 49.68 um 189 (run
+top-01). The floorplan check holds the die within 345 x 285 um, about 5%
+over the first cut of 330 x 270 um. The
 plane SRAMs sit over the middle of the array and the raw SRAMs at both
 ends, in facing pairs that share a pin channel of about 12 um for their
 registers and hold buffers. The 922 quad pins stand on M4 along 108 um of
@@ -477,4 +481,7 @@ Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
 595 ps at SS through both levels, with skew within 100 ps. The tile's own
 tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top
 about 420 ps from its pin to the tiles' clock pins. The top's own
-flip-flops and SRAM clock pins are balanced to the tiles' flip-flops.
+flip-flops and SRAM clock pins are balanced to the tiles' flip-flops. In
+the routed top the tree reaches the tiles' clock pins at about 230 ps at
+SS, and every flip-flop and SRAM clock pin of both levels between 398 and
+481 ps (run top-02).

@@ -78,13 +78,10 @@ then added 10,084 buffers, 1,836 of them in the row channel, and was not
 kept. The tile's pins were not spread: they already span 1.3 to 57.8 um of
 the north edge, and once M7 over the tiles was freed it had no overflow.
 
-The die is now 307.152 x 282.96 um, within the specification's 345 x 285
-um, and ``make check-top`` passes on the placed DEF (commit 8f99baf).
+The die is now 307.152 x 282.96 um, within the floorplan check's bound of
+345 x 285 um (about 5% over the first cut of 330 x 270 um), and ``make check-top`` passes on the placed DEF (commit 8f99baf).
 
 What is open
 ------------
-
-The floorplan table of the project plan still gives the strip of run 00
-(23.76 um) and the die height of 257.04 um.
 
 The picture is ``top-placed.png``.
