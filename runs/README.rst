@@ -17,6 +17,7 @@ top-00      2026-12-23  f103208  top    placement    -5.3     -5.3  +8.4 (SS)  2
 top-01      2026-12-23  8f99baf  top    placement    -137.8   -138  -9.4 (SS)  189       -      -
 top-02      2026-12-23  dfa0a16  top    GDS          +24.3    0     +9.3       378       0      4,584.6
 top-03      2026-12-23  b23af55  top    sign-off     +24.3    0     +9.1       378       2,415  4,584.6
+top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0     +10.5      420       0      -
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -36,6 +37,7 @@ top-00   ``top-00-placed.rst``, first placement of the top, trial global route
 top-01   ``top-01-congestion.rst``, four clk chains, causes of the overflow
 top-02   ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
 top-03   ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
+top-04   ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
 =======  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01.
