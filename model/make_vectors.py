@@ -64,7 +64,7 @@ class Stream:
             for record in self.records + [RECORD_END << 1016]:
                 handle.write("%0256x\n" % record)
 
-    # coverage of the cases that the brief of each file names
+    # coverage of the cases that each vector file must hold
 
     def observe(self, word):
         quad = nzt.quad_fields(word)

@@ -38,7 +38,7 @@ TILE_CLOCK_GATES := *u_icg*
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-.PHONY: synth-tile place-tile tile-abstract eqcheck-tile early-tile check-tile flush-tile FORCE
+.PHONY: synth-tile place-tile tile-abstract equivalence-tile early-tile check-tile flush-tile FORCE
 FORCE:
 
 # synthesis
@@ -137,7 +137,7 @@ $(TILE_ABSTRACT)/nzt_tile_typ.lib $(TILE_ABSTRACT)/nzt_tile_fast.lib: $(TILE_ABS
 	  || { tail -20 $(TILE_ABSTRACT)/$*.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL, scan held off
-eqcheck-tile: $(TILE_BUILD)/equivalence/passed
+equivalence-tile: $(TILE_BUILD)/equivalence/passed
 
 $(TILE_BUILD)/equivalence/inputs.sha: $(TILE_PLACE)/nzt_tile_placed.def FORCE
 	@$(call content_stamp,$@,$(TILE_PLACE)/nzt_tile_placed.v $(TILE_RTL) $(EQ_SCRIPT),$(TILE_LIBS_SS))
