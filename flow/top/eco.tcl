@@ -1,74 +1,119 @@
-# last violations on the routed wires: slews at every corner, hold at FF
+# last violations on the routed wires: slews at every corner, hold at FF, in
+# rounds of extraction, edits, incremental global route and detailed route
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS_DIR)/5_route_eco.spef
-read_spef $::env(REPORTS_DIR)/5_route_eco.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators -digits 1
 
-# cells change under incremental global route, then the changed nets are routed again
-global_route -start_incremental
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(REPORTS_DIR)/5_route_eco.spef
+  read_spef $::env(REPORTS_DIR)/5_route_eco.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -violators -digits 1
+}
+
+# the smallest buffer of at least twice the drive, or none
+proc eco_stronger {cell} {
+  if {![regexp {^BUFx(\d+)(f?)_(ASAP7_75t_\w+)$} $cell -> size fast flavor]} { return "" }
+  foreach next {2 3 4 5 6f 8 10 12 16f 24} {
+    if {[regsub {f$} $next {}] >= 2 * $size} { return BUFx${next}_$flavor }
+  }
+  return ""
+}
+
+proc eco_inst_location {inst} {
+  return [[sta::sta_to_db_inst $inst] getLocation]
+}
+
+proc eco_pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # A design repair here buffered 281 routed nets for length and cost 330 ps of
-# setup, so only the nets near their slew limit are mended: a repeater halfway
-# on a long wire, else a stronger driver. The limit is taken at 85% of its 320
-# ps, since the flow's estimates had read under it where sign-off read 343 ps.
-set_max_transition 272 [current_design]
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-with_output_to_variable text {report_check_types -max_slew -violators}
-set mended {}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq ""} continue
-  set inst [get_cells -of_objects $driver]
-  set cell [get_property $inst ref_name]
-  lassign [[sta::sta_to_db_inst $inst] getLocation] x0 y0
-  set load_box [[sta::sta_to_db_pin $pin] getBBox]
-  set x1 [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
-  set y1 [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+# setup, so only the nets near their slew limit are mended. The limit is taken
+# at 85% of its 320 ps, since the flow's extraction reads a little under
+# sign-off's. A load far from its driver gets a repeater halfway, which takes
+# every load of the net nearer to it than to the driver; a near one gets a driver
+# of twice the drive, else a repeater for the loads beyond the midpoint. A
+# stronger driver after a long wire's repeater, or a weak one after a strong
+# one, mends nothing.
+proc eco_mend_slews {round} {
+  set_max_transition 272 [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set done {}
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] in $done} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} continue
+    lappend done [get_full_name $net]
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    lassign [eco_inst_location $inst] x0 y0
+    lassign [eco_pin_location $pin] x1 y1
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set stronger [eco_stronger $cell]
 
-  # a long wire gets a repeater halfway to the load, which no driver size mends
-  if {abs($x1 - $x0) + abs($y1 - $y0) > 100000} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]] -buffer_name slew_repeater
-    lappend mended $pin_name
-    puts "eco: repeater halfway from [get_full_name $inst] to $pin_name"
-    continue
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= 60000 && $stronger ne ""} {
+      replace_cell $inst [get_lib_cells */$stronger]
+      puts "eco $round: [get_full_name $inst] from $cell to $stronger for $pin_name"
+      incr count
+      continue
+    }
+    set xm [expr {($x0 + $x1) / 2}]
+    set ym [expr {($y0 + $y1) / 2}]
+    set far {}
+    foreach load $loads {
+      lassign [eco_pin_location $load] x y
+      if {abs($x - $xm) + abs($y - $ym) < abs($x - $x0) + abs($y - $y0)} { lappend far $load }
+    }
+    if {[llength $far] == [llength $loads] && [llength $loads] > 1} {
+      # every load lies beyond the midpoint: the repeater takes all but the nearest
+      set nearest ""
+      set best ""
+      foreach load $loads {
+        lassign [eco_pin_location $load] x y
+        set d [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $d < $best} { set best $d; set nearest $load }
+      }
+      set far [lsearch -all -inline -not -exact $far $nearest]
+    }
+    if {$far eq ""} { set far [list $pin] }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
+      -location [list [expr {$xm / 1000.0}] [expr {$ym / 1000.0}]] -buffer_name slew_repeater
+    puts "eco $round: repeater from [get_full_name $inst] ($cell) halfway to $pin_name for [llength $far] of [llength $loads] loads"
+    incr count
   }
-  if {[get_full_name $inst] in $mended} continue
-  lappend mended [get_full_name $inst]
-  set step [lsearch $buffer_sizes [regsub {_ASAP7_75t_\w+$} $cell {}]]
-  if {$step >= 0 && $step + 2 < [llength $buffer_sizes]} {
-    set next [lindex $buffer_sizes [expr {$step + 2}]]_[regsub {^.*_(ASAP7_75t_\w+)$} $cell {\1}]
-    replace_cell $inst [get_lib_cells */$next]
-    puts "eco: [get_full_name $inst] from $cell to $next for $pin_name"
-  } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]] \
-      -buffer_name slew_buffer
-    puts "eco: buffer after $cell [get_full_name $inst] for $pin_name"
-  }
+  set_max_transition 320 [current_design]
+  puts "eco $round: $count nets mended"
+  return $count
 }
-set_max_transition 320 [current_design]
-puts "eco: [llength $mended] slews mended"
 
-# hold at FF on the routed wires
+# round 1: slews and hold
+eco_extract
+global_route -start_incremental
+eco_mend_slews 1
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+eco_extract
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(REPORTS_DIR)/5_route_eco.spef
-read_spef $::env(REPORTS_DIR)/5_route_eco.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -violators -digits 1
+# round 2: slews that the first round's wires left
+global_route -start_incremental
+if {[eco_mend_slews 2] > 0} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  eco_extract
+} else {
+  global_route -end_incremental
+}
