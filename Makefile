@@ -7,6 +7,7 @@ all: synth-tile place-tile
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/handoff.mk
 include signoff/signoff.mk
 include signoff/own.mk
 

@@ -22,7 +22,7 @@ signoff-top:
 .PHONY: signoff
 signoff:
 	$(MAKE) synth-tile place-tile route-tile tile-abstract
-	$(MAKE) synth-top place-top route-top
+	$(MAKE) synth-top place-top route-top report-routed-top handoff
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
