@@ -18,12 +18,17 @@ top-01      2026-12-23  8f99baf  top    placement    -137.8   -138  -9.4 (SS)  1
 top-02      2026-12-23  dfa0a16  top    GDS          +24.3    0     +9.3       378       0      4,584.6
 top-03      2026-12-23  b23af55  top    sign-off     +24.3    0     +9.1       378       2,415  4,584.6
 top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0     +10.5      420       0      -
+top-05      2026-12-23  e4968e7  top    sign-off     +49.0    0     +9.7       420       0      4,621.7
+top-06      2026-12-23  048ca59  top    sign-off     +49.0    0     +9.7       390       0      4,621.7
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
-by those of tile-02. DRC is the router's count, and for tile-03 to tile-05
-sign-off's deck. The overflow of top-00 is that of a trial global route of
-the placed top, and its hold slack was read at SS with ideal clocks.
+by those of tile-02. DRC is the router's count, and for tile-03 to
+tile-05 and top-03 to top-06 sign-off's deck. The overflow of top-00 is that
+of a trial global route of the placed top, and its hold slack was read at SS
+with ideal clocks. The top's setup and hold of top-05 and top-06 are
+sign-off's, with the tiles read through their timing models; flat timing of
+both levels read +19.5 ps and +10.5 ps on top-06's layout (own-09).
 
 =======  ==============================================================
 run      record
@@ -38,6 +43,9 @@ top-01   ``top-01-congestion.rst``, four clk chains, causes of the overflow
 top-02   ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
 top-03   ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
 top-04   ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
+top-05   ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
+top-06   ``top-06-signoff.rst``, ECO changed, whole sign-off passed
 =======  ==============================================================
 
-``tile-routed.png`` shows the routed tile of tile-01.
+``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
+routed top of top-02 and ``top-06-routed.png`` that of top-06.

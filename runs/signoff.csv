@@ -14,3 +14,21 @@ nzt_tile,setup_slack_ns,0.069165
 nzt_tile,synth_cells,12872
 nzt_tile,timed_endpoints,6680
 nzt_tile,wire_length_um,71359.3
+nzt_top,bench_latency_cycles,9
+nzt_top,bench_peak_pixels_per_cycle,32
+nzt_top,bench_stress_cycles,20000
+nzt_top,bench_stress_pixels_per_cycle,22.483
+nzt_top,bench_stress_ready_low_pct,29.7
+nzt_top,cell_area_um2,4621.66
+nzt_top,core_area_um2,85641.8
+nzt_top,die_area_um2,86911.7
+nzt_top,excepted_endpoints,308
+nzt_top,exceptions,14
+nzt_top,hold_slack_ns,0.009679
+nzt_top,max_delays_ns,0.88889
+nzt_top,period_ns,0.88889
+nzt_top,power_mw,151.828
+nzt_top,setup_slack_ns,0.049036
+nzt_top,synth_cells,12063
+nzt_top,timed_endpoints,34192
+nzt_top,wire_length_um,957813
