@@ -482,6 +482,18 @@ Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
 tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top
 about 420 ps from its pin to the tiles' clock pins. The top's own
 flip-flops and SRAM clock pins are balanced to the tiles' flip-flops. In
-the routed top the tree reaches the tiles' clock pins at about 230 ps at
-SS, and every flip-flop and SRAM clock pin of both levels between 398 and
-481 ps (run top-02).
+the routed top of run top-06, every flip-flop and SRAM clock pin of both
+levels is reached between 349.8 and 412.1 ps at SS, a spread of 62.3 ps
+(run own-09).
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at commit 9e40e10, the last commit that
+changed it. The whole sign-off of the tile (run tile-05) and of the top
+(run top-06) judged this RTL: its rtl, bench, coverage, mutant and gate-level
+checks passed at both levels. A later change to ``rtl/`` needs a reason from
+a sign-off report, a row of the design review or a failing test, named in its
+commit message and entered in ``doc/design_review.rst``. Coverage and the
+mutant draw of both levels run in CI from this freeze on, in the targets
+``signoff-function-top`` and ``signoff-function-tile``.
