@@ -9,20 +9,37 @@ given in ``doc/interface.rst`` and the function in ``doc/plan.rst``.
 Views
 -----
 
-==================  ========================================  ==================
-view                file                                      state
-==================  ========================================  ==================
-tile GDS            ``build/tile/final/nzt_tile.gds``         routed, signed off
-tile LEF            ``build/tile/abstract/nzt_tile.lef``      routed
-tile Liberty        ``build/tile/abstract/nzt_tile_slow.lib``,  routed, one corner
-                    ``_typ.lib``, ``_fast.lib``               a session
-tile netlist        ``build/tile/final/nzt_tile.v``           routed
-top views           under ``build/top/``                      placed only
-==================  ========================================  ==================
+``make handoff`` gathers the views of both levels under ``build/handoff/``
+from the routed databases, with a ``MANIFEST.sha256`` of every file. None is
+committed; each is rebuilt from the repository by ``make signoff``.
 
-Every view is rebuilt from the repository by ``make``. None is committed.
-The top's routed GDS, LEF, Liberty, netlist and SPEF do not exist yet, and
-the chip cannot be closed against this block until they do.
+=====================  ===============================================  ====================================
+view                   file under ``build/handoff/``                    how it is made
+=====================  ===============================================  ====================================
+top GDS                ``nzt_top/nzt_top.gds``                          routed, the tiles' GDS merged
+top LEF                ``nzt_top/nzt_top.lef``                          abstract of the routed top
+top Liberty            ``nzt_top/nzt_top_slow.lib``, ``_typ.lib``,      timing model of the routed top, one
+                       ``_fast.lib``                                    corner a session, ports without a
+                                                                        driving cell
+top netlist            ``nzt_top/nzt_top.v``                            routed, with the tiles as cells
+top SPEF               ``nzt_top/nzt_top_slow.spef``, ``_typ``,         extracted from the routed top
+                       ``_fast``
+top SDC                ``nzt_top/nzt_top_func.sdc``, ``_shift.sdc``     the project's constraints written
+                                                                        out at SS, budgets resolved to
+                                                                        numbers
+tile views             ``nzt_tile/``: GDS, LEF, Liberty and SPEF at     the routed tile, Liberty one corner
+                       three corners, netlist                           a session
+=====================  ===============================================  ====================================
+
+The top's Liberty is written with ``set_clock_latency -source 0`` and
+propagated clocks, so its arcs count from the ``clk`` pin through the
+block's own tree. The written SDC ties each port budget to the mean clock
+arrival of the block's registers at SS through ``-reference_pin``; at
+other corners the project's constraint files in ``constraints/`` give the
+budgets from that corner's arrival. The timing model leaves out path
+exceptions given with ``-through`` or ``-to``, as the model writer warns;
+those of the top are the resets' and the clock crossings' bounds in
+``constraints/nzt_top_func.sdc``, which the chip should take from there.
 
 Placement and pins
 ------------------

@@ -188,79 +188,81 @@ own-05        b23af55   routed top of run top-02 (commit dfa0a16), with its
                         SPEF of each corner
 own-06        64376f9   the same layout, with the top's whole sign-off run
                         of it (``build/signoff/nzt_top``)
+own-07        e4968e7   routed top of run top-04, drop from its ``--only ir``
+                        run
+own-08        048ca59   routed top of run top-06, before its whole sign-off
+own-09        048ca59   routed top of run top-06, with its whole sign-off
 ============  ========  ===================================================
 
 Every run used the routed tile of run tile-05 and ``make own-checks``.
+Run own-07 passed every check; its figures were overwritten by the next run
+and are not given here.
 
-======================  ======  ======  ======  ======  ======  ======  =========================
-check                   own-01  own-02  own-03  own-04  own-05  own-06  own-06 figures
-======================  ======  ======  ======  ======  ======  ======  =========================
-flat timing             FAIL    FAIL    ESTIM.  PASS    PASS    PASS    setup +40.5, hold +9.3 ps
-clock insertion         FAIL    FAIL    ESTIM.  PASS    PASS    PASS    453.2 ps, skew 79.2 ps
-SLVT share              PASS    PASS    PASS    PASS    PASS    PASS    block 2.28%
-summed drop             FAIL    FAIL    FAIL    FAIL    FAIL    PASS    2.518% (VDD)
-utilization             PASS    PASS    PASS    PASS    PASS    PASS    tile 69.03%, top 55.74%
-four-state simulation   PASS    PASS    PASS    PASS    PASS    PASS    3 seeds, 20,000 cycles
-scan flush              FAIL    PASS    PASS    PASS    PASS    PASS    21 chains, longest 1,266
-======================  ======  ======  ======  ======  ======  ======  =========================
+======================  ======  ======  ======  ======  ======  ======  ======  =========================
+check                   own-01  own-02  own-03  own-04  own-05  own-06  own-08  own-09 figures
+======================  ======  ======  ======  ======  ======  ======  ======  =========================
+flat timing             FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    setup +19.5, hold +10.5 ps
+clock insertion         FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    412.1 ps, skew 62.3 ps
+SLVT share              PASS    PASS    PASS    PASS    PASS    PASS    PASS    block 1.93%
+summed drop             FAIL    FAIL    FAIL    FAIL    FAIL    PASS    FAIL    2.579% (VDD)
+utilization             PASS    PASS    PASS    PASS    PASS    PASS    PASS    tile 69.03%, top 55.78%
+four-state simulation   PASS    PASS    PASS    PASS    PASS    PASS    PASS    3 seeds, 20,000 cycles
+scan flush              FAIL    PASS    PASS    PASS    PASS    PASS    PASS    21 chains, longest 1,266
+======================  ======  ======  ======  ======  ======  ======  ======  =========================
 
-ESTIM. is the ``ESTIMATE`` verdict, which counts as a failure. In own-01
-and own-02 the top had no tree, so flat timing used ideal clocks and the
-insertion was measured on the tile alone. In own-05 the summed drop failed
-because the only drop of the top then on disk came from an earlier layout.
-Run own-06 differs from own-05 only in that drop, and every figure below
-other than the drop is the same in both.
+Run own-09 passed every check. ESTIM. is the ``ESTIMATE`` verdict, which
+counts as a failure. In own-01 and own-02 the top had no tree, so flat
+timing used ideal clocks and the insertion was measured on the tile alone.
+In own-05 and own-08 the summed drop failed because the only drop of the
+top then on disk came from an earlier layout; own-09 read the drop of the
+top's whole sign-off of the same layout (run top-06).
 
 Timing of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-05, both levels on extracted wires (ps):
+Run own-09, both levels on extracted wires (ps):
 
 ====================  ===========  ==========  ===========  ==========
 group                 func setup   func hold   shift setup  shift hold
 ====================  ===========  ==========  ===========  ==========
-overall               +40.5        +9.3        +315.4       +9.3
-broadcast             +40.5        +83.0       +9151.6      +83.0
-inside the tiles      +68.0        +14.3       +9179.1      +14.3
-stall, enables        +261.2       +32.1       +9372.3      +32.1
-stall, any endpoint   +208.5       +28.0       +9319.7      +28.0
-readies               +55.0        +32.7       +5611.1      +32.7
+overall               +19.5        +10.5       +225.7       +10.5
+broadcast             +111.3       +58.3       +9222.4      +58.3
+inside the tiles      +67.9        +14.3       +9179.1      +14.3
+stall, enables        +193.7       +31.5       +9304.8      +31.5
+stall, any endpoint   +193.7       +20.1       +9304.8      +20.1
+readies               +72.6        +49.8       +5628.7      +49.8
 ====================  ===========  ==========  ===========  ==========
 
-The worst setup path is the broadcast from
-``u_broadcast.tile_prim_plane[2]`` to ``u_tile7/t0_prim_plane[2]``, in the
-far tile of the lower row. The worst hold path runs from
-``u_gather.coverage_q[13]`` to ``u_apb_regs.u_reg_file.evaluated_q[13]`` in
-the top. Inside the tiles flat timing reads +68.0 ps of setup and +14.3 ps
-of hold, against +69.2 ps and +13.7 ps for the tile timed alone (run
-tile-05).
-
-On the broadcast path the bit reaches the tile's input buffer at
-1,115.5 ps, and three hold buffers inside the tile add 63.7 ps before the T0
-register:
-
-::
-
-     1    0.5   11.8   37.8 1115.5 ^ u_tile7/input479/Y (BUFx2_ASAP7_75t_L)
-     1    0.5    8.9   19.4 1134.9 ^ u_tile7/hold3214/Y (BUFx2_ASAP7_75t_L)
-     1    0.7    9.8   19.1 1154.0 ^ u_tile7/hold3215/Y (BUFx2_ASAP7_75t_L)
-     1    0.6   11.2   25.2 1179.2 ^ u_tile7/hold3216/Y (BUFx4_ASAP7_75t_L)
-                      362.5 1251.4   clock network delay (propagated)
-                              40.5   slack (MET)
-
-Those buffers answer the tile's minimum input delay of 0, while the
-broadcast keeps at least 83.0 ps of hold slack in place at FF.
+The worst setup path runs from ``u_tile4/out_valid`` in the lower tile row
+through eleven repeaters to the gather's AND tree and the enable of the
+clock gate ``u_gather.u_gate_data.u_icg``. The top's own sign-off, which
+reads the tile as its timing model, times the same path at +62.2 ps. Both
+sessions give the tile's output the same arrival (505.5 and 507.0 ps) and the
+same wires; the 43 ps between them lie in two gates of the AND tree,
+``u_gather._0344_`` (AND4) and ``u_gather._0345_`` (AND5). Flat, the timer
+sees that the eight tiles' ``out_valid`` registers switch together and adds
+16.6 ps to the AND4's rising delay for inputs that switch together; with
+the tile as a model it cannot see this and says so (STA-3793, tied pins in
+a model). Flat timing is therefore the tighter and the judged figure on
+this path. The worst hold path runs from ``apb_pwdata[2]`` to the APB
+port's write-data register. Inside the tiles flat timing reads +67.9 ps of
+setup and +14.3 ps of hold, against +69.2 ps and +13.7 ps for the tile timed
+alone (run tile-05).
 
 Across the runs (ps):
 
-=============  ======  ======  ======  ======
-figure         own-02  own-03  own-04  own-05
-=============  ======  ======  ======  ======
-setup          -15.9   +5.8    +15.9   +40.5
-hold           -11.9   +13.1   +5.2    +9.3
-broadcast      -15.9   +55.8   +34.7   +40.5
-stall          +350.3  +289.4  +266.3  +261.2
-=============  ======  ======  ======  ======
+=============  ======  ======  ======  ======  ======
+figure         own-02  own-03  own-04  own-05  own-09
+=============  ======  ======  ======  ======  ======
+setup          -15.9   +5.8    +15.9   +40.5   +19.5
+hold           -11.9   +13.1   +5.2    +9.3    +10.5
+broadcast      -15.9   +55.8   +34.7   +40.5   +111.3
+stall          +350.3  +289.4  +266.3  +261.2  +193.7
+=============  ======  ======  ======  ======  ======
+
+The broadcast gained 70.8 ps between own-05 and own-09 with the changed
+grid and the new ECO's repeaters on the broadcast nets (runs top-04 and
+top-06); the gather path, not the broadcast, now sets the worst slack.
 
 The same script run in sta on the inputs of own-04 (func, SS) read the
 worst setup path and the paths inside the tiles within 0.1 ps, the stall
@@ -272,21 +274,21 @@ ones judged, and they are the more pessimistic on the top's long nets.
 Insertion in the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-05, all 18,344 sinks of ``clk`` (ps):
+Run own-09, all 18,344 sinks of ``clk`` (ps):
 
 ======  =====  =====  =====  ======  ===========  ===========
 corner  min    mean   max    spread  tile flops   SRAMs
 ======  =====  =====  =====  ======  ===========  ===========
-SS      374.1  393.7  453.2  79.2    374.1-395.9  415.5-434.7
-TT      273.1  289.2  325.5  52.4    273.1-292.5  300.7-312.9
-FF      214.0  230.6  261.5  47.5    216.0-236.4  236.6-244.3
+SS      349.8  372.1  412.1  62.3    353.5-382.8  382.7-409.2
+TT      253.3  272.3  300.0  46.7    255.4-284.1  280.5-300.0
+FF      198.2  216.0  238.9  40.7    199.2-228.5  222.5-238.9
 ======  =====  =====  =====  ======  ===========  ===========
 
-The latest sink at SS is ``u_broadcast.tile_valid`` and the earliest a T2
-register of ``u_tile0``. The latest late arrival at SS is 480.5 ps. The tile
-alone, from its own ``clk`` pin, reads 170.0 to 177.2 ps at SS, 123.8 to
-130.0 ps at TT and 96.8 to 103.2 ps at FF. At SS own-03 read 363.3 to
-435.2 ps before routing, and own-04 343.3 to 406.7 ps.
+The latest sink at SS is ``u_fill_parser.taken_q`` and the earliest a
+register of ``u_quad_hold``. The latest late arrival at SS is 437.1 ps.
+The tile alone, from its own ``clk`` pin, reads 170.0 to 177.2 ps at SS,
+123.8 to 130.0 ps at TT and 96.8 to 103.2 ps at FF. Run own-05 read 374.1
+to 453.2 ps at SS (spread 79.2 ps) on the layout of run top-02.
 
 Other checks
 ~~~~~~~~~~~~
@@ -300,7 +302,9 @@ tile    all          16,824   372    2.21%
 top     own-02       25,050   460    1.84%
 top     own-03, 04   31,358   123    0.39%
 top     own-05       32,637   832    2.55%
+top     own-09       33,264   268    0.81%
 block   own-05       167,229  3,808  2.28%
+block   own-09       167,856  3,244  1.93%
 ======  ===========  =======  =====  ======
 
 Utilization:
@@ -311,6 +315,7 @@ level          core, um2    cells      taps      macros       util
 tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
 top, own-02    77,736.4     3,900.4    313.9     42,920.8     60.63%
 top, own-05    85,641.8     4,584.6    229.1     42,920.8     55.74%
+top, own-09    85,641.8     4,621.7    229.1     42,920.8     55.78%
 =============  ===========  =========  ========  ===========  ======
 
 The top's core grew by 7,905 um2 between own-02 and own-03. The first form
@@ -318,21 +323,20 @@ of this check held the top to 55-70% and failed its placed DEF at 54.85%.
 Because the top's die is set by the tile array, the SRAM row and the quad
 pins, the lower bound was dropped.
 
-Summed static drop of run own-06 at 0.7 V (mV):
+Summed static drop of run own-09 at 0.7 V (mV):
 
 =====  ==========================  ===========================  ============
 rail   tile's own                  top at the tile pins         sum
 =====  ==========================  ===========================  ============
-VDD    2.08 (0.298%)               15.54 (2.220%, ``u_tile6``)  17.62 (2.518%)
-VSS    2.01 (0.287%)               15.60 (2.229%, ``u_tile7``)  17.61 (2.516%)
+VDD    2.08 (0.298%)               15.97 (2.282%, ``u_tile6``)  18.05 (2.579%)
+VSS    2.01 (0.287%)               16.03 (2.290%, ``u_tile7``)  18.04 (2.577%)
 =====  ==========================  ===========================  ============
 
 The tile's worst nodes are leaf clock buffers near its north edge. The sum
-is within the 3% limit, but the top's own worst drop in the same run is
-23.0 mV (3.29%), above its share of 2.5%. That node is not at a tile pin,
-and the sign-off judges the share. An earlier sign-off run of the top with
-its own output folder (``build/signoff/top-layout``) had read an older
-routed layout, and own-05 rightly refused its drop.
+is within the 3% limit, and the top's own drop in the same sign-off run
+(2.28% on VDD, 2.29% on VSS) is within its 2.5% share. Run own-06 summed
+2.518% on the layout of run top-02, whose own top drop (3.29%) was over the
+share.
 
 The four-state runs took 7,249, 7,298 and 7,357 quads, 7,663, 7,541 and
 7,461 fill beats and 7,247, 7,288 and 7,352 masks, with every control output
@@ -342,7 +346,7 @@ Scan flush on the routed netlists of both levels, 255 bits compared on each
 chain after it filled:
 
 ========  ========  ================  ================
-chains    ports     own-01, flops     own-05, flops
+chains    ports     own-01, flops     own-05 to 09
 ========  ========  ================  ================
 0 to 2    0 to 2    1,687 each, FAIL  1,266 each
 3         3         76                76
@@ -355,7 +359,7 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-06. Up to own-03 the insertion case was the placed top
+runs own-01 to own-09. Up to own-03 the insertion case was the placed top
 without a tree, timed flat as if it had one, which read over 10 ns at SS.
 That database does not outlive the top's next placement, so the case now
 adds source latency to the constraints instead.
@@ -368,9 +372,9 @@ utilization          the tile's rows cut after the hundredth           tile 148.
 summed drop          a top whose tile rows sit at 0.672 V              VDD sum 4.298% FAIL
 summed drop          a voltage of ``n/a`` in the tile's CSV            read error, FAIL
 summed drop          a run that read another DEF                       another layout, FAIL
-flat timing          the func clock at 600 ps                          setup -243.2 ps FAIL
+flat timing          the func clock at 600 ps                          setup -269.4 ps FAIL
 flat timing          a report without the stall figure                 missing figure, FAIL
-clock insertion      500 ps of source latency on ``clk``               906.7 ps at SS, FAIL
+clock insertion      500 ps of source latency on ``clk``               912.1 ps at SS, FAIL
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
@@ -380,10 +384,13 @@ scan flush           the placed top of own-01                          chains 0 
 Open items
 ----------
 
-- The top's own static drop is 3.29%, above its 2.5% share, although the
-  sum at the tile pins is within 3%.
+- The top's sign-off reads the tiles through their timing model and does
+  not see the eight ``out_valid`` bits switching together at the gather's
+  AND tree; flat timing does, and reads that path 43 ps tighter (+19.5 ps
+  against +62.2 ps, run own-09).
 - The tile's hold buffers on its T0 inputs cost 63.7 ps on the worst
-  broadcast path, which flat hold timing shows to be unneeded in place.
+  broadcast path of run own-05, which flat hold timing shows to be unneeded
+  in place (broadcast hold +58.3 ps at FF in own-09).
 - The four-state check does not see unknown values that only steer ``if``
   and ``case`` branches in the RTL.
 - Flat timing is judged at SS for setup and FF for hold only, in one

@@ -8,7 +8,7 @@ pass mask. It is built in ASAP7 at 1.125 GHz as the top level `nzt_top`,
 with seven SRAMs and eight copies of the hardened tile `nzt_tile`, each of
 which tests one 2x2 quad per cycle with four pixel evaluators.
 
-![routed top level](runs/top-routed.png)
+![routed top level, run top-06](runs/top-06-routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -20,29 +20,29 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-The design is **not signed off**. The tile passes the whole sign-off
-(SIGNOFF PASS). The top is routed to GDS and its first whole sign-off run
-(run top-03) passed 26 checks and failed on static IR drop, on one DRC rule
-and on the record of its figures. The grid was then changed for both faults,
-and on the rebuilt layout the drop (2.28%) and DRC checks pass when run
-alone (run top-04). No whole run has judged that layout, so the top is not
-signed off, and `signoff/pending` keeps the record row. The RTL is not frozen. Figures come
-from the runs named, at the commits given in `runs/README.rst`.
+Both levels are **signed off**: the tile's whole sign-off passes (SIGNOFF
+PASS, run tile-05) and so does the top's (SIGNOFF PASS nzt_top, 29 checks,
+run top-06 at commit 048ca59, recorded in `runs/signoff.csv`), and
+`signoff/pending` is empty. The project's own checks all pass on the same
+layout (run own-09). The RTL is frozen at commit 9e40e10
+([doc/plan.rst](doc/plan.rst), RTL freeze). Figures come from the runs
+named, at the commits given in `runs/README.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, 1.125 GHz | setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV, uncertainty 27 and 10 ps | tile: setup +69.2 ps, hold +13.7 ps; top: setup +24.3 ps, hold +9.1 ps; flat across both levels: setup +40.5 ps, hold +9.3 ps | tile-05, top-03, own-06 |
-| stall and broadcast, flat | one cycle each | broadcast +40.5 ps, stall +261.2 ps (SS setup) | own-06 |
-| peak throughput | 32 pixels per cycle | 32.00 | bench `+test=peak` |
-| latency, quad in to mask out | at most 12 cycles without stall | 9 | bench `+test=peak` |
-| stress, `pm_ready` low 30% | 21.952 to 22.848 pixels per cycle over 20,000 cycles, bit-exact, none lost or repeated | 22.483 at 29.70% low, all masks exact | bench `+test=workload` |
+| clock, 1.125 GHz | setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV, uncertainty 27 and 10 ps | tile: setup +69.2 ps, hold +13.7 ps; top: setup +49.0 ps, hold +9.7 ps; flat across both levels: setup +19.5 ps, hold +10.5 ps | tile-05, top-06, own-09 |
+| stall and broadcast, flat | one cycle each | broadcast +111.3 ps, stall +193.7 ps (SS setup) | own-09 |
+| peak throughput | 32 pixels per cycle | 32.00 | bench `+test=peak`, top-06 |
+| latency, quad in to mask out | at most 12 cycles without stall | 9 | bench `+test=peak`, top-06 |
+| stress, `pm_ready` low 30% | 21.952 to 22.848 pixels per cycle over 20,000 cycles, bit-exact, none lost or repeated | 22.483 at 29.70% low, all masks exact | bench `+test=workload`, top-06 |
 | tile size | about 23,000 cells (estimate) | 12,872 after synthesis with `EVALUATORS` = 4, 16,824 routed | `make synth-tile`, tile-05 |
-| top size | about 13,000 cells (estimate) | 12,178 own cells after synthesis, 31,216 placed with buffers and hold cells | top-03 |
-| clock insertion, both levels | at most 595 ps, skew 100 ps, at SS | 374.1 to 453.2 ps, skew 79.2 ps | own-06 |
-| SLVT share | at most 25% of cells | 2.28% of the block | own-06 |
-| static IR drop | 3% per rail, tile 0.5%, top 2.5% | tile 0.30%; top 3.29% on VDD in top-03, 2.28% after the grid change; sum at the tile pins 2.52% (on top-03) | tile-05, top-03, top-04, own-06 |
-| layers | tiles M1-M6, top M1-M7, M8-M9 power | as specified, checked by sign-off's routing check | tile-05, top-03 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top: whole run failed on ir, drc and record, then ir and drc pass alone on the changed grid | tile-05, top-03, top-04 |
+| top size | about 13,000 cells (estimate) | 12,063 own cells after synthesis, 33,264 routed with buffers and hold cells | top-06, own-09 |
+| clock insertion, both levels | at most 595 ps, skew 100 ps, at SS | 349.8 to 412.1 ps, skew 62.3 ps | own-09 |
+| SLVT share | at most 25% of cells | 1.93% of the block | own-09 |
+| static IR drop | 3% per rail, tile 0.5%, top 2.5% | tile 0.30%; top 2.28% (VDD), 2.29% (VSS); sum at the tile pins 2.58% | tile-05, top-06, own-09 |
+| layers | tiles M1-M6, top M1-M7, M8-M9 power | as specified, checked by sign-off's routing check | tile-05, top-06 |
+| power | no limit set | 151.8 mW at TT in the sustained workload, tiles 9.49 mW each | top-06, tile-05 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | tile-05, top-06 |
 
 ## Building
 
@@ -57,6 +57,7 @@ the project needs and does not contain. Results go to `build/`.
 | `make route-tile tile-abstract` | routed tile, GDS, LEF and Liberty views |
 | `make synth-top place-top route-top` | top netlist, placed and routed database, GDS with the tiles merged |
 | `make signoff-tile`, `make signoff-top` | whole sign-off runs |
+| `make report-routed-top handoff` | routed top's timing reports; hand-off views of both levels in `build/handoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make own-checks` | the project's own checks on the routed block |
 | `make signoff` | all of the above from a clean checkout |
 
@@ -69,20 +70,24 @@ each target's result and a closing count, in about 15 minutes.
 
 ## Open items
 
-Sign-off misses stand in `signoff/pending` with their figures, and the run
-table is in [runs/README.rst](runs/README.rst).
+Sign-off misses stand in `signoff/pending`, which is empty at run top-06,
+and the run table is in [runs/README.rst](runs/README.rst). These are known
+weaknesses, each written down where it is measured:
 
-- The top's static drop (3.29% on VDD against 2.5%, run top-03) and its V6
-  cut spacing (2,415 faults) failed the whole run. Both were answered in the
-  grid, and the changed layout passed those checks alone (run top-04). A
-  whole run on it is the next step.
-- `runs/signoff.csv` has no row for the top until a whole run passes.
-- The top's hand-off views (LEF, Liberty, SPEF for the chip) are not built;
-  the tile's are.
-- The RTL is not frozen.
-- After the top's clock tree the global route still overflowed 378 tracks,
-  which the detailed router cleared with no violation. The flow's own repairs
-  after global route are turned off at the top (run top-02 gives the reason).
+- The top's sign-off reads the tiles through their timing models, which hide
+  the eight tiles' `out_valid` bits switching together at the gather's AND
+  tree. Flat timing of both levels sees it and reads that path 43 ps
+  tighter, +19.5 ps against +62.2 ps (run own-09, `doc/own_checks.rst`).
+- The top's `clk` port skew is 43.4 ps against sign-off's 44.4 ps, and hold
+  at FF is +9.7 ps: the thinnest margins of run top-06.
+- The sampled DRC deck ran on 180 of the top's 899 windows, as on every
+  run of a die this size; the rest are unchecked.
+- After the top's clock tree the global route still overflowed 390 tracks,
+  which the detailed router cleared with no violation. The flow's own
+  repairs after global route are turned off at the top (run top-02 gives
+  the reason).
+- The SRAMs have a typical view only, so timing through them is an
+  estimate, and their power is the specification's figure.
 - One mutant of the fill parser survives and is argued equivalent under the
   protocol, and two collision rows of the interface are untested
   (`doc/verification.rst`).
