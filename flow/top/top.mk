@@ -74,7 +74,7 @@ place-top: $(TOP_NETLIST)
 	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing_shift.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/placed_timing_shift.log; exit 1; }
 	grep -H "^worst\|^total" $(TOP_REPORTS)/placed_timing.log $(TOP_REPORTS)/placed_timing_shift.log
-	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture
+	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture FLOW_HOME=$(FLOW_HOME)
 
 # pictures of the placed and routed top; the palette copies are small enough to keep with the run records
 TOP_PICTURE_DEF   ?= $(TOP_PLACED_DEF)
