@@ -18,10 +18,14 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/nzt_top.toml -j 8
 
-# every level from the sources to GDS, the sign-off of both and the own checks
+# every level from the sources to GDS, the sign-off of both and the own checks. The
+# tile's views come from a make of their own, since the routed database that they
+# are written from is looked for when make reads its files.
 .PHONY: signoff
 signoff:
-	$(MAKE) synth-tile place-tile route-tile tile-abstract
+	$(MAKE) synth-tile place-tile route-tile
+	$(MAKE) tile-abstract
+	grep -q "abstract of the routed tile" $(TILE_ABSTRACT)/slow.log
 	$(MAKE) synth-top place-top route-top report-routed-top handoff
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
