@@ -20,13 +20,14 @@ top-03      2026-12-23  b23af55  top    sign-off     +24.3    0     +9.1       3
 top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0     +10.5      420       0      -
 top-05      2026-12-23  e4968e7  top    sign-off     +49.0    0     +9.7       420       0      4,621.7
 top-06      2026-12-23  048ca59  top    sign-off     +49.0    0     +9.7       390       0      4,621.7
+full-01     2026-12-23  ea6227d  both   sign-off     +49.0    0     +9.7       390       0      4,621.7
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
 by those of tile-02. DRC is the router's count, and for tile-03 to
 tile-05 and top-03 to top-06 sign-off's deck. The overflow of top-00 is that
 of a trial global route of the placed top, and its hold slack was read at SS
-with ideal clocks. The top's setup and hold of top-05 and top-06 are
+with ideal clocks. The top's setup and hold of top-05, top-06 and full-01 are
 sign-off's, with the tiles read through their timing models; flat timing of
 both levels read +19.5 ps and +10.5 ps on top-06's layout (own-09).
 
@@ -45,6 +46,7 @@ top-03   ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
 top-04   ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
 top-05   ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
 top-06   ``top-06-signoff.rst``, ECO changed, whole sign-off passed
+full-01  ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
 =======  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

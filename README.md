@@ -59,7 +59,7 @@ the project needs and does not contain. Results go to `build/`.
 | `make signoff-tile`, `make signoff-top` | whole sign-off runs |
 | `make report-routed-top handoff` | routed top's timing reports; hand-off views of both levels in `build/handoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make own-checks` | the project's own checks on the routed block |
-| `make signoff` | all of the above from a clean checkout |
+| `make signoff` | all of the above from a clean checkout: 31 minutes, both levels SIGNOFF PASS and the same layout as run top-06 (run full-01) |
 
 The test command, which CI runs, is `.ci/run`. It calls `make ci`: the RTL
 sign-off checks of both levels (lock, design, bench, coverage, mutants), the
