@@ -19,7 +19,9 @@ sign-off of the tile and of the top, and the project's own checks. It took
 The clone's tile DEF, tile views, top netlist, placed top database, routed
 top DEF, SPEF, timing models, LEF and written SDC are byte for byte those
 of runs tile-05, top-06 and own-09; the two GDS files differ only in the
-date that their header carries. Both record checks compared the clone's
+dates of their library and structure headers (compared record by record,
+with those two record types' dates left out, by a scratch script that is
+not part of the project). Both record checks compared the clone's
 figures with ``runs/signoff.csv`` and passed, and the own checks read the
 same figures as own-09 (flat setup +19.5 ps, insertion 349.8 to 412.1 ps
 at SS).
