@@ -35,8 +35,8 @@ R7     high      Registered readies and a scan-flop reset            Reset synch
                  kept clock gates closed so valid bits missed the    ``stall_q`` held low in reset.
                  reset.
 R8     medium    A fill write timed from a withheld ``quad_ready``   The write follows the beat through stage I, and a  ``+test=fill_order`` (``pm_ready``
-                 could hit an edge at which a frozen quad needed its frozen quad in S reads its row again.              dropped at every phase of a packet)
-                 row read again.
+                 could hit an edge at which a frozen quad needed     frozen quad in S reads its row again.              dropped at every phase of a packet)
+                 its row read again.
 R9     high      One IR source point per bump gave about 3% drop at  Sources along each M9 strap under each 16 um pad;  sign-off ir at both levels and the sum
                  the top alone.                                      3% split as 2.5% top and 0.5% tile.                of the two drops
 R10    medium    The top's pipeline flops and SRAM hold buffers      Hold repair on the 256 fill data bits before       first synthesis and placement cell
@@ -57,9 +57,9 @@ R12    high      A reset synchronizer that asserts at once and       Two plain f
                  neighbours' setup window, so one neighbour flop
                  can see a transfer that another does not.
 R13    high      The last beat of a plane packet is held in stage I  The specification requires the fill source to      ``+test=reset_core`` (last beat frozen
-                 by a stall when ``rst_n`` falls. It is discarded    send again, after a ``clk``-domain reset, the last in stage I, packet sent again)
-                 unwritten, so the row holds new data in macros 0-1  packet of which any beat was taken, even if it
-                 and old data in 2-3, with no error.                 was complete.
+                 by a stall when ``rst_n`` falls. It is discarded    send again, after a ``clk``-domain reset, the      in stage I, packet sent again)
+                 unwritten, so the row holds new data in macros 0-1  last packet of which any beat was taken, even if
+                 and old data in 2-3, with no error.                 it was complete.
 R14    high      ``apb_pready`` was not held low while the APB       ``apb_pready`` is low in reset, and the APB state  ``+test=reset_apb`` (access in the first
                  domain was still in its internal reset, so an       machine starts an access from its access phase,    cycle after the reset)
                  access in the first cycle after ``apb_presetn``     so one already waiting when the domain leaves

@@ -162,17 +162,17 @@ bits       width  field
 255:10     246    reserved, must be zero
 =========  =====  ====================================================
 
-=============  ===========  ==================================================
-kind           data beats   what each data beat writes
-=============  ===========  ==================================================
-0 plane row    2            beat 0: plane-store row bits 255:0 (macros 0, 1);
-                            beat 1: row bits 511:256 (macros 2, 3), with the
-                            format bit written as 0 whatever the data holds
-1 raw half-row 3            beat k: raw-store macro k, row {slot[6:0], half};
-                            every beat also writes plane-store macro 3 at row
-                            ``slot`` with the format bit 1 and all other
-                            bits of that macro's word zero
-=============  ===========  ==================================================
+===============  ===========  ==================================================
+kind             data beats   what each data beat writes
+===============  ===========  ==================================================
+0 plane row      2            beat 0: plane-store row bits 255:0 (macros 0, 1);
+                              beat 1: row bits 511:256 (macros 2, 3), with the
+                              format bit written as 0 whatever the data holds
+1 raw half-row   3            beat k: raw-store macro k, row {slot[6:0], half};
+                              every beat also writes plane-store macro 3 at row
+                              ``slot`` with the format bit 1 and all other
+                              bits of that macro's word zero
+===============  ===========  ==================================================
 
 A header is bad when any reserved bit is set, when bit 9 is set in a plane
 header, or when a raw header names a slot above 127. A bad header still

@@ -18,14 +18,14 @@ levels ahead of the nearest register leaf. On the first try the SRAM pins
 were hung on a leaf net 60 um away, and three SRAMs on one leaf reached 558
 ps with a 250 ps slew.
 
-=============================  ==========  ==========  ==========
-insertion from ``clk``, ps     SS          TT          FF
-=============================  ==========  ==========  ==========
-top flops                      403.4-480.5 290.6-346.9 227.4-278.5
-tiles' flops                   398.0-413.0 290.7-305.2 230.2-245.1
-SRAM clock pins                439.5-460.2 318.1-331.2 250.3-258.5
-spread over all                82.5        56.4        51.1
-=============================  ==========  ==========  ==========
+=============================  ===========  ===========  ===========
+insertion from ``clk``, ps     SS           TT           FF
+=============================  ===========  ===========  ===========
+top flops                      403.4-480.5  290.6-346.9  227.4-278.5
+tiles' flops                   398.0-413.0  290.7-305.2  230.2-245.1
+SRAM clock pins                439.5-460.2  318.1-331.2  250.3-258.5
+spread over all                82.5         56.4         51.1
+=============================  ===========  ===========  ===========
 
 A tile's flops are taken at its clock pin plus the tile's own tree (172.5,
 126.0 and 99.4 ps), so the top's tree reaches the tile clock pins at about
