@@ -47,7 +47,8 @@ cell area                       4,621.7 um2    4,621.7 um2
 
 The flow's own routed report (``make report-routed-top``) read setup
 +46.4 ps at SS, hold +10.5 ps at FF and no pin over its slew limit. The
-picture is ``top-06-routed.png``.
+picture is ``top-06-routed.png``, the palette copy written by ``make
+top-picture TOP_PICTURE_DEF=build/top/final/nzt_top.def TOP_PICTURE_UM=0.5``.
 
 What failed or went unchecked
 -----------------------------
