@@ -24,6 +24,9 @@ EQ_RUN         = python3 $(abspath $(EQ_SCRIPT)) --eqcheck $(EQ_EXE) --ref-tool 
 SIM_EXE       ?= poppy
 SIM_RUN        = $(SIM_EXE) sim --seed 1
 
+# a netlist with the kit's cell models, their paths and timing checks off
+SIM_NETLIST_ARGS = -nospecify
+
 # clock tree: the hook builds it within a skew bound, and the flow's own call then keeps it
 PNR_CTS_SKEW_ARGS = -max_skew $(1)
 PNR_CTS_KEEP_ARGS = -keep_tree
