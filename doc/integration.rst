@@ -29,6 +29,13 @@ top SDC                ``nzt_top/nzt_top_func.sdc``, ``_shift.sdc``     the proj
                                                                         numbers
 tile views             ``nzt_tile/``: GDS, LEF, Liberty and SPEF at     the routed tile, Liberty one corner
                        three corners, netlist                           a session
+clock insertion        ``reports/clock_insertion.txt``, ``.tsv``        both levels timed flat from the
+                                                                        package's netlists and SPEF, at SS,
+                                                                        TT and FF
+stress results         ``reports/stress.txt``                           the testbench's workload test on the
+                                                                        RTL and on the routed netlists
+flat timing            ``reports/flat_timing.txt``                      worst slacks of the own flat timing
+                                                                        check, stall and broadcast first
 =====================  ===============================================  ====================================
 
 The top's Liberty is written with ``set_clock_latency -source 0`` and
@@ -40,6 +47,42 @@ budgets from that corner's arrival. The timing model leaves out path
 exceptions given with ``-through`` or ``-to``, as the model writer warns;
 those of the top are the resets' and the clock crossings' bounds in
 ``constraints/nzt_top_func.sdc``, which the chip should take from there.
+
+The clock insertion report gives, for each corner, the earliest and latest
+arrival and their spread over every ``clk`` sink, then the same by group:
+the tile flip-flops, the top flip-flops, the SRAMs and the registers that
+capture the inputs or drive the outputs of each port group. The APB port
+registers are measured from ``apb_pclk``. The netlist of the top is linked
+over eight copies of the tile's, and each copy reads the tile's SPEF under
+its instance name. A pin counts midway between its early and late arrival,
+as in the own clock check. The TSV file holds one row for each corner and
+group. The target fails when the insertion or skew over every ``clk`` sink
+at SS is above the limit given under Clocks and resets.
+
+The stress report runs the workload test of ``tb/nzt_tb.sv`` (20,000
+cycles with ``pm_ready`` low in a random 30% of cycles, seed 1) twice: on
+the RTL, and on the package's top netlist over its tile netlist with the
+kit's cell models and the SRAM models of ``sim/models/``, from unknown state
+and without the cells' timing. The cell models get 50 ps from clock to
+output, so that flip-flops on later branches of the zero-delay tree cannot
+take data launched at the same edge. Both runs must pass and give the same
+figures. The testbench prints no count of quads sent, checked, lost or
+repeated within the stress window, and the report marks those rows as not
+printed. A lost or repeated quad still fails the run, because the testbench
+compares every mask with its scoreboard and the quad and mask counts of the
+window with each other.
+
+The flat timing summary is read from the reports of ``make
+own-flat-timing``, which is run first when its reports are older than the
+routed top or tile. Each row gives the worse of the functional and
+scan-shift modes, with setup at SS and hold at FF, and a negative slack
+fails the target.
+
+``make handoff-bad-inputs``, which ``make handoff`` runs, gives each
+report a missing input, a cut input and one that must fail (a clock 500 ps
+late, a netlist with one XOR cell changed to XNOR, figures that differ
+between the runs, a negative stall slack), and passes only when every case
+fails with its own message.
 
 Placement and pins
 ------------------
