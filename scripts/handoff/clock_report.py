@@ -75,6 +75,8 @@ def main():
     parser.add_argument("--max-insertion", type=float, default=595.0)
     parser.add_argument("--max-skew", type=float, default=100.0)
     args = parser.parse_args()
+    for path in (args.text, args.tsv):
+        Path(path).unlink(missing_ok=True)
 
     corners = {}
     try:

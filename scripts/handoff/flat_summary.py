@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--report", action="append", nargs=3, metavar=("MODE", "CORNER", "FILE"), required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    Path(args.out).unlink(missing_ok=True)
 
     worst = {}
     spefs = {}

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--run", action="append", nargs=3, metavar=("LABEL", "TITLE", "LOG"), required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    Path(args.out).unlink(missing_ok=True)
 
     runs = {}
     try:
