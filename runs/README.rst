@@ -51,3 +51,14 @@ full-01  ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, sa
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02 and ``top-06-routed.png`` that of top-06.
+
+``top-floorplan.png`` is generated from the signed-off layout of top-06 by
+``flow/top/floorplan_picture.tcl``. ``make top-floorplan-picture`` (rule in
+``flow/pictures.mk``) draws it at 0.45 um a pixel and writes the palette
+copy here (966 x 794 pixels, 69 kB). Wires, fill, taps and the supply grid
+are left out, so the floorplan can be read. The tiles and SRAMs are filled
+and named, the four placement regions are shaded and named, and the
+strip's height is marked east of the die. The top's own cells are coloured
+by module as the key under the die gives, and the repair, hold and clock
+buffers, which belong to no module, are grey. The pins are drawn on their
+edges and named by interface with their count.
