@@ -31,11 +31,11 @@ own_libs = $(call asap7_libs,$(1)) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
 
-OWN_TARGETS := own-flat-timing own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck own-scan-flush \
-               own-bad-inputs
+OWN_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck \
+               own-scan-flush own-bad-inputs
 
 .PHONY: own-checks $(OWN_TARGETS)
-own-flat-timing own-clock-insertion own-scan-flush own-xcheck own-bad-inputs: THREADS = $(OWN_THREADS)
+own-flat-timing own-boundary own-clock-insertion own-scan-flush own-xcheck own-bad-inputs: THREADS = $(OWN_THREADS)
 
 # every check, each to its end, then the list of verdicts
 own-checks:
@@ -221,3 +221,40 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	{ cat $(OWN_CLOCK_SDC); echo 'set_clock_latency -source 500 [get_clocks clk]'; } > $(OWN_BAD)/late_clock.sdc
 	@$(call own_expect_fail,$(MAKE) --no-print-directory own-clock-insertion OWN_CLOCK=$(OWN_BAD)/clock_late \
 	  OWN_CLOCK_SDC=$(OWN_BAD)/late_clock.sdc,clock_late,^SS .* FAIL$$)
+	awk '/^ROW broadcast/ && !raised { $$4 = $$4 + 20; raised = 1 } { print }' $(OWN_BOUNDARY)/model_SS.rpt > $(OWN_BAD)/boundary_optimistic.rpt
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/boundary_table.py --side setup --flat $(OWN_BOUNDARY)/flat_SS.rpt \
+	  --flat-separate $(OWN_BOUNDARY)/separate_SS.rpt --model $(OWN_BAD)/boundary_optimistic.rpt,boundary_optimistic,^boundary setup: FAIL)
+	grep -v '^boundary: done' $(OWN_BOUNDARY)/model_SS.rpt > $(OWN_BAD)/boundary_cut.rpt
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/boundary_table.py --side setup --flat $(OWN_BOUNDARY)/flat_SS.rpt \
+	  --flat-separate $(OWN_BOUNDARY)/separate_SS.rpt --model $(OWN_BAD)/boundary_cut.rpt,boundary_cut,did not finish)
+
+# tile boundary paths: the tile's timing model against flat timing, setup at SS and hold at FF
+OWN_BOUNDARY := $(OWN_BUILD)/boundary
+OWN_TILE_VIEWS := $(OWN_ROOT)/tile/abstract
+own_boundary_env = $(call own_flat_env,$(1),$(2)) TILE_LIB=$(OWN_TILE_VIEWS)/nzt_tile_$(2).lib \
+  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3)
+
+.PHONY: own-boundary
+own-boundary: $(OWN_FLAT)/nzt_top.v
+	mkdir -p $(OWN_BOUNDARY)
+	for run in SS:slow:max FF:fast:min; do \
+	  corner=$$(echo $$run | cut -d: -f1); \
+	  for name in flat separate model; do \
+	    view=$$name; hook=; \
+	    if [ $$name = separate ]; then view=flat; hook=$(TIMER_SEPARATE_INPUTS); fi; \
+	    case $$corner in \
+	      SS) env $(call own_boundary_env,SS,slow,max) BOUNDARY_VIEW=$$view TIMER_HOOK=$$hook \
+	            $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/boundary_paths.tcl > $(OWN_BOUNDARY)/$${name}_SS.rpt 2>&1 ;; \
+	      FF) env $(call own_boundary_env,FF,fast,min) BOUNDARY_VIEW=$$view TIMER_HOOK=$$hook \
+	            $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/boundary_paths.tcl > $(OWN_BOUNDARY)/$${name}_FF.rpt 2>&1 ;; \
+	    esac || { tail -5 $(OWN_BOUNDARY)/$${name}_$$corner.rpt; exit 1; }; \
+	  done; \
+	done
+	status=0; \
+	for side in setup:SS hold:FF; do \
+	  corner=$${side##*:}; \
+	  python3 $(OWN_SCRIPTS)/boundary_table.py --side $${side%%:*} --flat $(OWN_BOUNDARY)/flat_$$corner.rpt \
+	    --flat-separate $(OWN_BOUNDARY)/separate_$$corner.rpt --model $(OWN_BOUNDARY)/model_$$corner.rpt \
+	    > $(OWN_BOUNDARY)/table_$${side%%:*}.txt || status=1; \
+	  cat $(OWN_BOUNDARY)/table_$${side%%:*}.txt; \
+	done; exit $$status
