@@ -12,11 +12,14 @@ signoff-function-tile:
 	  -j $(SIGNOFF_CORES) --out build/signoff/function-tile
 
 # whole runs, tile first since the top's levels check reads its report
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, --release judges the release bars
+SIGNOFF_ARGS ?=
+
 signoff-tile:
-	signoff run signoff/nzt_tile.toml -j 8
+	signoff run signoff/nzt_tile.toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/nzt_top.toml -j 8
+	signoff run signoff/nzt_top.toml -j 8 $(SIGNOFF_ARGS)
 
 # every level from the sources to GDS, the sign-off of both and the own checks. The
 # tile's views come from a make of their own, since the routed database that they
@@ -26,7 +29,8 @@ signoff:
 	$(MAKE) synth-tile place-tile route-tile
 	$(MAKE) tile-abstract
 	grep -q "abstract of the routed tile" $(TILE_ABSTRACT)/slow.log
-	$(MAKE) synth-top place-top route-top report-routed-top handoff
+	$(MAKE) synth-top place-top route-top report-routed-top
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
+	$(MAKE) handoff
