@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
 include signoff/signoff.mk
 include signoff/own.mk
 
