@@ -73,11 +73,12 @@
       "+test=fill_order",
       "+test=bad_header",
       "+test=late_ready",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_core +power_up=core_first",
+      "+test=reset_apb +power_up=apb_first",
       "+test=reset_both",
       "+test=apb",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=collide"
     ]
   },
   "spec": "doc/plan.rst",
