@@ -49,3 +49,41 @@ puts [format "insertion all        %5d  min %6.1f  max %6.1f  spread %6.1f" [lle
   [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
 puts [format "mean clock arrival %.1f" [mean_clock_arrival clk]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# port registers by interface, against the clock's mean arrival midway between early and late
+source [file join [file dirname [info script]] port_registers.tcl]
+set means [dict create clk [mean_clock_arrival clk] apb_pclk [mean_clock_arrival apb_pclk]]
+set interfaces {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk apb_pclk scan_en}} continue
+  switch -glob $name {
+    quad_* { set interface quad }
+    fill_* { set interface fill }
+    pm_*   { set interface pm }
+    apb_*  { set interface apb }
+    scan_* { set interface scan }
+    default { set interface reset }
+  }
+  foreach pin [top_port_registers $bterm] {
+    set arrival [top_mid_arrival [get_pins $pin]]
+    if {$arrival eq ""} continue
+    lassign $arrival clock at
+    dict set interfaces "$interface $clock" $pin [expr {$at - [dict get $means $clock]}]
+  }
+}
+set worst 0
+dict for {key pins} $interfaces {
+  set values [lsort -real [dict values $pins]]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  puts [format "port registers %-5s %-8s %5d  min %+6.1f  mean %+6.1f  max %+6.1f" {*}$key [llength $values] \
+    [lindex $values 0] [expr {$sum / [llength $values]}] [lindex $values end]]
+  foreach value $values { if {abs($value) > abs($worst)} { set worst $value } }
+}
+puts [format "port registers worst offset %+.1f" $worst]
+set ranked {}
+dict for {key pins} $interfaces { dict for {pin value} $pins { lappend ranked [list $value $pin {*}$key] } }
+foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 9] {
+  puts [format "port register late %+6.1f  %s (%s)" {*}[lrange $item 0 2]]
+}

@@ -130,7 +130,7 @@ top-tile-stub:
 
 # clock tree to GDS on the placed database, on eight cores; each stage keeps its database
 TOP_FINAL      = $(TOP_BUILD)/final
-TOP_CTS_MAX_SKEW ?= 40
+TOP_CTS_MAX_SKEW ?= 20
 TOP_ROUTE_FLOW = taskset -c 7-14 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                  TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
@@ -162,5 +162,8 @@ report-routed-top:
 	      $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_VIEWS)nzt_tile_$$corner.lib" \
 	    taskset -c 7-14 $(PNR_RUN) $(TOP_ROOT)/flow/top/report_routed.tcl > $(TOP_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
 	    || { tail -20 $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; exit 1; }; \
-	  echo "$$mode $$corner:"; grep -E "^(tns|wns|worst slack|insertion|mean clock)" $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; \
+	  echo "$$mode $$corner:"; grep -E "^(tns|wns|worst slack|insertion|mean clock|port registers)" $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; \
 	done
+	TOP_DB=$(TOP_FINAL)/nzt_top.odb taskset -c 7-14 $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_cells.tcl > $(TOP_FINAL)/delay_cells.rpt 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/delay_cells.rpt; exit 1; }
+	grep "^delay cells" $(TOP_FINAL)/delay_cells.rpt
