@@ -78,12 +78,16 @@ export TOP_FUNC_SDC        = $(TOP_ROOT)/constraints/nzt_top_func.sdc
 export PRE_CTS_TCL         = $(TOP_FLOW_DIR)cts.tcl
 export POST_CTS_TCL        = $(TOP_FLOW_DIR)cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# port registers later than the mean clock arrival by this many ps get a clock
+# buffer of their own, which adds about this many ps to the net that feeds it
+export TOP_PORT_OFFSET     = 10
+export TOP_PORT_STAGE      = 30
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_L
 
 # repair margins, in ps
 export HOLD_SLACK_MARGIN   = 15
-export SETUP_SLACK_MARGIN  = 0
+export SETUP_SLACK_MARGIN  = 15
 export TNS_END_PERCENT     = 100
 
 # routing on M2 to M7, trunks of the tree from M4

@@ -18,6 +18,19 @@ foreach inst [$block getInsts] {
 # tree of LVT buffers, balanced to the tiles' flops through their insertion delay
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) {*}$::env(TOP_CTS_LIMITS)
 
+# The gather's data gate is enabled by the eight tiles' out_valid, which leave
+# registers clocked through the tiles' own trees some 160 ps after this gate's
+# clock pin, and cross the die. Its clock is taken two buffers later, which its
+# registers' paths (over 250 ps of setup slack) can afford.
+set gate_clock [get_pins u_gather.u_gate_data.u_icg/CLK]
+set gate_box [[[$block findInst u_gather.u_gate_data.u_icg] findITerm CLK] getBBox]
+set gate_location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]]
+foreach stage {0 1} {
+  set skew_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $gate_clock \
+                     -location $gate_location -buffer_name gather_skew_$stage -net_name gather_skew_net_$stage]
+  [[$skew_buffer findITerm Y] getNet] setSigType CLOCK
+}
+
 # leaves of the ungated register tree: buffers back to the clk port that drive flops
 proc top_tree_root {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -90,6 +103,94 @@ foreach inst $srams {
   puts "cts: [$inst getName] clock from [$feed getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest leaf"
   incr index
 }
+
+# Port budgets count from the mean clock arrival, so a port register far from
+# it loses budget and, on inputs, needs hold delay. Late ones on the ungated
+# tree are clocked earlier.
+source [file join [file dirname [info script]] port_registers.tcl]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [top_mid_arrival $pin -scene slow]
+  if {[lindex $arrival 0] eq "clk"} { dict set arrivals [get_full_name $pin] [lindex $arrival 1] }
+}
+set sum 0.0
+foreach value [dict values $arrivals] { set sum [expr {$sum + $value}] }
+set mean [expr {$sum / [dict size $arrivals]}]
+
+# late port registers, grouped by the leaf that clocks them
+set late {}
+set done {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk apb_pclk scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach name [top_port_registers $bterm] {
+    if {[dict exists $done $name] || ![dict exists $arrivals $name]} continue
+    dict set done $name 1
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {$offset < $::env(TOP_PORT_OFFSET)} continue
+    lassign [split $name /] inst_name -
+    set clock [[$block findInst $inst_name] findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [top_tree_root $driver] ne "clk"} continue
+    dict lappend late [$driver getName] [list $clock $offset]
+  }
+}
+
+# Each group gets a buffer of its own, fed one or two levels ahead of its
+# leaf, whichever lands nearer the mean with one lightly loaded stage added.
+set moved 0
+set index 0
+dict for {driver_name members} $late {
+  set driver [$block findInst $driver_name]
+  set feeds {}
+  set input [$driver findITerm A]
+  for {set level 0} {$level < 2 && $input ne "NULL"} {incr level} {
+    set arrival [top_mid_arrival [get_pins "[[$input getInst] getName]/A"] -scene slow]
+    if {$arrival eq ""} break
+    lappend feeds [list [$input getNet] [expr {[lindex $arrival 1] + $::env(TOP_PORT_STAGE) - $mean}]]
+    set upper ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set upper [$iterm getInst] }
+    }
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} break
+    set input [$upper findITerm A]
+  }
+  set offsets [lmap member $members { lindex $member 1 }]
+  set current [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  set best ""
+  foreach feed $feeds {
+    lassign $feed net predicted
+    if {$best eq "" || abs($predicted) < abs($best_offset)} { set best $net; set best_offset $predicted }
+  }
+  if {$best eq "" || abs($best_offset) > abs($current) - 5.0} continue
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign [[[lindex $member 0] getInst] getLocation] member_x member_y
+    incr x $member_x
+    incr y $member_y
+  }
+  set count [llength $members]
+  set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_port_$index"]
+  set net [odb::dbNet_create $block "clknet_port_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    [lindex $member 0] disconnect
+    [lindex $member 0] connect $net
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %d port registers of leaf %s at %+.1f ps to %s from %s, foretold %+.1f ps" $count $driver_name \
+    $current [$buffer getName] [$best getName] $best_offset]
+  incr moved $count
+  incr index
+}
+puts "cts: $moved late port registers clocked earlier, against the mean of [format %.1f $mean] ps"
 
 estimate_parasitics -placement
 report_clock_latency -digits 1
