@@ -3,16 +3,15 @@ Verification
 
 The pass masks of Notornis-ZT are defined by the reference model in
 ``model/nzt_model.py``, which follows the specification for any stream of
-quads and fill beats in the order in which they are taken. The
-self-checking testbench ``tb/nzt_tb.sv`` drives ``nzt_top`` at its ports
-and checks every mask, every ready and every APB response against its own
-scoreboard (``tb/nzt_tb_pkg.sv``), an independent SystemVerilog form of the
-same function. At the start of every run the scoreboard is itself checked
-against the model's vectors in ``tests/cases/``, which
-``model/make_vectors.py`` writes. The testbench was written from the
-specification and the interface document, not from the RTL. The one
-exception is the range of leads in the collision run, which was set from a
-probed run.
+quads and fill beats in the order in which they are taken. The self-checking
+testbench ``tb/nzt_tb.sv`` drives ``nzt_top`` at its ports and checks every
+mask, every ready and every APB response against its own scoreboard
+(``tb/nzt_tb_pkg.sv``), an independent SystemVerilog form of the same
+function. At the start of every run the scoreboard is itself checked against
+the model's vectors in ``tests/cases/``, which ``model/make_vectors.py``
+writes. The testbench was written from the specification and the interface
+document, not from the RTL. The one exception is the range of header delays
+in the collision run, which was set from a probed run.
 
 The testbench runs in the simulator of ``tools/README.rst`` and in
 Verilator, which the sign-off uses. Its SRAM and kit-cell models are in
@@ -90,19 +89,19 @@ the cycle in which the write takes effect depends on the phase of
 ``apb_pclk`` against ``clk``. In each trial the testbench therefore moves the
 next rising ``apb_pclk`` edge to a set time after a ``clk`` edge, by
 stretching one low phase, and starts the write at the falling edge after it.
-A bad header is offered a set number of ``clk`` cycles (the lead) after the
-same edge, and its event does not depend on the phase. Each of 32 phases, a
-32nd of the ``clk`` period apart, is run with 6 leads for each register.
-This places the event from three cycles before the write to three cycles
-after it.
+A bad header is offered a set number of ``clk`` cycles (the header delay)
+after the same edge, and its event does not depend on the phase. Each of 32
+phases, a 32nd of the ``clk`` period apart, is run with 6 header delays for
+each register. This places the event from three cycles before the write to
+three cycles after it.
 
 At the ports the outcomes must form a fixed pattern in every phase. Over the
-leads, ``STATUS`` reads 0 while the event comes before the clear and 1 from
-the lead at which it meets the clear. ``FILL_ERRORS`` reads the loaded value
-up to and including the lead at which the event meets the load, and one more
-from the next lead. Both writes take the same path, so the counter's step
-must come exactly one lead after the status bit's. A reversed priority in
-either register moves its step by one lead and fails the run. This check
+delays, ``STATUS`` reads 0 while the event comes before the clear and 1 from
+the delay at which it meets the clear. ``FILL_ERRORS`` reads the loaded value
+up to and including the delay at which the event meets the load, and one more
+from the next delay. Both writes take the same path, so the counter's step
+must come exactly one delay after the status bit's. A reversed priority in
+either register moves its step by one delay and fails the run. This check
 uses nothing inside the design, so it is part of the sign-off's bench.
 
 In ``make bench-random-start`` the probe records the ``clk`` cycle of each
@@ -166,17 +165,19 @@ both
 
 A register transfer lasts about seven pclk cycles (33 ns) from its setup
 phase until the acknowledge is low again on both sides, so the sweeps reach
-every cycle of the four-phase handshake and the idle cycles after it. A read that meets ``rst_n`` must return the register's
-value without ``apb_pslverr`` or zero with it. Once the ``clk`` domain is up
-again the register must read its reset value, which a write served after the
-reset would have changed. A write that meets ``apb_presetn`` must have taken
+every cycle of the four-phase handshake and the idle cycles after it. A read
+that meets ``rst_n`` must return the register's value without
+``apb_pslverr`` or zero with it. Once the ``clk`` domain is up again the
+register must read its reset value, which a write served after the reset
+would have changed. A write that meets ``apb_presetn`` must have taken
 effect once or not at all.
 
-In ``reset_core`` an access set up in the cycle in which ``rst_n`` rises,
-or one pclk cycle later, completes with ``apb_pslverr`` = 1 and has no
-effect, and from two cycles on it completes normally. The testbench accepts either outcome up to three
-cycles, as the interface allows for three pclk cycles after the ``clk``
-domain leaves reset, and requires a normal completion from four cycles on.
+In ``reset_core`` an access set up in the cycle in which ``rst_n`` rises, or
+one pclk cycle later, completes with ``apb_pslverr`` = 1 and has no effect,
+and from two cycles on it completes normally. The testbench accepts either
+outcome up to three cycles, as the interface allows for three pclk cycles
+after the ``clk`` domain leaves reset, and requires a normal completion from
+four cycles on.
 
 Random start state
 ------------------
@@ -244,13 +245,13 @@ made in a copy of the testbench.
 bad input                                  run                       failure
 =========================================  ========================  ========================================
 ``STATUS`` clear wins over a new error     ``collide``               STATUS 000111 and FILL_ERRORS 000111
-                                                                     over the leads, in all 32 phases
+                                                                     over the delays, in all 32 phases
 event counted on top of a counter write    ``collide``               STATUS 001111 and FILL_ERRORS 001111,
                                                                      in all 32 phases
 counter step expected at the status step   ``collide``               all 32 phases, on the correct RTL
 STATUS 0 expected at offset 0              ``collide +probe``        STATUS read 1, expected 0
 a count expected at offset 0               ``collide +probe``        counted 0, expected 1
-leads moved 23 cycles later                ``collide +probe``        no trial at offsets -1, 0 and +1, no
+header delays 23 cycles longer             ``collide +probe``        no trial at offsets -1, 0 and +1, no
                                                                      same-cycle hit
 ``+probe`` with no probe bound             ``collide +probe``        no probe is bound into the bench
 register file acknowledges no request in   ``reset_core``            read with ``rst_n`` falling 0 cycles
