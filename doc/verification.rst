@@ -201,10 +201,10 @@ Results
 
 All twelve runs pass on the RTL of commit ``9e40e10`` in the sign-off's
 function checks (``signoff run signoff/nzt_top.toml --only
-lock,design,bench,coverage,mutants``), which all pass. The runs took 8.4 s
+lock,design,bench,coverage,mutants``), which all pass. The runs took 8.9 s
 together in Verilator, within the bench's budget of 40 s. The longest are
-``collide`` (2.0 s for 33 us of simulated time), ``reset_core`` (1.7 s) and
-``workload`` (1.2 s). The figures, which the specification's goals bound,
+``collide`` (2.2 s for 33 us of simulated time), ``workload`` (1.6 s) and
+``reset_core`` (1.5 s). The figures, which the specification's goals bound,
 are:
 
 ===============================  ==========  ====================
