@@ -31,7 +31,7 @@ own_libs = $(call asap7_libs,$(1)) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
 
-OWN_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck \
+OWN_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck bench-random-start \
                own-scan-flush own-bad-inputs
 
 .PHONY: own-checks $(OWN_TARGETS)
@@ -231,8 +231,9 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 # tile boundary paths: the tile's timing model against flat timing, setup at SS and hold at FF
 OWN_BOUNDARY := $(OWN_BUILD)/boundary
 OWN_TILE_VIEWS := $(OWN_ROOT)/tile/abstract
+OWN_TILE_REFERENCE ?= g_lane[2].u_evaluator.partial3_t1[24]$$_DFF_P_/CLK
 own_boundary_env = $(call own_flat_env,$(1),$(2)) TILE_LIB=$(OWN_TILE_VIEWS)/nzt_tile_$(2).lib \
-  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3)
+  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3) TILE_REFERENCE='$(OWN_TILE_REFERENCE)'
 
 .PHONY: own-boundary
 own-boundary: $(OWN_FLAT)/nzt_top.v

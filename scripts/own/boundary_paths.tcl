@@ -76,4 +76,32 @@ if {$flat} {
   set sources [get_pins u_tile*/clk]
 }
 boundary_rows gather [boundary_find $side -from $sources -to $gather_ends] gather_key
+
+# Earliest broadcast data at each tile's input pins, against the early clock
+# of the register that the tile's own constraints count input delays from.
+# This bounds the tile's minimum input delay.
+if {$flat && $side eq "min" && [info exists ::env(TILE_REFERENCE)]} {
+  set earliest ""
+  set reference_pin [string map {[ \\[ ] \\]} $::env(TILE_REFERENCE)]
+  foreach tile [get_cells -filter "ref_name == nzt_tile" *] {
+    set name [get_full_name $tile]
+    set reference [get_property [get_pins "$name/$reference_pin"] arrival_min_rise]
+    foreach net [get_nets "$name/in_*"] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        foreach edge {arrival_min_rise arrival_min_fall} {
+          set at [get_property $pin $edge]
+          if {$at eq "" || $at eq "INF"} continue
+          set offset [expr {$at - $reference}]
+          if {$earliest eq "" || $offset < $earliest} { set earliest $offset; set where [get_full_name $pin] }
+        }
+      }
+    }
+  }
+  if {$earliest eq ""} { error "boundary: no broadcast arrival found" }
+  puts [format "boundary: earliest broadcast %.1f ps after the tile's reference clock, at %s" $earliest $where]
+}
+
+# the gather's enable in full, for the records
+report_checks -path_delay $side -to [get_pins u_gather.u_gate_data.u_icg/ENA] -format full_clock_expanded \
+  -fields {slew cap input_pin fanout} -digits 1
 puts "boundary: done"
