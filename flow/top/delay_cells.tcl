@@ -1,4 +1,4 @@
-# delay cells of the hold repairs, counted by the first pin past them that is no buffer
+# delay cells and hold buffers of the repairs, counted by the first pin past them that is no buffer
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
 
@@ -13,7 +13,7 @@ proc delay_cell_target {inst} {
         set next [[$iterm getInst] findITerm Y]
         continue
       }
-      set name [[$iterm getInst] getName]
+      set name [string map {\\ ""} [[$iterm getInst] getName]]
       set pin [[$iterm getMTerm] getName]
       if {[$master isBlock]} { return [expr {[string match nzt_tile* [$master getName]] ? "tile inputs" : "SRAM inputs"}] }
       if {$pin eq "SI"} { return "scan hops" }
@@ -30,7 +30,7 @@ proc delay_cell_target {inst} {
 set kinds {}
 set total 0
 foreach inst [$block getInsts] {
-  if {![string match HB* [[$inst getMaster] getName]]} continue
+  if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} continue
   dict incr kinds [delay_cell_target $inst]
   incr total
 }
