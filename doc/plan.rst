@@ -477,6 +477,23 @@ outputs leave from T3 registers and must arrive within 25% of the period
 east edge. The port budgets of the top are the specification's: quad
 355 ps, fill 445 ps, pass mask 400 ps and APB 2.5 ns.
 
+Hold budgets count from the same reference, and the input ports of both
+levels have a minimum delay of 0. In the top, the earliest broadcast data
+reaches a tile pin 40.3 ps after the early clock of the register that the
+tile's constraints count from (``g_lane[2].u_evaluator.partial3_t1[24]``),
+at FF in flat timing of run top-11 (``make own-boundary`` prints it). The
+tile's padding of its T0 inputs for hold (some 2,100 buffers in each copy)
+is therefore more than the top needs. A minimum of 30 ps on the tile's
+broadcast inputs cut it to about 500 buffers, but the re-placed top then
+missed setup at SS by 146 ps on the broadcast into tile 6, with 6,862
+tracks of global-route overflow (run top-12), so the minimum stays 0.
+
+The enable of the gather's data gate comes from the eight tiles'
+``out_valid``, registers that the tiles' own trees clock some 160 ps after
+the top's clock gates. The gate's clock is therefore taken two buffers
+(about 50 ps at SS) later than the tree gives it, and its registers,
+whose paths hold over 250 ps of slack, follow it.
+
 Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
 595 ps at SS through both levels, with skew within 100 ps. The tile's own
 tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top

@@ -21,6 +21,12 @@ top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0     +10.5      4
 top-05      2026-12-23  e4968e7  top    sign-off     +49.0    0     +9.7       420       0      4,621.7
 top-06      2026-12-23  048ca59  top    sign-off     +49.0    0     +9.7       390       0      4,621.7
 full-01     2026-12-23  ea6227d  both   sign-off     +49.0    0     +9.7       390       0      4,621.7
+top-07      2026-12-23  8c556a7  top    boundary     -        -     -          -         -      -
+top-08      2026-12-23  870888e  top    GDS          +42.0    0     +9.7       394       0      -
+top-09      2026-12-23  870888e  top    GDS          +25.3    0     +9.0       396       0      -
+top-10      2026-12-23  870888e  top    GDS          -92.4    -     +9.0       5,293     -      -
+top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0     +9.5       422       0      -
+top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6,862     -      -
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -30,6 +36,16 @@ of a trial global route of the placed top, and its hold slack was read at SS
 with ideal clocks. The top's setup and hold of top-05, top-06 and full-01 are
 sign-off's, with the tiles read through their timing models; flat timing of
 both levels read +19.5 ps and +10.5 ps on top-06's layout (own-09).
+
+Runs top-08 to top-12 are routed layouts judged by the flow's routed
+reports (``make report-routed-top``), not by sign-off. Top-08 to top-10 ran
+with flow changes not yet committed on top of 870888e, whose settings their
+records give: top-08 with the tree's skew bound at 20 ps and the gather's
+gate clocked later, top-09 with the late port registers moved as well,
+top-10 with a setup margin of 45 ps after the tree. Top-11 is the flow of
+commit bd6ab6b. Top-12 is top-11's flow with a minimum input delay of
+30 ps on the tile's broadcast inputs, tile and top rebuilt, and was taken
+back. Top-07 compares the tile's model with flat timing on top-06's layout.
 
 =======  ==============================================================
 run      record
@@ -47,6 +63,12 @@ top-04   ``top-04-grid.rst``, grid changed for the drop and V6, those checks alo
 top-05   ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
 top-06   ``top-06-signoff.rst``, ECO changed, whole sign-off passed
 full-01  ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
+top-07   ``top-07-boundary.rst``, the tile's timing model against flat timing
+top-08   ``top-08-gather-path.rst``, the worst flat path, into the gather's gate
+top-09   ``top-09-port-skew.rst``, port registers against the mean clock arrival
+top-10   ``top-08-gather-path.rst``, setup margin of 45 ps after the tree, dropped
+top-11   ``top-08-gather-path.rst`` and ``top-09-port-skew.rst``, the flow kept
+top-12   ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input delay
 =======  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
