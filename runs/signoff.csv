@@ -1,6 +1,11 @@
 name,figure,value
 nzt_tile,bench_stress_cycles,20000
+nzt_tile,bench_stress_masks_compared,14062
 nzt_tile,bench_stress_pixels_per_cycle,22.483
+nzt_tile,bench_stress_quads_checked,14062
+nzt_tile,bench_stress_quads_lost,0
+nzt_tile,bench_stress_quads_repeated,0
+nzt_tile,bench_stress_quads_sent,14062
 nzt_tile,bench_stress_ready_low_pct,29.7
 nzt_tile,cell_area_um2,2300.69
 nzt_tile,core_area_um2,3360.4
@@ -17,18 +22,23 @@ nzt_tile,wire_length_um,71359.3
 nzt_top,bench_latency_cycles,9
 nzt_top,bench_peak_pixels_per_cycle,32
 nzt_top,bench_stress_cycles,20000
+nzt_top,bench_stress_masks_compared,14062
 nzt_top,bench_stress_pixels_per_cycle,22.483
+nzt_top,bench_stress_quads_checked,14062
+nzt_top,bench_stress_quads_lost,0
+nzt_top,bench_stress_quads_repeated,0
+nzt_top,bench_stress_quads_sent,14062
 nzt_top,bench_stress_ready_low_pct,29.7
-nzt_top,cell_area_um2,4621.66
+nzt_top,cell_area_um2,4640.93
 nzt_top,core_area_um2,85641.8
 nzt_top,die_area_um2,86911.7
 nzt_top,excepted_endpoints,308
 nzt_top,exceptions,14
-nzt_top,hold_slack_ns,0.009679
+nzt_top,hold_slack_ns,0.008407
 nzt_top,max_delays_ns,0.88889
 nzt_top,period_ns,0.88889
-nzt_top,power_mw,151.828
-nzt_top,setup_slack_ns,0.049036
+nzt_top,power_mw,152.138
+nzt_top,setup_slack_ns,0.059732
 nzt_top,synth_cells,12063
 nzt_top,timed_endpoints,34192
-nzt_top,wire_length_um,957813
+nzt_top,wire_length_um,956049
