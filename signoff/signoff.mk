@@ -34,3 +34,15 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 	$(MAKE) handoff
+
+# further draws of the top's sampled DRC windows on the routed top, each in its own folder
+DRC_SEEDS ?= 2 3
+DRC_CORES ?= 5
+.PHONY: drc-draws
+drc-draws:
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/nzt_top.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc-seed$$seed \
+	    > build/signoff/drc-seed$$seed.log 2>&1; \
+	  tail -4 build/signoff/drc-seed$$seed.log; \
+	  grep -q '^PASS  drc' build/signoff/drc-seed$$seed.log || exit 1; \
+	done
