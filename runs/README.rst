@@ -27,6 +27,7 @@ top-09      2026-12-23  870888e  top    GDS          +25.3    0     +9.0       3
 top-10      2026-12-23  870888e  top    GDS          -92.4    -     +9.0       5,293     -      -
 top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0     +9.5       422       0      -
 top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6,862     -      -
+full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0     +8.4       422       0      4,640.9
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -35,7 +36,8 @@ tile-05 and top-03 to top-06 sign-off's deck. The overflow of top-00 is that
 of a trial global route of the placed top, and its hold slack was read at SS
 with ideal clocks. The top's setup and hold of top-05, top-06 and full-01 are
 sign-off's, with the tiles read through their timing models; flat timing of
-both levels read +19.5 ps and +10.5 ps on top-06's layout (own-09).
+both levels read +19.5 ps and +10.5 ps on top-06's layout (own-09), and
++64.4 ps and +9.5 ps on full-02's (own-10).
 
 Runs top-08 to top-12 are routed layouts judged by the flow's routed
 reports (``make report-routed-top``), not by sign-off. Top-08 to top-10 ran
@@ -47,35 +49,38 @@ commit bd6ab6b. Top-12 is top-11's flow with a minimum input delay of
 30 ps on the tile's broadcast inputs, tile and top rebuilt, and was taken
 back. Top-07 compares the tile's model with flat timing on top-06's layout.
 
-=======  ==============================================================
-run      record
-=======  ==============================================================
-tile-01  ``tile-01-route.rst``, clock tree to GDS
-tile-02  ``tile-02-extracted.rst``, routed timing on extracted wires
-tile-03  ``tile-03-signoff.rst``, sign-off of the routed tile
-tile-04  ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
-tile-05  ``tile-05-signoff-pass.rst``, whole sign-off, passed
-top-00   ``top-00-placed.rst``, first placement of the top, trial global route
-top-01   ``top-01-congestion.rst``, four clk chains, causes of the overflow
-top-02   ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
-top-03   ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
-top-04   ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
-top-05   ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
-top-06   ``top-06-signoff.rst``, ECO changed, whole sign-off passed
-full-01  ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
-top-07   ``top-07-boundary.rst``, the tile's timing model against flat timing
-top-08   ``top-08-gather-path.rst``, the worst flat path, into the gather's gate
-top-09   ``top-09-port-skew.rst``, port registers against the mean clock arrival
-top-10   ``top-08-gather-path.rst``, setup margin of 45 ps after the tree, dropped
-top-11   ``top-08-gather-path.rst`` and ``top-09-port-skew.rst``, the flow kept
-top-12   ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input delay
-=======  ==============================================================
+========  ==============================================================
+run       record
+========  ==============================================================
+tile-01   ``tile-01-route.rst``, clock tree to GDS
+tile-02   ``tile-02-extracted.rst``, routed timing on extracted wires
+tile-03   ``tile-03-signoff.rst``, sign-off of the routed tile
+tile-04   ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
+tile-05   ``tile-05-signoff-pass.rst``, whole sign-off, passed
+top-00    ``top-00-placed.rst``, first placement of the top, trial global route
+top-01    ``top-01-congestion.rst``, four clk chains, causes of the overflow
+top-02    ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
+top-03    ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
+top-04    ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
+top-05    ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
+top-06    ``top-06-signoff.rst``, ECO changed, whole sign-off passed
+full-01   ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
+top-07    ``top-07-boundary.rst``, the tile's timing model against flat timing
+top-08    ``top-08-gather-path.rst``, the worst flat path, into the gather's gate
+top-09    ``top-09-port-skew.rst``, port registers against the mean clock arrival
+top-10    ``top-08-gather-path.rst``, setup margin of 45 ps after the tree, dropped
+top-11    ``top-08-gather-path.rst`` and ``top-09-port-skew.rst``, the flow kept
+top-12    ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input delay
+full-02   ``full-02-signoff.rst``, ``make signoff`` from a clean checkout, final layout
+bench-01  ``bench-01-collisions.rst``, the collision and reset runs of the bench
+========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
-routed top of top-02 and ``top-06-routed.png`` that of top-06.
+routed top of top-02, ``top-06-routed.png`` that of top-06 and
+``full-02-routed.png`` that of full-02.
 
-``top-floorplan.png`` is generated from the signed-off layout of top-06 by
-``flow/top/floorplan_picture.tcl``. ``make top-floorplan-picture`` (rule in
+``top-floorplan.png`` is generated from the signed-off layout of full-02
+by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's). ``make top-floorplan-picture`` (rule in
 ``flow/pictures.mk``) draws it at 0.45 um a pixel and writes the palette
 copy here (966 x 794 pixels, 69 kB). Wires, fill, taps and the supply grid
 are left out, so the floorplan can be read. The tiles and SRAMs are filled

@@ -12,13 +12,13 @@ Where the hold cells sit
 feeds                          top-06   top-11   top-12 (tried)
 =============================  =======  =======  ================
 quad port registers            3,124    3,095    2,392
-scan hops                      1,338    1,650    1,914
-SRAM inputs                    886      711      1,116
+scan hops                      1,338    1,651    1,914
+SRAM inputs                    886      777      1,116
 fill port registers            712      569      612
-broadcast registers (from S)   664      842      1,014
-broadcast logic                611      375      244
-tile inputs (broadcast)        1        1        4
-others                         166      486      810
+broadcast registers (from S)   664      844      1,014
+broadcast logic                611      378      244
+tile inputs (broadcast)        1        0        4
+others                         166      415      810
 top, all                       7,502    7,729    8,106
 each tile                      2,769    2,769    1,181
 block, top and eight tiles     29,654   29,881   17,554
@@ -33,12 +33,12 @@ of 0 from its reference register, while flat timing of top-11 finds the
 earliest broadcast at a tile pin 40.3 ps after that register's early clock
 at FF.
 
-In the top, 3,664 of 7,729 cells sit before the quad and fill port
-registers. Their ports have a minimum input delay of 0 from the clock's
-mean arrival, as the specification sets it, while a register is checked
-against its own late clock, so each input bit needs the derate spread of
-the tree (about 25 ps at FF), 10 ps of uncertainty and the flow's 15 ps of
-hold margin: two to four cells a bit. The 1,650 cells on scan hops come from
+In the top of top-11 (counted again in run full-02), 3,664 of 7,729 cells
+sit before the quad and fill port registers. Their ports have a minimum
+input delay of 0 from the clock's mean arrival, as the specification sets
+it, while a register is checked against its own late clock, so each input
+bit needs the derate spread of the tree (about 25 ps at FF), 10 ps of
+uncertainty and the flow's 15 ps of hold margin: two to four cells a bit. The 1,651 cells on scan hops come from
 chains stitched by location before the tree is built, whose neighbours can
 sit on leaves clocked apart.
 
