@@ -35,6 +35,8 @@ target                    checks
 ========================  ==================================================
 ``own-flat-timing``       setup at SS and hold at FF, func and shift, both
                           levels flat
+``own-boundary``          the tile's timing model against flat timing on
+                          the worst boundary paths of each class
 ``own-clock-insertion``   insertion and skew from the top's ``clk`` pin at
                           SS, TT and FF
 ``own-slvt``              SLVT share of the cells, per level and for the
@@ -43,6 +45,9 @@ target                    checks
                           own, per rail
 ``own-utilization``       cells, taps and macros over the core, per level
 ``own-xcheck``            four-state run of the RTL from unknown state
+``bench-random-start``    every bench run from a random state of every
+                          flip-flop and memory word, three seeds
+                          (``doc/verification.rst``)
 ``own-scan-flush``        a pattern shifted through every chain at the
                           top's ports
 ``own-bad-inputs``        every check above on an input it must fail on
@@ -79,6 +84,25 @@ Until the top has a clock tree its clock net is a single unbuffered wire,
 which gives several nanoseconds of false skew. Both levels are then timed
 with ideal clocks. With ideal clocks or estimated top wires the verdict is
 ``ESTIMATE``, which exits as a failure.
+
+Boundary paths
+--------------
+
+``boundary_paths.tcl`` times every tile boundary pin three ways on the
+same netlists, SPEF and constraints: flat, flat with the inputs of a gate
+that carry one signal timed one at a time (the timer setting in
+``tools/timer_separate_inputs.tcl``), and with the tiles as their timing
+models. The classes are the broadcast into T0 (keyed by the tile input of
+each T0 register), the stall into the clock-gate enables (a tile's gates
+keyed by its ``stall`` pin) and the tile outputs into the gather (the same
+top endpoints in every view). Setup is taken at SS and hold at FF.
+``boundary_table.py`` lists the ten worst rows of each class in flat and
+in model timing. A row on which the model is more than 5 ps optimistic
+fails, unless flat timing with the inputs apart agrees with the model within
+5 ps, and is then listed as a residue of joint inputs. The flat FF session
+also prints the earliest broadcast at a tile pin against the early clock of
+the register that the tile's constraints count input delays from, which
+bounds the tile's minimum input delay (``doc/plan.rst``, Timing budgets).
 
 Clock insertion
 ---------------
@@ -192,25 +216,32 @@ own-07        e4968e7   routed top of run top-04, drop from its ``--only ir``
                         run
 own-08        048ca59   routed top of run top-06, before its whole sign-off
 own-09        048ca59   routed top of run top-06, with its whole sign-off
+own-10        f66ecc9   routed top of run full-02 (the layout of top-11),
+                        with its whole sign-off, in ``make signoff`` from a
+                        clean checkout
 ============  ========  ===================================================
 
-Every run used the routed tile of run tile-05 and ``make own-checks``.
+Every run used the routed tile of run tile-05 (own-10 the same tile,
+rebuilt byte for byte) and ``make own-checks``.
 Run own-07 passed every check; its figures were overwritten by the next run
 and are not given here.
 
-======================  ======  ======  ======  ======  ======  ======  ======  =========================
-check                   own-01  own-02  own-03  own-04  own-05  own-06  own-08  own-09 figures
-======================  ======  ======  ======  ======  ======  ======  ======  =========================
-flat timing             FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    setup +19.5, hold +10.5 ps
-clock insertion         FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    412.1 ps, skew 62.3 ps
-SLVT share              PASS    PASS    PASS    PASS    PASS    PASS    PASS    block 1.93%
-summed drop             FAIL    FAIL    FAIL    FAIL    FAIL    PASS    FAIL    2.579% (VDD)
-utilization             PASS    PASS    PASS    PASS    PASS    PASS    PASS    tile 69.03%, top 55.78%
-four-state simulation   PASS    PASS    PASS    PASS    PASS    PASS    PASS    3 seeds, 20,000 cycles
-scan flush              FAIL    PASS    PASS    PASS    PASS    PASS    PASS    21 chains, longest 1,266
-======================  ======  ======  ======  ======  ======  ======  ======  =========================
+======================  ======  ======  ======  ======  ======  ======  ======  ======  ==========================
+check                   own-01  own-02  own-03  own-04  own-05  own-06  own-08  own-09  own-10 figures
+======================  ======  ======  ======  ======  ======  ======  ======  ======  ==========================
+flat timing             FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    PASS    setup +64.4, hold +9.5 ps
+boundary paths          -       -       -       -       -       -       -       -       PASS, residue on 3 rows
+clock insertion         FAIL    FAIL    ESTIM.  PASS    PASS    PASS    PASS    PASS    455.9 ps, skew 80.0 ps
+SLVT share              PASS    PASS    PASS    PASS    PASS    PASS    PASS    PASS    block 2.06%
+summed drop             FAIL    FAIL    FAIL    FAIL    FAIL    PASS    FAIL    PASS    2.580% (VDD)
+utilization             PASS    PASS    PASS    PASS    PASS    PASS    PASS    PASS    tile 69.03%, top 55.80%
+four-state simulation   PASS    PASS    PASS    PASS    PASS    PASS    PASS    PASS    3 seeds, 20,000 cycles
+random-start bench      -       -       -       -       -       -       -       -       PASS, 36 runs
+scan flush              FAIL    PASS    PASS    PASS    PASS    PASS    PASS    PASS    21 chains, longest 1,266
+======================  ======  ======  ======  ======  ======  ======  ======  ======  ==========================
 
-Run own-09 passed every check. ESTIM. is the ``ESTIMATE`` verdict, which
+Runs own-09 and own-10 passed every check; own-10 was the first with the
+boundary comparison and the random-start bench runs. ESTIM. is the ``ESTIMATE`` verdict, which
 counts as a failure. In own-01 and own-02 the top had no tree, so flat
 timing used ideal clocks and the insertion was measured on the tile alone.
 In own-05 and own-08 the summed drop failed because the only drop of the
@@ -220,45 +251,48 @@ top's whole sign-off of the same layout (run top-06).
 Timing of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-09, both levels on extracted wires (ps):
+Run own-10, both levels on extracted wires (ps):
 
 ====================  ===========  ==========  ===========  ==========
 group                 func setup   func hold   shift setup  shift hold
 ====================  ===========  ==========  ===========  ==========
-overall               +19.5        +10.5       +225.7       +10.5
-broadcast             +111.3       +58.3       +9222.4      +58.3
-inside the tiles      +67.9        +14.3       +9179.1      +14.3
-stall, enables        +193.7       +31.5       +9304.8      +31.5
-stall, any endpoint   +193.7       +20.1       +9304.8      +20.1
-readies               +72.6        +49.8       +5628.7      +49.8
+overall               +64.4        +9.5        +251.8       +9.5
+broadcast             +111.7       +60.6       +9222.8      +60.6
+inside the tiles      +67.9        +14.3       +9179.0      +14.3
+stall, enables        +241.0       +40.9       +9352.1      +40.9
+stall, any endpoint   +239.2       +22.4       +9350.3      +22.4
+readies               +66.9        +36.5       +5623.0      +36.5
 ====================  ===========  ==========  ===========  ==========
 
-The worst setup path runs from ``u_tile4/out_valid`` in the lower tile row
-through eleven repeaters to the gather's AND tree and the enable of the
-clock gate ``u_gather.u_gate_data.u_icg``. The top's own sign-off, which
-reads the tile as its timing model, times the same path at +62.2 ps. Both
-sessions give the tile's output the same arrival (505.5 and 507.0 ps) and the
-same wires; the 43 ps between them lie in two gates of the AND tree,
-``u_gather._0344_`` (AND4) and ``u_gather._0345_`` (AND5). Flat, the timer
-sees that the eight tiles' ``out_valid`` registers switch together and adds
-16.6 ps to the AND4's rising delay for inputs that switch together; with
-the tile as a model it cannot see this and says so (STA-3793, tied pins in
-a model). Flat timing is therefore the tighter and the judged figure on
-this path. The worst hold path runs from ``apb_pwdata[2]`` to the APB
-port's write-data register. Inside the tiles flat timing reads +67.9 ps of
-setup and +14.3 ps of hold, against +69.2 ps and +13.7 ps for the tile timed
-alone (run tile-05).
+The worst setup path of own-10 runs through an event counter of the
+register file (``u_apb_regs.u_reg_file.counter_q[96]`` to
+``counter_q[127]``), and the worst hold path from ``apb_pwdata[25]`` to
+the APB port's write-data register. The path that set own-09's figure,
+from ``u_tile4/out_valid`` to the gather's data gate, reads +115.6 ps,
+because that gate is clocked later since run top-08.
+
+In own-09, on the layout of top-06, the worst setup path ran from
+``u_tile4/out_valid`` in the lower tile row through eleven repeaters to the
+gather's AND tree and the enable of ``u_gather.u_gate_data.u_icg``, at
++19.5 ps flat against +62.2 ps with the tiles as models. The 43 ps lay in
+the delay that flat timing adds at the AND4 and AND5 for the eight tiles'
+``out_valid`` switching together. This record first gave the model's tied
+pins (STA-3793) as the reason; run top-07 showed that warning to name only
+the tied ``tile_index`` pins, and the boundary check now lists such rows
+as a residue of joint inputs. Inside the tiles flat timing reads +67.9 ps
+of setup and +14.3 ps of hold, against +69.2 ps and +13.7 ps for the tile
+timed alone (run tile-05).
 
 Across the runs (ps):
 
-=============  ======  ======  ======  ======  ======
-figure         own-02  own-03  own-04  own-05  own-09
-=============  ======  ======  ======  ======  ======
-setup          -15.9   +5.8    +15.9   +40.5   +19.5
-hold           -11.9   +13.1   +5.2    +9.3    +10.5
-broadcast      -15.9   +55.8   +34.7   +40.5   +111.3
-stall          +350.3  +289.4  +266.3  +261.2  +193.7
-=============  ======  ======  ======  ======  ======
+=============  ======  ======  ======  ======  ======  ======
+figure         own-02  own-03  own-04  own-05  own-09  own-10
+=============  ======  ======  ======  ======  ======  ======
+setup          -15.9   +5.8    +15.9   +40.5   +19.5   +64.4
+hold           -11.9   +13.1   +5.2    +9.3    +10.5   +9.5
+broadcast      -15.9   +55.8   +34.7   +40.5   +111.3  +111.7
+stall          +350.3  +289.4  +266.3  +261.2  +193.7  +241.0
+=============  ======  ======  ======  ======  ======  ======
 
 The broadcast gained 70.8 ps between own-05 and own-09 with the changed
 grid and the new ECO's repeaters on the broadcast nets (runs top-04 and
@@ -274,18 +308,20 @@ ones judged, and they are the more pessimistic on the top's long nets.
 Insertion in the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run own-09, all 18,344 sinks of ``clk`` (ps):
+Run own-10, all 18,344 sinks of ``clk`` (ps):
 
 ======  =====  =====  =====  ======  ===========  ===========
 corner  min    mean   max    spread  tile flops   SRAMs
 ======  =====  =====  =====  ======  ===========  ===========
-SS      349.8  372.1  412.1  62.3    353.5-382.8  382.7-409.2
-TT      253.3  272.3  300.0  46.7    255.4-284.1  280.5-300.0
-FF      198.2  216.0  238.9  40.7    199.2-228.5  222.5-238.9
+SS      376.0  394.5  455.9  80.0    376.0-405.2  415.8-441.0
+TT      274.4  289.3  334.6  60.3    274.4-298.0  298.3-322.2
+FF      216.6  229.8  266.3  49.8    216.6-237.3  232.1-255.3
 ======  =====  =====  =====  ======  ===========  ===========
 
-The latest sink at SS is ``u_fill_parser.taken_q`` and the earliest a
-register of ``u_quad_hold``. The latest late arrival at SS is 437.1 ps.
+The latest sinks are the registers behind the gather's data gate, clocked
+later on purpose since run top-08, and the earliest a register of tile 2.
+Run own-09 read 349.8 to 412.1 ps at SS (spread 62.3 ps) on the layout of
+run top-06, whose latest sink was ``u_fill_parser.taken_q``.
 The tile alone, from its own ``clk`` pin, reads 170.0 to 177.2 ps at SS,
 123.8 to 130.0 ps at TT and 96.8 to 103.2 ps at FF. Run own-05 read 374.1
 to 453.2 ps at SS (spread 79.2 ps) on the layout of run top-02.
@@ -303,8 +339,10 @@ top     own-02       25,050   460    1.84%
 top     own-03, 04   31,358   123    0.39%
 top     own-05       32,637   832    2.55%
 top     own-09       33,264   268    0.81%
+top     own-10       33,566   481    1.43%
 block   own-05       167,229  3,808  2.28%
 block   own-09       167,856  3,244  1.93%
+block   own-10       168,158  3,457  2.06%
 ======  ===========  =======  =====  ======
 
 Utilization:
@@ -316,6 +354,7 @@ tile (routed)  3,360.4      2,300.7    18.9      0            69.03%
 top, own-02    77,736.4     3,900.4    313.9     42,920.8     60.63%
 top, own-05    85,641.8     4,584.6    229.1     42,920.8     55.74%
 top, own-09    85,641.8     4,621.7    229.1     42,920.8     55.78%
+top, own-10    85,641.8     4,640.9    229.1     42,920.8     55.80%
 =============  ===========  =========  ========  ===========  ======
 
 The top's core grew by 7,905 um2 between own-02 and own-03. The first form
@@ -323,18 +362,19 @@ of this check held the top to 55-70% and failed its placed DEF at 54.85%.
 Because the top's die is set by the tile array, the SRAM row and the quad
 pins, the lower bound was dropped.
 
-Summed static drop of run own-09 at 0.7 V (mV):
+Summed static drop of run own-10 at 0.7 V (mV):
 
 =====  ==========================  ===========================  ============
 rail   tile's own                  top at the tile pins         sum
 =====  ==========================  ===========================  ============
-VDD    2.08 (0.298%)               15.97 (2.282%, ``u_tile6``)  18.05 (2.579%)
+VDD    2.08 (0.298%)               15.98 (2.283%, ``u_tile6``)  18.06 (2.580%)
 VSS    2.01 (0.287%)               16.03 (2.290%, ``u_tile7``)  18.04 (2.577%)
 =====  ==========================  ===========================  ============
 
 The tile's worst nodes are leaf clock buffers near its north edge. The sum
 is within the 3% limit, and the top's own drop in the same sign-off run
-(2.28% on VDD, 2.29% on VSS) is within its 2.5% share. Run own-06 summed
+(2.28% on VDD, 2.29% on VSS, full-02) is within its 2.5% share. Own-09
+summed 2.579% and 2.577% on the layout of top-06. Run own-06 summed
 2.518% on the layout of run top-02, whose own top drop (3.29%) was over the
 share.
 
@@ -359,7 +399,7 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-09. Up to own-03 the insertion case was the placed top
+runs own-01 to own-10; the two boundary cases first ran in own-10. Up to own-03 the insertion case was the placed top
 without a tree, timed flat as if it had one, which read over 10 ns at SS.
 That database does not outlive the top's next placement, so the case now
 adds source latency to the constraints instead.
@@ -375,6 +415,8 @@ summed drop          a run that read another DEF                       another l
 flat timing          the func clock at 600 ps                          setup -269.4 ps FAIL
 flat timing          a report without the stall figure                 missing figure, FAIL
 clock insertion      500 ps of source latency on ``clk``               912.1 ps at SS, FAIL
+boundary paths       a model row 20 ps more optimistic                 setup FAIL, 1 row
+boundary paths       a model session cut before its end                did not finish, FAIL
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
@@ -384,13 +426,15 @@ scan flush           the placed top of own-01                          chains 0 
 Open items
 ----------
 
-- The top's sign-off reads the tiles through their timing model and does
+- The top's sign-off reads the tiles through their timing models and does
   not see the eight ``out_valid`` bits switching together at the gather's
-  AND tree; flat timing does, and reads that path 43 ps tighter (+19.5 ps
-  against +62.2 ps, run own-09).
-- The tile's hold buffers on its T0 inputs cost 63.7 ps on the worst
-  broadcast path of run own-05, which flat hold timing shows to be unneeded
-  in place (broadcast hold +58.3 ps at FF in own-09).
+  AND tree; flat timing does, and reads the three endpoints behind it
+  38.6 ps tighter (+115.6 ps against +154.2 ps at the gate's enable, run
+  own-10). The boundary check lists them as a residue.
+- The tile pads its T0 inputs for hold with some 2,100 buffers, which the
+  top's earliest broadcast (40.3 ps after the tile's reference clock at
+  FF, own-10) does not need. A minimum input delay on the tile's broadcast
+  inputs was tried and taken back (run top-12).
 - The four-state check does not see unknown values that only steer ``if``
   and ``case`` branches in the RTL.
 - Flat timing is judged at SS for setup and FF for hold only, in one
