@@ -4,7 +4,146 @@ Integration notes
 Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
-given in ``doc/interface.rst`` and the function in ``doc/plan.rst``.
+given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
+document describes release 1.0 (``doc/releases.rst``), and its figures come
+from run full-02, the whole sign-off of a clean checkout, unless another
+run is named.
+
+Outline and pins
+----------------
+
+The block is 307.152 x 282.96 um (86,911.7 um2), its origin at the lower
+left. Its signals use M1 to M7, and M8 and M9 carry its supply mesh, so no
+chip route may cross it on M1 to M7. Signal pins stand on all four edges:
+
+=====  =====  ============================================================
+edge   layer  pins
+=====  =====  ============================================================
+west   M4     ``quad_valid``, ``quad_data[919:0]``, ``quad_ready``, level
+              with the strip and the SRAM row
+north  M5     ``fill_valid``, ``fill_data[255:0]``, ``fill_ready``
+east   M4     ``pm_ready``, ``pm_valid``, ``pm_data[39:0]``
+south  M5     ``clk``, ``rst_n``, the APB port with ``apb_pclk`` and
+              ``apb_presetn``, ``scan_en``, ``scan_in[20:0]`` and
+              ``scan_out[20:0]``
+=====  =====  ============================================================
+
+``runs/top-floorplan.png`` shows the tiles, the SRAMs, the placement
+regions and the pins of each edge.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 56 of each.
+The mesh on M8 and M9 reaches the tiles' M6 straps and the SRAMs' M4 pins
+through its own vias, so the chip connects only to the M9 straps. The
+drop was computed with each rail fed from points on the M9 straps under
+16 um bump pads, each rail's bumps on a 50 um pitch and the ``VSS`` bumps
+offset by half a pitch in both directions. A chip that feeds the mesh more
+sparsely must repeat the drop analysis. The specification allows 3% of
+static drop on each rail, 2.5% in the top and 0.5% in the tiles.
+
+=====================  ==============================================
+figure                 value
+=====================  ==============================================
+drop, top              2.28% on ``VDD``, 2.29% on ``VSS`` (16 mV)
+drop, tile             0.30% on ``VDD``, 0.29% on ``VSS``
+drop summed at a tile  2.58% on each rail (run own-10)
+power at TT            152.1 mW in the sustained workload
+=====================  ==============================================
+
+Clocks
+------
+
+``clk`` runs at 1.125 GHz and ``apb_pclk`` at 200 MHz, asynchronous to it.
+The specification bounds the insertion delay from the ``clk`` pin to every
+flip-flop and SRAM at 595 ps at SS, with at most 100 ps of skew, so that the
+rasterizer and the color pipeline can be balanced against it. The hand-off
+report ``reports/clock_insertion.txt`` gives it through both levels, each
+pin midway between its early and late arrival:
+
+======  ============  ============  ========  ======================
+corner  earliest, ps  latest, ps    skew, ps  ``apb_pclk`` port regs
+======  ============  ============  ========  ======================
+SS      376.0         455.9         80.0      94.0 to 98.8
+TT      274.4         334.6         60.3      67.7 to 71.5
+FF      216.6         266.3         49.8      53.1 to 56.4
+======  ============  ============  ========  ======================
+
+The latest pins are the registers behind the gather's data gate, whose
+clock is taken about 50 ps later on purpose (``doc/plan.rst``, Timing
+budgets). The SRAMs are clocked between 415.8 and 441.0 ps at SS.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival over all the registers of
+the port's clock, at each corner (``at_mean_arrival`` of the sign-off's
+SDC helper), not from the port registers alone. The written SDC of the
+hand-off ties them to the register nearest that mean through
+``-reference_pin``. At SS the mean of ``clk`` is 399.7 ps.
+
+==================  ======================================================
+port group          budget from the mean clock arrival
+==================  ======================================================
+``quad_*``          input 355 ps, ``quad_ready`` out 355 ps
+``fill_*``          input 445 ps, ``fill_ready`` out 445 ps
+``pm_*``            ``pm_ready`` in 400 ps, ``pm_valid`` and ``pm_data`` out
+                    400 ps
+``apb_*``           2.5 ns on ``apb_pclk``
+every input         minimum delay 0
+==================  ======================================================
+
+The block's port registers lie within 33.8 ps of that mean at SS,
+against the specification's 44.4 ps (5% of the period).
+
+Timing views and exceptions
+---------------------------
+
+The top's Liberty is written one corner a session, from the constraints
+without driving cells, with ``set_clock_latency -source 0`` and propagated
+clocks, so its arcs count from the ``clk`` pin through the block's own
+tree. The timing model leaves out path exceptions given with ``-through``
+or ``-to``, as the model writer warns. Those of the top are the resets'
+bounds (``rst_n`` and ``apb_presetn``, one ``clk`` period from the pin, no
+hold check) and the bounds of the two clock crossings (one ``clk`` period
+each way, no hold check) in ``constraints/nzt_top_func.sdc``, which the
+chip must take from there.
+
+The top is signed off with the tiles read through their own timing models.
+Flat timing of both levels agrees with that within 1.7 ps on every
+boundary path but those behind the gather's AND tree of the eight tiles'
+``out_valid``, where flat timing adds the delay of inputs that switch
+together and reads 38.6 ps less (run top-07). Flat timing of the block
+meets setup by 64.4 ps at SS and hold by 9.5 ps at FF
+(``reports/flat_timing.txt``).
+
+The SRAMs have a typical view only and are timed with 10% of derate each
+way at every corner.
+
+Resets
+------
+
+Both resets are asynchronous inputs and must be held low for at least
+20 ns, the longer of 16 ``clk`` cycles and 4 ``apb_pclk`` cycles. Each is
+synchronized inside the block, so a domain enters and leaves reset only at
+its own clock edges (``doc/plan.rst``, Resets). After a ``clk``-domain
+reset the fill source must send again the last packet of which any beat
+was taken. APB accesses to ``clk``-domain registers in the first three
+``apb_pclk`` cycles after that domain leaves reset may complete with
+``apb_pslverr`` = 1 (``doc/interface.rst``).
+
+Scan
+----
+
+Scan shift runs both clocks at 100 MHz with ``scan_en`` high. The block has
+21 chains, each of at most 1,500 flip-flops of one clock, and chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``. Chain 3 is on ``apb_pclk``, all
+others on ``clk``; chains 4 to 19 pass through the tiles, two a tile. The
+flip-flops have only an inverted output, so the data is inverted at each
+flip-flop along a chain, and the test program must allow for it.
+``scan_en`` is low in functional use. The reset synchronizers are outside
+the chains.
 
 Views
 -----
@@ -66,11 +205,11 @@ kit's cell models and the SRAM models of ``sim/models/``, from unknown state
 and without the cells' timing. The cell models get 50 ps from clock to
 output, so that flip-flops on later branches of the zero-delay tree cannot
 take data launched at the same edge. Both runs must pass and give the same
-figures. The testbench prints no count of quads sent, checked, lost or
-repeated within the stress window, and the report marks those rows as not
-printed. A lost or repeated quad still fails the run, because the testbench
-compares every mask with its scoreboard and the quad and mask counts of the
-window with each other.
+figures. The testbench prints the quads sent and checked, the masks
+compared and the quads lost or repeated in the stress window. A lost or
+repeated quad fails the run in any case, because the testbench compares
+every mask with its scoreboard and the quad and mask counts of the window
+with each other.
 
 The flat timing summary is read from the reports of ``make
 own-flat-timing``, which is run first when its reports are older than the
@@ -84,54 +223,16 @@ late, a netlist with one XOR cell changed to XNOR, figures that differ
 between the runs, a negative stall slack), and passes only when every case
 fails with its own message.
 
-Placement and pins
-------------------
+Known weaknesses
+----------------
 
-The block is about 307 x 257 um. The 922 quad pins stand on the west edge on
-M4, the fill pins on the north edge, the pass-mask pins on the east edge,
-and the APB, scan, clock and reset pins on the south edge. The block's
-signals use M1 to M7. M8 and M9 carry the block's power mesh, which the chip
-feeds from bumps on a 50 um pitch for each rail. No chip route may cross
-the block on M1 to M7.
-
-Clocks and resets
------------------
-
-``clk`` runs at 1.125 GHz and ``apb_pclk`` at 200 MHz, asynchronous to it.
-The block's insertion delay from its ``clk`` pin to every flip-flop and
-SRAM is to be at most 595 ps at SS with at most 100 ps of skew, so that the
-rasterizer and the color pipeline can be balanced against it. Port budgets
-count from the mean clock arrival at the block's port registers.
-
-==================  ======================================================
-port group          budget from the mean clock arrival, SS
-==================  ======================================================
-``quad_*``          input 355 ps, ``quad_ready`` out 355 ps
-``fill_*``          input 445 ps, ``fill_ready`` out 445 ps
-``pm_*``            ``pm_ready`` in 400 ps, ``pm_valid`` and ``pm_data`` out
-                    400 ps
-``apb_*``           2.5 ns on ``apb_pclk``
-==================  ======================================================
-
-Both resets are asynchronous inputs, held low for at least 20 ns. Each is
-synchronized inside the block, so a domain enters and leaves reset only at
-its own clock edges (``doc/plan.rst``, Resets). After a ``clk``-domain reset
-the fill source must send again the last packet of which any beat was taken.
-
-Scan
-----
-
-Scan shift runs both clocks at 100 MHz with ``scan_en`` high. The block has
-21 chains, each of at most 1,500 flip-flops of one clock, and chain k runs
-from ``scan_in[k]`` to ``scan_out[k]``. Chain 3 is on ``apb_pclk``, all
-others on ``clk``. The flip-flops have only an inverted output, so the data
-is inverted at each flip-flop along a chain, and the test program must
-allow for it. ``scan_en`` is low in functional use.
-
-Power
------
-
-The block is specified for static IR drop of at most 3% on each rail, shared
-as 2.5% in the top and 0.5% in the tiles, at typical power with 4.5 mW per
-raw SRAM and 2.5 mW per plane SRAM. The routed tile draws 9.49 mW in the
-sustained workload at TT with 0.30% of drop (run tile-05).
+* The top's sign-off cannot see the joint-input delay on the gather's AND
+  tree; only flat timing does (run top-07).
+* The SRAM views are typical only.
+* Global routing after the clock tree overflows 422 tracks, which the
+  detailed router clears (run top-11).
+* The block holds some 29,900 hold buffers and delay cells, most of them
+  before the quad and fill port registers and the tiles' T0 registers
+  (run top-12).
+* The sign-off's DRC checks a sample of windows in each run; the draws
+  run for this release are listed in ``runs/drc-draws.rst``.
