@@ -440,8 +440,9 @@ die                    307.152 x 282.96
 tile array             x 25.056 to 295.056, y 8.64 to 140.13; four columns
                        9.936 apart, two rows 11.07 apart
 stage I column         west of the array and the SRAM row, 25.056 wide
-strip                  y 140.13 to 190.08 (49.68 high), stages I, S and R
-                       and the broadcast drivers
+strip                  y 140.13 to 190.08 (49.95 high: 49.68 set, the SRAM
+                       row rounded up to the 2.16 um row grid), stages I,
+                       S and R and the broadcast drivers
 SRAM row               y 190.08 to 274.08: raw 0 (MY), raw 1, plane 0 (MY),
                        plane 1, plane 2 (MY), plane 3, raw 2
 east region            x 250.5 to 306.1, gather, output queue and counters
@@ -498,10 +499,11 @@ Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
 595 ps at SS through both levels, with skew within 100 ps. The tile's own
 tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top
 about 420 ps from its pin to the tiles' clock pins. The top's own
-flip-flops and SRAM clock pins are balanced to the tiles' flip-flops. In
-the routed top of run top-06, every flip-flop and SRAM clock pin of both
-levels is reached between 349.8 and 412.1 ps at SS, a spread of 62.3 ps
-(run own-09).
+flip-flops and SRAM clock pins are balanced to the tiles' flip-flops, with
+the tree's skew bounded at 20 ps. In the routed top of run full-02, every
+flip-flop and SRAM clock pin of both levels is reached between 376.0 and
+455.9 ps at SS, a spread of 80.0 ps, of which the gather's data gate adds
+about 50 ps on purpose (run own-10).
 
 RTL freeze
 ----------
