@@ -28,6 +28,7 @@ top-10      2026-12-23  870888e  top    GDS          -92.4    -     +9.0       5
 top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0     +9.5       422       0      -
 top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6,862     -      -
 full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0     +8.4       422       0      4,640.9
+release-01  2026-12-23  6e74539  both   release      +59.7    0     +8.4       422       0      4,640.9
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -49,31 +50,33 @@ commit bd6ab6b. Top-12 is top-11's flow with a minimum input delay of
 30 ps on the tile's broadcast inputs, tile and top rebuilt, and was taken
 back. Top-07 compares the tile's model with flat timing on top-06's layout.
 
-========  ==============================================================
-run       record
-========  ==============================================================
-tile-01   ``tile-01-route.rst``, clock tree to GDS
-tile-02   ``tile-02-extracted.rst``, routed timing on extracted wires
-tile-03   ``tile-03-signoff.rst``, sign-off of the routed tile
-tile-04   ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
-tile-05   ``tile-05-signoff-pass.rst``, whole sign-off, passed
-top-00    ``top-00-placed.rst``, first placement of the top, trial global route
-top-01    ``top-01-congestion.rst``, four clk chains, causes of the overflow
-top-02    ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
-top-03    ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
-top-04    ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
-top-05    ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
-top-06    ``top-06-signoff.rst``, ECO changed, whole sign-off passed
-full-01   ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
-top-07    ``top-07-boundary.rst``, the tile's timing model against flat timing
-top-08    ``top-08-gather-path.rst``, the worst flat path, into the gather's gate
-top-09    ``top-09-port-skew.rst``, port registers against the mean clock arrival
-top-10    ``top-08-gather-path.rst``, setup margin of 45 ps after the tree, dropped
-top-11    ``top-08-gather-path.rst`` and ``top-09-port-skew.rst``, the flow kept
-top-12    ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input delay
-full-02   ``full-02-signoff.rst``, ``make signoff`` from a clean checkout, final layout
-bench-01  ``bench-01-collisions.rst``, the collision and reset runs of the bench
-========  ==============================================================
+==========  ==============================================================
+run         record
+==========  ==============================================================
+tile-01     ``tile-01-route.rst``, clock tree to GDS
+tile-02     ``tile-02-extracted.rst``, routed timing on extracted wires
+tile-03     ``tile-03-signoff.rst``, sign-off of the routed tile
+tile-04     ``tile-04-signoff-open.rst``, whole sign-off, open on gatesim alone
+tile-05     ``tile-05-signoff-pass.rst``, whole sign-off, passed
+top-00      ``top-00-placed.rst``, first placement of the top, trial global route
+top-01      ``top-01-congestion.rst``, four clk chains, causes of the overflow
+top-02      ``top-02-routed.rst``, clock tree to GDS, ECO after detailed routing
+top-03      ``top-03-signoff.rst``, first whole sign-off, failed on drop and V6
+top-04      ``top-04-grid.rst``, grid changed for the drop and V6, those checks alone
+top-05      ``top-05-signoff.rst``, whole sign-off of top-04's layout, failed on two slews
+top-06      ``top-06-signoff.rst``, ECO changed, whole sign-off passed
+full-01     ``full-01-clean-build.rst``, ``make signoff`` from a clean checkout, same layout
+top-07      ``top-07-boundary.rst``, the tile's timing model against flat timing
+top-08      ``top-08-gather-path.rst``, the worst flat path, into the gather's gate
+top-09      ``top-09-port-skew.rst``, port registers against the mean clock arrival
+top-10      ``top-08-gather-path.rst``, setup margin of 45 ps after the tree, dropped
+top-11      ``top-08-gather-path.rst`` and ``top-09-port-skew.rst``, the flow kept
+top-12      ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input delay
+full-02     ``full-02-signoff.rst``, ``make signoff`` from a clean checkout, final layout
+bench-01    ``bench-01-collisions.rst``, the collision and reset runs of the bench
+release-01  ``release-01.rst``, ``--release`` of both levels on full-02's layout
+drc         ``drc-draws.rst``, further draws of the top's DRC windows
+==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02, ``top-06-routed.png`` that of top-06 and

@@ -1,0 +1,32 @@
+DRC draws on the released layout
+================================
+
+Sign-off's deck checks a sample of the top's 10 um windows in each run,
+180 of the die's 899. ``--seed`` draws another sample. ``make drc-draws
+DRC_SEEDS="..."`` runs the drc check alone for each seed on the routed top
+in ``build/``, each in its own folder, and fails on a draw whose check
+fails. Every draw below ran on the layout of run full-02 (the working
+folder's build of the same commit, whose DEF and GDS are byte for byte
+those of full-02).
+
+The report names neither the windows that a draw checked nor their
+places: each window is a cut of the whole layout under one name, and the
+markers are listed by place only where there are some. The share of the
+die covered is therefore the expected one, for draws of 180 windows in 899
+taken at random and apart, 1 - (1 - 180/899)^n. The stock markers, which
+sign-off does not judge, differ from draw to draw, so the draws did check
+other windows.
+
+=======  ========================  =======  =============  =========  =========
+draw     run                       markers  stock markers  time, s    expected
+=======  ========================  =======  =============  =========  =========
+default  full-02, release-01       0        82,258         1,405      20.0%
+seed 2   ``drc-draws``             0        82,624         1,654      36.0%
+seed 3   ``drc-draws``             0        81,905         1,649      48.8%
+seed 4   ``drc-draws``             0        84,647         1,921      59.1%
+seed 5   ``drc-draws``             0        84,073         1,991      67.3%
+=======  ========================  =======  =============  =========  =========
+
+No draw found a marker that sign-off judges, so nothing was fixed in the
+flow. Draws of seeds 6 to 11, which would bring the expected share to
+91.4%, were running when this record was written.
