@@ -4,7 +4,7 @@ Releases
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``. It delivers the hard block
+Release 1.0 is commit cfcde6a, tagged ``v1.0``. It delivers the hard block
 ``nzt_top`` with eight copies of the tile ``nzt_tile``, as
 ``doc/integration.rst`` describes. Its layout is that of run full-02, the
 ``make signoff`` of a clean checkout of commit f66ecc9. Commits after
@@ -35,6 +35,10 @@ full-02    f66ecc9    ``make signoff`` from a clean checkout with
                       checks, top 29), own checks and hand-off passed
 release-01 6e74539    ``--release`` on full-02's layout: SIGNOFF PASS of
                       both levels (tile 28 checks, top 30)
+full-03    cfcde6a    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: SIGNOFF PASS of
+                      both levels, own checks and hand-off passed, the
+                      layout that of full-02
 ========== =========  ====================================================
 
 The main figures are in the README's status table. Top setup is +59.7 ps
@@ -53,8 +57,10 @@ Known weaknesses
   them was not met (run top-12).
 * Global routing after the tree overflows 422 tracks, which the detailed
   router clears (run top-12).
-* The DRC deck checks a sample of windows in each run; further draws are in
-  ``runs/drc-draws.rst``.
+* The DRC deck checks a sample of windows in each run. Eleven draws on the
+  released layout found no marker and are expected to have covered 91.4%
+  of the windows; the report does not name its windows, so the share is
+  not measured (``runs/drc-draws.rst``).
 * The SRAM views are typical only.
 * One fill-parser mutant survives, argued equivalent
   (``doc/verification.rst``).

@@ -29,6 +29,7 @@ top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0     +9.5       4
 top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6,862     -      -
 full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0     +8.4       422       0      4,640.9
 release-01  2026-12-23  6e74539  both   release      +59.7    0     +8.4       422       0      4,640.9
+full-03     2026-12-23  cfcde6a  both   release      +59.7    0     +8.4       422       0      4,640.9
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -75,6 +76,7 @@ top-12      ``top-12-hold-overflow.rst``, hold cells, overflow, the tile's input
 full-02     ``full-02-signoff.rst``, ``make signoff`` from a clean checkout, final layout
 bench-01    ``bench-01-collisions.rst``, the collision and reset runs of the bench
 release-01  ``release-01.rst``, ``--release`` of both levels on full-02's layout
+full-03     ``full-03-release.rst``, ``make signoff --release`` of the release commit
 drc         ``drc-draws.rst``, further draws of the top's DRC windows
 ==========  ==============================================================
 

@@ -25,8 +25,18 @@ seed 2   ``drc-draws``             0        82,624         1,654      36.0%
 seed 3   ``drc-draws``             0        81,905         1,649      48.8%
 seed 4   ``drc-draws``             0        84,647         1,921      59.1%
 seed 5   ``drc-draws``             0        84,073         1,991      67.3%
+seed 6   ``drc-draws``             0        85,560         2,005      73.8%
+seed 7   ``drc-draws``             0        83,566         1,484      79.1%
+seed 8   ``drc-draws``             0        86,772         1,517      83.3%
+seed 9   ``drc-draws``             0        83,114         2,089      86.6%
+seed 10  ``drc-draws``             0        82,845         2,109      89.3%
+seed 11  ``drc-draws``             0        84,391         1,907      91.4%
 =======  ========================  =======  =============  =========  =========
 
-No draw found a marker that sign-off judges, so nothing was fixed in the
-flow. Draws of seeds 6 to 11, which would bring the expected share to
-91.4%, were running when this record was written.
+The eleven draws together are expected to have covered 91.4% of the
+windows, over the 90% aimed at. No draw found a marker that sign-off
+judges, so nothing was fixed in the flow. The default draw is the same in
+every whole run of this layout (full-02, release-01 and full-03 each
+reported 82,258 stock markers), so those runs add no coverage. The draws
+ran five cores each, two or three side by side with the whole runs, which
+set their times.

@@ -24,14 +24,18 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-This is **release 1.0**, the commit tagged `v1.0`
-([doc/releases.rst](doc/releases.rst)). Both levels are **signed off**:
+**Release 1.0** is commit cfcde6a, tagged `v1.0`
+([doc/releases.rst](doc/releases.rst)); the commits after it add only the
+records of its runs. Both levels are **signed off**:
 `make signoff` from a clean checkout built the tile and the top from the
 RTL and passed both whole sign-offs with the outline goals (SIGNOFF PASS
 nzt_tile, 27 checks, and SIGNOFF PASS nzt_top, 29 checks, run full-02 at
 commit f66ecc9, recorded in `runs/signoff.csv`), the own checks (run
 own-10) and the hand-off package, and the release bars passed at both
-levels on the same layout (run release-01). `signoff/pending` is empty. The RTL is
+levels on the same layout (run release-01). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of the release commit
+cfcde6a passed at both levels with the same figures and layout (run
+full-03). `signoff/pending` is empty. The RTL is
 frozen at commit 9e40e10 ([doc/plan.rst](doc/plan.rst), RTL freeze).
 Figures come from the runs named, at the commits given in
 `runs/README.rst`.
@@ -109,10 +113,11 @@ weaknesses, each written down where it is measured:
   which the detailed router clears with no violation (run top-12). The
   flow's own repairs after global route are turned off at the top (run
   top-02 gives the reason).
-- Sign-off's DRC deck checks a sample of the top's 899 windows in each run.
-  The draws run on the released layout and their expected share are in
-  [runs/drc-draws.rst](runs/drc-draws.rst); the report does not name its
-  windows, so the share is not measured.
+- Sign-off's DRC deck checks a sample of 180 of the top's 899 windows in
+  each run. Eleven draws on the released layout found no marker and are
+  expected to have covered 91.4% of the windows; the report does not name
+  its windows, so the share is not measured
+  ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - The SRAMs have a typical view only, so timing through them is an
   estimate, and their power is the specification's figure.
 - One mutant of the fill parser survives and is argued equivalent under the
