@@ -219,6 +219,8 @@ own-09        048ca59   routed top of run top-06, with its whole sign-off
 own-10        f66ecc9   routed top of run full-02 (the layout of top-11),
                         with its whole sign-off, in ``make signoff`` from a
                         clean checkout
+own-11        cfcde6a   the same layout, rebuilt in run full-03 from a clean
+                        checkout of the release commit
 ============  ========  ===================================================
 
 Every run used the routed tile of run tile-05 (own-10 the same tile,
@@ -240,8 +242,9 @@ random-start bench      -       -       -       -       -       -       -       
 scan flush              FAIL    PASS    PASS    PASS    PASS    PASS    PASS    PASS    21 chains, longest 1,266
 ======================  ======  ======  ======  ======  ======  ======  ======  ======  ==========================
 
-Runs own-09 and own-10 passed every check; own-10 was the first with the
-boundary comparison and the random-start bench runs. ESTIM. is the ``ESTIMATE`` verdict, which
+Runs own-09 to own-11 passed every check; own-10 was the first with the
+boundary comparison and the random-start bench runs, and own-11 gave the
+figures of own-10 again. ESTIM. is the ``ESTIMATE`` verdict, which
 counts as a failure. In own-01 and own-02 the top had no tree, so flat
 timing used ideal clocks and the insertion was measured on the tile alone.
 In own-05 and own-08 the summed drop failed because the only drop of the
