@@ -1,8 +1,8 @@
 OWN_ROOT     := $(abspath $(or $(realpath build),build))
 OWN_BUILD    := $(OWN_ROOT)/own
-OWN_CPUS     ?= 6-9
 OWN_THREADS  ?= 4
-OWN_PIN       = taskset -c $(OWN_CPUS)
+# an optional prefix for the tools' commands, such as a CPU set; none is pinned here
+OWN_PIN      ?=
 OWN_SCRIPTS  := scripts/own
 
 include tools/own.mk

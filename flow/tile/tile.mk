@@ -3,8 +3,9 @@ TILE_FLOW_DIR := $(abspath flow/tile)
 TILE_CONFIG   := $(TILE_FLOW_DIR)/config.mk
 TILE_RESULTS  := $(TILE_BUILD)/flow/results/asap7/nzt_tile/base
 TILE_REPORTS  := $(TILE_BUILD)/flow/reports/asap7/nzt_tile/base
-TILE_CPUS     ?= 0-5
-TILE_PIN       = taskset -c $(TILE_CPUS)
+# an optional prefix for the tools' commands, such as a CPU set; runs repeat at a
+# given thread count whatever cores they get, so none is pinned here
+TILE_PIN      ?=
 
 TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
             rtl/nzt_partial_products.sv rtl/nzt_compressor_4to2.sv rtl/nzt_compressor_tree.sv \
@@ -216,7 +217,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
 	done
 
-# clock tree to GDS on the placed database, on eight cores
+# clock tree to GDS on the placed database, on eight threads
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_ROUTE_INPUTS := $(TILE_PLACE)/nzt_tile_placed.def $(TILE_FLOW_DIR)/route.mk $(TILE_FLOW_DIR)/cts.tcl \
   $(TILE_FLOW_DIR)/cts_repair.tcl tools/tools.mk
@@ -229,13 +230,13 @@ route-tile: $(TILE_FINAL)/nzt_tile.def
 	$(MAKE) --no-print-directory report-routed-tile
 
 $(TILE_FINAL)/nzt_tile.def: THREADS = 8
-$(TILE_FINAL)/nzt_tile.def: TILE_CPUS = 0-7
 $(TILE_FINAL)/nzt_tile.def: $(TILE_ROUTE_INPUTS)
 	rm -rf $(TILE_FINAL) $(TILE_RESULTS)/3_4_* $(TILE_RESULTS)/3_5_* $(TILE_RESULTS)/3_place.* \
 	  $(TILE_RESULTS)/[456]_* $(TILE_BUILD)/flow/logs/asap7/nzt_tile/base/[3456]_[4-9]*
 	mkdir -p $(TILE_FINAL)
 	$(TILE_PIN) $(TILE_ORFS_FROM_PLACE) finish > $(TILE_FINAL)/flow.log 2>&1 || { tail -40 $(TILE_FINAL)/flow.log; exit 1; }
 	for kind in odb gds v sdc; do cp $(TILE_RESULTS)/6_final.$$kind $(TILE_FINAL)/nzt_tile.$$kind; done
+	python3 scripts/gds_clear_dates.py $(TILE_FINAL)/nzt_tile.gds
 	cp $(TILE_RESULTS)/6_final.def $@
 
 # routed timing, func at SS, TT and FF and shift at SS and FF, one session each

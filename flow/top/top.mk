@@ -1,8 +1,9 @@
 TOP_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top
-TOP_CPUS      ?= 11-14
 TOP_THREADS   ?= 4
-TOP_PIN        = taskset -c $(TOP_CPUS)
+# an optional prefix for the tools' commands, such as a CPU set; runs repeat at a
+# given thread count whatever cores they get, so none is pinned here
+TOP_PIN       ?=
 TOP_TILE_LEF  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef
 TOP_TILE_LIB  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile_slow.lib
 TOP_CONFIG     = $(TOP_ROOT)/flow/top/config.mk
@@ -128,12 +129,13 @@ check-top-faults:
 top-tile-stub:
 	python3 $(TOP_ROOT)/scripts/top_tile_stub.py $(TOP_ROOT)/build/top-scratch/tile
 
-# clock tree to GDS on the placed database, on eight cores; each stage keeps its database
+# clock tree to GDS on the placed database, on eight threads; each stage keeps its database
 TOP_FINAL      = $(TOP_BUILD)/final
 TOP_CTS_MAX_SKEW ?= 20
-TOP_ROUTE_FLOW = taskset -c 7-14 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_FLOW = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
                  TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
-                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=8 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_ROUTE_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
                  CTS_ARGS="$(PNR_CTS_KEEP_ARGS)" TOP_CTS_LIMITS="$(call PNR_CTS_SKEW_ARGS,$(TOP_CTS_MAX_SKEW))" \
                  $(foreach stage,1_2_yosys.v 1_2_yosys.sdc 3_place.odb 3_place.sdc,-o $(TOP_RESULTS)/$(stage))
 
@@ -143,6 +145,7 @@ route-top:
 	mkdir -p $(TOP_FINAL)
 	cd $(TOP_BUILD) && $(TOP_ROUTE_FLOW) finish > $(TOP_FINAL)/flow.log 2>&1 || { tail -40 $(TOP_FINAL)/flow.log; exit 1; }
 	for kind in odb gds v sdc def; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/nzt_top.$$kind; done
+	python3 $(TOP_ROOT)/scripts/gds_clear_dates.py $(TOP_FINAL)/nzt_top.gds
 
 # one stage of the same flow on the databases in place, such as STAGE=cts
 .PHONY: top-stage
@@ -160,10 +163,10 @@ report-routed-top:
 	    TILE_INSERTION=$$(echo $$run | cut -d: -f4) \
 	    TOP_LIBS="$$(case $$libs in SS) echo '$(call top_cell_libs,SS)';; TT) echo '$(call top_cell_libs,TT)';; FF) echo '$(call top_cell_libs,FF)';; esac) \
 	      $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_VIEWS)nzt_tile_$$corner.lib" \
-	    taskset -c 7-14 $(PNR_RUN) $(TOP_ROOT)/flow/top/report_routed.tcl > $(TOP_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
+	    $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report_routed.tcl > $(TOP_FINAL)/timing_$${mode}_$$corner.rpt 2>&1 \
 	    || { tail -20 $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; exit 1; }; \
 	  echo "$$mode $$corner:"; grep -E "^(tns|wns|worst slack|insertion|mean clock|port registers)" $(TOP_FINAL)/timing_$${mode}_$$corner.rpt; \
 	done
-	TOP_DB=$(TOP_FINAL)/nzt_top.odb taskset -c 7-14 $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_cells.tcl > $(TOP_FINAL)/delay_cells.rpt 2>&1 \
+	TOP_DB=$(TOP_FINAL)/nzt_top.odb $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_cells.tcl > $(TOP_FINAL)/delay_cells.rpt 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/delay_cells.rpt; exit 1; }
 	grep "^delay cells" $(TOP_FINAL)/delay_cells.rpt
