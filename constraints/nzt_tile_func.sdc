@@ -25,5 +25,9 @@ set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# broadcast inputs: the earliest arrival that the top provides at FF, less an allowance
+# (doc/plan.rst, Tile input hold budget)
+set broadcast_min_ps 30
+set_input_delay {*}$outside -min $broadcast_min_ps [get_ports in_*]
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

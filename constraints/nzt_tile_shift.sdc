@@ -25,5 +25,8 @@ set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+# the top's stage R registers drive the broadcast inputs in shift as in use
+set broadcast_min_ps 30
+set_input_delay {*}$outside -min $broadcast_min_ps [get_ports in_*]
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -14,10 +14,11 @@ sdc = ["constraints/nzt_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/nzt_tile_shift.sdc"]
 
-# port budgets of the tile inside the top: inputs arrive by 60% of the period, outputs leave by 25%
+# port budgets of the tile inside the top: inputs arrive by 60% of the period, outputs leave by 25%;
+# the broadcast inputs arrive no earlier than 30 ps (3.375% of the period) after the mean clock
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
+input_pct = [3.4, 60.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
