@@ -227,17 +227,41 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	grep -v '^boundary: done' $(OWN_BOUNDARY)/model_SS.rpt > $(OWN_BAD)/boundary_cut.rpt
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/boundary_table.py --side setup --flat $(OWN_BOUNDARY)/flat_SS.rpt \
 	  --flat-separate $(OWN_BOUNDARY)/separate_SS.rpt --model $(OWN_BAD)/boundary_cut.rpt,boundary_cut,did not finish)
+	earliest=$$(sed -n 's/^input minimum: .*, earliest \([-0-9.]*\) ps at .*/\1/p' $(OWN_BOUNDARY)/table_input_minimum.txt); \
+	  test -n "$$earliest" && { cat $(OWN_TILE_SDC); echo "set broadcast_min_ps $$(awk -v ps=$$earliest 'BEGIN { print int(ps) + 1 }')"; \
+	  echo 'set_input_delay {*}$$outside -min $$broadcast_min_ps [get_ports in_*]'; } > $(OWN_BAD)/tile_min_high.sdc
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	  --sdc $(OWN_BAD)/tile_min_high.sdc --netlist $(OWN_TILE_NETLIST),input_min_high,^FAIL .* under their minimum)
+	grep -v '^set broadcast_min_ps' $(OWN_BAD)/tile_min_high.sdc > $(OWN_BAD)/tile_min_unset.sdc
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	  --sdc $(OWN_BAD)/tile_min_unset.sdc --netlist $(OWN_TILE_NETLIST),input_min_unset,broadcast_min_ps is not set)
+	grep -v -e '-min' $(OWN_TILE_SDC) > $(OWN_BAD)/tile_min_none.sdc
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	  --sdc $(OWN_BAD)/tile_min_none.sdc --netlist $(OWN_TILE_NETLIST),input_min_none,without a minimum input delay)
+	awk '/^INPUT / && !cut { cut = 1; next } { print }' $(OWN_BOUNDARY)/flat_FF.rpt > $(OWN_BAD)/input_cut.rpt
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BAD)/input_cut.rpt \
+	  --sdc $(OWN_TILE_SDC) --netlist $(OWN_TILE_NETLIST),input_cut,tile inputs timed)
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/tile_reference.py --sdc $(OWN_TILE_SIGNOFF)/timing/func/FF/effective.sdc \
+	  --report $(OWN_TILE_SIGNOFF)/report.json --tile-def $(OWN_BAD)/tile_rows.def,reference_other_layout,another layout)
 
 # tile boundary paths: the tile's timing model against flat timing, setup at SS and hold at FF
 OWN_BOUNDARY := $(OWN_BUILD)/boundary
 OWN_TILE_VIEWS := $(OWN_ROOT)/tile/abstract
-OWN_TILE_REFERENCE ?= g_lane[2].u_evaluator.partial3_t1[24]$$_DFF_P_/CLK
 own_boundary_env = $(call own_flat_env,$(1),$(2)) TILE_LIB=$(OWN_TILE_VIEWS)/nzt_tile_$(2).lib \
-  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3) TILE_REFERENCE='$(OWN_TILE_REFERENCE)'
+  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3) TILE_REFERENCE="$$(cat $(OWN_BOUNDARY)/reference.txt)"
+
+# The tile's input delays count from a register pin that the mean-arrival helper picks per
+# corner. It is read from the FF constraints of the tile's sign-off, which must have read the
+# tile's layout in hand, because the routed tile's own SDC was written with both corners loaded
+# and names another pin.
+OWN_TILE_SIGNOFF ?= $(OWN_ROOT)/signoff/nzt_tile
+OWN_TILE_SDC ?= $(TILE_FUNC_SDC)
 
 .PHONY: own-boundary
 own-boundary: $(OWN_FLAT)/nzt_top.v
 	mkdir -p $(OWN_BOUNDARY)
+	python3 $(OWN_SCRIPTS)/tile_reference.py --sdc $(OWN_TILE_SIGNOFF)/timing/func/FF/effective.sdc \
+	  --report $(OWN_TILE_SIGNOFF)/report.json --tile-def $(OWN_TILE_DEF) > $(OWN_BOUNDARY)/reference.txt
 	for run in SS:slow:max FF:fast:min; do \
 	  corner=$$(echo $$run | cut -d: -f1); \
 	  for name in flat separate model; do \
@@ -258,4 +282,7 @@ own-boundary: $(OWN_FLAT)/nzt_top.v
 	    --flat-separate $(OWN_BOUNDARY)/separate_$$corner.rpt --model $(OWN_BOUNDARY)/model_$$corner.rpt \
 	    > $(OWN_BOUNDARY)/table_$${side%%:*}.txt || status=1; \
 	  cat $(OWN_BOUNDARY)/table_$${side%%:*}.txt; \
-	done; exit $$status
+	done; \
+	python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --sdc $(OWN_TILE_SDC) \
+	  --netlist $(OWN_TILE_NETLIST) > $(OWN_BOUNDARY)/table_input_minimum.txt || status=1; \
+	cat $(OWN_BOUNDARY)/table_input_minimum.txt; exit $$status

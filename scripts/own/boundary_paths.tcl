@@ -77,28 +77,39 @@ if {$flat} {
 }
 boundary_rows gather [boundary_find $side -from $sources -to $gather_ends] gather_key
 
-# Earliest broadcast data at each tile's input pins, against the early clock
-# of the register that the tile's own constraints count input delays from.
-# This bounds the tile's minimum input delay.
-if {$flat && $side eq "min" && [info exists ::env(TILE_REFERENCE)]} {
-  set earliest ""
-  set reference_pin [string map {[ \\[ ] \\]} $::env(TILE_REFERENCE)]
+# every tile input at FF, and the early clock at the tile's reference pin. At a pin between
+# the levels the timer gives the arrival at the top's driver, which is early by the top's wire,
+# so the first cells inside the tile are listed too.
+proc arrival_text {value} {
+  if {$value eq "" || [string match -nocase *inf* $value]} { return none }
+  return [format %.3f $value]
+}
+proc pin_pattern {name} { string map {[ \\[ ] \\]} $name }
+if {$flat && $side eq "min"} {
+  if {![info exists ::env(TILE_REFERENCE)] || $::env(TILE_REFERENCE) eq ""} { error "boundary: no tile reference pin" }
   foreach tile [get_cells -filter "ref_name == nzt_tile" *] {
     set name [get_full_name $tile]
-    set reference [get_property [get_pins "$name/$reference_pin"] arrival_min_rise]
-    foreach net [get_nets "$name/in_*"] {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        foreach edge {arrival_min_rise arrival_min_fall} {
-          set at [get_property $pin $edge]
-          if {$at eq "" || $at eq "INF"} continue
-          set offset [expr {$at - $reference}]
-          if {$earliest eq "" || $offset < $earliest} { set earliest $offset; set where [get_full_name $pin] }
+    set reference [get_pins -quiet [pin_pattern $name/$::env(TILE_REFERENCE)]]
+    if {[llength $reference] != 1} { error "boundary: no pin $::env(TILE_REFERENCE) in $name" }
+    puts "REFERENCE $name [arrival_text [get_property $reference arrival_min_rise]] $::env(TILE_REFERENCE)"
+    foreach pin [get_pins $name/in_*] {
+      set cell_rise ""
+      set cell_fall ""
+      set loads [get_pins -quiet -of_objects [get_nets [pin_pattern [get_full_name $pin]]] -filter "direction == input"]
+      foreach load $loads {
+        foreach edge {rise fall} {
+          set at [get_property $load arrival_min_$edge]
+          if {[arrival_text $at] eq "none"} continue
+          set earliest [set cell_$edge]
+          if {$earliest eq "" || $at < $earliest} { set cell_$edge $at }
         }
       }
+      set port [string range [get_full_name $pin] [string length $name/] end]
+      puts [format "INPUT %s %s %s %s %s %s" $name $port \
+        [arrival_text [get_property $pin arrival_min_rise]] [arrival_text [get_property $pin arrival_min_fall]] \
+        [arrival_text $cell_rise] [arrival_text $cell_fall]]
     }
   }
-  if {$earliest eq ""} { error "boundary: no broadcast arrival found" }
-  puts [format "boundary: earliest broadcast %.1f ps after the tile's reference clock, at %s" $earliest $where]
 }
 
 # the gather's enable in full, for the records
