@@ -36,7 +36,9 @@ target                    checks
 ``own-flat-timing``       setup at SS and hold at FF, func and shift, both
                           levels flat
 ``own-boundary``          the tile's timing model against flat timing on
-                          the worst boundary paths of each class
+                          the worst boundary paths of each class, and hold
+                          at every tile input against the tile's minimum
+                          input delay
 ``own-clock-insertion``   insertion and skew from the top's ``clk`` pin at
                           SS, TT and FF
 ``own-slvt``              SLVT share of the cells, per level and for the
@@ -99,10 +101,77 @@ top endpoints in every view). Setup is taken at SS and hold at FF.
 ``boundary_table.py`` lists the ten worst rows of each class in flat and
 in model timing. A row on which the model is more than 5 ps optimistic
 fails, unless flat timing with the inputs apart agrees with the model within
-5 ps, and is then listed as a residue of joint inputs. The flat FF session
-also prints the earliest broadcast at a tile pin against the early clock of
-the register that the tile's constraints count input delays from, which
-bounds the tile's minimum input delay (``doc/plan.rst``, Timing budgets).
+5 ps, and is then listed as a residue of joint inputs.
+
+Tile input minimum
+------------------
+
+A minimum input delay on the tile's broadcast inputs (``broadcast_min_ps``
+in ``constraints/nzt_tile_func.sdc``) lets the tile pad fewer of its T0
+inputs for hold. In return the top must deliver each broadcast bit no
+earlier than that minimum after the tile's reference clock. The tile's input
+delays count from the mean clock arrival, which the constraints express as
+the clock at one register pin (``-reference_pin``), and the reference clock
+is the early arrival at that pin. ``input_minimum.py`` checks the promise in
+the flat FF session of ``boundary_paths.tcl``. For every ``in_*`` pin of
+every tile instance, the earliest data arrival, rise or fall, less the early
+clock at the same tile's reference pin must be at least the pin's minimum
+input delay.
+
+The minimum of each pin is read from the tile's func constraints. Every
+``set_input_delay`` that sets a minimum is applied in file order, and its
+value must be a number or a variable set to a number earlier in the file.
+A value that cannot be read, an input delay not counted from the mean
+arrival or one set inside a loop fails the check, and so does an ``in_*``
+port without a minimum. The ports are taken from the tile's routed netlist,
+669 ``in_*`` bits, so 5,352 pins are expected in the eight tiles. Any other
+count fails, and so does a pin without an arrival.
+
+The reference pin is the one that the tile's sign-off counts from at FF. It
+is read from the constraints as that run applied them
+(``timing/func/FF/effective.sdc`` of the tile's sign-off folder), and only
+if the run's ``report.json`` records the tile's DEF in hand. For the
+released tile it is ``g_lane[2].u_evaluator.partial3_t1[24]$_DFF_P_/CLK``.
+The SDC that the flow writes with the routed tile names
+``t0_planes[115]$_DFF_P_/CLK`` instead, because the mean-arrival helper
+picks the pin nearest the mean over every corner loaded, and that session
+had SS and FF. Its early clock is 0.4 ps later in every tile at FF.
+
+Note that the timer gives a pin between the levels the arrival at the top's
+driver of its net, which is early by the top's wire to the pin. That
+figure is judged. The table also lists the earliest arrival at the first
+cells inside the tile (the input buffers), which is late by the tile's wire
+from the pin, so the true arrival lies between the two. On
+``u_tile1/in_raw_depths[48]`` they are 6.5 ps apart.
+
+``own-bad-inputs`` sees the check fail on a minimum 1 ps above the
+earliest arrival, on ``broadcast_min_ps`` used but not set, on constraints
+without any minimum, on a session report with one pin row cut and on a
+reference taken from a sign-off of another layout.
+
+The check was run with ``make own-boundary`` at commit 8f15331 on the
+released layout, the routed top and tile of runs full-02 and full-03, with
+the tile's sign-off of run tile-05. The minimum is 0 today, and the
+earliest arrivals at FF were (ps):
+
+=======  ====  =========  ========  ===========================  ==========
+tile     pins  reference  earliest  pin                          first cell
+=======  ====  =========  ========  ===========================  ==========
+u_tile0  669   214.1      41.0      ``in_raw_depths[66]`` fall   43.5
+u_tile1  669   214.5      33.8      ``in_raw_depths[48]`` fall   40.3
+u_tile2  669   205.4      51.4      ``in_prim_depths[45]`` rise  53.0
+u_tile3  669   212.2      60.9      ``in_prim_depths[67]`` rise  66.5
+u_tile4  669   217.8      45.2      ``in_prim_depths[52]`` fall  50.7
+u_tile5  669   218.9      54.8      ``in_prim_depths[80]`` rise  66.9
+u_tile6  669   211.1      53.6      ``in_prim_depths[20]`` rise  60.7
+u_tile7  669   216.6      53.7      ``in_prim_depths[13]`` rise  65.6
+=======  ====  =========  ========  ===========================  ==========
+
+All 5,352 pins passed, with a margin of 33.8 ps at
+``u_tile1/in_raw_depths[48]``. The earliest path there runs from
+``u_broadcast.raw_depths[240]`` through one inverter to the tile pin. With
+``broadcast_min_ps`` at 30 the same layout keeps 3.8 ps. The first-cell
+figure of tile 1 is the 40.3 ps of run top-11 in the plan's timing budgets.
 
 Clock insertion
 ---------------
