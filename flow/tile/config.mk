@@ -55,6 +55,7 @@ export SCAN_MAX_LENGTH  = 1500
 export SCAN_BAND_UM     = 2.7
 export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L A Y
 export SCAN_REPORT      = $(TILE_BUILD)/flow/scan_chains.txt
+export SCAN_HOLD_CORNERS = slow fast
 
 # clock tree of LVT buffers, for the stages after placement
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -7,6 +7,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+
 # setup at SS and hold at FF
 repair_timing_helper
 detailed_placement

@@ -71,7 +71,8 @@ $(TILE_BUILD)/floorplan/size.mk: $(TILE_SYNTH)/nzt_tile.v flow/common/block_size
 TILE_PLACE := $(TILE_BUILD)/place
 TILE_AFTER_PLACE := $(addprefix $(TILE_FLOW_DIR)/,cts.tcl cts_repair.tcl report_routed.tcl abstract.tcl final.tcl)
 TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) \
-  $(filter-out $(TILE_AFTER_PLACE),$(wildcard $(TILE_FLOW_DIR)/*.tcl)) $(wildcard flow/common/*.tcl) \
+  $(filter-out $(TILE_AFTER_PLACE),$(wildcard $(TILE_FLOW_DIR)/*.tcl)) \
+  $(filter-out flow/common/scan_reorder.tcl,$(wildcard flow/common/*.tcl)) \
   $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_FLOW_SDC)
 TILE_ORFS = $(MAKE) --no-print-directory -C $(TILE_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
@@ -220,7 +221,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 # clock tree to GDS on the placed database, on eight threads
 TILE_FINAL := $(TILE_BUILD)/final
 TILE_ROUTE_INPUTS := $(TILE_PLACE)/nzt_tile_placed.def $(TILE_FLOW_DIR)/route.mk $(TILE_FLOW_DIR)/cts.tcl \
-  $(TILE_FLOW_DIR)/cts_repair.tcl tools/tools.mk
+  $(TILE_FLOW_DIR)/cts_repair.tcl flow/common/scan_reorder.tcl tools/tools.mk
 TILE_ORFS_FROM_PLACE = $(TILE_ORFS) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc \
   -o $(TILE_RESULTS)/3_3_place_gp.odb
 TILE_ROUTED_ENV = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DB=$(TILE_ROUTED_DB)

@@ -65,6 +65,8 @@ export SCAN_EXCLUDE        = u_reset_sync.* *.u_apb_reset_sync.*
 export SCAN_MAX_LENGTH     = 1500
 export SCAN_BAND_UM        = 5.4
 export SCAN_REPORT         = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base/scan_chains.txt
+export SCAN_HOLD_CORNERS   = slow fast
+export SCAN_END_EXCLUDE    = *_sync.meta_q*
 
 export SKIP_REPORT_METRICS = 1
 

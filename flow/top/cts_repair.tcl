@@ -7,6 +7,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+source $::env(FLOW_COMMON)/scan_reorder.tcl
+
 # A port that meets logic gets a buffer, put in beside that logic; a port on
 # a register needs none. Put in before global placement, the quad port's
 # buffers settled east of stage I's region, and at the pins, some stood over
