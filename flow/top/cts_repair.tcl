@@ -40,8 +40,11 @@ foreach bterm [$block getBTerms] {
 puts "cts_repair: $port_buffers ports meet logic and get a buffer"
 estimate_parasitics -placement
 
-# setup at SS
-repair_timing_helper -setup
+# Setup at SS, keeping the repeaters that placement put in. Where sizing left
+# one endpoint short, the repair's buffering step took out some 2,000 of them
+# and put in as many of its own, across the broadcast, and global routing
+# then overflowed by 5,000 tracks.
+repair_timing_helper -setup -skip_buffer_removal
 estimate_parasitics -placement
 
 # Each scan hop and each SRAM data pin (50 ps of hold) needs a hold buffer,

@@ -6,6 +6,14 @@ set clock_ports {0 1 2 20}
 set apb_port 3
 set band [expr {round($::env(SCAN_BAND_UM) * [$block getDbUnitsPerMicron])}]
 
+# the scan ports' stretch of the south edge, as the pin constraints give it
+source [file join [file dirname [info script]] geometry.tcl]
+set plan [top_plan]
+lassign [dict get $plan die] - - die_width -
+lassign [dict get $plan sram_row] row_x - - -
+set ::top_scan_west [expr {$row_x + 41.0}]
+set ::top_scan_east [expr {$die_width - 1.0}]
+
 proc top_clock_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -36,8 +44,17 @@ proc top_driver {net} {
   return ""
 }
 
-# one chain: bands walked from the north edge down, so that it ends near its
-# ports on the south edge; the flop nearest scan_out closes it
+# a scan port on the south edge, under the flop that it joins and within the
+# scan ports' stretch of that edge
+proc top_pin_under {block bterm inst} {
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {[lindex [top_center $inst] 0] / double($dbu)}]
+  set x [expr {min(max($x, $::top_scan_west), $::top_scan_east)}]
+  place_pin -pin_name [$bterm getName] -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary -placed_status
+}
+
+# one chain: bands walked from the north edge down, so that it ends on the
+# south edge with its ports
 proc top_stitch {block flops port band report} {
   if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} {
     error "chain $port holds [llength $flops] flops, over $::env(SCAN_MAX_LENGTH)"
@@ -55,16 +72,17 @@ proc top_stitch {block flops port band report} {
     lappend order {*}[lmap entry $walk { lindex $entry 0 }]
   }
 
+  # The southernmost flop opens the chain, and both ports move onto the south
+  # edge under the chain's ends. The scan_in path has an input's budget, not a
+  # period, and with the ports where pin placement left them, one ran 360 um to
+  # its first flop and missed by 200 ps after placement.
+  set souths [lmap inst [lrange $order 0 end-1] { lindex [top_center $inst] 1 }]
+  set first [lsearch -exact $souths [tcl::mathfunc::min {*}$souths]]
+  set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
   set out_port [$block findBTerm "scan_out\[$port\]"]
-  lassign [top_center $out_port] pin_x pin_y
-  set distances [lmap inst $order {
-    lassign [top_center $inst] x y
-    expr {abs($x - $pin_x) + abs($y - $pin_y)}
-  }]
-  set last [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
   set in_port [$block findBTerm "scan_in\[$port\]"]
+  top_pin_under $block $in_port [lindex $order 0]
+  top_pin_under $block $out_port [lindex $order end]
   set previous [$in_port getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$port\]"]
