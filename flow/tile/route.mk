@@ -5,8 +5,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ROOT_BUF           = BUFx12_ASAP7_75t_L
 
 # repair margins, in ps
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # routing

@@ -88,7 +88,7 @@ export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_L
 
 # repair margins, in ps
-export HOLD_SLACK_MARGIN   = 15
+export HOLD_SLACK_MARGIN   = 5
 export SETUP_SLACK_MARGIN  = 15
 export TNS_END_PERCENT     = 100
 

@@ -100,7 +100,7 @@ eco_extract
 global_route -start_incremental
 eco_mend_slews 1
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 7 -verbose
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_route -end_incremental
