@@ -18,6 +18,7 @@ proc delay_cell_target {inst} {
       if {[$master isBlock]} { return [expr {[string match nzt_tile* [$master getName]] ? "tile inputs" : "SRAM inputs"}] }
       if {$pin eq "SI"} { return "scan hops" }
       regsub {[.\[].*} $name {} module
+      if {[string match _* $module] || [string match rebuffer* $module]} { set module "glue" }
       if {$pin eq "D"} { return "$module registers" }
       return "$module logic"
     }
@@ -27,14 +28,47 @@ proc delay_cell_target {inst} {
   return "output ports"
 }
 
+# the first driver ahead of the cell that is no buffer: a port, a memory, a
+# register of some module, or logic
+proc delay_cell_source {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return "ports" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "undriven" }
+    set master [[$driver getInst] getMaster]
+    if {[string match HB* [$master getName]] || [string match BUF* [$master getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      continue
+    }
+    if {[$master isBlock]} { return [expr {[string match nzt_tile* [$master getName]] ? "tile outputs" : "SRAM outputs"}] }
+    set name [string map {\\ ""} [[$driver getInst] getName]]
+    regsub {[.\[].*} $name {} module
+      if {[string match _* $module] || [string match rebuffer* $module]} { set module "glue" }
+    if {[[$driver getMTerm] getName] in {Q QN}} { return "$module registers" }
+    return "$module logic"
+  }
+  return "ports"
+}
+
 set kinds {}
+set pairs {}
 set total 0
 foreach inst [$block getInsts] {
   if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} continue
-  dict incr kinds [delay_cell_target $inst]
+  set target [delay_cell_target $inst]
+  dict incr kinds $target
+  dict incr pairs "[delay_cell_source $inst] -> $target"
   incr total
 }
 puts "delay cells $total"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
   puts [format "delay cells %-28s %5d" $kind $count]
+}
+foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
+  if {$count < 10} break
+  puts [format "delay path %-56s %5d" $pair $count]
 }
