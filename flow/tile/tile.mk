@@ -109,7 +109,8 @@ $(TILE_PLACE)/nzt_tile_placed.def: $(TILE_PLACE)/inputs.sha
 # placement changes; the placed one is used before that.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
 TILE_ROUTED_DB := $(TILE_BUILD)/final/nzt_tile.odb
-TILE_ABSTRACT_FROM := $(if $(wildcard $(TILE_ROUTED_DB)),routed,placed)
+# read when make starts, so a call that also routes the tile must say so in its goals
+TILE_ABSTRACT_FROM := $(if $(or $(wildcard $(TILE_ROUTED_DB)),$(filter route-tile,$(MAKECMDGOALS))),routed,placed)
 TILE_ABSTRACT_DB := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_ROUTED_DB),$(TILE_RESULTS)/3_3_place_gp.odb)
 TILE_ABSTRACT_INPUT := $(if $(filter routed,$(TILE_ABSTRACT_FROM)),$(TILE_BUILD)/final/nzt_tile.def,$(TILE_PLACE)/nzt_tile_placed.def)
 TILE_ABSTRACT_ENV = ABSTRACT_SDC=$(TILE_ABSTRACT)/nzt_tile_abstract.sdc ABSTRACT_FROM=$(TILE_ABSTRACT_FROM) \
