@@ -97,11 +97,14 @@ namespace eval scan_reorder {
 
   # A chain is traced back from its scan_out port through buffers. The head is
   # the net that feeds the first flop, the tail the pin or port that reads the
-  # last flop, so port buffers stay where they are.
+  # last flop, so port buffers stay where they are. A buffer whose output also
+  # feeds logic belongs to the flop's function, and the tail stops short of it:
+  # moving its input would hand that logic another flop's value.
   proc reorder_trace {block out_port} {
     set bterm [$block findBTerm $out_port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { reorder_fail "no net on $out_port" }
     set tail $bterm
+    set tail_fixed 0
     set net [$bterm getNet]
     set flops {}
     set in_port ""
@@ -124,7 +127,10 @@ namespace eval scan_reorder {
         set tail $head_iterm
       } else {
         set input [reorder_buffer_input $inst]
-        if {![llength $flops]} { set tail $input }
+        set sinks [expr {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] \
+                         + [llength [$net getBTerms]]}]
+        if {$sinks > 1} { set tail_fixed 1 }
+        if {![llength $flops] && !$tail_fixed} { set tail $input }
         set net [$input getNet]
       }
     }
