@@ -6,7 +6,7 @@ export CTS_ROOT_BUF           = BUFx12_ASAP7_75t_L
 
 # repair margins, in ps
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 40
 export TNS_END_PERCENT    = 100
 
 # routing
