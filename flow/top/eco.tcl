@@ -60,6 +60,16 @@ proc eco_mend_slews {round} {
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set stronger [eco_stronger $cell]
 
+    # A delay cell drives no wire: a hold cell of round 1 left 428 ps on its
+    # net, and 347 ps with a repeater halfway. A buffer beside it takes the loads.
+    if {[string match HB* $cell]} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]] -buffer_name slew_driver
+      puts "eco $round: buffer beside [get_full_name $inst] ($cell) for [llength $loads] loads"
+      incr count
+      continue
+    }
+
     if {abs($x1 - $x0) + abs($y1 - $y0) <= 60000 && $stronger ne ""} {
       replace_cell $inst [get_lib_cells */$stronger]
       puts "eco $round: [get_full_name $inst] from $cell to $stronger for $pin_name"
