@@ -230,17 +230,23 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	earliest=$$(sed -n 's/^input minimum: .*, earliest \([-0-9.]*\) ps at .*/\1/p' $(OWN_BOUNDARY)/table_input_minimum.txt); \
 	  test -n "$$earliest" && { cat $(OWN_TILE_SDC); echo "set broadcast_min_ps $$(awk -v ps=$$earliest 'BEGIN { print int(ps) + 1 }')"; \
 	  echo 'set_input_delay {*}$$outside -min $$broadcast_min_ps [get_ports in_*]'; } > $(OWN_BAD)/tile_min_high.sdc
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt \
 	  --sdc $(OWN_BAD)/tile_min_high.sdc --netlist $(OWN_TILE_NETLIST),input_min_high,^FAIL .* under their minimum)
 	grep -v '^set broadcast_min_ps' $(OWN_BAD)/tile_min_high.sdc > $(OWN_BAD)/tile_min_unset.sdc
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt \
 	  --sdc $(OWN_BAD)/tile_min_unset.sdc --netlist $(OWN_TILE_NETLIST),input_min_unset,broadcast_min_ps is not set)
 	grep -v -e '-min' $(OWN_TILE_SDC) > $(OWN_BAD)/tile_min_none.sdc
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt \
 	  --sdc $(OWN_BAD)/tile_min_none.sdc --netlist $(OWN_TILE_NETLIST),input_min_none,without a minimum input delay)
 	awk '/^INPUT / && !cut { cut = 1; next } { print }' $(OWN_BOUNDARY)/flat_FF.rpt > $(OWN_BAD)/input_cut.rpt
-	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BAD)/input_cut.rpt \
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BAD)/input_cut.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt \
 	  --sdc $(OWN_TILE_SDC) --netlist $(OWN_TILE_NETLIST),input_cut,tile inputs timed)
+	awk '/^PIN / && !cut { cut = 1; next } { print }' $(OWN_BOUNDARY)/model_FF.rpt > $(OWN_BAD)/pin_cut.rpt
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BAD)/pin_cut.rpt \
+	  --sdc $(OWN_TILE_SDC) --netlist $(OWN_TILE_NETLIST),pin_cut,tile pins timed as loads)
+	awk '/^PIN / && !early { $$4 = $$4 - 300; early = 1 } { print }' $(OWN_BOUNDARY)/model_FF.rpt > $(OWN_BAD)/pin_early.rpt
+	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BAD)/pin_early.rpt \
+	  --sdc $(OWN_TILE_SDC) --netlist $(OWN_TILE_NETLIST),pin_early,^FAIL .* 1 of [0-9]* pins under their minimum)
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/tile_reference.py --sdc $(OWN_TILE_SIGNOFF)/timing/func/FF/effective.sdc \
 	  --report $(OWN_TILE_SIGNOFF)/report.json --tile-def $(OWN_BAD)/tile_rows.def,reference_other_layout,another layout)
 
@@ -283,6 +289,6 @@ own-boundary: $(OWN_FLAT)/nzt_top.v
 	    > $(OWN_BOUNDARY)/table_$${side%%:*}.txt || status=1; \
 	  cat $(OWN_BOUNDARY)/table_$${side%%:*}.txt; \
 	done; \
-	python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --sdc $(OWN_TILE_SDC) \
+	python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt --sdc $(OWN_TILE_SDC) \
 	  --netlist $(OWN_TILE_NETLIST) > $(OWN_BOUNDARY)/table_input_minimum.txt || status=1; \
 	cat $(OWN_BOUNDARY)/table_input_minimum.txt; exit $$status

@@ -78,8 +78,8 @@ if {$flat} {
 boundary_rows gather [boundary_find $side -from $sources -to $gather_ends] gather_key
 
 # every tile input at FF, and the early clock at the tile's reference pin. At a pin between
-# the levels the timer gives the arrival at the top's driver, which is early by the top's wire,
-# so the first cells inside the tile are listed too.
+# the levels the flat timer gives the arrival at the top's driver, which is early by the top's
+# wire, and the first cells inside the tile are late by the tile's; both are listed.
 proc arrival_text {value} {
   if {$value eq "" || [string match -nocase *inf* $value]} { return none }
   return [format %.3f $value]
@@ -109,6 +109,18 @@ if {$flat && $side eq "min"} {
         [arrival_text [get_property $pin arrival_min_rise]] [arrival_text [get_property $pin arrival_min_fall]] \
         [arrival_text $cell_rise] [arrival_text $cell_fall]]
     }
+  }
+}
+
+# Seen from the top with the tiles as models, a tile input is a load pin of the top's routed
+# net, so its arrival includes the top's wire up to the pin. The tile's input delays apply there.
+if {!$flat && $side eq "min"} {
+  foreach pin [get_pins u_tile*/in_*] {
+    if {![regexp {^(u_tile[0-7])/(in_.+)$} [get_full_name $pin] -> tile port]} {
+      error "boundary: unparsed tile pin [get_full_name $pin]"
+    }
+    puts [format "PIN %s %s %s %s" $tile $port \
+      [arrival_text [get_property $pin arrival_min_rise]] [arrival_text [get_property $pin arrival_min_fall]]]
   }
 }
 

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Flat hold at every tile input against the tile's minimum input delay."""
+"""Hold at every tile input pin at FF against the tile's minimum input delay.
+
+The reference clock and the arrivals at the top's drivers and at the first cells
+inside the tiles come from the flat session. The arrival at each tile pin itself,
+which includes the top's routed wire up to the pin, comes from the session with
+the tiles as models, where the pin is a load of the top's net. That arrival is
+judged, since the tile's input delays apply at its pins."""
 import argparse
 import re
 import sys
@@ -159,9 +165,33 @@ def read_report(path):
     return references, inputs
 
 
+def read_pins(path):
+    pins, done = {}, False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("boundary: done"):
+            done = True
+        if line.startswith("PIN "):
+            fields = line.split()
+            if len(fields) != 5:
+                raise ValueError(f"{path}: unparsed line: {line}")
+            values = []
+            for text in fields[3:]:
+                if text == "none":
+                    values.append(None)
+                elif NUMBER.match(text):
+                    values.append(float(text))
+                else:
+                    raise ValueError(f"{path}: unparsed line: {line}")
+            pins[(fields[1], fields[2])] = values
+    if not done:
+        raise ValueError(f"{path}: the session did not finish")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the flat boundary session at FF")
+    parser.add_argument("--pins", required=True, help="the boundary session at FF with the tiles as models")
     parser.add_argument("--sdc", required=True, help="the tile's functional constraints")
     parser.add_argument("--netlist", required=True, help="the tile's netlist, for its ports")
     parser.add_argument("--tiles", type=int, default=8)
@@ -171,6 +201,7 @@ def main():
         ports = tile_inputs(options.netlist, "nzt_tile")
         minimum, broadcast = minimum_delays(options.sdc, ports)
         references, inputs = read_report(options.report)
+        pins = read_pins(options.pins)
     except (OSError, ValueError) as error:
         print(f"input minimum: FAIL ({error})")
         return 1
@@ -186,39 +217,45 @@ def main():
     expected = options.tiles * len(ports)
     if len(inputs) != expected:
         failed.append(f"{len(inputs)} tile inputs timed, expected {expected} ({options.tiles} x {len(ports)})")
+    if len(pins) != expected:
+        failed.append(f"{len(pins)} tile pins timed as loads of the top, expected {expected} ({options.tiles} x {len(ports)})")
 
     print("hold at the tile inputs, FF: earliest data at each in_* pin less the early clock at the "
-          "tile's reference pin, against its minimum input delay (ps)")
+          "tile's reference pin, against its minimum input delay (ps); the pin is judged, the top's "
+          "driver and the first cell inside the tile are listed")
     pin = next(iter(references.values()))[1] if references else "none"
     setting = "not set" if broadcast is None else f"{broadcast} ps"
     print(f"reference pin {pin}, broadcast_min_ps {setting}\n")
     print(f"{'tile':8s} {'pins':>5s} {'clock':>8s} {'earliest':>9s} {'minimum':>8s}  {'at pin':24s} "
-          f"{'first cell':>10s} {'under':>6s} {'none':>5s}")
+          f"{'driver':>7s} {'first cell':>10s} {'under':>6s} {'none':>5s}")
     worst = None
     for tile in sorted(references):
         clock = references[tile][0]
         rows = [port for (name, port) in inputs if name == tile]
-        earliest = first = None
+        earliest = first = driver = None
         under = missing = 0
         for port in ports:
             values = inputs.get((tile, port))
-            if values is None or None in values or port not in minimum:
+            at_pin = pins.get((tile, port))
+            if values is None or None in values or at_pin is None or None in at_pin or port not in minimum:
                 missing += 1
                 continue
-            offset = min(values[0], values[1]) - clock
-            edge = "rise" if values[0] <= values[1] else "fall"
+            offset = min(at_pin) - clock
+            edge = "rise" if at_pin[0] <= at_pin[1] else "fall"
             margin = offset - minimum[port]
             if margin < 0:
                 under += 1
             if earliest is None or margin < earliest[0]:
                 earliest = (margin, offset, minimum[port], f"{port} {edge}")
+            if driver is None or min(values[:2]) - clock < driver:
+                driver = min(values[:2]) - clock
             if first is None or min(values[2:]) - clock < first:
                 first = min(values[2:]) - clock
         if earliest is None:
-            print(f"{tile:8s} {len(rows):5d} {clock:8.1f} {'-':>9s} {'-':>8s}  {'-':24s} {'-':>10s} {under:6d} {missing:5d}")
+            print(f"{tile:8s} {len(rows):5d} {clock:8.1f} {'-':>9s} {'-':>8s}  {'-':24s} {'-':>7s} {'-':>10s} {under:6d} {missing:5d}")
         else:
             print(f"{tile:8s} {len(rows):5d} {clock:8.1f} {earliest[1]:9.1f} {earliest[2]:8.1f}  {earliest[3]:24s} "
-                  f"{first:10.1f} {under:6d} {missing:5d}")
+                  f"{driver:7.1f} {first:10.1f} {under:6d} {missing:5d}")
             if worst is None or earliest[0] < worst[0]:
                 worst = earliest + (tile,)
         if under:
