@@ -30,6 +30,15 @@ top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6
 full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0     +8.4       422       0      4,640.9
 release-01  2026-12-23  6e74539  both   release      +59.7    0     +8.4       422       0      4,640.9
 full-03     2026-12-23  cfcde6a  both   release      +59.7    0     +8.4       422       0      4,640.9
+tile-06     2026-12-23  075b67c  tile   GDS          +60.7    0     +14.8      -         -      -
+top-13      2026-12-23  484fb0b  top    GDS          +65.0    0     +7.1       562       -      -
+top-14      2026-12-23  cac3838  both   clock tree   -        -     -          -         -      -
+build-01    2026-12-23  484fb0b  both   GDS          -        -     -          -         -      -
+full-04     2026-12-23  484fb0b  both   sign-off     -        -     -          -         -      -
+full-05     2026-12-23  cac3838  both   sign-off     +73.8    0     +7.0       -         0      4,481.6
+full-06     2026-12-23  5d51b57  both   sign-off     -        -     -          -         -      -
+full-07     2026-12-23  fad6c61  both   sign-off     +79.2    0     +6.7       476       0      4,435.7
+top-15      2026-12-23  fad6c61  both   cell counts  -        -     -          -         -      -
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -50,6 +59,18 @@ top-10 with a setup margin of 45 ps after the tree. Top-11 is the flow of
 commit bd6ab6b. Top-12 is top-11's flow with a minimum input delay of
 30 ps on the tile's broadcast inputs, tile and top rebuilt, and was taken
 back. Top-07 compares the tile's model with flat timing on top-06's layout.
+
+Runs tile-06 to top-15 belong to release 1.1. Tile-06 is the tile with a
+minimum input delay of 30 ps alone, by the flow's reports; its signed-off
+figures on the release flow are full-07's. Top-13 is the top placed and
+routed on the new tile model with the flow as it stood at full-04, by the
+flow's reports; it also placed the top on release 1.0's model. Top-14 and
+top-15 are measurements (scan hops, delay cells by cause), build-01 two
+builds compared byte for byte. Full-04 failed the top's equivalence and
+gate-level checks and full-06 the top's electrical check, and their figures
+are not quoted; full-05 and full-07 passed both levels, and the figures of
+their rows are the top's, with the tiles as models (the tile's are in the
+records). The overflow of full-05 was not read.
 
 ==========  ==============================================================
 run         record
@@ -78,14 +99,25 @@ bench-01    ``bench-01-collisions.rst``, the collision and reset runs of the ben
 release-01  ``release-01.rst``, ``--release`` of both levels on full-02's layout
 full-03     ``full-03-release.rst``, ``make signoff --release`` of the release commit
 drc         ``drc-draws.rst``, further draws of the top's DRC windows
+tile-06     ``tile-06-input-minimum.rst``, the tile's minimum input delay and its hold cells
+top-13      ``top-13-placement-swing.rst``, the top's swing with the tile's model, both models
+top-14      ``top-14-scan-order.rst``, scan chains walked again after the tree
+build-01    ``build-01-repeatable.rst``, builds without CPU sets, repeated byte for byte
+full-04     ``full-04-signoff.rst``, whole sign-offs of the release 1.1 flow, full-04 to full-07
+full-05     ``full-04-signoff.rst``
+full-06     ``full-04-signoff.rst``
+full-07     ``full-04-signoff.rst``, the layout of release 1.1
+top-15      ``top-15-hold-cells.rst``, the block's hold cells by cause, area and power
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
-routed top of top-02, ``top-06-routed.png`` that of top-06 and
-``full-02-routed.png`` that of full-02.
+routed top of top-02, ``top-06-routed.png`` that of top-06,
+``full-02-routed.png`` that of full-02 and ``full-07-routed.png`` that of
+full-07.
 
-``top-floorplan.png`` is generated from the signed-off layout of full-02
-by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's). ``make top-floorplan-picture`` (rule in
+``top-floorplan.png`` is generated from the signed-off layout of full-07
+by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's, then
+from full-02's). ``make top-floorplan-picture`` (rule in
 ``flow/pictures.mk``) draws it at 0.45 um a pixel and writes the palette
 copy here (966 x 794 pixels, 69 kB). Wires, fill, taps and the supply grid
 are left out, so the floorplan can be read. The tiles and SRAMs are filled
