@@ -5,9 +5,10 @@ Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
 given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
-document describes release 1.0 (``doc/releases.rst``), and its figures come
-from run full-02, the whole sign-off of a clean checkout, unless another
-run is named.
+document describes release 1.1 (``doc/releases.rst``), and its figures come
+from run full-07, the whole sign-off of a clean checkout, and the hand-off
+package made from its build, unless another run is named. Release 1.1 has
+the ports, outline, pins, supply pins and port budgets of release 1.0.
 
 Outline and pins
 ----------------
@@ -46,10 +47,10 @@ static drop on each rail, 2.5% in the top and 0.5% in the tiles.
 =====================  ==============================================
 figure                 value
 =====================  ==============================================
-drop, top              2.28% on ``VDD``, 2.29% on ``VSS`` (16 mV)
-drop, tile             0.30% on ``VDD``, 0.29% on ``VSS``
-drop summed at a tile  2.58% on each rail (run own-10)
-power at TT            152.1 mW in the sustained workload
+drop, top              2.11% on ``VDD`` and on ``VSS`` (14.7 mV)
+drop, tile             0.24% on ``VDD``, 0.23% on ``VSS``
+drop summed at a tile  2.35% on ``VDD``, 2.34% on ``VSS``
+power at TT            145.9 mW in the sustained workload
 =====================  ==============================================
 
 Clocks
@@ -65,14 +66,18 @@ pin midway between its early and late arrival:
 ======  ============  ============  ========  ======================
 corner  earliest, ps  latest, ps    skew, ps  ``apb_pclk`` port regs
 ======  ============  ============  ========  ======================
-SS      376.0         455.9         80.0      94.0 to 98.8
-TT      274.4         334.6         60.3      67.7 to 71.5
-FF      216.6         266.3         49.8      53.1 to 56.4
+SS      389.8         484.9         95.2      98.4 to 103.3
+TT      286.0         361.4         75.4      70.0 to 74.6
+FF      227.1         291.3         64.2      54.3 to 59.1
 ======  ============  ============  ========  ======================
 
 The latest pins are the registers behind the gather's data gate, whose
 clock is taken about 50 ps later on purpose (``doc/plan.rst``, Timing
-budgets). The SRAMs are clocked between 415.8 and 441.0 ps at SS.
+budgets). The SRAMs are clocked between 389.8 and 449.0 ps at SS, and two
+raw-store SRAMs are the earliest pins. The skew through both levels is
+95.2 ps, 4.8 ps under the limit, against 80.0 ps in release 1.0, where the
+latest pin was reached at 455.9 ps and the SRAMs between 415.8 and 441.0 ps.
+Why the tree of release 1.1 reaches those SRAMs earlier was not traced.
 
 Port budgets
 ------------
@@ -81,7 +86,7 @@ Port budgets count from the mean clock arrival over all the registers of
 the port's clock, at each corner (``at_mean_arrival`` of the sign-off's
 SDC helper), not from the port registers alone. The written SDC of the
 hand-off ties them to the register nearest that mean through
-``-reference_pin``. At SS the mean of ``clk`` is 399.7 ps.
+``-reference_pin``. At SS the mean of ``clk`` is 420.0 ps.
 
 ==================  ======================================================
 port group          budget from the mean clock arrival
@@ -94,7 +99,7 @@ port group          budget from the mean clock arrival
 every input         minimum delay 0
 ==================  ======================================================
 
-The block's port registers lie within 33.8 ps of that mean at SS,
+The block's port registers lie within 28.8 ps of that mean at SS,
 against the specification's 44.4 ps (5% of the period).
 
 Timing views and exceptions
@@ -114,9 +119,14 @@ The top is signed off with the tiles read through their own timing models.
 Flat timing of both levels agrees with that within 1.7 ps on every
 boundary path but those behind the gather's AND tree of the eight tiles'
 ``out_valid``, where flat timing adds the delay of inputs that switch
-together and reads 38.6 ps less (run top-07). Flat timing of the block
-meets setup by 64.4 ps at SS and hold by 9.5 ps at FF
+together and reads 68.1 ps less at setup (+89.7 against +157.9 ps at the
+gate's enable; 38.6 ps in release 1.0, run top-07). Flat timing of the block
+meets setup by 72.7 ps at SS and hold by 7.1 ps at FF
 (``reports/flat_timing.txt``).
+
+The tile assumes that its broadcast inputs (``in_*``) change no earlier than
+30 ps after its own reference clock at FF. The block meets that inside; the
+earliest tile pin of release 1.1 is reached at 41.4 ps.
 
 The SRAMs have a typical view only and are timed with 10% of derate each
 way at every corner.
@@ -227,12 +237,13 @@ Known weaknesses
 ----------------
 
 * The top's sign-off cannot see the joint-input delay on the gather's AND
-  tree; only flat timing does (run top-07).
+  tree; only flat timing does (run top-07), and it reads 68.1 ps there.
+* The top's worst hold is +6.7 ps at FF, on the APB reset synchronizer.
 * The SRAM views are typical only.
-* Global routing after the clock tree overflows 422 tracks, which the
-  detailed router clears (run top-11).
-* The block holds some 29,900 hold buffers and delay cells, most of them
-  before the quad and fill port registers and the tiles' T0 registers
-  (run top-12).
+* Global routing after the clock tree overflows 476 tracks, which the
+  detailed router clears.
+* The block holds 7,125 hold buffers and delay cells, most of them before
+  the quad and fill port registers and the SRAM pins (run top-15).
 * The sign-off's DRC checks a sample of windows in each run; the draws
-  run for this release are listed in ``runs/drc-draws.rst``.
+  made for release 1.0 are listed in ``runs/drc-draws.rst``, and none was
+  made for release 1.1.

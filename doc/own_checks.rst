@@ -112,11 +112,21 @@ inputs for hold. In return the top must deliver each broadcast bit no
 earlier than that minimum after the tile's reference clock. The tile's input
 delays count from the mean clock arrival, which the constraints express as
 the clock at one register pin (``-reference_pin``), and the reference clock
-is the early arrival at that pin. ``input_minimum.py`` checks the promise in
-the flat FF session of ``boundary_paths.tcl``. For every ``in_*`` pin of
-every tile instance, the earliest data arrival, rise or fall, less the early
-clock at the same tile's reference pin must be at least the pin's minimum
-input delay.
+is the early arrival at that pin. ``input_minimum.py`` checks the promise at
+FF. For every ``in_*`` pin of every tile instance, the earliest data arrival at
+the pin, rise or fall, less the early clock at the same tile's reference pin
+must be at least the pin's minimum input delay.
+
+The arrival at each pin is taken from the boundary session with the tiles as
+their timing models (``model_FF.rpt``), where the tile pin is a load of the
+top's routed net and its arrival includes the top's wire up to the pin. The
+reference clock comes from the flat session (``flat_FF.rpt``), which also
+gives two figures that are listed beside the judged one. The flat timer gives
+a pin between the levels the arrival at the top's driver of its net, which is
+early by the top's wire to the pin, and the first cells inside the tile (the
+input buffers) are late by the tile's wire from the pin. The model session
+loads the pin with the model's pin capacitance instead of the tile's input
+wire and buffer, which makes its arrival a little early, on the safe side.
 
 The minimum of each pin is read from the tile's func constraints. Every
 ``set_input_delay`` that sets a minimum is applied in file order, and its
@@ -124,38 +134,48 @@ value must be a number or a variable set to a number earlier in the file.
 A value that cannot be read, an input delay not counted from the mean
 arrival or one set inside a loop fails the check, and so does an ``in_*``
 port without a minimum. The ports are taken from the tile's routed netlist,
-669 ``in_*`` bits, so 5,352 pins are expected in the eight tiles. Any other
-count fails, and so does a pin without an arrival.
+669 ``in_*`` bits, so 5,352 pins are expected in the eight tiles in each
+session. Any other count fails, and so does a pin without an arrival.
 
 The reference pin is the one that the tile's sign-off counts from at FF. It
 is read from the constraints as that run applied them
 (``timing/func/FF/effective.sdc`` of the tile's sign-off folder), and only
-if the run's ``report.json`` records the tile's DEF in hand. For the
-released tile it is ``g_lane[2].u_evaluator.partial3_t1[24]$_DFF_P_/CLK``.
-The SDC that the flow writes with the routed tile names
-``t0_planes[115]$_DFF_P_/CLK`` instead, because the mean-arrival helper
-picks the pin nearest the mean over every corner loaded, and that session
-had SS and FF. Its early clock is 0.4 ps later in every tile at FF.
-
-Note that the timer gives a pin between the levels the arrival at the top's
-driver of its net, which is early by the top's wire to the pin. That
-figure is judged. The table also lists the earliest arrival at the first
-cells inside the tile (the input buffers), which is late by the tile's wire
-from the pin, so the true arrival lies between the two. On
-``u_tile1/in_raw_depths[48]`` they are 6.5 ps apart.
+if the run's ``report.json`` records the tile's DEF in hand. For the tile of
+release 1.0 it was ``g_lane[2].u_evaluator.partial3_t1[24]$_DFF_P_/CLK``, for
+that of run full-07 it is ``g_lane[3].u_evaluator.partial0_t1[14]$_DFF_P_/CLK``.
+The SDC that the flow writes with the routed tile can name another pin,
+because the mean-arrival helper picks the pin nearest the mean over every
+corner loaded, and that session had SS and FF.
 
 ``own-bad-inputs`` sees the check fail on a minimum 1 ps above the
 earliest arrival, on ``broadcast_min_ps`` used but not set, on constraints
-without any minimum, on a session report with one pin row cut and on a
-reference taken from a sign-off of another layout.
+without any minimum, on a flat session report with one pin row cut, on a
+model session report with one pin row cut, on one pin's arrival moved 300 ps
+earlier, and on a reference taken from a sign-off of another layout.
+
+Until commit 3225bbb the check judged the arrival at the top's driver, and
+on the layout of run full-07 it failed: six pins of ``u_tile2`` read under
+30 ps there, the earliest ``in_prim_depths[20]`` at 26.4 ps. That net's
+driver is a ``BUFx12f`` at the end of the broadcast from
+``u_broadcast.prim_depths[116]``, 27.3 ps of wire away from the tile pin
+(from the model session at FF)::
+
+   26.0    7.0   12.3  276.3 v rebuffer7716/Y (BUFx12f_ASAP7_75t_L)
+           90.8   27.3  303.6 v u_tile2/in_prim_depths[20] (nzt_tile)
+
+The pin itself is reached 53.9 ps after the reference clock. The driver's
+figure stays in the table but is no longer judged.
+
+Release 1.0
+~~~~~~~~~~~
 
 The check was run with ``make own-boundary`` at commit 8f15331 on the
 released layout, the routed top and tile of runs full-02 and full-03, with
-the tile's sign-off of run tile-05. The minimum is 0 today, and the
-earliest arrivals at FF were (ps):
+the tile's sign-off of run tile-05. That version judged the driver's
+figure. The minimum was 0, and the earliest arrivals at FF were (ps):
 
 =======  ====  =========  ========  ===========================  ==========
-tile     pins  reference  earliest  pin                          first cell
+tile     pins  reference  driver    pin                          first cell
 =======  ====  =========  ========  ===========================  ==========
 u_tile0  669   214.1      41.0      ``in_raw_depths[66]`` fall   43.5
 u_tile1  669   214.5      33.8      ``in_raw_depths[48]`` fall   40.3
@@ -170,8 +190,32 @@ u_tile7  669   216.6      53.7      ``in_prim_depths[13]`` rise  65.6
 All 5,352 pins passed, with a margin of 33.8 ps at
 ``u_tile1/in_raw_depths[48]``. The earliest path there runs from
 ``u_broadcast.raw_depths[240]`` through one inverter to the tile pin. With
-``broadcast_min_ps`` at 30 the same layout keeps 3.8 ps. The first-cell
-figure of tile 1 is the 40.3 ps of run top-11 in the plan's timing budgets.
+``broadcast_min_ps`` at 30 the same layout keeps 3.8 ps at the driver. The
+first-cell figure of tile 1 is the 40.3 ps of run top-11 in the plan's
+timing budgets.
+
+Release 1.1
+~~~~~~~~~~~
+
+On the layout of run full-07, with the minimum at 30 ps, the check at commit
+3225bbb read (ps, the pin judged):
+
+=======  =========  ======  ===========================  ======  ==========
+tile     reference  at pin  pin                          driver  first cell
+=======  =========  ======  ===========================  ======  ==========
+u_tile0  228.8      41.4    ``in_raw_depths[20]`` rise   39.5    41.4
+u_tile1  226.9      50.9    ``in_raw_depths[63]`` fall   45.6    51.0
+u_tile2  249.4      47.5    ``in_planes[337]`` rise      26.4    47.7
+u_tile3  246.2      50.9    ``in_prim_depths[70]`` rise  45.5    51.0
+u_tile4  232.3      49.4    ``in_prim_depths[20]`` rise  43.6    49.4
+u_tile5  236.7      63.1    ``in_prim_depths[65]`` rise  52.8    63.2
+u_tile6  235.8      53.2    ``in_prim_depths[50]`` rise  43.2    53.3
+u_tile7  250.3      47.8    ``in_raw_depths[9]`` fall    36.5    47.8
+=======  =========  ======  ===========================  ======  ==========
+
+All 5,352 pins passed, the earliest ``u_tile0/in_raw_depths[20]`` at 41.4 ps,
+11.4 ps over the minimum. The driver and first-cell columns are each tile's
+earliest over all its pins, which need not be the pin named.
 
 Clock insertion
 ---------------
@@ -471,7 +515,9 @@ Failing inputs
 
 ``make own-bad-inputs`` runs each check on a bad input and passes only if
 the check fails with the expected message. All cases failed as intended in
-runs own-01 to own-10; the two boundary cases first ran in own-10. Up to own-03 the insertion case was the placed top
+runs own-01 to own-10 and on the layout of run full-07 at commit 3225bbb; the
+two boundary cases first ran in own-10, and the input minimum cases on the
+model session first at commit 3225bbb. Up to own-03 the insertion case was the placed top
 without a tree, timed flat as if it had one, which read over 10 ns at SS.
 That database does not outlive the top's next placement, so the case now
 adds source latency to the constraints instead.
@@ -489,6 +535,13 @@ flat timing          a report without the stall figure                 missing f
 clock insertion      500 ps of source latency on ``clk``               912.1 ps at SS, FAIL
 boundary paths       a model row 20 ps more optimistic                 setup FAIL, 1 row
 boundary paths       a model session cut before its end                did not finish, FAIL
+input minimum        a minimum 1 ps above the earliest arrival         pins under, FAIL
+input minimum        ``broadcast_min_ps`` used but not set             not set, FAIL
+input minimum        the tile's constraints without any minimum        669 ports, FAIL
+input minimum        the flat session with one pin row cut             5,351 inputs, FAIL
+input minimum        the model session with one pin row cut            5,351 pins, FAIL
+input minimum        one pin's arrival 300 ps earlier                  1 pin under, FAIL
+input minimum        a reference from another layout's sign-off        another layout, FAIL
 four-state           ``second_valid_q`` left out of reset              ``pm_valid`` unknown, FAIL
 scan flush           the first ``SI`` of the tile tied low             chains 4 to 18 even, FAIL
 scan flush           the tile's listing one flop short                 chains 5 to 19 odd, FAIL
@@ -503,10 +556,14 @@ Open items
   AND tree; flat timing does, and reads the three endpoints behind it
   38.6 ps tighter (+115.6 ps against +154.2 ps at the gate's enable, run
   own-10). The boundary check lists them as a residue.
-- The tile pads its T0 inputs for hold with some 2,100 buffers, which the
-  top's earliest broadcast (40.3 ps after the tile's reference clock at
-  FF, own-10) does not need. A minimum input delay on the tile's broadcast
-  inputs was tried and taken back (run top-12).
+- The tile's broadcast inputs rely on the top for 30 ps of their hold. The
+  top's sign-off does not judge that minimum: it reads the model's hold arcs,
+  which carry the tile's own padding, so a top may deliver a bit earlier than
+  30 ps wherever the tile has hold to spare. The input minimum check is what
+  holds every tile pin to it, after routing, in flat timing at FF. At the
+  top's drivers six pins of ``u_tile2`` read under 30 ps in run full-07
+  (26.4 ps at the earliest), although the pins themselves read 47.5 ps and
+  over.
 - The four-state check does not see unknown values that only steer ``if``
   and ``case`` branches in the RTL.
 - Flat timing is judged at SS for setup and FF for hold only, in one

@@ -406,6 +406,21 @@ numbers. Clock gates are
 ASAP7 ``ICGx1`` cells behind the ``nzt_clock_gate`` wrapper, with the test
 enable tied to ``scan_en``.
 
+The chains are stitched by location before the second global placement. At
+the top each chain is walked in bands from the north edge down, its
+southernmost flop opens it, and its ``scan_in`` and ``scan_out`` pins are moved
+onto the south edge under its two ends, because those port paths have the
+port budget of 355 ps rather than a period. After the clock tree is built and
+before any repair, ``flow/common/scan_reorder.tcl`` walks every chain of both
+levels again. A chain keeps its flops, length, ports and clock. Its flops are
+grouped by the leaf net on their clock pins, and the leaves are put in the
+order that leaves the least hold to pad on the hops between them, judged by
+the early arrival at the launching leaf against the late arrival at the
+capturing one, less the pessimism removed on their common path, at SS and FF.
+Within a leaf the walk goes from flop to flop by location. Both end leaves are
+drawn towards their ports. The script rewrites the chain listing that the
+flush tests read and stops the flow when a chain's count or ends change.
+
 Sizing
 ------
 
@@ -478,16 +493,31 @@ outputs leave from T3 registers and must arrive within 25% of the period
 east edge. The port budgets of the top are the specification's: quad
 355 ps, fill 445 ps, pass mask 400 ps and APB 2.5 ns.
 
-Hold budgets count from the same reference, and the input ports of both
-levels have a minimum delay of 0. In the top, the earliest broadcast data
-reaches a tile pin 40.3 ps after the early clock of the register that the
-tile's constraints count from (``g_lane[2].u_evaluator.partial3_t1[24]``),
-at FF in flat timing of run top-11 (``make own-boundary`` prints it). The
-tile's padding of its T0 inputs for hold (some 2,100 buffers in each copy)
-is therefore more than the top needs. A minimum of 30 ps on the tile's
-broadcast inputs cut it to about 500 buffers, but the re-placed top then
-missed setup at SS by 146 ps on the broadcast into tile 6, with 6,862
-tracks of global-route overflow (run top-12), so the minimum stays 0.
+Hold budgets count from the same reference. The top's input ports have a
+minimum delay of 0, as the specification sets it. The tile's broadcast inputs
+(every ``in_*`` port) have a minimum delay of 30 ps in both modes, because the
+top's stage R registers reach them no earlier. In flat timing of release 1.0
+at FF, the earliest broadcast bit leaves the top's driver of a tile pin
+33.8 ps after the early clock of the register that the tile's constraints
+count from (``u_tile1/in_raw_depths[48]``), and reaches the first cell inside
+the tile 40.3 ps after it; the pin lies between the two. The minimum keeps an
+allowance of 3.8 ps under the earlier figure, for the top's next placement,
+since the top reads the tile's hold arcs and not the minimum itself.
+``make own-boundary`` holds every tile pin of the routed block to the minimum
+in flat timing at FF; on the layout of release 1.1 (run full-07) the earliest
+pin is reached at 41.4 ps (``u_tile0/in_raw_depths[20]``). At 0 ps the tile
+padded its T0 inputs with some 2,100 delay cells in each copy.
+
+The repairs keep a hold margin over the 10 ps of uncertainty: 10 ps in the
+tile, which has no repair after routing and read 4.2 ps less hold in flat
+timing of release 1.0 than alone, and 5 ps at the top after the clock tree,
+where the repair on the routed wires then aims at 7 ps. The routed top reads
+about 1 ps less hold in sign-off than in the flow's report, which leaves a
+sign-off margin near 5 ps at both levels. Release 1.0 used 15 ps throughout.
+The tile's setup repair aims 40 ps past the clock: at 20 ps, flat timing of
+the block read +51.1 ps inside a tile (run full-05), 13.3 ps under release
+1.0, and at 40 ps it read +79.2 ps inside the tiles and +72.7 ps over the
+block (run full-07).
 
 The enable of the gather's data gate comes from the eight tiles'
 ``out_valid``, registers that the tiles' own trees clock some 160 ps after
@@ -503,7 +533,9 @@ flip-flops and SRAM clock pins are balanced to the tiles' flip-flops, with
 the tree's skew bounded at 20 ps. In the routed top of run full-02, every
 flip-flop and SRAM clock pin of both levels is reached between 376.0 and
 455.9 ps at SS, a spread of 80.0 ps, of which the gather's data gate adds
-about 50 ps on purpose (run own-10).
+about 50 ps on purpose (run own-10). In that of run full-07 (release 1.1) the
+spread is 389.8 to 484.9 ps, 95.2 ps, with two raw-store SRAMs the earliest
+pins and the gather's registers the latest.
 
 RTL freeze
 ----------

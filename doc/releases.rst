@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It delivers the same hard block,
+with the same function, RTL (frozen at commit 9e40e10), testbench, ports,
+outline, pins and port budgets as release 1.0, and recovers the hold buffers
+and delay cells that the function does not need. Its layout is that of run
+full-07, the ``make signoff`` of a clean checkout of commit fad6c61; the
+commits after it up to the release change the own input minimum check
+(commit 3225bbb) and records and documents, but no input of the layout.
+
+What changed
+~~~~~~~~~~~~
+
+* The tile's broadcast inputs (every ``in_*`` port) have a minimum input
+  delay of 30 ps in both modes, derived in ``doc/plan.rst`` (Timing budgets)
+  from the top's earliest arrival in release 1.0. The top provides it: the
+  own input minimum check holds every tile pin of the routed block to it in
+  flat timing at FF (run tile-06).
+* The scan chains of both levels are walked again by clock leaf after the
+  clock tree, and the top's chains open at their southernmost flop with their
+  ports moved under their ends (run top-14).
+* The top's setup repair after the tree keeps placement's repeaters; the
+  swing of run top-12 (-146 ps and 6,862 tracks of overflow on a new tile
+  model) came from its rebuffering step, set off by a scan port path
+  (run top-13).
+* Repair margins: hold 10 ps in the tile and 5 ps at the top after the tree,
+  7 ps in the top's repair on the routed wires, instead of 15 ps; setup 40 ps
+  in the tile instead of none (runs top-15 and full-04 to full-07).
+* The top's slew repair on the routed wires gives a hold cell that drives a
+  long wire a buffer beside it (run full-06).
+* No build step is tied to a fixed CPU list, thread counts stay pinned, and
+  the final GDS of each level has its header dates cleared, so that a
+  rebuild gives the same bytes (run build-01).
+
+Figures against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are those of run full-02; release 1.1's are those of
+run full-07, at SS for setup and at FF for hold.
+
+======================================  ===============  ===============
+figure                                  release 1.0      release 1.1
+======================================  ===============  ===============
+hold buffers and delay cells, block     29,881           7,125
+of them in the top                      7,729            4,909
+of them in each tile                    2,769            277
+tile setup / hold, ps                   +69.2 / +13.7    +77.4 / +10.6
+top setup / hold, ps, tiles as models   +59.7 / +8.4     +79.2 / +6.7
+flat setup / hold, ps                   +64.4 / +9.5     +72.7 / +7.1
+cell area, tile, um2                    2,300.7          2,097.7
+cell area, top, um2                     4,640.9          4,435.7
+power at TT, workload, mW               152.1            145.9
+power of a tile, mW                     9.49             8.74
+clock insertion at SS, ps               376.0 to 455.9   389.8 to 484.9
+clock skew through both levels, ps      80.0             95.2
+port skew of ``clk`` at SS, ps          33.8             28.8
+summed static drop at a tile            2.58%            2.35%
+overflow after the top's tree, tracks   422              476
+stress, pixels per cycle                22.483           22.483
+======================================  ===============  ===============
+
+Hold is met in both modes at both levels and in flat timing; the top's
+worst hold, +6.7 ps at FF on the APB reset synchronizer, is the same in both
+modes. The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of the release commit, is recorded in ``runs/README.rst``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The tile's broadcast inputs rely on the top for 30 ps of their hold, and
+  only the own input minimum check holds the top to it; the top's sign-off
+  reads the tile model's hold arcs instead.
+* The top's worst hold is +6.7 ps, 1.7 ps less than release 1.0's, and the
+  clock skew through both levels is 95.2 ps, 4.8 ps under its limit.
+* 2,522 delay cells still sit before the quad and fill port registers, and
+  634 before the SRAMs' pins (run top-15).
+* Global routing after the tree overflows 476 tracks, which the detailed
+  router clears.
+* The weaknesses of release 1.0 below that concern the gather's AND tree,
+  the DRC sample, the SRAM views and the surviving mutant stand as they were.
+
+Building release 1.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its commit cfcde6a (tag ``v1.0``): check it
+out into a clean folder and run ``make signoff`` there, with the same tools.
+Its makefiles tie steps to CPUs 0 to 14 (``taskset``), so the host needs at
+least 15 cores; ``TILE_CPUS`` and ``TOP_CPUS`` move some of them, but the
+top's route and reports are tied to CPUs 7 to 14 in ``flow/top/top.mk``. Its
+final GDS files carry the date of their run in their header records, so
+their bytes differ from build to build. A rebuild of commit cfcde6a in this
+way reproduced run full-03's tile views and top DEF byte for byte. In that
+release the tile's views must be made by a make call of their own after
+the tile is routed, as its ``make signoff`` does; a single call of ``make
+route-tile tile-abstract`` on a clean build takes the views from the placed
+tile.
+
 Release 1.0
 -----------
 
