@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``v1.1``. It delivers the same hard block,
+Release 1.1 is commit 331e973, tagged ``v1.1``. It delivers the same hard block,
 with the same function, RTL (frozen at commit 9e40e10), testbench, ports,
 outline, pins and port budgets as release 1.0, and recovers the hold buffers
 and delay cells that the function does not need. Its layout is that of run
@@ -65,8 +65,26 @@ stress, pixels per cycle                22.483           22.483
 
 Hold is met in both modes at both levels and in flat timing; the top's
 worst hold, +6.7 ps at FF on the APB reset synchronizer, is the same in both
-modes. The release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout of the release commit, is recorded in ``runs/README.rst``.
+modes.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+========== =========  ====================================================
+run        commit     result
+========== =========  ====================================================
+full-07    fad6c61    ``make signoff`` from a clean checkout with
+                      ``--record``: SIGNOFF PASS of both levels (tile 27
+                      checks, top 29); the own input minimum check failed
+                      at the top's drivers and passed at the pins from
+                      commit 3225bbb, with the other own checks and the
+                      hand-off
+full-08    331e973    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit, on ten cores:
+                      SIGNOFF PASS of both levels (tile 28 checks, top 30),
+                      own checks and hand-off passed, the layout that of
+                      full-07 byte for byte
+========== =========  ====================================================
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

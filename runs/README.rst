@@ -39,6 +39,7 @@ full-05     2026-12-23  cac3838  both   sign-off     +73.8    0     +7.0       -
 full-06     2026-12-23  5d51b57  both   sign-off     -        -     -          -         -      -
 full-07     2026-12-23  fad6c61  both   sign-off     +79.2    0     +6.7       476       0      4,435.7
 top-15      2026-12-23  fad6c61  both   cell counts  -        -     -          -         -      -
+full-08     2026-12-23  331e973  both   release      +79.2    0     +6.7       476       0      4,435.7
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 The figures of tile-01 were read without wire parasitics and are superseded
@@ -70,7 +71,8 @@ builds compared byte for byte. Full-04 failed the top's equivalence and
 gate-level checks and full-06 the top's electrical check, and their figures
 are not quoted; full-05 and full-07 passed both levels, and the figures of
 their rows are the top's, with the tiles as models (the tile's are in the
-records). The overflow of full-05 was not read.
+records). The overflow of full-05 was not read. Full-08 is the release run of
+release 1.1, whose layout is full-07's byte for byte.
 
 ==========  ==============================================================
 run         record
@@ -108,6 +110,7 @@ full-05     ``full-04-signoff.rst``
 full-06     ``full-04-signoff.rst``
 full-07     ``full-04-signoff.rst``, the layout of release 1.1
 top-15      ``top-15-hold-cells.rst``, the block's hold cells by cause, area and power
+full-08     ``full-08-release.rst``, ``make signoff --release`` of release 1.1, on ten cores
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

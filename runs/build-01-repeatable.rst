@@ -45,5 +45,9 @@ file                development build     full-04
 ``nzt_top.gds``     ``0884e19d8fb28579``  ``0884e19d8fb28579``
 ==================  ====================  ====================
 
-The first 16 hex digits of each SHA-256 are shown. A build on a host with
-fewer than 15 cores was not run.
+The first 16 hex digits of each SHA-256 are shown. The release layout was
+built twice more: by run full-07 on all fifteen cores, and by the release run
+full-08 held to ten of them (``taskset -c 0-9``). Their tile and top DEF and
+GDS and the tile's fast view gave the same SHA-256, and their hand-off
+manifests the same digests for every file (``full-08-release.rst``). A host
+that has fewer cores in all, or less memory, was not tried.

@@ -67,3 +67,41 @@ top's driver of each tile pin and failed by 3.6 ps on six pins of
 (``full-04-signoff.rst``, full-07, and ``doc/own_checks.rst``, Tile input
 minimum). On full-07's layout the earliest tile pin reads 41.4 ps after the
 tile's reference clock.
+
+Report lines
+------------
+
+The input minimum check of ``make own-boundary`` on full-07's layout, at
+commit 3225bbb (``build/own/boundary/table_input_minimum.txt``):
+
+::
+
+   tile      pins    clock  earliest  minimum  at pin                    driver first cell  under  none
+   u_tile0    669    228.8      41.4     30.0  in_raw_depths[20] rise      39.5       41.4      0     0
+   u_tile2    669    249.4      47.5     30.0  in_planes[337] rise         26.4       47.7      0     0
+   input minimum: PASS, 5352 of 5352 pins, earliest 41.4 ps at u_tile0/in_raw_depths[20] rise against 30 ps, margin 11.4 ps
+
+and the tile's own sign-off of full-07 (``build/signoff/nzt_tile/report.json``):
+
+::
+
+   hold/func/FF    0.01063 ns (at least 0), g_lane[3].u_evaluator.biased_sum_t2[2]$_DFF_P_/QN to g_lane[3].u_evaluator.biased_sum_t2[7]$_DFF_P_/SI
+   hold/func/SS    0.010752 ns (at least 0), in_prim_plane[5] to t0_prim_plane[5]$_DFF_P_/D
+
+What failed or went unchecked
+-----------------------------
+
+- The first build set the minimum in the functional constraints only and
+  missed shift hold by 15.0 ps; the tile's port limit in its sign-off
+  configuration first failed the ``sdc`` check on all 669 pins (both under
+  Fix above).
+- The check's first form judged the arrival at the top's driver and failed
+  on full-07's layout by 3.6 ps on six pins of ``u_tile2``. It now judges
+  the pin, from the session with the tiles as models, whose pin load is the
+  model's pin capacitance rather than the tile's input wire; that makes the
+  figure a little early, which is on the safe side, but by how much was not
+  measured.
+- The top's sign-off does not judge the minimum: it reads the model's hold
+  arcs, which include the tile's own hold to spare. A later top could
+  therefore deliver a bit earlier than 30 ps and still pass its sign-off;
+  only the own check would see it.

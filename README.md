@@ -24,7 +24,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1`; [doc/releases.rst](doc/releases.rst)
+**Release 1.1** is commit 331e973, tagged `v1.1`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against release 1.0 (commit cfcde6a, tagged `v1.0`)
 and how to build either. It recovers the hold buffers and delay cells that
 the function does not need, at their causes: a minimum input delay of 30 ps
@@ -42,8 +42,13 @@ passed both whole sign-offs with the outline goals (SIGNOFF PASS nzt_tile,
 was corrected to judge the tile pin rather than the top's driver (commit
 3225bbb, [runs/full-04-signoff.rst](runs/full-04-signoff.rst)); its hand-off
 package was made afterwards. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of the release commit, is
-recorded after it in `runs/README.rst`. `signoff/pending` is empty. The RTL
+SIGNOFF_ARGS=--release` from a clean checkout of the release commit 331e973
+held to ten cores, passed both levels with the release bars (SIGNOFF PASS
+nzt_tile, 28 checks, and nzt_top, 30 checks), all own checks and the
+hand-off, and built full-07's layout byte for byte (run full-08,
+[runs/full-08-release.rst](runs/full-08-release.rst)); the table's figures
+are therefore those of the release. The commits after 331e973 add only the
+records of that run. `signoff/pending` is empty. The RTL
 is frozen at commit 9e40e10 ([doc/plan.rst](doc/plan.rst), RTL freeze), and
 the testbench at its release 1.0 content. Figures come from the runs named,
 at the commits given in `runs/README.rst`.
@@ -133,8 +138,9 @@ weaknesses, each written down where it is measured:
   each run. Eleven draws on release 1.0's layout found no marker; no further
   draws were made on release 1.1's layout
   ([runs/drc-draws.rst](runs/drc-draws.rst)).
-- A build on a host with fewer than 15 cores has not been run; builds on this
-  host with the same thread counts gave the same DEF and GDS
+- A build on a host with fewer cores in all has not been run; the release
+  run held to ten of this host's fifteen cores gave the same DEF and GDS as
+  a build on all of them
   ([runs/build-01-repeatable.rst](runs/build-01-repeatable.rst)).
 - The SRAMs have a typical view only, so timing through them is an
   estimate, and their power is the specification's figure.
