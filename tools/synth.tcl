@@ -23,10 +23,10 @@ foreach sdc $::env(SYNTH_SDC) {
     read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
 
-# always-enabled clock gates survive only under dont_touch
-set gates [get_cells -hierarchical -quiet $::env(SYNTH_CLOCK_GATES)]
-if {[llength $gates]} {
-    set_dont_touch $gates
+# always-enabled clock gates and the revision ties survive only under dont_touch
+set kept [get_cells -hierarchical -quiet $::env(SYNTH_DONT_TOUCH)]
+if {[llength $kept]} {
+    set_dont_touch $kept
 }
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
