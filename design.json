@@ -2,6 +2,7 @@
   "top": "nzt_top",
   "files": [
     "rtl/nzt_pkg.sv",
+    "rtl/nzt_revision.sv",
     "rtl/nzt_apb_port.sv",
     "rtl/nzt_popcount.sv",
     "rtl/nzt_reg_file.sv",

@@ -28,6 +28,7 @@
   "bench": {
     "top": "nzt_tb",
     "files": [
+      "rtl/nzt_revision.sv",
       "rtl/nzt_apb_port.sv",
       "rtl/nzt_popcount.sv",
       "rtl/nzt_reg_file.sv",

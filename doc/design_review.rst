@@ -64,6 +64,10 @@ R14    high      ``apb_pready`` was not held low while the APB       ``apb_pread
                  domain was still in its internal reset, so an       machine starts an access from its access phase,    cycle after the reset)
                  access in the first cycle after ``apb_presetn``     so one already waiting when the domain leaves
                  rose was lost or hung the bus.                      reset is served.
+R15    medium    The ID register's revision byte was a constant      Bits 7:0 come from ``nzt_revision``, one tie cell  ``+test=apb`` (``ID`` reads 0x4E5A5401)
+                 that synthesis folded into the read logic, so a     a bit, kept through synthesis and placed beside
+                 metal-only revision of the layout could not         a spare group, so metal alone can change it.
+                 raise it.
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

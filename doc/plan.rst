@@ -540,8 +540,11 @@ pins and the gather's registers the latest.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen at commit 9e40e10, the last commit that
-changed it. The whole sign-off of the tile (run tile-05) and of the top
+The RTL under ``rtl/`` is frozen at commit 9e40e10. One change was made
+after it, for release 1.2: the ID register's revision byte comes from
+``nzt_revision``, a wrapper of one tie cell a bit, so that a metal-only
+change can raise the revision (design review, row R15). The register reads
+0x4E5A5401 as before. The whole sign-off of the tile (run tile-05) and of the top
 (run top-06) judged this RTL: its rtl, bench, coverage, mutant and gate-level
 checks passed at both levels. A later change to ``rtl/`` needs a reason from
 a sign-off report, a row of the design review or a failing test, named in its

@@ -19,7 +19,7 @@ module nzt_apb_port (
   input  logic [31:0] ack_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E5A5401;
+  localparam logic [23:0] ID_PART = 24'h4E5A54;
 
   logic        low_page;
   logic [3:0]  index;
@@ -31,6 +31,12 @@ module nzt_apb_port (
   logic        done;
   logic        error;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  // revision byte
+  nzt_revision u_revision (
+    .revision (revision)
+  );
 
   // address decode
   assign low_page = apb_word[9:4] == '0;
@@ -82,7 +88,7 @@ module nzt_apb_port (
   always_comb begin
     read_value = '0;
     if (access && id_hit && !apb_pwrite) begin
-      read_value = ID_VALUE;
+      read_value = {ID_PART, revision};
     end
     if (finish && !req_write && !ack_error) begin
       read_value = ack_rdata;

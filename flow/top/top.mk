@@ -51,7 +51,7 @@ synth-top:
 	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/nzt_top_func.sdc \
-	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_CLOCK_GATES="*u_icg*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_DONT_TOUCH="*u_icg* *u_revision.u_bit*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
 	  $(TOP_PIN) $(SYNTH_RUN) > $(TOP_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
