@@ -155,6 +155,44 @@ flip-flop along a chain, and the test program must allow for it.
 ``scan_en`` is low in functional use. The reset synchronizers are outside
 the chains.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold spare groups for a later change in the metal layers alone,
+placed and sized as ``doc/plan.rst`` (Spare cells) derives them: 25 groups in
+each tile on a 5 x 5 lattice, and 57 at the top in every area that holds the
+top's own logic. Every register of either level lies within 20 um of a group's
+centre. A group is one row of abutted LVT cells named
+``spare_<area>_<n>_<cell>_<k>``, for example ``spare_gather_3_nand2_1``,
+with ``<area>`` ``tile`` in the tile and one of ``stage_i``, ``strip_west``,
+``strip_east``, ``arbiter``, ``gather``, ``fill``, ``apb`` and the SRAM
+channels (``raw0_raw1`` and so on) at the top. Its inputs are on the net
+``spare_<area>_<n>_tie_low``, driven by the group's TIELO, and its outputs
+are open. Every spare cell is placed FIXED, and the layouts keep it where
+placement put it (``make own-spares``).
+
+A metal-only change uses a group as follows:
+
+* The spare input that is needed is taken off the tie net, and the new
+  wire joins it to the design's net. The other inputs stay tied.
+* The spare output is joined to the load whose net is cut. Unused outputs
+  stay open.
+* A spare flip-flop (``SDFHx1``, inverted output ``QN``) is already clocked:
+  at the top by its nearest leaf of the ungated ``clk`` tree, in the tile by
+  the tile's clock tree next to the clock gates. It has no reset, so a
+  register with a reset takes a spare NOR or AOI in front of ``D``. It is
+  not on a scan chain, so a register that a change uses is not scanned unless
+  the change also rewires ``SI`` and ``SE``.
+* The TIEHI of a group gives a constant 1.
+
+The revision byte of the ``ID`` register (bits 7:0, 0x01) comes from the
+eight tie cells ``u_apb_regs.u_port.u_revision.u_bit0`` to ``u_bit7``,
+placed abutted beside the southmost group of the ``apb`` area. A new
+revision moves a bit's net from its tie cell to the TIEHI or TIELO of that
+group, or swaps the wire between two of the bit cells, without a change
+below the metal layers. The tile has no revision byte: the top's revision
+covers the block.
+
 Views
 -----
 

@@ -53,7 +53,8 @@ handshake, so their accesses take several ``apb_pclk`` cycles.
 =======  ===============  ======  ======  ===========================================
 offset   name             access  domain  meaning
 =======  ===============  ======  ======  ===========================================
-0x000    ID               RO      pclk    0x4E5A5401
+0x000    ID               RO      pclk    0x4E5A5401: bits 31:8 the part
+                                          (0x4E5A54), bits 7:0 the revision (0x01)
 0x004    CTRL             RW      clk     bit 0 ``COUNT_EN``, reset 1: the event
                                           counters count while it is 1
 0x008    STATUS           W1C     clk     bit 0 ``FILL_ERROR``, sticky, set by a bad
@@ -67,6 +68,12 @@ offset   name             access  domain  meaning
 0x024    FILL_BEATS       RW      clk     fill beats taken
 0x028    FILL_ERRORS      RW      clk     bad fill headers taken
 =======  ===============  ======  ======  ===========================================
+
+The revision byte of ``ID`` comes from one tie cell a bit, placed beside a
+spare group in the APB region, so a metal-only revision of the layout can set
+a new value by moving a bit from its TIELO to a TIEHI of that group, or back.
+A software driver should take the part from bits 31:8 and the revision from
+bits 7:0.
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and
 wrap. A write loads a counter with the written value, which is how software

@@ -479,6 +479,84 @@ through the channel between the rows. The mesh on M8 and M9 feeds the
 tiles' M6 straps through stacked vias and the SRAMs' M4 pins through M5
 straps.
 
+Spare cells
+-----------
+
+Both levels carry spare groups, so that a fault found after tape-out can be
+mended in the metal layers alone. A group is one row of 13 abutted LVT cells,
+5.238 um long and 1.414 um2, like the logic around it:
+
+===========================  =====  ==========================================
+cell                         count  use
+===========================  =====  ==========================================
+``INVx1``                    2      inversions, polarity fixes
+``NAND2x1``, ``NOR2x1``      2, 2   gating, decodes
+``AOI21x1``, ``OAI21x1``     1, 1   control bits, enables with an override
+``XOR2x2``                   1      comparisons, counter bits
+``AO22x1``                   1      a 2-input multiplexer, with an inverter on
+                                    the select
+``SDFHx1``                   1      a register
+``TIELOx1``, ``TIEHIx1``     1, 1   constants; the TIELO holds every input
+===========================  =====  ==========================================
+
+Every input of a group, the flip-flop's ``D``, ``SE`` and ``SI`` included, is
+tied to the group's TIELO, and every output is left open, so a change takes
+an input off the tie and an output onto the design's net. The flip-flop's
+clock is on ``clk``, which the tree builder reaches like any other register,
+so a register put into use is clocked with balanced skew and needs only its
+``D`` and ``QN`` rewired. A tied-off clock would need a new clock branch, which
+a metal-only change cannot balance. The flip-flop has no reset, so a change
+that needs one puts a spare NOR or AOI in front of ``D``. The spares stay
+outside the scan chains. The groups are placed by ``flow/tile/spares.tcl``
+and ``flow/top/spares.tcl`` after the taps and before global placement, and
+fixed, so no placement step moves them. The gates and ties are under
+dont_touch, so no repair, resizing or buffering changes them. The flip-flops
+are not, because a dont_touch sink stops the tree builder, and after the tree
+a dont_touch load stops the routed repair from buffering its clock net. Their
+constant inputs and open output give no repair a reason to change them.
+
+The distance from a register to the nearest group's centre is bounded at
+20 um. A spare gate 20 um away adds at most two wires of about 28 um (4.8 fF
+each at the platform's 0.17 fF/um): an x1 gate driving one of them takes about
+35 ps at SS, and the other loads the original driver by some 12 ps. The
+resulting 50 ps fits within the worst setup slack of either level (tile
++77.4 ps, top +79.2 ps in release 1.1), so a gate put into the worst path at
+the bound still meets setup.
+
+The tile's groups stand on a lattice of 5 x 5 over its core, set by the area
+share rather than the distance: 25 groups, 35.4 um2, 1.69% of release 1.1's
+cell area of 2,097.7 um2, every point within 8.2 um of a lattice centre. At
+the top, each area that holds the top's own logic gets the fewest rows and
+columns of a lattice whose cells are at most 20 x sqrt(2) um on a side, so
+that no point is farther than 20 um from a group:
+
+=================================  =========================  ======
+area                               logic                      groups
+=================================  =========================  ======
+region ``stage_i``                 stage I                    5
+strip west of the arbiter          stages S and R, broadcast  6
+strip east of the arbiter          broadcast, stage R         8
+region ``arbiter``                 arbiter                    4
+region ``gather``                  gather, queue, counters    10
+north margin over raw 0 and raw 1  fill parser                4
+region ``apb``                     APB, resets                5
+five SRAM pin channels             store registers            3 each
+=================================  =========================  ======
+
+That is 57 groups, 80.6 um2, 1.82% of release 1.1's top cell area of
+4,435.7 um2. The areas are found by query: the regions by name, the strip
+between the tiles' top edge and the SRAM row, the channels wherever two
+SRAMs stand 6 um or more apart. ``make check-top`` and ``make check-tile``
+count the groups by area, check that they are fixed, complete, in one row,
+tied and open, and measure the worst distance from a register; the own check
+``own-spares`` repeats this on the routed layouts and compares every spare
+cell with the placed layout.
+
+The revision byte of the ID register comes from eight tie cells in
+``rtl/nzt_revision.sv`` (one TIEHI for bit 0, TIELOs for bits 7:1), kept
+through synthesis under dont_touch like the clock gates and placed abutted
+beside the APB region's southmost group, next to the APB pins.
+
 Timing budgets
 --------------
 

@@ -134,7 +134,9 @@ def trace_chains(design, masters, args):
         for inst, pin in members:
             if inst == "PIN":
                 port_nets[pin] = net
-    scan = {name for name, comp in design["components"].items() if comp["master"] in args.scan_cells}
+    # spare flops stay outside the chains, and check_spares.py checks them
+    scan = {name for name, comp in design["components"].items()
+            if comp["master"] in args.scan_cells and not name.startswith(args.spare_prefix)}
 
     def loads(net, pin_name):
         return [inst for inst, pin in design["nets"].get(net, []) if pin == pin_name and inst in scan]
@@ -230,6 +232,7 @@ def main():
     parser.add_argument("--max-length", type=int, required=True)
     parser.add_argument("--clock", required=True)
     parser.add_argument("--scan-cells", nargs="+", default=["SDFHx1_ASAP7_75t_L"])
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-in-pin", default="SI")

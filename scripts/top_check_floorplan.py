@@ -300,7 +300,9 @@ def check_chains(design, results, args):
                       f"{len(flops)} flops on {sorted(c or '?' for c in clocks)}, ends on {last or '?'}, "
                       f"{'reaches' if reached else 'misses'} scan_out[{chain}], at most {args.max_length}")
 
-    scan_flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
+    # spare flops stay outside the chains, and check_spares.py checks them
+    scan_flops = [name for name, entry in components.items()
+                  if entry["master"].startswith("SDF") and not name.startswith(args.spare_prefix)]
     missing = [name for name in scan_flops if name not in on_chain]
     results.check("scan flops", not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} on a chain")
     syncs = [name for name in components if RESET_SYNC.match(name)]
@@ -322,6 +324,7 @@ def main():
     parser.add_argument("--clock-chains", default="0,1,2,20")
     parser.add_argument("--first-tile-chain", type=int, default=4)
     parser.add_argument("--apb-chain", type=int, default=3)
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--max-length", type=int, default=1500)
     args = parser.parse_args()
 

@@ -32,7 +32,7 @@ OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7
   $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
 
 OWN_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck bench-random-start \
-               own-scan-flush own-bad-inputs
+               own-scan-flush own-spares own-bad-inputs
 
 .PHONY: own-checks $(OWN_TARGETS)
 own-flat-timing own-boundary own-clock-insertion own-scan-flush own-xcheck own-bad-inputs: THREADS = $(OWN_THREADS)
@@ -49,6 +49,20 @@ own-checks:
 	@echo "commit $$(git rev-parse --short HEAD), top $(OWN_TOP_DB)" >> $(OWN_BUILD)/verdicts.txt
 	@cat $(OWN_BUILD)/verdicts.txt
 	@! grep -q '^FAIL' $(OWN_BUILD)/verdicts.txt
+
+# spare groups of the routed layouts, every cell where placement fixed it
+OWN_SPARES := $(OWN_BUILD)/spares
+OWN_TILE_PLACED_DEF ?= $(OWN_ROOT)/tile/place/nzt_tile_placed.def
+OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top/final/nzt_top.def
+OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top/nzt_top_placed.def
+
+.PHONY: own-spares
+own-spares:
+	mkdir -p $(OWN_SPARES)
+	status=0; \
+	$(TILE_SPARE_CHECK) --def $(OWN_TILE_DEF) --reference $(OWN_TILE_PLACED_DEF) > $(OWN_SPARES)/tile.txt || status=1; \
+	$(TOP_SPARE_CHECK) --def $(OWN_TOP_ROUTED_DEF) --reference $(OWN_TOP_PLACED_DEF) > $(OWN_SPARES)/top.txt || status=1; \
+	cat $(OWN_SPARES)/tile.txt $(OWN_SPARES)/top.txt; exit $$status
 
 # flat timing: the top's netlist over eight tiles, each level with its own parasitics
 OWN_FLAT ?= $(OWN_BUILD)/flat
@@ -249,6 +263,8 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	  --sdc $(OWN_TILE_SDC) --netlist $(OWN_TILE_NETLIST),pin_early,^FAIL .* 1 of [0-9]* pins under their minimum)
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/tile_reference.py --sdc $(OWN_TILE_SIGNOFF)/timing/func/FF/effective.sdc \
 	  --report $(OWN_TILE_SIGNOFF)/report.json --tile-def $(OWN_BAD)/tile_rows.def,reference_other_layout,another layout)
+	awk '/^ *- spare_tile_0_inv_1 / && !moved { sub(/FIXED \( [0-9]+/, "FIXED ( 0"); moved = 1 } { print }' $(OWN_TILE_DEF) > $(OWN_BAD)/spare_moved.def
+	@$(call own_expect_fail,$(TILE_SPARE_CHECK) --def $(OWN_BAD)/spare_moved.def --reference $(OWN_TILE_PLACED_DEF),spare_moved,^FAIL  kept )
 
 # tile boundary paths: the tile's timing model against flat timing, setup at SS and hold at FF
 OWN_BOUNDARY := $(OWN_BUILD)/boundary

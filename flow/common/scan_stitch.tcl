@@ -54,6 +54,8 @@ set flops {}
 set roots {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(SCAN_CELLS)} continue
+    # spare flops stay outside the chains
+    if {[string match $::env(SPARE_PATTERN) [$inst getName]]} continue
     set root [scan_clock_root [[$inst findITerm CLK] getNet]]
     dict incr roots $root
     set box [$inst getBBox]

@@ -33,6 +33,7 @@ export PLACE_PINS_ARGS = $(PIN_ARGS)
 # hooks
 export FLOW_COMMON           = $(PROJECT_ROOT)/flow/common
 export TAPCELL_TCL           = $(TILE_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL      = $(TILE_FLOW)/spares.tcl
 export PDN_TCL               = $(TILE_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL    = $(TILE_FLOW)/floorplan.tcl
 export PIN_CONSTRAINTS       = $(TILE_FLOW)/pins.tcl
@@ -56,6 +57,13 @@ export SCAN_BAND_UM     = 2.7
 export SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L A Y
 export SCAN_REPORT      = $(TILE_BUILD)/flow/scan_chains.txt
 export SCAN_HOLD_CORNERS = slow fast
+
+# spare groups on a lattice of five by five, for their share of the cell area
+include $(PROJECT_ROOT)/flow/common/spares.mk
+export SPARE_CELLS SPARE_PATTERN
+export SPARE_CLOCK_PORT  = clk
+export SPARE_GRID        = 5 5
+export SPARE_REPORT      = $(TILE_BUILD)/flow/spares.txt
 
 # clock tree of LVT buffers, for the stages after placement
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

@@ -10,6 +10,7 @@ TILE_PIN      ?=
 TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
             rtl/nzt_partial_products.sv rtl/nzt_compressor_4to2.sv rtl/nzt_compressor_tree.sv \
             rtl/nzt_prefix_adder.sv rtl/nzt_round_clamp.sv rtl/nzt_evaluator.sv rtl/nzt_tile.sv
+include flow/common/spares.mk
 TILE_FUNC_SDC  := constraints/nzt_tile_func.sdc
 TILE_SHIFT_SDC := constraints/nzt_tile_shift.sdc
 TILE_FLOW_SDC  := constraints/nzt_tile_flow.sdc
@@ -70,7 +71,7 @@ $(TILE_BUILD)/floorplan/size.mk: $(TILE_SYNTH)/nzt_tile.v flow/common/block_size
 # floorplan to global placement
 TILE_PLACE := $(TILE_BUILD)/place
 TILE_AFTER_PLACE := $(addprefix $(TILE_FLOW_DIR)/,cts.tcl cts_repair.tcl report_routed.tcl abstract.tcl final.tcl)
-TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) \
+TILE_PLACE_INPUTS := $(TILE_SYNTH)/nzt_tile.v $(TILE_BUILD)/floorplan/size.mk $(TILE_CONFIG) flow/common/spares.mk \
   $(filter-out $(TILE_AFTER_PLACE),$(wildcard $(TILE_FLOW_DIR)/*.tcl)) \
   $(filter-out flow/common/scan_reorder.tcl,$(wildcard flow/common/*.tcl)) \
   $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC) $(TILE_FLOW_SDC)
@@ -192,9 +193,13 @@ TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side n
   --dont-use 'DFFHQx4*' 'DFFLQ*' 'DFFHQNx[23]*' 'DHL*' 'DLL*' 'DFF*_SL' 'SDF*_SL' 'ICG*_SL' \
   --flow-log $(TILE_PLACE)/flow.log
 TILE_BAD := $(TILE_BUILD)/check
+# spare groups: the lattice of flow/tile/config.mk, five by five
+TILE_SPARE_CHECK = python3 scripts/check_spares.py --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --cells $(SPARE_CELLS) --groups tile=25 --distance $(SPARE_DISTANCE)
 
 check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	$(TILE_CHECK) --def $< --timing $(TILE_PLACE)/timing.rpt
+	$(TILE_SPARE_CHECK) --def $<
 	mkdir -p $(TILE_BAD)
 	sed '/^    - in_valid + NET/,/PLACED/ s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 42 ) S/' $< > $(TILE_BAD)/south_pin.def
 	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BAD)/cut_chain.def
@@ -218,6 +223,9 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	  ! $(TILE_CHECK) --def $< --timing $(TILE_BAD)/$$name.rpt > $(TILE_BAD)/$$name.log || exit 1; \
 	  grep "^FAIL  $${case##*:} " $(TILE_BAD)/$$name.log || exit 1; \
 	done
+	sed '/^ *- spare_tile_12_/d' $< > $(TILE_BAD)/spare_missing.def
+	! $(TILE_SPARE_CHECK) --def $(TILE_BAD)/spare_missing.def > $(TILE_BAD)/spare_missing.log || exit 1
+	grep "^FAIL  count " $(TILE_BAD)/spare_missing.log
 
 # clock tree to GDS on the placed database, on eight threads
 TILE_FINAL := $(TILE_BUILD)/final

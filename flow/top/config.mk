@@ -33,6 +33,15 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW_DIR)pdn.tcl
 
+# spare groups on a lattice that leaves no point of an area farther than
+# SPARE_DISTANCE from a group, and the revision ties beside one in the APB region
+include $(TOP_ROOT)/flow/common/spares.mk
+export SPARE_CELLS SPARE_PATTERN SPARE_DISTANCE
+export POST_TAPCELL_TCL    = $(TOP_FLOW_DIR)spares.tcl
+export SPARE_CLOCK_PORT    = clk
+export SPARE_REPORT        = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base/spares.txt
+export REVISION_CELLS      = u_apb_regs.u_port.u_revision.u_bit*
+
 # placement
 # pins follow a first placement, and the chains follow both, ahead of the second
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl

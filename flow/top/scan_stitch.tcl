@@ -116,6 +116,8 @@ proc top_stitch {block flops port band report} {
 set domains {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
+  # spare flops stay outside the chains
+  if {[string match $::env(SPARE_PATTERN) [$inst getName]]} continue
   dict lappend domains [top_clock_root [[$inst findITerm CLK] getNet]] $inst
 }
 if {[lsort [dict keys $domains]] ne {apb_pclk clk}} {

@@ -118,8 +118,21 @@ early-top:
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
 
+# spare groups by area, as the lattice of flow/top/spares.tcl gives them on this floorplan
+include $(TOP_ROOT)/flow/common/spares.mk
+TOP_SPARE_GROUPS = stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
+  raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
+TOP_SPARE_CHECK = python3 $(TOP_ROOT)/scripts/check_spares.py --lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --cells $(SPARE_CELLS) --groups $(TOP_SPARE_GROUPS) --distance $(SPARE_DISTANCE) \
+  --revision 'u_apb_regs.u_port.u_revision.u_bit*'
+
 check-top:
 	$(TOP_CHECK) --def $(TOP_PLACED_DEF)
+	$(TOP_SPARE_CHECK) --def $(TOP_PLACED_DEF)
+	mkdir -p $(TOP_BUILD)/check
+	sed '/^ *- spare_gather_3_/d' $(TOP_PLACED_DEF) > $(TOP_BUILD)/check/spare_missing.def
+	! $(TOP_SPARE_CHECK) --def $(TOP_BUILD)/check/spare_missing.def > $(TOP_BUILD)/check/spare_missing.log
+	grep "^FAIL  count " $(TOP_BUILD)/check/spare_missing.log
 
 # the check must fail on each planted fault
 check-top-faults:
