@@ -229,6 +229,51 @@ namespace eval spares {
     }
   }
 
+  # Spare flops leave the clock net while the tree is built. Put on the root
+  # next to the clock gates, the tree clocked them some 25 ps before every
+  # register of the tile, which set the skew of both levels.
+  proc detach_flops {} {
+    variable block
+    set detached {}
+    foreach inst [$block getInsts] {
+      if {![string match $::env(SPARE_PATTERN) [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      [$inst findITerm CLK] disconnect
+      lappend detached $inst
+    }
+    return $detached
+  }
+
+  # each detached flop joins the nearest leaf net of the tree that clocks registers
+  proc attach_flops {flops} {
+    variable block
+    set leaves {}
+    foreach net [$block getNets] {
+      set driver ""
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          incr registers
+        }
+      }
+      if {$driver eq "" || !$registers || ![string match BUF* [[$driver getMaster] getName]]} continue
+      lappend leaves [list $net {*}[$driver getLocation]]
+    }
+    if {![llength $leaves]} { fail "no register leaf on the clock tree" }
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+      }
+      [$inst findITerm CLK] connect $best
+    }
+    puts "spares: [llength $flops] spare flops on their nearest register leaves"
+  }
+
   proc write_report {path} {
     variable report
     set file [open $path w]
