@@ -28,6 +28,13 @@ namespace eval scan_reorder {
     return ""
   }
 
+  proc reorder_excluded {inst patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} { return 1 }
+    }
+    return 0
+  }
+
   proc reorder_is_flop {inst} {
     expr {[$inst findITerm $::env(SCAN_IN_PIN)] ne "NULL" && [$inst findITerm $::env(SCAN_OUT_PIN)] ne "NULL"}
   }
@@ -369,9 +376,22 @@ namespace eval scan_reorder {
       lappend walk {*}$path
     }
 
-    # no chain may end on a synchronizer's first stage
-    if {$end_exclude ne "" && [string match $end_exclude [[lindex $walk end] getName]]} {
-      set walk [concat [lrange $walk 0 end-2] [lindex $walk end] [lindex $walk end-1]]
+    # Neither end of a chain may be a flop that SCAN_END_EXCLUDE names, such as
+    # a synchronizer's first stage, so the nearest flop that it does not name
+    # moves to that end.
+    if {[reorder_excluded [lindex $walk end] $end_exclude]} {
+      for {set last [expr {[llength $walk] - 2}]} {$last >= 0} {incr last -1} {
+        if {![reorder_excluded [lindex $walk $last] $end_exclude]} break
+      }
+      if {$last < 0} { reorder_fail "every flop of a chain is excluded from its ends" }
+      set walk [concat [lreplace $walk $last $last] [list [lindex $walk $last]]]
+    }
+    if {[reorder_excluded [lindex $walk 0] $end_exclude]} {
+      for {set first 1} {$first < [llength $walk] - 1} {incr first} {
+        if {![reorder_excluded [lindex $walk $first] $end_exclude]} break
+      }
+      if {$first >= [llength $walk] - 1} { reorder_fail "every flop of a chain is excluded from its ends" }
+      set walk [concat [list [lindex $walk $first]] [lreplace $walk $first $first]]
     }
 
     # wiring: each scan input reads the scan output of the flop before it, the

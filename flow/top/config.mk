@@ -75,7 +75,11 @@ export SCAN_MAX_LENGTH     = 1500
 export SCAN_BAND_UM        = 5.4
 export SCAN_REPORT         = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base/scan_chains.txt
 export SCAN_HOLD_CORNERS   = slow fast
-export SCAN_END_EXCLUDE    = *_sync.meta_q*
+# A chain's first and last flops are the registers of its scan ports, which
+# port skew holds near the mean arrival. The gather's data registers are
+# clocked late on purpose, and the fill parser's stand in the SRAM channels at
+# the ends of the tree's longest branches.
+export SCAN_END_EXCLUDE    = *_sync.meta_q* u_gather.* u_fill_parser.*
 
 export SKIP_REPORT_METRICS = 1
 
