@@ -178,8 +178,9 @@ A metal-only change uses a group as follows:
 * The spare output is joined to the load whose net is cut. Unused outputs
   stay open.
 * A spare flip-flop (``SDFHx1``, inverted output ``QN``) is already clocked:
-  at the top by its nearest leaf of the ungated ``clk`` tree, in the tile by
-  the tile's clock tree next to the clock gates. It has no reset, so a
+  at the top by the ungated ``clk`` tree, which was built with it as a sink,
+  and in the tile by the nearest leaf of the tree, so it runs with the stage
+  whose clock gate feeds that leaf, as every tile register does. It has no reset, so a
   register with a reset takes a spare NOR or AOI in front of ``D``. It is
   not on a scan chain, so a register that a change uses is not scanned unless
   the change also rewires ``SI`` and ``SE``.

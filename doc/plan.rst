@@ -502,9 +502,12 @@ cell                         count  use
 Every input of a group, the flip-flop's ``D``, ``SE`` and ``SI`` included, is
 tied to the group's TIELO, and every output is left open, so a change takes
 an input off the tie and an output onto the design's net. The flip-flop's
-clock is on ``clk``, which the tree builder reaches like any other register,
-so a register put into use is clocked with balanced skew and needs only its
-``D`` and ``QN`` rewired. A tied-off clock would need a new clock branch, which
+clock is on ``clk``, so a register put into use is clocked with balanced skew
+and needs only its ``D`` and ``QN`` rewired. At the top the tree builder
+reaches it like any other register. In the tile every register is behind a
+stage's clock gate, and a spare flip-flop on the root beside the gates was
+clocked some 25 ps before all of them, so the tile's spare flip-flops leave
+the clock net while the tree is built and then join the nearest leaf. A tied-off clock would need a new clock branch, which
 a metal-only change cannot balance. The flip-flop has no reset, so a change
 that needs one puts a spare NOR or AOI in front of ``D``. The spares stay
 outside the scan chains. The groups are placed by ``flow/tile/spares.tcl``
