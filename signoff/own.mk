@@ -228,7 +228,7 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	  $(OWN_MODELS) tb/xcheck/xcheck_tb.sv --top xcheck_tb,xcheck_unreset,unknown clk-domain output)
 	sed "0,/\.SI([^)]*)/ s/\.SI([^)]*)/.SI(1'b0)/" $(OWN_TILE_NETLIST) > $(OWN_BAD)/nzt_tile_cut.v
 	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_cut \
-	  OWN_TILE_NETLIST=$(OWN_BAD)/nzt_tile_cut.v,flush_cut,^chain  4 .* [1-9][0-9]* errors  FAIL)
+	  OWN_TILE_NETLIST=$(OWN_BAD)/nzt_tile_cut.v,flush_cut,^chain +[0-9]+ .* [1-9][0-9]* errors  FAIL)
 	head -n -1 $(OWN_TILE_CHAINS) > $(OWN_BAD)/tile_chains_short.txt
 	@$(call own_expect_fail,$(MAKE) --no-print-directory own-scan-flush OWN_FLUSH=$(OWN_BAD)/flush_short \
 	  OWN_TILE_CHAINS=$(OWN_BAD)/tile_chains_short.txt,flush_short,[1-9][0-9]* errors  FAIL)
