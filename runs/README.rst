@@ -40,7 +40,15 @@ full-06     2026-12-23  5d51b57  both   sign-off     -        -     -          -
 full-07     2026-12-23  fad6c61  both   sign-off     +79.2    0     +6.7       476       0      4,435.7
 top-15      2026-12-23  fad6c61  both   cell counts  -        -     -          -         -      -
 full-08     2026-12-23  331e973  both   release      +79.2    0     +6.7       476       0      4,435.7
+top-16      2026-12-23  6d69428  both   placement    -        -     -          -         -      -
+top-17      2026-12-23  a460823  top    synthesis    -        -     -          -         -      -
+top-18      2026-12-23  c068a45  both   GDS          +46.9    0     +6.1       -         0      -
+full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       305       0      4,643.0
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
+
+Top-18's figures are those of its run s15, read by sign-off's clocks and
+slack checks on the dev build; its other runs are in its record. Full-10,
+the release run of release 1.2, is recorded in ``full-09-signoff.rst``.
 
 The figures of tile-01 were read without wire parasitics and are superseded
 by those of tile-02. DRC is the router's count, and for tile-03 to
@@ -111,14 +119,19 @@ full-06     ``full-04-signoff.rst``
 full-07     ``full-04-signoff.rst``, the layout of release 1.1
 top-15      ``top-15-hold-cells.rst``, the block's hold cells by cause, area and power
 full-08     ``full-08-release.rst``, ``make signoff --release`` of release 1.1, on ten cores
+top-16      ``top-16-spares.rst``, spare groups at both levels, checks and their share
+top-17      ``top-17-revision.rst``, the revision byte from kept tie cells
+top-18      ``top-18-skew.rst``, the clock skew through both levels, runs s1 to s16
+full-09     ``full-09-signoff.rst``, the whole sign-off of release 1.2 with ``--record``
+full-10     ``full-09-signoff.rst``, ``make signoff --release`` of release 1.2
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02, ``top-06-routed.png`` that of top-06,
-``full-02-routed.png`` that of full-02 and ``full-07-routed.png`` that of
-full-07.
+``full-02-routed.png`` that of full-02, ``full-07-routed.png`` that of
+full-07 and ``full-09-routed.png`` that of full-09.
 
-``top-floorplan.png`` is generated from the signed-off layout of full-07
+``top-floorplan.png`` is generated from the signed-off layout of full-09
 by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's, then
 from full-02's). ``make top-floorplan-picture`` (rule in
 ``flow/pictures.mk``) draws it at 0.45 um a pixel and writes the palette

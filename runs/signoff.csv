@@ -7,18 +7,18 @@ nzt_tile,bench_stress_quads_lost,0
 nzt_tile,bench_stress_quads_repeated,0
 nzt_tile,bench_stress_quads_sent,14062
 nzt_tile,bench_stress_ready_low_pct,29.7
-nzt_tile,cell_area_um2,2097.68
+nzt_tile,cell_area_um2,2119.01
 nzt_tile,core_area_um2,3360.4
 nzt_tile,die_area_um2,3615.49
 nzt_tile,excepted_endpoints,0
 nzt_tile,exceptions,2
-nzt_tile,hold_slack_ns,0.01063
+nzt_tile,hold_slack_ns,0.008298
 nzt_tile,period_ns,0.88889
-nzt_tile,power_mw,8.74132
-nzt_tile,setup_slack_ns,0.077447
+nzt_tile,power_mw,8.71244
+nzt_tile,setup_slack_ns,0.073358
 nzt_tile,synth_cells,12872
 nzt_tile,timed_endpoints,6680
-nzt_tile,wire_length_um,69942.6
+nzt_tile,wire_length_um,68971.9
 nzt_top,bench_latency_cycles,9
 nzt_top,bench_peak_pixels_per_cycle,32
 nzt_top,bench_stress_cycles,20000
@@ -29,16 +29,16 @@ nzt_top,bench_stress_quads_lost,0
 nzt_top,bench_stress_quads_repeated,0
 nzt_top,bench_stress_quads_sent,14062
 nzt_top,bench_stress_ready_low_pct,29.7
-nzt_top,cell_area_um2,4435.67
+nzt_top,cell_area_um2,4642.99
 nzt_top,core_area_um2,85641.8
 nzt_top,die_area_um2,86911.7
 nzt_top,excepted_endpoints,308
 nzt_top,exceptions,14
-nzt_top,hold_slack_ns,0.006715
+nzt_top,hold_slack_ns,0.00661
 nzt_top,max_delays_ns,0.88889
 nzt_top,period_ns,0.88889
-nzt_top,power_mw,145.943
-nzt_top,setup_slack_ns,0.079219
-nzt_top,synth_cells,12176
+nzt_top,power_mw,145.936
+nzt_top,setup_slack_ns,0.051655
+nzt_top,synth_cells,12058
 nzt_top,timed_endpoints,34192
-nzt_top,wire_length_um,970292
+nzt_top,wire_length_um,958876
