@@ -5,10 +5,11 @@ Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
 given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
-document describes release 1.1 (``doc/releases.rst``), and its figures come
-from run full-07, the whole sign-off of a clean checkout, and the hand-off
-package made from its build, unless another run is named. Release 1.1 has
-the ports, outline, pins, supply pins and port budgets of release 1.0.
+document describes release 1.2 (``doc/releases.rst``), and its figures come
+from run full-09, the whole sign-off of a clean checkout, and the hand-off
+package made from its build, unless another run is named. Release 1.2 has
+the ports, outline, pins, supply pins and port budgets of releases 1.0 and
+1.1, and adds spare cells and a metal-programmable revision byte.
 
 Outline and pins
 ----------------
@@ -275,14 +276,21 @@ fails with its own message.
 Known weaknesses
 ----------------
 
+* The top's setup at SS is +51.7 ps and flat setup +47.6 ps, on the fill
+  port's input paths into port registers clocked before the mean arrival
+  that the budget counts from. An integrator who drives ``fill_*`` later in
+  the cycle than the specification's budget has less margin than release
+  1.1 gave.
+* Port skew of ``clk`` is 40.8 ps at SS, 3.6 ps under the limit
+  (``u_output_queue.pm_valid``).
 * The top's sign-off cannot see the joint-input delay on the gather's AND
-  tree; only flat timing does (run top-07), and it reads 68.1 ps there.
-* The top's worst hold is +6.7 ps at FF, on the APB reset synchronizer.
+  tree; only flat timing does (run top-07), and it reads 57.1 ps there.
+* The top's worst hold is +6.6 ps at FF, on a scan hop of stage I.
 * The SRAM views are typical only.
-* Global routing after the clock tree overflows 476 tracks, which the
+* Global routing after the clock tree overflows 305 tracks, which the
   detailed router clears.
-* The block holds 7,125 hold buffers and delay cells, most of them before
-  the quad and fill port registers and the SRAM pins (run top-15).
-* The sign-off's DRC checks a sample of windows in each run; the draws
-  made for release 1.0 are listed in ``runs/drc-draws.rst``, and none was
-  made for release 1.1.
+* The block holds 8,583 hold buffers and delay cells, most of them before
+  the quad input, quad hold and fill parser registers and the SRAM pins.
+* The sign-off's DRC checks a sample of windows in each run; the draws made
+  on release 1.2's layout are listed in ``runs/drc-draws.rst``.
+* No metal-only change has been made with the spares.

@@ -608,7 +608,7 @@ whose paths hold over 250 ps of slack, follow it.
 
 Clock insertion from the ``clk`` pin to every flip-flop and SRAM is at most
 595 ps at SS through both levels, with skew within 100 ps. The tile's own
-tree takes about 170 ps (172.5 ps in the routed tile), which leaves the top
+tree takes about 170 ps (164.3 ps in the routed tile of run full-09), which leaves the top
 about 420 ps from its pin to the tiles' clock pins. The top's own
 flip-flops and SRAM clock pins are balanced to the tiles' flip-flops, with
 the tree's skew bounded at 20 ps. In the routed top of run full-02, every
@@ -616,7 +616,12 @@ flip-flop and SRAM clock pin of both levels is reached between 376.0 and
 455.9 ps at SS, a spread of 80.0 ps, of which the gather's data gate adds
 about 50 ps on purpose (run own-10). In that of run full-07 (release 1.1) the
 spread is 389.8 to 484.9 ps, 95.2 ps, with two raw-store SRAMs the earliest
-pins and the gather's registers the latest.
+pins and the gather's registers the latest. In that of run full-09 (release
+1.2) it is 379.7 to 452.6 ps, 72.9 ps, under the release's aim of 85 ps. The
+tile's spare flip-flops join their leaves after the tile's tree, since on the
+root they were clocked 25 ps before every tile register, and the ends of the
+top's scan chains stay off the gather's late data registers and the fill
+parser, whose scan-port registers broke port skew (run top-18).
 
 RTL freeze
 ----------

@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``; the run record
+``runs/full-09-signoff.rst`` names its hash. It delivers the same hard block
+with the same function, testbench, ports, outline, pins and port budgets as
+release 1.1, and adds what a metal-only revision needs: spare groups at both
+levels and a revision byte that metal can change. Its layout is that of run
+full-09, the ``make signoff`` of a clean checkout of commit 7ff5288; the
+commits after it up to the release change the own bad inputs (commit
+613650e) and records and documents, but no input of the layout.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare groups of 13 LVT cells (inverters, NAND, NOR, AOI, OAI, XOR, an AO22
+  multiplexer, a scan flop and two ties): 25 in each tile on a 5 x 5 lattice
+  and 57 at the top in every area that holds its own logic, every register
+  within 20 um of one, placed and fixed before the design's cells, every
+  input tied to the group's TIELO and every output open (run top-16). The
+  top's spare flops are sinks of the ungated tree; the tile's join their
+  nearest leaf after the tile's tree.
+* The ID register's revision byte comes from eight kept tie cells beside a
+  spare group in the APB region, so a metal-only change can raise it. The
+  register reads 0x4E5A5401 as before (run top-17, design review R15).
+* Neither end of a top scan chain may be a register of the gather's late
+  data branch or of the fill parser, whose scan-port registers broke port
+  skew (run top-18).
+* The placed-design checks of both levels count, tie and reach-check the
+  spare groups, and ``own-spares`` holds the routed layouts to the placed
+  spares.
+
+Figures against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's figures are those of run full-07; release 1.2's are those of
+run full-09, at SS for setup and at FF for hold.
+
+======================================  ===============  ===============
+figure                                  release 1.1      release 1.2
+======================================  ===============  ===============
+spare groups, tile / top                0 / 0            25 / 57
+spare area, tile / top, um2             0 / 0            35.4 / 80.6
+worst register to spare group, um       --               8.1 / 18.7
+tile setup / hold, ps                   +77.4 / +10.6    +73.4 / +8.3
+top setup / hold, ps, tiles as models   +79.2 / +6.7     +51.7 / +6.6
+flat setup / hold, ps                   +72.7 / +7.1     +47.6 / +7.2
+hold buffers and delay cells, block     7,125            8,583
+of them in the top                      4,909            6,943
+of them in each tile                    277              205
+cell area, tile, um2                    2,097.7          2,119.0
+cell area, top, um2                     4,435.7          4,643.0
+power at TT, workload, mW               145.9            145.9
+power of a tile, mW                     8.74             8.71
+clock insertion at SS, ps               389.8 to 484.9   379.7 to 452.6
+clock skew through both levels, ps      95.2             72.9
+port skew of ``clk`` at SS, ps          28.8             40.8
+SLVT share of the block                 4.38%            3.21%
+summed static drop at a tile            2.35%            2.37%
+overflow after the top's tree, tracks   476              305
+stress, pixels per cycle                22.483           22.483
+======================================  ===============  ===============
+
+The spares take 1.67% of the tile's cell area and 1.74% of the top's, and
+0.28 mW of the block's power at TT (sign-off's power of each instance),
+most of it in the spare flops' clock pins. Four aims of the release are
+missed: top and flat setup (27.5 and 25.1 ps more than the 10 ps allowed),
+port skew with 3.6 ps to spare instead of 10, and 8,583 delay cells instead
+of 7,500 or fewer. Their cause and the sixteen runs that traced it are in
+run top-18 and the README's open items.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+========== =========  ====================================================
+run        commit     result
+========== =========  ====================================================
+full-09    7ff5288    ``make signoff`` from a clean checkout with
+                      ``--record``: SIGNOFF PASS of both levels (tile 27
+                      checks, top 29); the own bad inputs failed on a scan
+                      pattern that named one chain, and passed with the
+                      hand-off from commit 613650e on the same build
+full-10    v1.2       ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit, recorded in
+                      ``runs/full-09-signoff.rst``
+========== =========  ====================================================
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 builds from its tag as it did when it was released:
+``git checkout v1.1`` (commit 331e973, in case tags are not kept), then
+``make signoff``, which gives the layout of runs full-07 and full-08. Its
+``runs/signoff.csv`` holds that layout's figures, so ``--release`` judges
+it against its own record.
+
 Release 1.1
 -----------
 

@@ -8,11 +8,12 @@ pass mask. It is built in ASAP7 at 1.125 GHz as the top level `nzt_top`,
 with seven SRAMs and eight copies of the hardened tile `nzt_tile`, each of
 which tests one 2x2 quad per cycle with four pixel evaluators.
 
-![floorplan of the top level, run full-07](runs/top-floorplan.png)
+![floorplan of the top level, run full-09](runs/top-floorplan.png)
 
-The floorplan above is drawn from the layout of run full-07 by
-`make top-floorplan-picture`; the routed picture of the same layout is
-[runs/full-07-routed.png](runs/full-07-routed.png).
+The floorplan above is drawn from the layout of run full-09 by
+`make top-floorplan-picture`; the spare groups are the short grey rows, since
+they belong to no module. The routed picture of the same layout is
+[runs/full-09-routed.png](runs/full-09-routed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -24,55 +25,61 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.1** is commit 331e973, tagged `v1.1`; [doc/releases.rst](doc/releases.rst)
-gives what it changed against release 1.0 (commit cfcde6a, tagged `v1.0`)
-and how to build either. It recovers the hold buffers and delay cells that
-the function does not need, at their causes: a minimum input delay of 30 ps
-on the tile's broadcast inputs, which the top provides and an own check holds
-it to, the scan chains walked again by clock leaf after the tree, smaller
-repair margins, and a top that no longer swings with the tile's model
-(runs tile-06, top-13, top-14, top-15). The block's delay cells fell from
-29,881 to 7,125.
+**Release 1.2** is the commit tagged `v1.2`; [doc/releases.rst](doc/releases.rst)
+names it and gives what it changed against release 1.1 (commit 331e973,
+tagged `v1.1`) and how to build either. It adds spare groups at both levels
+for a metal-only change and makes the ID register's revision byte
+metal-programmable, with the function unchanged (runs top-16 and top-17),
+and traces and lowers the clock skew through both levels from 95.2 to 72.9 ps
+(run top-18).
 
-Both levels are **signed off** on the release 1.1 flow: `make signoff` from a
-clean checkout of commit fad6c61 built the tile and the top from the RTL and
-passed both whole sign-offs with the outline goals (SIGNOFF PASS nzt_tile,
-27 checks, and SIGNOFF PASS nzt_top, 29 checks, run full-07, recorded in
-`runs/signoff.csv`). Its own checks passed after the tile input minimum check
-was corrected to judge the tile pin rather than the top's driver (commit
-3225bbb, [runs/full-04-signoff.rst](runs/full-04-signoff.rst)); its hand-off
-package was made afterwards. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of the release commit 331e973
-held to ten cores, passed both levels with the release bars (SIGNOFF PASS
-nzt_tile, 28 checks, and nzt_top, 30 checks), all own checks and the
-hand-off, and built full-07's layout byte for byte (run full-08,
-[runs/full-08-release.rst](runs/full-08-release.rst)); the table's figures
-are therefore those of the release. The commits after 331e973 add only the
-records of that run. `signoff/pending` is empty. The RTL
-is frozen at commit 9e40e10 ([doc/plan.rst](doc/plan.rst), RTL freeze), and
-the testbench at its release 1.0 content. Figures come from the runs named,
-at the commits given in `runs/README.rst`.
+Both levels are **signed off** on the release 1.2 flow: `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 7ff5288 built the tile
+and the top from the RTL and passed both whole sign-offs with the outline
+goals (SIGNOFF PASS nzt_tile, 27 checks, and SIGNOFF PASS nzt_top, 29 checks,
+run full-09, recorded in `runs/signoff.csv`). Its own checks passed but the
+bad inputs, whose scan-cut pattern named one chain and was widened (commit
+613650e), after which the bad inputs and the hand-off passed on the same
+build ([runs/full-09-signoff.rst](runs/full-09-signoff.rst)). The release run,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
+commit, is recorded in the same file. Four of the release targets are missed
+and stand in the open items below: top and flat setup, the port-skew spare
+and the count of delay cells. `signoff/pending` is empty. The RTL is frozen
+at commit 9e40e10 with the one change of the revision byte (commit a460823,
+[doc/plan.rst](doc/plan.rst), RTL freeze), and the testbench at its release
+1.0 content. Figures come from the runs named, at the commits given in
+`runs/README.rst`.
 
-| target | specification | release 1.1 (run) | release 1.0 |
+The spare groups stand in every area of the top that holds its own logic and
+on a lattice over each tile, every register within 20 um of one. Their cells
+are named `spare_<area>_<n>_<cell>_<k>`, every input is on the group's
+TIELO and every output is open, so a metal-only change takes an input off
+the tie net and an output onto the design's net; the revision byte's eight
+tie cells stand beside a group in the APB region. The integration notes
+(Spare cells and metal-only changes) give the areas and the procedure.
+
+| target | specification | release 1.2 (run full-09) | release 1.1 |
 |---|---|---|---|
-| clock, 1.125 GHz | setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV, uncertainty 27 and 10 ps | tile: setup +77.4 ps, hold +10.6 ps; top (tiles as models): setup +79.2 ps, hold +6.7 ps in both modes; flat across both levels: setup +72.7 ps, hold +7.1 ps in both modes (full-07) | tile +69.2 / +13.7; top +59.7 / +8.4; flat +64.4 / +9.5 |
-| stall and broadcast, flat | one cycle each | broadcast +99.3 ps, stall +287.1 ps (SS setup, full-07) | +111.7, +241.0 |
-| peak throughput | 32 pixels per cycle | 32.00 (bench `+test=peak`, full-07) | 32.00 |
-| latency, quad in to mask out | at most 12 cycles without stall | 9 (full-07) | 9 |
-| stress, `pm_ready` low 30% | 21.952 to 22.848 pixels per cycle over 20,000 cycles, bit-exact, none lost or repeated | 22.483 at 29.70% low, 14,062 quads sent and checked, none lost or repeated (bench `+test=workload`, full-07) | the same |
+| clock, 1.125 GHz | setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV, uncertainty 27 and 10 ps | tile: setup +73.4 ps, hold +8.3 ps; top (tiles as models): setup +51.7 ps, hold +6.6 ps in both modes; flat across both levels: setup +47.6 ps, hold +7.2 ps in both modes | tile +77.4 / +10.6; top +79.2 / +6.7; flat +72.7 / +7.1 |
+| release 1.2 setup aim | no more than 10 ps under release 1.1 | tile met; top 27.5 ps under and flat 25.1 ps under, missed (open items) | |
+| stall and broadcast, flat | one cycle each | broadcast +99.9 ps, stall +306.4 ps (SS setup) | +99.3, +287.1 |
+| peak throughput | 32 pixels per cycle | 32.00 (bench `+test=peak`) | 32.00 |
+| latency, quad in to mask out | at most 12 cycles without stall | 9 | 9 |
+| stress, `pm_ready` low 30% | 21.952 to 22.848 pixels per cycle over 20,000 cycles, bit-exact, none lost or repeated | 22.483 at 29.70% low, 14,062 quads sent and checked, none lost or repeated (bench `+test=workload`) | the same |
 | outline | tile at most 3,616 um2, top at most 86,912 um2 | tile 60.048 x 60.21 um (3,615.5 um2), top 307.152 x 282.96 um (86,911.7 um2) | the same |
-| tile size | about 23,000 cells (estimate) | 12,872 after synthesis with `EVALUATORS` = 4, 14,338 routed (full-07) | 12,872, 16,824 |
-| top size | about 13,000 cells (estimate) | 12,176 own cells after synthesis, 30,468 routed with buffers and hold cells (full-07) | 12,063, 33,566 |
-| hold buffers and delay cells | none set; release 1.1 aims at 15,000 in the block | 7,125: 4,909 in the top, 277 in each tile (full-07, run top-15) | 29,881 |
-| cell area | none set | tile 2,097.7 um2, top 4,435.7 um2 (full-07) | 2,300.7, 4,640.9 |
-| clock insertion, both levels | at most 595 ps, skew 100 ps, at SS | 389.8 to 484.9 ps, skew 95.2 ps (full-07) | 376.0 to 455.9, 80.0 |
-| port skew of `clk` | within 44.4 ps of the mean arrival at every corner | 28.8 ps at SS (full-07) | 33.8 |
-| SLVT share | at most 25% of cells | 4.38% of the block (full-07) | 2.06% |
-| static IR drop | 3% per rail, tile 0.5%, top 2.5% | tile 0.24%; top 2.11% on each rail; sum at the tile pins 2.35% (full-07) | 0.30; 2.28, 2.29; 2.58 |
-| layers | tiles M1-M6, top M1-M7, M8-M9 power | as specified, checked by sign-off's routing check (full-07) | the same |
-| global route overflow after the top's tree | none set; aim none | 476 tracks, cleared by the detailed router (full-07) | 422 |
-| power | no limit set | 145.9 mW at TT in the sustained workload, tiles 8.74 mW each (full-07) | 152.1, 9.49 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (full-07) | PASS |
+| tile size | about 23,000 cells (estimate) | 12,872 after synthesis with `EVALUATORS` = 4, 14,614 routed with 325 spare cells | 12,872, 14,338 |
+| top size | about 13,000 cells (estimate) | 12,058 after synthesis, 32,199 routed with buffers, hold cells and 741 spare cells | 12,176, 30,468 |
+| spare cells | 1% to 2% of each level's cell area | tile 25 groups, 35.4 um2 (1.67%), worst register 8.1 um from a group; top 57 groups, 80.6 um2 (1.74%), worst register 18.7 um from a group | none |
+| hold buffers and delay cells | release 1.2 aims at 7,500 or fewer in the block | 8,583: 6,943 in the top, 205 in each tile, missed (open items) | 7,125 |
+| cell area | none set | tile 2,119.0 um2, top 4,643.0 um2 | 2,097.7, 4,435.7 |
+| clock insertion, both levels | at most 595 ps, skew 100 ps (release 1.2 aims at 85), at SS | 379.7 to 452.6 ps, skew 72.9 ps, latest late arrival 480.7 ps | 389.8 to 484.9, 95.2 |
+| port skew of `clk` | within 44.4 ps of the mean arrival at every corner, release 1.2 aims at 10 ps to spare | 40.8 ps at SS, 3.6 ps to spare, missed (open items) | 28.8 |
+| SLVT share | at most 25% of cells | 3.21% of the block | 4.38% |
+| static IR drop | 3% per rail, tile 0.5%, top 2.5% | tile 0.27%; top 2.10% on each rail; sum at the tile pins 2.37% | 0.24; 2.11; 2.35 |
+| layers | tiles M1-M6, top M1-M7, M8-M9 power | as specified, checked by sign-off's routing check | the same |
+| global route overflow after the top's tree | none set; reported | 305 tracks, cleared by the detailed router | 476 |
+| power | no limit set | 145.9 mW at TT in the sustained workload, tiles 8.71 mW each; the spares take 0.28 mW of the block | 145.9, 8.74 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS | PASS |
 
 ## Building
 
@@ -91,7 +98,7 @@ the project needs and does not contain. Results go to `build/`.
 | `make own-checks` | the project's own checks on the routed block |
 | `make drc-draws DRC_SEEDS="2 3"` | further draws of the top's sampled DRC windows, each in its own folder (see [runs/drc-draws.rst](runs/drc-draws.rst)) |
 | `make top-floorplan-picture` | the floorplan picture above, from the routed top |
-| `make signoff` | all of the above but the draws and pictures, from a clean checkout: 30 minutes on 15 cores, both levels SIGNOFF PASS (run full-07); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
+| `make signoff` | all of the above but the draws and pictures, from a clean checkout: about 35 minutes on 15 cores, both levels SIGNOFF PASS (run full-09); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
 
 The test command, which CI runs, is `.ci/run`. It calls `make ci`: the RTL
 sign-off checks of both levels (lock, design, bench, coverage, mutants), the
@@ -102,45 +109,58 @@ each target's result and a closing count, in about 15 minutes.
 
 ## Open items
 
-Sign-off misses stand in `signoff/pending`, which is empty at run full-07,
+Sign-off misses stand in `signoff/pending`, which is empty at run full-09,
 and the run table is in [runs/README.rst](runs/README.rst). These are known
 weaknesses, each written down where it is measured:
 
+- Top setup at SS is +51.7 ps and flat setup +47.6 ps, against release 1.1's
+  +79.2 and +72.7 ps and the aim of no more than 10 ps less. The worst paths
+  run from the fill port (`fill_data` to `u_fill_parser.stage_data_q`, and
+  `fill_valid` to `u_arbiter.fill_ready` in earlier runs), whose budget of
+  445 ps counts from the mean clock arrival, into port registers clocked up
+  to 40 ps before it. The spare groups changed the placement and with it the
+  top's tree, which now clocks the quad and fill port registers 15 to 20 ps
+  early on average. Sixteen runs traced the tree on release 1.2's layout
+  (run top-18); the port-register step of `flow/top/cts.tcl` moves only late
+  registers, and a step for early ones (run s16) found none in the estimate,
+  since routing made the west branch faster than estimated. Best figure
+  among layouts that pass sign-off: +51.7 ps (full-09).
+- Port skew of `clk` is 40.8 ps at SS, 3.6 ps under the limit against the
+  aim of 10 ps to spare: `u_output_queue.pm_valid` is clocked 40.8 ps before
+  the mean (run full-09). Its cause is the one above; runs s5 to s15 of
+  top-18 moved the worst register between the fill parser, the gather and
+  the scan ports.
+- The block holds 8,583 delay cells against the aim of 7,500: 6,943 in the
+  top and 205 in each tile (run full-09). The tiles fell from 277; the top
+  rose from 4,909, mostly before the quad input (2,699), quad hold (1,242)
+  and fill parser (970) registers, whose clocks the new tree spreads wider.
+  Run s15 of top-18 read 7,465 on the same flow from a placement made with
+  earlier tile views, so the count moves by over 1,000 with the placement.
 - The top's sign-off reads the tiles through their timing models, which
   cannot carry the delay of the eight tiles' `out_valid` switching together
-  at the gather's AND tree. Flat timing sees it and reads the three endpoints
-  behind that tree 68.1 ps tighter than the models in full-07 (+89.7 against
-  +157.9 ps at the gate's enable; 38.6 ps in release 1.0), and every other
-  boundary path within 1.7 ps (runs top-07 and full-07, `make own-boundary`).
-  The top's sign-off figure is therefore quoted with the flat one beside it.
+  at the gather's AND tree. Flat timing sees it and reads the endpoints
+  behind that tree 57.1 ps tighter than the models in full-09 (68.1 ps in
+  release 1.1), and the top's sign-off figure is therefore quoted with the
+  flat one beside it (`make own-boundary`).
 - The tile's broadcast inputs rely on the top for 30 ps of their hold. The
   top's sign-off reads the tile model's hold arcs, not that minimum; only the
-  own input minimum check holds the routed block to it (41.4 ps at the
-  earliest tile pin in full-07). At the top's drivers six pins of tile 2 read
-  26.4 ps and more, under the minimum, before their wires to the pins
-  ([doc/own_checks.rst](doc/own_checks.rst), Tile input minimum).
-- Hold at FF is +6.7 ps at the top, on the APB reset synchronizer, the
-  thinnest margin of run full-07, where release 1.0 had +8.4 ps. The clock
-  skew through both levels rose from 80.0 to 95.2 ps at SS, 4.8 ps under its
-  limit: the latest pins, the gather's registers, arrive at 484.9 ps, 29 ps
-  later than release 1.0's latest, and two raw-store SRAMs at 389.8 ps are the
-  earliest; why the tree reaches them so differently was not traced.
-- The block still holds 7,125 delay cells. 2,522 of the top's 4,909 sit before
-  the quad and fill port registers, whose minimum input delay of 0 counts
-  from the mean clock arrival while each port register is checked at its own
-  late clock; a short common clock branch for them was not tried. 634 serve
-  the SRAMs' hold, which their typical-only view and its derate set, and are
-  left (run top-15).
-- After the top's clock tree the global route overflows 476 tracks, which
-  the detailed router clears with no violation. The broadcast registers and
-  their repeaters are placed by global placement, not by script (run top-13).
+  own input minimum check holds the routed block to it (46.7 ps at the
+  earliest tile pin in full-09, [doc/own_checks.rst](doc/own_checks.rst),
+  Tile input minimum).
+- Hold at FF is +6.6 ps at the top, on a scan hop of stage I (full-09).
+- The SRAMs remain clocked through their own buffers fed two levels ahead of
+  the nearest register leaf; on release 1.1's placement this made them the
+  earliest pins, and taking them into the register range cost setup on
+  rerouted paths (run top-18). The gather's single-load buffer that set
+  release 1.1's latest pins does not occur in release 1.2's tree.
+- After the top's clock tree the global route overflows 305 tracks, which
+  the detailed router clears with no violation.
 - Sign-off's DRC deck checks a sample of 180 of the top's 899 windows in
-  each run. Eleven draws on release 1.0's layout found no marker; no further
-  draws were made on release 1.1's layout
-  ([runs/drc-draws.rst](runs/drc-draws.rst)).
-- A build on a host with fewer cores in all has not been run; the release
-  run held to ten of this host's fifteen cores gave the same DEF and GDS as
-  a build on all of them
+  each run; the draws on release 1.2's layout are in
+  [runs/drc-draws.rst](runs/drc-draws.rst).
+- No metal-only change has been made with the spares; that their pins and
+  the revision ties can be reached in metal alone was not tried.
+- A build on a host with fewer cores in all has not been run
   ([runs/build-01-repeatable.rst](runs/build-01-repeatable.rst)).
 - The SRAMs have a typical view only, so timing through them is an
   estimate, and their power is the specification's figure.
