@@ -162,7 +162,7 @@ Spare cells and metal-only changes
 Both levels hold spare groups for a later change in the metal layers alone,
 placed and sized as ``doc/plan.rst`` (Spare cells) derives them: 25 groups in
 each tile on a 5 x 5 lattice, and 57 at the top in every area that holds the
-top's own logic. Every register of either level lies within 20 um of a group's
+top's own logic. Every register of either level lies within 23 um of a group's
 centre. A group is one row of abutted LVT cells named
 ``spare_<area>_<n>_<cell>_<k>``, for example ``spare_gather_3_nand2_1``,
 with ``<area>`` ``tile`` in the tile and one of ``stage_i``, ``strip_west``,

@@ -518,20 +518,26 @@ are not, because a dont_touch sink stops the tree builder, and after the tree
 a dont_touch load stops the routed repair from buffering its clock net. Their
 constant inputs and open output give no repair a reason to change them.
 
-The distance from a register to the nearest group's centre is bounded at
-20 um. A spare gate 20 um away adds at most two wires of about 28 um (4.8 fF
-each at the platform's 0.17 fF/um): an x1 gate driving one of them takes about
-35 ps at SS, and the other loads the original driver by some 12 ps. The
-resulting 50 ps fits within the worst setup slack of either level (tile
-+77.4 ps, top +79.2 ps in release 1.1), so a gate put into the worst path at
-the bound still meets setup.
+The lattice of groups is set for 20 um from any point of an area to its
+nearest lattice point. A spare gate 20 um away adds at most two wires of
+about 28 um (4.8 fF each at the platform's 0.17 fF/um): an x1 gate driving one
+of them takes about 35 ps at SS, and the other loads the original driver by
+some 12 ps. The resulting 50 ps fits within the worst setup slack of either
+level in release 1.1 (tile +77.4 ps, top +79.2 ps), so a gate put into the
+worst path at the bound still met setup. Release 1.2's top has +51.7 ps, so
+there a gate at the bound fits only on paths with that much slack or more.
 
 The tile's groups stand on a lattice of 5 x 5 over its core, set by the area
 share rather than the distance: 25 groups, 35.4 um2, 1.69% of release 1.1's
 cell area of 2,097.7 um2, every point within 8.2 um of a lattice centre. At
 the top, each area that holds the top's own logic gets the fewest rows and
 columns of a lattice whose cells are at most 20 x sqrt(2) um on a side, so
-that no point is farther than 20 um from a group:
+that no point is farther than 20 um from a lattice point. A group stands at
+the free row span nearest its point, up to half its length (2.6 um) off it
+or more where the point is taken, so the checks hold every register within
+23 um of a group's centre; the release layout reads 8.1 um in the tile and
+18.7 um at the top (run full-09), and CI's placement of the top, made with
+the placed tile's views, 20.8 um:
 
 =================================  =========================  ======
 area                               logic                      groups

@@ -195,7 +195,7 @@ TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side n
 TILE_BAD := $(TILE_BUILD)/check
 # spare groups: the lattice of flow/tile/config.mk, five by five
 TILE_SPARE_CHECK = python3 scripts/check_spares.py --lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  --cells $(SPARE_CELLS) --groups tile=25 --distance $(SPARE_DISTANCE)
+  --cells $(SPARE_CELLS) --groups tile=25 --distance $(SPARE_REACH)
 
 check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	$(TILE_CHECK) --def $< --timing $(TILE_PLACE)/timing.rpt

@@ -123,7 +123,7 @@ include $(TOP_ROOT)/flow/common/spares.mk
 TOP_SPARE_GROUPS = stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
   raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
 TOP_SPARE_CHECK = python3 $(TOP_ROOT)/scripts/check_spares.py --lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  --cells $(SPARE_CELLS) --groups $(TOP_SPARE_GROUPS) --distance $(SPARE_DISTANCE) \
+  --cells $(SPARE_CELLS) --groups $(TOP_SPARE_GROUPS) --distance $(SPARE_REACH) \
   --revision 'u_apb_regs.u_port.u_revision.u_bit*'
 
 check-top:

@@ -51,7 +51,8 @@ at commit 9e40e10 with the one change of the revision byte (commit a460823,
 `runs/README.rst`.
 
 The spare groups stand in every area of the top that holds its own logic and
-on a lattice over each tile, every register within 20 um of one. Their cells
+on a lattice over each tile, every register within 23 um of one (18.7 um at
+the worst in run full-09). Their cells
 are named `spare_<area>_<n>_<cell>_<k>`, every input is on the group's
 TIELO and every output is open, so a metal-only change takes an input off
 the tie net and an output onto the design's net; the revision byte's eight
