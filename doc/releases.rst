@@ -4,8 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``v1.2``; the run record
-``runs/full-09-signoff.rst`` names its hash. It delivers the same hard block
+Release 1.2 is commit eb025b9, tagged ``v1.2``. It delivers the same hard block
 with the same function, testbench, ports, outline, pins and port budgets as
 release 1.1, and adds what a metal-only revision needs: spare groups at both
 levels and a revision byte that metal can change. Its layout is that of run
@@ -83,9 +82,10 @@ full-09    7ff5288    ``make signoff`` from a clean checkout with
                       checks, top 29); the own bad inputs failed on a scan
                       pattern that named one chain, and passed with the
                       hand-off from commit 613650e on the same build
-full-10    v1.2       ``make signoff`` with ``--release`` from a clean
-                      checkout of the release commit, recorded in
-                      ``runs/full-09-signoff.rst``
+full-10    eb025b9    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: SIGNOFF PASS of both
+                      levels (tile 28 checks, top 30), the layout that of
+                      full-09 byte for byte
 ========== =========  ====================================================
 
 Building release 1.1

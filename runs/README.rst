@@ -44,6 +44,7 @@ top-16      2026-12-23  6d69428  both   placement    -        -     -          -
 top-17      2026-12-23  a460823  top    synthesis    -        -     -          -         -      -
 top-18      2026-12-23  c068a45  both   GDS          +46.9    0     +6.1       -         0      -
 full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       305       0      4,643.0
+full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       305       0      4,643.0
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 Top-18's figures are those of its run s15, read by sign-off's clocks and

@@ -40,3 +40,23 @@ every whole run of this layout (full-02, release-01 and full-03 each
 reported 82,258 stock markers), so those runs add no coverage. The draws
 ran five cores each, two or three side by side with the whole runs, which
 set their times.
+
+Release 1.2
+-----------
+
+Three further draws ran on the layout of run full-09 (``signoff run
+signoff/nzt_top.toml --only drc --seed N``, two cores each, three side by
+side with the release run, which set their times). The release run full-10
+built the same GDS byte for byte, and its default draw is that of full-09.
+
+=======  ========================  =======  =============  =========  =========
+draw     run                       markers  stock markers  time, s    expected
+=======  ========================  =======  =============  =========  =========
+default  full-09, full-10          0        81,471         1,336      20.0%
+seed 2   full-09's build           0        81,940         3,705      36.0%
+seed 3   full-09's build           0        80,739         3,657      48.8%
+seed 4   full-09's build           0        83,070         3,750      59.1%
+=======  ========================  =======  =============  =========  =========
+
+The four draws together are expected to have covered 59.1% of the windows.
+None found a marker that sign-off judges.

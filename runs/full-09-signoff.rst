@@ -56,3 +56,18 @@ What failed or went unchecked
   the port-skew spare and the delay-cell count (README, open items).
 * The routed picture is ``runs/full-09-routed.png`` and the floorplan
   picture ``runs/top-floorplan.png``, both of this layout.
+
+full-10: the release run
+------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran from a clean checkout of the
+release commit eb025b9 (tagged ``v1.2``), with an empty home folder and a
+fresh ``build/``, on all fifteen cores beside the three DRC draws. It
+passed both levels with the release bars and the record of full-09
+(``SIGNOFF PASS nzt_tile: 28 passed``, ``SIGNOFF PASS nzt_top: 30 passed``),
+all eleven own checks, ``own-spares`` and ``own-bad-inputs`` among them, and
+the hand-off. Its tile and top DEF and GDS equal full-09's byte for byte (the
+sha256 above), and so does its hand-off manifest. CI at eb025b9 failed
+``check-top`` on the spare reach of CI's own top placement, made with the
+placed tile's views (20.8 um against the then bound of 20 um); from commit
+6e4df1f the checks hold 23 um, and CI passed 14 of 14.

@@ -25,8 +25,8 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.2** is the commit tagged `v1.2`; [doc/releases.rst](doc/releases.rst)
-names it and gives what it changed against release 1.1 (commit 331e973,
+**Release 1.2** is commit eb025b9, tagged `v1.2`; [doc/releases.rst](doc/releases.rst)
+gives what it changed against release 1.1 (commit 331e973,
 tagged `v1.1`) and how to build either. It adds spare groups at both levels
 for a metal-only change and makes the ID register's revision byte
 metal-programmable, with the function unchanged (runs top-16 and top-17),
@@ -42,7 +42,12 @@ bad inputs, whose scan-cut pattern named one chain and was widened (commit
 613650e), after which the bad inputs and the hand-off passed on the same
 build ([runs/full-09-signoff.rst](runs/full-09-signoff.rst)). The release run,
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of the release
-commit, is recorded in the same file. Four of the release targets are missed
+commit eb025b9, passed both levels with the release bars (SIGNOFF PASS
+nzt_tile, 28 checks, and nzt_top, 30 checks) and built full-09's layout byte
+for byte (run full-10, recorded in the same file), so the table's figures are
+those of the release. CI at the release commit failed one check, the spare
+reach of its own top placement (20.8 um against 20), and passes from commit
+6e4df1f, which states the checks' bound as 23 um and changes no layout. Four of the release targets are missed
 and stand in the open items below: top and flat setup, the port-skew spare
 and the count of delay cells. `signoff/pending` is empty. The RTL is frozen
 at commit 9e40e10 with the one change of the revision byte (commit a460823,
@@ -157,8 +162,8 @@ weaknesses, each written down where it is measured:
 - After the top's clock tree the global route overflows 305 tracks, which
   the detailed router clears with no violation.
 - Sign-off's DRC deck checks a sample of 180 of the top's 899 windows in
-  each run; the draws on release 1.2's layout are in
-  [runs/drc-draws.rst](runs/drc-draws.rst).
+  each run. Four draws on release 1.2's layout, expected to cover 59.1% of
+  the windows, found no marker ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - No metal-only change has been made with the spares; that their pins and
   the revision ties can be reached in metal alone was not tried.
 - A build on a host with fewer cores in all has not been run
