@@ -53,12 +53,14 @@ handshake, so their accesses take several ``apb_pclk`` cycles.
 =======  ===============  ======  ======  ===========================================
 offset   name             access  domain  meaning
 =======  ===============  ======  ======  ===========================================
-0x000    ID               RO      pclk    0x4E5A5401: bits 31:8 the part
-                                          (0x4E5A54), bits 7:0 the revision (0x01)
+0x000    ID               RO      pclk    0x4E5A5402: bits 31:8 the part
+                                          (0x4E5A54), bits 7:0 the revision (0x02)
 0x004    CTRL             RW      clk     bit 0 ``COUNT_EN``, reset 1: the event
                                           counters count while it is 1
 0x008    STATUS           W1C     clk     bit 0 ``FILL_ERROR``, sticky, set by a bad
-                                          fill header
+                                          fill header; bit 1 ``FILL_OVERRUN``, sticky,
+                                          set by a bad fill header taken while
+                                          ``FILL_ERROR`` is already 1
 0x010    HALF_TILES       RW      clk     masks delivered on the pass-mask port
 0x014    PIXELS_PASSED    RW      clk     pass bits set in delivered masks
 0x018    IDENTITY_PASSES  RW      clk     pixels passed by the identity rule
@@ -73,7 +75,21 @@ The revision byte of ``ID`` comes from one tie cell a bit, placed beside a
 spare group in the APB region, so a metal-only revision of the layout can set
 a new value by moving a bit from its TIELO to a TIEHI of that group, or back.
 A software driver should take the part from bits 31:8 and the revision from
-bits 7:0.
+bits 7:0. ``ID`` is read-only: a write to it completes with ``apb_pslverr``
+= 1 and changes nothing.
+
+Both ``STATUS`` bits are read through the same request and acknowledge
+handshake and are set by the same event, the bad header's count in
+``FILL_ERRORS``. ``FILL_OVERRUN`` is set by that event when ``FILL_ERROR``
+is 1 in the cycle before it, so the first bad header after a clear sets bit
+0 alone and the next one sets bit 1 too. Writing 1 to a bit clears that bit
+alone, and writing 0 leaves it. A reset of the ``clk`` domain held for at
+least the minimum of 20 ns clears both bits. An APB reset alone leaves them.
+
+Revision 0x01 (release 1.2 and earlier) reads 0x4E5A5401, completes a write
+to ``ID`` with ``apb_pslverr`` = 0 and no effect, and has no ``FILL_OVERRUN``
+(``STATUS`` bit 1 reads 0). Revision 0x02 is release 1.2's layout changed in
+the metal layers alone.
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and
 wrap. A write loads a counter with the written value, which is how software
@@ -105,6 +121,16 @@ a counter written by APB in a cycle in which     the write wins; that cycle's ev
 it counts an event
 ``STATUS`` write 1 to clear in the cycle in      the new error wins and the bit stays set
 which a bad header sets it
+``STATUS`` write 1 to bit 1 in the cycle in      the set wins and ``FILL_OVERRUN`` stays set
+which a bad header sets it
+``STATUS`` write 1 to bit 0 in the cycle of a    both bits are set: ``FILL_ERROR`` by the set
+bad header while ``FILL_ERROR`` is 1             winning, ``FILL_OVERRUN`` because
+                                                 ``FILL_ERROR`` was 1 before the event
+write to ``ID`` while the ``clk`` domain is in   completes with ``apb_pslverr`` = 1 after one
+reset                                            wait state, since ``ID`` is in the
+                                                 ``apb_pclk`` domain
+``clk``-domain reset alone, or APB reset alone   the first clears both ``STATUS`` bits; the
+                                                 second leaves them
 APB access to a ``clk`` register during a        completes with ``apb_pslverr`` = 1, no effect
 ``clk``-domain reset
 APB access when ``apb_presetn`` falls            abandoned; ``apb_pready`` stays low until reset

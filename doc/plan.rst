@@ -643,3 +643,35 @@ a sign-off report, a row of the design review or a failing test, named in its
 commit message and entered in ``doc/design_review.rst``. Coverage and the
 mutant draw of both levels run in CI from this freeze on, in the targets
 ``signoff-function-top`` and ``signoff-function-tile``.
+
+Revision 0x02
+-------------
+
+Revision 0x02 is a change of function made on release 1.2's routed top in
+the metal layers alone, with the top's spare groups and the revision ties.
+``rtl/`` stays at revision 0x01, so that release 1.2's layout is still
+built from it. The change is ``eco/rtl.patch``, which the build applies to a
+copy of ``rtl/``, and it differs from revision 0x01 in three points:
+
+=============================  ===========================  ===========================
+point                          revision 0x01                revision 0x02
+=============================  ===========================  ===========================
+``ID``                         0x4E5A5401                   0x4E5A5402
+write to ``ID``                ``apb_pslverr`` = 0          ``apb_pslverr`` = 1
+``STATUS`` bit 1               reads 0, ignores writes      ``FILL_OVERRUN``, W1C
+=============================  ===========================  ===========================
+
+The revision's bits 0 and 1 trade tie cells, so the TIEHI of bit 0 drives
+bit 1 and the TIELO of bit 1 drives bit 0. The APB port's error term gains
+an access that hits ``ID`` with ``apb_pwrite`` high, and a write to ``ID``
+is otherwise handled like a read of it: one wait state, nothing written and
+``apb_prdata`` zero.
+
+``FILL_OVERRUN`` is a register of the ``clk`` domain in the register file,
+beside ``FILL_ERROR``, with the same synchronous reset from the domain's
+reset synchronizer. It is set by the event that sets ``FILL_ERROR`` (the
+bad header's increment of ``FILL_ERRORS``) when ``FILL_ERROR`` is already 1,
+and cleared by a ``STATUS`` write with bit 1 set; a set in the cycle of a
+clear wins. It is read as bit 1 of ``STATUS`` through the register
+handshake. The software view and the rows it adds to the table of where
+requests meet are in ``doc/interface.rst``.
