@@ -12,6 +12,9 @@ SYNTH_BY_MODULE := -all -across
 PNR_EXE       ?= /usr/local/bin/laypnr
 PNR_RUN        = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
+# the router's own commands that the metal-only change uses, as procs
+ROUTE_HOOKS   := $(abspath tools/route_hooks.tcl)
+
 # equivalence: the job is written by eqcheck_job.py next to this file
 EQ_EXE        ?= eqcheck
 REF_EXE       ?= gatesyn
