@@ -7,6 +7,7 @@ all: synth-tile place-tile
 include tools/tools.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/eco/eco.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
 include signoff/signoff.mk

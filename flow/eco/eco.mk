@@ -1,0 +1,77 @@
+ECO_BUILD    = $(TOP_ROOT)/build/eco
+ECO_SRC      = $(ECO_BUILD)/src
+ECO_DESIGN   = $(ECO_BUILD)/design.json
+ECO_NETLIST  = $(ECO_BUILD)/synth/nzt_top.v
+ECO_PATCHES  = $(wildcard $(TOP_ROOT)/eco/rtl.patch $(TOP_ROOT)/eco/tb.patch)
+
+.PHONY: eco-sources synth-top-eco
+
+# a copy of the sources with revision 0x02's patches, and its design description
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(TOP_ROOT)/rtl $(TOP_ROOT)/tb $(TOP_ROOT)/design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 $(TOP_ROOT)/scripts/eco_design.py $(ECO_SRC)/design.json build/eco/src $(ECO_DESIGN)
+
+ECO_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))" 2>/dev/null)
+
+# the patched RTL, synthesized as the top is
+synth-top-eco: THREADS = $(TOP_THREADS)
+synth-top-eco: eco-sources
+	mkdir -p $(ECO_BUILD)/synth
+	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
+	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
+	  SYNTH_SOURCES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")" \
+	  SYNTH_SDC=constraints/nzt_top_func.sdc \
+	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_DONT_TOUCH="*u_icg* *u_revision.u_bit*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
+	  $(TOP_PIN) $(SYNTH_RUN) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(ECO_NETLIST) | tee $(ECO_BUILD)/synth/cells.txt
+
+# the patch mapped onto the spares of release 1.2's routed top, checked against
+# the patched synthesis by simulation
+ECO_START_DB  = $(TOP_FINAL)/nzt_top.odb
+ECO_START_DEF = $(TOP_FINAL)/nzt_top.def
+ECO_LEFS      = $(TOP_TILE_LEF) $(TOP_PLATFORM)/lef/fakeram_256x128.lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
+ECO_PLAN      = $(ECO_BUILD)/plan
+ECO_ROUTE     = $(ECO_BUILD)/route
+# the patch is routed on the lower layers, so that M5 and up keep their masks
+ECO_LAYERS    = M2-M4
+
+.PHONY: plan-eco route-eco
+plan-eco:
+	python3 $(TOP_ROOT)/flow/eco/plan.py --routed $(TOP_FINAL)/nzt_top.v --def $(ECO_START_DEF) \
+	  --release-synth $(TOP_NETLIST) --eco-synth $(ECO_NETLIST) --lef $(ECO_LEFS) --out $(ECO_PLAN) --low-top $(lastword $(subst -, ,$(ECO_LAYERS))) \
+	  > $(ECO_BUILD)/plan.log 2>&1 || { tail -20 $(ECO_BUILD)/plan.log; exit 1; }
+	sed -n '/^mapping/,/^$$/p' $(ECO_PLAN)/plan.txt
+
+# the connections and the routes of the nets that they touch
+route-eco: THREADS = $(TOP_ROUTE_THREADS)
+route-eco:
+	rm -rf $(ECO_ROUTE)
+	mkdir -p $(ECO_ROUTE)
+	cd $(ECO_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) ECO_START=$(ECO_START_DB) ECO_EDITS=$(ECO_PLAN)/edits.tcl \
+	  ECO_OUT=$(ECO_ROUTE) ECO_LAYERS=$(ECO_LAYERS) ECO_HOOKS=$(ROUTE_HOOKS) ECO_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  ECO_LIBS="$(call top_cell_libs,SS) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_LIB)" \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/eco/route.tcl > $(ECO_ROUTE)/route.log 2>&1 \
+	  || { tail -30 $(ECO_ROUTE)/route.log; exit 1; }
+	grep "^eco:" $(ECO_ROUTE)/route.log
+
+# final report, netlist and GDS of the changed top, by the flow's own last steps
+# in a variant of their own
+ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/nzt_top/eco
+ECO_FINAL   = $(ECO_BUILD)/final
+.PHONY: final-eco
+final-eco:
+	rm -rf $(ECO_RESULTS) $(TOP_BUILD)/flow/logs/asap7/nzt_top/eco $(TOP_BUILD)/flow/reports/asap7/nzt_top/eco $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_FINAL)
+	cp $(ECO_ROUTE)/nzt_top_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cd $(TOP_BUILD) && $(TOP_ROUTE_FLOW) FLOW_VARIANT=eco do-6_report do-gds > $(ECO_FINAL)/flow.log 2>&1 \
+	  || { tail -40 $(ECO_FINAL)/flow.log; exit 1; }
+	for kind in odb gds v def; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL)/nzt_top.$$kind; done
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_FINAL)/nzt_top.sdc
+	python3 $(TOP_ROOT)/scripts/gds_clear_dates.py $(ECO_FINAL)/nzt_top.gds
+	sha256sum $(ECO_FINAL)/nzt_top.gds $(ECO_FINAL)/nzt_top.def
