@@ -4,7 +4,22 @@
 # one corner a session, from its func constraints without the ports' driving cell;
 # its SDC of each mode is written out with the budgets resolved at the slow corner.
 HANDOFF_ROOT        ?= $(TOP_ROOT)/build
+# The block's hand-off is revision 0x02 (release 1.2.1), the top changed in metal;
+# HANDOFF_REVISION=1 builds release 1.2's views into handoff-1.2 instead.
+HANDOFF_REVISION    ?= 2
+ifeq ($(HANDOFF_REVISION),2)
 HANDOFF             := $(HANDOFF_ROOT)/handoff
+HANDOFF_LAYOUT      := $(HANDOFF_ROOT)/eco/final
+HANDOFF_DESIGN      := $(TOP_ROOT)/build/eco/design.json
+HANDOFF_FLAT        ?= $(HANDOFF_ROOT)/own-eco/flat
+HANDOFF_OWN_VARS     = $(OWN_ECO_VARS)
+else
+HANDOFF             := $(HANDOFF_ROOT)/handoff-1.2
+HANDOFF_LAYOUT      := $(TOP_FINAL)
+HANDOFF_DESIGN      := $(TOP_ROOT)/design.json
+HANDOFF_OWN_VARS     =
+endif
+HANDOFF_SOURCES      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(HANDOFF_DESIGN)'))['files']))")
 HANDOFF_TOP         := $(HANDOFF)/nzt_top
 HANDOFF_TILE        := $(HANDOFF)/nzt_tile
 HANDOFF_REPORTS     := $(HANDOFF)/reports
@@ -33,8 +48,8 @@ handoff:
 	  kind=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); \
 	  libs=$$(echo $$session | cut -d: -f3); sdc=$$(echo $$session | cut -d: -f4); out=$$(echo $$session | cut -d: -f5); \
 	  ( cd $(HANDOFF_WORK) && env HANDOFF_KIND=$$kind HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_TOP)/$$out \
-	    HANDOFF_SDC=$(HANDOFF_WORK)/nzt_top_$$sdc.sdc TOP_DB=$(TOP_FINAL)/nzt_top.odb \
-	    TOP_SPEF=$(TOP_FINAL)/nzt_top_$$corner.spef \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/nzt_top_$$sdc.sdc TOP_DB=$(HANDOFF_LAYOUT)/nzt_top.odb \
+	    TOP_SPEF=$(HANDOFF_LAYOUT)/nzt_top_$$corner.spef \
 	    $$(test $$kind-$$corner = model-slow && echo HANDOFF_LEF=$(HANDOFF_TOP)/nzt_top.lef) \
 	    HANDOFF_LIBS="$$(case $$libs in SS) echo '$(call handoff_libs,SS,slow)';; TT) echo '$(call handoff_libs,TT,typ)';; \
 	      FF) echo '$(call handoff_libs,FF,fast)';; esac)" \
@@ -43,9 +58,9 @@ handoff:
 	  test -s $(HANDOFF_TOP)/$$out || { echo "handoff: $$out was not written"; exit 1; }; \
 	done
 	test -s $(HANDOFF_TOP)/nzt_top.lef
-	cp $(TOP_FINAL)/nzt_top.gds $(HANDOFF_TOP)/nzt_top.gds
-	cp $(TOP_FINAL)/nzt_top.v $(HANDOFF_TOP)/nzt_top.v
-	for corner in slow typ fast; do cp $(TOP_FINAL)/nzt_top_$$corner.spef $(HANDOFF_TOP)/; done
+	cp $(HANDOFF_LAYOUT)/nzt_top.gds $(HANDOFF_TOP)/nzt_top.gds
+	cp $(HANDOFF_LAYOUT)/nzt_top.v $(HANDOFF_TOP)/nzt_top.v
+	for corner in slow typ fast; do cp $(HANDOFF_LAYOUT)/nzt_top_$$corner.spef $(HANDOFF_TOP)/; done
 	cp $(HANDOFF_TILE_FINAL)/nzt_tile.gds $(HANDOFF_TILE_FINAL)/nzt_tile.v $(HANDOFF_TILE_VIEWS)/nzt_tile.lef $(HANDOFF_TILE)/
 	for corner in slow typ fast; do \
 	  cp $(HANDOFF_TILE_FINAL)/nzt_tile_$$corner.spef $(HANDOFF_TILE_VIEWS)/nzt_tile_$$corner.lib $(HANDOFF_TILE)/; done
@@ -79,7 +94,7 @@ handoff-clock:
 # out of both runs.
 HANDOFF_STRESS := $(HANDOFF_WORK)/stress
 HANDOFF_BENCH   = $(filter-out %_probe.sv,$(shell python3 -c \
-  "import json; print(' '.join(json.load(open('$(TOP_ROOT)/design.json'))['bench']['files']))"))
+  "import json; print(' '.join(json.load(open('$(HANDOFF_DESIGN)'))['bench']['files']))"))
 HANDOFF_SIM_MODELS = $(wildcard $(TOP_ROOT)/sim/models/*.sv)
 HANDOFF_SRAM_MODELS = $(TOP_ROOT)/sim/models/fakeram_256x128.sv $(TOP_ROOT)/sim/models/fakeram7_256x256.sv
 
@@ -90,7 +105,7 @@ handoff-stress:
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #(0.05) (QN, int_fwire_IQN);/' \
 	    $(ASAP7_MODELS) > $(HANDOFF_STRESS)/cells_$$vt.v; \
 	done
-	cd $(TOP_ROOT) && $(TOP_PIN) $(SIM_RUN) $(TOP_SOURCES) $(HANDOFF_SIM_MODELS) $(HANDOFF_BENCH) --top nzt_tb \
+	cd $(TOP_ROOT) && $(TOP_PIN) $(SIM_RUN) $(HANDOFF_SOURCES) $(HANDOFF_SIM_MODELS) $(HANDOFF_BENCH) --top nzt_tb \
 	  +test=workload > $(HANDOFF_STRESS)/rtl.log 2>&1 || { tail -20 $(HANDOFF_STRESS)/rtl.log; exit 1; }
 	cd $(TOP_ROOT) && $(TOP_PIN) $(SIM_RUN) $(SIM_NETLIST_ARGS) $(addprefix $(HANDOFF_STRESS)/cells_,L.v SL.v R.v) \
 	  $(HANDOFF_SRAM_MODELS) $(HANDOFF_TILE)/nzt_tile.v $(HANDOFF_TOP)/nzt_top.v $(HANDOFF_BENCH) --top nzt_tb \
@@ -110,8 +125,8 @@ HANDOFF_FLAT_ARGS = $(foreach run,$(HANDOFF_FLAT_RUNS),--report $(subst :, ,$(ru
 handoff-timing:
 	mkdir -p $(HANDOFF_REPORTS)
 	stale=0; for report in $(HANDOFF_FLAT_REPORTS); do \
-	  test $$report -nt $(TOP_FINAL)/nzt_top.odb && test $$report -nt $(HANDOFF_TILE_FINAL)/nzt_tile.v || stale=1; \
-	done; test $$stale = 0 || $(MAKE) --no-print-directory own-flat-timing
+	  test $$report -nt $(HANDOFF_LAYOUT)/nzt_top.odb && test $$report -nt $(HANDOFF_TILE_FINAL)/nzt_tile.v || stale=1; \
+	done; test $$stale = 0 || $(MAKE) --no-print-directory own-flat-timing $(HANDOFF_OWN_VARS)
 	python3 $(HANDOFF_SCRIPTS)/flat_summary.py $(HANDOFF_FLAT_ARGS) --out $(HANDOFF_REPORTS)/flat_timing.txt
 
 # each report must fail on a bad input, and a case passes here only when its report fails as named

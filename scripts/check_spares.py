@@ -92,9 +92,13 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="um from any register to a group")
     parser.add_argument("--revision", help="pattern of the revision ties, which stand beside a group")
     parser.add_argument("--reference", help="the placed DEF, whose spare cells the routed one must keep")
+    parser.add_argument("--used", help="file of the spare cells that a metal-only change put to use, one a line")
     args = parser.parse_args()
 
     results = Results()
+    used = set()
+    if args.used:
+        used = {line.strip() for line in open(args.used) if line.strip()}
     macros = read_lef(args.lef)
     design = read_def(args.def_path)
     units = design["units"]
@@ -116,7 +120,7 @@ def main():
 
     # contents, placement and ties of each group
     wanted = Counter(args.cells)
-    bad_contents, bad_status, bad_row, bad_ties, bad_open = [], [], [], [], []
+    bad_contents, bad_status, bad_row, bad_ties, bad_open, bad_use = [], [], [], [], [], []
     centres = []
     net_of = {}
     for net, pins in design["nets"].items():
@@ -140,6 +144,14 @@ def main():
         low = [name for name, member in members.items() if member["master"].startswith("TIELO")]
         tie_net = net_of.get((low[0], "L")) if len(low) == 1 else None
         for name, member in members.items():
+            if name in used:
+                for pin, direction in macros[member["master"]]["pins"].items():
+                    net = net_of.get((name, pin))
+                    if pin in ("SE", "SI"):
+                        continue
+                    if net is None or net == tie_net:
+                        bad_use.append(f"{name}/{pin}")
+                continue
             for pin, direction in macros[member["master"]]["pins"].items():
                 net = net_of.get((name, pin))
                 if direction == "OUTPUT":
@@ -155,6 +167,17 @@ def main():
     results.check("row", not bad_row, f"groups not abutted in one row: {', '.join(bad_row[:5]) or 'none'}")
     results.check("tied", not bad_ties, f"inputs off the group's TIELO or clocks missing: {len(bad_ties)} {' '.join(bad_ties[:5])}")
     results.check("open", not bad_open, f"outputs on a net: {len(bad_open)} {' '.join(bad_open[:5])}")
+    if args.used:
+        missing = sorted(name for name in used if name not in components)
+        results.check("used", not missing and not bad_use,
+                      f"{len(used)} cells in use, {len(missing)} missing, pins still tied or open: "
+                      f"{len(bad_use)} {' '.join(bad_use[:5])}")
+        left = Counter()
+        for group, members in groups.items():
+            for name, member in members.items():
+                if name not in used and not member["master"].startswith(("TIELO", "TIEHI")):
+                    left[re.sub(r"_\d+$", "", group)[len("spare_"):]] += 1
+        print("free cells by area: " + ", ".join(f"{area} {count}" for area, count in sorted(left.items())))
 
     # reach from every register
     worst = (0.0, None, None)

@@ -55,13 +55,16 @@ OWN_SPARES := $(OWN_BUILD)/spares
 OWN_TILE_PLACED_DEF ?= $(OWN_ROOT)/tile/place/nzt_tile_placed.def
 OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top/final/nzt_top.def
 OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top/nzt_top_placed.def
+# spare cells that a metal-only change put to use, if any
+OWN_SPARES_USED ?=
 
 .PHONY: own-spares
 own-spares:
 	mkdir -p $(OWN_SPARES)
 	status=0; \
 	$(TILE_SPARE_CHECK) --def $(OWN_TILE_DEF) --reference $(OWN_TILE_PLACED_DEF) > $(OWN_SPARES)/tile.txt || status=1; \
-	$(TOP_SPARE_CHECK) --def $(OWN_TOP_ROUTED_DEF) --reference $(OWN_TOP_PLACED_DEF) > $(OWN_SPARES)/top.txt || status=1; \
+	$(TOP_SPARE_CHECK) --def $(OWN_TOP_ROUTED_DEF) --reference $(OWN_TOP_PLACED_DEF) \
+	  $(if $(OWN_SPARES_USED),--used $(OWN_SPARES_USED)) > $(OWN_SPARES)/top.txt || status=1; \
 	cat $(OWN_SPARES)/tile.txt $(OWN_SPARES)/top.txt; exit $$status
 
 # flat timing: the top's netlist over eight tiles, each level with its own parasitics
@@ -148,7 +151,8 @@ own-ir-sum:
 
 # four-state run of the RTL from X: reset, then traffic on every port
 OWN_XCHECK := $(OWN_BUILD)/xcheck
-OWN_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+OWN_DESIGN ?= design.json
+OWN_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 OWN_MODELS := $(wildcard sim/models/*.sv)
 OWN_XCHECK_CYCLES ?= 20000
 
@@ -308,3 +312,28 @@ own-boundary: $(OWN_FLAT)/nzt_top.v
 	python3 $(OWN_SCRIPTS)/input_minimum.py --report $(OWN_BOUNDARY)/flat_FF.rpt --pins $(OWN_BOUNDARY)/model_FF.rpt --sdc $(OWN_TILE_SDC) \
 	  --netlist $(OWN_TILE_NETLIST) > $(OWN_BOUNDARY)/table_input_minimum.txt || status=1; \
 	cat $(OWN_BOUNDARY)/table_input_minimum.txt; exit $$status
+
+# The same checks on revision 0x02: the changed top's layout and parasitics from its
+# sign-off, the patched RTL and testbench. The checks' bad inputs are planted in
+# release 1.2's build by own-bad-inputs; the spares' list of cells in use gets its own.
+OWN_ECO_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization \
+                   own-xcheck bench-random-start own-scan-flush own-spares
+OWN_ECO_SIGNOFF := $(OWN_ROOT)/signoff/nzt_top_eco
+OWN_ECO_VARS = OWN_BUILD=$(OWN_ROOT)/own-eco OWN_TARGETS="$(OWN_ECO_TARGETS)" \
+  OWN_TOP_DB=$(OWN_ROOT)/eco/final/nzt_top.odb OWN_TOP_ROUTED_DEF=$(OWN_ROOT)/eco/final/nzt_top.def \
+  OWN_TOP_SIGNOFF_DEF=$(OWN_ROOT)/eco/final/nzt_top.def OWN_TOP_IR=$(OWN_ECO_SIGNOFF)/ir \
+  OWN_TOP_SPEF_SS=$(OWN_ECO_SIGNOFF)/parasitics/SS.spef OWN_TOP_SPEF_TT=$(OWN_ECO_SIGNOFF)/parasitics/TT.spef \
+  OWN_TOP_SPEF_FF=$(OWN_ECO_SIGNOFF)/parasitics/FF.spef OWN_SPARES_USED=$(OWN_ROOT)/eco/plan/used.txt \
+  OWN_DESIGN=build/eco/design.json BENCH_FILES="build/eco/src/tb/nzt_tb_pkg.sv build/eco/src/tb/nzt_tb.sv tb/nzt_tb_probe.sv"
+
+.PHONY: own-checks-eco own-spares-eco-bad
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks $(OWN_ECO_VARS)
+	$(MAKE) --no-print-directory own-spares-eco-bad $(OWN_ECO_VARS)
+
+# a used spare left off the list reads as one taken off its tie
+own-spares-eco-bad:
+	mkdir -p $(OWN_BAD)
+	sed 1d $(OWN_SPARES_USED) > $(OWN_BAD)/used_short.txt
+	@$(call own_expect_fail,$(TOP_SPARE_CHECK) --def $(OWN_TOP_ROUTED_DEF) --reference $(OWN_TOP_PLACED_DEF) \
+	  --used $(OWN_BAD)/used_short.txt,spare_unlisted,^FAIL  tied )

@@ -1,6 +1,7 @@
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-function-top signoff-function-tile signoff-tile signoff-top
+.PHONY: signoff-function-top signoff-function-tile signoff-tile signoff-top signoff-eco signoff-bench-eco \
+  signoff-function-eco
 
 # rtl checks of both levels: lock, design description, bench, coverage and mutants
 signoff-function-top:
@@ -10,6 +11,16 @@ signoff-function-top:
 signoff-function-tile:
 	signoff run signoff/nzt_tile.toml --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/function-tile
+
+# the metal-only change: lock, design description and bench on the patched copy for
+# CI, and with coverage and mutants for a whole run
+signoff-bench-eco: eco-sources
+	signoff run signoff/nzt_top_eco.toml --only lock,design,bench \
+	  -j $(SIGNOFF_CORES) --out build/signoff/bench-eco
+
+signoff-function-eco: eco-sources
+	signoff run signoff/nzt_top_eco.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function-eco
 
 # whole runs, tile first since the top's levels check reads its report
 # SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv, --release judges the release bars
@@ -21,18 +32,26 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/nzt_top.toml -j 8 $(SIGNOFF_ARGS)
 
-# every level from the sources to GDS, the sign-off of both and the own checks. The
-# tile's views come from a make of their own, since the routed database that they
-# are written from is looked for when make reads its files.
+signoff-eco:
+	signoff run signoff/nzt_top_eco.toml -j 8 $(SIGNOFF_ARGS)
+
+# every level from the sources to GDS, the metal-only change on the routed top, the
+# sign-off of all three and the own checks of both layouts of the top. The tile's
+# views come from a make of their own, since the routed database that they are
+# written from is looked for when make reads its files.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth-tile place-tile route-tile
 	$(MAKE) tile-abstract
 	grep -q "abstract of the routed tile" $(TILE_ABSTRACT)/slow.log
 	$(MAKE) synth-top place-top route-top report-routed-top
+	$(MAKE) eco
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
+	$(MAKE) signoff-eco
 	$(MAKE) own-checks
+	$(MAKE) own-checks-eco
+	$(MAKE) handoff HANDOFF_REVISION=1
 	$(MAKE) handoff
 
 # further draws of the top's sampled DRC windows on the routed top, each in its own folder

@@ -75,3 +75,66 @@ final-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_FINAL)/nzt_top.sdc
 	python3 $(TOP_ROOT)/scripts/gds_clear_dates.py $(ECO_FINAL)/nzt_top.gds
 	sha256sum $(ECO_FINAL)/nzt_top.gds $(ECO_FINAL)/nzt_top.def
+
+# routed timing of the changed top, as for the top, with its SPEF beside it
+.PHONY: report-routed-eco eco-paths
+report-routed-eco:
+	$(MAKE) --no-print-directory report-routed-top TOP_FINAL=$(ECO_FINAL)
+
+# the change's own paths, setup at SS and hold at FF
+eco-paths:
+	for run in max:slow:SS min:fast:FF; do \
+	  side=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); \
+	  cd $(ECO_BUILD) && PATH_SIDE=$$side TOP_DB=$(ECO_FINAL)/nzt_top.odb TOP_SPEF=$(ECO_FINAL)/nzt_top_$$corner.spef \
+	    TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	    TOP_LIBS="$$(case $$corner in slow) echo '$(call top_cell_libs,SS)';; fast) echo '$(call top_cell_libs,FF)';; esac) \
+	      $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(dir $(TOP_TILE_LIB))nzt_tile_$$corner.lib" \
+	    $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/eco/paths.tcl > $(ECO_FINAL)/paths_$$side.rpt 2>&1 \
+	    || { tail -20 $(ECO_FINAL)/paths_$$side.rpt; exit 1; }; \
+	  grep -q '^paths: done' $(ECO_FINAL)/paths_$$side.rpt || exit 1; \
+	  grep '^path:' $(ECO_FINAL)/paths_$$side.rpt; \
+	done
+
+# what the change altered against release 1.2: cells, nets and their wiring, and
+# the masks layer by layer; each comparison is seen to fail on a bad input
+ECO_FROZEN_LAYERS = M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+ECO_BAD = $(ECO_BUILD)/bad
+.PHONY: eco-compare
+eco-compare:
+	mkdir -p $(ECO_BAD)
+	python3 $(TOP_ROOT)/scripts/def_compare.py $(ECO_START_DEF) $(ECO_FINAL)/nzt_top.def --expect $(ECO_PLAN)/touched.txt \
+	  --list $(ECO_FINAL)/rewired.txt > $(ECO_FINAL)/nets.txt; status=$$?; cat $(ECO_FINAL)/nets.txt; exit $$status
+	$(PYTHON_EXE) $(TOP_ROOT)/scripts/gds_layer_compare.py $(TOP_FINAL)/nzt_top.gds $(ECO_FINAL)/nzt_top.gds \
+	  --frozen $(ECO_FROZEN_LAYERS) > $(ECO_FINAL)/masks.txt; status=$$?; grep -v ' 0.0000$$' $(ECO_FINAL)/masks.txt; exit $$status
+	sed 1d $(ECO_PLAN)/touched.txt > $(ECO_BAD)/touched_short.txt
+	! python3 $(TOP_ROOT)/scripts/def_compare.py $(ECO_START_DEF) $(ECO_FINAL)/nzt_top.def \
+	  --expect $(ECO_BAD)/touched_short.txt > $(ECO_BAD)/nets.txt
+	grep -q "^nets rewired beyond the patch's [0-9]*: 1 " $(ECO_BAD)/nets.txt && echo "seen to fail: nets beyond the patch"
+	$(PYTHON_EXE) -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(80, 0)).insert(db.Box(0, 0, 400, 400)); layout.write(sys.argv[2])" \
+	  $(ECO_FINAL)/nzt_top.gds $(ECO_BAD)/m8_shape.gds
+	! $(PYTHON_EXE) $(TOP_ROOT)/scripts/gds_layer_compare.py $(TOP_FINAL)/nzt_top.gds $(ECO_BAD)/m8_shape.gds \
+	  --frozen $(ECO_FROZEN_LAYERS) > $(ECO_BAD)/masks.txt
+	grep -q "^FAIL layer M8 changed" $(ECO_BAD)/masks.txt && echo "seen to fail: a shape on M8"
+
+# the whole change from release 1.2's routed top
+.PHONY: eco
+eco: synth-top-eco
+	$(MAKE) --no-print-directory plan-eco
+	$(MAKE) --no-print-directory route-eco
+	$(MAKE) --no-print-directory final-eco
+	$(MAKE) --no-print-directory report-routed-eco
+	$(MAKE) --no-print-directory eco-paths
+	$(MAKE) --no-print-directory eco-compare
+
+# pictures of the change: the die and each area that holds spare cells in use
+ECO_PICTURE ?= $(ECO_FINAL)/nzt_top_eco.png
+.PHONY: eco-picture
+eco-picture:
+	rm -f $(ECO_FINAL)/nzt_top_eco*.png
+	cd $(ECO_FINAL) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(ECO_FINAL)/nzt_top.def TOP_LEFS="$(FLOORPLAN_LEFS)" \
+	  ECO_USED=$(ECO_PLAN)/used.txt ECO_TOUCHED=$(ECO_PLAN)/touched.txt ECO_IMAGE=$(ECO_PICTURE) \
+	  ECO_DIE_UM=0.3 ECO_AREA_UM=0.05 \
+	  $(TOP_PIN) openroad -gui -exit -no_init $(TOP_ROOT)/flow/eco/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL)/picture.log; exit 1; }
+	ls $(ECO_FINAL)/nzt_top_eco*.png

@@ -367,6 +367,18 @@ def main():
     revision_nets = {routed.instances[instance][1][pin][0] for instance, pin, _ in REVISION}
     upper = upper_wired(args.def_file, set(nets.values()) | revision_nets, args.low_top)
     write_edits(os.path.join(args.out, "edits.tcl"), mapping, nets, routed, upper)
+    touched = set()
+    for part, output, kind, instance, group, area, inputs in mapping:
+        for pin in list(inputs) + [OUTPUT_PIN[kind]]:
+            touched.update(routed.instances[instance][1].get(pin, []))
+        touched.update(nets[source] for source in list(inputs.values()) + [output])
+    for label, (instance, pin, source) in CUTS.items():
+        touched.update(routed.instances[instance][1][pin] + [nets[source]])
+    touched.update(revision_nets)
+    with open(os.path.join(args.out, "touched.txt"), "w") as handle:
+        handle.write("".join(name + "\n" for name in sorted(touched)))
+    with open(os.path.join(args.out, "used.txt"), "w") as handle:
+        handle.write("".join(instance + "\n" for _, _, _, instance, _, _, _ in mapping))
     say("")
     say(f"edits written to {os.path.join(args.out, 'edits.tcl')}")
 
