@@ -49,6 +49,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--frozen", nargs="*", default=[], help="layers that must not differ")
+    parser.add_argument("--boxes", help="write the changed shapes' boxes here, in um: layer x0 y0 x1 y1")
     args = parser.parse_args()
 
     layouts = []
@@ -88,6 +89,14 @@ def main():
         failures.append(f"{moved} cell placements in the top differ")
     via_before, via_after = placements(before, top_before, True), placements(after, top_after, True)
     via_changed = set(via_before) ^ set(via_after)
+    boxes = []
+    for layout, top in ((before, top_before), (after, top_after)):
+        for inst in top.each_inst():
+            if is_via(layout, inst.cell_index):
+                key = f"{layout.cell(inst.cell_index).name} {inst.cplx_trans}"
+                if key in via_changed:
+                    box = inst.bbox().to_dtype(layout.dbu)
+                    boxes.append((layout.cell(inst.cell_index).name, box))
     print(f"via placements in the top: {len(via_before)} before, {len(via_after)} after, {len(via_changed)} differ")
     via_layers = {}
     for entry in via_changed:
@@ -122,6 +131,7 @@ def main():
         name = layer_name(infos[key])
         if not difference.is_empty():
             changed.append(name)
+            boxes.extend((name, polygon.bbox().to_dtype(before.dbu)) for polygon in difference.each())
         print(f"{name:10} {counts[0]:14} {counts[1]:13} {area:17.4f}")
     for name, count in sorted(via_layers.items()):
         print(f"{name:10} {count} via placements differ")
@@ -131,6 +141,10 @@ def main():
     for name in changed:
         if name in args.frozen or name.split(".")[0] in args.frozen:
             failures.append(f"layer {name} changed")
+    if args.boxes:
+        with open(args.boxes, "w") as handle:
+            for name, box in boxes:
+                handle.write(f"{name} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}\n")
     for failure in failures:
         print("FAIL " + failure)
     print("FAIL" if failures else "PASS")

@@ -54,14 +54,24 @@ signoff:
 	$(MAKE) handoff HANDOFF_REVISION=1
 	$(MAKE) handoff
 
-# further draws of the top's sampled DRC windows on the routed top, each in its own folder
+# further draws of the top's sampled DRC windows on the routed top, each in its own
+# folder; DRC_CONFIG=nzt_top_eco draws them on the changed top
 DRC_SEEDS ?= 2 3
 DRC_CORES ?= 5
-.PHONY: drc-draws
+DRC_CONFIG ?= nzt_top
+DRC_PREFIX = build/signoff/$(if $(filter nzt_top,$(DRC_CONFIG)),drc,eco-drc)-seed
+.PHONY: drc-draws drc-cover-eco
 drc-draws:
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/nzt_top.toml --only drc --seed $$seed -j $(DRC_CORES) --out build/signoff/drc-seed$$seed \
-	    > build/signoff/drc-seed$$seed.log 2>&1; \
-	  tail -4 build/signoff/drc-seed$$seed.log; \
-	  grep -q '^PASS  drc' build/signoff/drc-seed$$seed.log || exit 1; \
+	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_CORES) --out $(DRC_PREFIX)$$seed \
+	    > $(DRC_PREFIX)$$seed.log 2>&1; \
+	  tail -4 $(DRC_PREFIX)$$seed.log; \
+	  grep -q '^PASS  drc' $(DRC_PREFIX)$$seed.log || exit 1; \
 	done
+
+# the windows that hold the change's shapes, and the draws that checked each: the
+# whole run's own draw and those of drc-draws with DRC_CONFIG=nzt_top_eco
+drc-cover-eco:
+	$(PYTHON_EXE) scripts/drc_window_cover.py --boxes build/eco/final/changed_boxes.txt --die 307.152 282.96 \
+	  --draw default build/signoff/nzt_top_eco/drc \
+	  $(foreach seed,$(DRC_SEEDS),--draw seed$(seed) build/signoff/eco-drc-seed$(seed)/drc)

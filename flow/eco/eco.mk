@@ -105,7 +105,7 @@ eco-compare:
 	python3 $(TOP_ROOT)/scripts/def_compare.py $(ECO_START_DEF) $(ECO_FINAL)/nzt_top.def --expect $(ECO_PLAN)/touched.txt \
 	  --list $(ECO_FINAL)/rewired.txt > $(ECO_FINAL)/nets.txt; status=$$?; cat $(ECO_FINAL)/nets.txt; exit $$status
 	$(PYTHON_EXE) $(TOP_ROOT)/scripts/gds_layer_compare.py $(TOP_FINAL)/nzt_top.gds $(ECO_FINAL)/nzt_top.gds \
-	  --frozen $(ECO_FROZEN_LAYERS) > $(ECO_FINAL)/masks.txt; status=$$?; grep -v ' 0.0000$$' $(ECO_FINAL)/masks.txt; exit $$status
+	  --frozen $(ECO_FROZEN_LAYERS) --boxes $(ECO_FINAL)/changed_boxes.txt > $(ECO_FINAL)/masks.txt; status=$$?; grep -v ' 0.0000$$' $(ECO_FINAL)/masks.txt; exit $$status
 	sed 1d $(ECO_PLAN)/touched.txt > $(ECO_BAD)/touched_short.txt
 	! python3 $(TOP_ROOT)/scripts/def_compare.py $(ECO_START_DEF) $(ECO_FINAL)/nzt_top.def \
 	  --expect $(ECO_BAD)/touched_short.txt > $(ECO_BAD)/nets.txt
