@@ -5,11 +5,16 @@ Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
 given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
-document describes release 1.2 (``doc/releases.rst``), and its figures come
-from run full-09, the whole sign-off of a clean checkout, and the hand-off
-package made from its build, unless another run is named. Release 1.2 has
-the ports, outline, pins, supply pins and port budgets of releases 1.0 and
-1.1, and adds spare cells and a metal-programmable revision byte.
+document describes release 1.2.1 (``doc/releases.rst``), which is release
+1.2's layout changed in the metal layers alone to revision 0x02 of the
+function: the ``ID`` register reads 0x4E5A5402, a write to it fails, and
+``STATUS`` gains ``FILL_OVERRUN``. Its cells, their places, the tiles and every
+base layer are those of release 1.2, and only M1 to M4 and the vias between
+them differ (Revision 0x02 below). Figures come from run full-09, the whole
+sign-off of release 1.2 from a clean checkout, and the hand-off package made
+from its build, unless release 1.2.1's run eco-01 or another run is named.
+The ports, outline, pins, supply pins and port budgets are those of releases
+1.0 to 1.2.
 
 Outline and pins
 ----------------
@@ -187,7 +192,7 @@ A metal-only change uses a group as follows:
   the change also rewires ``SI`` and ``SE``.
 * The TIEHI of a group gives a constant 1.
 
-The revision byte of the ``ID`` register (bits 7:0, 0x01) comes from the
+The revision byte of the ``ID`` register (bits 7:0) comes from the
 eight tie cells ``u_apb_regs.u_port.u_revision.u_bit0`` to ``u_bit7``,
 placed abutted beside the southmost group of the ``apb`` area. A new
 revision moves a bit's net from its tie cell to the TIEHI or TIELO of that
@@ -195,11 +200,42 @@ group, or swaps the wire between two of the bit cells, without a change
 below the metal layers. The tile has no revision byte: the top's revision
 covers the block.
 
+Revision 0x02
+~~~~~~~~~~~~~
+
+Release 1.2.1 made the first such change. The two bit cells of bits 0 and 1
+trade nets, so the byte reads 0x02. Sixteen spare cells from four groups
+carry the rest: three in ``spare_apb_1`` flag a write to ``ID`` into
+``apb_pslverr``, and thirteen in ``spare_gather_0``, ``spare_gather_2`` and
+``spare_strip_east_7`` hold ``FILL_OVERRUN`` in the flip-flop
+``spare_gather_2_sdfh_1``, with its reset through a NAND and an inverter in
+front of ``D``, and read it into bit 1 of the register file's read data. The
+change is built by ``make eco`` from release 1.2's routed top, as
+``doc/plan.rst`` (Revision 0x02) and ``flow/eco/`` describe, and its mapping,
+nets and masks are in ``runs/eco-01-revision2.rst``. The spares' checks
+(``make own-spares``) take the cells in use from the change's list and hold
+the rest tied and open. The cells still free are given in the README.
+
+The flip-flop of ``FILL_OVERRUN`` stays off the scan chains, so the chains,
+their lengths and their order are those of release 1.2 and a tester's chain
+description still holds. Its ``SI`` and ``SE`` stay on the group's tie. The
+three APB gates lie between scanned registers and ports and are covered by
+single-capture patterns. The thirteen gates of ``FILL_OVERRUN`` either feed
+its ``D`` or read its state, so their faults are reached only by patterns of
+two captures: one that sets the flip-flop from scanned registers, and one
+that reads it through ``ack_rdata[1]``.
+
 Views
 -----
 
 ``make handoff`` gathers the views of both levels under ``build/handoff/``
-from the routed databases, with a ``MANIFEST.sha256`` of every file. None is
+from the routed databases, with a ``MANIFEST.sha256`` of every file. The top's
+views are those of release 1.2.1, the top changed to revision 0x02, and its
+stress runs use the patched RTL and testbench. ``make handoff
+HANDOFF_REVISION=1`` gathers release 1.2's views under
+``build/handoff-1.2/`` in the same way. A chip that takes release 1.2.1
+replaces the top's GDS, netlist, SPEF, Liberty and LEF; the tile's views are
+unchanged. None is
 committed; each is rebuilt from the repository by ``make signoff``.
 
 =====================  ===============================================  ====================================
@@ -293,4 +329,7 @@ Known weaknesses
   the quad input, quad hold and fill parser registers and the SRAM pins.
 * The sign-off's DRC checks a sample of windows in each run; the draws made
   on release 1.2's layout are listed in ``runs/drc-draws.rst``.
-* No metal-only change has been made with the spares.
+* The flip-flop of ``FILL_OVERRUN`` is not scanned, and the gates around
+  it are covered only by two-capture patterns (Revision 0x02).
+* Revision 0x02's ``FILL_OVERRUN`` is not in the reference model, so the
+  testbench takes its value for the model's checks from its own scoreboard.

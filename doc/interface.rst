@@ -75,14 +75,16 @@ The revision byte of ``ID`` comes from one tie cell a bit, placed beside a
 spare group in the APB region, so a metal-only revision of the layout can set
 a new value by moving a bit from its TIELO to a TIEHI of that group, or back.
 A software driver should take the part from bits 31:8 and the revision from
-bits 7:0. ``ID`` is read-only: a write to it completes with ``apb_pslverr``
-= 1 and changes nothing.
+bits 7:0. ``ID`` is read-only: a write to it completes after one wait state
+with ``apb_pslverr`` = 1 and ``apb_prdata`` zero, and changes nothing.
 
 Both ``STATUS`` bits are read through the same request and acknowledge
-handshake and are set by the same event, the bad header's count in
-``FILL_ERRORS``. ``FILL_OVERRUN`` is set by that event when ``FILL_ERROR``
-is 1 in the cycle before it, so the first bad header after a clear sets bit
-0 alone and the next one sets bit 1 too. Writing 1 to a bit clears that bit
+handshake and are set by the same event: a bad header, in the cycle in which
+``FILL_ERRORS`` counts it. The event sets them whether ``COUNT_EN`` lets the
+counter count or not, and also when a write to ``FILL_ERRORS`` wins in that
+cycle. ``FILL_OVERRUN`` is set by the event when ``FILL_ERROR`` already holds
+1 in that cycle, so the first bad header after a clear sets bit 0 alone and
+the next one sets bit 1 too. Writing 1 to a bit clears that bit
 alone, and writing 0 leaves it. A reset of the ``clk`` domain held for at
 least the minimum of 20 ns clears both bits. An APB reset alone leaves them.
 
