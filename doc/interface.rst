@@ -59,7 +59,7 @@ offset   name             access  domain  meaning
                                           counters count while it is 1
 0x008    STATUS           W1C     clk     bit 0 ``FILL_ERROR``, sticky, set by a bad
                                           fill header; bit 1 ``FILL_OVERRUN``, sticky,
-                                          set by a bad fill header taken while
+                                          set by a bad fill header counted while
                                           ``FILL_ERROR`` is already 1
 0x010    HALF_TILES       RW      clk     masks delivered on the pass-mask port
 0x014    PIXELS_PASSED    RW      clk     pass bits set in delivered masks

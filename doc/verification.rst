@@ -268,6 +268,47 @@ effect
                                                                      from a zero start it passes
 =========================================  ========================  ========================================
 
+Revision 0x02
+-------------
+
+Revision 0x02 (``doc/plan.rst``, Revision 0x02) is tested by
+``eco/tb.patch``, which the build applies with ``eco/rtl.patch`` to a copy of
+the sources under ``build/eco/src``. The locked testbench in ``tb/`` stays at
+revision 0x01 and still passes on release 1.2. The patch was written from
+the changed specification by a helper other than the RTL patch's author, and
+a second helper wrote an independent version of the same tests, which found
+the same points of the specification open (both listed in run eco-01). The
+patch sets ``ID_VALUE`` to 0x4E5A5402, gives the scoreboard
+``FILL_OVERRUN`` and compares both ``STATUS`` bits wherever ``STATUS`` was
+compared, and adds three tests:
+
+==========================  =================================================
+test, and the run it ends   what it checks
+==========================  =================================================
+``id_write``, ``apb``       six writes to ``ID``, each followed by another
+                            kind of access, back to back, during traffic and
+                            during a ``clk``-domain reset: ``apb_pslverr`` =
+                            1, one wait state, read data zero, ``ID``
+                            unchanged, and the counters and ``CTRL`` after
+``fill_overrun``,           one bad header sets bit 0 alone and a second bit
+``reset_both``              1; writing 1 to bit 1, bit 0 or both clears only
+                            those bits, and 0 or bits 31:2 nothing; an APB
+                            reset alone keeps both bits, a ``clk``-domain
+                            reset of 20 ns clears them, and an access in the
+                            first ``apb_pclk`` cycle after each is checked
+``status_collide``,         a clear of bit 0, bit 1 or both against a bad
+``collide``                 header, over 8 clock phases and 6 header delays,
+                            from bit 0 alone set: clearing bit 0 leaves both
+                            bits set only when the clear and the header meet
+==========================  =================================================
+
+The sign-off takes at most twelve runs of the bench, and release 1.2 has
+twelve, so each new test runs at the end of the run named with it, after
+that run's own test, and can also run alone (``+test=id_write`` and so on).
+The stress and throughput runs are unchanged and give release 1.2's
+figures. The reference model has no ``FILL_OVERRUN``, so the model's checks
+take bit 1 from the scoreboard.
+
 Known gaps
 ----------
 
@@ -284,3 +325,6 @@ Known gaps
   hold.
 * The model does not count ``STALL_CYCLES``, which depends on timing. The
   testbench counts it itself.
+* Revision 0x02's bits are not tested with ``COUNT_EN`` = 0, nor with an
+  APB reset from ``STATUS`` 0x1 or 0x2, and the new tests run at one seed.
+  The ``collide`` test carries bit 1 into its scoreboard from what it reads.

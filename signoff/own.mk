@@ -313,8 +313,8 @@ own-boundary: $(OWN_FLAT)/nzt_top.v
 	  --netlist $(OWN_TILE_NETLIST) > $(OWN_BOUNDARY)/table_input_minimum.txt || status=1; \
 	cat $(OWN_BOUNDARY)/table_input_minimum.txt; exit $$status
 
-# The same checks on revision 0x02: the changed top's layout and parasitics from its
-# sign-off, the patched RTL and testbench. The checks' bad inputs are planted in
+# The same checks on revision 0x02: the changed top's layout and the flow's
+# parasitics of it, its sign-off's drop, the patched RTL and testbench. The checks' bad inputs are planted in
 # release 1.2's build by own-bad-inputs; the spares' list of cells in use gets its own.
 OWN_ECO_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization \
                    own-xcheck bench-random-start own-scan-flush own-spares
@@ -322,8 +322,8 @@ OWN_ECO_SIGNOFF := $(OWN_ROOT)/signoff/nzt_top_eco
 OWN_ECO_VARS = OWN_BUILD=$(OWN_ROOT)/own-eco OWN_TARGETS="$(OWN_ECO_TARGETS)" \
   OWN_TOP_DB=$(OWN_ROOT)/eco/final/nzt_top.odb OWN_TOP_ROUTED_DEF=$(OWN_ROOT)/eco/final/nzt_top.def \
   OWN_TOP_SIGNOFF_DEF=$(OWN_ROOT)/eco/final/nzt_top.def OWN_TOP_IR=$(OWN_ECO_SIGNOFF)/ir \
-  OWN_TOP_SPEF_SS=$(OWN_ECO_SIGNOFF)/parasitics/SS.spef OWN_TOP_SPEF_TT=$(OWN_ECO_SIGNOFF)/parasitics/TT.spef \
-  OWN_TOP_SPEF_FF=$(OWN_ECO_SIGNOFF)/parasitics/FF.spef OWN_SPARES_USED=$(OWN_ROOT)/eco/plan/used.txt \
+  OWN_TOP_SPEF_SS=$(OWN_ROOT)/eco/final/nzt_top_slow.spef OWN_TOP_SPEF_TT=$(OWN_ROOT)/eco/final/nzt_top_typ.spef \
+  OWN_TOP_SPEF_FF=$(OWN_ROOT)/eco/final/nzt_top_fast.spef OWN_SPARES_USED=$(OWN_ROOT)/eco/plan/used.txt \
   OWN_DESIGN=build/eco/design.json BENCH_FILES="build/eco/src/tb/nzt_tb_pkg.sv build/eco/src/tb/nzt_tb.sv tb/nzt_tb_probe.sv"
 
 .PHONY: own-checks-eco own-spares-eco-bad
