@@ -68,6 +68,11 @@ R15    medium    The ID register's revision byte was a constant      Bits 7:0 co
                  that synthesis folded into the read logic, so a     a bit, kept through synthesis and placed beside
                  metal-only revision of the layout could not         a spare group, so metal alone can change it.
                  raise it.
+R16    medium    Integration found that a write to the read-only     Revision 0x02 (``eco/rtl.patch``, made in metal    ``+test=apb`` (``id_write``),
+                 ``ID`` completed without an error, and that a       on release 1.2's top): an ``ID`` write fails with  ``+test=reset_both``
+                 second bad fill header left no trace while          ``apb_pslverr`` = 1, and ``STATUS`` bit 1          (``fill_overrun``) and
+                 ``FILL_ERROR`` was still set.                       ``FILL_OVERRUN`` is set by a bad header counted    ``+test=collide``
+                                                                     while ``FILL_ERROR`` is 1.                         (``status_collide``), patched bench
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

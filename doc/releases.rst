@@ -1,6 +1,85 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the commit titled "Release 1.2.1", tagged ``v1.2.1``. It is release 1.2's
+layout changed in the metal layers alone to revision 0x02 of the function,
+the change that integration asked for: the ``ID`` register reads 0x4E5A5402,
+a write to ``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
+``FILL_OVERRUN`` records a bad fill header counted while ``FILL_ERROR`` is
+still set (``doc/interface.rst``). The tiles, every cell and its place, the
+fill and every base layer are release 1.2's, and the masks of M5 to M9 and of
+the vias above V3 are unchanged. ``rtl/``, ``tb/``, the constraints and the
+flow of both levels are those of release 1.2, so ``make`` still builds
+release 1.2's layout byte for byte and signs it off. The change is
+``eco/rtl.patch`` and ``eco/tb.patch``, applied to a copy of the sources, and
+the scripted ECO stage ``make eco`` on release 1.2's routed top (run eco-01).
+
+What changed
+~~~~~~~~~~~~
+
+* The revision ties of bits 0 and 1 trade nets.
+* Three spare cells of the ``apb`` area flag a write to ``ID``; thirteen of
+  the ``gather`` and ``strip_east`` areas and one spare flip-flop hold
+  ``FILL_OVERRUN`` and read it through the register handshake. Thirty-seven
+  nets are touched and no other net's wiring changed.
+* A third sign-off configuration, ``signoff/nzt_top_eco.toml``, judges the
+  changed top against the patched RTL and testbench with the top's limits
+  (locked as ``nzt_top_eco.limits.toml``) and a ``[frozen]`` table that holds
+  ports, pins, pin order, outline, placement, base layers, the clock tree and
+  the masks of M5 to M9 to release 1.2's.
+* The own checks run on both layouts of the top (``own-checks`` and
+  ``own-checks-eco``), and ``make handoff`` gives release 1.2.1's views;
+  ``make handoff HANDOFF_REVISION=1`` gives release 1.2's.
+
+Figures against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's figures are those of run full-09; release 1.2.1's are those of
+run eco-01, at SS for setup and at FF for hold. The tile is unchanged.
+
+======================================  ===============  ===============
+figure                                  release 1.2      release 1.2.1
+======================================  ===============  ===============
+top setup / hold, ps, tiles as models   +51.7 / +6.6     +51.7 / +6.6
+flat setup / hold, ps                   +47.6 / +7.2     +47.6 / +7.2
+the change's own paths, setup / hold    --               +201.0 / +34.7
+clock insertion at SS, ps               379.7 to 452.6   379.8 to 452.6
+clock skew through both levels, ps      72.9             72.8
+port skew of ``clk`` at SS, ps          40.8             40.7
+power at TT, workload, mW               145.9            145.9
+summed static drop at a tile            2.37%            2.37%
+spare cells in use, top                 0                16 of 741
+layers changed                          --               M1 to M4, V1 to V3
+cells added, removed, moved, resized    --               none
+stress, pixels per cycle                22.483           22.483
+======================================  ===============  ===============
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+========== =========  ====================================================
+run        commit     result
+========== =========  ====================================================
+eco-01     a071484    ``signoff run signoff/nzt_top_eco.toml --record`` in the
+                      working folder: all checks but levels passed, the
+                      build holding no tile run; power, drop and levels
+                      passed after the tile's run (run eco-01)
+full-11    release    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: all three
+                      configurations
+========== =========  ====================================================
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's layout and views are built by every later commit:
+``make signoff`` signs it off as ``nzt_top``, and ``make handoff
+HANDOFF_REVISION=1`` gathers its views. Its tag ``v1.2`` (commit eb025b9)
+builds it as it was released.
+
 Release 1.2
 -----------
 

@@ -60,3 +60,21 @@ seed 4   full-09's build           0        83,070         3,750      59.1%
 
 The four draws together are expected to have covered 59.1% of the windows.
 None found a marker that sign-off judges.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes shapes in 24 of the die's 899 windows, all in the
+APB region and round the register file. ``make drc-cover-eco`` places the
+cut of each window that a draw checked on the die's grid, by its gate
+shapes, confirms that a placed window holds its changed shapes, and lists
+for each window with changed shapes the draws that checked it. The default
+draw and seeds 2, 3 and 4 left four windows unchecked: (1,1) and (1,5) at the
+revision ties and the APB spare group, (22,17) and (24,18) by the register
+file. A window's chance of being drawn grows with its wiring, and (1,5)
+holds the least of them, about 4% a draw. Seeds 5 to 46, 49 to 52, 62 to 65,
+71 to 73, 75 to 78 and 88 to 91 were therefore drawn by starting the drc
+check, reading its cuts and stopping it before the deck ran; seeds 6 and 17
+hold (1,1) and (22,17), seed 27 (24,18) and seed 45 (1,5). Seeds 6, 27 and 45
+then ran in full. All draws ran on the layout of the working folder's build,
+whose GDS the release run built byte for byte.

@@ -42,3 +42,26 @@ nzt_top,setup_slack_ns,0.051655
 nzt_top,synth_cells,12058
 nzt_top,timed_endpoints,34192
 nzt_top,wire_length_um,958876
+nzt_top_eco,bench_latency_cycles,9
+nzt_top_eco,bench_peak_pixels_per_cycle,32
+nzt_top_eco,bench_stress_cycles,20000
+nzt_top_eco,bench_stress_masks_compared,14062
+nzt_top_eco,bench_stress_pixels_per_cycle,22.483
+nzt_top_eco,bench_stress_quads_checked,14062
+nzt_top_eco,bench_stress_quads_lost,0
+nzt_top_eco,bench_stress_quads_repeated,0
+nzt_top_eco,bench_stress_quads_sent,14062
+nzt_top_eco,bench_stress_ready_low_pct,29.7
+nzt_top_eco,cell_area_um2,4642.99
+nzt_top_eco,core_area_um2,85641.8
+nzt_top_eco,die_area_um2,86911.7
+nzt_top_eco,excepted_endpoints,308
+nzt_top_eco,exceptions,14
+nzt_top_eco,hold_slack_ns,0.00661
+nzt_top_eco,max_delays_ns,0.88889
+nzt_top_eco,period_ns,0.88889
+nzt_top_eco,power_mw,145.936
+nzt_top_eco,setup_slack_ns,0.051655
+nzt_top_eco,synth_cells,12089
+nzt_top_eco,timed_endpoints,34194
+nzt_top_eco,wire_length_um,959364
