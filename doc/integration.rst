@@ -234,8 +234,8 @@ views are those of release 1.2.1, the top changed to revision 0x02, and its
 stress runs use the patched RTL and testbench. ``make handoff
 HANDOFF_REVISION=1`` gathers release 1.2's views under
 ``build/handoff-1.2/`` in the same way. A chip that takes release 1.2.1
-replaces the top's GDS, netlist, SPEF, Liberty and LEF; the tile's views are
-unchanged. None is
+replaces the top's GDS, netlist, SPEF and Liberty. The top's LEF and the
+tile's views are those of release 1.2 byte for byte (run full-11). None is
 committed; each is rebuilt from the repository by ``make signoff``.
 
 =====================  ===============================================  ====================================

@@ -4,7 +4,7 @@ Releases
 Release 1.2.1
 -------------
 
-Release 1.2.1 is the commit titled "Release 1.2.1", tagged ``v1.2.1``. It is release 1.2's
+Release 1.2.1 is commit ae200e3, tagged ``v1.2.1``. It is release 1.2's
 layout changed in the metal layers alone to revision 0x02 of the function,
 the change that integration asked for: the ``ID`` register reads 0x4E5A5402,
 a write to ``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
@@ -67,9 +67,11 @@ eco-01     a071484    ``signoff run signoff/nzt_top_eco.toml --record`` in the
                       working folder: all checks but levels passed, the
                       build holding no tile run; power, drop and levels
                       passed after the tile's run (run eco-01)
-full-11    release    ``make signoff`` with ``--release`` from a clean
-                      checkout of the release commit: all three
-                      configurations
+full-11    ae200e3    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: SIGNOFF PASS of all
+                      three configurations (tile 28 checks, top 30,
+                      changed top 31), the layouts those of the working
+                      folder byte for byte
 ========== =========  ====================================================
 
 Building release 1.2

@@ -46,9 +46,11 @@ top-18      2026-12-23  c068a45  both   GDS          +46.9    0     +6.1       -
 full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       305       0      4,643.0
 full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       305       0      4,643.0
 eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0     +6.6       -         0      4,643.0
+full-11     2026-12-24  ae200e3  all    release      +51.7    0     +6.6       305       0      4,643.0
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
-Eco-01 is revision 0x02 made in metal on release 1.2's routed top and
+Full-11 is the release run of release 1.2.1, over the tile, release 1.2's
+top and the changed top; its figures are the changed top's. Eco-01 is revision 0x02 made in metal on release 1.2's routed top and
 signed off as ``nzt_top_eco`` in the working folder; its record gives the
 mapping onto spares, the nets and masks that changed, and the draws of the
 DRC windows that hold changed shapes. ``eco-01-die.png`` and its close

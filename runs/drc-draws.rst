@@ -78,3 +78,39 @@ check, reading its cuts and stopping it before the deck ran; seeds 6 and 17
 hold (1,1) and (22,17), seed 27 (24,18) and seed 45 (1,5). Seeds 6, 27 and 45
 then ran in full. All draws ran on the layout of the working folder's build,
 whose GDS the release run built byte for byte.
+
+The windows are named by column and row on the grid from the die's lower
+left corner. Every draw ran ``signoff run signoff/nzt_top_eco.toml --only drc
+--seed N``, seeds 2 to 4 on three cores and seeds 6, 27 and 45 on two, side
+by side with the whole runs, which set their times:
+
+=======  ========================  =======  =============  =========  ===============
+draw     run                       markers  stock markers  time, s    changed windows
+=======  ========================  =======  =============  =========  ===============
+default  eco-01, full-11           0        81,473         1,847      11
+seed 2   eco-01's build            0        81,944         3,251      12
+seed 3   eco-01's build            0        80,743         3,262      8
+seed 4   eco-01's build            0        83,074         3,315      12
+seed 6   eco-01's build            0        83,797         6,991      14
+seed 27  eco-01's build            0        83,037         6,967      11
+seed 45  eco-01's build            0        83,129         6,943      12
+=======  ========================  =======  =============  =========  ===============
+
+``make drc-cover-eco DRC_SEEDS="2 3 4 6 27 45"`` then reads:
+
+.. code-block:: text
+
+   24 of the die's 899 windows (9.908 x 9.757 um) hold changed shapes
+     1,1         9.91-  19.82    9.76-  19.51      11  seed6
+     1,5         9.91-  19.82   48.79-  58.54      12  seed45
+    22,17      217.98- 227.89  165.87- 175.63       5  seed6
+    24,18      237.80- 247.70  175.63- 185.39      15  seed27
+   windows with changed shapes checked by no draw: 0
+   PASS
+
+Every window that holds a changed shape was checked by at least one draw,
+and no draw found a marker that sign-off judges. The seven draws together
+are expected to cover 79.0% of the die's windows, taken at random and apart,
+though the draws favour windows with more wire. With the default draw and
+seeds 2 to 4 alone, the script fails with four windows unchecked.
+

@@ -269,7 +269,10 @@ What failed or went unchecked
   draw holds no mutant of the new logic; the testbench helper's nine
   changed copies of the new logic each failed a new test.
 * DRC: the default draw and seeds 2, 3 and 4 left four of the 24 windows
-  with changed shapes unchecked, so further seeds were drawn for them
-  (``runs/drc-draws.rst``, Release 1.2.1).
+  with changed shapes unchecked, so further seeds were drawn for them, and
+  seeds 6, 27 and 45 ran in full. All 24 windows were then checked at least
+  once, and no draw found a marker that sign-off judges
+  (``runs/drc-draws.rst``, Release 1.2.1). The other windows hold release
+  1.2's shapes.
 * The record figures come from the working folder's build; the release run
   full-11 builds the change again from a clean checkout.

@@ -25,7 +25,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.2.1** is the commit titled "Release 1.2.1", tagged `v1.2.1`; [doc/releases.rst](doc/releases.rst)
+**Release 1.2.1** is commit ae200e3, tagged `v1.2.1`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against release 1.2 (commit eb025b9, tagged `v1.2`)
 and how to build either. It is release 1.2's routed top changed in the
 metal layers alone to revision 0x02 of the function: the `ID` register reads
@@ -47,7 +47,7 @@ and the masks of M5 to M9 to release 1.2's. In the working folder (run
 eco-01) it passed every check, the levels check once the tile's own run had
 judged the same build, and its figures are recorded in `runs/signoff.csv`.
 The release run, `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout of the release commit, is run full-11, which this commit precedes; its result is recorded in the commit after the release. `signoff/pending` is
+checkout of the release commit, passed all three configurations with the release bars (SIGNOFF PASS nzt_tile, 28 checks; nzt_top, 30; nzt_top_eco, 31), every own check on both layouts of the top and the hand-off of both releases, and built the working folder's layouts byte for byte ([runs/full-11-release.rst](runs/full-11-release.rst)). CI on a clean checkout of ae200e3 passed 15 of 15. `signoff/pending` is
 empty. Four aims of release 1.2 stay missed, as the open items give. Figures
 come from the runs named, at the commits given in `runs/README.rst`.
 
@@ -95,8 +95,8 @@ from the layout of run full-09, is [runs/top-floorplan.png](runs/top-floorplan.p
 | sign-off | SIGNOFF PASS at both levels | tile and top PASS on release 1.2's layout, changed top PASS | tile PASS, top PASS | PASS |
 | metal-only change | spares and revision ties only; every base layer, cell, place and the tiles unchanged; aim at no mask change above M4 | no cell added, removed, moved or resized; M1 to M4 and V1 to V3 changed, M5 to M9 and the tiles' GDS unchanged; 37 nets rewired, none beyond the change | | |
 | timing of the change | setup at most 2 ps worse than release 1.2 at the top and flat, hold at least +5 ps; clock insertion, skew and port skew within 1 ps | setup unchanged, hold +6.6 ps (top) and +7.2 ps (flat); insertion +0.1 ps at its earliest, skew -0.1 ps, port skew -0.1 ps | | |
-| DRC of the change | every window that holds changed shapes checked by the sampled deck at least once | 24 windows hold changed shapes; the default draw and seeds 2, 3, 4, 6, 27 and 45 were chosen to check them all (run eco-01, [runs/drc-draws.rst](runs/drc-draws.rst)) | | |
-| rebuild of the change | two builds give the same GDS | the working folder built the same DEF at every commit from 9c5afc2 on; the release run full-11 builds it from a clean checkout | | |
+| DRC of the change | every window that holds changed shapes checked by the sampled deck at least once | 24 windows hold changed shapes; the default draw and seeds 2, 3, 4, 6, 27 and 45 checked every one at least once, with no marker ([runs/drc-draws.rst](runs/drc-draws.rst)) | | |
+| rebuild of the change | two builds give the same GDS | the working folder and the release run full-11 built the same DEF and GDS (sha256 08dafd44241d075b) | | |
 
 ## Building
 
@@ -120,7 +120,7 @@ the project needs and does not contain. Results go to `build/`.
 | `make own-checks` | the project's own checks on the routed block |
 | `make drc-draws DRC_SEEDS="2 3"` | further draws of the top's sampled DRC windows, each in its own folder (see [runs/drc-draws.rst](runs/drc-draws.rst)) |
 | `make top-floorplan-picture` | the floorplan picture above, from the routed top |
-| `make signoff` | all of the above but the draws and pictures, from a clean checkout, with the hand-off of both releases: about 90 minutes on 15 cores, all three configurations SIGNOFF PASS (run full-11); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
+| `make signoff` | all of the above but the draws and pictures, from a clean checkout, with the hand-off of both releases: 57 minutes on 15 cores, all three configurations SIGNOFF PASS (run full-11); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
 
 The test command, which CI runs, is `.ci/run`. It calls `make ci`: the RTL
 sign-off checks of both levels (lock, design, bench, coverage, mutants), the
