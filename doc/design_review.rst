@@ -73,6 +73,9 @@ R16    medium    Integration found that a write to the read-only     Revision 0x
                  second bad fill header left no trace while          ``apb_pslverr`` = 1, and ``STATUS`` bit 1          (``fill_overrun``) and
                  ``FILL_ERROR`` was still set.                       ``FILL_OVERRUN`` is set by a bad header counted    ``+test=collide``
                                                                      while ``FILL_ERROR`` is 1.                         (``status_collide``), patched bench
+R17    medium    Revision 0x02 lived only in a patch and in the      Release 1.3 folds revision 0x02 into ``rtl/``:     the locked bench (``apb``,
+                 metal of release 1.2.1, and the ``FILL_OVERRUN``    the ties read 0x02, the ``ID`` write error and     ``reset_both``, ``collide``), the
+                 flip-flop was a spare off the scan chains.          ``FILL_OVERRUN`` as an ordinary scan flip-flop.    re-spin equivalence check
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

@@ -90,8 +90,10 @@ least the minimum of 20 ns clears both bits. An APB reset alone leaves them.
 
 Revision 0x01 (release 1.2 and earlier) reads 0x4E5A5401, completes a write
 to ``ID`` with ``apb_pslverr`` = 0 and no effect, and has no ``FILL_OVERRUN``
-(``STATUS`` bit 1 reads 0). Revision 0x02 is release 1.2's layout changed in
-the metal layers alone.
+(``STATUS`` bit 1 reads 0). Revision 0x02 is the function of release 1.2.1,
+release 1.2's layout changed in the metal layers alone, and of release 1.3,
+a new layout. The revision byte names the function that software sees, so a
+new layout of the same function reads 0x4E5A5402 as well.
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and
 wrap. A write loads a counter with the written value, which is how software

@@ -562,7 +562,7 @@ tied and open, and measure the worst distance from a register; the own check
 cell with the placed layout.
 
 The revision byte of the ID register comes from eight tie cells in
-``rtl/nzt_revision.sv`` (one TIEHI for bit 0, TIELOs for bits 7:1), kept
+``rtl/nzt_revision.sv`` (one TIEHI for bit 1, TIELOs for the others), kept
 through synthesis under dont_touch like the clock gates and placed abutted
 beside the APB region's southmost group, next to the APB pins.
 
@@ -638,7 +638,8 @@ after it, for release 1.2: the ID register's revision byte comes from
 change can raise the revision (design review, row R15). The register reads
 0x4E5A5401 as before. The whole sign-off of the tile (run tile-05) and of the top
 (run top-06) judged this RTL: its rtl, bench, coverage, mutant and gate-level
-checks passed at both levels. A later change to ``rtl/`` needs a reason from
+checks passed at both levels. A second change, for release 1.3, folds revision
+0x02 into ``rtl/`` (design review, row R17). A later change to ``rtl/`` needs a reason from
 a sign-off report, a row of the design review or a failing test, named in its
 commit message and entered in ``doc/design_review.rst``. Coverage and the
 mutant draw of both levels run in CI from this freeze on, in the targets
@@ -647,11 +648,12 @@ mutant draw of both levels run in CI from this freeze on, in the targets
 Revision 0x02
 -------------
 
-Revision 0x02 is a change of function made on release 1.2's routed top in
-the metal layers alone, with the top's spare groups and the revision ties.
-``rtl/`` stays at revision 0x01, so that release 1.2's layout is still
-built from it. The change is ``eco/rtl.patch``, which the build applies to a
-copy of ``rtl/``, and it differs from revision 0x01 in three points:
+Revision 0x02 is the function of release 1.3 and later. It was first made
+on release 1.2's routed top in the metal layers alone, with the top's spare
+groups and the revision ties (release 1.2.1), and release 1.3 carries it in
+``rtl/``, laid out afresh. The revision byte names the function that
+software sees, not the layout, so both releases read 0x4E5A5402. It
+differs from revision 0x01 in three points:
 
 =============================  ===========================  ===========================
 point                          revision 0x01                revision 0x02
@@ -661,8 +663,9 @@ write to ``ID``                ``apb_pslverr`` = 0          ``apb_pslverr`` = 1
 ``STATUS`` bit 1               reads 0, ignores writes      ``FILL_OVERRUN``, W1C
 =============================  ===========================  ===========================
 
-The revision's bits 0 and 1 trade tie cells, so the TIEHI of bit 0 drives
-bit 1 and the TIELO of bit 1 drives bit 0. The APB port's error term gains
+Bit 1 of the revision comes from a TIEHI and the other seven bits from
+TIELOs. In release 1.2.1 the ties of bits 0 and 1 traded nets instead, since
+their cells could not change. The APB port's error term gains
 an access that hits ``ID`` with ``apb_pwrite`` high, and a write to ``ID``
 is otherwise handled like a read of it: one wait state, nothing written and
 ``apb_prdata`` zero.
@@ -673,5 +676,6 @@ reset synchronizer. It is set by the event that sets ``FILL_ERROR`` (the
 bad header's increment of ``FILL_ERRORS``) when ``FILL_ERROR`` is already 1,
 and cleared by a ``STATUS`` write with bit 1 set; a set in the cycle of a
 clear wins. It is read as bit 1 of ``STATUS`` through the register
-handshake. The software view and the rows it adds to the table of where
+handshake. In release 1.3 it is an ordinary scan flip-flop on one of the
+top's chains; in release 1.2.1 it was a spare flip-flop off the chains. The software view and the rows it adds to the table of where
 requests meet are in ``doc/interface.rst``.
