@@ -57,8 +57,8 @@ module nzt_apb_port (
   assign launch = access && core_hit && core_ready && !ack;
   assign finish = rst_apb_n && req && ack;
   assign done = (access && !core_hit) || (access && !core_ready) || finish;
-  assign error = (access && !core_hit && !id_hit) || (access && core_hit && !core_ready) ||
-                 (finish && ack_error);
+  assign error = (access && !core_hit && !id_hit) || (access && id_hit && apb_pwrite) ||
+                 (access && core_hit && !core_ready) || (finish && ack_error);
 
   always_ff @(posedge apb_pclk) begin
     if (!rst_apb_n) begin

@@ -55,6 +55,7 @@ module nzt_reg_file (
 
   logic                      count_enable_q;
   logic                      fill_error_status_q;
+  logic                      fill_overrun_status_q;
   logic                      ctrl_write;
   logic                      status_write;
   logic [COUNTERS-1:0]       counter_write;
@@ -164,6 +165,17 @@ module nzt_reg_file (
     end
   end
 
+  // a bad header while FILL_ERROR is still set; set wins over clear as for bit 0
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      fill_overrun_status_q <= 1'b0;
+    end else if (single_second_q[3] && fill_error_status_q) begin
+      fill_overrun_status_q <= 1'b1;
+    end else if (status_write && wdata_q[1]) begin
+      fill_overrun_status_q <= 1'b0;
+    end
+  end
+
   // counters
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     always_ff @(posedge clk) begin
@@ -184,7 +196,7 @@ module nzt_reg_file (
     read_value = '0;
     case (index_q)
       CTRL_INDEX: read_value[0] = count_enable_q;
-      STATUS_INDEX: read_value[0] = fill_error_status_q;
+      STATUS_INDEX: read_value[1:0] = {fill_overrun_status_q, fill_error_status_q};
       4'd4: read_value = counter_q[HALF_TILES];
       4'd5: read_value = counter_q[PIXELS_PASSED];
       4'd6: read_value = counter_q[IDENTITY_PASSES];

@@ -2,9 +2,10 @@ module nzt_revision (
   output logic [7:0] revision
 );
 
-  // one tie cell a bit, so that a metal-only change can set a new revision
-  TIEHIx1_ASAP7_75t_L u_bit0 (.H(revision[0]));
-  TIELOx1_ASAP7_75t_L u_bit1 (.L(revision[1]));
+  // one tie cell a bit, so that a metal-only change can set a new revision;
+  // revision 0x02 (specification, Revision 0x02)
+  TIELOx1_ASAP7_75t_L u_bit0 (.L(revision[0]));
+  TIEHIx1_ASAP7_75t_L u_bit1 (.H(revision[1]));
   TIELOx1_ASAP7_75t_L u_bit2 (.L(revision[2]));
   TIELOx1_ASAP7_75t_L u_bit3 (.L(revision[3]));
   TIELOx1_ASAP7_75t_L u_bit4 (.L(revision[4]));
