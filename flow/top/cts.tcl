@@ -1,6 +1,13 @@
 # clock wires estimated on M5, where the router puts the trunks
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's layer values price the trunks on M6 and M7 slower than their
+# extraction, and the long west branch most, so estimates from here on foretell
+# the extraction of the routed wires (run top-19).
+if {$::env(TOP_FORECAST) eq "cts"} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked

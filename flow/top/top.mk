@@ -183,3 +183,19 @@ report-routed-top:
 	TOP_DB=$(TOP_FINAL)/nzt_top.odb $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_cells.tcl > $(TOP_FINAL)/delay_cells.rpt 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/delay_cells.rpt; exit 1; }
 	grep "^delay cells" $(TOP_FINAL)/delay_cells.rpt
+
+# clock arrivals of the tree stage on estimates against the routed top, by leaf group and stage
+TOP_TRACE = $(TOP_BUILD)/trace
+.PHONY: clock-trace-top
+clock-trace-top:
+	mkdir -p $(TOP_TRACE)
+	for kind in estimated routed; do \
+	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TRACE_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	    TRACE_LIBS="$(TOP_SYNTH_LIBS)" TRACE_WIRE_RC=$(TOP_ROOT)/flow/top/wire_rc.tcl TRACE_OUT=$(TOP_TRACE)/$$kind.tsv \
+	    TRACE_DB=$$(test $$kind = routed && echo $(TOP_FINAL)/nzt_top.odb || echo $(TOP_RESULTS)/4_1_cts.odb) \
+	    TRACE_SPEF=$$(test $$kind = routed && echo $(TOP_FINAL)/nzt_top_slow.spef) \
+	    $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/clock_trace.tcl > $(TOP_TRACE)/$$kind.log 2>&1 \
+	    || { tail -20 $(TOP_TRACE)/$$kind.log; exit 1; }; \
+	done
+	python3 $(TOP_ROOT)/scripts/clock_trace.py --estimated $(TOP_TRACE)/estimated.tsv --routed $(TOP_TRACE)/routed.tsv \
+	  --def $(TOP_FINAL)/nzt_top.def | tee $(TOP_TRACE)/trace.txt
