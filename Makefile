@@ -14,7 +14,7 @@ include signoff/signoff.mk
 include signoff/own.mk
 
 # continuous integration; the top's own list, if its include sets one, runs after the tile's
-CI_TARGETS = signoff-function-top signoff-function-tile signoff-bench-eco bench-random-start synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
+CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
 
 .PHONY: ci
 ci:

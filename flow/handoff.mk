@@ -4,21 +4,10 @@
 # one corner a session, from its func constraints without the ports' driving cell;
 # its SDC of each mode is written out with the budgets resolved at the slow corner.
 HANDOFF_ROOT        ?= $(TOP_ROOT)/build
-# The block's hand-off is revision 0x02 (release 1.2.1), the top changed in metal;
-# HANDOFF_REVISION=1 builds release 1.2's views into handoff-1.2 instead.
-HANDOFF_REVISION    ?= 2
-ifeq ($(HANDOFF_REVISION),2)
 HANDOFF             := $(HANDOFF_ROOT)/handoff
-HANDOFF_LAYOUT      := $(HANDOFF_ROOT)/eco/final
-HANDOFF_DESIGN      := $(TOP_ROOT)/build/eco/design.json
-HANDOFF_FLAT        ?= $(HANDOFF_ROOT)/own-eco/flat
-HANDOFF_OWN_VARS     = $(OWN_ECO_VARS)
-else
-HANDOFF             := $(HANDOFF_ROOT)/handoff-1.2
 HANDOFF_LAYOUT      := $(TOP_FINAL)
 HANDOFF_DESIGN      := $(TOP_ROOT)/design.json
 HANDOFF_OWN_VARS     =
-endif
 HANDOFF_SOURCES      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(HANDOFF_DESIGN)'))['files']))")
 HANDOFF_TOP         := $(HANDOFF)/nzt_top
 HANDOFF_TILE        := $(HANDOFF)/nzt_tile

@@ -5,8 +5,8 @@ patience = 3
 [vars]
 tile_views = "build/tile/abstract"
 
-# revision 0x02: release 1.2's routed top changed in the metal layers by the ECO
-# stage, against the patched RTL and its synthesis
+# a metal-only change: the routed top changed in the metal layers by the ECO stage,
+# against the patched RTL and its synthesis; not run while eco/ holds no patch
 [files]
 synth = "build/eco/synth/nzt_top.v"
 def = "build/eco/final/nzt_top.def"

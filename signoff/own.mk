@@ -313,9 +313,9 @@ own-boundary: $(OWN_FLAT)/nzt_top.v
 	  --netlist $(OWN_TILE_NETLIST) > $(OWN_BOUNDARY)/table_input_minimum.txt || status=1; \
 	cat $(OWN_BOUNDARY)/table_input_minimum.txt; exit $$status
 
-# The same checks on revision 0x02: the changed top's layout and the flow's
+# The same checks on a metal-only change: the changed top's layout and the flow's
 # parasitics of it, its sign-off's drop, the patched RTL and testbench. The checks' bad inputs are planted in
-# release 1.2's build by own-bad-inputs; the spares' list of cells in use gets its own.
+# the routed top's build by own-bad-inputs; the spares' list of cells in use gets its own.
 OWN_ECO_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization \
                    own-xcheck bench-random-start own-scan-flush own-spares
 OWN_ECO_SIGNOFF := $(OWN_ROOT)/signoff/nzt_top_eco

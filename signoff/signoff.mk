@@ -35,23 +35,19 @@ signoff-top:
 signoff-eco:
 	signoff run signoff/nzt_top_eco.toml -j 8 $(SIGNOFF_ARGS)
 
-# every level from the sources to GDS, the metal-only change on the routed top, the
-# sign-off of all three and the own checks of both layouts of the top. The tile's
-# views come from a make of their own, since the routed database that they are
-# written from is looked for when make reads its files.
+# every level from the sources to GDS, the sign-off of both levels, the own checks
+# and the hand-off. The tile's views come from a make of their own, since the routed
+# database that they are written from is looked for when make reads its files.
+# A metal-only change (make eco, signoff-eco, own-checks-eco) is not part of it.
 .PHONY: signoff
 signoff:
 	$(MAKE) synth-tile place-tile route-tile
 	$(MAKE) tile-abstract
 	grep -q "abstract of the routed tile" $(TILE_ABSTRACT)/slow.log
 	$(MAKE) synth-top place-top route-top report-routed-top
-	$(MAKE) eco
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
-	$(MAKE) signoff-eco
 	$(MAKE) own-checks
-	$(MAKE) own-checks-eco
-	$(MAKE) handoff HANDOFF_REVISION=1
 	$(MAKE) handoff
 
 # further draws of the top's sampled DRC windows on the routed top, each in its own

@@ -6,8 +6,10 @@ ECO_PATCHES  = $(wildcard $(TOP_ROOT)/eco/rtl.patch $(TOP_ROOT)/eco/tb.patch)
 
 .PHONY: eco-sources synth-top-eco
 
-# a copy of the sources with revision 0x02's patches, and its design description
+# a copy of the sources with the change's patches in eco/ (rtl.patch and tb.patch),
+# and its design description
 eco-sources:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so there is no metal-only change to make"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(TOP_ROOT)/rtl $(TOP_ROOT)/tb $(TOP_ROOT)/design.json $(ECO_SRC)/
@@ -30,7 +32,7 @@ synth-top-eco: eco-sources
 	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(ECO_NETLIST) | tee $(ECO_BUILD)/synth/cells.txt
 
-# the patch mapped onto the spares of release 1.2's routed top, checked against
+# the patch mapped onto the spares of the routed top, checked against
 # the patched synthesis by simulation
 ECO_START_DB  = $(TOP_FINAL)/nzt_top.odb
 ECO_START_DEF = $(TOP_FINAL)/nzt_top.def
@@ -95,7 +97,7 @@ eco-paths:
 	  grep '^path:' $(ECO_FINAL)/paths_$$side.rpt; \
 	done
 
-# what the change altered against release 1.2: cells, nets and their wiring, and
+# what the change altered against the routed top: cells, nets and their wiring, and
 # the masks layer by layer; each comparison is seen to fail on a bad input
 ECO_FROZEN_LAYERS = M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 ECO_BAD = $(ECO_BUILD)/bad
@@ -117,7 +119,7 @@ eco-compare:
 	  --frozen $(ECO_FROZEN_LAYERS) > $(ECO_BAD)/masks.txt
 	grep -q "^FAIL layer M8 changed" $(ECO_BAD)/masks.txt && echo "seen to fail: a shape on M8"
 
-# the whole change from release 1.2's routed top
+# the whole change from the routed top
 .PHONY: eco
 eco: synth-top-eco
 	$(MAKE) --no-print-directory plan-eco
