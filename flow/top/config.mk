@@ -118,7 +118,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # the last slew and hold misses, as sign-off reads them on routed wires, are
-# mended by an ECO right after detailed routing
+# mended by an ECO right after detailed routing; port registers more than
+# TOP_PORT_WINDOW ps from the mean arrival first move to a leaf within
+# TOP_PORT_REACH um that is nearer it (0: none move)
+export TOP_PORT_WINDOW    ?= 0
+export TOP_PORT_REACH     ?= 25
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)eco.tcl
 
 # final report and GDS: the tiles' own GDS; the fakerams ship none
