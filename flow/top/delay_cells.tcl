@@ -54,14 +54,34 @@ proc delay_cell_source {inst} {
   return "ports"
 }
 
+# the hold requirement that a cell serves, from where its path starts and ends
+proc delay_cell_cause {source target} {
+  switch -glob -- $target {
+    "scan hops" { return "scan shift" }
+    "SRAM inputs" { return "SRAM input hold" }
+    "tile inputs" { return "tile input minimum" }
+    "output ports" { return "output port" }
+  }
+  switch -glob -- $source {
+    ports { return "input port, minimum delay 0" }
+    "* registers" - "* logic" - "tile outputs" - "SRAM outputs" { return "clock skew between registers" }
+  }
+  return "other"
+}
+
 set kinds {}
 set pairs {}
+set causes {}
+set groups {}
 set total 0
 foreach inst [$block getInsts] {
   if {![string match HB* [[$inst getMaster] getName]] && ![string match hold* [$inst getName]]} continue
   set target [delay_cell_target $inst]
+  set source [delay_cell_source $inst]
   dict incr kinds $target
-  dict incr pairs "[delay_cell_source $inst] -> $target"
+  dict incr pairs "$source -> $target"
+  dict incr causes [delay_cell_cause $source $target]
+  dict incr groups "$target|[delay_cell_cause $source $target]"
   incr total
 }
 puts "delay cells $total"
@@ -71,4 +91,11 @@ foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
 foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
   if {$count < 10} break
   puts [format "delay path %-56s %5d" $pair $count]
+}
+foreach {cause count} [lsort -stride 2 -index 1 -integer -decreasing $causes] {
+  puts [format "delay cause %-36s %5d" $cause $count]
+}
+foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
+  lassign [split $group |] target cause
+  puts [format "delay group %-28s %-32s %5d" $target $cause $count]
 }
