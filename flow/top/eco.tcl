@@ -107,8 +107,9 @@ proc eco_mend_slews {round} {
 
 # round 1: port registers, slews and hold
 eco_extract
-global_route -start_incremental
 if {$::env(TOP_PORT_WINDOW) > 0} { source [file join [file dirname [info script]] port_leaves.tcl] }
+global_route -start_incremental
+if {$::env(TOP_PORT_WINDOW) > 0} { port_leaves_apply }
 eco_mend_slews 1
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 7 -verbose

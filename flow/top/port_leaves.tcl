@@ -44,8 +44,9 @@ foreach net [$block getNets] {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength [$net getITerms]]]
 }
 
-# port registers by their routed offset from the mean
-set moved 0
+# port registers by their routed offset from the mean; the moves are made once
+# the incremental global route has started, which drops the extracted wires
+set ::port_moves {}
 set done {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk apb_pclk scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
@@ -74,11 +75,20 @@ foreach bterm [$block getBTerms] {
       puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $name $offset $current]
       continue
     }
-    $clock disconnect
-    $clock connect [$block findNet $best]
+    lappend ::port_moves [list $inst_name $best]
     dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
     puts [format "port_leaves: %s at %+.1f ps from %s to %s, foretold %+.1f ps" $name $offset $current $best $best_offset]
-    incr moved
   }
 }
-puts [format "port_leaves: %d port registers moved, mean arrival %.1f ps, window %.1f ps" $moved $mean $window]
+puts [format "port_leaves: %d port registers to move, mean arrival %.1f ps, window %.1f ps" \
+  [llength $::port_moves] $mean $window]
+
+proc port_leaves_apply {} {
+  set block [ord::get_db_block]
+  foreach move $::port_moves {
+    lassign $move inst_name net_name
+    set clock [[$block findInst $inst_name] findITerm CLK]
+    $clock disconnect
+    $clock connect [$block findNet $net_name]
+  }
+}
