@@ -10,6 +10,7 @@ include flow/tile/tile.mk
 -include flow/eco/eco.mk
 -include flow/handoff.mk
 -include flow/pictures.mk
+-include flow/respin.mk
 include signoff/signoff.mk
 include signoff/own.mk
 
