@@ -47,7 +47,12 @@ full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       3
 full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       305       0      4,643.0
 eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0     +6.6       -         0      4,643.0
 full-11     2026-12-24  ae200e3  all    release      +51.7    0     +6.6       305       0      4,643.0
+equiv-01    2026-12-24  6da6675  top    equivalence  -        -     -          -         -      -
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
+
+Equiv-01 proves release 1.3's synthesized top equal to release 1.2.1's
+changed netlist, register by register, with the unused spares taken out and
+the spare flip-flop of ``FILL_OVERRUN`` mapped to its register.
 
 Full-11 is the release run of release 1.2.1, over the tile, release 1.2's
 top and the changed top; its figures are the changed top's. Eco-01 is revision 0x02 made in metal on release 1.2's routed top and
