@@ -20,8 +20,9 @@ equivalence-respin equivalence-respin-faults: THREADS = $(TOP_THREADS)
 # The tag's make is started without this make's flags, because command-line
 # variables such as RESPIN_OLD_NETLIST or THREADS would otherwise reach it through
 # MAKEFLAGS, and it is called by name so that make -n does not start it. It keeps
-# its own thread counts, those of the release run.
-RESPIN_TAG_MAKE = cd $(RESPIN_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make
+# the release run's thread counts unless RESPIN_TAG_ARGS sets them.
+RESPIN_TAG_ARGS ?=
+RESPIN_TAG_MAKE = cd $(RESPIN_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make $(RESPIN_TAG_ARGS)
 
 $(RESPIN_SRC)/build/eco/final/nzt_top.v:
 	rm -rf $(RESPIN_SRC)
