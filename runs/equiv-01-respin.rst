@@ -17,9 +17,9 @@ compared    release 1.3's synthesized top before scan            6c8a47bcd0cdee2
             (``make synth-top``, ``build/top/synth/nzt_top.v``)
 ==========  ===================================================  ================
 
-The reference was given as ``RESPIN_OLD_NETLIST``, so the tag was not built
-again. Both designs are read with the slow-corner libraries of the top's
-synthesis, the tile's abstract Liberty and the two SRAM views. The eight
+The reference was given as ``RESPIN_OLD_NETLIST`` for this run. Both
+designs are read with the slow-corner libraries of the top's synthesis, the
+tile's abstract Liberty and the two SRAM views. The eight
 tiles and seven SRAMs are compared at their pins, ``scan_en`` is held at 0
 and the 21 ``scan_out`` ports are taken off both netlists. No register may
 be paired by its behaviour alone and no cell may be dropped by the checker,
@@ -38,6 +38,22 @@ in the tools' README (Tools, section Equivalence job). The job's summary:
 
 The make target took 11.4 s: synthesis 2.5 s, preparing the old netlist
 about 6 s and the proof 1.2 s, on 4 threads.
+
+The default reference was then built too, at commit 0fb97e7, by ``make
+equivalence-respin RESPIN_TAG_ARGS="THREADS=4 TOP_THREADS=4
+TOP_ROUTE_THREADS=4"`` with no ``RESPIN_OLD_NETLIST``. It extracted tag
+v1.2.1 into ``build/v1.2.1/src`` and ran the tag's tile, top and ``make
+eco`` there, at 4 threads where the release run routed at 8, and the whole
+target took 509.6 s. The changed top came out the same to the byte as that
+of run full-11, and the proof gave the same verdict and counts:
+
+=====================  ==================  ==================
+file                   full-11             tag build here
+=====================  ==================  ==================
+changed top netlist    bbbc454c3e1e33b6    bbbc454c3e1e33b6
+changed top DEF        82729d121623ecac    82729d121623ecac
+changed top GDS        08dafd44241d075b    08dafd44241d075b
+=====================  ==================  ==================
 
 Register mapping
 ----------------
@@ -118,10 +134,9 @@ flip-flop and the 56 unused ones.
 What went unchecked
 -------------------
 
-* The default reference, a build of tag v1.2.1 by its own ``make eco`` in
-  ``build/v1.2.1/src``, was not run. Only its extraction and a dry run of
-  its make were tried. It runs the tag's make with the tag's own thread
-  counts, as the release run did.
+* The tag was built once, at 4 threads. Its build at the release run's own
+  thread counts, which the target uses when ``RESPIN_TAG_ARGS`` is empty,
+  was not run here.
 * The two clocks make the checker's guard on clock and reset pulses a
   best-effort one, and crossings between ``clk`` and ``apb_pclk`` are not
   judged here.
