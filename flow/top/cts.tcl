@@ -130,12 +130,14 @@ set late {}
 set done {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk apb_pclk scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
-  foreach name [top_port_registers $bterm] {
+  foreach pin_name [top_port_registers $bterm] {
+    # the database escapes the brackets of bus bits, the timer's names do not
+    set name [string map {\\ ""} $pin_name]
     if {[dict exists $done $name] || ![dict exists $arrivals $name]} continue
     dict set done $name 1
     set offset [expr {[dict get $arrivals $name] - $mean}]
     if {$offset < $::env(TOP_PORT_OFFSET)} continue
-    lassign [split $name /] inst_name -
+    lassign [split $pin_name /] inst_name -
     set clock [[$block findInst $inst_name] findITerm CLK]
     set driver ""
     foreach iterm [[$clock getNet] getITerms] {

@@ -36,7 +36,8 @@ foreach net [$block getNets] {
   set values {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    # the database escapes the brackets of bus bits, the timer's names do not
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[dict exists $arrivals $name]} {
       lappend values [dict get $arrivals $name]
     } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -49,58 +50,118 @@ foreach net [$block getNets] {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength [$net getITerms]]]
 }
 
-# port registers by their routed offset from the mean. A register behind a
-# small clock gate moves with the gate, whose clock pin changes leaf. The moves
-# are made once the incremental global route has started, which drops the
-# extracted wires.
-set ::port_moves {}
-set done {}
-set moved_entries {}
+# port registers by their routed offset from the mean
+set offsets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk apb_pclk scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
-  foreach name [top_port_registers $bterm] {
-    if {[dict exists $done $name] || ![dict exists $arrivals $name]} continue
-    dict set done $name 1
-    set offset [expr {[dict get $arrivals $name] - $mean}]
-    if {abs($offset) <= $window} continue
-    lassign [split $name /] inst_name -
-    set entry [[$block findInst $inst_name] findITerm CLK]
-    set driver ""
-    foreach iterm [[$entry getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] \
-          && [llength [[$entry getNet] getITerms]] <= 17} {
-      set entry [$driver findITerm CLK]
-    }
-    set entry_name [[$entry getInst] getName]
-    if {[dict exists $moved_entries $entry_name]} continue
-    set current [[$entry getNet] getName]
-    if {![dict exists $leaves $current]} {
-      puts [format "port_leaves: %s at %+.1f ps stays, its clock net %s is no leaf" $name $offset $current]
-      continue
-    }
-    lassign [dict get $leaves $current] root - current_mean -
-    lassign [[$entry getInst] getLocation] x y
-    set best ""
-    dict for {leaf info} $leaves {
-      lassign $info leaf_root location leaf_mean pins
-      if {$leaf eq $current || $leaf_root ne $root || $pins >= 48} continue
-      lassign $location leaf_x leaf_y
-      if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
-      set predicted [expr {$offset + $leaf_mean - $current_mean}]
-      if {$best eq "" || abs($predicted) < abs($best_offset)} { set best $leaf; set best_offset $predicted }
-    }
-    if {$best eq "" || abs($best_offset) > abs($offset) - 5.0} {
-      puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $name $offset $current]
-      continue
-    }
-    dict set moved_entries $entry_name 1
-    lappend ::port_moves [list $entry_name [[$entry getMTerm] getName] $best]
-    dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
-    puts [format "port_leaves: %s at %+.1f ps, %s from %s to %s, foretold %+.1f ps" $name $offset $entry_name \
-      $current $best $best_offset]
+  foreach pin_name [top_port_registers $bterm] {
+    set name [string map {\\ ""} $pin_name]
+    if {[dict exists $offsets $pin_name] || ![dict exists $arrivals $name]} continue
+    dict set offsets $pin_name [expr {[dict get $arrivals $name] - $mean}]
   }
+}
+
+proc port_leaf_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+# the leaf of the same root, within reach of an instance, that takes a clock pin
+# nearest a wanted shift of its arrival
+proc port_leaf_choice {inst current shift} {
+  upvar leaves leaves reach reach
+  lassign [dict get $leaves $current] root - current_mean -
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {leaf info} $leaves {
+    lassign $info leaf_root location leaf_mean pins
+    if {$leaf eq $current || $leaf_root ne $root || $pins >= 48} continue
+    lassign $location leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+    set change [expr {$leaf_mean - $current_mean}]
+    if {$best eq "" || abs($change - $shift) < abs($best_change - $shift)} { set best $leaf; set best_change $change }
+  }
+  if {$best eq ""} { return "" }
+  return [list $best $best_change]
+}
+
+# A clock gate whose port registers lie off the mean together takes its clock
+# from another leaf, which moves them all. The moves are made once the
+# incremental global route has started.
+set ::port_moves {}
+set gates {}
+dict for {pin_name offset} $offsets {
+  lassign [split $pin_name /] inst_name -
+  set driver [port_leaf_driver [[$block findInst $inst_name] findITerm CLK]]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver [port_leaf_driver [$driver findITerm A]]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    dict lappend gates [$driver getName] $pin_name
+  }
+}
+dict for {gate_name members} $gates {
+  set values [lmap member $members { dict get $offsets $member }]
+  set gate_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
+  if {$worst <= $window || abs($gate_mean) < 5.0} continue
+  set gate [$block findInst $gate_name]
+  set current [[[$gate findITerm CLK] getNet] getName]
+  if {![dict exists $leaves $current]} {
+    puts [format "port_leaves: gate %s stays, its clock net %s is no leaf" $gate_name $current]
+    continue
+  }
+  set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
+  set choice [port_leaf_choice $gate $current [expr {-$gate_mean}]]
+  set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
+  if {$choice eq ""} {
+    puts [format "port_leaves: gate %s stays, no leaf of its root within reach" $gate_name]
+    continue
+  }
+  lassign $choice best change
+  set after [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value + $change)} }]]
+  if {$after > $worst - 5.0} {
+    puts [format "port_leaves: gate %s, %d port registers at %+.1f ps on average, stays" $gate_name [llength $values] $gate_mean]
+    continue
+  }
+  lappend ::port_moves [list $gate_name CLK $best]
+  foreach member $members { dict set offsets $member [expr {[dict get $offsets $member] + $change}] }
+  puts [format "port_leaves: gate %s, %d port registers at %+.1f ps on average (worst %.1f), from %s to %s, foretold %+.1f ps" \
+    $gate_name [llength $values] $gate_mean $worst $current $best [expr {$gate_mean + $change}]]
+}
+
+# Then each port register still outside the window moves alone, or with its
+# clock gate where that clocks a few registers only.
+set moved_entries {}
+dict for {pin_name offset} $offsets {
+  if {abs($offset) <= $window} continue
+  lassign [split $pin_name /] inst_name -
+  set entry [[$block findInst $inst_name] findITerm CLK]
+  set driver [port_leaf_driver $entry]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]] \
+        && [llength [[$entry getNet] getITerms]] <= 17} {
+    set entry [$driver findITerm CLK]
+  }
+  set entry_name [[$entry getInst] getName]
+  if {[dict exists $moved_entries $entry_name]} continue
+  set current [[$entry getNet] getName]
+  if {![dict exists $leaves $current]} {
+    puts [format "port_leaves: %s at %+.1f ps stays, its clock net %s is no leaf" $pin_name $offset $current]
+    continue
+  }
+  set choice [port_leaf_choice [$entry getInst] $current [expr {-$offset}]]
+  if {$choice eq "" || abs($offset + [lindex $choice 1]) > abs($offset) - 5.0} {
+    puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $pin_name $offset $current]
+    continue
+  }
+  lassign $choice best change
+  dict set moved_entries $entry_name 1
+  lappend ::port_moves [list $entry_name [[$entry getMTerm] getName] $best]
+  dict set leaves $best [lreplace [dict get $leaves $best] 3 3 [expr {[lindex [dict get $leaves $best] 3] + 1}]]
+  puts [format "port_leaves: %s at %+.1f ps, %s from %s to %s, foretold %+.1f ps" $pin_name $offset $entry_name \
+    $current $best [expr {$offset + $change}]]
 }
 puts [format "port_leaves: %d port registers to move, mean arrival %.1f ps, window %.1f ps" \
   [llength $::port_moves] $mean $window]
