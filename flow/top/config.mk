@@ -123,6 +123,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # TOP_PORT_REACH um that is nearer it (0: none move)
 export TOP_PORT_WINDOW    ?= 0
 export TOP_PORT_REACH     ?= 25
+# clock entries, by name pattern, whose registers the same ECO brings to a
+# target offset from the mean, in ps
+export TOP_CLOCK_TARGETS  ?=
 # setup slack, in ps, that the ECO aims for on the routed wires by sizing and
 # threshold swaps alone (0: no setup repair there)
 export TOP_ROUTED_SETUP_MARGIN ?= 0

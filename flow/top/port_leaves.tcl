@@ -87,10 +87,52 @@ proc port_leaf_choice {inst current shift} {
   return [list $best $best_change]
 }
 
+set ::port_moves {}
+
+# Named clock entries, such as the buffers that delay the gather's data gate
+# on purpose, take the leaf that brings the registers behind them nearest a
+# target offset from the mean.
+foreach {pattern target} $::env(TOP_CLOCK_TARGETS) {
+  set entry_inst ""
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend entry_inst $inst }
+  }
+  if {[llength $entry_inst] != 1} { error "port_leaves: [llength $entry_inst] cells match $pattern, expected 1" }
+  set values {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} "[$inst getName]/CLK"]
+    if {![dict exists $arrivals $name]} continue
+    set driver [port_leaf_driver $clock]
+    for {set depth 0} {$depth < 64 && $driver ne "" && $driver ne $entry_inst} {incr depth} {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} { set driver ""; break }
+      set driver [port_leaf_driver $input]
+    }
+    if {$driver eq $entry_inst} { lappend values [expr {[dict get $arrivals $name] - $mean}] }
+  }
+  if {![llength $values]} { error "port_leaves: no register behind [$entry_inst getName]" }
+  set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set current [[[$entry_inst findITerm A] getNet] getName]
+  set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
+  set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice $entry_inst $current [expr {$target - $group_mean}]] : ""}]
+  set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
+  if {$choice eq "" || abs($group_mean + [lindex $choice 1] - $target) > abs($group_mean - $target) - 3.0} {
+    puts [format "port_leaves: %s, %d registers at %+.1f ps on average, stays (target %+.1f ps)" \
+      [$entry_inst getName] [llength $values] $group_mean $target]
+    continue
+  }
+  lassign $choice best change
+  lappend ::port_moves [list [$entry_inst getName] A $best]
+  puts [format "port_leaves: %s, %d registers at %+.1f ps on average, from %s to %s, foretold %+.1f ps (target %+.1f ps)" \
+    [$entry_inst getName] [llength $values] $group_mean $current $best [expr {$group_mean + $change}] $target]
+}
+
 # A clock gate whose port registers lie off the mean together takes its clock
 # from another leaf, which moves them all. The moves are made once the
 # incremental global route has started.
-set ::port_moves {}
 set gates {}
 dict for {pin_name offset} $offsets {
   lassign [split $pin_name /] inst_name -
