@@ -126,6 +126,12 @@ export TOP_PORT_REACH     ?= 25
 # clock entries, by name pattern, whose registers the same ECO brings to a
 # target offset from the mean, in ps
 export TOP_CLOCK_TARGETS  ?=
+# the tile's mean clock insertion at SS, from its own routed report, which the
+# same ECO adds to each tile's clock pin arrival (0: the pins stay)
+export TOP_TILE_INSERTION ?= 0
+# a tile whose flops lie this many ps before the mean, with no later leaf near,
+# gets a buffer ahead of its clock pin
+export TOP_TILE_BUFFER_BELOW ?= 12
 # setup slack, in ps, that the ECO aims for on the routed wires by sizing and
 # threshold swaps alone (0: no setup repair there)
 export TOP_ROUTED_SETUP_MARGIN ?= 0

@@ -70,10 +70,12 @@ proc port_leaf_driver {iterm} {
 
 # the leaf of the same root, within reach of an instance, that takes a clock pin
 # nearest a wanted shift of its arrival
-proc port_leaf_choice {inst current shift} {
+proc port_leaf_choice {iterm current shift} {
   upvar leaves leaves reach reach
   lassign [dict get $leaves $current] root - current_mean -
-  lassign [$inst getLocation] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   dict for {leaf info} $leaves {
     lassign $info leaf_root location leaf_mean pins
@@ -117,7 +119,7 @@ foreach {pattern target} $::env(TOP_CLOCK_TARGETS) {
   set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set current [[[$entry_inst findITerm A] getNet] getName]
   set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
-  set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice $entry_inst $current [expr {$target - $group_mean}]] : ""}]
+  set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice [$entry_inst findITerm A] $current [expr {$target - $group_mean}]] : ""}]
   set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
   if {$choice eq "" || abs($group_mean + [lindex $choice 1] - $target) > abs($group_mean - $target) - 3.0} {
     puts [format "port_leaves: %s, %d registers at %+.1f ps on average, stays (target %+.1f ps)" \
@@ -128,6 +130,38 @@ foreach {pattern target} $::env(TOP_CLOCK_TARGETS) {
   lappend ::port_moves [list [$entry_inst getName] A $best]
   puts [format "port_leaves: %s, %d registers at %+.1f ps on average, from %s to %s, foretold %+.1f ps (target %+.1f ps)" \
     [$entry_inst getName] [llength $values] $group_mean $current $best [expr {$group_mean + $change}] $target]
+}
+
+# Each tile's flops are clocked at its clock pin plus the tile's own mean
+# insertion, so the pin takes the leaf that brings that sum nearest the mean of
+# the top's registers. The tree balances the pin with the tile model's latest
+# insertion instead, which left the flops of every tile early (run top-19).
+foreach inst [$block getInsts] {
+  if {$::env(TOP_TILE_INSERTION) <= 0} break
+  if {![[$inst getMaster] isBlock] || ![string match nzt_tile* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  set arrival [top_mid_arrival [get_pins [$inst getName]/clk] -scene slow]
+  if {[lindex $arrival 0] ne "clk"} { error "port_leaves: no clk arrival at [$inst getName]/clk" }
+  set offset [expr {[lindex $arrival 1] + $::env(TOP_TILE_INSERTION) - $mean}]
+  if {abs($offset) <= 4.0} continue
+  set current [[$pin getNet] getName]
+  set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
+  set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice $pin $current [expr {-$offset}]] : ""}]
+  set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
+  if {$choice eq "" || abs($offset + [lindex $choice 1]) > abs($offset) - 3.0} {
+    # no leaf nearby is later: a tile well before the mean gets a buffer ahead of its pin
+    if {$offset < -$::env(TOP_TILE_BUFFER_BELOW)} {
+      lappend ::port_moves [list [$inst getName] clk buffer]
+      puts [format "port_leaves: %s flops at %+.1f ps on average, a buffer ahead of its clock pin" [$inst getName] $offset]
+    } else {
+      puts [format "port_leaves: %s flops at %+.1f ps on average, stays on %s" [$inst getName] $offset $current]
+    }
+    continue
+  }
+  lassign $choice best change
+  lappend ::port_moves [list [$inst getName] clk $best]
+  puts [format "port_leaves: %s flops at %+.1f ps on average, clock pin from %s to %s, foretold %+.1f ps" \
+    [$inst getName] $offset $current $best [expr {$offset + $change}]]
 }
 
 # A clock gate whose port registers lie off the mean together takes its clock
@@ -156,7 +190,7 @@ dict for {gate_name members} $gates {
     continue
   }
   set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
-  set choice [port_leaf_choice $gate $current [expr {-$gate_mean}]]
+  set choice [port_leaf_choice [$gate findITerm CLK] $current [expr {-$gate_mean}]]
   set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
   if {$choice eq ""} {
     puts [format "port_leaves: gate %s stays, no leaf of its root within reach" $gate_name]
@@ -193,7 +227,7 @@ dict for {pin_name offset} $offsets {
     puts [format "port_leaves: %s at %+.1f ps stays, its clock net %s is no leaf" $pin_name $offset $current]
     continue
   }
-  set choice [port_leaf_choice [$entry getInst] $current [expr {-$offset}]]
+  set choice [port_leaf_choice $entry $current [expr {-$offset}]]
   if {$choice eq "" || abs($offset + [lindex $choice 1]) > abs($offset) - 5.0} {
     puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $pin_name $offset $current]
     continue
@@ -213,6 +247,14 @@ proc port_leaves_apply {} {
   foreach move $::port_moves {
     lassign $move inst_name pin_name net_name
     set clock [[$block findInst $inst_name] findITerm $pin_name]
+    if {$net_name eq "buffer"} {
+      set box [$clock getBBox]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name tile_clock_delay -net_name tile_clock_delay_net]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      continue
+    }
     $clock disconnect
     $clock connect [$block findNet $net_name]
   }
