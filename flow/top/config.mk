@@ -123,6 +123,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # TOP_PORT_REACH um that is nearer it (0: none move)
 export TOP_PORT_WINDOW    ?= 0
 export TOP_PORT_REACH     ?= 25
+# nor may a port register behind an input lie this many ps before the mean, or
+# one ahead of an output as many after it, where its port loses budget
+export TOP_PORT_BUDGET_WINDOW ?= 10
 # clock entries, by name pattern, whose registers the same ECO brings to a
 # target offset from the mean, in ps
 export TOP_CLOCK_TARGETS  ?=
