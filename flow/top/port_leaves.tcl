@@ -132,9 +132,37 @@ foreach {pattern target} $::env(TOP_CLOCK_TARGETS) {
   set reach [expr {4 * $::env(TOP_PORT_REACH) * 1000}]
   set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice [$entry_inst findITerm A] $current [expr {$target - $group_mean}]] : ""}]
   set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
+
+  # The entry's own buffers may be passed by instead: the cell behind each one
+  # takes its clock from the entry's leaf, which saves the time between the two.
+  set start [top_mid_arrival [get_pins [$entry_inst getName]/A] -scene slow]
+  set cell $entry_inst
+  set passed {}
+  set bypass ""
+  while {[string match BUF* [[$cell getMaster] getName]]} {
+    set loads [lmap iterm [[[$cell findITerm Y] getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} break
+    lappend passed [$cell getName]
+    set next [lindex $loads 0]
+    set arrival [top_mid_arrival [get_pins [[$next getInst] getName]/[[$next getMTerm] getName]] -scene slow]
+    set change [expr {[lindex $start 1] - [lindex $arrival 1]}]
+    set best_so_far [expr {$choice eq "" ? abs($group_mean - $target) : abs($group_mean + [lindex $choice 1] - $target)}]
+    if {abs($group_mean + $change - $target) < $best_so_far} {
+      set bypass [list [[$next getInst] getName] [[$next getMTerm] getName] $passed $change]
+      set choice [list bypass $change]
+    }
+    set cell [$next getInst]
+  }
   if {$choice eq "" || abs($group_mean + [lindex $choice 1] - $target) > abs($group_mean - $target) - 3.0} {
     puts [format "port_leaves: %s, %d registers at %+.1f ps on average, stays (target %+.1f ps)" \
       [$entry_inst getName] [llength $values] $group_mean $target]
+    continue
+  }
+  if {[lindex $choice 0] eq "bypass"} {
+    lassign $bypass next_inst next_pin passed change
+    lappend ::port_moves [list $next_inst $next_pin $current $passed]
+    puts [format "port_leaves: %s, %d registers at %+.1f ps on average, %s passed by, foretold %+.1f ps (target %+.1f ps)" \
+      [$entry_inst getName] [llength $values] $group_mean [join $passed ", "] [expr {$group_mean + $change}] $target]
     continue
   }
   lassign $choice best change
@@ -258,8 +286,19 @@ puts [format "port_leaves: %d port registers to move, mean arrival %.1f ps, wind
 proc port_leaves_apply {} {
   set block [ord::get_db_block]
   foreach move $::port_moves {
-    lassign $move inst_name pin_name net_name
+    lassign $move inst_name pin_name net_name passed
     set clock [[$block findInst $inst_name] findITerm $pin_name]
+    if {[llength $passed]} {
+      $clock disconnect
+      $clock connect [$block findNet $net_name]
+      foreach name $passed {
+        set cell [$block findInst $name]
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+      }
+      continue
+    }
     if {$net_name eq "buffer"} {
       set box [$clock getBBox]
       set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
