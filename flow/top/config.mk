@@ -102,6 +102,10 @@ export TOP_PORT_STAGE      = 30
 export CTS_BUF_LIST        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUF        = BUFx12_ASAP7_75t_L
 
+# hold repair after the tree on its estimated clock (1), or on the routed wires
+# alone (0), where the ECO after detailed routing repairs hold in any case
+export TOP_TREE_HOLD      ?= 1
+
 # repair margins, in ps
 export HOLD_SLACK_MARGIN   = 5
 export SETUP_SLACK_MARGIN  = 15

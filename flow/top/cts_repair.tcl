@@ -82,7 +82,9 @@ puts "cts_repair: $fill_buffers delay cells ahead of the SRAM data fan-out"
 estimate_parasitics -placement
 
 # hold at FF
-repair_timing_helper -hold -max_buffer_percent 40
+if {$::env(TOP_TREE_HOLD)} {
+  repair_timing_helper -hold -max_buffer_percent 40
+}
 set_dont_use [get_lib_cells */HB*]
 
 detailed_placement
