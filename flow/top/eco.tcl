@@ -112,11 +112,12 @@ global_route -start_incremental
 if {$::env(TOP_PORT_WINDOW) > 0} { port_leaves_apply }
 eco_mend_slews 1
 
-# The paths under the setup aim on the routed wires get larger or faster cells,
-# or repeaters on long wires such as those from the fill pins, without moving
-# other cells, so that few nets are routed again. The tree stays as it is.
+# The paths under the setup aim on the routed wires get larger or faster cells
+# in place, so that few nets are routed again; the tree stays as it is. With
+# buffers allowed too, the repair of one layout ended 138 ps worse and was
+# taken back whole (run top-19).
 if {$::env(TOP_ROUTED_SETUP_MARGIN) > 0} {
-  repair_timing -setup -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -sequence "size vt_swap swap buffer" \
+  repair_timing -setup -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -sequence "size vt_swap swap" \
     -skip_last_gasp -verbose
 }
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
