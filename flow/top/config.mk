@@ -121,27 +121,24 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
-# the last slew and hold misses, as sign-off reads them on routed wires, are
-# mended by an ECO right after detailed routing; port registers more than
-# TOP_PORT_WINDOW ps from the mean arrival first move to a leaf within
-# TOP_PORT_REACH um that is nearer it (0: none move)
-export TOP_PORT_WINDOW    ?= 0
+# The last slew and hold misses, as sign-off reads them on routed wires, are
+# mended by an ECO right after detailed routing. Its clock step works on the
+# extracted arrivals, which the tree's estimates miss by up to 20 ps a branch
+# (run top-19). Port registers more than TOP_PORT_WINDOW ps from the mean move
+# to a leaf within TOP_PORT_REACH um, which holds port skew 10 ps inside its
+# limit of 44.4 ps with room for the reroute. The gather's delayed data gate is
+# brought to its target offset, and each tile's flops, at its pin's arrival plus
+# the tile's own mean insertion at SS (165.8 ps in the routed tile), to the mean;
+# a tile early by more than TOP_TILE_BUFFER_BELOW ps with no later leaf near
+# gets a buffer ahead of its pin.
+export TOP_PORT_WINDOW    ?= 25
 export TOP_PORT_REACH     ?= 25
-# nor may a port register behind an input lie this many ps before the mean, or
-# one ahead of an output as many after it, where its port loses budget
-export TOP_PORT_BUDGET_WINDOW ?= 10
-# clock entries, by name pattern, whose registers the same ECO brings to a
-# target offset from the mean, in ps
-export TOP_CLOCK_TARGETS  ?=
-# the tile's mean clock insertion at SS, from its own routed report, which the
-# same ECO adds to each tile's clock pin arrival (0: the pins stay)
-export TOP_TILE_INSERTION ?= 0
-# a tile whose flops lie this many ps before the mean, with no later leaf near,
-# gets a buffer ahead of its clock pin
+export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
+export TOP_TILE_INSERTION ?= 165.8
 export TOP_TILE_BUFFER_BELOW ?= 12
-# setup slack, in ps, that the ECO aims for on the routed wires by sizing and
-# threshold swaps alone (0: no setup repair there)
-export TOP_ROUTED_SETUP_MARGIN ?= 0
+# setup slack, in ps, that the same ECO aims for on the routed wires by sizing
+# and threshold swaps alone: the top's aim of +69.2 ps with room for sign-off
+export TOP_ROUTED_SETUP_MARGIN ?= 85
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)eco.tcl
 
 # final report and GDS: the tiles' own GDS; the fakerams ship none

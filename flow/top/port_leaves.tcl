@@ -52,24 +52,13 @@ foreach net [$block getNets] {
 
 # port registers by their routed offset from the mean
 set offsets {}
-set sides {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] in {clk apb_pclk scan_en} || [$bterm getSigType] ne "SIGNAL"} continue
   foreach pin_name [top_port_registers $bterm] {
     set name [string map {\\ ""} $pin_name]
     if {[dict exists $offsets $pin_name] || ![dict exists $arrivals $name]} continue
     dict set offsets $pin_name [expr {[dict get $arrivals $name] - $mean}]
-    dict lappend sides $pin_name [string tolower [$bterm getIoType]]
   }
-}
-
-# a port register outside the window, or off the mean on the side where its
-# port loses budget: early behind an input, late ahead of an output
-proc port_leaf_off {offset sides} {
-  if {abs($offset) > $::env(TOP_PORT_WINDOW)} { return 1 }
-  if {"input" in $sides && $offset < -$::env(TOP_PORT_BUDGET_WINDOW)} { return 1 }
-  if {"output" in $sides && $offset > $::env(TOP_PORT_BUDGET_WINDOW)} { return 1 }
-  return 0
 }
 
 proc port_leaf_driver {iterm} {
@@ -129,7 +118,7 @@ foreach {pattern target} $::env(TOP_CLOCK_TARGETS) {
   if {![llength $values]} { error "port_leaves: no register behind [$entry_inst getName]" }
   set group_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set current [[[$entry_inst findITerm A] getNet] getName]
-  set reach [expr {4 * $::env(TOP_PORT_REACH) * 1000}]
+  set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
   set choice [expr {[dict exists $leaves $current] ? [port_leaf_choice [$entry_inst findITerm A] $current [expr {$target - $group_mean}]] : ""}]
   set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
 
@@ -221,9 +210,7 @@ dict for {gate_name members} $gates {
   set values [lmap member $members { dict get $offsets $member }]
   set gate_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set worst [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value)} }]]
-  set off 0
-  foreach member $members { if {[port_leaf_off [dict get $offsets $member] [dict get $sides $member]]} { set off 1 } }
-  if {!$off || abs($gate_mean) < 5.0} continue
+  if {$worst <= $window || abs($gate_mean) < 5.0} continue
   set gate [$block findInst $gate_name]
   set current [[[$gate findITerm CLK] getNet] getName]
   if {![dict exists $leaves $current]} {
@@ -253,7 +240,7 @@ dict for {gate_name members} $gates {
 # clock gate where that clocks a few registers only.
 set moved_entries {}
 dict for {pin_name offset} $offsets {
-  if {![port_leaf_off $offset [dict get $sides $pin_name]]} continue
+  if {abs($offset) <= $window} continue
   lassign [split $pin_name /] inst_name -
   set entry [[$block findInst $inst_name] findITerm CLK]
   set driver [port_leaf_driver $entry]
