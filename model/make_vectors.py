@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the testbench's vector files into tests/cases/.
+"""Writes the testbench's vector files into tests/cases/, or with --registers
+a register-level stream into tests/registers/.
 
 Usage: python3 model/make_vectors.py [--out tests/cases] [--seed 1]
+       python3 model/make_vectors.py --registers [--out tests/registers] [--seed 1]
 
 Each line of a vector file is one 1024-bit record in hex, in the order in
 which the transfers are taken:
@@ -12,9 +14,25 @@ which the transfers are taken:
   counters        HALF_TILES 31:0, PIXELS_PASSED 63:32, IDENTITY_PASSES 95:64,
                   EVALUATED 127:96, FILL_BEATS 159:128, FILL_ERRORS 191:160,
                   FILL_ERROR 192
+
+A register stream has 272-bit records, the type in bits 271:264:
+
+  1 fill beat     bits 255:0 the beat
+  4 APB access    bits 31:0 write data, 63:32 read data expected, 75:64
+                  address, 80 write, 84 pslverr expected
+  5 clk reset     rst_n alone, for the minimum of 20 ns
+  6 APB reset     apb_presetn alone, for the minimum of 20 ns
+  7 collision     a STATUS write of bits 31:0 against the bad header in the
+                  fill records that follow; STATUS expected with the header
+                  taken before the write 33:32, in its cycle 35:34, after it
+                  37:36; delay index 47:40, pclk phase in 32nds of the clk
+                  period 55:48, sweep 63:56, case 71:64
+  8 sweep end     sweep 7:0, delays 15:8, cases 23:16
+  0 end
 """
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -438,11 +456,259 @@ REQUIRED = [
 ]
 
 
+# register streams
+
+RECORD_ACCESS = 4
+RECORD_CORE_RESET = 5
+RECORD_APB_RESET = 6
+RECORD_COLLIDE = 7
+RECORD_SWEEP_END = 8
+REGISTER_RECORD_TYPE_LSB = 264
+
+ADDR_FILL_ERRORS = 0x028
+SWEEP_DELAYS = 6
+SWEEP_CASES = [(start, clear) for start in range(4) for clear in (1, 2, 3)]
+UNMAPPED = [0x00C, 0x02C, 0x030, 0x03C, 0x040, 0x400, 0x80C, 0xFFC]
+REGISTERS = [nzt.ADDR_ID, nzt.ADDR_CTRL, nzt.ADDR_STATUS] + sorted(nzt.COUNTER_ADDRESSES)
+
+
+class RegisterStream:
+    def __init__(self, rng):
+        self.rng = rng
+        self.model = nzt.NztModel()
+        self.records = []
+
+    def record(self, kind, value=0):
+        self.records.append(kind << REGISTER_RECORD_TYPE_LSB | value)
+
+    def fill(self, beats):
+        for beat in beats:
+            self.model.fill(beat)
+            self.record(RECORD_FILL, beat)
+
+    def access(self, write, address, wdata=0):
+        rdata, slverr = self.model.register_access(write, address, wdata)
+        self.record(RECORD_ACCESS, slverr << 84 | write << 80 | address << 64 | rdata << 32 | wdata)
+        return rdata
+
+    def read(self, address):
+        return self.access(0, address)
+
+    def write(self, address, wdata):
+        self.access(1, address, wdata)
+
+    def read_all(self):
+        for address in REGISTERS:
+            self.read(address)
+
+    def core_reset(self):
+        self.model.core_reset()
+        self.record(RECORD_CORE_RESET)
+
+    def apb_reset(self):
+        self.model.apb_reset()
+        self.record(RECORD_APB_RESET)
+
+    # packets
+
+    def good_packet(self):
+        slot = self.rng.randrange(256)
+        if slot < 128 and self.rng.randrange(2):
+            depths = [self.rng.randrange(1 << 24) for _ in range(32)]
+            return nzt.raw_packet(slot, self.rng.randrange(2), nzt.make_raw_row(depths))
+        planes = [unrelated_plane(self.rng) for _ in range(4)]
+        return nzt.plane_packet(slot, nzt.make_plane_row(planes, random_selectors(self.rng), self.rng.randrange(2)))
+
+    def bad_packet(self):
+        """A bad header of each kind of fault, its data beats good headers."""
+        fault = self.rng.randrange(4)
+        if fault == 0:
+            header = nzt.make_header(0, self.rng.randrange(256), reserved=1 << self.rng.randrange(246))
+        elif fault == 1:
+            header = nzt.make_header(1, self.rng.randrange(128), self.rng.randrange(2),
+                                     reserved=self.rng.randrange(1, 1 << 246))
+        elif fault == 2:
+            header = nzt.make_header(0, self.rng.randrange(256), half=1)
+        else:
+            header = nzt.make_header(1, self.rng.randrange(128, 256), self.rng.randrange(2))
+        beats = nzt.PLANE_BEATS if header & 1 == 0 else nzt.RAW_BEATS
+        return [header] + [nzt.make_header(self.rng.randrange(2), self.rng.randrange(128), self.rng.randrange(2))
+                           for _ in range(beats)]
+
+    def set_status(self, value):
+        """From STATUS 0 to the given value with bad headers and a clear."""
+        if value:
+            self.fill(self.bad_packet())
+        if value & 2:
+            self.fill(self.bad_packet())
+        if value == 2:
+            self.write(nzt.ADDR_STATUS, 1)
+        self.read(nzt.ADDR_STATUS)
+
+    # a STATUS write against a bad header, over the delays of one sweep
+
+    def collide(self, sweep, phase, delay, case, clear):
+        beats = self.bad_packet()
+        outcomes = []
+        for order in ("header first", "same cycle", "write first"):
+            model = copy.deepcopy(self.model)
+            if order == "write first":
+                model.register_access(1, nzt.ADDR_STATUS, clear)
+            for index, beat in enumerate(beats):
+                model.fill(beat, clear if order == "same cycle" and index == 0 else None)
+            if order == "header first":
+                model.register_access(1, nzt.ADDR_STATUS, clear)
+            outcomes.append(model.status())
+        self.model = model
+        self.record(RECORD_COLLIDE, case << 64 | sweep << 56 | phase << 48 | delay << 40
+                    | outcomes[2] << 36 | outcomes[1] << 34 | outcomes[0] << 32 | clear)
+        for beat in beats:
+            self.records.append(RECORD_FILL << REGISTER_RECORD_TYPE_LSB | beat)
+        # every order has counted the same beats, and the clear makes STATUS known again
+        self.write(nzt.ADDR_STATUS, 3)
+
+    def sweep(self, number, count_enable):
+        phase = self.rng.randrange(32)
+        self.write(nzt.ADDR_CTRL, count_enable)
+        self.write(nzt.ADDR_STATUS, 3)
+        for delay in range(SWEEP_DELAYS):
+            for case, (start, clear) in enumerate(SWEEP_CASES):
+                self.set_status(start)
+                self.collide(number, phase, delay, case, clear)
+        self.record(RECORD_SWEEP_END, len(SWEEP_CASES) << 16 | SWEEP_DELAYS << 8 | number)
+        self.read_all()
+
+
+def register_stream(rng):
+    stream = RegisterStream(rng)
+
+    # reset values, ID writes and unmapped offsets
+    stream.read_all()
+    for value in (0, 0xFFFFFFFF, nzt.ID_VALUE, nzt.ID_VALUE ^ 0xFF, 0x4E5A5401, rng.randrange(1 << 32)):
+        stream.write(nzt.ADDR_ID + rng.randrange(4), value)
+        stream.read(nzt.ADDR_ID + rng.randrange(4))
+        stream.read(rng.choice(REGISTERS[1:]))
+    stream.write(nzt.ADDR_ID, 0)
+    stream.write(nzt.ADDR_ID, 0xFFFFFFFF)
+    stream.write(nzt.ADDR_STATUS, 3)
+    stream.write(nzt.ADDR_ID, 1)
+    for address in UNMAPPED:
+        stream.read(address)
+        stream.write(address, rng.randrange(1 << 32))
+    stream.read_all()
+
+    # good packets leave STATUS alone; bad ones set bit 0, then bit 1
+    for _ in range(3):
+        stream.fill(stream.good_packet())
+    stream.read(nzt.ADDR_STATUS)
+    for _ in range(3):
+        stream.fill(stream.bad_packet())
+        stream.read(nzt.ADDR_STATUS)
+        stream.fill(stream.good_packet())
+        stream.read(nzt.ADDR_STATUS)
+    for clear in (0, 0xFFFFFFFC, 2, 1, 3):
+        stream.write(nzt.ADDR_STATUS, clear)
+        stream.read(nzt.ADDR_STATUS)
+        stream.fill(stream.bad_packet())
+        stream.read(nzt.ADDR_STATUS)
+    stream.read_all()
+
+    # COUNT_EN = 0: the counters hold, and the STATUS bits are still set
+    for start in range(4):
+        stream.write(nzt.ADDR_STATUS, 3)
+        stream.write(nzt.ADDR_CTRL, 0)
+        stream.set_status(start)
+        for _ in range(2):
+            stream.fill(stream.bad_packet())
+            stream.fill(stream.good_packet())
+            stream.read(nzt.ADDR_STATUS)
+        stream.write(ADDR_FILL_ERRORS, rng.randrange(1 << 32))
+        stream.fill(stream.bad_packet())
+        stream.read_all()
+        stream.write(nzt.ADDR_STATUS, rng.choice([1, 2]))
+        stream.read(nzt.ADDR_STATUS)
+        stream.write(nzt.ADDR_CTRL, 1)
+        stream.fill(stream.bad_packet())
+        stream.read_all()
+
+    # APB resets alone keep every bit; a clk-domain reset clears them
+    for count_enable in (1, 0):
+        for start in range(4):
+            stream.write(nzt.ADDR_STATUS, 3)
+            stream.set_status(start)
+            stream.write(nzt.ADDR_CTRL, count_enable)
+            stream.apb_reset()
+            stream.read_all()
+            stream.fill(stream.bad_packet())
+            stream.apb_reset()
+            stream.read(nzt.ADDR_STATUS)
+    for start in (1, 2, 3):
+        stream.write(nzt.ADDR_STATUS, 3)
+        stream.set_status(start)
+        stream.write(nzt.ADDR_CTRL, start & 1)
+        stream.core_reset()
+        stream.read_all()
+        stream.write(nzt.ADDR_ID, rng.randrange(1 << 32))
+    # a reset inside a packet: the next beat taken is a header
+    stream.fill(stream.good_packet()[:2])
+    stream.core_reset()
+    stream.fill(stream.bad_packet())
+    stream.read_all()
+
+    # random operations
+    for _ in range(120):
+        choice = rng.randrange(100)
+        if choice < 25:
+            stream.fill(stream.good_packet())
+        elif choice < 45:
+            stream.fill(stream.bad_packet())
+        elif choice < 55:
+            stream.write(nzt.ADDR_STATUS, rng.choice([1, 2, 3, rng.randrange(1 << 32)]))
+        elif choice < 60:
+            stream.write(nzt.ADDR_CTRL, rng.randrange(1 << 32))
+        elif choice < 65:
+            stream.write(rng.choice(sorted(nzt.COUNTER_ADDRESSES)), rng.randrange(1 << 32))
+        elif choice < 80:
+            stream.read(rng.choice(REGISTERS) + rng.randrange(4))
+        elif choice < 87:
+            stream.write(nzt.ADDR_ID + rng.randrange(4), rng.randrange(1 << 32))
+        elif choice < 92:
+            stream.access(rng.randrange(2), rng.choice(UNMAPPED), rng.randrange(1 << 32))
+        elif choice < 97:
+            stream.apb_reset()
+        else:
+            stream.core_reset()
+    stream.read_all()
+
+    # clears against a bad header, counting and not
+    stream.sweep(0, 1)
+    stream.sweep(1, 0)
+    stream.write(nzt.ADDR_CTRL, 1)
+    stream.read_all()
+    return stream
+
+
+def write_registers(stream, path, command):
+    with open(path, "w") as handle:
+        handle.write("// generated by: %s\n" % command)
+        for record in stream.records + [RECORD_END << REGISTER_RECORD_TYPE_LSB]:
+            handle.write("%068x\n" % record)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--registers", action="store_true")
+    parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    if arguments.registers:
+        out = arguments.out or "tests/registers"
+        command = "python3 model/make_vectors.py --registers --out %s --seed %d" % (out, arguments.seed)
+        os.makedirs(out, exist_ok=True)
+        stream = register_stream(random.Random(arguments.seed))
+        write_registers(stream, os.path.join(out, "registers_%d.hex" % arguments.seed), command)
+        return
+    arguments.out = arguments.out or "tests/cases"
     command = "python3 model/make_vectors.py --out %s --seed %d" % (arguments.out, arguments.seed)
     os.makedirs(arguments.out, exist_ok=True)
 

@@ -1,7 +1,7 @@
-"""Reference model of Notornis-ZT: pass masks for a stream of transfers.
+"""Reference model of Notornis-ZT: pass masks and registers for a stream of transfers.
 
-Transfers are applied in the order in which the block takes them. The
-pm_ready pattern changes only timing, so it has no place here.
+Transfers and register accesses are applied in the order in which the block
+takes them. The pm_ready pattern changes only timing, so it has no place here.
 """
 
 QUAD_WIDTH = 920
@@ -39,6 +39,21 @@ COUNTER_NAMES = (
     "fill_beats",
     "fill_errors",
 )
+
+# APB registers, by byte offset
+ID_VALUE = 0x4E5A5402
+ADDR_ID = 0x000
+ADDR_CTRL = 0x004
+ADDR_STATUS = 0x008
+ADDR_STALL_CYCLES = 0x020
+COUNTER_ADDRESSES = {
+    0x010: "half_tiles",
+    0x014: "pixels_passed",
+    0x018: "identity_passes",
+    0x01C: "evaluated",
+    0x024: "fill_beats",
+    0x028: "fill_errors",
+}
 
 
 def bits(value, lsb, width):
@@ -190,6 +205,7 @@ class NztModel:
         self.raw_store = [[None] * ROWS for _ in range(RAW_MACROS)]
         self.count_enable = 1
         self.fill_error = 0
+        self.fill_overrun = 0
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.reset_parser()
 
@@ -203,14 +219,17 @@ class NztModel:
 
     # fill port
 
-    def fill(self, data):
+    def fill(self, data, status_write=None):
+        """status_write: the data of a STATUS write served in the cycle of this beat's event."""
         self.count("fill_beats")
         if self.header is None:
             self.header = data
             self.beat = 0
             if header_is_bad(data):
-                self.fill_error = 1
-                self.count("fill_errors")
+                if status_write is None:
+                    self.bad_header_event()
+                else:
+                    self.status_clear_with_event(status_write)
             return
         kind = self.header & 1
         slot = bits(self.header, 1, 8)
@@ -223,6 +242,12 @@ class NztModel:
         self.beat += 1
         if self.beat == (PLANE_BEATS if kind == 0 else RAW_BEATS):
             self.reset_parser()
+
+    # the STATUS bits are set whatever COUNT_EN holds
+    def bad_header_event(self):
+        self.fill_overrun |= self.fill_error
+        self.fill_error = 1
+        self.count("fill_errors")
 
     def write_plane_beat(self, slot, beat, data):
         if beat == 1:
@@ -302,13 +327,60 @@ class NztModel:
         self.count("pixels_passed", popcount(pm_data & 0xFFFFFFFF))
         return pm_data, identity
 
-    # clk-domain reset: the parser restarts and the counters clear
+    # registers as software sees them
+
+    def status(self):
+        return self.fill_overrun << 1 | self.fill_error
+
+    def register_access(self, write, address, wdata=0):
+        """Returns (read data, pslverr) of one APB access between transfers.
+
+        STALL_CYCLES depends on timing, so it is not modelled and an access to
+        it raises ValueError.
+        """
+        offset = address & 0xFFC
+        if offset == ADDR_ID:
+            return (0, 1) if write else (ID_VALUE, 0)
+        if offset == ADDR_STALL_CYCLES:
+            raise ValueError("STALL_CYCLES is not modelled")
+        if offset == ADDR_CTRL:
+            if write:
+                self.count_enable = wdata & 1
+                return 0, 0
+            return self.count_enable, 0
+        if offset == ADDR_STATUS:
+            if write:
+                self.fill_error &= ~wdata & 1
+                self.fill_overrun &= ~wdata >> 1 & 1
+                return 0, 0
+            return self.status(), 0
+        if offset in COUNTER_ADDRESSES:
+            name = COUNTER_ADDRESSES[offset]
+            if write:
+                self.counters[name] = wdata & 0xFFFFFFFF
+                return 0, 0
+            return self.counters[name], 0
+        return 0, 1
+
+    # a set wins over a clear in the same cycle
+    def status_clear_with_event(self, wdata):
+        was_error = self.fill_error
+        self.fill_overrun = (self.fill_overrun & ~wdata >> 1 & 1) | was_error
+        self.fill_error = 1
+        self.count("fill_errors")
+
+    # clk-domain reset: the parser restarts, and the counters and STATUS clear
 
     def core_reset(self):
         self.reset_parser()
         self.count_enable = 1
         self.fill_error = 0
+        self.fill_overrun = 0
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+
+    # an APB reset alone leaves every clk-domain register as it was
+    def apb_reset(self):
+        pass
 
     def stored_depth(self, slot, half, pixel, tile_x, tile_y):
         """The depth that a quad of this slot would compare against."""
