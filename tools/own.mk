@@ -1,6 +1,9 @@
 # simulation with a chosen seed, for runs repeated over several
 SIM_SEEDED_RUN = $(SIM_EXE) sim --seed $(1)
 
+# the same held to a number of threads, for builds and runs that share the machine
+SIM_LIMITED_RUN = $(SIM_EXE) sim --seed $(1) --threads $(2) --build-threads $(2)
+
 # a timer setting that the boundary comparison sources to take joint inputs out of flat timing
 TIMER_SEPARATE_INPUTS = $(abspath tools/timer_separate_inputs.tcl)
 
