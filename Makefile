@@ -13,9 +13,11 @@ include flow/tile/tile.mk
 -include flow/respin.mk
 include signoff/signoff.mk
 include signoff/own.mk
+include tb/own_tests.mk
 
 # continuous integration; the top's own list, if its include sets one, runs after the tile's
-CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
+CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start test-vectors test-registers \
+  test-registers-verilator test-sram-writes test-sram-writes-verilator test-fill-valid-mutant synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
 
 .PHONY: ci
 ci:

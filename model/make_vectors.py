@@ -567,8 +567,9 @@ class RegisterStream:
         # every order has counted the same beats, and the clear makes STATUS known again
         self.write(nzt.ADDR_STATUS, 3)
 
+    # the sweeps take their phases from different halves of the clk period
     def sweep(self, number, count_enable):
-        phase = self.rng.randrange(32)
+        phase = 16 * (number % 2) + self.rng.randrange(16)
         self.write(nzt.ADDR_CTRL, count_enable)
         self.write(nzt.ADDR_STATUS, 3)
         for delay in range(SWEEP_DELAYS):

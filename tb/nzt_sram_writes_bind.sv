@@ -1,0 +1,23 @@
+bind nzt_tb nzt_sram_writes u_sram_writes (
+  .clk(clk),
+  .rst_n(rst_n),
+  .fill_valid(fill_valid),
+  .fill_ready(fill_ready),
+  .fill_data(fill_data),
+  .plane_ce({dut.u_plane_store.g_macro[3].u_sram.u_ram.ce_in, dut.u_plane_store.g_macro[2].u_sram.u_ram.ce_in,
+             dut.u_plane_store.g_macro[1].u_sram.u_ram.ce_in, dut.u_plane_store.g_macro[0].u_sram.u_ram.ce_in}),
+  .plane_we({dut.u_plane_store.g_macro[3].u_sram.u_ram.we_in, dut.u_plane_store.g_macro[2].u_sram.u_ram.we_in,
+             dut.u_plane_store.g_macro[1].u_sram.u_ram.we_in, dut.u_plane_store.g_macro[0].u_sram.u_ram.we_in}),
+  .plane_addr({dut.u_plane_store.g_macro[3].u_sram.u_ram.addr_in, dut.u_plane_store.g_macro[2].u_sram.u_ram.addr_in,
+               dut.u_plane_store.g_macro[1].u_sram.u_ram.addr_in, dut.u_plane_store.g_macro[0].u_sram.u_ram.addr_in}),
+  .plane_wdata({dut.u_plane_store.g_macro[3].u_sram.u_ram.wd_in, dut.u_plane_store.g_macro[2].u_sram.u_ram.wd_in,
+                dut.u_plane_store.g_macro[1].u_sram.u_ram.wd_in, dut.u_plane_store.g_macro[0].u_sram.u_ram.wd_in}),
+  .raw_ce({dut.u_raw_store.g_macro[2].u_sram.u_ram.ce_in, dut.u_raw_store.g_macro[1].u_sram.u_ram.ce_in,
+           dut.u_raw_store.g_macro[0].u_sram.u_ram.ce_in}),
+  .raw_we({dut.u_raw_store.g_macro[2].u_sram.u_ram.we_in, dut.u_raw_store.g_macro[1].u_sram.u_ram.we_in,
+           dut.u_raw_store.g_macro[0].u_sram.u_ram.we_in}),
+  .raw_addr({dut.u_raw_store.g_macro[2].u_sram.u_ram.addr_in, dut.u_raw_store.g_macro[1].u_sram.u_ram.addr_in,
+             dut.u_raw_store.g_macro[0].u_sram.u_ram.addr_in}),
+  .raw_wdata({dut.u_raw_store.g_macro[2].u_sram.u_ram.wd_in, dut.u_raw_store.g_macro[1].u_sram.u_ram.wd_in,
+              dut.u_raw_store.g_macro[0].u_sram.u_ram.wd_in})
+);

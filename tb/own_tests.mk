@@ -1,0 +1,181 @@
+# own tests of revision 0x02's registers and of the fill port's SRAM writes, each run in the
+# simulator and in Verilator; verdicts and logs go to build/own/tests
+OWN_TESTS      ?= $(OWN_BUILD)/tests
+TEST_THREADS   ?= 3
+TEST_SEEDS     ?= 1 2 3
+TEST_VECTORS   := $(wildcard tests/registers/registers_*.hex)
+TEST_RTL        = $(OWN_RTL)
+REGISTER_FILES := tb/nzt_tb_pkg.sv tb/nzt_sram_writes.sv tb/nzt_tb_registers.sv
+SRAM_BENCH_FILES := tb/nzt_tb_pkg.sv tb/nzt_tb.sv tb/nzt_sram_writes.sv tb/nzt_sram_writes_bind.sv
+BENCH_RUNS      = $(OWN_TESTS)/bench_runs.txt
+TEST_BIN       ?= $(OWN_BUILD)/tests/verilator
+TEST_PLUSARGS  ?=
+
+VERILATOR      ?= verilator
+VERILATOR_ARGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+                  --output-split-cfuncs 1000
+# the locked testbench's root is one function of some 15 MB of C++, which takes minutes to optimize
+VERILATOR_OPT  ?= -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+SRAM_BENCH_OPT ?= -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
+
+# a run passes when it exits 0, prints no BENCH FAIL and ends on BENCH PASS
+test_verdict = if [ $$status -eq 0 ] && ! grep -q '^BENCH FAIL' $(1) && [ "$$(grep '^BENCH' $(1) | tail -1)" = "BENCH PASS" ]; \
+  then echo "PASS  $(2)"; else echo "FAIL  $(2)"; fi >> $(3)
+
+test_summary = cat $(1); test -s $(1) && ! grep -q '^FAIL' $(1)
+
+# the collision run writes nothing, but the runs together must
+sram_total = awk '/^sram writes: / { total += $$3 } END { print "SRAM writes checked: " total; exit total == 0 }' $(1)
+
+.PHONY: test-vectors test-registers test-registers-verilator test-sram-writes test-sram-writes-verilator \
+  test-fill-valid-mutant test-bad-inputs
+
+# the generator must still write the committed vectors, its command line aside
+test-vectors:
+	rm -rf $(OWN_TESTS)/vectors && mkdir -p $(OWN_TESTS)/vectors
+	python3 model/make_vectors.py --out $(OWN_TESTS)/vectors/cases
+	for seed in 1 2; do python3 model/make_vectors.py --registers --out $(OWN_TESTS)/vectors/registers --seed $$seed; done
+	status=0; \
+	for file in tests/cases/directed.hex tests/cases/random.hex $(TEST_VECTORS); do \
+	  made=$(OWN_TESTS)/vectors/$$(basename $$(dirname $$file))/$$(basename $$file); \
+	  tail -n +2 $$file > $(OWN_TESTS)/vectors/committed.hex; \
+	  tail -n +2 $$made > $(OWN_TESTS)/vectors/made.hex 2>/dev/null; \
+	  if cmp -s $(OWN_TESTS)/vectors/committed.hex $(OWN_TESTS)/vectors/made.hex; then echo "same  $$file"; \
+	  else echo "differs  $$file"; status=1; fi; \
+	done; exit $$status
+
+# every register stream at every seed
+test-registers:
+	mkdir -p $(OWN_TESTS)/registers
+	rm -f $(OWN_TESTS)/registers/*.log $(OWN_TESTS)/registers/verdicts.txt
+	test -n "$(TEST_VECTORS)"
+	for vectors in $(TEST_VECTORS); do \
+	  for seed in $(TEST_SEEDS); do \
+	    name=$$(basename $$vectors .hex),seed-$$seed; log=$(OWN_TESTS)/registers/$$name.log; \
+	    $(OWN_PIN) $(call SIM_LIMITED_RUN,$$seed,$(TEST_THREADS)) $(TEST_RTL) $(OWN_MODELS) $(REGISTER_FILES) \
+	      --top nzt_tb_registers +vectors=$$vectors +seed=$$seed $(TEST_PLUSARGS) > $$log 2>&1; status=$$?; \
+	    $(call test_verdict,$$log,$$name,$(OWN_TESTS)/registers/verdicts.txt); \
+	  done; \
+	done
+	@$(call test_summary,$(OWN_TESTS)/registers/verdicts.txt)
+
+$(TEST_BIN)/registers: $(TEST_RTL) $(OWN_MODELS) $(REGISTER_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_ARGS) $(VERILATOR_OPT) -j $(TEST_THREADS) --Mdir $(@D)/registers.obj --top-module nzt_tb_registers \
+	  -o $(abspath $@) $(TEST_RTL) $(OWN_MODELS) $(REGISTER_FILES) > $(@D)/registers.build.log 2>&1 \
+	  || { tail -20 $(@D)/registers.build.log; exit 1; }
+
+# the streams of one seed side by side
+test-registers-verilator: $(TEST_BIN)/registers
+	mkdir -p $(OWN_TESTS)/verilator
+	rm -f $(OWN_TESTS)/verilator/registers-*.log $(OWN_TESTS)/verilator/registers.txt
+	test -n "$(TEST_VECTORS)"
+	for seed in $(TEST_SEEDS); do \
+	  for vectors in $(TEST_VECTORS); do \
+	    log=$(OWN_TESTS)/verilator/registers-$$(basename $$vectors .hex),seed-$$seed.log; \
+	    { $< +vectors=$$vectors +seed=$$seed > $$log 2>&1; echo $$? > $$log.status; } & \
+	  done; wait; \
+	  for vectors in $(TEST_VECTORS); do \
+	    name=$$(basename $$vectors .hex),seed-$$seed; log=$(OWN_TESTS)/verilator/registers-$$name.log; \
+	    status=$$(cat $$log.status); \
+	    $(call test_verdict,$$log,$$name,$(OWN_TESTS)/verilator/registers.txt); \
+	  done; \
+	done
+	@$(call test_summary,$(OWN_TESTS)/verilator/registers.txt)
+
+# the locked testbench's runs with the SRAM write check bound in
+$(BENCH_RUNS): design.json
+	mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+
+test-sram-writes: $(BENCH_RUNS)
+	mkdir -p $(OWN_TESTS)/sram-writes
+	rm -f $(OWN_TESTS)/sram-writes/*.log $(OWN_TESTS)/sram-writes/verdicts.txt
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d + | tr ' =' ',-'); log=$(OWN_TESTS)/sram-writes/$$name.log; \
+	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(TEST_RTL) $(OWN_MODELS) $(SRAM_BENCH_FILES) \
+	    --top nzt_tb $$run > $$log 2>&1; status=$$?; \
+	  grep -q '^sram writes: [0-9]* seen, 0 mismatches, 0 still owed' $$log || status=1; \
+	  $(call test_verdict,$$log,$$name,$(OWN_TESTS)/sram-writes/verdicts.txt); \
+	done < $(BENCH_RUNS)
+	@$(call test_summary,$(OWN_TESTS)/sram-writes/verdicts.txt)
+	@$(call sram_total,$(OWN_TESTS)/sram-writes/*.log)
+
+$(TEST_BIN)/sram_bench: $(TEST_RTL) $(OWN_MODELS) $(SRAM_BENCH_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_ARGS) $(SRAM_BENCH_OPT) -j $(TEST_THREADS) --Mdir $(@D)/sram_bench.obj --top-module nzt_tb \
+	  -o $(abspath $@) $(TEST_RTL) $(OWN_MODELS) $(SRAM_BENCH_FILES) > $(@D)/sram_bench.build.log 2>&1 \
+	  || { tail -20 $(@D)/sram_bench.build.log; exit 1; }
+
+test-sram-writes-verilator: $(TEST_BIN)/sram_bench $(BENCH_RUNS)
+	mkdir -p $(OWN_TESTS)/verilator
+	rm -f $(OWN_TESTS)/verilator/sram-*.log $(OWN_TESTS)/verilator/sram.txt
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d + | tr ' =' ',-'); log=$(OWN_TESTS)/verilator/sram-$$name.log; \
+	  $< $$run > $$log 2>&1; status=$$?; \
+	  grep -q '^sram writes: [0-9]* seen, 0 mismatches, 0 still owed' $$log || status=1; \
+	  $(call test_verdict,$$log,$$name,$(OWN_TESTS)/verilator/sram.txt); \
+	done < $(BENCH_RUNS)
+	@$(call test_summary,$(OWN_TESTS)/verilator/sram.txt)
+	@$(call sram_total,$(OWN_TESTS)/verilator/sram-*.log)
+
+# The fill parser's registered fill_valid stuck at 1, the sign-off's one surviving mutant:
+# the register test must pass on the RTL and fail on a copy with the mutant.
+MUTANT_DIR := $(OWN_TESTS)/mutant-fill-valid
+
+test-fill-valid-mutant:
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)
+	sed "s/stage_valid_q <= fill_valid;/stage_valid_q <= 1'b1;/" rtl/nzt_fill_parser.sv > $(MUTANT_DIR)/nzt_fill_parser.sv
+	! cmp -s rtl/nzt_fill_parser.sv $(MUTANT_DIR)/nzt_fill_parser.sv
+	$(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(TEST_RTL) $(OWN_MODELS) $(REGISTER_FILES) \
+	  --top nzt_tb_registers +vectors=tests/registers/registers_1.hex +seed=1 > $(MUTANT_DIR)/rtl.log 2>&1; status=$$?; \
+	  $(call test_verdict,$(MUTANT_DIR)/rtl.log,RTL,$(MUTANT_DIR)/verdicts.txt)
+	$(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(subst rtl/nzt_fill_parser.sv,$(MUTANT_DIR)/nzt_fill_parser.sv,$(TEST_RTL)) \
+	  $(OWN_MODELS) $(REGISTER_FILES) --top nzt_tb_registers +vectors=tests/registers/registers_1.hex +seed=1 \
+	  > $(MUTANT_DIR)/mutant.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q 'sram writes: plane macro .* with no fill beat to write' $(MUTANT_DIR)/mutant.log; \
+	  then echo "KILLED  stage_valid_q stuck at 1"; else echo "SURVIVED  stage_valid_q stuck at 1"; fi >> $(MUTANT_DIR)/verdicts.txt
+	grep -m 2 'sram writes: ' $(MUTANT_DIR)/mutant.log || true
+	cat $(MUTANT_DIR)/verdicts.txt
+	grep -q '^PASS  RTL' $(MUTANT_DIR)/verdicts.txt && grep -q '^KILLED' $(MUTANT_DIR)/verdicts.txt
+
+# Each check above must fail on a bad input: a changed copy of an RTL module or of the
+# vectors under build/, given in place of the original. A case passes here only when the
+# check fails with the message named.
+TEST_BAD := $(OWN_BUILD)/tests-bad
+comma := ,
+test_expect_fail = ! $(MAKE) --no-print-directory $(1) OWN_TESTS=$(TEST_BAD)/$(strip $(2)) > $(TEST_BAD)/$(strip $(2)).log 2>&1 \
+  && cat $(TEST_BAD)/$(strip $(2)).log $(TEST_BAD)/$(strip $(2))/*/*.log 2>/dev/null | grep -m 1 -E '$(strip $(3))' \
+  && echo "seen to fail: $(strip $(2))"
+bad_rtl = $(subst rtl/$(1),$(TEST_BAD)/$(2)/$(1),$(TEST_RTL))
+overrun_set := single_second_q\[3\] \&\& fill_error_status_q) begin
+
+test-bad-inputs:
+	rm -rf $(TEST_BAD) && mkdir -p $(TEST_BAD)/rtl_id $(TEST_BAD)/rtl_clear $(TEST_BAD)/rtl_count $(TEST_BAD)/rtl_unused
+	python3 scripts/own/flip_id_write.py tests/registers/registers_1.hex $(TEST_BAD)/registers_1.hex
+	@$(call test_expect_fail,test-vectors TEST_VECTORS=$(TEST_BAD)/registers_1.hex,vectors_changed,^differs)
+	@$(call test_expect_fail,test-registers TEST_VECTORS=$(TEST_BAD)/registers_1.hex TEST_SEEDS=1,\
+	  id_write_expected_ok,write of 00[0-3] gave 00000000 pslverr 1$(comma) the model 00000000 pslverr 0)
+	@$(call test_expect_fail,test-registers-verilator TEST_VECTORS=$(TEST_BAD)/registers_1.hex TEST_SEEDS=1,\
+	  id_write_expected_ok_verilator,write of 00[0-3] gave 00000000 pslverr 1$(comma) the model 00000000 pslverr 0)
+	@$(call test_expect_fail,test-registers TEST_VECTORS=tests/registers/registers_1.hex TEST_SEEDS=1 TEST_PLUSARGS=+first_delay=12,\
+	  header_delays_late,sweep 0: 0 delays fit)
+	sed 's/(access && id_hit && apb_pwrite) ||//' rtl/nzt_apb_port.sv > $(TEST_BAD)/rtl_id/nzt_apb_port.sv
+	@$(call test_expect_fail,test-registers TEST_RTL="$(call bad_rtl,nzt_apb_port.sv,rtl_id)" TEST_SEEDS=1,\
+	  id_write_no_error,write of 00[0-3] gave 00000000 pslverr 0)
+	sed 's/$(overrun_set)/single_second_q[3] \&\& fill_error_status_q \&\& !(status_write \&\& wdata_q[1])) begin/' \
+	  rtl/nzt_reg_file.sv > $(TEST_BAD)/rtl_clear/nzt_reg_file.sv
+	@$(call test_expect_fail,test-registers TEST_RTL="$(call bad_rtl,nzt_reg_file.sv,rtl_clear)" TEST_SEEDS=1,\
+	  overrun_clear_wins,sweep [01]: 0 delays fit)
+	sed 's/$(overrun_set)/single_second_q[3] \&\& fill_error_status_q \&\& count_enable_q) begin/' \
+	  rtl/nzt_reg_file.sv > $(TEST_BAD)/rtl_count/nzt_reg_file.sv
+	@$(call test_expect_fail,test-registers TEST_RTL="$(call bad_rtl,nzt_reg_file.sv,rtl_count)" TEST_SEEDS=1,\
+	  overrun_needs_count_enable,read of 008 gave 00000001 pslverr 0$(comma) the model 00000003)
+	sed 's/assign plane_wdata\[3\]\[127:97\] = 31.d0;/assign plane_wdata[3][127:97] = stage_data_q[255:225];/' \
+	  rtl/nzt_fill_parser.sv > $(TEST_BAD)/rtl_unused/nzt_fill_parser.sv
+	@$(call test_expect_fail,test-sram-writes TEST_RTL="$(call bad_rtl,nzt_fill_parser.sv,rtl_unused)",\
+	  unused_bits_written,sram writes: plane macro 3 written at row)
+	@$(call test_expect_fail,test-sram-writes-verilator TEST_RTL="$(call bad_rtl,nzt_fill_parser.sv,rtl_unused)" \
+	  TEST_BIN=$(TEST_BAD)/bin,unused_bits_written_verilator,sram writes: plane macro 3 written at row)
+	for copy in $(TEST_BAD)/rtl_*/*.sv; do cmp -s $$copy rtl/$$(basename $$copy) && { echo "unchanged: $$copy"; exit 1; }; done; true
