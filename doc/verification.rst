@@ -1,16 +1,18 @@
 Verification
 ============
 
-The pass masks of Notornis-ZT are defined by the reference model in
-``model/nzt_model.py``, which follows the specification for any stream of
-quads and fill beats in the order in which they are taken. The self-checking
+The pass masks and the registers of Notornis-ZT are defined by the reference
+model in ``model/nzt_model.py``, which follows the specification for any
+stream of quads, fill beats and register accesses in the order in which they
+are taken. The self-checking
 testbench ``tb/nzt_tb.sv`` drives ``nzt_top`` at its ports and checks every
 mask, every ready and every APB response against its own scoreboard
 (``tb/nzt_tb_pkg.sv``), an independent SystemVerilog form of the same
 function. At the start of every run the scoreboard is itself checked against
 the model's vectors in ``tests/cases/``, which ``model/make_vectors.py``
-writes. The testbench was written from the specification and the interface
-document, not from the RTL. The one exception is the range of header delays
+writes. Revision 0x02's registers are compared with the model by a testbench
+of their own, described under "Register tests" below. The testbenches were
+written from the specification and the interface document, not from the RTL. The one exception is the range of header delays
 in the collision run, which was set from a probed run.
 
 The testbench runs in the simulator of ``tools/README.rst`` and in
@@ -227,7 +229,36 @@ state into the APB domain. The one survivor is the fill parser's registered
 a packet write the idle data to the packet's row, and the packet's next beat
 then writes the right data over it. No quad can be taken inside a packet,
 and after a reset the source must send the packet again, so no legal stream
-shows the difference.
+shows the difference at the ports. The SRAM write check sees the extra write
+at the macro pins and kills it (``make test-fill-valid-mutant``).
+
+The same function checks were run on the RTL of release 1.3 (commit
+``336aa01``) with ``signoff run signoff/nzt_top.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/function-top``,
+and all five passed. The testbench, the RTL and the sign-off configuration
+are the same at the commits that add the own tests, so the figures hold for
+them too. On release 1.3 the gate-level check, the rest of the sign-off and
+``make bench-random-start`` were not run with these tests.
+
+=================================  ====================  ====================
+figure                             release 1.2           release 1.3
+                                   (commit ``9e40e10``)  (commit ``336aa01``)
+=================================  ====================  ====================
+lines covered                      100% of 292           100% of 299
+branches covered                   100% of 113           100% of 117
+mutants caught, all modules        30 of 30              30 of 30, 2 set aside
+mutants caught, control logic      19 of 20              19 of 20
+survivor                           ``stage_valid_q``     ``stage_valid_q``
+                                   stuck at 1            stuck at 1 (number
+                                                         109)
+=================================  ====================  ====================
+
+The two mutants set aside in the release 1.3 run (numbers 20 and 24) change
+only a RAM's idle pins, unused reads or scan mode, as the sign-off's rule
+allows, and were drawn again. The draw of release 1.3 holds no mutant in the
+``FILL_OVERRUN`` register or in the APB port's ``ID`` write term, so these
+figures say nothing of revision 0x02's logic. Changed copies of that logic
+stand in for it in the checks seen to fail below.
 
 ``make bench-random-start`` passes all 36 runs (12 runs, 3 seeds) in 26 s on
 three cores, and each probed collision run reports 32 same-cycle hits for
@@ -268,19 +299,51 @@ effect
                                                                      from a zero start it passes
 =========================================  ========================  ========================================
 
+The own tests of revision 0x02 and of the SRAM writes were each run once on
+a bad input by ``make test-bad-inputs`` at commit ``cb155ea``, and the
+fill parser's mutant by ``make test-fill-valid-mutant``. Each changed copy
+lies under ``build/own/``.
+
+=========================================  ==============================  ========================================
+bad input                                  target                          failure
+=========================================  ==============================  ========================================
+the first write to ``ID`` in               ``test-vectors``                ``registers_1.hex`` differs
+``registers_1.hex`` expected to succeed
+the same stream                            ``test-registers``              write of 000 gave pslverr 1, the model
+                                                                           pslverr 0
+the same stream                            ``test-registers-verilator``    the same
+header offered 5 cycles later              ``test-registers``              sweep 0: 0 delays fit the model's
+(``+first_delay=12``)                                                      orders; every case reads as write first
+APB port's ``ID`` write term removed       ``test-registers``              write of 002 gave pslverr 0, the model
+                                                                           pslverr 1
+``FILL_OVERRUN``'s clear wins over its     ``test-registers``              sweep 0: 0 delays fit; from ``STATUS``
+set                                                                        0x1, a clear of bit 1 read 1 where the
+                                                                           header met it
+``FILL_OVERRUN`` set only while            ``test-registers``              ``STATUS`` read 0x1, the model 0x3
+``COUNT_EN`` is 1
+plane macro 3's bits 127:97 written from   ``test-sram-writes``            11 of 12 runs fail (all but
+the beat                                                                   ``collide``, which writes nothing)
+the same copy                              ``test-sram-writes-verilator``  11 of 12 runs fail
+``stage_valid_q`` stuck at 1               ``test-fill-valid-mutant``      plane macros 2 and 3 written at row 255
+                                                                           with no fill beat to write
+=========================================  ==============================  ========================================
+
+The locked testbench's ``apb``, ``reset_both``, ``collide``, ``random`` and
+``bad_header`` runs all pass on the copy in which ``FILL_OVERRUN`` is set
+only while ``COUNT_EN`` is 1 (run in the simulator at commit ``cb155ea``).
+Only the register test finds it.
+
 Revision 0x02
 -------------
 
-Revision 0x02 (``doc/plan.rst``, Revision 0x02) is tested by
-``eco/tb.patch``, which the build applies with ``eco/rtl.patch`` to a copy of
-the sources under ``build/eco/src``. The locked testbench in ``tb/`` stays at
-revision 0x01 and still passes on release 1.2. The patch was written from
-the changed specification by a helper other than the RTL patch's author, and
-a second helper wrote an independent version of the same tests, which found
-the same points of the specification open (both listed in run eco-01). The
-patch sets ``ID_VALUE`` to 0x4E5A5402, gives the scoreboard
-``FILL_OVERRUN`` and compares both ``STATUS`` bits wherever ``STATUS`` was
-compared, and adds three tests:
+Revision 0x02 (``doc/plan.rst``, Revision 0x02) is in ``rtl/`` from release
+1.3 on, and its tests are part of the locked testbench. Release 1.2.1 is
+still built from release 1.2 with ``eco/rtl.patch`` and ``eco/tb.patch``.
+The tests were written from the changed specification, not from the RTL
+patch, and an independent version of the same tests found the same points
+of the specification open (both listed in run eco-01). ``ID_VALUE`` is 0x4E5A5402, the scoreboard holds
+``FILL_OVERRUN`` and compares both ``STATUS`` bits wherever ``STATUS`` is
+compared, and three tests are added:
 
 ==========================  =================================================
 test, and the run it ends   what it checks
@@ -306,8 +369,142 @@ The sign-off takes at most twelve runs of the bench, and release 1.2 has
 twelve, so each new test runs at the end of the run named with it, after
 that run's own test, and can also run alone (``+test=id_write`` and so on).
 The stress and throughput runs are unchanged and give release 1.2's
-figures. The reference model has no ``FILL_OVERRUN``, so the model's checks
-take bit 1 from the scoreboard.
+figures. The ``collide`` test carries bit 1 into its scoreboard from what it
+reads, and the locked testbench's check against the model's vectors compares
+bit 0 alone, because ``tests/cases/`` is locked in its old format.
+
+Register tests
+--------------
+
+The model holds the registers as software sees them: ``ID``, ``CTRL``,
+``STATUS`` with both bits, and every counter but ``STALL_CYCLES``, which
+depends on timing. A bad header sets ``FILL_OVERRUN`` when ``FILL_ERROR`` is
+already 1 and then sets ``FILL_ERROR``, whatever ``COUNT_EN`` holds. A
+``STATUS`` write served in the cycle of that event clears nothing that the
+event sets. A ``clk``-domain reset clears both bits, and an APB reset alone
+changes nothing. A write to ``ID`` returns ``apb_pslverr`` = 1 and read data
+zero.
+
+``python3 model/make_vectors.py --registers --seed N`` writes the register
+stream ``tests/registers/registers_N.hex`` for seeds 1 and 2. Its records
+are listed in the generator's usage text. Each stream holds, in this order:
+
+* the reset values, writes to ``ID`` at offsets 0 to 3 with six values, and
+  reads and writes of eight unmapped offsets;
+* good and bad packets, with ``STATUS`` read after each, and the clears 0,
+  0xFFFFFFFC, 2, 1 and 3, each followed by a bad header;
+* ``COUNT_EN`` = 0 from each ``STATUS`` value: bad and good packets, a
+  ``FILL_ERRORS`` load, clears, and every register read back;
+* an APB reset from each ``STATUS`` value, with ``COUNT_EN`` 1 and 0, and a
+  bad header followed by another APB reset;
+* a ``clk``-domain reset from ``STATUS`` 0x1, 0x2 and 0x3, and one after the
+  first data beat of a packet;
+* 120 random operations: packets, clears, ``CTRL``, counter and ``ID``
+  writes, reads at any byte offset, unmapped accesses and resets of either
+  domain;
+* two sweeps of ``STATUS`` writes against a bad header, the first with
+  ``COUNT_EN`` = 1 and a phase in the first half of the ``clk`` period, the
+  second with ``COUNT_EN`` = 0 and a phase in the second half.
+
+A sweep runs 12 cases, each start value of ``STATUS`` (0 to 3) with a clear
+of bit 0, bit 1 or both, at 6 header delays. For each case the model gives
+the value read back when the header is taken before the write, in its cycle
+and after it. Every case of a sweep shares one phase, so the header meets
+the write at the same delay in all of them. The testbench accepts a sweep
+only when exactly one delay fits every case, with a delay on either side of
+it.
+
+``tb/nzt_tb_registers.sv`` drives ``nzt_top`` at its ports from a stream. It
+offers each fill beat after 0 to 3 idle cycles with random data on
+``fill_data``, waits 12 ``clk`` cycles after the last beat before an access,
+and applies each reset for 20 ns at a random phase. Every access must give
+the model's read data and ``apb_pslverr``, with at least one wait state, and
+a write to ``ID`` exactly one. An access set up in the first ``apb_pclk``
+cycle after ``apb_presetn`` rises waits until the domain has left reset, so
+a write to ``ID`` there may take up to five. The testbench's seed sets the
+``apb_pclk`` offset, the idle cycles and data, the reset phases and whether
+an access follows an APB reset at once.
+
+SRAM writes
+-----------
+
+The specification allows a macro to write only the fill data beat that
+leaves stage I. The check in ``tb/nzt_sram_writes.sv`` takes the fill beats
+at the ports, works out each macro's writes from the fill port's table
+(row, and data with the plane row's bits 511:481 zero), and compares them in
+order with the writes at the pins of the seven macros (``ce_in`` and
+``we_in`` high at a ``clk`` edge). Writes owed when ``rst_n`` rises are
+forgotten, because a beat still in stage I when the domain enters reset is
+dropped. The register testbench instantiates the check, and
+``tb/nzt_sram_writes_bind.sv`` binds it into the locked testbench, whose
+twelve runs add stalls and resets in every phase.
+
+The check names the macros' pins inside the design, which the sign-off's
+bench must not do. The extra write of the surviving mutant cannot be seen
+at the ports, because it goes to the row of the packet being taken, and the
+packet's own beat overwrites it before any quad may read that row. After a
+``clk``-domain reset the source must send the packet again.
+
+Own test targets
+----------------
+
+``tb/own_tests.mk`` holds the targets. Each writes its verdicts and logs
+under ``build/own/tests/`` and exits non-zero on any failure. A run passes
+when it exits 0 and its last verdict line is ``BENCH PASS``. A run with the
+SRAM write check bound in must also report no mismatch and no write still
+owed, and the twelve runs together must have checked at least one write.
+
+================================  ===========================================
+target                            what it runs
+================================  ===========================================
+``test-vectors``                  the generator into ``build/``, compared with
+                                  ``tests/cases/`` and ``tests/registers/``
+                                  after their first line
+``test-registers``                both register streams at seeds 1, 2 and 3 in
+                                  the simulator of ``tools/README.rst``
+``test-registers-verilator``      the same six runs in Verilator
+``test-sram-writes``              the locked testbench's twelve runs with the
+                                  SRAM write check bound in, in the simulator
+``test-sram-writes-verilator``    the same twelve runs in Verilator
+``test-fill-valid-mutant``        the register test on the RTL, which must
+                                  pass, and on a copy under ``build/`` with the
+                                  fill parser's ``stage_valid_q`` stuck at 1,
+                                  which must fail in the SRAM write check
+``test-bad-inputs``               every check above on a bad input (below)
+================================  ===========================================
+
+All but ``test-bad-inputs`` are in ``CI_TARGETS``. The times below were
+taken at commit ``cb155ea`` on three threads of a shared machine. A
+Verilator target builds its model first, unless it is newer than its
+sources.
+
+================================  ============  ===========================
+target                            result        time
+================================  ============  ===========================
+``test-vectors``                  4 of 4 files  3 s
+                                  the same
+``test-registers``                6 of 6        13 s
+``test-registers-verilator``      6 of 6        63 s, of which the build
+                                                47 s
+``test-sram-writes``              12 of 12,     14 s
+                                  25,658
+                                  writes
+``test-sram-writes-verilator``    12 of 12,     125 s, of which the build
+                                  25,658        86 s
+                                  writes
+``test-fill-valid-mutant``        RTL passes,   5 s
+                                  mutant
+                                  killed
+``test-bad-inputs``               9 of 9 seen   139 s
+                                  to fail
+================================  ============  ===========================
+
+In every register run the first sweep met the bad header at delay 2 and the
+second at delay 3, so the sweeps reach both latencies of the request's
+synchronizer. Each register run checked 1,064 accesses and 144 collisions. The locked testbench's root is one
+function of about 15 MB of C++, so ``test-sram-writes-verilator`` compiles
+it without optimization, which took 86 s against more than 10 minutes at
+``-O1``.
 
 Known gaps
 ----------
@@ -325,6 +522,28 @@ Known gaps
   hold.
 * The model does not count ``STALL_CYCLES``, which depends on timing. The
   testbench counts it itself.
-* Revision 0x02's bits are not tested with ``COUNT_EN`` = 0, nor with an
-  APB reset from ``STATUS`` 0x1 or 0x2, and the new tests run at one seed.
-  The ``collide`` test carries bit 1 into its scoreboard from what it reads.
+* The ``collide`` test carries bit 1 into its scoreboard from what it reads,
+  and the locked testbench's own tests of revision 0x02 run at one seed and
+  with ``COUNT_EN`` = 1. The register tests cover ``COUNT_EN`` = 0, APB
+  resets from every ``STATUS`` value and two streams at three seeds, but
+  outside the sign-off's bench.
+* The register streams hold no quads, so ``pm_ready`` never stalls them.
+  Stalls reach the SRAM write check only through the locked testbench's
+  runs.
+* The register streams sweep two phases each, four in all, against the
+  locked ``status_collide`` test's eight from one start value.
+* A ``FILL_ERRORS`` load against a bad header, and an access during a
+  ``clk``-domain reset, are not in the register streams. The locked
+  ``collide`` and ``reset_core`` runs test them.
+* The limit of five wait states for a write to ``ID`` set up right after
+  ``apb_presetn`` rises is the testbench's own. The interface gives one
+  wait state for such a write and says that an access in the first cycles
+  after the rise waits, but not for how long.
+* The SRAM write check names the macros' pins inside ``nzt_top``, so it runs
+  on the RTL only, and a change of the stores' instance names stops it from
+  compiling, which fails its targets. It follows the plane store's table for
+  row bits 511:481, which are written as zero. The fill port's table says
+  that the second data beat writes row bits 511:256 with only the format bit
+  forced, and the locked scoreboard keeps those bits as written. No quad
+  reads them.
+* The sign-off's mutant draw holds no mutant in revision 0x02's logic.
