@@ -4,7 +4,10 @@ foreach lib $::env(TRACE_LIBS) { read_liberty $lib }
 read_db $::env(TRACE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(TRACE_WIRE_RC)]} { source $::env(TRACE_WIRE_RC) }
-if {[info exists ::env(TRACE_RULES)] && $::env(TRACE_RULES) ne ""} { set_extraction_rules_file $::env(TRACE_RULES) }
+if {[info exists ::env(TRACE_RULES)] && $::env(TRACE_RULES) ne ""} {
+  source $::env(ESTIMATE_HOOKS)
+  estimate_with_extraction_rules $::env(TRACE_RULES)
+}
 if {[info exists ::env(TRACE_SPEF)] && $::env(TRACE_SPEF) ne ""} {
   read_spef $::env(TRACE_SPEF)
 } else {

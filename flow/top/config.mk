@@ -90,8 +90,10 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(
 
 # clock tree from the hook, then the repairs on the constraints read again
 export TOP_FUNC_SDC        = $(TOP_ROOT)/constraints/nzt_top_func.sdc
-# estimates that foretell extraction: none, from the tree on (cts), or in every stage (all)
+# estimates that foretell extraction: none, from the tree on (cts), or in every
+# stage (all), by the hook in tools/ (run top-19: not used)
 export TOP_FORECAST       ?= none
+export ESTIMATE_HOOKS     ?= $(TOP_ROOT)/tools/estimate_hooks.tcl
 export PRE_CTS_TCL         = $(TOP_FLOW_DIR)cts.tcl
 export POST_CTS_TCL        = $(TOP_FLOW_DIR)cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

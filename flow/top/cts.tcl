@@ -6,7 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # extraction, and the long west branch most, so estimates from here on foretell
 # the extraction of the routed wires (run top-19).
 if {$::env(TOP_FORECAST) eq "cts"} {
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source $::env(ESTIMATE_HOOKS)
+  estimate_with_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 set block [ord::get_db_block]
 

@@ -192,7 +192,8 @@ clock-trace-top:
 	for kind in estimated routed; do \
 	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TRACE_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
 	    TRACE_LIBS="$(TOP_SYNTH_LIBS)" TRACE_WIRE_RC=$(TOP_ROOT)/flow/top/wire_rc.tcl \
-	    TRACE_RULES=$$(test $$kind = estimated && echo $(if $(filter-out none,$(TOP_FORECAST)),$(TOP_PLATFORM)/rcx_patterns.rules)) TRACE_OUT=$(TOP_TRACE)/$$kind.tsv \
+	    TRACE_RULES=$$(test $$kind = estimated && echo $(if $(filter-out none,$(TOP_FORECAST)),$(TOP_PLATFORM)/rcx_patterns.rules)) \
+	    ESTIMATE_HOOKS=$(TOP_ROOT)/tools/estimate_hooks.tcl TRACE_OUT=$(TOP_TRACE)/$$kind.tsv \
 	    TRACE_DB=$$(test $$kind = routed && echo $(TOP_FINAL)/nzt_top.odb || echo $(TOP_RESULTS)/4_1_cts.odb) \
 	    TRACE_SPEF=$$(test $$kind = routed && echo $(TOP_FINAL)/nzt_top_slow.spef) \
 	    $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/clock_trace.tcl > $(TOP_TRACE)/$$kind.log 2>&1 \

@@ -6,5 +6,6 @@ set_wire_rc -signal -layers {M4 M5 M6 M7}
 
 # estimates of every stage foretell extraction where asked
 if {[info exists ::env(TOP_FORECAST)] && $::env(TOP_FORECAST) eq "all"} {
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source $::env(ESTIMATE_HOOKS)
+  estimate_with_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
