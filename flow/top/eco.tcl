@@ -105,6 +105,31 @@ proc eco_mend_slews {round} {
   return $count
 }
 
+# An input port must reach only buffers, the hold repair's included. One
+# whose pin still meets a register or a tile's pin directly, such as a scan
+# input that needed no hold cell, gets a buffer beside the pin.
+proc eco_buffer_bare_inputs {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] \
+            && ![string match HB* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare || ![llength $loads]} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name port_buffer
+    puts "eco: buffer for input [$bterm getName], [llength $loads] loads"
+    incr count
+  }
+  return $count
+}
+
 # round 1: port registers, slews and hold
 eco_extract
 if {$::env(TOP_PORT_WINDOW) > 0} { source [file join [file dirname [info script]] port_leaves.tcl] }
@@ -120,6 +145,7 @@ if {$::env(TOP_ROUTED_SETUP_MARGIN) > 0} {
   repair_timing -setup -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -sequence "size vt_swap swap" \
     -skip_last_gasp -verbose
 }
+eco_buffer_bare_inputs
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 7 -verbose
 set_dont_use [get_lib_cells */HB*]
