@@ -338,7 +338,8 @@ Revision 0x02
 
 Revision 0x02 (``doc/plan.rst``, Revision 0x02) is in ``rtl/`` from release
 1.3 on, and its tests are part of the locked testbench. Release 1.2.1 is
-still built from release 1.2 with ``eco/rtl.patch`` and ``eco/tb.patch``.
+built from its tag, where ``eco/rtl.patch`` and ``eco/tb.patch`` change a copy
+of release 1.2's sources.
 The tests were written from the changed specification, not from the RTL
 patch, and an independent version of the same tests found the same points
 of the specification open (both listed in run eco-01). ``ID_VALUE`` is 0x4E5A5402, the scoreboard holds
