@@ -52,11 +52,12 @@ The trace rules out three of the candidates:
 
 * Repairs after the tree: no tree cell was resized, moved or added between
   the tree stage and the routed top.
-* Wire capacitance: the extracted capacitance of the clock nets is 0.95 to
-  1.04 of the estimate on every layer.
+* Wire capacitance: the extracted capacitance of the clock nets is 0.92 to
+  1.04 of the estimate on M4 to M7 and on the leaves; M2 and M3 carry under
+  2 fF of it.
 * Lengths and detours: the differences are spread over the stages of the
-  trunks, 1.1 to 1.3 ps a stage on M6 and M7, and are not found on a few
-  long nets.
+  trunks, 1.1 to 1.3 ps a stage on M6 and M7 in base1 and 1.0 to 1.4 ps in
+  release 1.2's layout, and are not found on a few long nets.
 
 What remains is the resistance with which the estimates price the trunks.
 The flow's estimates use the platform's layer values (``set_layer_rc``),
@@ -77,9 +78,11 @@ their routed arrival, while the broadcast, gather and quad hold still come
 Attempts
 --------
 
-Each attempt was laid out on three placements, the flow's own and two
-drawn with ``GLOBAL_PLACEMENT_ARGS=-random_seed 2`` and ``3``, since small
-changes of the clock move the repairs by 10 to 20 ps. Setup and hold are the
+The attempts were laid out on up to three placements, the flow's own and
+two drawn with ``GLOBAL_PLACEMENT_ARGS=-random_seed 2`` and ``3``, since
+small changes of the clock move the repairs by 10 to 20 ps; the last column
+gives each run's placement, and every figure stands on the one layout of its
+row. Setup and hold are the
 flow's routed report at SS and FF, port skew the worst port register's
 offset there, skew and flat timing the own checks; where sign-off ran, its
 figure is given. The delay cells are the top's; each tile adds 205.
