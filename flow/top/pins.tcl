@@ -23,3 +23,17 @@ set clock_east [expr {$die_width / 2 + 10.0}]
 set_io_pin_constraint -pin_names [get_ports {apb_*}] -region bottom:0-${apb_east}
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region bottom:${clock_west}-${clock_east}
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:${apb_east}-${die_width}
+
+# Release 1.3 keeps release 1.2's pins, so each signal pin is placed where
+# that top has it, and the pin placer leaves placed pins where they are. The
+# regions above hold for a pin that the table does not list.
+set places [open [file join [file dirname [info script]] pin_places.txt]]
+set placed 0
+foreach line [split [read $places] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr placed
+}
+close $places
+puts "pins: $placed pins placed as in release 1.2"
