@@ -3,6 +3,7 @@ export DESIGN_NICKNAME    = nzt_top
 export PLATFORM           = asap7
 
 TOP_FLOW_DIR             := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW_DIR
 TOP_ROOT                 := $(abspath $(TOP_FLOW_DIR)/../..)
 TOP_BUILD                ?= $(TOP_ROOT)/build/top
 TOP_TILE_LEF             ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef

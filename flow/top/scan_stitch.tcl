@@ -45,8 +45,17 @@ proc top_driver {net} {
 }
 
 # a scan port on the south edge, under the flop that it joins and within the
-# scan ports' stretch of that edge
+# scan ports' stretch of that edge, unless the pin table of release 1.2 fixes it
 proc top_pin_under {block bterm inst} {
+  if {![info exists ::top_pin_places]} {
+    set ::top_pin_places {}
+    set places [open [file join $::env(TOP_FLOW_DIR) pin_places.txt]]
+    foreach line [split [read $places] \n] {
+      if {$line ne "" && [string index $line 0] ne "#"} { dict set ::top_pin_places [lindex $line 0] 1 }
+    }
+    close $places
+  }
+  if {[dict exists $::top_pin_places [$bterm getName]]} return
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {[lindex [top_center $inst] 0] / double($dbu)}]
   set x [expr {min(max($x, $::top_scan_west), $::top_scan_east)}]
@@ -72,8 +81,9 @@ proc top_stitch {block flops port band report} {
     lappend order {*}[lmap entry $walk { lindex $entry 0 }]
   }
 
-  # The southernmost flop opens the chain, and both ports move onto the south
-  # edge under the chain's ends. The scan_in path has an input's budget, not a
+  # The southernmost flop opens the chain, and both ports stand on the south
+  # edge under the chain's ends: moved there, or, where the pin table fixes them,
+  # where release 1.2 moved them. The scan_in path has an input's budget, not a
   # period, and with the ports where pin placement left them, one ran 360 um to
   # its first flop and missed by 200 ps after placement.
   set souths [lmap inst [lrange $order 0 end-1] { lindex [top_center $inst] 1 }]
