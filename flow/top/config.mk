@@ -131,14 +131,17 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # to a leaf within TOP_PORT_REACH um, which holds port skew 10 ps inside its
 # limit of 44.4 ps with room for the reroute. The gather's delayed data gate is
 # brought to its target offset, and each tile's flops, at its pin's arrival plus
-# the tile's own mean insertion at SS (165.8 ps in the routed tile), to the mean;
-# a tile early by more than TOP_TILE_BUFFER_BELOW ps with no later leaf near
-# gets a buffer ahead of its pin.
+# the tile's mean insertion at SS in flat timing (160.5 ps in run full-13, where
+# the tile alone reads 165.8 ps), to the mean; a tile early by more than
+# TOP_TILE_BUFFER_BELOW ps with no later leaf near gets a buffer ahead of its
+# pin, which adds about 30 ps. The tile's TOP_TILE_FLOPS flops weigh in the
+# mean of both levels, from which the hold repair then times the inputs.
 export TOP_PORT_WINDOW    ?= 25
 export TOP_PORT_REACH     ?= 25
 export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
-export TOP_TILE_INSERTION ?= 165.8
-export TOP_TILE_BUFFER_BELOW ?= 12
+export TOP_TILE_INSERTION ?= 160.5
+export TOP_TILE_BUFFER_BELOW ?= 15
+export TOP_TILE_FLOPS     ?= 1684
 # setup slack, in ps, that the same ECO aims for on the routed wires by sizing
 # and threshold swaps alone: the top's aim of +69.2 ps with room for sign-off
 export TOP_ROUTED_SETUP_MARGIN ?= 85

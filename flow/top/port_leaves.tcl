@@ -239,6 +239,7 @@ dict for {gate_name members} $gates {
 # Then each port register still outside the window moves alone, or with its
 # clock gate where that clocks a few registers only.
 set moved_entries {}
+set early {}
 dict for {pin_name offset} $offsets {
   if {abs($offset) <= $window} continue
   lassign [split $pin_name /] inst_name -
@@ -257,7 +258,12 @@ dict for {pin_name offset} $offsets {
   }
   set choice [port_leaf_choice $entry $current [expr {-$offset}]]
   if {$choice eq "" || abs($offset + [lindex $choice 1]) > abs($offset) - 5.0} {
-    puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $pin_name $offset $current]
+    if {$offset < 0 && [$entry getMTerm] ne "NULL" && [[$entry getMTerm] getName] eq "CLK" \
+          && ![string match ICG* [[[$entry getInst] getMaster] getName]]} {
+      dict lappend early $current [list $pin_name $offset]
+    } else {
+      puts [format "port_leaves: %s at %+.1f ps stays on %s, no leaf within reach is nearer the mean" $pin_name $offset $current]
+    }
     continue
   }
   lassign $choice best change
@@ -267,13 +273,44 @@ dict for {pin_name offset} $offsets {
   puts [format "port_leaves: %s at %+.1f ps, %s from %s to %s, foretold %+.1f ps" $pin_name $offset $entry_name \
     $current $best [expr {$offset + $change}]]
 }
-puts [format "port_leaves: %d port registers to move, mean arrival %.1f ps, window %.1f ps" \
-  [llength $::port_moves] $mean $window]
+# Early port registers with no later leaf in reach share a buffer ahead of
+# their clock pins, a leaf of their own under the one that clocked them.
+dict for {leaf members} $early {
+  set pins [lmap member $members { lindex $member 0 }]
+  set worst [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+  lappend ::port_moves [list $pins - buffer]
+  puts [format "port_leaves: %d port registers of %s at %+.1f ps at worst, a buffer ahead of their clock pins" \
+    [llength $pins] $leaf $worst]
+}
+
+# The tiles' flops set the mean arrival of both levels, which flat timing
+# counts the input budgets from; hold is repaired on that reference.
+set tile_sum 0.0
+set tile_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match nzt_tile* [[$inst getMaster] getName]]} continue
+  set arrival [top_mid_arrival [get_pins [$inst getName]/clk] -scene slow]
+  set tile_sum [expr {$tile_sum + [lindex $arrival 1] + $::env(TOP_TILE_INSERTION) - $mean}]
+  incr tile_count
+}
+set tile_flops [expr {$tile_count * $::env(TOP_TILE_FLOPS)}]
+set ::port_flat_shift [expr {$tile_count ? $tile_sum / $tile_count * $tile_flops / ($tile_flops + [dict size $arrivals]) : 0.0}]
+puts [format "port_leaves: %d port registers to move, mean arrival %.1f ps, window %.1f ps, both levels' mean %+.1f ps off" \
+  [llength $::port_moves] $mean $window $::port_flat_shift]
 
 proc port_leaves_apply {} {
   set block [ord::get_db_block]
   foreach move $::port_moves {
     lassign $move inst_name pin_name net_name passed
+    if {$net_name eq "buffer" && $pin_name eq "-"} {
+      set loads [lmap name $inst_name { get_pins [string map {\\ ""} $name] }]
+      set first [[$block findInst [lindex [split [lindex $inst_name 0] /] 0]] getLocation]
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+        -location [list [expr {[lindex $first 0] / 1000.0}] [expr {[lindex $first 1] / 1000.0}]] \
+        -buffer_name port_clock_delay -net_name port_clock_delay_net]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      continue
+    }
     set clock [[$block findInst $inst_name] findITerm $pin_name]
     if {[llength $passed]} {
       $clock disconnect
