@@ -630,22 +630,32 @@ top's scan chains stay off the gather's late data registers and the fill
 parser, whose scan-port registers broke port skew (run top-18).
 
 The tree is built on estimates, which price the trunks on M6 and M7 with
-the platform's layer values and so read the long branches up to 20 ps
+the platform's layer values and so read the long branches up to 27 ps
 slower than their extraction (run top-19). From release 1.3 the ECO after
 detailed routing sets the clock of three kinds of sink on the extracted
 wires, before it repairs setup and hold there. A port register more than
 25 ps from the mean arrival moves to a leaf of its own gate, or its clock
-gate does, which keeps port skew near 30 ps against the limit of 44.4 ps.
-The gather's data gate, late by two buffers on purpose, is brought to
-+15 ps from the mean by another leaf or by passing one or both buffers. Each
-tile's flops are brought to the mean by another leaf or a buffer ahead of
-the tile's clock pin, counting the tile's own mean insertion of 165.8 ps at
-SS, since the tree balances the pin with the model's latest insertion and
-left the tiles' flops early, which took the mean of both levels under that
-of the top and with it the flat hold of the quad inputs. Setup is then
-repaired to +85 ps by sizing alone. In the routed top of run full-13
-(release 1.3) every flip-flop and SRAM clock pin of both levels is reached
-between 402.9 and 462.4 ps at SS, a spread of 59.5 ps.
+gate does, or, where no leaf in reach is later, it gets a buffer ahead of
+its clock pin; this keeps port skew well inside its limit of 44.4 ps. The
+gather's data gate, late by two buffers on purpose, is brought toward
++15 ps from the mean by another leaf or by passing one or both buffers.
+Each tile's flops are brought toward the mean by another leaf or, for a
+tile more than 15 ps early, a buffer ahead of its clock pin, counting the
+tile's mean insertion of 160.5 ps at SS as flat timing reads it. The tree
+balances the pins with the model's latest insertion instead and leaves the
+tiles' flops early, which takes the mean of both levels under that of the
+top; the hold repair that follows therefore times the ``clk`` inputs from
+the mean of both levels, as flat timing does. Setup is then repaired to
++85 ps by sizing alone. In the routed top of run full-14 (release 1.3) every
+flip-flop and SRAM clock pin of both levels is reached between 309.9 and
+388.6 ps at SS, a spread of 78.7 ps.
+
+Release 1.3 keeps release 1.2's pins: ``flow/top/pins.tcl`` places each
+signal pin from ``flow/top/pin_places.txt``, written by
+``scripts/top_pin_places.py`` from release 1.2's routed top, and the scan
+stitch leaves the scan ports there. Without the table the pin placer, which
+follows a first placement, moved 1,049 of the 1,350 signal pins of the
+changed netlist (run top-19).
 
 RTL freeze
 ----------

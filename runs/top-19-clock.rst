@@ -139,15 +139,47 @@ m2          the same as m1                        +68.0 /     +32.0  60.0    5,6
                                                   +7.3                               +7.3
 m3          the same as m1                        +68.3 /     +29.6  57.0    6,567   +62.1 /     3
                                                   +7.3                               +7.3
+p2          n1 on release 1.2's pins (commit      +89.2 /     -43.0  78.7    4,494   +65.8 /     1
+            1d29c26)                              +7.5                               +3.1
+q1          p2, early port registers with no      +88.6 /     -15.1  78.7    5,254   +65.8 /     1
+            later leaf get a buffer, tiles' flat  +7.5                               +7.5
+            insertion, hold repair from the mean
+            of both levels (commit 845ae6b);
+            sign-off +92.0 / +7.3
+q2          the same as q1                        +72.2 /     -13.6  57.3    6,193   +36.5 /     2
+                                                  +8.5                               +8.5
+q3          the same as q1                        +84.2 /     +22.0  51.6    5,977   +65.8 /     3
+                                                  +7.3                               +7.3
 ==========  ====================================  ==========  =====  ======  ======  ==========  =====
 
 Sign-off's electrical check failed m1 on four scan inputs
 (``scan_in[15]``, ``[16]``, ``[17]`` and ``[19]``) that met the tiles' scan
 pins with no buffer between, since none needed a hold cell. Run n1 adds a
 buffer beside each input pin that still meets a register or a tile pin once
-the routed hold repair has run (seven scan inputs) and is the layout of release
-1.3 (run full-13 built it again byte for byte). On the three placements
-release 1.3's flow gives top setup of +85.2,
+the routed hold repair has run (seven scan inputs). Its record run, full-13,
+passed sign-off, but its hand-off showed that 1,049 of the 1,350 signal pins
+had moved along their edges, since the pin placer follows a first placement
+of the changed netlist and the scan stitch moves the top's scan ports under
+its chains. Release 1.3 keeps release 1.2's pins: ``flow/top/pins.tcl``
+places every signal pin from ``flow/top/pin_places.txt``, which
+``scripts/top_pin_places.py`` writes from release 1.2's routed top, and the
+scan stitch leaves those pins in place (run p2). On that placement the
+output queue's port registers stood 43 ps early with no later leaf in reach,
+and the tiles' flops 5 to 17 ps early, which took flat hold to +3.1 ps. Run
+q1 gives such registers a buffer ahead of their clock pins, counts the tiles'
+insertion as flat timing reads it (160.5 ps in run full-13, where the tile
+alone reads 165.8 ps), and has the hold repair time the clk inputs from the
+mean of both levels; q1 is the layout of release 1.3, built again by run
+full-14.
+
+On the other two placements (q2 and q3, not signed off) release 1.3's flow
+read top setup of +72.2 and +84.2 ps, port registers within 13.6 and 22.0 ps
+of the mean, skew of 57.3 and 51.6 ps and flat hold of +8.5 and +7.3 ps, but
+6,193 and 5,977 delay cells at the top, over the aim with the tiles' 1,640,
+and on q2 flat setup of +36.5 ps from a tile's ``out_valid`` into the
+gather's gate, through the AND tree of the eight tiles that only flat timing
+sees; the step had left that gate in place. Runs m1 to m3, before the
+pins were fixed, give top setup of +85.2,
 +68.0 and +68.3 ps in the flow's report, port skew of 28.6 to 32.0 ps, skew
 of 57.0 to 60.0 ps and flat hold of +7.0 to +7.3 ps; the second and third
 placements stay about 1 ps under the setup aim, on the output ``fill_ready``
@@ -178,43 +210,53 @@ routed top and, in ``flow/top/port_leaves.tcl``:
 * brings the gather's data gate, which is delayed by two buffers on purpose,
   to +15 ps from the mean, by another leaf or by passing by one or both
   buffers;
-* brings each tile's flops, at its clock pin's arrival plus the tile's own
-  mean insertion of 165.8 ps, to the mean, by another leaf or a buffer ahead
-  of the pin. The tree balances the pins with the tile model's latest
-  insertion instead, and in base1 left the tiles' flops 5 to 30 ps early,
-  which put the mean of both levels 13 ps under that of the top and took
-  flat hold at the quad inputs to +1.6 ps.
+* brings each tile's flops, at its clock pin's arrival plus the tile's mean
+  insertion (160.5 ps at SS in flat timing), to the mean, by another leaf or,
+  for a tile more than 15 ps early, a buffer ahead of the pin (about 30 ps).
+  The tree balances the pins with the tile model's latest insertion instead,
+  and in base1 left the tiles' flops 5 to 30 ps early, which put the mean of
+  both levels 13 ps under that of the top and took flat hold at the quad
+  inputs to +1.6 ps;
+* gives early port registers with no later leaf in reach a buffer ahead of
+  their clock pins, one for each leaf's group;
+* and, for the hold repair that follows, times the clk inputs from the mean
+  of both levels, as flat timing does, by the tiles' share of it.
 
 Setup is then repaired on the routed wires to an aim of +85 ps by sizing
-and threshold swaps alone, and hold as before. On the flow's placement the
-step moved 16 port registers or gates, the gather's gate and three tiles'
-pins, and the trace of the routed top reads:
-
-===================  ==============  ==============
-leaf group           offset, base1   offset, n1
-===================  ==============  ==============
-SRAM feeds           +8.8            +9.2
-fill parser          -16.0           -15.5
-broadcast            +15.2           +15.7
-gather               +28.8           +19.0
-quad input           -23.2           -22.4
-quad hold            -10.0           -9.5
-APB and registers    -9.8            -9.3
-output queue         -1.6            -1.0
-tile clock pins,     -13.5           -0.7
-plus 165.8 ps
-===================  ==============  ==============
-
-The groups' means move little, since the step moves only the registers and
-gates outside the window. The worst port register went from +35.3 ps
-(``u_fill_parser.stage_valid_q``, behind a clock gate of three registers) to
--28.6 ps, the latest pin from a gather register at 484.9 ps to a spare
-flip-flop at 462.4 ps, and the mean over both levels from 418.6 to 427.2 ps,
-against the top registers' 432.0 and 431.5 ps, as the tiles' flops came later;
-the skew
-through both levels fell from 91.2 to 59.5 ps and flat hold rose from +1.6
-to +7.0 ps. Where repeaters were allowed
+and threshold swaps alone, and hold as before. Where repeaters were allowed
 too, the repair of run j2 ended 138 ps worse and was taken back whole.
+
+On release 1.3's layout (q1) the trace reads as below. The step passed by
+the first of the gather's two delay buffers, moved one tile's clock pin and
+one port register to other leaves, and put buffers ahead of two tiles' pins
+and of two early groups of port registers (six of the output queue at
+-43.3 ps and one of the tile rows' reset at -29.6 ps); the hold repair timed
+the clk inputs 7.9 ps earlier, the tiles' share of the mean of both levels.
+
+===================  ==============  ==============  ===========
+leaf group           offset,         offset,         routed less
+                     estimated       routed          estimated
+===================  ==============  ==============  ===========
+gather               +27.6           +17.7           -26.9
+SRAM feeds           +8.5            +1.1            -24.5
+fill parser          +0.9            -1.8            -19.7
+broadcast            +2.0            +0.6            -18.4
+APB and registers    -28.7           -28.8           -17.1
+arbiter              +2.8            +4.3            -15.5
+quad input           +6.4            +8.9            -14.5
+output queue         -17.6           -14.0           -13.4
+quad hold            -3.2            +1.0            -12.8
+tile clock pins,     -10.5           -4.1            -10.7
+plus 160.5 ps
+===================  ==============  ==============  ===========
+
+The estimate still misses the routed groups by 11 to 27 ps, the mechanism
+that the trace names. The step leaves the groups' means alone and sets the
+registers that the budgets and limits judge: the worst port register lies
+15.1 ps from the mean in the flow's report (43.3 ps before the step, run p2),
+the gather's data registers +17.7 ps on average, and flat hold at the quad
+inputs is +7.5 ps. The skew through both levels is 78.7 ps, from an APB
+counter at 309.9 ps to a gather register at 388.6 ps.
 
 Delay cells
 -----------
