@@ -266,26 +266,26 @@ serve and by the hold requirement behind it (``flow/top/delay_cells.tcl``,
 ``scripts/delay_table.py``). Release 1.2 is run full-11 (the layout of
 full-09).
 
-=========================================  =======  =====  =====  =====  =====  =====
-endpoint group, requirement                release  base1  v0s2   v0s3   fc     g1
+=========================================  =======  =====  =====  =====  =====  =====  =====
+endpoint group, requirement                release  base1  v0s2   v0s3   fc     g1     q1
                                            1.2
-=========================================  =======  =====  =====  =====  =====  =====
-quad input registers, input port           2,699    1,835  2,602  2,315  1,697  1,865
-broadcast registers, skew between          886      1,668  1,397  1,564  1,263  1,643
+=========================================  =======  =====  =====  =====  =====  =====  =====
+quad input registers, input port           2,699    1,835  2,602  2,315  1,697  1,865  2,451
+broadcast registers, skew between          886      1,668  1,397  1,564  1,263  1,643  1,321
 registers
-quad hold registers, skew between          1,242    225    167    246    535    194
+quad hold registers, skew between          1,242    225    167    246    535    194    9
 registers
-fill parser registers, input port          960      615    526    935    522    599
-SRAM inputs, SRAM input hold               847      791    724    770    519    778
-gather registers, skew between registers   66       96     68     90     96     75
-all others                                 243      137    226    263    192    140
-top                                        6,943    5,367  5,710  6,183  4,824  5,294
-=========================================  =======  =====  =====  =====  =====  =====
+fill parser registers, input port          960      615    526    935    522    599    789
+SRAM inputs, SRAM input hold               847      791    724    770    519    778    488
+gather registers, skew between registers   66       96     68     90     96     75     78
+all others                                 243      137    226    263    192    140    118
+top                                        6,943    5,367  5,710  6,183  4,824  5,294  5,254
+=========================================  =======  =====  =====  =====  =====  =====  =====
 
 The same counts for every layout of this record, by the six largest
 groups, are in ``top-19-delay-cells.tsv``, written by ``scripts/delay_table.py
 --rows=6`` from the reports of ``flow/top/delay_cells.tcl``; release 1.3's
-layout is n1.
+layout is q1.
 
 The swing of over 1,000 cells is the quad input registers' hold at the
 quad port, whose minimum delay is 0 from the mean arrival, together with
