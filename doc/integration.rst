@@ -5,16 +5,38 @@ Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
 given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
-document describes release 1.2.1 (``doc/releases.rst``), which is release
-1.2's layout changed in the metal layers alone to revision 0x02 of the
-function: the ``ID`` register reads 0x4E5A5402, a write to it fails, and
-``STATUS`` gains ``FILL_OVERRUN``. Its cells, their places, the tiles and every
-base layer are those of release 1.2, and only M1 to M4 and the vias between
-them differ (Revision 0x02 below). Figures come from run full-09, the whole
-sign-off of release 1.2 from a clean checkout, and the hand-off package made
-from its build, unless release 1.2.1's run eco-01 or another run is named.
-The ports, outline, pins, supply pins and port budgets are those of releases
-1.0 to 1.2.
+document describes release 1.3 (``doc/releases.rst``), a full-layer re-spin
+of the top with revision 0x02 of the function: the ``ID`` register reads
+0x4E5A5402, a write to it fails, and ``STATUS`` gains ``FILL_OVERRUN``, as in
+release 1.2.1. Figures come from run full-14, the whole sign-off of release
+1.3 in the working folder, and the hand-off package made from its build,
+unless another run is named. The ports, outline, pins, supply pins and port
+budgets are those of releases 1.0 to 1.2.1, and the tile is release 1.2's.
+
+Changes against release 1.2.1
+-----------------------------
+
+=================  ================================================================
+item               release 1.3 against release 1.2.1
+=================  ================================================================
+function           the same, revision 0x02, read as 0x4E5A5402 (the revision byte
+                   names the function, not the layout)
+ports and pins     the same names, layers and places
+top LEF            the same as release 1.2.1's byte for byte, pins and obstructions
+top GDS, netlist,  new: the top is laid out again, with the same floorplan, grid,
+SPEF               macros' places and spare groups
+top Liberty        new timing models of the new layout; the arcs are within the
+                   same port budgets
+tile views         the same, byte for byte
+scan               ``FILL_OVERRUN`` is scanned, on chain 0; the chains are stitched
+                   again on the new placement, so a tester's chain description
+                   must be taken from the new netlist
+spare cells        all free again; release 1.2.1's sixteen spares in use are tied
+                   and open as placed
+=================  ================================================================
+
+A chip that takes release 1.3 replaces the top's GDS, netlist, SPEF, Liberty
+and scan description. It keeps the top's LEF and the tile's views.
 
 Outline and pins
 ----------------
@@ -53,10 +75,10 @@ static drop on each rail, 2.5% in the top and 0.5% in the tiles.
 =====================  ==============================================
 figure                 value
 =====================  ==============================================
-drop, top              2.11% on ``VDD`` and on ``VSS`` (14.7 mV)
-drop, tile             0.24% on ``VDD``, 0.23% on ``VSS``
-drop summed at a tile  2.35% on ``VDD``, 2.34% on ``VSS``
-power at TT            145.9 mW in the sustained workload
+drop, top              2.10% (14.7 mV)
+drop, tile             0.27% (1.9 mV)
+drop summed at a tile  2.33% on ``VDD``, 2.37% on ``VSS``
+power at TT            145.5 mW in the sustained workload
 =====================  ==============================================
 
 Clocks
@@ -72,18 +94,16 @@ pin midway between its early and late arrival:
 ======  ============  ============  ========  ======================
 corner  earliest, ps  latest, ps    skew, ps  ``apb_pclk`` port regs
 ======  ============  ============  ========  ======================
-SS      389.8         484.9         95.2      98.4 to 103.3
-TT      286.0         361.4         75.4      70.0 to 74.6
-FF      227.1         291.3         64.2      54.3 to 59.1
+SS      309.9         388.6         78.7      117.7 to 133.5
+TT      228.1         286.5         58.3      84.6 to 98.0
+FF      181.7         229.3         47.7      66.1 to 78.4
 ======  ============  ============  ========  ======================
 
 The latest pins are the registers behind the gather's data gate, whose
-clock is taken about 50 ps later on purpose (``doc/plan.rst``, Timing
-budgets). The SRAMs are clocked between 389.8 and 449.0 ps at SS, and two
-raw-store SRAMs are the earliest pins. The skew through both levels is
-95.2 ps, 4.8 ps under the limit, against 80.0 ps in release 1.0, where the
-latest pin was reached at 455.9 ps and the SRAMs between 415.8 and 441.0 ps.
-Why the tree of release 1.1 reaches those SRAMs earlier was not traced.
+clock is taken later on purpose (``doc/plan.rst``, Timing budgets), and the
+earliest are registers of the APB register file. The SRAMs are clocked
+between 355.7 and 358.9 ps at SS. The skew through both levels is 78.7 ps,
+under the release's aim of 85 ps and the specification's 100 ps.
 
 Port budgets
 ------------
@@ -92,7 +112,7 @@ Port budgets count from the mean clock arrival over all the registers of
 the port's clock, at each corner (``at_mean_arrival`` of the sign-off's
 SDC helper), not from the port registers alone. The written SDC of the
 hand-off ties them to the register nearest that mean through
-``-reference_pin``. At SS the mean of ``clk`` is 420.0 ps.
+``-reference_pin``. At SS the mean of ``clk`` is 357.5 ps.
 
 ==================  ======================================================
 port group          budget from the mean clock arrival
@@ -105,8 +125,9 @@ port group          budget from the mean clock arrival
 every input         minimum delay 0
 ==================  ======================================================
 
-The block's port registers lie within 28.8 ps of that mean at SS,
-against the specification's 44.4 ps (5% of the period).
+The block's port registers lie within 16.1 ps of that mean at SS, 13.1 ps
+at TT and 12.3 ps at FF, against the specification's 44.4 ps (5% of the
+period).
 
 Timing views and exceptions
 ---------------------------
@@ -125,14 +146,13 @@ The top is signed off with the tiles read through their own timing models.
 Flat timing of both levels agrees with that within 1.7 ps on every
 boundary path but those behind the gather's AND tree of the eight tiles'
 ``out_valid``, where flat timing adds the delay of inputs that switch
-together and reads 68.1 ps less at setup (+89.7 against +157.9 ps at the
-gate's enable; 38.6 ps in release 1.0, run top-07). Flat timing of the block
-meets setup by 72.7 ps at SS and hold by 7.1 ps at FF
+together (run top-07). Flat timing of the block meets setup by 65.8 ps at
+SS, inside the tiles, and hold by 7.5 ps at FF
 (``reports/flat_timing.txt``).
 
 The tile assumes that its broadcast inputs (``in_*``) change no earlier than
 30 ps after its own reference clock at FF. The block meets that inside; the
-earliest tile pin of release 1.1 is reached at 41.4 ps.
+earliest tile pin of release 1.3 is reached at 42.4 ps.
 
 The SRAMs have a typical view only and are timed with 10% of derate each
 way at every corner.
@@ -203,40 +223,27 @@ covers the block.
 Revision 0x02
 ~~~~~~~~~~~~~
 
-Release 1.2.1 made the first such change. The two bit cells of bits 0 and 1
-trade nets, so the byte reads 0x02. Sixteen spare cells from four groups
-carry the rest: three in ``spare_apb_1`` flag a write to ``ID`` into
-``apb_pslverr``, and thirteen in ``spare_gather_0``, ``spare_gather_2`` and
-``spare_strip_east_7`` hold ``FILL_OVERRUN`` in the flip-flop
-``spare_gather_2_sdfh_1``, with its reset through a NAND and an inverter in
-front of ``D``, and read it into bit 1 of the register file's read data. The
-change is built by ``make eco`` from release 1.2's routed top, as
-``doc/plan.rst`` (Revision 0x02) and ``flow/eco/`` describe, and its mapping,
-nets and masks are in ``runs/eco-01-revision2.rst``. The spares' checks
-(``make own-spares``) take the cells in use from the change's list and hold
-the rest tied and open. The cells still free are given in the README.
-
-The flip-flop of ``FILL_OVERRUN`` stays off the scan chains, so the chains,
-their lengths and their order are those of release 1.2 and a tester's chain
-description still holds. Its ``SI`` and ``SE`` stay on the group's tie. The
-three APB gates lie between scanned registers and ports and are covered by
-single-capture patterns. The thirteen gates of ``FILL_OVERRUN`` either feed
-its ``D`` or read its state, so their faults are reached only by patterns of
-two captures: one that sets the flip-flop from scanned registers, and one
-that reads it through ``ack_rdata[1]``.
+Release 1.2.1 made the first such change: the two bit cells of bits 0 and 1
+traded nets, and sixteen spare cells of four groups carried the ID-write
+error and ``FILL_OVERRUN`` (run eco-01). Release 1.3 carries revision 0x02 in
+the RTL, with a TIEHI on bit 1 of the revision, and every spare cell is free
+again. ``FILL_OVERRUN`` is an ordinary scan flip-flop of the register file on
+chain 0. Every gate of the ID-write error and of ``FILL_OVERRUN`` lies between
+ports or scanned flip-flops and scanned flip-flops, so single-capture
+patterns reach them; as for every register of the ``clk`` domain, the
+synchronous reset term comes from the reset synchronizer outside the chains.
+This is read from the netlist's structure; no pattern generator was run.
+The scan flush of every chain passes on the routed netlist (``make
+own-scan-flush``).
 
 Views
 -----
 
 ``make handoff`` gathers the views of both levels under ``build/handoff/``
 from the routed databases, with a ``MANIFEST.sha256`` of every file. The top's
-views are those of release 1.2.1, the top changed to revision 0x02, and its
-stress runs use the patched RTL and testbench. ``make handoff
-HANDOFF_REVISION=1`` gathers release 1.2's views under
-``build/handoff-1.2/`` in the same way. A chip that takes release 1.2.1
-replaces the top's GDS, netlist, SPEF and Liberty. The top's LEF and the
-tile's views are those of release 1.2 byte for byte (run full-11). None is
-committed; each is rebuilt from the repository by ``make signoff``.
+views are those of release 1.3. Release 1.2.1's and 1.2's are built from their
+tags (``doc/releases.rst``). None is committed; each is rebuilt from the
+repository by ``make signoff``.
 
 =====================  ===============================================  ====================================
 view                   file under ``build/handoff/``                    how it is made
@@ -312,24 +319,17 @@ fails with its own message.
 Known weaknesses
 ----------------
 
-* The top's setup at SS is +51.7 ps and flat setup +47.6 ps, on the fill
-  port's input paths into port registers clocked before the mean arrival
-  that the budget counts from. An integrator who drives ``fill_*`` later in
-  the cycle than the specification's budget has less margin than release
-  1.1 gave.
-* Port skew of ``clk`` is 40.8 ps at SS, 3.6 ps under the limit
-  (``u_output_queue.pm_valid``).
 * The top's sign-off cannot see the joint-input delay on the gather's AND
-  tree; only flat timing does (run top-07), and it reads 57.1 ps there.
-* The top's worst hold is +6.6 ps at FF, on a scan hop of stage I.
+  tree; only flat timing does (run top-07). On one other placement of
+  release 1.3's flow it set flat setup to +36.5 ps (run top-19).
+* The top's worst hold is +7.3 ps at FF, inside the APB reset synchronizer.
 * The SRAM views are typical only.
-* Global routing after the clock tree overflows 305 tracks, which the
+* Global routing after the clock tree overflows 277 tracks, which the
   detailed router clears.
-* The block holds 8,583 hold buffers and delay cells, most of them before
-  the quad input, quad hold and fill parser registers and the SRAM pins.
+* The block holds 6,894 hold buffers and delay cells, most of them before
+  the quad input, broadcast and fill parser registers and the SRAM pins; the
+  count moves with the placement (run top-19).
 * The sign-off's DRC checks a sample of windows in each run; the draws made
-  on release 1.2's layout are listed in ``runs/drc-draws.rst``.
-* The flip-flop of ``FILL_OVERRUN`` is not scanned, and the gates around
-  it are covered only by two-capture patterns (Revision 0x02).
-* Revision 0x02's ``FILL_OVERRUN`` is not in the reference model, so the
-  testbench takes its value for the model's checks from its own scoreboard.
+  on earlier layouts are listed in ``runs/drc-draws.rst``.
+* Coverage of revision 0x02's logic by single-capture scan patterns is read
+  from the netlist's structure; no pattern generator was run.

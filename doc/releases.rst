@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``, whose hash the run records that
+follow it give. It is a full-layer re-spin of the top with revision 0x02 of
+the function in ``rtl/``: the ``ID`` register reads 0x4E5A5402, a write to
+``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
+``FILL_OVERRUN`` records a bad fill header counted while ``FILL_ERROR`` is
+still set, as in release 1.2.1 (``doc/interface.rst``). The tile, the
+floorplan, outlines, pins, power grid, layers, the SRAMs' places, the spare
+groups and the revision ties are those of release 1.2. Its layout is that
+of run full-14. Run full-15, ``make signoff`` with ``--release`` from a
+clean checkout of the release commit, is recorded after it.
+
+What changed
+~~~~~~~~~~~~
+
+* ``rtl/`` carries revision 0x02 (design review R17), and ``eco/`` no longer
+  holds its patches. ``FILL_OVERRUN`` is an ordinary scan flip-flop on chain
+  0. The locked testbench is release 1.2.1's, with ID 0x4E5A5402 and the
+  revision 0x02 tests.
+* The reference model carries the register view of revision 0x02, and
+  tests of its own compare the RTL with the model's register streams, watch
+  the SRAM write ports and kill the sign-off's surviving mutant
+  (``doc/verification.rst``).
+* ``make equivalence-respin`` proves release 1.3's synthesized top equal to
+  release 1.2.1's changed netlist, register by register (run equiv-01).
+* The ECO after the top's detailed routing sets the clock of the port
+  registers, the gather's delayed data gate and the tiles' clock pins on the
+  extracted wires, times the hold repair's inputs from the mean of both
+  levels, buffers every input port that still meets a register or a tile's
+  pin directly, and repairs setup to +85 ps by sizing alone (run top-19).
+* The top's pins are placed from a table written from release 1.2's routed
+  top, since the changed netlist's placement moved them.
+* ``make signoff`` signs off the tile and the top and builds one hand-off.
+  ``nzt_top_eco``, the configuration of a metal-only change, is kept for the
+  next one and is not run while ``eco/`` holds no patch.
+
+Figures against releases 1.2.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are those of run full-14, release 1.2.1's of run
+eco-01 and release 1.2's of run full-09, at SS for setup and at FF for hold.
+The tile is the same in all three.
+
+======================================  ===============  ===============  ===============
+figure                                  release 1.2      release 1.2.1    release 1.3
+======================================  ===============  ===============  ===============
+tile setup / hold, ps                   +73.4 / +8.3     +73.4 / +8.3     +73.4 / +8.3
+top setup / hold, ps, tiles as models   +51.7 / +6.6     +51.7 / +6.6     +92.0 / +7.3
+flat setup / hold, ps                   +47.6 / +7.2     +47.6 / +7.2     +65.8 / +7.5
+port skew of ``clk`` at SS, ps          40.8             40.7             16.1
+clock insertion at SS, ps               379.7 to 452.6   379.8 to 452.6   309.9 to 388.6
+clock skew through both levels, ps      72.9             72.8             78.7
+delay cells, block                      8,583            8,583            6,894
+of them in the top                      6,943            6,943            5,254
+power at TT, workload, mW               145.9            145.9            145.5
+summed static drop at a tile            2.37%            2.37%            2.37%
+SLVT share of the block                 3.21%            3.21%            3.17%
+spare cells in use, top                 0                16 of 741        0 of 741
+======================================  ===============  ===============  ===============
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+========== =========  ====================================================
+run        commit     result
+========== =========  ====================================================
+full-12    2623230    ``make signoff`` with ``--record`` in the working
+                      folder: SIGNOFF PASS of the tile, whose figures are
+                      release 1.2's; the top's electrical check failed on
+                      four scan inputs that met tile pins with no buffer,
+                      and the run was stopped
+full-13    6b1a963    the same after the fix: SIGNOFF PASS of both levels,
+                      every own check and the hand-off, but 1,049 of the
+                      top's 1,350 signal pins had moved; not released
+full-14    845ae6b    the same on release 1.2's pins: SIGNOFF PASS of both levels (tile 27 checks, top 29), every own check and the hand-off
+========== =========  ====================================================
+
+Building older releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its tag as it was released: ``git checkout v1.2.1``
+(commit ae200e3), ``v1.2`` (eb025b9), ``v1.1`` (331e973) or ``v1.0``
+(cfcde6a), then ``make signoff``. Release 1.2.1's run builds release 1.2's
+layout and its metal change, and both hand-offs. Each tag's
+``runs/signoff.csv`` holds its own release's figures, so ``--release`` judges
+it against its own record.
+
+The sign-off's ``lock`` check compares a checkout with today's locked files,
+not with those of the tag's day. The locked testbench is now release
+1.2.1's, so at every older tag the check fails on ``tb/nzt_tb.sv`` and
+``tb/nzt_tb_pkg.sv``, and at v1.0, v1.1 and v1.2, which predate it, also on
+``signoff/nzt_top_eco.limits.toml``. Its other items pass. An older release
+is therefore judged by the rest of its run; the tag's testbench is the one
+that release was signed off with.
+
 Release 1.2.1
 -------------
 
@@ -77,10 +174,9 @@ full-11    ae200e3    ``make signoff`` with ``--release`` from a clean
 Building release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's layout and views are built by every later commit:
-``make signoff`` signs it off as ``nzt_top``, and ``make handoff
-HANDOFF_REVISION=1`` gathers its views. Its tag ``v1.2`` (commit eb025b9)
-builds it as it was released.
+Release 1.2's layout and views are built by release 1.2.1's commit and its
+tag ``v1.2.1`` as well as by its own tag ``v1.2`` (commit eb025b9); from
+release 1.3 on, the RTL and flow build release 1.3.
 
 Release 1.2
 -----------

@@ -48,7 +48,20 @@ full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       3
 eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0     +6.6       -         0      4,643.0
 full-11     2026-12-24  ae200e3  all    release      +51.7    0     +6.6       305       0      4,643.0
 equiv-01    2026-12-24  6da6675  top    equivalence  -        -     -          -         -      -
+top-19      2026-12-24  845ae6b  top    GDS          +88.6    0     +7.5       -         0      -
+full-12     2026-12-24  2623230  both   sign-off     -        -     -          -         -      -
+full-13     2026-12-24  6b1a963  both   sign-off     +89.4    0     +7.1       552       0      4,530.3
+full-14     2026-12-24  845ae6b  both   sign-off     +92.0    0     +7.3       277       0      4,517.0
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
+
+Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
+and gives the clock step on the routed wires of release 1.3 with its runs
+(base1, m1 to m3, n1 and the attempts between) on three placements; its
+figures are q1's, from the flow's routed report. Full-12 stopped at the top's
+electrical check, which failed four unbuffered scan inputs; its tile passed.
+Full-13 passed sign-off on a layout whose pins had moved and was not
+released. Full-14 is release 1.3's record run in the working folder;
+``full-14-routed.png`` shows the routed top.
 
 Equiv-01 proves release 1.3's synthesized top equal to release 1.2.1's
 changed netlist, register by register, with the unused spares taken out and
@@ -140,6 +153,13 @@ top-17      ``top-17-revision.rst``, the revision byte from kept tie cells
 top-18      ``top-18-skew.rst``, the clock skew through both levels, runs s1 to s16
 full-09     ``full-09-signoff.rst``, the whole sign-off of release 1.2 with ``--record``
 full-10     ``full-09-signoff.rst``, ``make signoff --release`` of release 1.2
+eco-01      ``eco-01-revision2.rst``, revision 0x02 in metal on release 1.2's top
+full-11     ``full-11-release.rst``, ``make signoff --release`` of release 1.2.1
+equiv-01    ``equiv-01-respin.rst``, release 1.3 against release 1.2.1, register by register
+top-19      ``top-19-clock.rst``, the top's clock on its routed wires, runs base1 to q3
+full-12     ``full-14-release.rst``, the first record run of release 1.3
+full-13     ``full-14-release.rst``, the record run on moved pins
+full-14     ``full-14-release.rst``, the record run of release 1.3
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -29,19 +29,19 @@ nzt_top,bench_stress_quads_lost,0
 nzt_top,bench_stress_quads_repeated,0
 nzt_top,bench_stress_quads_sent,14062
 nzt_top,bench_stress_ready_low_pct,29.7
-nzt_top,cell_area_um2,4642.99
+nzt_top,cell_area_um2,4517.02
 nzt_top,core_area_um2,85641.8
 nzt_top,die_area_um2,86911.7
 nzt_top,excepted_endpoints,308
 nzt_top,exceptions,14
-nzt_top,hold_slack_ns,0.00661
+nzt_top,hold_slack_ns,0.007281
 nzt_top,max_delays_ns,0.88889
 nzt_top,period_ns,0.88889
-nzt_top,power_mw,145.936
-nzt_top,setup_slack_ns,0.051655
-nzt_top,synth_cells,12058
-nzt_top,timed_endpoints,34192
-nzt_top,wire_length_um,958876
+nzt_top,power_mw,145.463
+nzt_top,setup_slack_ns,0.092021
+nzt_top,synth_cells,12089
+nzt_top,timed_endpoints,34196
+nzt_top,wire_length_um,949328
 nzt_top_eco,bench_latency_cycles,9
 nzt_top_eco,bench_peak_pixels_per_cycle,32
 nzt_top_eco,bench_stress_cycles,20000
