@@ -4,16 +4,15 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is the commit tagged ``v1.3``, whose hash the run records that
-follow it give. It is a full-layer re-spin of the top with revision 0x02 of
+Release 1.3 is commit 8b3250c, tagged ``v1.3``. It is a full-layer re-spin of the top with revision 0x02 of
 the function in ``rtl/``: the ``ID`` register reads 0x4E5A5402, a write to
 ``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
 ``FILL_OVERRUN`` records a bad fill header counted while ``FILL_ERROR`` is
 still set, as in release 1.2.1 (``doc/interface.rst``). The tile, the
 floorplan, outlines, pins, power grid, layers, the SRAMs' places, the spare
 groups and the revision ties are those of release 1.2. Its layout is that
-of run full-14. Run full-15, ``make signoff`` with ``--release`` from a
-clean checkout of the release commit, is recorded after it.
+of run full-14, and run full-15, ``make signoff`` with ``--release`` from a
+clean checkout of the release commit, built it again byte for byte.
 
 What changed
 ~~~~~~~~~~~~
@@ -77,7 +76,13 @@ full-12    2623230    ``make signoff`` with ``--record`` in the working
 full-13    6b1a963    the same after the fix: SIGNOFF PASS of both levels,
                       every own check and the hand-off, but 1,049 of the
                       top's 1,350 signal pins had moved; not released
-full-14    845ae6b    the same on release 1.2's pins: SIGNOFF PASS of both levels (tile 27 checks, top 29), every own check and the hand-off
+full-14    845ae6b    the same on release 1.2's pins: SIGNOFF PASS of both
+                      levels (tile 27 checks, top 29), every own check
+                      and the hand-off
+full-15    8b3250c    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: SIGNOFF PASS of both
+                      levels (tile 28 checks, top 30), every own check and
+                      the hand-off, full-14's layouts byte for byte
 ========== =========  ====================================================
 
 Building older releases

@@ -300,7 +300,7 @@ effect
 =========================================  ========================  ========================================
 
 The own tests of revision 0x02 and of the SRAM writes were each run once on
-a bad input by ``make test-bad-inputs`` at commit ``cb155ea``, and the
+a bad input by ``make test-bad-inputs`` at commit ``0f98d77``, and the
 fill parser's mutant by ``make test-fill-valid-mutant``. Each changed copy
 lies under ``build/own/``.
 
@@ -330,7 +330,7 @@ the same copy                              ``test-sram-writes-verilator``  11 of
 
 The locked testbench's ``apb``, ``reset_both``, ``collide``, ``random`` and
 ``bad_header`` runs all pass on the copy in which ``FILL_OVERRUN`` is set
-only while ``COUNT_EN`` is 1 (run in the simulator at commit ``cb155ea``).
+only while ``COUNT_EN`` is 1 (run in the simulator at commit ``0f98d77``).
 Only the register test finds it.
 
 Revision 0x02
@@ -475,7 +475,7 @@ target                            what it runs
 ================================  ===========================================
 
 All but ``test-bad-inputs`` are in ``CI_TARGETS``. The times below were
-taken at commit ``cb155ea`` on three threads of a shared machine. A
+taken at commit ``0f98d77`` on three threads of a shared machine. A
 Verilator target builds its model first, unless it is newer than its
 sources.
 

@@ -47,11 +47,12 @@ full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       3
 full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       305       0      4,643.0
 eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0     +6.6       -         0      4,643.0
 full-11     2026-12-24  ae200e3  all    release      +51.7    0     +6.6       305       0      4,643.0
-equiv-01    2026-12-24  6da6675  top    equivalence  -        -     -          -         -      -
+equiv-01    2026-12-24  3a0073f  top    equivalence  -        -     -          -         -      -
 top-19      2026-12-24  845ae6b  top    GDS          +88.6    0     +7.5       -         0      -
 full-12     2026-12-24  2623230  both   sign-off     -        -     -          -         -      -
 full-13     2026-12-24  6b1a963  both   sign-off     +89.4    0     +7.1       552       0      4,530.3
 full-14     2026-12-24  845ae6b  both   sign-off     +92.0    0     +7.3       277       0      4,517.0
+full-15     2026-12-24  8b3250c  both   release      +92.0    0     +7.3       277       0      4,517.0
 ==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -60,7 +61,7 @@ and gives the clock step on the routed wires of release 1.3 with its runs
 figures are q1's, from the flow's routed report. Full-12 stopped at the top's
 electrical check, which failed four unbuffered scan inputs; its tile passed.
 Full-13 passed sign-off on a layout whose pins had moved and was not
-released. Full-14 is release 1.3's record run in the working folder;
+released. Full-14 is release 1.3's record run in the working folder and full-15 its release run;
 ``full-14-routed.png`` shows the routed top.
 
 Equiv-01 proves release 1.3's synthesized top equal to release 1.2.1's
@@ -160,6 +161,7 @@ top-19      ``top-19-clock.rst``, the top's clock on its routed wires, runs base
 full-12     ``full-14-release.rst``, the first record run of release 1.3
 full-13     ``full-14-release.rst``, the record run on moved pins
 full-14     ``full-14-release.rst``, the record run of release 1.3
+full-15     ``full-14-release.rst``, ``make signoff --release`` of release 1.3
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -4,7 +4,7 @@ equiv-01: release 1.3 against release 1.2.1
 Release 1.3 carries revision 0x02 in ``rtl/``, where release 1.2.1 made it
 in the metal of release 1.2's routed top with spare cells and the revision
 ties (Notornis-ZT specification, Revision 0x02). ``make
-equivalence-respin`` at commit 6da6675 proved the two the same function
+equivalence-respin`` at commit 3a0073f proved the two the same function
 with the equivalence checker, register by register:
 
 ==========  ===================================================  ================
@@ -39,7 +39,7 @@ in the tools' README (Tools, section Equivalence job). The job's summary:
 The make target took 11.4 s: synthesis 2.5 s, preparing the old netlist
 about 6 s and the proof 1.2 s, on 4 threads.
 
-The default reference was then built too, at commit 0fb97e7, by ``make
+The default reference was then built too, at commit 7960372, by ``make
 equivalence-respin RESPIN_TAG_ARGS="THREADS=4 TOP_THREADS=4
 TOP_ROUTE_THREADS=4"`` with no ``RESPIN_OLD_NETLIST``. It extracted tag
 v1.2.1 into ``build/v1.2.1/src`` and ran the tag's tile, top and ``make
@@ -110,7 +110,7 @@ hold and repair buffers stay in and are compared through.
 Faulty copies
 -------------
 
-``make equivalence-respin-faults``, also at commit 6da6675, changes one
+``make equivalence-respin-faults``, also at commit 3a0073f, changes one
 cell in a copy of the prepared old netlist and passes only if the checker
 reports a difference (exit code 1). All three were reported, in 14.0 s:
 

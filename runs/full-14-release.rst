@@ -78,6 +78,21 @@ top DEF                    ed2e5803dd5923ce
 top GDS                    553a9598015dab54
 =========================  ==================
 
-Full-15, the release run, is given in the README and the release notes.
 Sign-off's DRC deck checked its default sample of the top's windows; no
 further draws were made on release 1.3's layout.
+
+Full-15 is the release run: ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of the release commit 8b3250c (tagged ``v1.3``), with an empty
+home folder, 32.0 minutes on 15 cores, beside CI at the same commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS nzt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nzt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       25 of 25 items passed
+
+Every own check passed on the commit itself, and the hand-off was built
+(24 files in its manifest). The release run built full-14's layouts to the
+byte: tile GDS 7674c1b41498c3e6, top DEF ed2e5803dd5923ce, top GDS
+553a9598015dab54, top LEF c3f6dd116f11c9bb. CI (``.ci/run`` on another
+clean checkout of 8b3250c, empty home) passed 20 of 20 in 15.0 minutes.

@@ -25,7 +25,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.3** is the commit tagged `v1.3` (named in the run records that follow it); [doc/releases.rst](doc/releases.rst)
+**Release 1.3** is commit 8b3250c, tagged `v1.3`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against releases 1.2.1 and 1.2 and how to build each
 release from its tag. It is a full-layer re-spin of the top with revision
 0x02 of the function in `rtl/`: the `ID` register reads 0x4E5A5402, a write
@@ -48,10 +48,11 @@ there by sizing
 ([runs/top-19-clock.rst](runs/top-19-clock.rst)). The record run full-14
 (`make signoff SIGNOFF_ARGS=--record` in the working folder) gave SIGNOFF PASS of the tile (27 checks) and the top (29), every own check and the hand-off;
 its record is [runs/full-14-release.rst](runs/full-14-release.rst). The
-release run full-15, `--release` from a clean checkout of the release
-commit, and CI on another clean checkout of it are recorded in the commit
-that follows the release; CI on a clean checkout of 064020b, which differs
-from the release commit in documents alone, passed 20 of 20. `signoff/pending` is empty. Figures come from the runs named, at the
+release run full-15, `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of 8b3250c, passed both levels with the release bars (tile 28
+checks, top 30), every own check and the hand-off in 32 minutes, and built
+full-14's layouts byte for byte. CI on a clean checkout of 8b3250c passed
+20 of 20. `signoff/pending` is empty. Figures come from the runs named, at the
 commits given in [runs/README.rst](runs/README.rst).
 
 | target | specification | release 1.3 (run full-14) | release 1.2.1 (run eco-01) | release 1.2 (run full-09) |
@@ -75,7 +76,7 @@ commits given in [runs/README.rst](runs/README.rst).
 | power | at most 147.4 mW at TT in the sustained workload (release aim) | 145.5 mW, tiles 8.71 mW each | 145.9 mW | 145.9 mW |
 | layers | tiles M1-M6, top M1-M7, M8-M9 power | as specified, checked by sign-off's routing check | as 1.2 | as specified |
 | global route overflow after the top's tree | none set; reported | 277 tracks, cleared by the detailed router | as 1.2 | 305 tracks, cleared by the detailed router |
-| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (run full-14) | tile, top and changed top PASS | tile PASS, top PASS |
+| sign-off | SIGNOFF PASS at both levels | tile PASS, top PASS (run full-14), with the release bars (run full-15) | tile, top and changed top PASS | tile PASS, top PASS |
 
 Release 1.3's figures stand on one layout, the flow's own placement. The
 same flow on two other placements read top setup of +72.2 and +84.2 ps in
