@@ -657,6 +657,84 @@ stitch leaves the scan ports there. Without the table the pin placer, which
 follows a first placement, moved 1,049 of the 1,350 signal pins of the
 changed netlist (run top-19).
 
+Speed grade 1.25 GHz
+--------------------
+
+The block is built in two speed grades from the same RTL, outline, pins,
+power grid, layers, macro places, spare groups and revision ties, so that
+either grade drops into the same place. The 1.125 GHz grade is the block of
+the targets above. The 1.25 GHz grade runs ``clk`` at 800 ps for parts
+that bin their render backends higher. Its levels are ``nzt_tile_1250`` and
+``nzt_top_1250``, built from the modules ``nzt_tile`` and ``nzt_top``, and
+its top instantiates the tile with no parameter override, as the other
+grade's top does.
+
+==========================================  ==================  ==================
+item                                        1.125 GHz           1.25 GHz
+==========================================  ==================  ==================
+``clk`` period                              888.89 ps           800 ps
+uncertainty, setup and hold                 27 ps, 10 ps        27 ps, 10 ps
+quad port and scan ports in use (39.94%)    355 ps              319.5 ps
+fill port (50.06%)                          445 ps              400.5 ps
+pass-mask port (45%)                        400 ps              360 ps
+APB port, ``apb_pclk``                      2.5 ns, 5 ns        2.5 ns, 5 ns
+crossings and resets, one ``clk`` period    888.89 ps           800 ps
+tile inputs, latest (60%)                   533.3 ps            480 ps
+tile outputs, latest (25%)                  222.2 ps            200 ps
+tile broadcast inputs, earliest             30 ps               30 ps
+insertion through both levels, SS           at most 595 ps      at most 595 ps
+skew through both levels, SS                within 100 ps       within 100 ps
+latency without stall                       9 cycles            9 cycles
+power at TT, sustained workload, aim        147.4 mW            166.5 mW
+==========================================  ==================  ==================
+
+Port budgets stay the same shares of the period, measured from the mean
+clock arrival at the registers. Insertion and skew keep their limits,
+because the neighbours of the block balance their trees against them. The
+power aim of the faster grade is release 1.3's 145.5 mW at TT scaled to the
+clock, plus 3%. The faster grade aims at setup of at least +10 ps at SS in
+the tile, at the top with the tile's timing models and flat, hold of at
+least +5 ps at FF in both modes at each of the three, ``clk`` port skew of at
+most 30 ps against sign-off's bar of 40 ps, skew through both levels of at
+most 85 ps, at most 7,500 delay cells and at most 25% SLVT cells.
+
+The faster grade keeps the pipeline of the table in Pipeline, so its
+latency is 9 cycles against the limit of 12. A tile with one more stage
+would shift stage G and the output queue by one edge, and the stall,
+freeze and queue argument of Stall would then be made again for it, with
+its own case in the design review.
+
+Each setting that differs between the grades belongs to the grade's own
+configuration: its design description, its constraints and its flow
+configuration, named by its sign-off configuration. The 1.125 GHz grade
+builds release 1.3's layouts unchanged.
+
+=====================================  =============================================
+setting of the 1.25 GHz grade          reason
+=====================================  =============================================
+``clk`` period and port budgets in     the period, with each budget the same share
+its own constraints                    of it
+the gather's joint valid from its      the AND of the eight tiles' ``out_valid``
+own copy of the tiles' valid bits      ends at the gather's clock-gate enable, a
+                                       path that only flat timing sees: +36.5 ps at
+                                       888.89 ps on one placement (run top-19)
+the tile's pins from a table of        a tile synthesized for 800 ps places its
+release 1.3's tile                     pins after its own placement, and they must
+                                       stay where release 1.3 has them
+the tile's outline of release 1.3      the outline is otherwise sized from the
+                                       netlist's area
+=====================================  =============================================
+
+In the faster grade the gather keeps its own copy of the valid bits of the
+tiles' four stages. The copy is loaded from the broadcast's ``tile_valid``,
+clocked by a gate whose enable is the tiles' control enable (``!stall_q``, or
+reset), and cleared by the same registered reset as the tiles, so each of
+its bits equals the valid bit of that stage in every tile at every edge.
+Stage G and its data gate take the copy's last bit in place of the AND of
+the tiles' ``out_valid``, which the top then leaves unread. The copy is
+written for four evaluators, the sizing above. The mask stream at the
+pass-mask port is unchanged, with or without stall.
+
 RTL freeze
 ----------
 
