@@ -2,6 +2,7 @@
   "top": "nzt_top",
   "files": [
     "rtl/nzt_pkg.sv",
+    "rtl/nzt_grade_1125.sv",
     "rtl/nzt_revision.sv",
     "rtl/nzt_apb_port.sv",
     "rtl/nzt_popcount.sv",

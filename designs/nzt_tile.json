@@ -28,6 +28,7 @@
   "bench": {
     "top": "nzt_tb",
     "files": [
+      "rtl/nzt_grade_1125.sv",
       "rtl/nzt_revision.sv",
       "rtl/nzt_apb_port.sv",
       "rtl/nzt_popcount.sv",

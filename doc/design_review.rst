@@ -76,6 +76,12 @@ R16    medium    Integration found that a write to the read-only     Revision 0x
 R17    medium    Revision 0x02 lived only in a patch and in the      Release 1.3 folds revision 0x02 into ``rtl/``:     the locked bench (``apb``,
                  metal of release 1.2.1, and the ``FILL_OVERRUN``    the ties read 0x02, the ``ID`` write error and     ``reset_both``, ``collide``), the
                  flip-flop was a spare off the scan chains.          ``FILL_OVERRUN`` as an ordinary scan flip-flop.    re-spin equivalence check
+R18    medium    In flat timing the gather's joint valid, the AND    The 1.25 GHz grade's gather keeps its own copy of  ``test-gather-valid`` (both grades' mask
+                 of the eight tiles' ``out_valid`` into stage G's    the tiles' four valid bits, with their reset and   streams under stall, the copy against
+                 clock-gate enable, read +36.5 ps at 888.89 ps on    enable, and stage G takes the copy's last bit      the tiles' ``out_valid``), the locked
+                 one placement (run top-19), so it fails at 800 ps.  (``GATHER_VALID_COPY`` of the grade's package).    bench on the 1.25 GHz grade
+                 The top's timing with the tiles' models does not    The 1.125 GHz grade is unchanged.
+                 see it.
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

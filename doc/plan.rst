@@ -745,7 +745,11 @@ change can raise the revision (design review, row R15). The register reads
 0x4E5A5401 as before. The whole sign-off of the tile (run tile-05) and of the top
 (run top-06) judged this RTL: its rtl, bench, coverage, mutant and gate-level
 checks passed at both levels. A second change, for release 1.3, folds revision
-0x02 into ``rtl/`` (design review, row R17). A later change to ``rtl/`` needs a reason from
+0x02 into ``rtl/`` (design review, row R17). A third, for the 1.25 GHz
+grade, gives the gather its own copy of the tiles' valid bits behind the
+grade's package ``nzt_grade`` (design review, row R18). The 1.125 GHz grade's
+package turns the copy off, and its synthesized top is unchanged by it to the
+byte. A later change to ``rtl/`` needs a reason from
 a sign-off report, a row of the design review or a failing test, named in its
 commit message and entered in ``doc/design_review.rst``. Coverage and the
 mutant draw of both levels run in CI from this freeze on, in the targets

@@ -3,11 +3,13 @@ module nzt_gather
 (
   input  logic                     clk,
   input  logic                     rst_core_n,
+  input  logic                     rst_tile_n,
   input  logic                     stall,
   input  logic                     scan_en,
   input  logic [SLOT_WIDTH-1:0]    tile_in_slot,
   input  logic [PIXELS-1:0]        tile_in_coverage,
   input  logic                     tile_in_format_raw,
+  input  logic                     tile_in_valid,
   input  logic [TILES-1:0]         tile_out_valid,
   input  logic [TILES-1:0][3:0]    tile_out_pass,
   input  logic [TILES-1:0][3:0]    tile_out_identity,
@@ -61,8 +63,36 @@ module nzt_gather
   end
 
   // stage G
-  // validity comes from the tiles themselves, all eight in step
-  assign tiles_valid = &tile_out_valid;
+  if (nzt_grade::GATHER_VALID_COPY) begin : g_valid_copy
+    // The tiles' four valid bits are kept here too, with the tiles' reset and enable,
+    // so stage G needs no path from the tiles' out_valid. Written for four evaluators.
+    logic       clk_valid;
+    logic [3:0] valid_q;
+
+    if (nzt_pkg::EVALUATORS != 4) begin : g_check
+      $error("the gather's valid copy follows the four-evaluator tile");
+    end
+
+    nzt_clock_gate u_gate_valid (
+      .clk         (clk),
+      .enable      (~stall | ~rst_tile_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_valid)
+    );
+
+    always_ff @(posedge clk_valid) begin
+      if (!rst_tile_n) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= {valid_q[2:0], tile_in_valid};
+      end
+    end
+
+    assign tiles_valid = valid_q[3];
+  end else begin : g_valid_tiles
+    // validity comes from the tiles themselves, all eight in step
+    assign tiles_valid = &tile_out_valid;
+  end
 
   nzt_clock_gate u_gate_control (
     .clk         (clk),

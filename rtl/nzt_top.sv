@@ -402,11 +402,13 @@ module nzt_top
   nzt_gather u_gather (
     .clk                (clk),
     .rst_core_n         (rst_core_n),
+    .rst_tile_n         (rst_tile_row_n[1]),
     .stall              (stall_east),
     .scan_en            (scan_en),
     .tile_in_slot       (tile_in_slot),
     .tile_in_coverage   (tile_in_coverage),
     .tile_in_format_raw (tile_format_raw),
+    .tile_in_valid      (tile_valid),
     .tile_out_valid     (tile_out_valid),
     .tile_out_pass      (tile_out_pass),
     .tile_out_identity  (tile_out_identity),
