@@ -5,55 +5,56 @@ A row is added for every run that decided something, and each has a short
 record beside this file. WNS, TNS and hold WNS are in ps, setup at SS and
 hold at FF. Area is the cell area without taps and fill.
 
-==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
-run         date        commit   level  stage        WNS      TNS   hold WNS   overflow  DRC    area, um2
-==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
-tile-01     2026-12-22  aa4924f  tile   GDS          +66.2    0     +1.5       0         0      2,300.7
-tile-02     2026-12-23  a094b9b  tile   GDS          +47.0    0     +13.8      0         0      2,300.7
-tile-03     2026-12-23  fdb6c0c  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
-tile-04     2026-12-23  07a2c1b  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
-tile-05     2026-12-23  5d5d389  tile   sign-off     +69.2    0     +13.7      0         0      2,300.7
-top-00      2026-12-23  f103208  top    placement    -5.3     -5.3  +8.4 (SS)  21,505    -      -
-top-01      2026-12-23  8f99baf  top    placement    -137.8   -138  -9.4 (SS)  189       -      -
-top-02      2026-12-23  dfa0a16  top    GDS          +24.3    0     +9.3       378       0      4,584.6
-top-03      2026-12-23  b23af55  top    sign-off     +24.3    0     +9.1       378       2,415  4,584.6
-top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0     +10.5      420       0      -
-top-05      2026-12-23  e4968e7  top    sign-off     +49.0    0     +9.7       420       0      4,621.7
-top-06      2026-12-23  048ca59  top    sign-off     +49.0    0     +9.7       390       0      4,621.7
-full-01     2026-12-23  ea6227d  both   sign-off     +49.0    0     +9.7       390       0      4,621.7
-top-07      2026-12-23  8c556a7  top    boundary     -        -     -          -         -      -
-top-08      2026-12-23  870888e  top    GDS          +42.0    0     +9.7       394       0      -
-top-09      2026-12-23  870888e  top    GDS          +25.3    0     +9.0       396       0      -
-top-10      2026-12-23  870888e  top    GDS          -92.4    -     +9.0       5,293     -      -
-top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0     +9.5       422       0      -
-top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -     +10.4      6,862     -      -
-full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0     +8.4       422       0      4,640.9
-release-01  2026-12-23  6e74539  both   release      +59.7    0     +8.4       422       0      4,640.9
-full-03     2026-12-23  cfcde6a  both   release      +59.7    0     +8.4       422       0      4,640.9
-tile-06     2026-12-23  075b67c  tile   GDS          +60.7    0     +14.8      -         -      -
-top-13      2026-12-23  484fb0b  top    GDS          +65.0    0     +7.1       562       -      -
-top-14      2026-12-23  cac3838  both   clock tree   -        -     -          -         -      -
-build-01    2026-12-23  484fb0b  both   GDS          -        -     -          -         -      -
-full-04     2026-12-23  484fb0b  both   sign-off     -        -     -          -         -      -
-full-05     2026-12-23  cac3838  both   sign-off     +73.8    0     +7.0       -         0      4,481.6
-full-06     2026-12-23  5d51b57  both   sign-off     -        -     -          -         -      -
-full-07     2026-12-23  fad6c61  both   sign-off     +79.2    0     +6.7       476       0      4,435.7
-top-15      2026-12-23  fad6c61  both   cell counts  -        -     -          -         -      -
-full-08     2026-12-23  331e973  both   release      +79.2    0     +6.7       476       0      4,435.7
-top-16      2026-12-23  6d69428  both   placement    -        -     -          -         -      -
-top-17      2026-12-23  a460823  top    synthesis    -        -     -          -         -      -
-top-18      2026-12-23  c068a45  both   GDS          +46.9    0     +6.1       -         0      -
-full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0     +6.6       305       0      4,643.0
-full-10     2026-12-23  eb025b9  both   release      +51.7    0     +6.6       305       0      4,643.0
-eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0     +6.6       -         0      4,643.0
-full-11     2026-12-24  ae200e3  all    release      +51.7    0     +6.6       305       0      4,643.0
-equiv-01    2026-12-24  3a0073f  top    equivalence  -        -     -          -         -      -
-top-19      2026-12-24  845ae6b  top    GDS          +88.6    0     +7.5       -         0      -
-full-12     2026-12-24  2623230  both   sign-off     -        -     -          -         -      -
-full-13     2026-12-24  6b1a963  both   sign-off     +89.4    0     +7.1       552       0      4,530.3
-full-14     2026-12-24  845ae6b  both   sign-off     +92.0    0     +7.3       277       0      4,517.0
-full-15     2026-12-24  8b3250c  both   release      +92.0    0     +7.3       277       0      4,517.0
-==========  ==========  =======  =====  ===========  =======  ====  =========  ========  =====  ==========
+==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
+run         date        commit   level  stage        WNS      TNS    hold WNS   overflow  DRC    area, um2
+==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
+tile-01     2026-12-22  aa4924f  tile   GDS          +66.2    0      +1.5       0         0      2,300.7
+tile-02     2026-12-23  a094b9b  tile   GDS          +47.0    0      +13.8      0         0      2,300.7
+tile-03     2026-12-23  fdb6c0c  tile   sign-off     +69.2    0      +13.7      0         0      2,300.7
+tile-04     2026-12-23  07a2c1b  tile   sign-off     +69.2    0      +13.7      0         0      2,300.7
+tile-05     2026-12-23  5d5d389  tile   sign-off     +69.2    0      +13.7      0         0      2,300.7
+top-00      2026-12-23  f103208  top    placement    -5.3     -5.3   +8.4 (SS)  21,505    -      -
+top-01      2026-12-23  8f99baf  top    placement    -137.8   -138   -9.4 (SS)  189       -      -
+top-02      2026-12-23  dfa0a16  top    GDS          +24.3    0      +9.3       378       0      4,584.6
+top-03      2026-12-23  b23af55  top    sign-off     +24.3    0      +9.1       378       2,415  4,584.6
+top-04      2026-12-23  df71e49  top    ir and drc   +45.7    0      +10.5      420       0      -
+top-05      2026-12-23  e4968e7  top    sign-off     +49.0    0      +9.7       420       0      4,621.7
+top-06      2026-12-23  048ca59  top    sign-off     +49.0    0      +9.7       390       0      4,621.7
+full-01     2026-12-23  ea6227d  both   sign-off     +49.0    0      +9.7       390       0      4,621.7
+top-07      2026-12-23  8c556a7  top    boundary     -        -      -          -         -      -
+top-08      2026-12-23  870888e  top    GDS          +42.0    0      +9.7       394       0      -
+top-09      2026-12-23  870888e  top    GDS          +25.3    0      +9.0       396       0      -
+top-10      2026-12-23  870888e  top    GDS          -92.4    -      +9.0       5,293     -      -
+top-11      2026-12-23  bd6ab6b  top    GDS          +61.2    0      +9.5       422       0      -
+top-12      2026-12-23  bd6ab6b  both   GDS          -146.0   -      +10.4      6,862     -      -
+full-02     2026-12-23  f66ecc9  both   sign-off     +59.7    0      +8.4       422       0      4,640.9
+release-01  2026-12-23  6e74539  both   release      +59.7    0      +8.4       422       0      4,640.9
+full-03     2026-12-23  cfcde6a  both   release      +59.7    0      +8.4       422       0      4,640.9
+tile-06     2026-12-23  075b67c  tile   GDS          +60.7    0      +14.8      -         -      -
+top-13      2026-12-23  484fb0b  top    GDS          +65.0    0      +7.1       562       -      -
+top-14      2026-12-23  cac3838  both   clock tree   -        -      -          -         -      -
+build-01    2026-12-23  484fb0b  both   GDS          -        -      -          -         -      -
+full-04     2026-12-23  484fb0b  both   sign-off     -        -      -          -         -      -
+full-05     2026-12-23  cac3838  both   sign-off     +73.8    0      +7.0       -         0      4,481.6
+full-06     2026-12-23  5d51b57  both   sign-off     -        -      -          -         -      -
+full-07     2026-12-23  fad6c61  both   sign-off     +79.2    0      +6.7       476       0      4,435.7
+top-15      2026-12-23  fad6c61  both   cell counts  -        -      -          -         -      -
+full-08     2026-12-23  331e973  both   release      +79.2    0      +6.7       476       0      4,435.7
+top-16      2026-12-23  6d69428  both   placement    -        -      -          -         -      -
+top-17      2026-12-23  a460823  top    synthesis    -        -      -          -         -      -
+top-18      2026-12-23  c068a45  both   GDS          +46.9    0      +6.1       -         0      -
+full-09     2026-12-23  7ff5288  both   sign-off     +51.7    0      +6.6       305       0      4,643.0
+full-10     2026-12-23  eb025b9  both   release      +51.7    0      +6.6       305       0      4,643.0
+eco-01      2026-12-24  a071484  top    metal ECO    +51.7    0      +6.6       -         0      4,643.0
+full-11     2026-12-24  ae200e3  all    release      +51.7    0      +6.6       305       0      4,643.0
+equiv-01    2026-12-24  3a0073f  top    equivalence  -        -      -          -         -      -
+top-19      2026-12-24  845ae6b  top    GDS          +88.6    0      +7.5       -         0      -
+full-12     2026-12-24  2623230  both   sign-off     -        -      -          -         -      -
+full-13     2026-12-24  6b1a963  both   sign-off     +89.4    0      +7.1       552       0      4,530.3
+full-14     2026-12-24  845ae6b  both   sign-off     +92.0    0      +7.3       277       0      4,517.0
+full-15     2026-12-24  8b3250c  both   release      +92.0    0      +7.3       277       0      4,517.0
+trial-01    2026-12-24  8b3250c  all    800 ps       -23.1    -2592  +7.5       -         -      -
+==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
 and gives the clock step on the routed wires of release 1.3 with its runs
@@ -63,6 +64,10 @@ electrical check, which failed four unbuffered scan inputs; its tile passed.
 Full-13 passed sign-off on a layout whose pins had moved and was not
 released. Full-14 is release 1.3's record run in the working folder and full-15 its release run;
 ``full-14-routed.png`` shows the routed top.
+
+Trial-01 times release 1.3's layouts at the 1.25 GHz grade's period of
+800 ps without changing them; its WNS is that of the tile and of flat
+timing, its TNS and hold that of flat timing.
 
 Equiv-01 proves release 1.3's synthesized top equal to release 1.2.1's
 changed netlist, register by register, with the unused spares taken out and
@@ -162,6 +167,7 @@ full-12     ``full-14-release.rst``, the first record run of release 1.3
 full-13     ``full-14-release.rst``, the record run on moved pins
 full-14     ``full-14-release.rst``, the record run of release 1.3
 full-15     ``full-14-release.rst``, ``make signoff --release`` of release 1.3
+trial-01    ``trial-01-800ps.rst``, release 1.3's layouts timed at 800 ps, endpoints by group
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
