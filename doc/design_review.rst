@@ -78,10 +78,13 @@ R17    medium    Revision 0x02 lived only in a patch and in the      Release 1.3
                  flip-flop was a spare off the scan chains.          ``FILL_OVERRUN`` as an ordinary scan flip-flop.    re-spin equivalence check
 R18    medium    In flat timing the gather's joint valid, the AND    The 1.25 GHz grade's gather keeps its own copy of  ``test-gather-valid`` (both grades' mask
                  of the eight tiles' ``out_valid`` into stage G's    the tiles' four valid bits, with their reset and   streams under stall, the copy against
-                 clock-gate enable, read +36.5 ps at 888.89 ps on    enable, and stage G takes the copy's last bit      the tiles' ``out_valid``), the locked
-                 one placement (run top-19), so it fails at 800 ps.  (``GATHER_VALID_COPY`` of the grade's package).    bench on the 1.25 GHz grade
-                 The top's timing with the tiles' models does not    The 1.125 GHz grade is unchanged.
-                 see it.
+                 clock-gate enable, read +36.5 ps at 888.89 ps on    enable, and enables stage G's data gate from the   the tiles' ``out_valid``), the locked
+                 one placement (run top-19), so it fails at 800 ps.  copy's last bit (``GATHER_VALID_COPY`` of the      bench on the 1.25 GHz grade
+                 The top's timing with the tiles' models does not    grade's package). Stage G's valid register still
+                 see it.                                             takes the AND, so the tiles' valid bits stay
+                                                                     observable: with the AND unread, 10 of 20 control
+                                                                     mutants of ``nzt_tile_1250`` survived. The 1.125
+                                                                     GHz grade is unchanged.
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

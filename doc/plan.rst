@@ -714,8 +714,8 @@ setting of the 1.25 GHz grade          reason
 =====================================  =============================================
 ``clk`` period and port budgets in     the period, with each budget the same share
 its own constraints                    of it
-the gather's joint valid from its      the AND of the eight tiles' ``out_valid``
-own copy of the tiles' valid bits      ends at the gather's clock-gate enable, a
+the gather's data gate enabled from    the AND of the eight tiles' ``out_valid``
+its own copy of the tiles' valid bits  ends at the gather's clock-gate enable, a
                                        path that only flat timing sees: +36.5 ps at
                                        888.89 ps on one placement (run top-19)
 the tile's pins from a table of        a tile synthesized for 800 ps places its
@@ -730,10 +730,13 @@ tiles' four stages. The copy is loaded from the broadcast's ``tile_valid``,
 clocked by a gate whose enable is the tiles' control enable (``!stall_q``, or
 reset), and cleared by the same registered reset as the tiles, so each of
 its bits equals the valid bit of that stage in every tile at every edge.
-Stage G and its data gate take the copy's last bit in place of the AND of
-the tiles' ``out_valid``, which the top then leaves unread. The copy is
-written for four evaluators, the sizing above. The mask stream at the
-pass-mask port is unchanged, with or without stall.
+Stage G's data gate takes the copy's last bit in place of the AND of the
+tiles' ``out_valid``. Stage G's valid register and the gather's event pulse
+still take the AND, since that path ends at a flip-flop rather than a gate
+enable and keeps the tiles' valid bits observable at the pass-mask port: with
+the AND unread, 10 of the tile's 20 control mutants survived the sign-off of
+``nzt_tile_1250``. The copy is written for four evaluators, the sizing above.
+The mask stream at the pass-mask port is unchanged, with or without stall.
 
 RTL freeze
 ----------

@@ -37,6 +37,7 @@ module nzt_gather
   logic                             format_raw_q;
   logic                             gathered_q;
   logic                             tiles_valid;
+  logic                             gate_valid;
 
   // slot, coverage and format travel beside the four tile stages
   nzt_clock_gate u_gate_delay (
@@ -63,9 +64,13 @@ module nzt_gather
   end
 
   // stage G
+  // validity comes from the tiles themselves, all eight in step
+  assign tiles_valid = &tile_out_valid;
+
   if (nzt_grade::GATHER_VALID_COPY) begin : g_valid_copy
-    // The tiles' four valid bits are kept here too, with the tiles' reset and enable,
-    // so stage G needs no path from the tiles' out_valid. Written for four evaluators.
+    // The data gate's enable takes the tiles' valid from a copy of their four valid bits,
+    // kept here with the tiles' reset and enable, so no path runs from the tiles' out_valid
+    // into a gate enable. Written for four evaluators.
     logic       clk_valid;
     logic [3:0] valid_q;
 
@@ -88,10 +93,9 @@ module nzt_gather
       end
     end
 
-    assign tiles_valid = valid_q[3];
+    assign gate_valid = valid_q[3];
   end else begin : g_valid_tiles
-    // validity comes from the tiles themselves, all eight in step
-    assign tiles_valid = &tile_out_valid;
+    assign gate_valid = tiles_valid;
   end
 
   nzt_clock_gate u_gate_control (
@@ -103,7 +107,7 @@ module nzt_gather
 
   nzt_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (~stall & tiles_valid),
+    .enable      (~stall & gate_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_data)
   );
