@@ -1,6 +1,10 @@
 THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
+# speed grade: empty for 1.125 GHz, 1250 for the 1.25 GHz grade's own levels and build folders
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
 .PHONY: all
 all: synth-tile place-tile
 
@@ -18,6 +22,15 @@ include tb/own_tests.mk
 # continuous integration; the top's own list, if its include sets one, runs after the tile's
 CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start test-vectors test-registers \
   test-registers-verilator test-sram-writes test-sram-writes-verilator test-fill-valid-mutant synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
+
+# the 1.25 GHz grade: the top's RTL checks, since its gather differs, and both levels' early sign-off
+SPEED_CI_TARGETS = $(addprefix speed-,signoff-function-top synth-tile place-tile check-tile tile-abstract early-tile \
+  synth-top place-top check-top early-top)
+CI_TARGETS += $(SPEED_CI_TARGETS)
+
+# any target of the 1.25 GHz grade, such as speed-place-top
+speed-%:
+	$(MAKE) --no-print-directory GRADE=1250 $*
 
 .PHONY: ci
 ci:

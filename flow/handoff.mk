@@ -4,17 +4,17 @@
 # one corner a session, from its func constraints without the ports' driving cell;
 # its SDC of each mode is written out with the budgets resolved at the slow corner.
 HANDOFF_ROOT        ?= $(TOP_ROOT)/build
-HANDOFF             := $(HANDOFF_ROOT)/handoff
+HANDOFF             := $(HANDOFF_ROOT)/handoff$(GRADE_SUFFIX)
 HANDOFF_LAYOUT      := $(TOP_FINAL)
-HANDOFF_DESIGN      := $(TOP_ROOT)/design.json
+HANDOFF_DESIGN      := $(TOP_DESIGN)
 HANDOFF_OWN_VARS     =
 HANDOFF_SOURCES      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(HANDOFF_DESIGN)'))['files']))")
 HANDOFF_TOP         := $(HANDOFF)/nzt_top
 HANDOFF_TILE        := $(HANDOFF)/nzt_tile
 HANDOFF_REPORTS     := $(HANDOFF)/reports
 HANDOFF_WORK        := $(HANDOFF)/work
-HANDOFF_TILE_VIEWS  := $(HANDOFF_ROOT)/tile/abstract
-HANDOFF_TILE_FINAL  := $(HANDOFF_ROOT)/tile/final
+HANDOFF_TILE_VIEWS  := $(HANDOFF_ROOT)/tile$(GRADE_SUFFIX)/abstract
+HANDOFF_TILE_FINAL  := $(HANDOFF_ROOT)/tile$(GRADE_SUFFIX)/final
 HANDOFF_SCRIPTS     := $(TOP_ROOT)/scripts/handoff
 
 handoff_libs = $(call top_cell_libs,$(1)) $(TOP_LIB_DIR)/fakeram_256x128.lib \
@@ -30,9 +30,9 @@ handoff handoff-clock handoff-bad-inputs: THREADS = $(TOP_THREADS)
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_TILE) $(HANDOFF_WORK)
-	grep -v '^set_driving_cell' $(TOP_ROOT)/constraints/nzt_top_func.sdc > $(HANDOFF_WORK)/nzt_top_nodrive.sdc
-	cp $(TOP_ROOT)/constraints/nzt_top_func.sdc $(HANDOFF_WORK)/nzt_top_func.sdc
-	cp $(TOP_ROOT)/constraints/nzt_top_shift.sdc $(HANDOFF_WORK)/nzt_top_shift.sdc
+	grep -v '^set_driving_cell' $(TOP_FUNC_SDC_FILE) > $(HANDOFF_WORK)/nzt_top_nodrive.sdc
+	cp $(TOP_FUNC_SDC_FILE) $(HANDOFF_WORK)/nzt_top_func.sdc
+	cp $(TOP_SHIFT_SDC_FILE) $(HANDOFF_WORK)/nzt_top_shift.sdc
 	for session in $(HANDOFF_SESSIONS); do \
 	  kind=$$(echo $$session | cut -d: -f1); corner=$$(echo $$session | cut -d: -f2); \
 	  libs=$$(echo $$session | cut -d: -f3); sdc=$$(echo $$session | cut -d: -f4); out=$$(echo $$session | cut -d: -f5); \
@@ -61,7 +61,7 @@ handoff:
 # clock insertion from the clk pin through both levels, flat, one corner a session,
 # on the netlists and SPEF of the package
 HANDOFF_CLOCK := $(HANDOFF_WORK)/clock
-HANDOFF_CLOCK_SDC := $(TOP_ROOT)/constraints/nzt_top_func.sdc
+HANDOFF_CLOCK_SDC := $(TOP_FUNC_SDC_FILE)
 handoff_flat_libs = $(call top_cell_libs,$(1)) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib
 handoff_clock_run = env FLAT_LIBS="$(call handoff_flat_libs,$(1))" CLOCK_LEVEL=flat TOP_TREE=1 MODE_SDC=$(3) \
   TILE_NETLIST=$(HANDOFF_TILE)/nzt_tile.v TILE_SPEF=$(HANDOFF_TILE)/nzt_tile_$(2).spef \
@@ -106,7 +106,7 @@ handoff-stress:
 
 # flat timing from the own check's reports, made again first unless they are newer
 # than the layouts of both levels
-HANDOFF_FLAT ?= $(HANDOFF_ROOT)/own/flat
+HANDOFF_FLAT ?= $(HANDOFF_ROOT)/own$(GRADE_SUFFIX)/flat
 HANDOFF_FLAT_RUNS := func:SS shift:SS func:FF shift:FF
 HANDOFF_FLAT_REPORTS = $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(subst :,_,$(run)).rpt)
 HANDOFF_FLAT_ARGS = $(foreach run,$(HANDOFF_FLAT_RUNS),--report $(subst :, ,$(run)) $(HANDOFF_FLAT)/$(subst :,_,$(run)).rpt)

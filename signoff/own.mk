@@ -1,5 +1,5 @@
 OWN_ROOT     := $(abspath $(or $(realpath build),build))
-OWN_BUILD    := $(OWN_ROOT)/own
+OWN_BUILD    := $(OWN_ROOT)/own$(GRADE_SUFFIX)
 OWN_THREADS  ?= 4
 # an optional prefix for the tools' commands, such as a CPU set; none is pinned here
 OWN_PIN      ?=
@@ -8,20 +8,20 @@ OWN_SCRIPTS  := scripts/own
 include tools/own.mk
 
 # the top's latest layout: routed, then with its tree, then placed
-OWN_TOP_RESULTS := $(OWN_ROOT)/top/flow/results/asap7/nzt_top/base
-OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
+OWN_TOP_RESULTS := $(OWN_ROOT)/top$(GRADE_SUFFIX)/flow/results/asap7/nzt_top/base
+OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
                   $(OWN_TOP_RESULTS)/5_route.odb $(OWN_TOP_RESULTS)/4_cts.odb) $(OWN_TOP_RESULTS)/3_place.odb)
 OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
 OWN_TOP_ROUTED ?= $(if $(filter %/3_place.odb %/4_cts.odb,$(OWN_TOP_DB)),0,1)
 
 # the top's SPEF from its flow or its sign-off, or else extracted here from a routed top
-own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top/final/nzt_top_$(1).spef \
-  $(OWN_ROOT)/signoff/nzt_top/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
+own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top_$(1).spef \
+  $(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
 OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
 OWN_TOP_SPEF_TT ?= $(call own_top_spef,typ,TT)
 OWN_TOP_SPEF_FF ?= $(call own_top_spef,fast,FF)
 
-OWN_TILE_FINAL   := $(OWN_ROOT)/tile/final
+OWN_TILE_FINAL   := $(OWN_ROOT)/tile$(GRADE_SUFFIX)/final
 OWN_TILE_NETLIST ?= $(OWN_TILE_FINAL)/nzt_tile.v
 OWN_TILE_DEF     ?= $(OWN_TILE_FINAL)/nzt_tile.def
 
@@ -29,7 +29,7 @@ OWN_TILE_DEF     ?= $(OWN_TILE_FINAL)/nzt_tile.def
 own_libs = $(call asap7_libs,$(1)) $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
 OWN_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile/abstract/nzt_tile.lef
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef $(OWN_ROOT)/tile$(GRADE_SUFFIX)/abstract/nzt_tile.lef
 
 OWN_TARGETS := own-flat-timing own-boundary own-clock-insertion own-slvt own-ir-sum own-utilization own-xcheck bench-random-start \
                own-scan-flush own-spares own-bad-inputs
@@ -52,9 +52,9 @@ own-checks:
 
 # spare groups of the routed layouts, every cell where placement fixed it
 OWN_SPARES := $(OWN_BUILD)/spares
-OWN_TILE_PLACED_DEF ?= $(OWN_ROOT)/tile/place/nzt_tile_placed.def
-OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top/final/nzt_top.def
-OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top/nzt_top_placed.def
+OWN_TILE_PLACED_DEF ?= $(OWN_ROOT)/tile$(GRADE_SUFFIX)/place/nzt_tile_placed.def
+OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.def
+OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/nzt_top_placed.def
 # spare cells that a metal-only change put to use, if any
 OWN_SPARES_USED ?=
 
@@ -87,9 +87,9 @@ own-flat-timing: $(OWN_FLAT)/nzt_top.v
 	for run in func:SS shift:SS func:FF shift:FF; do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  case $$corner in \
-	    SS) env $(call own_flat_env,SS,slow) MODE_SDC=$(abspath constraints/nzt_top_$$mode.sdc) \
+	    SS) env $(call own_flat_env,SS,slow) MODE_SDC=$(abspath constraints/nzt_top$(GRADE_SUFFIX)_$$mode.sdc) \
 	          $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_FLAT)/$${mode}_SS.rpt 2>&1 ;; \
-	    FF) env $(call own_flat_env,FF,fast) MODE_SDC=$(abspath constraints/nzt_top_$$mode.sdc) \
+	    FF) env $(call own_flat_env,FF,fast) MODE_SDC=$(abspath constraints/nzt_top$(GRADE_SUFFIX)_$$mode.sdc) \
 	          $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_FLAT)/$${mode}_FF.rpt 2>&1 ;; \
 	  esac; \
 	done
@@ -100,7 +100,7 @@ own-flat-timing: $(OWN_FLAT)/nzt_top.v
 # insertion and skew from the top's clk pin, or from the tile's while the top has no tree
 OWN_CLOCK := $(OWN_BUILD)/clock
 OWN_CLOCK_LEVEL := $(if $(filter 1,$(OWN_TOP_TREE)),flat,tile)
-OWN_CLOCK_SDC ?= $(abspath $(if $(filter flat,$(OWN_CLOCK_LEVEL)),constraints/nzt_top_func.sdc,$(TILE_FUNC_SDC)))
+OWN_CLOCK_SDC ?= $(abspath $(if $(filter flat,$(OWN_CLOCK_LEVEL)),constraints/nzt_top$(GRADE_SUFFIX)_func.sdc,$(TILE_FUNC_SDC)))
 
 own-clock-insertion: $(if $(filter flat,$(OWN_CLOCK_LEVEL)),$(OWN_FLAT)/nzt_top.v)
 	mkdir -p $(OWN_CLOCK)
@@ -138,9 +138,9 @@ own-utilization: $(OWN_FLAT)/nzt_top.v
 
 # static drop: the top's at the tile pins and the tile's own, summed per rail, each from
 # the newest sign-off run that wrote one, and only if that run read the layout in hand
-OWN_TILE_IR ?= $(OWN_ROOT)/signoff/nzt_tile/ir
-OWN_TOP_IR  ?= $(or $(firstword $(shell ls -td $(OWN_ROOT)/signoff/nzt_top/ir $(OWN_ROOT)/signoff/top-*/ir 2>/dev/null)),$(OWN_ROOT)/signoff/nzt_top/ir)
-OWN_TOP_SIGNOFF_DEF ?= $(OWN_ROOT)/top/final/nzt_top.def
+OWN_TILE_IR ?= $(OWN_ROOT)/signoff/nzt_tile$(GRADE_SUFFIX)/ir
+OWN_TOP_IR  ?= $(or $(firstword $(shell ls -td $(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/ir $(OWN_ROOT)/signoff/top-*/ir 2>/dev/null)),$(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/ir)
+OWN_TOP_SIGNOFF_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.def
 
 own-ir-sum:
 	mkdir -p $(OWN_BUILD)
@@ -151,7 +151,7 @@ own-ir-sum:
 
 # four-state run of the RTL from X: reset, then traffic on every port
 OWN_XCHECK := $(OWN_BUILD)/xcheck
-OWN_DESIGN ?= design.json
+OWN_DESIGN ?= $(if $(GRADE),designs/nzt_top$(GRADE_SUFFIX).json,design.json)
 OWN_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 OWN_MODELS := $(wildcard sim/models/*.sv)
 OWN_XCHECK_CYCLES ?= 20000
@@ -172,8 +172,8 @@ own-xcheck:
 # are renamed for each Vt, and a 50 ps clock-to-QN delay keeps flops behind clock gates
 # from racing those on the bare clock in a zero-delay run.
 OWN_FLUSH := $(OWN_BUILD)/flush
-OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top/flow/reports/asap7/nzt_top/base/scan_chains.txt
-OWN_TILE_CHAINS ?= $(OWN_ROOT)/tile/flow/scan_chains.txt
+OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/flow/reports/asap7/nzt_top/base/scan_chains.txt
+OWN_TILE_CHAINS ?= $(OWN_ROOT)/tile$(GRADE_SUFFIX)/flow/scan_chains.txt
 OWN_FLUSH_NETLIST ?= $(OWN_FLAT)/nzt_top.v
 own_chain_lengths = $$(awk 'FNR == 1 { file++ } file == 1 { top[$$1]++ } file == 2 { tile[$$1]++ } \
   END { for (c in top) printf "+length%d=%d ", c, top[c]; \
@@ -221,7 +221,7 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 	sed -i '2 s/,[^,]*$$/,n\/a/' $(OWN_BAD)/ir_garbled/ir/VDD.voltage.csv
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/ir_sum.py --tile-ir $(OWN_BAD)/ir_garbled/ir --top-ir $(OWN_TILE_IR) \
 	  --tile-def $(OWN_TILE_DEF) --top-def $(OWN_TILE_DEF),ir_garbled,^FAIL +tile VDD)
-	sed 's/-period 888.89 /-period 600 /' constraints/nzt_top_func.sdc > $(OWN_BAD)/fast_clock.sdc
+	sed -E 's/-period [0-9.]+ (\[get_ports clk\])/-period 600 \1/' constraints/nzt_top$(GRADE_SUFFIX)_func.sdc > $(OWN_BAD)/fast_clock.sdc
 	env $(call own_flat_env,SS,slow) MODE_SDC=$(OWN_BAD)/fast_clock.sdc \
 	  $(OWN_PIN) $(PNR_RUN) $(OWN_SCRIPTS)/flat_timing.tcl > $(OWN_BAD)/fast_clock.rpt 2>&1
 	@$(call own_expect_fail,python3 $(OWN_SCRIPTS)/flat_verdict.py --report func SS $(OWN_BAD)/fast_clock.rpt,flat_negative,^setup .* FAIL)
@@ -272,15 +272,15 @@ own-bad-inputs: $(OWN_FLAT)/nzt_top.v
 
 # tile boundary paths: the tile's timing model against flat timing, setup at SS and hold at FF
 OWN_BOUNDARY := $(OWN_BUILD)/boundary
-OWN_TILE_VIEWS := $(OWN_ROOT)/tile/abstract
+OWN_TILE_VIEWS := $(OWN_ROOT)/tile$(GRADE_SUFFIX)/abstract
 own_boundary_env = $(call own_flat_env,$(1),$(2)) TILE_LIB=$(OWN_TILE_VIEWS)/nzt_tile_$(2).lib \
-  MODE_SDC=$(abspath constraints/nzt_top_func.sdc) BOUNDARY_SIDE=$(3) TILE_REFERENCE="$$(cat $(OWN_BOUNDARY)/reference.txt)"
+  MODE_SDC=$(abspath constraints/nzt_top$(GRADE_SUFFIX)_func.sdc) BOUNDARY_SIDE=$(3) TILE_REFERENCE="$$(cat $(OWN_BOUNDARY)/reference.txt)"
 
 # The tile's input delays count from a register pin that the mean-arrival helper picks per
 # corner. It is read from the FF constraints of the tile's sign-off, which must have read the
 # tile's layout in hand, because the routed tile's own SDC was written with both corners loaded
 # and names another pin.
-OWN_TILE_SIGNOFF ?= $(OWN_ROOT)/signoff/nzt_tile
+OWN_TILE_SIGNOFF ?= $(OWN_ROOT)/signoff/nzt_tile$(GRADE_SUFFIX)
 OWN_TILE_SDC ?= $(TILE_FUNC_SDC)
 
 .PHONY: own-boundary

@@ -5,12 +5,12 @@ SIGNOFF_CORES ?= 4
 
 # rtl checks of both levels: lock, design description, bench, coverage and mutants
 signoff-function-top:
-	signoff run signoff/nzt_top.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/function-top
+	signoff run signoff/nzt_top$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function-top$(GRADE_SUFFIX)
 
 signoff-function-tile:
-	signoff run signoff/nzt_tile.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_CORES) --out build/signoff/function-tile
+	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function-tile$(GRADE_SUFFIX)
 
 # the metal-only change: lock, design description and bench on the patched copy for
 # CI, and with coverage and mutants for a whole run
@@ -27,10 +27,10 @@ signoff-function-eco: eco-sources
 SIGNOFF_ARGS ?=
 
 signoff-tile:
-	signoff run signoff/nzt_tile.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/nzt_top.toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/nzt_top$(GRADE_SUFFIX).toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-eco:
 	signoff run signoff/nzt_top_eco.toml -j 8 $(SIGNOFF_ARGS)

@@ -1,6 +1,7 @@
 TILE_FLOW    := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
-TILE_BUILD   := $(abspath $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build))/tile
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TILE_BUILD   := $(abspath $(or $(realpath $(PROJECT_ROOT)/build),$(PROJECT_ROOT)/build))/tile$(GRADE_SUFFIX)
 
 export DESIGN_NAME     = nzt_tile
 export DESIGN_NICKNAME = nzt_tile
@@ -78,7 +79,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 
 # flow constraints leave scan_en free, so that shift paths get hold repair
-export TILE_FUNC_SDC   = $(PROJECT_ROOT)/constraints/nzt_tile_func.sdc
+export TILE_FUNC_SDC   = $(PROJECT_ROOT)/constraints/nzt_tile$(GRADE_SUFFIX)_func.sdc
 export TILE_FLOW_SDC   = $(SDC_FILE)
 
 # stages after placement, kept apart so that their changes leave the placement standing

@@ -1,17 +1,16 @@
-TILE_BUILD    := $(abspath $(or $(realpath build),build))/tile
+TILE_BUILD    := $(abspath $(or $(realpath build),build))/tile$(GRADE_SUFFIX)
 TILE_FLOW_DIR := $(abspath flow/tile)
-TILE_CONFIG   := $(TILE_FLOW_DIR)/config.mk
+TILE_CONFIG   := $(TILE_FLOW_DIR)/config$(GRADE_SUFFIX).mk
+TILE_DESIGN   := designs/nzt_tile$(GRADE_SUFFIX).json
 TILE_RESULTS  := $(TILE_BUILD)/flow/results/asap7/nzt_tile/base
 TILE_REPORTS  := $(TILE_BUILD)/flow/reports/asap7/nzt_tile/base
 # an optional prefix for the tools' commands, such as a CPU set; runs repeat at a
 # given thread count whatever cores they get, so none is pinned here
 TILE_PIN      ?=
 
-TILE_RTL := rtl/nzt_pkg.sv rtl/nzt_clock_gate.sv rtl/nzt_booth_recoder.sv \
-            rtl/nzt_partial_products.sv rtl/nzt_compressor_4to2.sv rtl/nzt_compressor_tree.sv \
-            rtl/nzt_prefix_adder.sv rtl/nzt_round_clamp.sv rtl/nzt_evaluator.sv rtl/nzt_tile.sv
+TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TILE_DESIGN)'))['files']))")
 include flow/common/spares.mk
-TILE_FUNC_SDC  := constraints/nzt_tile_func.sdc
+TILE_FUNC_SDC  := constraints/nzt_tile$(GRADE_SUFFIX)_func.sdc
 TILE_SHIFT_SDC := constraints/nzt_tile_shift.sdc
 TILE_FLOW_SDC  := constraints/nzt_tile_flow.sdc
 
@@ -86,6 +85,8 @@ TILE_TIMING_ENV = TIMING_LIBS="$(TILE_LIBS_SS)" PLATFORM_DIR=$(ASAP7_DIR) STAGE_
 
 place-tile: $(TILE_PLACE)/nzt_tile_placed.def
 
+TILE_GRADE_INPUTS := $(if $(GRADE),$(TILE_FLOW_DIR)/config.mk $(TILE_FLOW_DIR)/pin_places$(GRADE_SUFFIX).txt)
+TILE_PLACE_INPUTS += $(TILE_GRADE_INPUTS)
 $(TILE_PLACE)/inputs.sha: $(TILE_PLACE_INPUTS) FORCE
 	@$(call content_stamp,$@,$(TILE_PLACE_INPUTS),$(TILE_DONT_USE) $(TILE_STAGES))
 
@@ -183,7 +184,7 @@ flush-routed-tile: $(TILE_BUILD)/final/nzt_tile.def
 
 # sign-off before routing, on the placed DEF
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
-	signoff run signoff/nzt_tile.toml --early $<
+	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml --early $<
 
 # floorplan and scan targets; the check must also fail on each kind of bad input below
 TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side north \

@@ -5,13 +5,14 @@ export PLATFORM           = asap7
 TOP_FLOW_DIR             := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 export TOP_FLOW_DIR
 TOP_ROOT                 := $(abspath $(TOP_FLOW_DIR)/../..)
-TOP_BUILD                ?= $(TOP_ROOT)/build/top
-TOP_TILE_LEF             ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef
-TOP_TILE_LIB             ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile_slow.lib
+TOP_GRADE_SUFFIX         := $(if $(GRADE),_$(GRADE))
+TOP_BUILD                ?= $(TOP_ROOT)/build/top$(TOP_GRADE_SUFFIX)
+TOP_TILE_LEF             ?= $(TOP_ROOT)/build/tile$(TOP_GRADE_SUFFIX)/abstract/nzt_tile.lef
+TOP_TILE_LIB             ?= $(TOP_ROOT)/build/tile$(TOP_GRADE_SUFFIX)/abstract/nzt_tile_slow.lib
 
 # inputs
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/nzt_top.v
-export SDC_FILE            = $(TOP_ROOT)/constraints/nzt_top_func.sdc
+export SDC_FILE            = $(TOP_ROOT)/constraints/nzt_top$(TOP_GRADE_SUFFIX)_func.sdc
 export WORK_HOME           = $(TOP_BUILD)/flow
 
 # cells: LVT first for flops and clock buffers, SLVT for repair, RVT only for
@@ -90,7 +91,7 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(ADDITIONAL_LIBS))
 
 # clock tree from the hook, then the repairs on the constraints read again
-export TOP_FUNC_SDC        = $(TOP_ROOT)/constraints/nzt_top_func.sdc
+export TOP_FUNC_SDC        = $(TOP_ROOT)/constraints/nzt_top$(TOP_GRADE_SUFFIX)_func.sdc
 # estimates that foretell extraction: none, from the tree on (cts), or in every
 # stage (all), by the hook in tools/ (run top-19: not used)
 export TOP_FORECAST       ?= none
@@ -149,5 +150,5 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)eco.tcl
 
 # final report and GDS: the tiles' own GDS; the fakerams ship none
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)final_rc.tcl
-export ADDITIONAL_GDS      = $(TOP_ROOT)/build/tile/final/nzt_tile.gds
+export ADDITIONAL_GDS      = $(TOP_ROOT)/build/tile$(TOP_GRADE_SUFFIX)/final/nzt_tile.gds
 export GDS_ALLOW_EMPTY     = fakeram.*

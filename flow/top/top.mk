@@ -1,12 +1,16 @@
 TOP_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top
+GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
+TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top$(GRADE_SUFFIX)
 TOP_THREADS   ?= 4
 # an optional prefix for the tools' commands, such as a CPU set; runs repeat at a
 # given thread count whatever cores they get, so none is pinned here
 TOP_PIN       ?=
-TOP_TILE_LEF  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile.lef
-TOP_TILE_LIB  ?= $(TOP_ROOT)/build/tile/abstract/nzt_tile_slow.lib
-TOP_CONFIG     = $(TOP_ROOT)/flow/top/config.mk
+TOP_TILE_LEF  ?= $(TOP_ROOT)/build/tile$(GRADE_SUFFIX)/abstract/nzt_tile.lef
+TOP_TILE_LIB  ?= $(TOP_ROOT)/build/tile$(GRADE_SUFFIX)/abstract/nzt_tile_slow.lib
+TOP_CONFIG     = $(TOP_ROOT)/flow/top/config$(GRADE_SUFFIX).mk
+TOP_DESIGN     = $(TOP_ROOT)/$(if $(GRADE),designs/nzt_top$(GRADE_SUFFIX).json,design.json)
+TOP_FUNC_SDC_FILE  = $(TOP_ROOT)/constraints/nzt_top$(GRADE_SUFFIX)_func.sdc
+TOP_SHIFT_SDC_FILE = $(TOP_ROOT)/constraints/nzt_top$(GRADE_SUFFIX)_shift.sdc
 TOP_RESULTS    = $(TOP_BUILD)/flow/results/asap7/nzt_top/base
 TOP_REPORTS    = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base
 TOP_NETLIST    = $(TOP_BUILD)/synth/nzt_top.v
@@ -14,7 +18,7 @@ TOP_PLACED_DEF = $(TOP_BUILD)/nzt_top_placed.def
 TOP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR    = $(TOP_PLATFORM)/lib/NLDM
 
-TOP_SOURCES    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_ROOT)/design.json'))['files']))")
+TOP_SOURCES    = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
 
 # slow corner: LVT first for flops and clock buffers, SLVT for speed, the RVT
 # buffer that drives the ports, then the macros
@@ -50,7 +54,7 @@ synth-top:
 	mkdir -p $(TOP_BUILD)/synth
 	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
-	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/nzt_top_func.sdc \
+	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FUNC_SDC_FILE) \
 	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_DONT_TOUCH="*u_icg* *u_revision.u_bit*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
 	  $(TOP_PIN) $(SYNTH_RUN) > $(TOP_BUILD)/synth/synth.log 2>&1 \
@@ -64,18 +68,18 @@ place-top: $(TOP_NETLIST)
 	rm -rf $(TOP_BUILD)/flow $(TOP_PLACED_DEF)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_ROOT)/constraints/nzt_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FUNC_SDC_FILE) $(TOP_RESULTS)/1_2_yosys.sdc
 	cd $(TOP_BUILD) && $(TOP_FLOW) place
 	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) TOP_DEF=$(TOP_PLACED_DEF) \
-	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_FUNC_SDC_FILE) \
 	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/placed_timing.log; exit 1; }
 	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) \
-	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_shift.sdc \
+	  TOP_LIBS="$(TOP_SYNTH_LIBS)" TOP_SDC=$(TOP_SHIFT_SDC_FILE) \
 	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report.tcl > $(TOP_REPORTS)/placed_timing_shift.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/placed_timing_shift.log; exit 1; }
 	grep -H "^worst\|^total" $(TOP_REPORTS)/placed_timing.log $(TOP_REPORTS)/placed_timing_shift.log
-	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture FLOW_HOME=$(FLOW_HOME)
+	$(MAKE) -f $(TOP_ROOT)/flow/top/top.mk top-picture FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF)
 
 # pictures of the placed and routed top; the palette copies are small enough to keep with the run records
 TOP_PICTURE_DEF   ?= $(TOP_PLACED_DEF)
@@ -97,7 +101,7 @@ ir-estimate-top:
 	python3 $(TOP_ROOT)/scripts/top_bump_sources.py $(TOP_PLACED_DEF) --vsrc $(TOP_BUILD)/ir > $(TOP_BUILD)/ir/sources.toml
 	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_RESULTS=$(TOP_RESULTS) TOP_VSRC=$(TOP_BUILD)/ir TOP_VOLTS=0.7 \
 	  TOP_LIBS="$(call top_cell_libs,TT) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(dir $(TOP_TILE_LIB))nzt_tile_typ.lib" \
-	  TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  TOP_SDC=$(TOP_FUNC_SDC_FILE) \
 	  TOP_MACRO_MW="nzt_tile $(TOP_TILE_MW) fakeram7_256x256 4.5 fakeram_256x128 2.5" \
 	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/ir_estimate.tcl > $(TOP_BUILD)/ir/ir_estimate.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/ir/ir_estimate.log; exit 1; }
@@ -113,7 +117,7 @@ route-trial-top:
 # on the placed DEF where it is newer than the netlist, else on the netlist
 TOP_EARLY_INPUT = $(if $(shell test $(TOP_PLACED_DEF) -nt $(TOP_NETLIST) && echo newer),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 early-top:
-	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top.toml --early $(TOP_EARLY_INPUT)
+	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top$(GRADE_SUFFIX).toml --early $(TOP_EARLY_INPUT)
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
@@ -172,7 +176,7 @@ report-routed-top:
 	for run in func:slow:SS:172.5 func:typ:TT:126.0 func:fast:FF:99.4 shift:slow:SS:172.5 shift:fast:FF:99.4; do \
 	  mode=$$(echo $$run | cut -d: -f1); corner=$$(echo $$run | cut -d: -f2); libs=$$(echo $$run | cut -d: -f3); \
 	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_DB=$(TOP_FINAL)/nzt_top.odb \
-	    TOP_SPEF=$(TOP_FINAL)/nzt_top_$$corner.spef TOP_SDC=$(TOP_ROOT)/constraints/nzt_top_$$mode.sdc \
+	    TOP_SPEF=$(TOP_FINAL)/nzt_top_$$corner.spef TOP_SDC=$(TOP_ROOT)/constraints/nzt_top$(GRADE_SUFFIX)_$$mode.sdc \
 	    TILE_INSERTION=$$(echo $$run | cut -d: -f4) \
 	    TOP_LIBS="$$(case $$libs in SS) echo '$(call top_cell_libs,SS)';; TT) echo '$(call top_cell_libs,TT)';; FF) echo '$(call top_cell_libs,FF)';; esac) \
 	      $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_VIEWS)nzt_tile_$$corner.lib" \
@@ -190,7 +194,7 @@ TOP_TRACE = $(TOP_BUILD)/trace
 clock-trace-top:
 	mkdir -p $(TOP_TRACE)
 	for kind in estimated routed; do \
-	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TRACE_SDC=$(TOP_ROOT)/constraints/nzt_top_func.sdc \
+	  cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TRACE_SDC=$(TOP_FUNC_SDC_FILE) \
 	    TRACE_LIBS="$(TOP_SYNTH_LIBS)" TRACE_WIRE_RC=$(TOP_ROOT)/flow/top/wire_rc.tcl \
 	    TRACE_RULES=$$(test $$kind = estimated && echo $(if $(filter-out none,$(TOP_FORECAST)),$(TOP_PLATFORM)/rcx_patterns.rules)) \
 	    ESTIMATE_HOOKS=$(TOP_ROOT)/tools/estimate_hooks.tcl TRACE_OUT=$(TOP_TRACE)/$$kind.tsv \
