@@ -179,3 +179,34 @@ test-bad-inputs:
 	@$(call test_expect_fail,test-sram-writes-verilator TEST_RTL="$(call bad_rtl,nzt_fill_parser.sv,rtl_unused)" \
 	  TEST_BIN=$(TEST_BAD)/bin,unused_bits_written_verilator,sram writes: plane macro 3 written at row)
 	for copy in $(TEST_BAD)/rtl_*/*.sv; do cmp -s $$copy rtl/$$(basename $$copy) && { echo "unchanged: $$copy"; exit 1; }; done; true
+
+# Both speed grades run every bench run with the pass-mask port written out each cycle. The two
+# streams must be equal, and the 1.25 GHz grade's valid copy in the gather must follow the tiles'
+# out_valid.
+GATHER_VALID      = $(OWN_TESTS)/gather-valid
+design_files      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+GATHER_RTL_1125  ?= $(call design_files,design.json)
+GATHER_RTL_1250  ?= $(call design_files,designs/nzt_top_1250.json)
+PM_STREAM_FILES  := tb/nzt_tb_pkg.sv tb/nzt_tb.sv tb/nzt_pm_stream.sv tb/nzt_pm_stream_bind.sv
+
+.PHONY: test-gather-valid test-gather-valid-bench
+
+test-gather-valid: test-gather-valid-bench
+
+test-gather-valid-bench: $(BENCH_RUNS)
+	rm -rf $(GATHER_VALID) && mkdir -p $(GATHER_VALID)
+	test -n "$(GATHER_RTL_1125)" && test -n "$(GATHER_RTL_1250)"
+	test $$(wc -l < $(BENCH_RUNS)) -gt 0
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d + | tr ' =' ',-'); base=$(GATHER_VALID)/$$name; \
+	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1125) $(OWN_MODELS) $(PM_STREAM_FILES) \
+	    --top nzt_tb $$run +pm_stream=$$base.1125.txt > $$base.1125.log 2>&1; echo $$? > $$base.1125.status; \
+	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1250) $(OWN_MODELS) $(PM_STREAM_FILES) \
+	    --top nzt_tb $$run +pm_stream=$$base.1250.txt > $$base.1250.log 2>&1; echo $$? > $$base.1250.status; \
+	  bash tb/nzt_pm_stream_verdict.sh $$name $$base >> $(GATHER_VALID)/verdicts.txt; \
+	done < $(BENCH_RUNS)
+	cat $(GATHER_VALID)/verdicts.txt
+	test $$(grep -c '^PASS' $(GATHER_VALID)/verdicts.txt) -eq $$(wc -l < $(BENCH_RUNS))
+	awk '/^gather valid copy: [0-9]/ { checked += $$4; stalled += $$7; in_reset += $$10 } \
+	  END { print "gather valid copy, all runs: " checked " cycles checked, " stalled " with stall, " in_reset " with stall in reset"; \
+	  exit checked == 0 || stalled == 0 }' $(GATHER_VALID)/*.1250.log
