@@ -182,16 +182,18 @@ test-bad-inputs:
 
 # Both speed grades run every bench run with the pass-mask port written out each cycle. The two
 # streams must be equal, and the 1.25 GHz grade's valid copy in the gather must follow the tiles'
-# out_valid.
+# out_valid. A unit bench then meets the copy with stall high during reset, which the top never
+# produces.
 GATHER_VALID      = $(OWN_TESTS)/gather-valid
+GATHER_UNIT       = $(OWN_TESTS)/gather-valid-unit
 design_files      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 GATHER_RTL_1125  ?= $(call design_files,design.json)
 GATHER_RTL_1250  ?= $(call design_files,designs/nzt_top_1250.json)
 PM_STREAM_FILES  := tb/nzt_tb_pkg.sv tb/nzt_tb.sv tb/nzt_pm_stream.sv tb/nzt_pm_stream_bind.sv
 
-.PHONY: test-gather-valid test-gather-valid-bench
+.PHONY: test-gather-valid test-gather-valid-bench test-gather-valid-unit test-gather-valid-mutant
 
-test-gather-valid: test-gather-valid-bench
+test-gather-valid: test-gather-valid-bench test-gather-valid-unit
 
 test-gather-valid-bench: $(BENCH_RUNS)
 	rm -rf $(GATHER_VALID) && mkdir -p $(GATHER_VALID)
@@ -210,3 +212,48 @@ test-gather-valid-bench: $(BENCH_RUNS)
 	awk '/^gather valid copy: [0-9]/ { checked += $$4; stalled += $$7; in_reset += $$10 } \
 	  END { print "gather valid copy, all runs: " checked " cycles checked, " stalled " with stall, " in_reset " with stall in reset"; \
 	  exit checked == 0 || stalled == 0 }' $(GATHER_VALID)/*.1250.log
+
+test-gather-valid-unit:
+	rm -rf $(GATHER_UNIT) && mkdir -p $(GATHER_UNIT)
+	$(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1250) $(OWN_MODELS) tb/nzt_gather_valid_tb.sv \
+	  --top nzt_gather_valid_tb > $(GATHER_UNIT)/unit.log 2>&1; status=$$?; \
+	  summary=$$(grep -m 1 '^gather valid unit: [0-9]' $(GATHER_UNIT)/unit.log); echo "$${summary:-no unit summary}"; \
+	  [ $$status -eq 0 ] && echo "$$summary" | grep -q ' [1-9][0-9]* with stall in reset, 0 mismatches$$'
+
+# Mutants of the copy in a build copy of the gather, each given to both stimuli in place of
+# rtl/nzt_gather.sv, after both have passed on the RTL. A stimulus kills a mutant when it fails
+# with the message named and survives it when it passes. Any other failure fails the target, and
+# so does a mutant that no stimulus kills.
+GATHER_MUTANTS := $(OWN_TESTS)/mutant-gather-valid
+gather_copy_line = /g_valid_copy/,/g_valid_tiles/s
+gather_mutant_rtl = $(subst rtl/nzt_gather.sv,$(GATHER_MUTANTS)/$(1)/nzt_gather.sv,$(GATHER_RTL_1250))
+gather_mutant_run = $(MAKE) --no-print-directory test-gather-valid-$(2) GATHER_RTL_1250="$(call gather_mutant_rtl,$(1))" \
+    OWN_TESTS=$(GATHER_MUTANTS)/$(1)/$(2) > $(GATHER_MUTANTS)/$(1)/$(2).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "SURVIVED  $(1), $(2)"; \
+  elif cat $(GATHER_MUTANTS)/$(1)/$(2).log $(GATHER_MUTANTS)/$(1)/$(2)/*/*.log | grep -m 1 -E '$(3)' \
+    > $(GATHER_MUTANTS)/$(1)/$(2).seen; then echo "KILLED  $(1), $(2): $$(cut -c 1-160 $(GATHER_MUTANTS)/$(1)/$(2).seen)"; \
+  else echo "ERROR  $(1), $(2): failed without the expected message"; fi >> $(GATHER_MUTANTS)/verdicts.txt
+
+gather_copy_message := gather valid copy: cycle [0-9]+: copy|pm stream differs from the 1.125 GHz grade
+gather_unit_message := gather valid unit: cycle [0-9]+: copy
+
+test-gather-valid-mutant: $(BENCH_RUNS)
+	rm -rf $(GATHER_MUTANTS) && mkdir -p $(addprefix $(GATHER_MUTANTS)/,gate_no_reset ungated_clock core_reset)
+	sed 's/(~stall | ~rst_tile_n)/(~stall)/' rtl/nzt_gather.sv > $(GATHER_MUTANTS)/gate_no_reset/nzt_gather.sv
+	sed '$(gather_copy_line)/@(posedge clk_valid)/@(posedge clk)/' rtl/nzt_gather.sv > $(GATHER_MUTANTS)/ungated_clock/nzt_gather.sv
+	sed '$(gather_copy_line)/if (!rst_tile_n)/if (!rst_core_n)/' rtl/nzt_gather.sv > $(GATHER_MUTANTS)/core_reset/nzt_gather.sv
+	for copy in $(GATHER_MUTANTS)/*/nzt_gather.sv; do \
+	  test $$(diff rtl/nzt_gather.sv $$copy | grep -c '^>') -eq 1 || { echo "not one changed line: $$copy"; exit 1; }; \
+	done
+	echo " $(GATHER_RTL_1250) " | grep -q ' rtl/nzt_gather.sv '
+	$(MAKE) --no-print-directory test-gather-valid OWN_TESTS=$(GATHER_MUTANTS)/rtl > $(GATHER_MUTANTS)/rtl.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "PASS  RTL"; else echo "FAIL  RTL"; fi > $(GATHER_MUTANTS)/verdicts.txt
+	for mutant in gate_no_reset ungated_clock core_reset; do \
+	  $(call gather_mutant_run,$$mutant,bench,$(gather_copy_message)); \
+	  $(call gather_mutant_run,$$mutant,unit,$(gather_unit_message)); \
+	done
+	cat $(GATHER_MUTANTS)/verdicts.txt
+	grep -q '^PASS  RTL' $(GATHER_MUTANTS)/verdicts.txt && ! grep -q '^ERROR' $(GATHER_MUTANTS)/verdicts.txt
+	for mutant in gate_no_reset ungated_clock core_reset; do \
+	  grep -q "^KILLED  $$mutant," $(GATHER_MUTANTS)/verdicts.txt || { echo "never killed: $$mutant"; exit 1; }; \
+	done
