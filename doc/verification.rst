@@ -446,6 +446,111 @@ at the ports, because it goes to the row of the packet being taken, and the
 packet's own beat overwrites it before any quad may read that row. After a
 ``clk``-domain reset the source must send the packet again.
 
+Speed grades
+------------
+
+In the 1.25 GHz grade, stage G takes its valid bit from a copy of the tiles'
+four stage valid bits that the gather keeps itself, and in the 1.125 GHz
+grade from the AND of the eight tiles' ``out_valid`` (the specification,
+section "Speed grade 1.25 GHz", and the design review, row R18). The package
+``nzt_grade`` selects the grade, and the mask stream at the pass-mask port
+must be the same in both, with or without stall.
+
+``tb/nzt_pm_stream.sv``, bound into the locked testbench by
+``tb/nzt_pm_stream_bind.sv``, writes one line for every rising ``clk`` edge
+to the file named by ``+pm_stream``. The line holds ``pm_valid``,
+``pm_ready`` and, while ``pm_valid`` is high, ``pm_data``, as the receiver
+sees them before the edge. ``make test-gather-valid`` runs the twelve runs of
+the locked testbench on both grades, each from the file list of its design
+description, and requires both files of a run to be equal line for line and
+both runs to end in ``BENCH PASS``.
+
+In the 1.25 GHz grade the monitor also checks the copy at every edge from the
+first release of the tiles' reset on. The copy's last bit (``tiles_valid`` in
+``u_gather``) must equal the AND of the tiles' ``out_valid``, and the eight
+``out_valid`` must be equal. Each run reports the cycles checked, those with
+the gather's ``stall`` input high, those with ``stall`` high while the tiles'
+reset is applied, and the mismatches. A mismatch is an ``$error``, and a run
+that checks no cycle fails.
+
+The locked testbench cannot reach the reset term of the copy's clock-gate
+enable. The stall registers load ``rst_core_n`` AND the hold condition, and
+the tiles' reset register follows ``rst_core_n`` one edge later, so ``stall``
+is low at every edge at which the tiles' reset is applied. The unit bench
+``tb/nzt_gather_valid_tb.sv`` therefore drives one tile and the gather of the
+1.25 GHz grade from the same clock, stall and reset, with the tiles' reset
+one register behind the core reset as in the top. For 4,000 cycles it draws
+``stall`` (high in 40% of cycles), reset pulses of 1 to 3 cycles and the
+broadcast valid independently, and compares the copy's four bits with the
+tile's ``t0_valid``, ``t1_valid``, ``t2_valid`` and ``out_valid`` at every
+edge. It fails unless ``stall`` was high during the tiles' reset at least
+once.
+
+================================  ==================================================
+check                             result
+================================  ==================================================
+pass-mask streams                 12 of 12 runs equal, ``BENCH PASS`` in both grades
+copy in the locked testbench      146,603 cycles checked, 9,657 with stall, 0 with
+                                  stall in reset, 0 mismatches
+copy in the unit bench            3,995 cycles checked, 1,602 with stall, 93 with
+                                  stall in reset, 0 mismatches
+================================  ==================================================
+
+==================================  ======  =============  ===========  ================
+run                                 cycles  masks taken    cycles held  stall, checked
+==================================  ======  =============  ===========  ================
+``+test=directed``                   2,217            854          102               102
+``+test=peak``                       1,683          1,063            0                 0
+``+test=workload``                  20,569         14,062        5,939             5,939
+``+test=fill_order``                 3,798          2,009          230               230
+``+test=bad_header``                 1,418            225           48                48
+``+test=late_ready``                 1,902            630          343               343
+``+test=reset_core``                22,037          6,673          344               323
+``+test=reset_apb``                  5,125          2,138          821               821
+``+test=reset_both``                10,715          2,819          863               858
+``+test=apb``                        7,858            755          204               204
+``+test=random +seed=1``             5,406          1,242          789               789
+``+test=collide``                   64,376              0            0                 0
+==================================  ======  =============  ===========  ================
+
+A cycle is held when ``pm_valid`` is high and ``pm_ready`` low before the
+edge. The gather's ``stall`` follows one cycle later, and a hold that meets a
+reset sets no stall, which accounts for the lower counts of ``reset_core`` and
+``reset_both``.
+
+``make test-gather-valid-mutant`` first runs both stimuli on the RTL and then
+on three copies of ``rtl/nzt_gather.sv`` under ``build/``, each with one line
+of the copy changed. A stimulus kills a mutant when it fails with a mismatch
+of the copy or a difference of the streams. A failure without that message,
+or a mutant that no stimulus kills, fails the target.
+
+=========================================  ================================  ============================
+mutant                                     locked testbench runs             unit bench
+=========================================  ================================  ============================
+clock-gate enable without ``~rst_tile_n``  survives, 12 of 12 pass           killed, 96 mismatches from
+                                                                             cycle 68
+copy clocked by the ungated ``clk``        killed, 9 of 12 fail with         killed, 2,643 mismatches
+                                           ``BENCH FAIL``, copy mismatches
+                                           and different streams
+copy cleared by ``rst_core_n``             killed, ``late_ready``,           killed, 475 mismatches
+                                           ``reset_core`` and ``reset_both``
+                                           fail on the copy check alone
+=========================================  ================================  ============================
+
+The first mutant stays a survivor of the locked testbench, because it
+differs from the RTL only when ``stall`` is high during the tiles' reset.
+With the ungated clock, ``peak``, ``workload`` and ``collide`` still pass,
+because the broadcast valid is then constant and a copy that shifts during
+a stall holds the same bits. The copy cleared one edge early changes no
+stream, because ``rst_core_n`` also clears stage G and the output queue.
+
+At commit ``53f432f`` on three threads, ``make test-gather-valid`` took 18 s
+and ``make test-gather-valid-mutant`` 86 s. Neither target is in
+``CI_TARGETS`` yet. Both run in the simulator only, and on the RTL only,
+because the monitor names signals inside ``u_gather``. The copy is not
+checked before the first reset, nor from a random start or after a scan
+shift, where it may differ from the tiles until the next reset.
+
 Own test targets
 ----------------
 
