@@ -449,9 +449,10 @@ packet's own beat overwrites it before any quad may read that row. After a
 Speed grades
 ------------
 
-In the 1.25 GHz grade, stage G takes its valid bit from a copy of the tiles'
-four stage valid bits that the gather keeps itself, and in the 1.125 GHz
-grade from the AND of the eight tiles' ``out_valid`` (the specification,
+In the 1.25 GHz grade, stage G's data gate takes its enable from a copy of
+the tiles' four stage valid bits that the gather keeps itself, and in the
+1.125 GHz grade from the AND of the eight tiles' ``out_valid``. Stage G's
+valid register takes the AND in both grades (the specification,
 section "Speed grade 1.25 GHz", and the design review, row R18). The package
 ``nzt_grade`` selects the grade, and the mask stream at the pass-mask port
 must be the same in both, with or without stall.
@@ -466,7 +467,7 @@ description, and requires both files of a run to be equal line for line and
 both runs to end in ``BENCH PASS``.
 
 In the 1.25 GHz grade the monitor also checks the copy at every edge from the
-first release of the tiles' reset on. The copy's last bit (``tiles_valid`` in
+first release of the tiles' reset on. The copy's last bit (``gate_valid`` in
 ``u_gather``) must equal the AND of the tiles' ``out_valid``, and the eight
 ``out_valid`` must be equal. Each run reports the cycles checked, those with
 the gather's ``stall`` input high, those with ``stall`` high while the tiles'
@@ -544,9 +545,8 @@ because the broadcast valid is then constant and a copy that shifts during
 a stall holds the same bits. The copy cleared one edge early changes no
 stream, because ``rst_core_n`` also clears stage G and the output queue.
 
-At commit ``53f432f`` on three threads, ``make test-gather-valid`` took 18 s
-and ``make test-gather-valid-mutant`` 86 s. Neither target is in
-``CI_TARGETS`` yet. Both run in the simulator only, and on the RTL only,
+On three threads the two targets took 90 s together, on the RTL in which
+the copy enables only the data gate. Both are in ``CI_TARGETS``. Both run in the simulator only, and on the RTL only,
 because the monitor names signals inside ``u_gather``. The copy is not
 checked before the first reset, nor from a random start or after a scan
 shift, where it may differ from the tiles until the next reset.

@@ -134,7 +134,7 @@ module nzt_gather_valid_tb;
           stalled++;
         if (stall && !rst_tile_n)
           stalled_in_reset++;
-        if (copy_bits !== tile_bits || u_gather.tiles_valid !== out_valid) begin
+        if (copy_bits !== tile_bits || u_gather.gate_valid !== out_valid) begin
           mismatches++;
           if (mismatches <= 20)
             $error("gather valid unit: cycle %0d: copy %b, tile %b, stall %b, reset %b",

@@ -5,7 +5,7 @@ module nzt_pm_stream (
   input logic [39:0] pm_data,
   input logic        rst_tile_n,
   input logic        stall,
-  input logic        tiles_valid,
+  input logic        copy_valid,
   input logic [7:0]  tile_out_valid
 );
 
@@ -74,11 +74,11 @@ module nzt_pm_stream (
           stalled++;
         if (stall === 1'b1 && rst_tile_n === 1'b0)
           stalled_in_reset++;
-        if (tile_out_valid !== {8{tile_out_valid[0]}} || tiles_valid !== &tile_out_valid) begin
+        if (tile_out_valid !== {8{tile_out_valid[0]}} || copy_valid !== &tile_out_valid) begin
           mismatches++;
           if (mismatches <= 20)
             $error("gather valid copy: cycle %0d: copy %b, tiles' out_valid %b, stall %b, tile reset %b",
-                   cycles, tiles_valid, tile_out_valid, stall, rst_tile_n);
+                   cycles, copy_valid, tile_out_valid, stall, rst_tile_n);
         end
       end
     end
