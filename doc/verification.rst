@@ -525,18 +525,18 @@ of the copy changed. A stimulus kills a mutant when it fails with a mismatch
 of the copy or a difference of the streams. A failure without that message,
 or a mutant that no stimulus kills, fails the target.
 
-=========================================  ================================  ============================
-mutant                                     locked testbench runs             unit bench
-=========================================  ================================  ============================
-clock-gate enable without ``~rst_tile_n``  survives, 12 of 12 pass           killed, 96 mismatches from
-                                                                             cycle 68
-copy clocked by the ungated ``clk``        killed, 9 of 12 fail with         killed, 2,643 mismatches
+=========================================  ==================================  ============================
+mutant                                     locked testbench runs               unit bench
+=========================================  ==================================  ============================
+clock-gate enable without ``~rst_tile_n``  survives, 12 of 12 pass             killed, 96 mismatches from
+                                                                               cycle 68
+copy clocked by the ungated ``clk``        killed, 9 of 12 fail with           killed, 2,643 mismatches
                                            ``BENCH FAIL``, copy mismatches
                                            and different streams
-copy cleared by ``rst_core_n``             killed, ``late_ready``,           killed, 475 mismatches
+copy cleared by ``rst_core_n``             killed, ``late_ready``,             killed, 475 mismatches
                                            ``reset_core`` and ``reset_both``
                                            fail on the copy check alone
-=========================================  ================================  ============================
+=========================================  ==================================  ============================
 
 The first mutant stays a survivor of the locked testbench, because it
 differs from the RTL only when ``stall`` is high during the tiles' reset.
