@@ -140,6 +140,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export TOP_PORT_WINDOW    ?= 25
 export TOP_PORT_REACH     ?= 25
 export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
+# buffers ahead of the gather's data gate, which the tiles' out_valid enables
+export TOP_GATHER_SKEW_STAGES ?= 2
 export TOP_TILE_INSERTION ?= 160.5
 export TOP_TILE_BUFFER_BELOW ?= 15
 export TOP_TILE_FLOPS     ?= 1684

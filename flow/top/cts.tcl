@@ -33,7 +33,7 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 set gate_clock [get_pins u_gather.u_gate_data.u_icg/CLK]
 set gate_box [[[$block findInst u_gather.u_gate_data.u_icg] findITerm CLK] getBBox]
 set gate_location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]]
-foreach stage {0 1} {
+for {set stage 0} {$stage < $::env(TOP_GATHER_SKEW_STAGES)} {incr stage} {
   set skew_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $gate_clock \
                      -location $gate_location -buffer_name gather_skew_$stage -net_name gather_skew_net_$stage]
   [[$skew_buffer findITerm Y] getNet] setSigType CLOCK
