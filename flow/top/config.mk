@@ -142,6 +142,8 @@ export TOP_PORT_REACH     ?= 25
 export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
 # buffers ahead of the gather's data gate, which the tiles' out_valid enables
 export TOP_GATHER_SKEW_STAGES ?= 2
+# clock gates placed at the centre of their registers before the tree
+export TOP_GATES_AT_SINKS ?=
 export TOP_TILE_INSERTION ?= 160.5
 export TOP_TILE_BUFFER_BELOW ?= 15
 export TOP_TILE_FLOPS     ?= 1684

@@ -11,6 +11,31 @@ if {$::env(TOP_FORECAST) eq "cts"} {
 }
 set block [ord::get_db_block]
 
+# Gates listed here move to the centre of the registers that they clock before
+# the tree is built. Placement otherwise draws a gate toward its enable's
+# driver, and a gate far from its registers adds a long gated net ahead of
+# their subtree.
+if {[llength $::env(TOP_GATES_AT_SINKS)]} {
+  foreach name $::env(TOP_GATES_AT_SINKS) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "cts: no clock gate $name" }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+    if {!$count} { error "cts: clock gate $name clocks nothing" }
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    puts "cts: $name moved to the centre of its $count registers"
+  }
+  detailed_placement
+}
+
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # apart from the registers that launch their inputs. Their clock pins leave
 # the clock net while the tree is built and join the register tree after it.
