@@ -725,6 +725,37 @@ the tile's outline of release 1.3      the outline is otherwise sized from the
                                        netlist's area
 =====================================  =============================================
 
+Release 1.3's layouts timed at 800 ps (run trial-01) show where the faster
+grade needs time. Each group of endpoints got the cheapest choice that the
+figures allow.
+
+=========================  ===========================  ==========================================
+group at 800 ps            worst on release 1.3         choice and reason
+=========================  ===========================  ==========================================
+tile T1 and T2             -21.1 and -23.1 ps (tile     synthesis, repair and SLVT at 800 ps in the
+                           and flat, 296 endpoints      tile's own flow. The time is in the
+                           flat)                        evaluators' cells (12 ps of 668 in wire),
+                                                        and the flow's repair with SLVT closes it
+                                                        without a new stage, so the latency stays 9
+tile T3, SRAM read,        no endpoint under +10 ps     none
+output queue, arbiter,
+ports
+broadcast                  +9.7 ps over the models,     the top's repair at 800 ps (sizing and
+                           +11.2 ps flat                SLVT); repeaters and registers stay placed
+                                                        by the flow
+APB counters               +0.3 ps                      the top's repair at 800 ps
+gather joint valid         +16.5 ps flat, +36.5 ps at   the gather's own copy of the valid bits,
+                           888.89 ps on placement q2    since only flat timing sees the path
+                                                        (above, and design review R18)
+stall to the gates         +147.9 ps flat               none
+hold                       +7.5 ps or more              none; the repairs keep their margins
+=========================  ===========================  ==========================================
+
+The gather's data gate is placed at the centre of its registers before the
+top's tree in the faster grade (``TOP_GATES_AT_SINKS``). With its enable from
+the copy at the east end, placement drew the gate away from its registers,
+and their subtree then came 34 to 105 ps late (runs top-20 c and g0).
+
 In the faster grade the gather keeps its own copy of the valid bits of the
 tiles' four stages. The copy is loaded from the broadcast's ``tile_valid``,
 clocked by a gate whose enable is the tiles' control enable (``!stall_q``, or

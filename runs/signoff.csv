@@ -19,6 +19,26 @@ nzt_tile,setup_slack_ns,0.073358
 nzt_tile,synth_cells,12872
 nzt_tile,timed_endpoints,6680
 nzt_tile,wire_length_um,68971.9
+nzt_tile_1250,bench_stress_cycles,20000
+nzt_tile_1250,bench_stress_masks_compared,14062
+nzt_tile_1250,bench_stress_pixels_per_cycle,22.483
+nzt_tile_1250,bench_stress_quads_checked,14062
+nzt_tile_1250,bench_stress_quads_lost,0
+nzt_tile_1250,bench_stress_quads_repeated,0
+nzt_tile_1250,bench_stress_quads_sent,14062
+nzt_tile_1250,bench_stress_ready_low_pct,29.7
+nzt_tile_1250,cell_area_um2,2140.1
+nzt_tile_1250,core_area_um2,3360.4
+nzt_tile_1250,die_area_um2,3615.49
+nzt_tile_1250,excepted_endpoints,0
+nzt_tile_1250,exceptions,2
+nzt_tile_1250,hold_slack_ns,0.008473
+nzt_tile_1250,period_ns,0.8
+nzt_tile_1250,power_mw,9.6884
+nzt_tile_1250,setup_slack_ns,0.055128
+nzt_tile_1250,synth_cells,12876
+nzt_tile_1250,timed_endpoints,6680
+nzt_tile_1250,wire_length_um,68863.7
 nzt_top,bench_latency_cycles,9
 nzt_top,bench_peak_pixels_per_cycle,32
 nzt_top,bench_stress_cycles,20000
