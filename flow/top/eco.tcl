@@ -130,6 +130,38 @@ proc eco_buffer_bare_inputs {} {
   return $count
 }
 
+# An output whose net also reaches logic gets a buffer of its own ahead of the
+# pin, as sign-off wants every port to meet a buffer. A scan chain may end on
+# a flop whose output also feeds logic (run top-20, layout c2).
+proc eco_buffer_bare_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $cell] && ![string match HB* $cell]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set buffer [odb::dbInst_create $block $master port_out_buffer_$count]
+    set port_net [odb::dbNet_create $block "[$net getName]_port"]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "eco: buffer for output [$bterm getName]"
+    incr count
+  }
+  if {$count} { global_connect }
+  return $count
+}
+
 # round 1: port registers, slews and hold
 eco_extract
 if {$::env(TOP_PORT_WINDOW) > 0} { source [file join [file dirname [info script]] port_leaves.tcl] }
@@ -146,6 +178,7 @@ if {$::env(TOP_ROUTED_SETUP_MARGIN) > 0} {
     -skip_last_gasp -verbose
 }
 eco_buffer_bare_inputs
+eco_buffer_bare_outputs
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # Flat timing counts the clk inputs from the mean arrival of both levels,
