@@ -130,9 +130,9 @@ proc eco_buffer_bare_inputs {} {
   return $count
 }
 
-# An output whose net also reaches logic gets a buffer of its own ahead of the
+# An output driven straight from logic gets a buffer of its own ahead of the
 # pin, as sign-off wants every port to meet a buffer. A scan chain may end on
-# a flop whose output also feeds logic (run top-20, layout c2).
+# a flop that drives its port (run top-20, layout c2).
 proc eco_buffer_bare_outputs {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -142,6 +142,7 @@ proc eco_buffer_bare_outputs {} {
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set bare 0
     foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
       set cell [[[$iterm getInst] getMaster] getName]
       if {![string match BUF* $cell] && ![string match HB* $cell]} { set bare 1 }
     }
