@@ -2,10 +2,12 @@
 GRADE := 1250
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# The gather's data gate is enabled from its own valid copy at the east end,
-# which draws the gate away from its registers (runs top-20 c and g0), and the
-# quad hold's data gate settled at the SRAM row's edge on layout c3.
-export TOP_GATES_AT_SINKS = u_gather.u_gate_data.u_icg u_quad_hold.u_gate_data.u_icg
+# Every clock gate of the top stands at the centre of its registers before
+# the tree. Placement drew the gather's data gate to its new enable's driver
+# (layouts c and g0 of run top-20), the quad hold's data gate to the SRAM row's
+# edge (c3) and the fill parser's away from its port registers (c4), and each
+# time those registers came 23 to 105 ps off the mean.
+export TOP_GATES_AT_SINKS = *u_icg
 
 # no chain ends on the quad hold's gated registers, which broke port skew
 # (41.9 ps against 40 on layout c2)

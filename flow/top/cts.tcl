@@ -16,9 +16,19 @@ set block [ord::get_db_block]
 # driver, and a gate far from its registers adds a long gated net ahead of
 # their subtree.
 if {[llength $::env(TOP_GATES_AT_SINKS)]} {
-  foreach name $::env(TOP_GATES_AT_SINKS) {
-    set gate [$block findInst $name]
-    if {$gate eq "NULL"} { error "cts: no clock gate $name" }
+  set gates {}
+  foreach pattern $::env(TOP_GATES_AT_SINKS) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+        lappend gates $inst
+        incr found
+      }
+    }
+    if {!$found} { error "cts: no clock gate matches $pattern" }
+  }
+  foreach gate [lsort -unique $gates] {
+    set name [$gate getName]
     set x 0
     set y 0
     set count 0
