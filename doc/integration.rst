@@ -38,6 +38,39 @@ spare cells        all free again; release 1.2.1's sixteen spares in use are tie
 A chip that takes release 1.3 replaces the top's GDS, netlist, SPEF, Liberty
 and scan description. It keeps the top's LEF and the tile's views.
 
+Speed grades
+------------
+
+From release 2.0 the block comes in two speed grades, built from the same
+RTL into the same footprint. The 1.125 GHz grade is release 1.3's layout,
+unchanged to the byte. The 1.25 GHz grade has its own layouts of both
+levels, made by the same flow at 800 ps. Either drops into the same place.
+
+=======================  ======================================  ======================================
+item                     1.125 GHz grade                         1.25 GHz grade
+=======================  ======================================  ======================================
+sign-off levels          ``nzt_tile``, ``nzt_top``               ``nzt_tile_1250``, ``nzt_top_1250``
+outline, pins, supply    307.152 x 282.96 um, release 1.3's      the same; each level's LEF pins equal
+pins, layers             pins                                    release 1.3's
+``clk`` period           888.89 ps                               800 ps
+port budgets             quad and scan 355 ps, fill 445 ps,      quad and scan 319.5 ps, fill 400.5 ps,
+                         pass mask 400 ps, APB 2.5 ns            pass mask 360 ps, APB 2.5 ns
+latency                  9 cycles                                9 cycles
+function                 revision 0x02                           revision 0x02, the same at every port
+views                    ``build/handoff``                       ``build/handoff_1250``
+=======================  ======================================  ======================================
+
+Each grade has its own GDS, netlists, SPEF, Liberty of the top and of the
+tile, and constraints (``constraints/nzt_top_func.sdc`` and
+``constraints/nzt_top_1250_func.sdc``). ``make handoff`` writes the 1.125
+GHz grade's views and ``make GRADE=1250 handoff`` the faster grade's, each
+in its own folder. A chip that takes the faster grade replaces every view of
+the block and times its ports with the faster grade's budgets, which keep
+the same shares of the period. The faster grade's gather takes its data
+gate's enable from its own copy of the tiles' valid bits; nothing of it is
+visible at the ports, and the mask stream is the same cycle for cycle.
+Power and timing figures of each grade are in the README.
+
 Outline and pins
 ----------------
 

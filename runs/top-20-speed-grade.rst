@@ -1,0 +1,116 @@
+Run top-20: the 1.25 GHz grade's top
+====================================
+
+The 1.25 GHz grade's tile came from its own flow at 800 ps with no other
+change: synthesis gave 12,876 cells, against 12,872 at 888.89 ps, and the
+flow's repair raised SLVT to 1,132 of the tile's 14,700 cells. Its sign-off
+with ``--record`` read +55.1 ps of setup at SS and +8.5 ps of hold at FF,
+with 218 delay cells, and passed every check. Its pins are release 1.3's,
+placed from a table of exact boxes, and its LEF pins equal release 1.3's.
+
+The top took nine layouts to reach its flow. Every layout below is the
+same netlist of the grade's top, routed on the same tile, and each row
+names the flow it was built with. Seeds 2 and 3 are other placements
+(``GLOBAL_PLACEMENT_ARGS=-random_seed N``); the rest are the flow's own
+placement, which moves with every change of the netlist or of the flow.
+
+Attempts
+--------
+
+a. The tile's pins first came from ``place_pin`` at their centres, which
+   rounds the 37 nm M3 pins and grew them 1 nm past the die. The top's
+   router then found no access point to the tiles' outputs (DRT-0073). The
+   pins are now made in the database with their exact boxes.
+
+b. With the gather's copy feeding stage G, the first routed top read setup
+   +61.8 ps and hold +6.7 ps in sign-off, flat +50.8 and +7.0 ps, port skew
+   28.1 ps and skew 58.4 ps. The tile's first sign-off then failed mutants
+   (10 of 20 control mutants caught), because the tiles' ``out_valid`` was
+   unread. Stage G's valid register takes the AND again, and the copy
+   enables only the data gate (design review R18).
+
+c. On the next netlist the gather's data registers came 105 ps late, and
+   skew spread to 131.7 ps in the top's report. The data gate now stood at
+   the east end beside the copy, its new enable's driver, 62 um of gated net
+   from its registers. Taking away its two delay buffers (g0) left them
+   34 ps late and hold at +0.7 ps flat.
+
+d. Each gate that the grade needs at its registers is moved to their centre
+   before the tree (``TOP_GATES_AT_SINKS``). With the gather's gate alone
+   (c2), its registers met their target, but a scan chain's end on the quad
+   hold's gated registers read port skew 41.9 ps against the bar of 40, and
+   ``scan_out[3]`` was driven straight from a flop, which the electrical
+   check fails. No chain ends on the quad hold any more, and the routed ECO
+   buffers an output driven from logic.
+
+e. c3 and c4 found two more gates away from their registers: the quad
+   hold's at the SRAM row's edge (its registers +34 ps) and the fill
+   parser's (its port registers -23.5 ps, flat setup from ``fill_data``
+   +24.7 ps). Every gate of the top is now placed at its registers.
+
+Layouts
+-------
+
+Flat and clock figures are the own checks' (``make GRADE=1250
+own-flat-timing own-clock-insertion``); sign-off's port skew and top setup
+and hold come from ``signoff run ... --only slack,clocks,electrical`` where
+it was run. Delay cells are the top's; each tile adds 218.
+
+======  =============================  =======  ==========  ===========  =========  ======  =====
+layout  flow                           top      flat        port skew    skew, SS   delay   sign-
+                                       setup /  setup /     (sign-off)   both       cells   off
+                                       hold     hold                     levels     (top)   items
+======  =============================  =======  ==========  ===========  =========  ======  =====
+b       copy feeds stage G             +61.8 /  +50.8 /     28.1         58.4       5,312   pass
+                                       +6.7     +7.0
+c       AND to stage G again           +83.3 /  not run     not run      131.7      5,629   -
+                                       +7.4                              (report)
+g0      c, no gather delay buffers     +91.8 /  +50.9 /     26.3         97.7       5,620   pass
+                                       +1.2     +0.7
+c2      gather's gate at its regs      +85.3 /  +50.8 /     41.9         86.1       5,565   fail
+                                       +5.7     +7.0
+c3      c2, no chain end on quad hold  +85.3 /  +50.8 /     23.7         88.6       5,612   fail
+                                       +5.8     +7.4
+s2      c2, seed 2                     +74.3 /  +49.0 /     32.1         -          5,814   pass
+                                       +0.8     -0.7
+s3      c2, seed 3                     +80.4 /  +50.8 /     21.5         49.4       5,280   pass
+                                       +6.9     +7.2
+c4      c3, quad hold's gate too,      +27.2 /  +24.7 /     not run      92.7       5,793   -
+        output buffers (flow report)   +1.7     +1.7
+s2b     c4, seed 2 (flow report)       +62.1 /  +50.8 /     not run      82.8       6,462   -
+                                       +6.3     +6.3
+s3b     c4, seed 3 (flow report)       +78.9 /  +50.8 /     not run      48.2       5,575   -
+                                       +7.5     +7.5
+======  =============================  =======  ==========  ===========  =========  ======  =====
+
+The flat setup of +50.8 ps on most layouts is inside the tiles, the same
+path as the tile alone reads at SS less the derate of the longer clock path.
+Flat hold fell to +0.7 ps (g0) and -0.7 ps (s2) where the top's clock had
+spread: the worst hold paths were the broadcast into the tiles and the fill
+parser's scan hops, both padded on the tree stage's estimated clock.
+
+Three placements
+----------------
+
+With every gate at its registers (``TOP_GATES_AT_SINKS = *u_icg``), the
+flow's own placement (c5) and seeds 2 and 3 (s2c, s3c) gave, from the flow's
+routed report and the own checks:
+
+======  ============  ============  ==============  =========  ============  ===========
+layout  top setup /   flat setup /  port offset,    skew, SS   delay cells,  aims missed
+        hold          hold          flow report     both       block
+======  ============  ============  ==============  =========  ============  ===========
+c5      +80.8 / +7.0  +50.8 / +7.0  +17.8           50.1       7,722         delay cells
+s2c     +77.2 / +7.1  +50.9 / +7.1  +22.9           57.0       7,045         none
+s3c     +81.7 / +9.0  +41.0 / +8.8  +20.9           39.6       7,366         none
+======  ============  ============  ==============  =========  ============  ===========
+
+The tile's setup is +55.1 ps alone in all three (one tile layout). c5 is the
+release layout. It holds 5,978 delay cells in the top and 1,744 in the
+tiles, 222 over the aim of 7,500. The hold repair pads on the tree stage's
+estimated clock, which routing then moves, and the count follows the
+placement by some 700 cells over these three layouts; the three attempts at
+that cause in run top-19 (estimates that foretell extraction, hold repair on
+the routed wires alone, taking out over-padded cells) did not remove the
+swing, and no new attempt was made for this grade. Seeds 2 and 3 meet every
+aim of the grade.
