@@ -723,6 +723,12 @@ release 1.3's tile                     pins after its own placement, and they mu
                                        stay where release 1.3 has them
 the tile's outline of release 1.3      the outline is otherwise sized from the
                                        netlist's area
+every clock gate of the top at the     placement drew gates toward their enables'
+centre of its registers before the     drivers or to the SRAM row's edge, and their
+tree                                   registers came 23 to 105 ps off the mean
+                                       (run top-20)
+no scan chain ends on the quad hold's  a chain's end there read port skew 41.9 ps
+gated registers                        against the bar of 40 ps (run top-20)
 =====================================  =============================================
 
 Release 1.3's layouts timed at 800 ps (run trial-01) show where the faster

@@ -1,6 +1,21 @@
 Releases
 ========
 
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade (levels ``nzt_tile_1250`` and ``nzt_top_1250``, built
+with ``GRADE=1250``) is not released. Release 2.0 would carry it beside
+release 1.3's 1.125 GHz grade, but needs ``make signoff`` with ``--release``
+of both grades with nothing pending, and the grade's top has four pending
+rows: the locked testbench's ``reset_both`` run fails at 800 ps, because it
+drops ``rst_n`` on a ``clk`` edge itself and counts that edge as the
+reset's first, and coverage, the mutant draw and the gate-level runs stop on
+it. Release 1.3's RTL fails the same run at 800 ps. The grade's tile passed
+its whole sign-off (run tile-07), and its top's run top-21 gives the figures
+in the README. The 1.125 GHz grade's layouts from the current flow are
+release 1.3's, byte for byte.
+
 Release 1.3
 -----------
 

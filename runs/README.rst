@@ -54,6 +54,9 @@ full-13     2026-12-24  6b1a963  both   sign-off     +89.4    0      +7.1       
 full-14     2026-12-24  845ae6b  both   sign-off     +92.0    0      +7.3       277       0      4,517.0
 full-15     2026-12-24  8b3250c  both   release      +92.0    0      +7.3       277       0      4,517.0
 trial-01    2026-12-24  8b3250c  all    800 ps       -23.1    -2592  +7.5       -         -      -
+tile-07     2026-12-24  d1703f7  tile   sign-off     +55.1    0      +8.5       -         0      2,140.1
+top-20      2026-12-24  57a6241  top    GDS          +80.8    0      +7.0       -         0      -
+top-21      2026-12-24  57a6241  top    sign-off     +82.2    0      +7.0       -         0      4,582.5
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -168,6 +171,9 @@ full-13     ``full-14-release.rst``, the record run on moved pins
 full-14     ``full-14-release.rst``, the record run of release 1.3
 full-15     ``full-14-release.rst``, ``make signoff --release`` of release 1.3
 trial-01    ``trial-01-800ps.rst``, release 1.3's layouts timed at 800 ps, endpoints by group
+tile-07     ``top-20-speed-grade.rst``, the 1.25 GHz grade's tile, sign-off with ``--record``
+top-20      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top layouts, attempts and three placements
+top-21      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top, sign-off with ``--record``
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

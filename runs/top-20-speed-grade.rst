@@ -114,3 +114,36 @@ that cause in run top-19 (estimates that foretell extraction, hold repair on
 the routed wires alone, taking out over-padded cells) did not remove the
 swing, and no new attempt was made for this grade. Seeds 2 and 3 meet every
 aim of the grade.
+
+Sign-off of the grade (runs tile-07 and top-21)
+-----------------------------------------------
+
+``signoff run signoff/nzt_tile_1250.toml --record`` (tile-07, commit
+ede1957's tile) gave SIGNOFF PASS, 27 checks. ``signoff run
+signoff/nzt_top_1250.toml --record`` on layout c5 (top-21, commit 57a6241)
+passed 25 checks, DRC, LVS, drop and levels among them, and failed four::
+
+    FAIL  bench        15 of 16 items passed
+            fail run/test=reset_both: BENCH FAIL, after: scoreboard matches the model on 300 quads of tests/cases/random.hex
+    ERROR coverage     1 of 2 items passed
+    FAIL  gatesim      22 of 24 items passed
+    ERROR mutants      0 of 1 items passed
+    figures: ... power_mw=158.97 period_ns=0.8 setup_slack_ns=0.082155 hold_slack_ns=0.007027
+
+All four stop on one run of the locked testbench. Its ``reset_both`` test
+drops ``rst_n`` at 1228.4 ns, on the ``clk`` edge of cycle 1535 itself
+at 800 ps, and counts that edge as the first after the fall. In the
+zero-delay run the reset synchronizer's asynchronous stage takes the fall
+after that edge, so ``fill_ready`` falls one edge after the testbench's
+third, and the check "while the clk domain is in reset" fails at cycle
+1538. Release 1.3's RTL (``design.json``) fails the same run at 800 ps, and
+both grades' RTL pass it at 888.89 ps and at 799 ps; at 801 ps it fails at
+another coincidence. The four items stand in ``signoff/pending``, so the
+grade's top reads SIGNOFF OPEN, and release 2.0 is not made.
+
+The own checks all passed on layout c5 (``make GRADE=1250 own-checks``):
+flat setup +50.8 ps and hold +7.0 ps, skew 50.1 ps (352.8 to 402.9 ps),
+SLVT 6.97% of the block, summed drop 2.63% (VDD), tile input minimum
+38.5 ps, every spare free. ``make GRADE=1250 handoff`` built the grade's
+views, and the top's LEF pins (1,352) equal release 1.3's. Port skew of
+``clk`` read 18.4, 14.1 and 11.4 ps at SS, TT and FF.

@@ -4,9 +4,11 @@ Notornis-ZT is the compressed-depth EQUAL-test unit of a GPU render backend.
 Every cycle it takes one half of an 8x8 screen tile for one primitive, reads
 that screen tile's stored depth planes or raw depths, evaluates each covered
 pixel's stored plane exactly as the rasterizer does, and returns a 32-bit
-pass mask. It is built in ASAP7 at 1.125 GHz as the top level `nzt_top`,
-with seven SRAMs and eight copies of the hardened tile `nzt_tile`, each of
-which tests one 2x2 quad per cycle with four pixel evaluators.
+pass mask. It is built in ASAP7 as the top level `nzt_top`, with seven SRAMs
+and eight copies of the hardened tile `nzt_tile`, each of which tests one
+2x2 quad per cycle with four pixel evaluators. It comes in two speed grades
+with the same outline, pins and power grid: 1.125 GHz, the specification's
+block, and 1.25 GHz (`GRADE=1250`, levels `nzt_tile_1250` and `nzt_top_1250`).
 
 ![floorplan of the top level, run full-09](runs/top-floorplan.png)
 
@@ -24,6 +26,39 @@ in [doc/verification.rst](doc/verification.rst), the project's own checks in
 listed in [tools/README.rst](tools/README.rst).
 
 ## Status
+
+**The 1.125 GHz grade is release 1.3**, below, and the current flow still
+builds release 1.3's layouts byte for byte (tile GDS 7674c1b4, top GDS
+553a9598, top DEF ed2e5803, tile LEF b8a07f4e, rebuilt at commit 57a6241).
+**The 1.25 GHz grade is not released.** Its tile signs off (run tile-07,
+SIGNOFF PASS). Its top meets every timing, clock, power and drop target on
+the flow's own placement (run top-20, layout c5), but its whole sign-off run
+(full-16) fails one run of the locked testbench, `+test=reset_both`, which
+drops `rst_n` exactly on a `clk` edge at 800 ps and then counts that edge as
+the reset's first. Release 1.3's RTL fails the same run at 800 ps and passes
+it at 888.89 and 799 ps. The run stands in `signoff/pending` with the
+coverage, mutant and gate-level items that stop on it, so release 2.0, which
+needs `--release` with nothing pending, is not made. The grade's figures:
+
+| target | 1.25 GHz aim | 1.25 GHz grade (tile-07, top-21, layout c5) | 1.125 GHz grade, release 1.3 (full-14) |
+|---|---|---|---|
+| setup at SS, tile / top (tiles as models) / flat | at least +10 ps each | +55.1 / +82.2 / +50.8 ps | +73.4 / +92.0 / +65.8 ps |
+| hold at FF, tile / top / flat | at least +5 ps | +8.5 / +7.0 / +7.0 ps | +8.3 / +7.3 / +7.5 ps |
+| `clk` port skew, SS / TT / FF | at most 30 ps (sign-off's bar 40 ps) | 18.4 / 14.1 / 11.4 ps | 16.1 / 13.1 / 12.3 ps (bar 44.4 ps) |
+| clock insertion and skew, both levels, SS | at most 595 ps, skew at most 85 ps | 352.8 to 402.9 ps, skew 50.1 ps | 309.9 to 388.6 ps, skew 78.7 ps |
+| latency, peak, stress | 12 cycles, 32 pixels a cycle, locked stress goals | 9, 32.00, 22.483 at 29.7% low | 9, 32.00, 22.483 |
+| power at TT, sustained workload | at most 166.5 mW | 158.97 mW, tiles 9.69 mW each | 145.5 mW |
+| static drop, summed at a tile | at most 3% | 2.63% (top 2.34%, tile 0.30%) | 2.37% |
+| SLVT share of the block | at most 25% | 6.97% | 3.17% |
+| delay cells in the block | at most 7,500 | **7,722** (5,978 in the top, 218 a tile): missed | 6,894 |
+| tile input minimum | at least 30 ps | 38.5 ps | 42.4 ps |
+| outline, pins, grid, layers, macros, spares, ties | release 1.3's | the same; both LEFs' pins equal release 1.3's; spares all free (top 741 in 57 groups, tile 325 in 25) | release 1.3 |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | tile PASS (tile-07); top 25 checks passed, bench `reset_both` failed and pending with coverage, mutants and gate-level runs (top-21) | PASS, `--release` (full-15) |
+
+On two other placements of the same netlist (seeds 2 and 3, run top-20) the
+grade met every aim, delay cells included (7,045 and 7,366). The own checks
+all passed on layout c5 (`make GRADE=1250 own-checks`), and so did the
+grade's hand-off.
 
 **Release 1.3** is commit 8b3250c, tagged `v1.3`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against releases 1.2.1 and 1.2 and how to build each
@@ -111,6 +146,9 @@ the project needs and does not contain. Results go to `build/`.
 | `make drc-draws DRC_SEEDS="2 3"` | further draws of the top's sampled DRC windows, each in its own folder (see [runs/drc-draws.rst](runs/drc-draws.rst)) |
 | `make top-floorplan-picture` | the floorplan picture above, from the routed top |
 | `make eco`, `make signoff-eco`, `make own-checks-eco` | a metal-only change on the routed top from `eco/rtl.patch` and `eco/tb.patch`, its sign-off and own checks; they refuse to run while `eco/` holds no patch |
+| `make GRADE=1250 ...`, `make speed-...` | any target above for the 1.25 GHz grade, in `build/tile_1250`, `build/top_1250`, `build/own_1250` and `build/handoff_1250` |
+| `make test-gather-valid test-gather-valid-mutant` | both grades' mask streams compared under stall, the gather's valid copy against the tiles, and its mutants |
+| `make -f Makefile -f flow/trial.mk trial-800` | built layouts timed against the 1.25 GHz grade's constraints, endpoints by group (run trial-01) |
 | `make signoff` | all of the above but the draws, pictures, the equivalence across releases and a metal-only change, 34 minutes on 15 cores in the working folder (run full-14); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
 
 The test command, which CI runs, is `.ci/run`. It calls `make ci`: the RTL
@@ -119,8 +157,10 @@ bench runs from random start states, the project's own tests of the model's
 vectors, the registers, the SRAM writes and the surviving mutant, the tile's
 flow through global placement with its floorplan, scan and equivalence
 checks, the tile's abstract, the top's synthesis and placement with its
-floorplan check, and the early sign-off of both levels. It prints each
-target's result and a closing count, in about 20 minutes.
+floorplan check, the early sign-off of both levels, the gather valid tests,
+and for the 1.25 GHz grade the top's RTL checks and both levels' flow
+through placement with their early sign-off. It prints each target's result
+and a closing count.
 
 ## Open items
 
@@ -128,8 +168,22 @@ Sign-off misses stand in `signoff/pending`, which is empty at run full-14,
 and the run table is in [runs/README.rst](runs/README.rst). These are known
 weaknesses, each written down where it is measured:
 
+- The 1.25 GHz grade's top is SIGNOFF OPEN: the locked testbench's
+  `reset_both` run fails at 800 ps, where it drops `rst_n` on a `clk` edge
+  itself, and coverage, mutants and the gate-level runs stop on it
+  (`signoff/pending`, [runs/top-20-speed-grade.rst](runs/top-20-speed-grade.rst)).
+  Release 1.3's RTL fails it the same way at 800 ps. Release 2.0 is not made.
+- The 1.25 GHz grade holds 7,722 delay cells on its release layout, 222 over
+  the aim of 7,500, and 7,045 and 7,366 on two other placements (run
+  top-20). The cause is the swing below; no new attempt was made for this
+  grade.
+- The 1.25 GHz grade's gather keeps its own copy of the tiles' valid bits.
+  The copy's reset term can't be exercised at the top, because `stall` is
+  always low while the tiles' reset is applied, so only a unit testbench
+  kills a mutant of it ([doc/verification.rst](doc/verification.rst)).
+
 - Release 1.3's aims are met on the release layout; they were not judged
-  for a spread of placements. The same flow on two other placements (runs
+  for a spread of placements of its netlist. The same flow on two other placements (runs
   q2 and q3 of top-19, not signed off) met the top's setup and port skew
   aims, but one read flat setup of +36.5 ps, from a tile's `out_valid`
   into the gather's gate through the AND tree that only flat timing sees,
