@@ -187,7 +187,8 @@ early-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml --early $<
 
 # floorplan and scan targets; the check must also fail on each kind of bad input below
-TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_CONFIG) --side north \
+# the grade's configuration includes the shared one, which holds the settings that the check reads
+TILE_CHECK = python3 scripts/check_floorplan.py --config $(TILE_FLOW_DIR)/config.mk --side north \
   --utilization 0.58 --band 0.05 --top-layer M6 --chains 2 --max-length 1500 --clock clk \
   $(addprefix --lef ,$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram_256x128.lef) \
@@ -202,7 +203,7 @@ check-tile: $(TILE_PLACE)/nzt_tile_placed.def
 	$(TILE_CHECK) --def $< --timing $(TILE_PLACE)/timing.rpt
 	$(TILE_SPARE_CHECK) --def $<
 	mkdir -p $(TILE_BAD)
-	sed '/^    - in_valid + NET/,/PLACED/ s/+ PLACED ( \([0-9]*\) [0-9]* ) N/+ PLACED ( \1 42 ) S/' $< > $(TILE_BAD)/south_pin.def
+	sed -E '/^    - in_valid \+ NET/,/(PLACED|FIXED)/ s/\+ (PLACED|FIXED) \( ([0-9]*) [0-9]* \) N/+ \1 ( \2 42 ) S/' $< > $(TILE_BAD)/south_pin.def
 	sed 's/ ( PIN scan_out\[0\] )//' $< > $(TILE_BAD)/cut_chain.def
 	sed 's/ ( \* VDD )//' $< > $(TILE_BAD)/no_supply.def
 	sed '0,/ SDFHx1_ASAP7_75t_L + PLACED/ s/ SDFHx1_ASAP7_75t_L + PLACED/ DFFHQx4_ASAP7_75t_L + PLACED/' $< > $(TILE_BAD)/barred_cell.def
