@@ -57,6 +57,8 @@ trial-01    2026-12-24  8b3250c  all    800 ps       -23.1    -2592  +7.5       
 tile-07     2026-12-24  d1703f7  tile   sign-off     +55.1    0      +8.5       -         0      2,140.1
 top-20      2026-12-24  57a6241  top    GDS          +80.8    0      +7.0       -         0      -
 top-21      2026-12-24  57a6241  top    sign-off     +82.2    0      +7.0       -         0      4,582.5
+full-16     2026-12-24  782828d  both   release      +92.0    0      +7.3       277       0      4,517.0
+full-17     2026-12-24  782828d  both   sign-off     +82.2    0      +7.0       -         0      4,582.5
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -174,6 +176,8 @@ trial-01    ``trial-01-800ps.rst``, release 1.3's layouts timed at 800 ps, endpo
 tile-07     ``top-20-speed-grade.rst``, the 1.25 GHz grade's tile, sign-off with ``--record``
 top-20      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top layouts, attempts and three placements
 top-21      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top, sign-off with ``--record``
+full-16     ``top-20-speed-grade.rst``, ``make signoff --release`` of the 1.125 GHz grade at 782828d
+full-17     ``top-20-speed-grade.rst``, ``make GRADE=1250 signoff`` at 782828d
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -147,3 +147,26 @@ SLVT 6.97% of the block, summed drop 2.63% (VDD), tile input minimum
 38.5 ps, every spare free. ``make GRADE=1250 handoff`` built the grade's
 views, and the top's LEF pins (1,352) equal release 1.3's. Port skew of
 ``clk`` read 18.4, 14.1 and 11.4 ps at SS, TT and FF.
+
+Both grades from clean checkouts (runs full-16 and full-17)
+-----------------------------------------------------------
+
+At commit 782828d, each from a clean checkout with an empty home:
+
+=======  ==========================================  ============================================
+run      command                                     result
+=======  ==========================================  ============================================
+full-16  ``make signoff SIGNOFF_ARGS=--release``     SIGNOFF PASS of ``nzt_tile`` (28 checks) and
+                                                     ``nzt_top`` (30) with the release bars, every
+                                                     own check and the hand-off, in 41 minutes;
+                                                     tile GDS 7674c1b4, top GDS 553a9598, top DEF
+                                                     ed2e5803 and tile LEF b8a07f4e, release 1.3's
+full-17  ``make GRADE=1250 signoff``                 SIGNOFF PASS of ``nzt_tile_1250`` (28 checks,
+                                                     its record compared), SIGNOFF OPEN of
+                                                     ``nzt_top_1250`` (26 passed; bench, coverage,
+                                                     mutants and gatesim open as pending), every
+                                                     own check and the hand-off, in 48 minutes;
+                                                     top DEF ae2ec1da, as layout c5
+=======  ==========================================  ============================================
+
+The two ran side by side with CI on fifteen cores.

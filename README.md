@@ -29,7 +29,12 @@ listed in [tools/README.rst](tools/README.rst).
 
 **The 1.125 GHz grade is release 1.3**, below, and the current flow still
 builds release 1.3's layouts byte for byte (tile GDS 7674c1b4, top GDS
-553a9598, top DEF ed2e5803, tile LEF b8a07f4e, rebuilt at commit 57a6241).
+553a9598, top DEF ed2e5803, tile LEF b8a07f4e). Run full-16, `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 782828d, passed both
+of its levels with the release bars, every own check and the hand-off; run
+full-17, `make GRADE=1250 signoff` from another, gave the 1.25 GHz grade's
+tile SIGNOFF PASS and its top SIGNOFF OPEN on the pending rows below, with
+every own check and the hand-off.
 **The 1.25 GHz grade is not released.** Its tile signs off (run tile-07,
 SIGNOFF PASS). Its top meets every timing, clock, power and drop target on
 the flow's own placement (run top-20, layout c5), but its whole sign-off run
