@@ -202,6 +202,15 @@ was taken. APB accesses to ``clk``-domain registers in the first three
 ``apb_pclk`` cycles after that domain leaves reset may complete with
 ``apb_pslverr`` = 1 (``doc/interface.rst``).
 
+A reset that changes at the instant of an edge of its domain's clock, inside
+the synchronizer's recovery and removal window, may be taken by that edge
+or by the next one, so the domain enters or leaves reset one edge later
+than the count from that edge would give; the reset table gives the two
+edges allowed (``doc/plan.rst``, Resets). A system that needs an exact
+edge count must change each reset away from that window, for example from
+a register on the opposite edge of the domain's clock. A change away from
+an edge is counted exactly.
+
 Scan
 ----
 

@@ -149,4 +149,12 @@ APB access that ends at the first or second      completes normally, because the
 ``apb_pclk`` edge after ``apb_presetn`` falls    domain enters reset at the third edge
 APB access held by the master through an         served again as a new access once the domain
 ``apb_presetn`` pulse                            leaves reset
+``rst_n`` or ``apb_presetn`` changes at the      that edge may take the change or not: counting it
+instant of an edge of its domain's clock         as the first edge after the change, the domain
+                                                 enters reset at the third or the fourth edge and
+                                                 leaves it at the fourth or the fifth, and every
+                                                 count above that follows from them may come out
+                                                 one edge later; a change between edges, even 1 ps
+                                                 from one, is counted exactly (``doc/plan.rst``,
+                                                 Resets)
 ===============================================  ==================================================

@@ -359,6 +359,20 @@ event               effect
                     ``apb_pclk`` edges; ``apb_pready`` is low in reset
 ==================  ==========================================================
 
+A change of ``rst_n`` or ``apb_presetn`` at the instant of an edge of its
+domain's clock may be taken by that edge or not. The asynchronous input
+reaches the synchronizer's first two flip-flops directly, so such an edge
+falls inside their recovery and removal window on a rise, and inside the
+second stage's capture of its cleared output on a fall, where the Liberty
+views give no outcome. For such a change alone the reset table's counts
+may come out one edge apart, and exactly two edges are allowed: counting
+the edge at the instant as the first, the domain enters reset at the third
+or the fourth edge, and leaves it at the fourth or the fifth. Every other
+count stays exact, a change between edges included. In the testbench's
+zero-delay runs, at a time precision of 1 ps, the instant is the edge's
+own time step; a change 1 ps before or after an edge is between edges and
+is counted exactly.
+
 Only control registers are reset: valid bits, the arbiter, the fill
 parser, the output queue's pointers, ``stall_q``, the APB state and the
 counters and status bits. ``stall_q`` is held low in reset, so every stage
