@@ -51,11 +51,12 @@ signoff:
 	$(MAKE) handoff
 
 # further draws of the top's sampled DRC windows on the routed top, each in its own
-# folder; DRC_CONFIG=nzt_top_eco draws them on the changed top
+# folder; DRC_CONFIG=nzt_top_eco draws them on the changed top, GRADE=1250 on the
+# 1.25 GHz grade's top
 DRC_SEEDS ?= 2 3
 DRC_CORES ?= 5
-DRC_CONFIG ?= nzt_top
-DRC_PREFIX = build/signoff/$(if $(filter nzt_top,$(DRC_CONFIG)),drc,eco-drc)-seed
+DRC_CONFIG ?= nzt_top$(GRADE_SUFFIX)
+DRC_PREFIX = build/signoff/$(if $(filter nzt_top_eco,$(DRC_CONFIG)),eco-drc,drc$(GRADE_SUFFIX))-seed
 .PHONY: drc-draws drc-cover-eco
 drc-draws:
 	for seed in $(DRC_SEEDS); do \
