@@ -257,3 +257,19 @@ test-gather-valid-mutant: $(BENCH_RUNS)
 	for mutant in gate_no_reset ungated_clock core_reset; do \
 	  grep -q "^KILLED  $$mutant," $(GATHER_MUTANTS)/verdicts.txt || { echo "never killed: $$mutant"; exit 1; }; \
 	done
+
+# Mutants of the reset synchronizer in build copies: one plain stage more or less, entry or exit
+# alone one edge late, exit or entry alone one edge early, each in both domains and in one alone.
+# The bench's reset runs take each at both grades' periods, with the steps on an edge and the
+# steps 1 ps beside one run apart, after the RTL has passed the same runs.
+RESET_MUTANTS := $(OWN_TESTS)/mutant-reset-edges
+
+.PHONY: test-reset-edges-mutant
+
+test-reset-edges-mutant: $(BENCH_RUNS)
+	mkdir -p $(RESET_MUTANTS)
+	grep 'test=reset_' $(BENCH_RUNS) > $(OWN_TESTS)/reset_runs.txt
+	test $$(wc -l < $(OWN_TESTS)/reset_runs.txt) -eq 3
+	SIM="$(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS))" MODELS="$(OWN_MODELS)" BENCH="tb/nzt_tb_pkg.sv tb/nzt_tb.sv" \
+	  RTL_1125="$(GATHER_RTL_1125)" RTL_1250="$(GATHER_RTL_1250)" \
+	  bash tb/nzt_reset_mutants.sh $(RESET_MUTANTS) $(OWN_TESTS)/reset_runs.txt
