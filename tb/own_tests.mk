@@ -178,6 +178,10 @@ test-bad-inputs:
 	  unused_bits_written,sram writes: plane macro 3 written at row)
 	@$(call test_expect_fail,test-sram-writes-verilator TEST_RTL="$(call bad_rtl,nzt_fill_parser.sv,rtl_unused)" \
 	  TEST_BIN=$(TEST_BAD)/bin,unused_bits_written_verilator,sram writes: plane macro 3 written at row)
+	git show v1.3:tb/nzt_tb.sv | sed 's/wait_cycles(1000);/wait_cycles(1001);/' > $(TEST_BAD)/nzt_tb_v1.3_peak.sv
+	git show v1.3:tb/nzt_tb.sv | cmp -s - $(TEST_BAD)/nzt_tb_v1.3_peak.sv && { echo "unchanged: $(TEST_BAD)/nzt_tb_v1.3_peak.sv"; exit 1; }; true
+	@$(call test_expect_fail,test-release-counts RELEASE_BENCH=$(TEST_BAD)/nzt_tb_v1.3_peak.sv,\
+	  release_peak_longer,^differs +test-peak: release [0-9]+ quads)
 	for copy in $(TEST_BAD)/rtl_*/*.sv; do cmp -s $$copy rtl/$$(basename $$copy) && { echo "unchanged: $$copy"; exit 1; }; done; true
 
 # Both speed grades run every bench run with the pass-mask port written out each cycle. The two
@@ -273,3 +277,23 @@ test-reset-edges-mutant: $(BENCH_RUNS)
 	SIM="$(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS))" MODELS="$(OWN_MODELS)" BENCH="tb/nzt_tb_pkg.sv tb/nzt_tb.sv" \
 	  RTL_1125="$(GATHER_RTL_1125)" RTL_1250="$(GATHER_RTL_1250)" \
 	  bash tb/nzt_reset_mutants.sh $(RESET_MUTANTS) $(OWN_TESTS)/reset_runs.txt
+
+# Release 1.3's testbench and this one on the 1.125 GHz RTL at its clk period: every run's count
+# line must be the same, taken before the coincident reset steps where a run has them.
+RELEASE_COUNTS := $(OWN_TESTS)/release-counts
+RELEASE_BENCH  ?= $(RELEASE_COUNTS)/nzt_tb_v1.3.sv
+RELEASE_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+.PHONY: test-release-counts
+
+test-release-counts: $(BENCH_RUNS)
+	rm -rf $(RELEASE_COUNTS)/release $(RELEASE_COUNTS)/now && mkdir -p $(RELEASE_COUNTS)/release $(RELEASE_COUNTS)/now
+	git show v1.3:tb/nzt_tb.sv > $(RELEASE_COUNTS)/nzt_tb_v1.3.sv
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d + | tr ' =' ',-'); \
+	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1125) $(OWN_MODELS) tb/nzt_tb_pkg.sv $(RELEASE_BENCH) \
+	    --top nzt_tb $$run +period_ns=$(RELEASE_PERIOD) > $(RELEASE_COUNTS)/release/$$name.log 2>&1; \
+	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1125) $(OWN_MODELS) tb/nzt_tb_pkg.sv tb/nzt_tb.sv \
+	    --top nzt_tb $$run +period_ns=$(RELEASE_PERIOD) > $(RELEASE_COUNTS)/now/$$name.log 2>&1; \
+	done < $(BENCH_RUNS)
+	python3 tb/nzt_counts_compare.py $(BENCH_RUNS) $(RELEASE_COUNTS)/release $(RELEASE_COUNTS)/now
