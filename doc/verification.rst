@@ -53,13 +53,16 @@ run                         what it checks
                             packet frozen in stage I; accesses during the
                             reset; ``rst_n`` in each cycle of a register
                             transfer; an access in each of the first pclk
-                            cycles after ``rst_n`` rises
+                            cycles after ``rst_n`` rises; ``rst_n`` on and
+                            beside a ``clk`` edge
 ``+test=reset_apb``         ``apb_presetn`` alone in each pclk cycle of a
                             read and of a write transfer, and an access in
-                            the first cycle after it
+                            the first cycle after it; ``apb_presetn`` on
+                            and beside an ``apb_pclk`` edge
 ``+test=reset_both``        both resets together from traffic and in each
                             pclk cycle of a transfer, and an access in the
-                            first cycle after them
+                            first cycle after them; both on and beside an
+                            edge
 ``+test=apb``               the register map, counters against the
                             scoreboard, write-one-to-clear, unmapped offsets,
                             accesses in each phase relation of the clocks
@@ -129,7 +132,8 @@ Resets
 ------
 
 Every reset pulse of the testbench lasts 20 ns, the specification's minimum
-length. After each ``rst_n`` pulse the testbench requires the arbitrated
+length, except those of resets on an edge (below), which last up to one
+clock period more. After each ``rst_n`` pulse the testbench requires the arbitrated
 ready in the cycle after the fifth ``clk`` edge that follows the rise, and
 the reset's scoreboard flush and the packet sent again are checked as in
 normal traffic. An APB access that meets a reset must complete or be
@@ -180,6 +184,146 @@ and from two cycles on it completes normally. The testbench accepts either
 outcome up to three cycles, as the interface allows for three pclk cycles
 after the ``clk`` domain leaves reset, and requires a normal completion from
 four cycles on.
+
+Resets on an edge
+-----------------
+
+A reset that changes in the time step of a rising edge of its domain's clock
+may be taken by that edge or by the next one (``doc/plan.rst``, Resets), and
+the testbench counts that edge as the first after the change. The testbench
+knows a change to be on an edge when both fall in the same 1 ps time step,
+whichever of the two the simulator runs first. After a fall on an edge the
+``clk`` domain may be up or in reset at the third edge and must be in reset
+from the fourth. After a rise on an edge it may be in reset or up at the
+fifth edge and must be up from the sixth. The domain counts as up at such an
+edge when ``quad_ready``, ``fill_ready`` or ``pm_valid`` is high, because one
+of them always is outside reset, and that edge is then checked as any edge
+before the reset. ``apb_pready`` may be high at the third ``apb_pclk`` edge
+after a fall on an edge. A change 1 ps or more from an edge is counted as in
+release 1.3's testbench, and so is every other check.
+
+``reset_core``, ``reset_apb`` and ``reset_both`` end with pulses of their
+resets whose fall and rise are both placed in one of these ways:
+
+=========================  ====================================================
+placement                  how the change is made
+=========================  ====================================================
+on an edge                 a delay of one clock period from the edge before
+ahead of an edge           by the clock generator in the edge's time step, just
+                           before it raises the clock
+behind an edge             after the edge's nonblocking updates, when every
+                           register of the domain has taken the edge
+on a shared edge           ``reset_both`` only: both resets at a ``clk`` edge
+                           onto which the next rising ``apb_pclk`` edge is moved
+1 ps before an edge        a delay of one clock period less 1 ps
+1 ps after an edge         a delay of one clock period and 1 ps
+=========================  ====================================================
+
+The first four placements are the steps on an edge and the last two the
+steps beside one. The periods are measured on the running clocks, so the
+steps follow ``+period_ns``. Every pulse lasts at least 20 ns. In
+``reset_both`` the two resets of a pulse are placed each against its own
+clock, except on a shared edge. The placements ahead of and behind an edge
+give the zero-delay RTL both orders of a rise and its edge. A fall is never
+taken by the edge in its own time step there, because the synchronizer's
+second stage takes it through a nonblocking update that the third stage does
+not see at that edge.
+
+Each placement runs twice. In the first pulse the ports are busy and
+``pm_ready`` is high, so a domain that enters reset late shows a ready. In
+the second ``pm_ready`` is held low with a mask waiting, so a domain that
+enters reset early withdraws the mask and fails the hold check. In every
+``apb_presetn`` pulse the master holds an ``ID`` write in its access phase
+through the pulse. Its first access edge is the first at which the domain
+must be in reset (the third after the fall, or the fourth after a fall on an
+edge), where a late domain raises ``apb_pready``. The write must end with
+``apb_pready`` and ``apb_pslverr`` high after the fifth ``apb_pclk`` edge
+from the rise, or after a rise on an edge the fifth or the sixth. In the
+second pulse of a placement another ``ID`` write is due at the second edge
+after the fall, the last at which the domain must be up, and must see
+``apb_pready`` high there.
+
+``+reset_steps=edge`` or ``+reset_steps=away`` runs one set of steps alone,
+without the rest of the run. Each run prints its counts before the steps, and
+at the end how often a domain entered and left reset at each of the edges
+allowed. The counts in Verilator, which the sign-off uses, are:
+
+==================  ==============  ==============  ==========================
+run                 pulses on an    pulses beside   on an edge, 888.89 ps
+                    edge            an edge
+==================  ==============  ==============  ==========================
+``reset_core``      6               4               ``rst_n`` entered at the
+                                                    fourth edge 6 times; left
+                                                    at the fourth 4 times and
+                                                    at the fifth 2 times
+``reset_apb``       6               4               ``apb_presetn`` left at
+                                                    the fourth edge 4 times
+                                                    and at the fifth 2 times
+``reset_both``      8               4               ``rst_n`` entered at the
+                                                    fourth edge 8 times, left
+                                                    at the fourth 6 times and
+                                                    at the fifth 2 times;
+                                                    ``apb_presetn`` left at
+                                                    the fourth 6 times and at
+                                                    the fifth 2 times
+==================  ==============  ==============  ==========================
+
+A rise ahead of an edge, by a delay or on a shared edge leaves at the fourth
+edge, and a rise behind an edge at the fifth. In the simulator of
+``tools/README.rst`` the rise of ``apb_presetn`` on a shared edge leaves at
+the fifth edge, and every other count is the same. At 800 ps the pulse of
+``reset_both``'s own test that meets a ``clk`` edge (1228.4 ns) adds one
+entry and one exit at the fourth edge.
+
+``make test-reset-edges-mutant`` changes the plain stage of
+``rtl/nzt_reset_sync.sv`` in a copy under ``build/``, in both synchronizers
+or, through a renamed copy, in one domain's alone. It runs the three reset
+runs with ``+reset_steps=edge`` and with ``+reset_steps=away``, at 888.89 ps
+on the 1.125 GHz grade's RTL and at 800 ps on the 1.25 GHz grade's, after
+the RTL has passed the same runs. A mutant is killed when a run fails with a
+message of the reset checks. The verdicts are the same at both periods:
+
+============================  =============================  ===============================
+change of the plain stage     ``clk`` domain alone           ``apb_pclk`` domain alone
+============================  =============================  ===============================
+one stage more                killed by both sets, a ready   killed by both sets,
+                              high in reset at the first     ``apb_pready`` high in reset at
+                              pulse                          the first pulse
+one stage less                killed by both sets, a ready   killed by both sets, the held
+                              high in reset after the rise   write ends after 4 edges
+entry alone one edge late     as one stage more              as one stage more
+exit alone one edge late      killed by both sets, no port   killed by both sets, the held
+                              offered after the rise, on an  write ends after 7 edges
+                              edge by the rise behind it     behind an edge and after 6
+                                                             1 ps before one
+exit alone one edge early     as one stage less              as one stage less
+entry alone one edge early    killed by the steps beside an  killed by the steps beside an
+                              edge (mask withdrawn),         edge (the early ``ID`` write
+                              survives those on one          sees ``apb_pready`` low),
+                                                             survives those on one
+============================  =============================  ===============================
+
+Each change in both synchronizers fails as in the ``clk`` domain alone, since
+``reset_core`` runs first. Entry one edge early cannot fail a step on an
+edge, because the zero-delay run never takes a fall at its own edge, and the
+domain then enters at the third edge, which the specification allows. The
+target therefore requires that mutant to be killed by the steps beside an
+edge only. It gave 66 kills in 72 verdicts, the six survivors being that
+mutant on an edge, and took 78 s on three threads.
+
+The sign-off's bench check passes all 12 runs on both grades' RTL, and its
+gate-level check passes them on both grades' synthesized and final netlists,
+where every on-edge count is the one of the RTL in Verilator. The steps add
+about 0.7 s to the 12 runs in Verilator. In the 1.25 GHz grade both checks
+then report the pending row of ``reset_both`` in ``signoff/pending`` as one
+under which nothing fails.
+
+``make test-release-counts`` runs release 1.3's testbench (from the tag
+``v1.3``) and this one on the 1.125 GHz grade's RTL at 888.89 ps and
+compares each run's count line, taken before the new steps where a run has
+them. All 12 runs gave the same quads, masks, fill beats, packets and
+cycles. The sign-off's Verilator runs of this testbench printed the same
+lines.
 
 Random start state
 ------------------
@@ -576,13 +720,20 @@ target                            what it runs
                                   pass, and on a copy under ``build/`` with the
                                   fill parser's ``stage_valid_q`` stuck at 1,
                                   which must fail in the SRAM write check
+``test-reset-edges-mutant``       the three reset runs with each set of steps
+                                  of resets on an edge, on the RTL and on 18
+                                  copies of the reset synchronizer under
+                                  ``build/``, at both grades' periods
+``test-release-counts``           release 1.3's testbench and this one, every
+                                  run at 888.89 ps, count lines compared
 ``test-bad-inputs``               every check above on a bad input (below)
 ================================  ===========================================
 
-All but ``test-bad-inputs`` are in ``CI_TARGETS``. The times below were
-taken at commit ``0f98d77`` on three threads of a shared machine. A
-Verilator target builds its model first, unless it is newer than its
-sources.
+All but ``test-bad-inputs``, ``test-reset-edges-mutant`` and
+``test-release-counts`` are in ``CI_TARGETS``. The times below were taken at
+commit ``0f98d77`` on three threads of a shared machine, and those of the
+last three rows with the steps of resets on an edge. A Verilator target
+builds its model first, unless it is newer than its sources.
 
 ================================  ============  ===========================
 target                            result        time
@@ -601,8 +752,14 @@ target                            result        time
 ``test-fill-valid-mutant``        RTL passes,   5 s
                                   mutant
                                   killed
-``test-bad-inputs``               9 of 9 seen   139 s
-                                  to fail
+``test-reset-edges-mutant``       RTL passes,   78 s
+                                  66 of 72
+                                  verdicts
+                                  killed
+``test-release-counts``           12 of 12 the  21 s
+                                  same
+``test-bad-inputs``               10 of 10      159 s
+                                  seen to fail
 ================================  ============  ===========================
 
 In every register run the first sweep met the bad header at delay 2 and the
@@ -653,3 +810,17 @@ Known gaps
   forced, and the locked scoreboard keeps those bits as written. No quad
   reads them.
 * The sign-off's mutant draw holds no mutant in revision 0x02's logic.
+* A held ``ID`` write must complete after the fifth ``apb_pclk`` edge from
+  the rise of ``apb_presetn``. That is the testbench's reading of the
+  interface, which serves a held access as a new access once the domain
+  leaves reset and gives a write to ``ID`` one wait state.
+* A domain that enters reset one edge early is caught only by the steps
+  beside an edge.
+* The steps ahead of and behind an edge fix the order inside the time step
+  for the zero-delay RTL. In a netlist the clock reaches the registers
+  through buffers, so the order may differ, and either outcome is accepted.
+* At the third edge after a fall on an edge, and at the fifth after a rise,
+  the testbench takes the ``clk`` domain to be up when a ready or
+  ``pm_valid`` is high. Outside reset the arbiter offers a port in every
+  cycle without a stall, which the ready check requires from the fifth edge
+  after a rise, so all three are low only in reset.
