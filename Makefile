@@ -21,7 +21,7 @@ include tb/own_tests.mk
 
 # continuous integration; the top's own list, if its include sets one, runs after the tile's
 CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start test-vectors test-registers \
-  test-registers-verilator test-sram-writes test-sram-writes-verilator test-fill-valid-mutant test-gather-valid test-gather-valid-mutant synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
+  test-registers-verilator test-sram-writes test-sram-writes-verilator test-fill-valid-mutant test-gather-valid test-gather-valid-mutant test-reset-edges-mutant test-release-counts synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
 
 # the 1.25 GHz grade: the top's RTL checks, since its gather differs, and both levels' early sign-off
 SPEED_CI_TARGETS = $(addprefix speed-,signoff-function-top synth-tile place-tile check-tile tile-abstract early-tile \
