@@ -188,6 +188,19 @@ report-routed-top:
 	  || { tail -20 $(TOP_FINAL)/delay_cells.rpt; exit 1; }
 	grep "^delay cells" $(TOP_FINAL)/delay_cells.rpt
 
+# delay cells by chain at FF against the hold that their endpoints need at the
+# routed repair's margin, with their power where sign-off's power run is given
+TOP_CHAIN_POWER ?= $(wildcard $(TOP_ROOT)/build/signoff/nzt_top$(GRADE_SUFFIX)/power/instances.tsv)
+.PHONY: delay-chains-top
+delay-chains-top:
+	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_DB=$(TOP_FINAL)/nzt_top.odb TOP_SPEF=$(TOP_FINAL)/nzt_top_fast.spef \
+	  TOP_SDC=$(TOP_FUNC_SDC_FILE) CHAIN_MARGIN=7 CHAIN_OUT=$(TOP_FINAL)/delay_chains.tsv CHAIN_POWER=$(TOP_CHAIN_POWER) \
+	  TOP_LIBS="$(call top_cell_libs,FF) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib \
+	    $(TOP_TILE_VIEWS)nzt_tile_fast.lib" \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_chains.tcl > $(TOP_FINAL)/delay_chains.rpt 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/delay_chains.rpt; exit 1; }
+	grep "^chain" $(TOP_FINAL)/delay_chains.rpt
+
 # clock arrivals of the tree stage on estimates against the routed top, by leaf group and stage
 TOP_TRACE = $(TOP_BUILD)/trace
 .PHONY: clock-trace-top
