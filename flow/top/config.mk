@@ -150,6 +150,12 @@ export TOP_TILE_FLOPS     ?= 1684
 # setup slack, in ps, that the same ECO aims for on the routed wires by sizing
 # and threshold swaps alone: the top's aim of +69.2 ps with room for sign-off
 export TOP_ROUTED_SETUP_MARGIN ?= 85
+# The routed hold repair pads every end under its margin and also keeps slack
+# in hand at ends that meet it (all), or pads only the ends under the margin
+# (missed), by the hook in tools/. On layout c5 the first padded and slowed
+# some 4,000 cells where three ends were under the margin (run top-22).
+export TOP_ROUTED_HOLD_ENDS ?= all
+export REPAIR_HOOKS       ?= $(TOP_ROOT)/tools/repair_hooks.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)eco.tcl
 
 # final report and GDS: the tiles' own GDS; the fakerams ship none

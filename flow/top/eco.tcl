@@ -188,7 +188,12 @@ unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set core_inputs [get_ports {quad_valid quad_data[*] fill_valid fill_data[*] pm_ready}]
 set flat_shift [expr {[info exists ::port_flat_shift] ? min(0.0, $::port_flat_shift) : 0.0}]
 if {$flat_shift < 0} { set_input_delay {*}[at_mean_arrival clk] -min $flat_shift $core_inputs }
-repair_timing -hold -hold_margin 7 -verbose
+if {$::env(TOP_ROUTED_HOLD_ENDS) eq "missed"} {
+  source $::env(REPAIR_HOOKS)
+  repair_hold_missed_ends 7
+} else {
+  repair_timing -hold -hold_margin 7 -verbose
+}
 if {$flat_shift < 0} { set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs }
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
