@@ -12,3 +12,8 @@ export TOP_GATES_AT_SINKS = *u_icg
 # no chain ends on the quad hold's gated registers, which broke port skew
 # (41.9 ps against 40 on layout c2)
 export SCAN_END_EXCLUDE = *_sync.meta_q* u_gather.* u_fill_parser.* u_quad_hold.*
+
+# The routed hold repair pads only the ends under its margin. On layout c5,
+# padding the others too put in 1,441 delay cells and slowed 2,576 where three
+# ends were under the margin, and the block held 7,722 (run top-22).
+export TOP_ROUTED_HOLD_ENDS = missed
