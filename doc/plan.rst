@@ -743,6 +743,10 @@ tree                                   registers came 23 to 105 ps off the mean
                                        (run top-20)
 no scan chain ends on the quad hold's  a chain's end there read port skew 41.9 ps
 gated registers                        against the bar of 40 ps (run top-20)
+the routed hold repair pads only the   padding the ends that met it as well put in
+ends under its margin of 7 ps          1,441 delay cells and slowed 2,576 on layout
+                                       c5, and the block held 7,722 against the aim
+                                       of 7,500 (run top-22)
 =====================================  =============================================
 
 Release 1.3's layouts timed at 800 ps (run trial-01) show where the faster

@@ -59,6 +59,7 @@ top-20      2026-12-24  57a6241  top    GDS          +80.8    0      +7.0       
 top-21      2026-12-24  57a6241  top    sign-off     +82.2    0      +7.0       -         0      4,582.5
 full-16     2026-12-24  782828d  both   release      +92.0    0      +7.3       277       0      4,517.0
 full-17     2026-12-24  782828d  both   sign-off     +82.2    0      +7.0       -         0      4,582.5
+top-22      2026-12-24  54804ce  top    GDS          +82.0    0      +7.0       -         0      -
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -178,6 +179,7 @@ top-20      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top layouts, attemp
 top-21      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top, sign-off with ``--record``
 full-16     ``top-20-speed-grade.rst``, ``make signoff --release`` of the 1.125 GHz grade at 782828d
 full-17     ``top-20-speed-grade.rst``, ``make GRADE=1250 signoff`` at 782828d
+top-22      ``top-22-delay-cells.rst``, the 1.25 GHz grade's delay cells by chain, the routed hold repair, three placements
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -55,15 +55,26 @@ needs `--release` with nothing pending, is not made. The grade's figures:
 | power at TT, sustained workload | at most 166.5 mW | 158.97 mW, tiles 9.69 mW each | 145.5 mW |
 | static drop, summed at a tile | at most 3% | 2.63% (top 2.34%, tile 0.30%) | 2.37% |
 | SLVT share of the block | at most 25% | 6.97% | 3.17% |
-| delay cells in the block | at most 7,500 | **7,722** (5,978 in the top, 218 a tile): missed | 6,894 |
+| delay cells in the block | at most 7,500 | 7,722 (5,978 in the top, 218 a tile): missed; 6,239 on layout c6 (run top-22) | 6,894 |
 | tile input minimum | at least 30 ps | 38.5 ps | 42.4 ps |
 | outline, pins, grid, layers, macros, spares, ties | release 1.3's | the same; both LEFs' pins equal release 1.3's; spares all free (top 741 in 57 groups, tile 325 in 25) | release 1.3 |
 | sign-off | SIGNOFF PASS with `--release`, nothing pending | tile PASS (tile-07); top 25 checks passed, bench `reset_both` failed and pending with coverage, mutants and gate-level runs (top-21) | PASS, `--release` (full-15) |
 
 On two other placements of the same netlist (seeds 2 and 3, run top-20) the
-grade met every aim, delay cells included (7,045 and 7,366). The own checks
-all passed on layout c5 (`make GRADE=1250 own-checks`), and so did the
-grade's hand-off.
+grade met every aim in the flow's reports, delay cells included (7,045 and
+7,366). The own checks all passed on layout c5 (`make GRADE=1250
+own-checks`), and so did the grade's hand-off.
+
+Run top-22 found the delay cells' cause in the hold repair after the top's
+detailed routing, which also padded and slowed ends that already met its
+margin. The grade's repair now pads only the ends under it, and the flow's
+own placement gives layout c6: 4,495 delay cells in the top and 6,239 in the
+block, top setup +82.3 ps and hold +6.6 ps in sign-off, flat setup +50.8 ps
+and hold +7.0 ps, port skew 18.4, 14.2 and 11.5 ps, skew 50.1 ps, 158.82 mW, summed
+drop 2.63%, SLVT 7.04% and tile input minimum 38.5 ps, with c5's outline,
+pins, grid, macros and spares. Its whole sign-off has not been run, so the
+table's other figures stand on c5. Seeds 2 and 3 hold 5,837 and 5,877 delay
+cells with the same repair.
 
 **Release 1.3** is commit 8b3250c, tagged `v1.3`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against releases 1.2.1 and 1.2 and how to build each
@@ -178,10 +189,11 @@ weaknesses, each written down where it is measured:
   itself, and coverage, mutants and the gate-level runs stop on it
   (`signoff/pending`, [runs/top-20-speed-grade.rst](runs/top-20-speed-grade.rst)).
   Release 1.3's RTL fails it the same way at 800 ps. Release 2.0 is not made.
-- The 1.25 GHz grade holds 7,722 delay cells on its release layout, 222 over
-  the aim of 7,500, and 7,045 and 7,366 on two other placements (run
-  top-20). The cause is the swing below; no new attempt was made for this
-  grade.
+- The 1.25 GHz grade's release layout is now c6, with 6,239 delay cells
+  (run top-22), and its whole sign-off and hand-off have not been run on
+  it; c5 held 7,722. Seed 2's top reads +3.8 ps of hold in sign-off,
+  under the aim of +5 ps, on a path without delay cells from the gather to
+  the register file, with and without the change (run top-22).
 - The 1.25 GHz grade's gather keeps its own copy of the tiles' valid bits.
   The copy's reset term can't be exercised at the top, because `stall` is
   always low while the tiles' reset is applied, so only a unit testbench
