@@ -314,9 +314,9 @@ mutant on an edge, and took 78 s on three threads.
 The sign-off's bench check passes all 12 runs on both grades' RTL, and its
 gate-level check passes them on both grades' synthesized and final netlists,
 where every on-edge count is the one of the RTL in Verilator. The steps add
-about 0.7 s to the 12 runs in Verilator. In the 1.25 GHz grade both checks
-then report the pending row of ``reset_both`` in ``signoff/pending`` as one
-under which nothing fails.
+about 0.7 s to the 12 runs in Verilator. The 1.25 GHz grade's rows for
+``reset_both`` and the checks that stopped on it have left
+``signoff/pending``, which is empty at every level.
 
 ``make test-release-counts`` runs release 1.3's testbench (from the tag
 ``v1.3``) and this one on the 1.125 GHz grade's RTL at 888.89 ps and
@@ -729,8 +729,7 @@ target                            what it runs
 ``test-bad-inputs``               every check above on a bad input (below)
 ================================  ===========================================
 
-All but ``test-bad-inputs``, ``test-reset-edges-mutant`` and
-``test-release-counts`` are in ``CI_TARGETS``. The times below were taken at
+All but ``test-bad-inputs`` are in ``CI_TARGETS``. The times below were taken at
 commit ``0f98d77`` on three threads of a shared machine, and those of the
 last three rows with the steps of resets on an edge. A Verilator target
 builds its model first, unless it is newer than its sources.
