@@ -60,6 +60,7 @@ top-21      2026-12-24  57a6241  top    sign-off     +82.2    0      +7.0       
 full-16     2026-12-24  782828d  both   release      +92.0    0      +7.3       277       0      4,517.0
 full-17     2026-12-24  782828d  both   sign-off     +82.2    0      +7.0       -         0      4,582.5
 top-22      2026-12-24  54804ce  top    GDS          +82.0    0      +7.0       -         0      -
+bench-02    2026-12-24  b1279cb  all    RTL checks   -        -      -          -         -      -
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -180,6 +181,7 @@ top-21      ``top-20-speed-grade.rst``, the 1.25 GHz grade's top, sign-off with 
 full-16     ``top-20-speed-grade.rst``, ``make signoff --release`` of the 1.125 GHz grade at 782828d
 full-17     ``top-20-speed-grade.rst``, ``make GRADE=1250 signoff`` at 782828d
 top-22      ``top-22-delay-cells.rst``, the 1.25 GHz grade's delay cells by chain, the routed hold repair, three placements
+bench-02    ``bench-02-reset-edges.rst``, resets on a clock edge: the testbench's change, its diff, the mutants
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
