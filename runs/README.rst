@@ -61,6 +61,7 @@ full-16     2026-12-24  782828d  both   release      +92.0    0      +7.3       
 full-17     2026-12-24  782828d  both   sign-off     +82.2    0      +7.0       -         0      4,582.5
 top-22      2026-12-24  54804ce  top    GDS          +82.0    0      +7.0       -         0      -
 bench-02    2026-12-24  b1279cb  all    RTL checks   -        -      -          -         -      -
+full-18     2026-12-24  486f352  both   sign-off     +82.3    0      +6.6       -         0      4,498.7
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -182,12 +183,14 @@ full-16     ``top-20-speed-grade.rst``, ``make signoff --release`` of the 1.125 
 full-17     ``top-20-speed-grade.rst``, ``make GRADE=1250 signoff`` at 782828d
 top-22      ``top-22-delay-cells.rst``, the 1.25 GHz grade's delay cells by chain, the routed hold repair, three placements
 bench-02    ``bench-02-reset-edges.rst``, resets on a clock edge: the testbench's change, its diff, the mutants
+full-18     ``full-18-signoff.rst``, ``make GRADE=1250 signoff`` with ``--record`` on layout c6
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02, ``top-06-routed.png`` that of top-06,
 ``full-02-routed.png`` that of full-02, ``full-07-routed.png`` that of
-full-07 and ``full-09-routed.png`` that of full-09.
+full-07, ``full-09-routed.png`` that of full-09, ``top-21-routed.png`` the
+1.25 GHz grade's layout c5 and ``full-18-routed.png`` its layout c6.
 
 ``top-floorplan.png`` is generated from the signed-off layout of full-09
 by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's, then

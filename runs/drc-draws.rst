@@ -114,3 +114,26 @@ are expected to cover 79.0% of the die's windows, taken at random and apart,
 though the draws favour windows with more wire. With the default draw and
 seeds 2 to 4 alone, the script fails with four windows unchecked.
 
+
+Release 2.0's 1.25 GHz grade
+----------------------------
+
+Two further draws ran on layout c6, the 1.25 GHz grade's release top
+(``signoff run signoff/nzt_top_1250.toml --only drc --seed N``, as ``make
+drc-draws GRADE=1250`` runs them, three cores each, side by side), on the
+build of run top-22 whose GDS run full-18 built again byte for byte. The
+same two draws had run on layout c5 before the delay cell change, on run
+full-17's build.
+
+=======  ========================  =======  =============  =========  =========
+draw     run                       markers  stock markers  time, s    expected
+=======  ========================  =======  =============  =========  =========
+default  full-18                   0        77,328         1,561      20.0%
+seed 2   top-22's build (c6)       0        78,051         2,510      36.0%
+seed 3   top-22's build (c6)       0        78,539         2,552      48.8%
+seed 2   full-17's build (c5)      0        78,045         2,522
+seed 3   full-17's build (c5)      0        78,531         2,576
+=======  ========================  =======  =============  =========  =========
+
+No draw found a marker that sign-off judges. The three draws of c6 are
+expected to cover 48.8% of its windows.

@@ -62,6 +62,29 @@ nzt_top,setup_slack_ns,0.092021
 nzt_top,synth_cells,12089
 nzt_top,timed_endpoints,34196
 nzt_top,wire_length_um,949328
+nzt_top_1250,bench_latency_cycles,9
+nzt_top_1250,bench_peak_pixels_per_cycle,32
+nzt_top_1250,bench_stress_cycles,20000
+nzt_top_1250,bench_stress_masks_compared,14062
+nzt_top_1250,bench_stress_pixels_per_cycle,22.483
+nzt_top_1250,bench_stress_quads_checked,14062
+nzt_top_1250,bench_stress_quads_lost,0
+nzt_top_1250,bench_stress_quads_repeated,0
+nzt_top_1250,bench_stress_quads_sent,14062
+nzt_top_1250,bench_stress_ready_low_pct,29.7
+nzt_top_1250,cell_area_um2,4498.75
+nzt_top_1250,core_area_um2,85641.8
+nzt_top_1250,die_area_um2,86911.7
+nzt_top_1250,excepted_endpoints,308
+nzt_top_1250,exceptions,14
+nzt_top_1250,hold_slack_ns,0.006555
+nzt_top_1250,max_delays_ns,0.8
+nzt_top_1250,period_ns,0.8
+nzt_top_1250,power_mw,158.82
+nzt_top_1250,setup_slack_ns,0.082299
+nzt_top_1250,synth_cells,12207
+nzt_top_1250,timed_endpoints,34214
+nzt_top_1250,wire_length_um,966319
 nzt_top_eco,bench_latency_cycles,9
 nzt_top_eco,bench_peak_pixels_per_cycle,32
 nzt_top_eco,bench_stress_cycles,20000
@@ -85,26 +108,3 @@ nzt_top_eco,setup_slack_ns,0.051655
 nzt_top_eco,synth_cells,12089
 nzt_top_eco,timed_endpoints,34194
 nzt_top_eco,wire_length_um,959364
-nzt_top_1250,bench_latency_cycles,9
-nzt_top_1250,bench_peak_pixels_per_cycle,32
-nzt_top_1250,bench_stress_cycles,20000
-nzt_top_1250,bench_stress_masks_compared,14062
-nzt_top_1250,bench_stress_pixels_per_cycle,22.483
-nzt_top_1250,bench_stress_quads_checked,14062
-nzt_top_1250,bench_stress_quads_lost,0
-nzt_top_1250,bench_stress_quads_repeated,0
-nzt_top_1250,bench_stress_quads_sent,14062
-nzt_top_1250,bench_stress_ready_low_pct,29.7
-nzt_top_1250,cell_area_um2,4582.48
-nzt_top_1250,core_area_um2,85641.8
-nzt_top_1250,die_area_um2,86911.7
-nzt_top_1250,excepted_endpoints,308
-nzt_top_1250,exceptions,14
-nzt_top_1250,hold_slack_ns,0.007027
-nzt_top_1250,max_delays_ns,0.8
-nzt_top_1250,period_ns,0.8
-nzt_top_1250,power_mw,158.965
-nzt_top_1250,setup_slack_ns,0.082155
-nzt_top_1250,synth_cells,12207
-nzt_top_1250,timed_endpoints,34214
-nzt_top_1250,wire_length_um,967308
