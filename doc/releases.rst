@@ -1,20 +1,79 @@
 Releases
 ========
 
-The 1.25 GHz grade
-------------------
+Release 2.0
+-----------
 
-The 1.25 GHz grade (levels ``nzt_tile_1250`` and ``nzt_top_1250``, built
-with ``GRADE=1250``) is not released. Release 2.0 would carry it beside
-release 1.3's 1.125 GHz grade, but needs ``make signoff`` with ``--release``
-of both grades with nothing pending, and the grade's top has four pending
-rows: the locked testbench's ``reset_both`` run fails at 800 ps, because it
-drops ``rst_n`` on a ``clk`` edge itself and counts that edge as the
-reset's first, and coverage, the mutant draw and the gate-level runs stop on
-it. Release 1.3's RTL fails the same run at 800 ps. The grade's tile passed
-its whole sign-off (run tile-07), and its top's run top-21 gives the figures
-in the README. The 1.125 GHz grade's layouts from the current flow are
-release 1.3's, byte for byte.
+Release 2.0 is the commit tagged ``v2.0``, named in the run records that
+follow it. It carries two speed grades with the same outline, pins, power
+grid, layers, macros' places, spare groups, revision ties and function
+(revision 0x02, ``ID`` 0x4E5A5402):
+
+===========  ==============================  ==========================================
+grade        levels                          layouts
+===========  ==============================  ==========================================
+1.125 GHz    ``nzt_tile``, ``nzt_top``       release 1.3's, byte for byte
+1.25 GHz     ``nzt_tile_1250``,              tile of run tile-07, top layout c6 of run
+             ``nzt_top_1250``                top-22, signed off whole in run full-18
+===========  ==============================  ==========================================
+
+What changed
+~~~~~~~~~~~~
+
+* The 1.25 GHz grade: its own constraints at 800 ps, port budgets at the
+  same shares of the period, flow settings and sign-off levels
+  (``GRADE=1250``), and a copy of the tiles' valid bits in the gather that
+  enables stage G's data gate (design review R18). Its tile and top pins
+  are placed from tables of release 1.3's pin boxes, so each level's LEF
+  pins are release 1.3's (runs trial-01, tile-07, top-20).
+* The specification says what a change of ``rst_n`` or ``apb_presetn`` at
+  the instant of an edge of its domain's clock does: the edge may take it or
+  not, so the domain enters reset at the third or fourth edge counted from
+  it and leaves at the fourth or fifth (``doc/plan.rst``, Resets). Release
+  1.3's RTL already behaves so, and release 1.3's testbench required one
+  outcome, which failed its ``reset_both`` run at 800 ps.
+* ``tb/nzt_tb.sv`` was out of the lock for this release. Its reset tracking
+  accepts either outcome at such an edge and nowhere else, and
+  ``reset_core``, ``reset_apb`` and ``reset_both`` end with resets placed on,
+  ahead of, behind and 1 ps to either side of an edge. Its other checks and
+  counts are release 1.3's (run bench-02). ``make test-reset-edges-mutant``
+  and ``make test-release-counts`` are in CI.
+* The 1.25 GHz grade's routed hold repair pads only the ends under its
+  margin, which takes the block from 7,722 delay cells on layout c5 to
+  6,239 on c6 (run top-22). The 1.125 GHz grade's flow is unchanged.
+* ``signoff/pending`` is empty at every level.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+========== =========  ====================================================
+run        commit     result
+========== =========  ====================================================
+full-16    782828d    ``make signoff`` with ``--release`` from a clean
+                      checkout: SIGNOFF PASS of ``nzt_tile`` (28 checks)
+                      and ``nzt_top`` (30), release 1.3's layouts byte for
+                      byte
+full-17    782828d    ``make GRADE=1250 signoff``: ``nzt_tile_1250`` PASS,
+                      ``nzt_top_1250`` OPEN on release 1.3's testbench's
+                      ``reset_both`` run (layout c5)
+full-18    486f352    ``make GRADE=1250 signoff`` with ``--record`` from a
+                      clean checkout: SIGNOFF PASS of ``nzt_tile_1250`` (27)
+                      and ``nzt_top_1250`` (29), every own check and the
+                      hand-off, layout c6
+========== =========  ====================================================
+
+Building older releases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 builds from its tag as before (``git checkout v1.3``, then
+``make signoff``), with its own testbench, which passes its runs at
+888.89 ps (run bench-02). The sign-off's ``lock`` check compares a checkout
+with today's locked files. At ``v1.3`` it now fails on the 1.25 GHz grade's
+two limit files, which the tag predates, and nothing else, since
+``tb/nzt_tb.sv`` is out of the lock. Once release 2.0's testbench is locked
+again, the check fails at ``v1.3`` and every older tag on ``tb/nzt_tb.sv``
+as well, because each tag holds the testbench it was signed off with. An
+older release is then judged by the rest of its run.
 
 Release 1.3
 -----------

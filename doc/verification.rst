@@ -658,8 +658,9 @@ run                                 cycles  masks taken    cycles held  stall, c
 ``+test=collide``                   64,376              0            0                 0
 ==================================  ======  =============  ===========  ================
 
-A cycle is held when ``pm_valid`` is high and ``pm_ready`` low before the
-edge. The gather's ``stall`` follows one cycle later, and a hold that meets a
+The counts were taken before the steps of resets on an edge (run bench-02),
+which lengthen the three reset runs. A cycle is held when ``pm_valid`` is
+high and ``pm_ready`` low before the edge. The gather's ``stall`` follows one cycle later, and a hold that meets a
 reset sets no stall, which accounts for the lower counts of ``reset_core`` and
 ``reset_both``.
 
@@ -731,8 +732,10 @@ target                            what it runs
 
 All but ``test-bad-inputs`` are in ``CI_TARGETS``. The times below were taken at
 commit ``0f98d77`` on three threads of a shared machine, and those of the
-last three rows with the steps of resets on an edge. A Verilator target
-builds its model first, unless it is newer than its sources.
+last three rows with the steps of resets on an edge. The SRAM writes were
+counted before those steps, which add writes to the reset runs (27,516 in
+all with them). A Verilator target builds its model first, unless it is
+newer than its sources.
 
 ================================  ============  ===========================
 target                            result        time

@@ -27,54 +27,59 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**The 1.125 GHz grade is release 1.3**, below, and the current flow still
-builds release 1.3's layouts byte for byte (tile GDS 7674c1b4, top GDS
-553a9598, top DEF ed2e5803, tile LEF b8a07f4e). Run full-16, `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 782828d, passed both
-of its levels with the release bars, every own check and the hand-off; run
-full-17, `make GRADE=1250 signoff` from another, gave the 1.25 GHz grade's
-tile SIGNOFF PASS and its top SIGNOFF OPEN on the pending rows below, with
-every own check and the hand-off.
-**The 1.25 GHz grade is not released.** Its tile signs off (run tile-07,
-SIGNOFF PASS). Its top meets every timing, clock, power and drop target on
-the flow's own placement (run top-20, layout c5), but its whole sign-off run
-(full-16) fails one run of the locked testbench, `+test=reset_both`, which
-drops `rst_n` exactly on a `clk` edge at 800 ps and then counts that edge as
-the reset's first. Release 1.3's RTL fails the same run at 800 ps and passes
-it at 888.89 and 799 ps. The run stands in `signoff/pending` with the
-coverage, mutant and gate-level items that stop on it, so release 2.0, which
-needs `--release` with nothing pending, is not made. The grade's figures:
+**Release 2.0** is the commit tagged `v2.0` (named in the run records that
+follow it). It carries both speed grades with the same outline, pins, power
+grid and function (revision 0x02). The 1.125 GHz grade is release 1.3's
+layouts, byte for byte (tile GDS 7674c1b4, top GDS 553a9598, top DEF
+ed2e5803, tile LEF b8a07f4e, run full-16). The 1.25 GHz grade is the tile of
+run tile-07 and the top's layout c6 (top DEF b3f67d53, GDS fdf4c976), whose
+whole sign-off passed in run full-18, `make GRADE=1250 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of 486f352: SIGNOFF PASS of
+`nzt_tile_1250` (27 checks) and `nzt_top_1250` (29), every own check and the
+hand-off. `signoff/pending` is empty at every level.
+[doc/releases.rst](doc/releases.rst) gives what changed against release 1.3.
 
-| target | 1.25 GHz aim | 1.25 GHz grade (tile-07, top-21, layout c5) | 1.125 GHz grade, release 1.3 (full-14) |
+What release 2.0 changed:
+
+- The specification now says what a change of `rst_n` or `apb_presetn` at
+  the instant of an edge of its domain's clock does. That edge lies inside
+  the synchronizer's recovery and removal window and may take the change or
+  not, so the domain enters reset at the third or fourth edge counted from
+  it and leaves at the fourth or fifth; every other count stays exact
+  ([doc/plan.rst](doc/plan.rst), Resets). The testbench, out of the lock for
+  this release, accepts either outcome at such an edge and nowhere else, and
+  places resets on, ahead of, behind and 1 ps to either side of an edge on
+  purpose. It passes on both grades' RTL and netlists, kills a synchronizer
+  one stage longer or shorter by steps on and beside an edge, and gives
+  release 1.3's counts on its runs (run bench-02,
+  [runs/bench-02-reset-edges.rst](runs/bench-02-reset-edges.rst)).
+- The 1.25 GHz grade's routed hold repair pads only the ends under its
+  margin. The repair that padded every end had put 7,722 delay cells in the
+  block on layout c5; layout c6 holds 6,239 (run top-22,
+  [runs/top-22-delay-cells.rst](runs/top-22-delay-cells.rst)).
+
+| target | 1.25 GHz aim | 1.25 GHz grade (tile-07, full-18, layout c6) | 1.125 GHz grade, release 1.3 (full-14) |
 |---|---|---|---|
-| setup at SS, tile / top (tiles as models) / flat | at least +10 ps each | +55.1 / +82.2 / +50.8 ps | +73.4 / +92.0 / +65.8 ps |
-| hold at FF, tile / top / flat | at least +5 ps | +8.5 / +7.0 / +7.0 ps | +8.3 / +7.3 / +7.5 ps |
-| `clk` port skew, SS / TT / FF | at most 30 ps (sign-off's bar 40 ps) | 18.4 / 14.1 / 11.4 ps | 16.1 / 13.1 / 12.3 ps (bar 44.4 ps) |
+| setup at SS, tile / top (tiles as models) / flat | at least +10 ps each | +55.1 / +82.3 / +50.8 ps | +73.4 / +92.0 / +65.8 ps |
+| hold at FF, tile / top / flat | at least +5 ps | +8.5 / +6.6 / +7.0 ps | +8.3 / +7.3 / +7.5 ps |
+| `clk` port skew, SS / TT / FF | at most 30 ps (sign-off's bar 40 ps) | 18.4 / 14.2 / 11.5 ps | 16.1 / 13.1 / 12.3 ps (bar 44.4 ps) |
 | clock insertion and skew, both levels, SS | at most 595 ps, skew at most 85 ps | 352.8 to 402.9 ps, skew 50.1 ps | 309.9 to 388.6 ps, skew 78.7 ps |
 | latency, peak, stress | 12 cycles, 32 pixels a cycle, locked stress goals | 9, 32.00, 22.483 at 29.7% low | 9, 32.00, 22.483 |
-| power at TT, sustained workload | at most 166.5 mW | 158.97 mW, tiles 9.69 mW each | 145.5 mW |
+| power at TT, sustained workload | at most 166.5 mW | 158.82 mW, tiles 9.69 mW each | 145.5 mW |
 | static drop, summed at a tile | at most 3% | 2.63% (top 2.34%, tile 0.30%) | 2.37% |
-| SLVT share of the block | at most 25% | 6.97% | 3.17% |
-| delay cells in the block | at most 7,500 | 7,722 (5,978 in the top, 218 a tile): missed; 6,239 on layout c6 (run top-22) | 6,894 |
+| SLVT share of the block | at most 25% | 7.04% | 3.17% |
+| delay cells in the block | at most 7,500 | 6,239 (4,495 in the top, 218 a tile) | 6,894 |
 | tile input minimum | at least 30 ps | 38.5 ps | 42.4 ps |
 | outline, pins, grid, layers, macros, spares, ties | release 1.3's | the same; both LEFs' pins equal release 1.3's; spares all free (top 741 in 57 groups, tile 325 in 25) | release 1.3 |
-| sign-off | SIGNOFF PASS with `--release`, nothing pending | tile PASS (tile-07); top 25 checks passed, bench `reset_both` failed and pending with coverage, mutants and gate-level runs (top-21) | PASS, `--release` (full-15) |
+| DRC draws of the top | | default and seeds 2 and 3, no marker ([runs/drc-draws.rst](runs/drc-draws.rst)) | default draw |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | tile PASS (27), top PASS (29), run full-18 | PASS, `--release` (full-15, full-16) |
 
-On two other placements of the same netlist (seeds 2 and 3, run top-20) the
-grade met every aim in the flow's reports, delay cells included (7,045 and
-7,366). The own checks all passed on layout c5 (`make GRADE=1250
-own-checks`), and so did the grade's hand-off.
+The grade's repair change was judged on three placements of the same
+netlist (run top-22): seeds 2 and 3 hold 5,837 and 5,877 delay cells, and
+every aim but one holds on them. Seed 2's top reads +3.8 ps of hold in
+sign-off, with or without the change (open items).
 
-Run top-22 found the delay cells' cause in the hold repair after the top's
-detailed routing, which also padded and slowed ends that already met its
-margin. The grade's repair now pads only the ends under it, and the flow's
-own placement gives layout c6: 4,495 delay cells in the top and 6,239 in the
-block, top setup +82.3 ps and hold +6.6 ps in sign-off, flat setup +50.8 ps
-and hold +7.0 ps, port skew 18.4, 14.2 and 11.5 ps, skew 50.1 ps, 158.82 mW, summed
-drop 2.63%, SLVT 7.04% and tile input minimum 38.5 ps, with c5's outline,
-pins, grid, macros and spares. Its whole sign-off has not been run, so the
-table's other figures stand on c5. Seeds 2 and 3 hold 5,837 and 5,877 delay
-cells with the same repair.
+### The 1.125 GHz grade: release 1.3's layouts
 
 **Release 1.3** is commit 8b3250c, tagged `v1.3`; [doc/releases.rst](doc/releases.rst)
 gives what it changed against releases 1.2.1 and 1.2 and how to build each
@@ -159,11 +164,13 @@ the project needs and does not contain. Results go to `build/`.
 | `make handoff` | hand-off views of release 1.3 in `build/handoff` (see [doc/integration.rst](doc/integration.rst)) |
 | `make equivalence-respin` | release 1.3's synthesized top against release 1.2.1's changed netlist, built from tag v1.2.1 unless `RESPIN_OLD_NETLIST` names one |
 | `make test-registers test-sram-writes test-fill-valid-mutant` | the project's own tests of revision 0x02's registers, of the SRAM writes and of the sign-off's surviving mutant (see [doc/verification.rst](doc/verification.rst)) |
-| `make drc-draws DRC_SEEDS="2 3"` | further draws of the top's sampled DRC windows, each in its own folder (see [runs/drc-draws.rst](runs/drc-draws.rst)) |
+| `make drc-draws DRC_SEEDS="2 3"` | further draws of the top's sampled DRC windows, each in its own folder, `GRADE=1250` on the faster grade's top (see [runs/drc-draws.rst](runs/drc-draws.rst)) |
 | `make top-floorplan-picture` | the floorplan picture above, from the routed top |
 | `make eco`, `make signoff-eco`, `make own-checks-eco` | a metal-only change on the routed top from `eco/rtl.patch` and `eco/tb.patch`, its sign-off and own checks; they refuse to run while `eco/` holds no patch |
 | `make GRADE=1250 ...`, `make speed-...` | any target above for the 1.25 GHz grade, in `build/tile_1250`, `build/top_1250`, `build/own_1250` and `build/handoff_1250` |
 | `make test-gather-valid test-gather-valid-mutant` | both grades' mask streams compared under stall, the gather's valid copy against the tiles, and its mutants |
+| `make test-reset-edges-mutant test-release-counts` | the reset synchronizer's mutants against the resets on and beside a clock edge, and the testbench's counts against release 1.3's (run bench-02) |
+| `make GRADE=1250 delay-chains-top` | the routed top's delay cell chains against the hold that their ends need (run top-22) |
 | `make -f Makefile -f flow/trial.mk trial-800` | built layouts timed against the 1.25 GHz grade's constraints, endpoints by group (run trial-01) |
 | `make signoff` | all of the above but the draws, pictures, the equivalence across releases and a metal-only change, 34 minutes on 15 cores in the working folder (run full-14); `SIGNOFF_ARGS=--record` writes the figures, `--release` judges the release bars |
 
@@ -173,27 +180,40 @@ bench runs from random start states, the project's own tests of the model's
 vectors, the registers, the SRAM writes and the surviving mutant, the tile's
 flow through global placement with its floorplan, scan and equivalence
 checks, the tile's abstract, the top's synthesis and placement with its
-floorplan check, the early sign-off of both levels, the gather valid tests,
+floorplan check, the early sign-off of both levels, the gather valid tests, the
+reset synchronizer's mutants and the comparison with release 1.3's testbench,
 and for the 1.25 GHz grade the top's RTL checks and both levels' flow
 through placement with their early sign-off. It prints each target's result
 and a closing count.
 
 ## Open items
 
-Sign-off misses stand in `signoff/pending`, which is empty at run full-14,
-and the run table is in [runs/README.rst](runs/README.rst). These are known
-weaknesses, each written down where it is measured:
+Sign-off misses stand in `signoff/pending`, which is empty at every level
+from commit b1279cb on, and the run table is in [runs/README.rst](runs/README.rst).
+These are known weaknesses, each written down where it is measured:
 
-- The 1.25 GHz grade's top is SIGNOFF OPEN: the locked testbench's
-  `reset_both` run fails at 800 ps, where it drops `rst_n` on a `clk` edge
-  itself, and coverage, mutants and the gate-level runs stop on it
-  (`signoff/pending`, [runs/top-20-speed-grade.rst](runs/top-20-speed-grade.rst)).
-  Release 1.3's RTL fails it the same way at 800 ps. Release 2.0 is not made.
-- The 1.25 GHz grade's release layout is now c6, with 6,239 delay cells
-  (run top-22), and its whole sign-off and hand-off have not been run on
-  it; c5 held 7,722. Seed 2's top reads +3.8 ps of hold in sign-off,
-  under the aim of +5 ps, on a path without delay cells from the gather to
-  the register file, with and without the change (run top-22).
+- The 1.25 GHz grade's delay cells meet the aim on the release layout c6
+  (6,239) and on seeds 2 and 3 (5,837 and 5,877), but seed 2's top reads
+  +3.8 ps of hold in sign-off, under the aim of +5 ps, on
+  `u_gather.coverage_q[10]` to the register file's `evaluated_q[10]`, a path
+  with no delay cell, with the routed repair of either kind (run top-22).
+  Only the release placement is signed off.
+- On layout c6 the top's hold in sign-off is +6.6 ps (on `apb_pwdata[2]`),
+  0.4 ps under layout c5's, inside the aim of +5 ps.
+- The routed hold repair of the 1.25 GHz grade keeps the LVT cells that
+  the old repair had swapped to RVT, so the delay cells' leakage rose by
+  0.49 uW while their area and power fell (run top-22). The SRAM inputs
+  still carry 924 cells, some 700 over the fewest that cover their hold,
+  from the repair after the tree and the fan-out cells.
+- The testbench's weaknesses for resets on an edge
+  ([runs/bench-02-reset-edges.rst](runs/bench-02-reset-edges.rst)): a
+  synchronizer that enters reset one edge early is killed only by the steps
+  beside an edge, since the zero-delay run never takes a fall at its own
+  edge; the order of a change and its edge inside a time step is fixed
+  only for the RTL; the held `ID` write's completion edge is read from the
+  interface, which does not name it; whether the domain is up at the open
+  edge is read from its readies and `pm_valid`; and no change is placed
+  ahead of a shared `clk` and `apb_pclk` edge.
 - The 1.25 GHz grade's gather keeps its own copy of the tiles' valid bits.
   The copy's reset term can't be exercised at the top, because `stall` is
   always low while the tiles' reset is applied, so only a unit testbench
@@ -234,7 +254,8 @@ weaknesses, each written down where it is measured:
   which the detailed router clears with no violation.
 - Sign-off's DRC deck checks a sample of 180 of the top's 899 windows in
   each run; on release 1.3's layout only the default draw of each run was
-  checked ([runs/drc-draws.rst](runs/drc-draws.rst) lists the draws of
+  checked, and on the 1.25 GHz grade's layout c6 the default draw and two
+  more ([runs/drc-draws.rst](runs/drc-draws.rst) lists the draws of
   earlier layouts).
 - The sign-off's mutant draw lands no mutant in revision 0x02's logic, and
   its one survivor, the fill parser's `stage_valid_q` stuck at 1, is killed
@@ -246,8 +267,11 @@ weaknesses, each written down where it is measured:
   flip-flops and scanned flip-flops, `FILL_OVERRUN` sits on chain 0, and,
   as for every register of the `clk` domain, its synchronous reset comes
   from the reset synchronizer outside the chains.
-- Sign-off's `lock` check at an older release's tag fails on the locked
-  testbench, which is now release 1.2.1's ([doc/releases.rst](doc/releases.rst)).
+- Sign-off's `lock` check at release 1.3's tag fails on the 1.25 GHz
+  grade's two limit files, which the tag predates, and at older tags also
+  on the testbench and the changed top's limits. The testbench is out of
+  the lock until release 2.0's review locks it again, after which every
+  older tag fails on it too ([doc/releases.rst](doc/releases.rst)).
 - Sign-off's `[frozen] layers` names the layers that must not change, so a
   metal-only change's configuration lists the unaltered ones; the layers
   that a change alters are given by the mask comparison of `make eco-compare`.
