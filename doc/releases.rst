@@ -4,8 +4,7 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 is the commit tagged ``v2.0``, named in the run records that
-follow it. It carries two speed grades with the same outline, pins, power
+Release 2.0 is commit 1c0a6b7, tagged ``v2.0``. It carries two speed grades with the same outline, pins, power
 grid, layers, macros' places, spare groups, revision ties and function
 (revision 0x02, ``ID`` 0x4E5A5402):
 
@@ -60,7 +59,18 @@ full-18    486f352    ``make GRADE=1250 signoff`` with ``--record`` from a
                       clean checkout: SIGNOFF PASS of ``nzt_tile_1250`` (27)
                       and ``nzt_top_1250`` (29), every own check and the
                       hand-off, layout c6
+full-19    1c0a6b7    ``make signoff`` with ``--release`` from a clean
+                      checkout of the release commit: SIGNOFF PASS of
+                      ``nzt_tile`` (28) and ``nzt_top`` (30), every own
+                      check and the hand-off, release 1.3's layouts byte
+                      for byte
+full-20    1c0a6b7    ``make GRADE=1250 signoff`` with ``--release`` from
+                      another: SIGNOFF PASS of ``nzt_tile_1250`` (28) and
+                      ``nzt_top_1250`` (30), every own check and the
+                      hand-off, layout c6 byte for byte
 ========== =========  ====================================================
+
+CI on a clean checkout of 1c0a6b7 passed 34 of 34.
 
 Building older releases
 ~~~~~~~~~~~~~~~~~~~~~~~

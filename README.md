@@ -27,8 +27,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 2.0** is the commit tagged `v2.0` (named in the run records that
-follow it). It carries both speed grades with the same outline, pins, power
+**Release 2.0** is commit 1c0a6b7, tagged `v2.0`. It carries both speed grades with the same outline, pins, power
 grid and function (revision 0x02). The 1.125 GHz grade is release 1.3's
 layouts, byte for byte (tile GDS 7674c1b4, top GDS 553a9598, top DEF
 ed2e5803, tile LEF b8a07f4e, run full-16). The 1.25 GHz grade is the tile of
@@ -37,6 +36,12 @@ whole sign-off passed in run full-18, `make GRADE=1250 signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 486f352: SIGNOFF PASS of
 `nzt_tile_1250` (27 checks) and `nzt_top_1250` (29), every own check and the
 hand-off. `signoff/pending` is empty at every level.
+The release runs full-19 and full-20, `make signoff SIGNOFF_ARGS=--release`
+of each grade from clean checkouts of the release commit 1c0a6b7, gave
+SIGNOFF PASS of all four levels with the release bars (tiles 28 checks,
+tops 30), every own check and both hand-offs, and built the layouts above
+byte for byte; CI on a clean checkout of 1c0a6b7 passed 34 of 34
+([runs/full-19-release.rst](runs/full-19-release.rst)).
 [doc/releases.rst](doc/releases.rst) gives what changed against release 1.3.
 
 What release 2.0 changed:
@@ -72,7 +77,7 @@ What release 2.0 changed:
 | tile input minimum | at least 30 ps | 38.5 ps | 42.4 ps |
 | outline, pins, grid, layers, macros, spares, ties | release 1.3's | the same; both LEFs' pins equal release 1.3's; spares all free (top 741 in 57 groups, tile 325 in 25) | release 1.3 |
 | DRC draws of the top | | default and seeds 2 and 3, no marker ([runs/drc-draws.rst](runs/drc-draws.rst)) | default draw |
-| sign-off | SIGNOFF PASS with `--release`, nothing pending | tile PASS (27), top PASS (29), run full-18 | PASS, `--release` (full-15, full-16) |
+| sign-off | SIGNOFF PASS with `--release`, nothing pending | PASS with `--release`, tile 28 checks, top 30 (full-20) | PASS with `--release` (full-15, full-16, full-19) |
 
 The grade's repair change was judged on three placements of the same
 netlist (run top-22): seeds 2 and 3 hold 5,837 and 5,877 delay cells, and
@@ -192,6 +197,9 @@ Sign-off misses stand in `signoff/pending`, which is empty at every level
 from commit b1279cb on, and the run table is in [runs/README.rst](runs/README.rst).
 These are known weaknesses, each written down where it is measured:
 
+- CI passes but takes about 44 minutes beside two whole runs (31 of them
+  alone in earlier runs), over the 20 minutes that the requirements aim at;
+  the RTL sign-off checks of both tops take most of it.
 - The 1.25 GHz grade's delay cells meet the aim on the release layout c6
   (6,239) and on seeds 2 and 3 (5,837 and 5,877), but seed 2's top reads
   +3.8 ps of hold in sign-off, under the aim of +5 ps, on
