@@ -197,9 +197,9 @@ Sign-off misses stand in `signoff/pending`, which is empty at every level
 from commit b1279cb on, and the run table is in [runs/README.rst](runs/README.rst).
 These are known weaknesses, each written down where it is measured:
 
-- CI passes but takes about 44 minutes beside two whole runs (31 of them
-  alone in earlier runs), over the 20 minutes that the requirements aim at;
-  the RTL sign-off checks of both tops take most of it.
+- CI passes but took 43.7 minutes beside two whole runs at 1c0a6b7 (30
+  minutes at fa81cb0 on a less loaded machine), over the 20 minutes aimed
+  at. The RTL sign-off checks of both tops take most of it.
 - The 1.25 GHz grade's delay cells meet the aim on the release layout c6
   (6,239) and on seeds 2 and 3 (5,837 and 5,877), but seed 2's top reads
   +3.8 ps of hold in sign-off, under the aim of +5 ps, on
