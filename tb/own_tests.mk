@@ -178,8 +178,11 @@ test-bad-inputs:
 	  unused_bits_written,sram writes: plane macro 3 written at row)
 	@$(call test_expect_fail,test-sram-writes-verilator TEST_RTL="$(call bad_rtl,nzt_fill_parser.sv,rtl_unused)" \
 	  TEST_BIN=$(TEST_BAD)/bin,unused_bits_written_verilator,sram writes: plane macro 3 written at row)
-	git show v1.3:tb/nzt_tb.sv | sed 's/wait_cycles(1000);/wait_cycles(1001);/' > $(TEST_BAD)/nzt_tb_v1.3_peak.sv
-	git show v1.3:tb/nzt_tb.sv | cmp -s - $(TEST_BAD)/nzt_tb_v1.3_peak.sv && { echo "unchanged: $(TEST_BAD)/nzt_tb_v1.3_peak.sv"; exit 1; }; true
+	sed 's/wait_cycles(1000);/wait_cycles(1001);/' $(RELEASE_BENCH_COPY) > $(TEST_BAD)/nzt_tb_v1.3_peak.sv
+	cmp -s $(RELEASE_BENCH_COPY) $(TEST_BAD)/nzt_tb_v1.3_peak.sv && { echo "unchanged: $(TEST_BAD)/nzt_tb_v1.3_peak.sv"; exit 1; }; true
+	sed '$$s/endmodule/endmodule \/\/ changed/' $(RELEASE_BENCH_COPY) > $(TEST_BAD)/nzt_tb_v1.3_edited.sv
+	@$(call test_expect_fail,release-bench-check RELEASE_BENCH_COPY=$(TEST_BAD)/nzt_tb_v1.3_edited.sv,\
+	  release_bench_edited,^release bench: body is blob)
 	@$(call test_expect_fail,test-release-counts RELEASE_BENCH=$(TEST_BAD)/nzt_tb_v1.3_peak.sv,\
 	  release_peak_longer,^differs +test-peak: release [0-9]+ quads)
 	for copy in $(TEST_BAD)/rtl_*/*.sv; do cmp -s $$copy rtl/$$(basename $$copy) && { echo "unchanged: $$copy"; exit 1; }; done; true
@@ -280,15 +283,39 @@ test-reset-edges-mutant: $(BENCH_RUNS)
 
 # Release 1.3's testbench and this one on the 1.125 GHz RTL at its clk period: every run's count
 # line must be the same, taken before the coincident reset steps where a run has them.
+# Release 1.3's bench is a committed copy, tb/release-1.3/nzt_tb.sv, so that the test needs no
+# tag or history in the clone: a generated file whose header names its generator, the target
+# release-bench-copy, run where tag v1.3 exists. release-bench-check confirms, with no tag, that
+# the copy below its header is the Git blob of tb/nzt_tb.sv at v1.3 (commit 8b3250c).
 RELEASE_COUNTS := $(OWN_TESTS)/release-counts
+RELEASE_BENCH_COPY ?= tb/release-1.3/nzt_tb.sv
+RELEASE_BENCH_BLOB := 20c81a04426abd1d1a8d30601deb7153be76ad97
+RELEASE_BENCH_HEAD := 4
 RELEASE_BENCH  ?= $(RELEASE_COUNTS)/nzt_tb_v1.3.sv
 RELEASE_PERIOD := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-.PHONY: test-release-counts
+.PHONY: test-release-counts release-bench-copy release-bench-check
 
-test-release-counts: $(BENCH_RUNS)
+release-bench-copy:
+	git cat-file -e v1.3:tb/nzt_tb.sv
+	test "$$(git rev-parse v1.3:tb/nzt_tb.sv)" = $(RELEASE_BENCH_BLOB)
+	mkdir -p $(dir $(RELEASE_BENCH_COPY))
+	{ echo "// Generated file: release 1.3's testbench, tb/nzt_tb.sv at tag v1.3 (commit 8b3250c),"; \
+	  echo "// Git blob $(RELEASE_BENCH_BLOB), written below these $(RELEASE_BENCH_HEAD) lines unchanged"; \
+	  echo "// by 'make release-bench-copy' (tb/own_tests.mk). Do not edit: test-release-counts"; \
+	  echo "// runs it as release 1.3's bench and checks the blob."; \
+	  git show v1.3:tb/nzt_tb.sv; } > $(RELEASE_BENCH_COPY)
+
+release-bench-check:
+	@test -s $(RELEASE_BENCH_COPY) || { echo "release bench: missing $(RELEASE_BENCH_COPY)"; exit 1; }
+	@blob=$$(tail -n +$$(($(RELEASE_BENCH_HEAD) + 1)) $(RELEASE_BENCH_COPY) | git hash-object --stdin) \
+	  && test -n "$$blob" || { echo "release bench: git hash-object gave nothing"; exit 1; }; \
+	  if [ "$$blob" = $(RELEASE_BENCH_BLOB) ]; then echo "release bench: blob $$blob, release 1.3's"; \
+	  else echo "release bench: body is blob $$blob, not release 1.3's $(RELEASE_BENCH_BLOB)"; exit 1; fi
+
+test-release-counts: $(BENCH_RUNS) release-bench-check
 	rm -rf $(RELEASE_COUNTS)/release $(RELEASE_COUNTS)/now && mkdir -p $(RELEASE_COUNTS)/release $(RELEASE_COUNTS)/now
-	git show v1.3:tb/nzt_tb.sv > $(RELEASE_COUNTS)/nzt_tb_v1.3.sv
+	tail -n +$$(($(RELEASE_BENCH_HEAD) + 1)) $(RELEASE_BENCH_COPY) > $(RELEASE_COUNTS)/nzt_tb_v1.3.sv
 	while read -r run; do \
 	  name=$$(echo $$run | tr -d + | tr ' =' ',-'); \
 	  $(OWN_PIN) $(call SIM_LIMITED_RUN,1,$(TEST_THREADS)) $(GATHER_RTL_1125) $(OWN_MODELS) tb/nzt_tb_pkg.sv $(RELEASE_BENCH) \
