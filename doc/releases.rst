@@ -4,7 +4,7 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 is commit 1c0a6b7, tagged ``v2.0``. It carries two speed grades with the same outline, pins, power
+Release 2.0 is commit a59f5c2, tagged ``v2.0``. It carries two speed grades with the same outline, pins, power
 grid, layers, macros' places, spare groups, revision ties and function
 (revision 0x02, ``ID`` 0x4E5A5402):
 
@@ -68,9 +68,21 @@ full-20    1c0a6b7    ``make GRADE=1250 signoff`` with ``--release`` from
                       another: SIGNOFF PASS of ``nzt_tile_1250`` (28) and
                       ``nzt_top_1250`` (30), every own check and the
                       hand-off, layout c6 byte for byte
+full-21    a59f5c2    as full-19, from a clone of the release commit
+                      without tags: the same results, byte for byte
+full-22    a59f5c2    as full-20, from another such clone: the same results,
+                      byte for byte
 ========== =========  ====================================================
 
-CI on a clean checkout of 1c0a6b7 passed 34 of 34.
+1c0a6b7 was the first release commit. CI on a clone of it with the tags
+passed 34 of 34, but CI on a clone without tags failed
+``test-release-counts``, which read release 1.3's testbench from tag
+``v1.3``. Commit a59f5c2 commits that testbench as a generated copy
+(``tb/release-1.3/nzt_tb.sv``, from ``make release-bench-copy``) and checks
+it against the tag's blob with no tag present; it changes no RTL,
+constraint, flow or sign-off file. The tag ``v2.0`` was moved to a59f5c2,
+and CI on a shallow clone of it without tags passed 34 of 34 (runs full-21
+and full-22 beside it).
 
 Building older releases
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,8 @@ bench-02    2026-12-24  b1279cb  all    RTL checks   -        -      -          
 full-18     2026-12-24  486f352  both   sign-off     +82.3    0      +6.6       -         0      4,498.7
 full-19     2026-12-24  1c0a6b7  both   release      +92.0    0      +7.3       -         0      4,517.0
 full-20     2026-12-24  1c0a6b7  both   release      +82.3    0      +6.6       -         0      4,498.7
+full-21     2026-12-24  a59f5c2  both   release      +92.0    0      +7.3       -         0      4,517.0
+full-22     2026-12-24  a59f5c2  both   release      +82.3    0      +6.6       -         0      4,498.7
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -186,8 +188,10 @@ full-17     ``top-20-speed-grade.rst``, ``make GRADE=1250 signoff`` at 782828d
 top-22      ``top-22-delay-cells.rst``, the 1.25 GHz grade's delay cells by chain, the routed hold repair, three placements
 bench-02    ``bench-02-reset-edges.rst``, resets on a clock edge: the testbench's change, its diff, the mutants
 full-18     ``full-18-signoff.rst``, ``make GRADE=1250 signoff`` with ``--record`` on layout c6
-full-19     ``full-19-release.rst``, release 2.0: ``make signoff --release`` of the 1.125 GHz grade
-full-20     ``full-19-release.rst``, release 2.0: ``make GRADE=1250 signoff --release``
+full-19     ``full-19-release.rst``, first release commit of 2.0: ``make signoff --release``, 1.125 GHz
+full-20     ``full-19-release.rst``, first release commit of 2.0: ``make GRADE=1250 signoff --release``
+full-21     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make signoff --release``, clone without tags
+full-22     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make GRADE=1250 signoff --release``
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -27,7 +27,7 @@ listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 2.0** is commit 1c0a6b7, tagged `v2.0`. It carries both speed grades with the same outline, pins, power
+**Release 2.0** is commit a59f5c2, tagged `v2.0`. It carries both speed grades with the same outline, pins, power
 grid and function (revision 0x02). The 1.125 GHz grade is release 1.3's
 layouts, byte for byte (tile GDS 7674c1b4, top GDS 553a9598, top DEF
 ed2e5803, tile LEF b8a07f4e, run full-16). The 1.25 GHz grade is the tile of
@@ -36,12 +36,16 @@ whole sign-off passed in run full-18, `make GRADE=1250 signoff
 SIGNOFF_ARGS=--record` from a clean checkout of 486f352: SIGNOFF PASS of
 `nzt_tile_1250` (27 checks) and `nzt_top_1250` (29), every own check and the
 hand-off. `signoff/pending` is empty at every level.
-The release runs full-19 and full-20, `make signoff SIGNOFF_ARGS=--release`
-of each grade from clean checkouts of the release commit 1c0a6b7, gave
+The release runs full-21 and full-22, `make signoff SIGNOFF_ARGS=--release`
+of each grade from clones of the release commit a59f5c2 without tags, gave
 SIGNOFF PASS of all four levels with the release bars (tiles 28 checks,
 tops 30), every own check and both hand-offs, and built the layouts above
-byte for byte; CI on a clean checkout of 1c0a6b7 passed 34 of 34
-([runs/full-19-release.rst](runs/full-19-release.rst)).
+byte for byte; CI on a shallow clone of a59f5c2 without tags passed 34 of
+34 ([runs/full-21-release.rst](runs/full-21-release.rst)). The first
+release commit, 1c0a6b7 (runs full-19 and full-20, the same results),
+failed CI in a clone without tags, because `test-release-counts` read
+release 1.3's testbench from tag `v1.3`; a59f5c2 commits that testbench as
+a generated copy and changes no design, constraint or flow file.
 [doc/releases.rst](doc/releases.rst) gives what changed against release 1.3.
 
 What release 2.0 changed:
@@ -197,7 +201,7 @@ Sign-off misses stand in `signoff/pending`, which is empty at every level
 from commit b1279cb on, and the run table is in [runs/README.rst](runs/README.rst).
 These are known weaknesses, each written down where it is measured:
 
-- CI passes but took 43.7 minutes beside two whole runs at 1c0a6b7 (30
+- CI passes but took 42.5 minutes beside two whole runs at a59f5c2 (30
   minutes at fa81cb0 on a less loaded machine), over the 20 minutes aimed
   at. The RTL sign-off checks of both tops take most of it.
 - The 1.25 GHz grade's delay cells meet the aim on the release layout c6
