@@ -4,9 +4,9 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 is commit a59f5c2, tagged ``v2.0``. It carries two speed grades with the same outline, pins, power
-grid, layers, macros' places, spare groups, revision ties and function
-(revision 0x02, ``ID`` 0x4E5A5402):
+Release 2.0 is commit a59f5c2, tagged ``v2.0``. It carries two speed grades
+with the same outline, pins, power grid, layers, macros' places, spare
+groups, revision ties and function (revision 0x02, ``ID`` 0x4E5A5402):
 
 ===========  ==============================  ==========================================
 grade        levels                          layouts
@@ -15,6 +15,17 @@ grade        levels                          layouts
 1.25 GHz     ``nzt_tile_1250``,              tile of run tile-07, top layout c6 of run
              ``nzt_top_1250``                top-22, signed off whole in run full-18
 ===========  ==============================  ==========================================
+
+The layouts' SHA-256 digests begin with these digits. Run full-21 gives
+them to 16 digits, with the 1.25 GHz tile's (`Release 2.0 again, at a59f5c2
+<../runs/full-21-release.rst>`__).
+
+===========  ==========  ==========  ==========  ==========
+grade        tile GDS    tile LEF    top GDS     top DEF
+===========  ==========  ==========  ==========  ==========
+1.125 GHz    7674c1b4    b8a07f4e    553a9598    ed2e5803
+1.25 GHz     fa8d46e3                fdf4c976    b3f67d53
+===========  ==========  ==========  ==========  ==========
 
 What changed
 ~~~~~~~~~~~~
@@ -26,21 +37,72 @@ What changed
   are placed from tables of release 1.3's pin boxes, so each level's LEF
   pins are release 1.3's (runs trial-01, tile-07, top-20).
 * The specification says what a change of ``rst_n`` or ``apb_presetn`` at
-  the instant of an edge of its domain's clock does: the edge may take it or
+  the instant of an edge of its domain's clock does. The edge may take it or
   not, so the domain enters reset at the third or fourth edge counted from
-  it and leaves at the fourth or fifth (``doc/plan.rst``, Resets). Release
-  1.3's RTL already behaves so, and release 1.3's testbench required one
-  outcome, which failed its ``reset_both`` run at 800 ps.
+  it and leaves at the fourth or fifth (`Notornis-ZT specification
+  <plan.rst>`__, Resets). Release 1.3's RTL already behaves so, and release
+  1.3's testbench required one outcome, which failed its ``reset_both`` run
+  at 800 ps.
 * ``tb/nzt_tb.sv`` was out of the lock for this release. Its reset tracking
   accepts either outcome at such an edge and nowhere else, and
   ``reset_core``, ``reset_apb`` and ``reset_both`` end with resets placed on,
   ahead of, behind and 1 ps to either side of an edge. Its other checks and
-  counts are release 1.3's (run bench-02). ``make test-reset-edges-mutant``
-  and ``make test-release-counts`` are in CI.
+  counts are release 1.3's (`run bench-02
+  <../runs/bench-02-reset-edges.rst>`__). It passes on both grades' RTL and
+  netlists, and kills a synchronizer one stage longer or shorter by the
+  steps on and beside an edge.
+  ``make test-reset-edges-mutant`` and ``make test-release-counts`` are in
+  CI.
 * The 1.25 GHz grade's routed hold repair pads only the ends under its
   margin, which takes the block from 7,722 delay cells on layout c5 to
-  6,239 on c6 (run top-22). The 1.125 GHz grade's flow is unchanged.
-* ``signoff/pending`` is empty at every level.
+  6,239 on c6 (`run top-22 <../runs/top-22-delay-cells.rst>`__). The
+  1.125 GHz grade's flow is unchanged.
+* ``signoff/pending`` is empty at every level from commit b1279cb on.
+
+Figures
+~~~~~~~
+
+The 1.25 GHz grade's figures are those of run full-18 on layout c6, its
+tile's those of run tile-07 (`Release 2.0's 1.25 GHz grade, whole sign-off
+<../runs/full-18-signoff.rst>`__). The 1.125 GHz grade's are release 1.3's,
+from run full-14. Setup is read at SS and hold at FF.
+
+=====================================  ======================  ======================  ======================
+figure                                 1.25 GHz aim            1.25 GHz grade          1.125 GHz grade
+=====================================  ======================  ======================  ======================
+setup, tile / top / flat, ps           at least +10 ps each    +55.1 / +82.3 / +50.8   +73.4 / +92.0 / +65.8
+hold, tile / top / flat, ps            at least +5 ps each     +8.5 / +6.6 / +7.0      +8.3 / +7.3 / +7.5
+``clk`` port skew, SS / TT / FF, ps    at most 30, sign-off's  18.4 / 14.2 / 11.5      16.1 / 13.1 / 12.3, bar
+                                       bar 40                                          44.4
+clock insertion, both levels, SS, ps   at most 595             352.8 to 402.9          309.9 to 388.6
+clock skew, both levels, SS, ps        at most 85              50.1                    78.7
+latency, peak, stress                  12 cycles, 32 pixels a  9, 32.00, 22.483 at     9, 32.00, 22.483
+                                       cycle, locked goals     29.7% low
+power at TT, sustained workload, mW    at most 166.5           158.82, tiles 9.69      145.5
+                                                               each
+static drop, summed at a tile          at most 3%              2.63% (top 2.34%, tile  2.37%
+                                                               0.30%)
+SLVT share of the block                at most 25%             7.04%                   3.17%
+delay cells in the block               at most 7,500           6,239: 4,495 in the     6,894
+                                                               top, 218 a tile
+tile input minimum, ps                 at least 30             38.5                    42.4
+outline, pins, grid, macros, ties      release 1.3's           the same, both LEFs'    release 1.3
+                                                               pins release 1.3's
+spare cells free, top / tile                                   741 in 57 groups / 325  741 / 325
+                                                               in 25
+DRC draws of the top                                           default, seeds 2 and    default draw
+                                                               3, no marker
+sign-off                               SIGNOFF PASS with       PASS with               PASS with
+                                       ``--release``, nothing  ``--release``, tile 28  ``--release``
+                                       pending                 checks, top 30          (full-15, full-16,
+                                                               (full-20, full-22)      full-19, full-21)
+=====================================  ======================  ======================  ======================
+
+The grade's repair change was judged on three placements of the same
+netlist (run top-22). Seeds 2 and 3 hold 5,837 and 5,877 delay cells, and
+every aim but one holds on them. Seed 2's top reads +3.8 ps of hold in
+sign-off, with or without the change (Known weaknesses). The DRC draws are
+listed in `DRC draws on the released layout <../runs/drc-draws.rst>`__.
 
 Sign-off runs
 ~~~~~~~~~~~~~
@@ -75,14 +137,113 @@ full-22    a59f5c2    as full-20, from another such clone: the same results,
 ========== =========  ====================================================
 
 1c0a6b7 was the first release commit. CI on a clone of it with the tags
-passed 34 of 34, but CI on a clone without tags failed
+passed 34 of 34 in 43.7 minutes, but CI on a clone without tags failed
 ``test-release-counts``, which read release 1.3's testbench from tag
 ``v1.3``. Commit a59f5c2 commits that testbench as a generated copy
 (``tb/release-1.3/nzt_tb.sv``, from ``make release-bench-copy``) and checks
-it against the tag's blob with no tag present; it changes no RTL,
+it against the tag's blob with no tag present. It changes no RTL,
 constraint, flow or sign-off file. The tag ``v2.0`` was moved to a59f5c2,
-and CI on a shallow clone of it without tags passed 34 of 34 (runs full-21
-and full-22 beside it).
+and CI on a shallow clone of it without tags passed 34 of 34 in 42.5
+minutes, beside runs full-21 and full-22. The runs are recorded in
+`Release 2.0 (runs full-19 and full-20) <../runs/full-19-release.rst>`__
+and `Release 2.0 again, at a59f5c2 <../runs/full-21-release.rst>`__.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* CI passes but took 42.5 minutes beside both release runs at a59f5c2 (30
+  minutes at fa81cb0 on a less loaded machine), over the 20 minutes aimed
+  at. The RTL sign-off checks of both tops take most of it.
+* Sign-off's ``lock`` check at release 1.3's tag fails on the 1.25 GHz
+  grade's two limit files, which the tag predates, and at older tags also
+  on the testbench and the changed top's limits. The testbench is out of
+  the lock until release 2.0's review locks it again, after which every
+  older tag fails on it too (Building older releases).
+* The 1.25 GHz grade's delay cells meet the aim on the release layout c6
+  (6,239) and on seeds 2 and 3 (5,837 and 5,877), but seed 2's top reads
+  +3.8 ps of hold in sign-off, under the aim of +5 ps, on
+  ``u_gather.coverage_q[10]`` to the register file's ``evaluated_q[10]``, a
+  path with no delay cell, with the routed repair of either kind (run
+  top-22). Only the release placement is signed off.
+* On layout c6 the top's hold in sign-off is +6.6 ps (on ``apb_pwdata[2]``),
+  0.4 ps under layout c5's, inside the aim of +5 ps.
+* The routed hold repair of the 1.25 GHz grade keeps the LVT cells that the
+  old repair had swapped to RVT, so the delay cells' leakage rose by
+  0.49 uW while their area and power fell (run top-22). The SRAM inputs
+  still carry 924 cells, some 700 over the fewest that cover their hold,
+  from the repair after the tree and the fan-out cells.
+* The testbench's weaknesses for resets on an edge (run bench-02): a
+  synchronizer that enters reset one edge early is killed only by the steps
+  beside an edge, since the zero-delay run never takes a fall at its own
+  edge. The order of a change and its edge inside a time step is fixed only
+  for the RTL. The held ``ID`` write's completion edge is read from the
+  interface, which does not name it. Whether the domain is up at the open
+  edge is read from its readies and ``pm_valid``. No change is placed ahead
+  of a shared ``clk`` and ``apb_pclk`` edge.
+* The 1.25 GHz grade's gather keeps its own copy of the tiles' valid bits.
+  The copy's reset term can't be exercised at the top, because ``stall`` is
+  always low while the tiles' reset is applied, so only a unit testbench
+  kills a mutant of it (`Verification <verification.rst>`__).
+* Release 1.3's aims are met on the release layout. They were not judged
+  for a spread of placements of its netlist. The same flow on two other
+  placements (runs q2 and q3 of `top-19 <../runs/top-19-clock.rst>`__, not
+  signed off) met the top's setup and port skew aims, with top setup of
+  +72.2 and +84.2 ps in the flow's routed report, but one read flat
+  setup of +36.5 ps, from a tile's ``out_valid`` into the gather's gate
+  through the AND tree that only flat timing sees, and both held over 7,500
+  delay cells in the block (7,833 and 7,617).
+* The delay cell count still follows the placement, by over 1,000 cells
+  between layouts of the same flow (4,824 to 6,943 at the top in the runs of
+  top-19 and release 1.2). The hold repair runs on the tree stage's
+  estimated clock, and its cells stay where routing moves that clock. The
+  quad input group's offset alone is worth some 1,000 cells for every
+  10 ps. Estimates that foretell extraction, hold repair on the routed wires
+  alone, and taking out over-padded cells on the routed wires did not remove
+  the swing (run top-19, Delay cells). Release 1.3 holds 6,894, with 5,254
+  in the top and 205 in each tile.
+* Estimates that foretell extraction fix the tree stage's estimate of the
+  west branch but not the routed clock. The trees built on them spread
+  wider, and they are not used (``TOP_FORECAST``, run top-19).
+* The clock step on the routed wires moves a whole group only where a leaf
+  of its root lies within reach. A late quad input group (+21.7 ps in run
+  v0s2 of top-19) stays where it is.
+* The top's sign-off reads the tiles through their timing models, which
+  cannot carry the delay of the eight tiles' ``out_valid`` switching
+  together at the gather's AND tree. Flat timing sees it, and the top's
+  sign-off figure is therefore quoted with the flat one beside it
+  (``make own-boundary``).
+* The tile's broadcast inputs rely on the top for 30 ps of their hold. The
+  top's sign-off reads the tile model's hold arcs, not that minimum, and only
+  the own input minimum check holds the routed block to it (`Own sign-off
+  checks <own_checks.rst>`__, Tile input minimum). It reads 42.4 ps at the
+  earliest tile pin in run full-14 and 38.5 ps in run full-18.
+* The SRAMs remain clocked through their own buffers fed two levels ahead of
+  the nearest register leaf (`run top-18 <../runs/top-18-skew.rst>`__).
+* After the top's clock tree the global route overflows 277 tracks (release
+  1.3, run full-14), which the detailed router clears with no violation.
+* Sign-off's DRC deck checks a sample of 180 of the top's 899 windows in
+  each run. On release 1.3's layout only the default draw of each run was
+  checked, and on the 1.25 GHz grade's layout c6 the default draw and two
+  more.
+* The sign-off's mutant draw lands no mutant in revision 0x02's logic, and
+  its one survivor, the fill parser's ``stage_valid_q`` stuck at 1, is
+  killed only by the own SRAM write check, which watches the macro pins and
+  runs on the RTL alone (`Verification <verification.rst>`__).
+* Coverage of revision 0x02's logic by single-capture scan patterns is read
+  from the netlist's structure, not from a pattern generator. Every gate of
+  the ID-write error and of ``FILL_OVERRUN`` lies between ports or scanned
+  flip-flops and scanned flip-flops, and ``FILL_OVERRUN`` sits on chain 0.
+  As for every register of the ``clk`` domain, its synchronous reset comes
+  from the reset synchronizer outside the chains (`Integration notes
+  <integration.rst>`__).
+* Sign-off's ``[frozen] layers`` names the layers that must not change, so
+  a metal-only change's configuration lists the unaltered ones. The layers
+  that a change alters are given by the mask comparison of ``make
+  eco-compare`` (`run eco-01 <../runs/eco-01-revision2.rst>`__).
+* A build on a host with fewer cores in all has not been run (`run build-01
+  <../runs/build-01-repeatable.rst>`__).
+* The SRAMs have a typical view only, so timing through them is an
+  estimate, and their power is the specification's figure.
 
 Building older releases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,15 +261,17 @@ older release is then judged by the rest of its run.
 Release 1.3
 -----------
 
-Release 1.3 is commit 8b3250c, tagged ``v1.3``. It is a full-layer re-spin of the top with revision 0x02 of
-the function in ``rtl/``: the ``ID`` register reads 0x4E5A5402, a write to
-``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
-``FILL_OVERRUN`` records a bad fill header counted while ``FILL_ERROR`` is
-still set, as in release 1.2.1 (``doc/interface.rst``). The tile, the
-floorplan, outlines, pins, power grid, layers, the SRAMs' places, the spare
-groups and the revision ties are those of release 1.2. Its layout is that
-of run full-14, and run full-15, ``make signoff`` with ``--release`` from a
-clean checkout of the release commit, built it again byte for byte.
+Release 1.3 is commit 8b3250c, tagged ``v1.3``. It is a full-layer re-spin
+of the top with revision 0x02 of the function in ``rtl/``. The ``ID``
+register reads 0x4E5A5402, a write to ``ID`` completes with ``apb_pslverr``
+= 1, and ``STATUS`` bit 1 ``FILL_OVERRUN`` records a bad fill header counted
+while ``FILL_ERROR`` is still set, as in release 1.2.1 (`Notornis-ZT
+interface <interface.rst>`__). The tile, the floorplan, outlines, pins,
+power grid, layers, the SRAMs' places, the spare groups and the revision
+ties are those of release 1.2. Its layout is that of run full-14, and run
+full-15, ``make signoff`` with ``--release`` from a clean checkout of the
+release commit, built it again byte for byte (`full-14: release 1.3
+<../runs/full-14-release.rst>`__).
 
 What changed
 ~~~~~~~~~~~~
@@ -118,45 +281,86 @@ What changed
   0. The locked testbench is release 1.2.1's, with ID 0x4E5A5402 and the
   revision 0x02 tests.
 * The reference model carries the register view of revision 0x02, and
-  tests of its own compare the RTL with the model's register streams, watch
-  the SRAM write ports and kill the sign-off's surviving mutant
-  (``doc/verification.rst``).
+  own tests compare the RTL with the model's register streams, watch the
+  SRAM write ports and kill the sign-off's surviving mutant
+  (`Verification <verification.rst>`__).
 * ``make equivalence-respin`` proves release 1.3's synthesized top equal to
-  release 1.2.1's changed netlist, register by register (run equiv-01).
+  release 1.2.1's changed netlist, register by register (`run equiv-01
+  <../runs/equiv-01-respin.rst>`__).
 * The ECO after the top's detailed routing sets the clock of the port
   registers, the gather's delayed data gate and the tiles' clock pins on the
   extracted wires, times the hold repair's inputs from the mean of both
   levels, buffers every input port that still meets a register or a tile's
-  pin directly, and repairs setup to +85 ps by sizing alone (run top-19).
+  pin directly, and repairs setup to +85 ps by sizing alone (`run top-19
+  <../runs/top-19-clock.rst>`__). The tree's estimates had read the long
+  branches' trunks on M6 and M7 up to 27 ps slower than their extraction.
 * The top's pins are placed from a table written from release 1.2's routed
   top, since the changed netlist's placement moved them.
 * ``make signoff`` signs off the tile and the top and builds one hand-off.
-  ``nzt_top_eco``, the configuration of a metal-only change, is kept for the
-  next one and is not run while ``eco/`` holds no patch.
+  ``nzt_top_eco``, the configuration of a metal-only change, is kept with
+  its locked limits for the next such change on release 1.3's layout. It
+  judges nothing of release 1.3 and is not run while ``eco/`` holds no
+  patch, and its rows in ``runs/signoff.csv`` are release 1.2.1's.
 
 Figures against releases 1.2.1 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's figures are those of run full-14, release 1.2.1's of run
-eco-01 and release 1.2's of run full-09, at SS for setup and at FF for hold.
-The tile is the same in all three.
+eco-01 and release 1.2's of run full-09. Setup is read at SS (0.63 V,
+100 C) and hold also at FF, with 5% OCV and an uncertainty of 27 ps for
+setup and 10 ps for hold. The aims are release 1.3's, the limits the
+specification's.
 
-======================================  ===============  ===============  ===============
-figure                                  release 1.2      release 1.2.1    release 1.3
-======================================  ===============  ===============  ===============
-tile setup / hold, ps                   +73.4 / +8.3     +73.4 / +8.3     +73.4 / +8.3
-top setup / hold, ps, tiles as models   +51.7 / +6.6     +51.7 / +6.6     +92.0 / +7.3
-flat setup / hold, ps                   +47.6 / +7.2     +47.6 / +7.2     +65.8 / +7.5
-port skew of ``clk`` at SS, ps          40.8             40.7             16.1
-clock insertion at SS, ps               379.7 to 452.6   379.8 to 452.6   309.9 to 388.6
-clock skew through both levels, ps      72.9             72.8             78.7
-delay cells, block                      8,583            8,583            6,894
-of them in the top                      6,943            6,943            5,254
-power at TT, workload, mW               145.9            145.9            145.5
-summed static drop at a tile            2.37%            2.37%            2.37%
-SLVT share of the block                 3.21%            3.21%            3.17%
-spare cells in use, top                 0                16 of 741        0 of 741
-======================================  ===============  ===============  ===============
+======================================  ================  ===============  ===============  ===============
+figure                                  aim or limit      release 1.2      release 1.2.1    release 1.3
+======================================  ================  ===============  ===============  ===============
+tile setup / hold, ps                   setup +73.4       +73.4 / +8.3     +73.4 / +8.3     +73.4 / +8.3
+top setup / hold, ps, tiles as models   setup +69.2       +51.7 / +6.6     +51.7 / +6.6     +92.0 / +7.3
+flat setup / hold, ps                   setup +62.7       +47.6 / +7.2     +47.6 / +7.2     +65.8 / +7.5
+flat broadcast / stall setup, ps        one cycle each    +99.9 / +306.4   as 1.2           +100.1 / +236.8
+port skew of ``clk`` at SS, ps          34.4, limit 44.4  40.8             40.7             16.1
+port skew of ``clk`` at TT / FF, ps                                                         13.1 / 12.3
+clock insertion at SS, ps               at most 595       379.7 to 452.6   379.8 to 452.6   309.9 to 388.6
+clock skew through both levels, ps      85, limit 100     72.9             72.8             78.7
+delay cells, block                      at most 7,500     8,583            8,583            6,894
+of them in the top                                        6,943            6,943            5,254
+of them in each tile                                      205              205              205
+top cells after synthesis               estimate 13,000   12,058           as 1.2           12,089
+top cells routed                                          32,199           as 1.2           31,331
+cell area, top, um2                                       4,643.0          as 1.2           4,517.0
+power at TT, workload, mW               at most 147.4     145.9            145.9            145.5
+power of a tile, mW                                       8.71             as 1.2           8.71
+static drop, tile / top / summed, %     0.5 / 2.5 / 3     0.27 / 2.10 /    0.27 / 2.10 /    0.27 / 2.10 /
+                                                          2.37             2.37             2.37
+SLVT share of the block                 at most 25%       3.21%            3.21%            3.17%
+spare cells in use, top                                   0                16 of 741        0 of 741
+worst register to a spare group, um     at most 20        18.7             as 1.2           18.8
+overflow after the top's tree, tracks                     305              305              277
+======================================  ================  ===============  ===============  ===============
+
+Release 1.3's aims are met on its own layout, the flow's own placement, and
+run top-19 gives two other placements (Known weaknesses of release 2.0).
+Its flat setup is set inside the tiles. The tile is the same in all three
+releases: 60.048 x 60.21 um against the outline limit of 3,616 um2, 12,872
+cells after synthesis against the estimate of about 23,000, 14,614 routed
+with 325 spare cells, and 2,119.0 um2 of cells. The top is 307.152 x
+282.96 um against 86,912 um2. The tiles use M1 to M6 and the top M1 to M7,
+with M8 and M9 for power, as sign-off's routing check confirms. All three give 32.00 pixels a
+cycle at peak, a latency of 9 cycles and, with ``pm_ready`` low in 29.70% of
+cycles, 22.483 pixels a cycle over 14,062 quads sent and checked, none lost
+or repeated, on the RTL and the routed netlists. The stress goal is 21.952
+to 22.848 pixels a cycle over 20,000 cycles, bit-exact. In release 1.2.1, 16 of the
+top's spare cells are in use and its cell counts are otherwise release
+1.2's.
+
+The spare cells are all free on release 1.3's layout, as ``make own-spares``
+counts them on the routed layouts. The top holds 741 in 57 groups (apb 5,
+arbiter 4, fill 4, gather 10, stage_i 5, strip_east 8, strip_west 6 and
+three in each of the five SRAM channels), and each tile 325 in 25 groups,
+13 cells a group. In release 1.2 they took 1.67% of the tile's cell area and
+1.74% of the top's, within the specification's 1% to 2%. The integration
+notes (Spare cells and metal-only changes) give the areas and the
+procedure.
 
 Sign-off runs
 ~~~~~~~~~~~~~
@@ -176,10 +380,13 @@ full-14    845ae6b    the same on release 1.2's pins: SIGNOFF PASS of both
                       levels (tile 27 checks, top 29), every own check
                       and the hand-off
 full-15    8b3250c    ``make signoff`` with ``--release`` from a clean
-                      checkout of the release commit: SIGNOFF PASS of both
-                      levels (tile 28 checks, top 30), every own check and
-                      the hand-off, full-14's layouts byte for byte
+                      checkout of the release commit in 32 minutes:
+                      SIGNOFF PASS of both levels (tile 28 checks, top
+                      30), every own check and the hand-off, full-14's
+                      layouts byte for byte
 ========== =========  ====================================================
+
+CI on another clean checkout of 8b3250c passed 20 of 20 in 15.0 minutes.
 
 Building older releases
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +414,7 @@ layout changed in the metal layers alone to revision 0x02 of the function,
 the change that integration asked for: the ``ID`` register reads 0x4E5A5402,
 a write to ``ID`` completes with ``apb_pslverr`` = 1, and ``STATUS`` bit 1
 ``FILL_OVERRUN`` records a bad fill header counted while ``FILL_ERROR`` is
-still set (``doc/interface.rst``). The tiles, every cell and its place, the
+still set (`Notornis-ZT interface <interface.rst>`__). The tiles, every cell and its place, the
 fill and every base layer are release 1.2's, and the masks of M5 to M9 and of
 the vias above V3 are unchanged. ``rtl/``, ``tb/``, the constraints and the
 flow of both levels are those of release 1.2, so ``make`` still builds
@@ -347,7 +554,7 @@ most of it in the spare flops' clock pins. Four aims of the release are
 missed: top and flat setup (27.5 and 25.1 ps more than the 10 ps allowed),
 port skew with 3.6 ps to spare instead of 10, and 8,583 delay cells instead
 of 7,500 or fewer. Their cause and the sixteen runs that traced it are in
-run top-18 and the README's open items.
+`run top-18 <../runs/top-18-skew.rst>`__.
 
 Sign-off runs
 ~~~~~~~~~~~~~
@@ -390,7 +597,7 @@ What changed
 ~~~~~~~~~~~~
 
 * The tile's broadcast inputs (every ``in_*`` port) have a minimum input
-  delay of 30 ps in both modes, derived in ``doc/plan.rst`` (Timing budgets)
+  delay of 30 ps in both modes, derived in the specification (Timing budgets)
   from the top's earliest arrival in release 1.0. The top provides it: the
   own input minimum check holds every tile pin of the routed block to it in
   flat timing at FF (run tile-06).
@@ -496,7 +703,7 @@ Release 1.0
 
 Release 1.0 is commit cfcde6a, tagged ``v1.0``. It delivers the hard block
 ``nzt_top`` with eight copies of the tile ``nzt_tile``, as
-``doc/integration.rst`` describes. Its layout is that of run full-02, the
+the integration notes describe. Its layout is that of run full-02, the
 ``make signoff`` of a clean checkout of commit f66ecc9. Commits after
 f66ecc9 up to the release changed records and documents only, and the
 drawing of further DRC samples, but no input of the build.
@@ -531,9 +738,11 @@ full-03    cfcde6a    ``make signoff`` with ``--release`` from a clean
                       layout that of full-02
 ========== =========  ====================================================
 
-The main figures are in the README's status table. Top setup is +59.7 ps
-at SS and hold +8.4 ps at FF with the tiles as models, and flat timing of
-both levels reads +64.4 ps and +9.5 ps (run own-10).
+Its figures stand beside release 1.1's in Release 1.1 (Figures against
+release 1.0), and the run table links its run records (`Runs
+<../runs/README.rst>`__). Top setup is +59.7 ps at SS and hold +8.4 ps at FF
+with the tiles as models, and flat timing of both levels reads +64.4 ps and
++9.5 ps (run own-10).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -550,7 +759,7 @@ Known weaknesses
 * The DRC deck checks a sample of windows in each run. Eleven draws on the
   released layout found no marker and are expected to have covered 91.4%
   of the windows; the report does not name its windows, so the share is
-  not measured (``runs/drc-draws.rst``).
+  not measured (`DRC draws on the released layout <../runs/drc-draws.rst>`__).
 * The SRAM views are typical only.
 * One fill-parser mutant survives, argued equivalent
-  (``doc/verification.rst``).
+  (`Verification <verification.rst>`__).
