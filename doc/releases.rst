@@ -1,6 +1,169 @@
 Releases
 ========
 
+Notornis-ZT is released as a commit of this repository. A clone carries no
+tags and may be shallow, so every release is named by its commit below. The
+tags are names in the working repository only.
+
+=======  =======  ======  ===============================================  ======================
+release  commit   tag     content                                          release runs
+=======  =======  ======  ===============================================  ======================
+2.1      none     none    ``nzt_top_tall``, the block in a tall outline,   none yet
+                          in progress
+2.0      a59f5c2  v2.0    1.125 GHz grade on release 1.3's layouts,        full-21, full-22
+                          1.25 GHz grade on layout c6
+1.3      8b3250c  v1.3    full-layer re-spin of the top with revision      full-15
+                          0x02
+1.2.1    ae200e3  v1.2.1  revision 0x02 in the metal layers of release     full-11
+                          1.2's top
+1.2      eb025b9  v1.2    spare groups and a revision byte in ties         full-10
+1.1      331e973  v1.1    hold buffers and delay cells recovered           full-08
+1.0      cfcde6a  v1.0    the first hard block                             full-03
+=======  =======  ======  ===============================================  ======================
+
+Release 2.1 adds the level ``nzt_top_tall``, the same block at 1.125 GHz in
+a tall outline of at most 240 x 440 um. Its design description and locked
+limits are committed, its layout is being built, and it has no figures yet.
+
+Building
+--------
+
+The flow needs the synthesis, place-and-route, simulation and equivalence
+tools of the tools folder (`Tools <../tools/README.rst>`__),
+OpenROAD-flow-scripts in ``$FLOW_HOME``, Verilator, Python 3 and the
+sign-off command ``signoff``, which the project needs and does not contain.
+Results go to ``build/``. Every target below also runs for the 1.25 GHz
+grade as ``make GRADE=1250`` or with the prefix ``speed-``, in
+``build/tile_1250``, ``build/top_1250``, ``build/own_1250`` and
+``build/handoff_1250``.
+
+================================================  ================================================
+command                                           result
+================================================  ================================================
+``make signoff``                                  the tile and the top built and signed off,
+                                                  every own check and the hand-off, in 34
+                                                  minutes on 15 cores in the working folder
+                                                  (run full-14)
+``make signoff SIGNOFF_ARGS=--record``            the same, writing the figures to
+                                                  ``runs/signoff.csv``
+``make signoff SIGNOFF_ARGS=--release``           the same, judged against the release bars
+``make synth-tile place-tile``                    tile netlist and placed database
+``make route-tile tile-abstract``                 routed tile, GDS, LEF and Liberty views
+``make synth-top place-top route-top``            top netlist, placed and routed database, GDS
+                                                  with the tiles merged
+``make report-routed-top``                        the routed top's timing reports and delay cells
+                                                  by endpoint group and hold requirement
+``make clock-trace-top``                          the top's clock, estimated against routed, by
+                                                  leaf group and stage (run top-19)
+``make signoff-tile``, ``make signoff-top``       the sign-off of one level
+``make own-checks``                               the own checks on the routed block
+``make handoff``                                  hand-off views in ``build/handoff``
+``make equivalence-respin``                       release 1.3's synthesized top against release
+                                                  1.2.1's changed netlist, built from release
+                                                  1.2.1 unless ``RESPIN_OLD_NETLIST`` names one.
+                                                  A full clone without tags needs
+                                                  ``RESPIN_TAG=ae200e3``, since the default is
+                                                  the tag ``v1.2.1``.
+``make test-registers test-sram-writes``          the own tests of revision 0x02's registers and
+                                                  of the SRAM writes
+``make test-fill-valid-mutant``                   the own test that kills the sign-off's
+                                                  surviving mutant
+``make test-gather-valid``                        both grades' mask streams compared under stall,
+                                                  the gather's valid copy against the tiles
+``make test-gather-valid-mutant``                 the valid copy's mutants
+``make test-reset-edges-mutant``                  the reset synchronizer's mutants against resets
+                                                  on and beside a clock edge (run bench-02)
+``make test-release-counts``                      the testbench's counts against release 1.3's,
+                                                  from the committed copy of its testbench
+``make release-bench-copy``                       that copy, written from tag ``v1.3`` in the
+                                                  working repository
+``make release-bench-check``                      the copy checked against the blob of release
+                                                  1.3's testbench, with no tag needed
+``make drc-draws DRC_SEEDS="2 3"``                further draws of the top's sampled DRC
+                                                  windows, each in its own folder
+``make top-floorplan-picture``                    the floorplan picture from the routed top
+``make eco``, ``make signoff-eco``                a metal-only change on the routed top from
+                                                  ``eco/rtl.patch`` and ``eco/tb.patch``, and its
+                                                  sign-off, which refuse to run while ``eco/``
+                                                  holds no patch
+``make own-checks-eco``                           the own checks of that change
+``make GRADE=1250 delay-chains-top``              the routed top's delay cell chains against the
+                                                  hold that their ends need (run top-22)
+``make -f Makefile -f flow/trial.mk trial-800``   built layouts timed against the 1.25 GHz
+                                                  grade's constraints, endpoints by group (run
+                                                  trial-01)
+``make ci``                                       the targets of CI, which ``.ci/run`` calls
+================================================  ================================================
+
+``make signoff`` runs all of these but the draws, the pictures, the
+equivalence across releases and a metal-only change.
+
+Building a release
+~~~~~~~~~~~~~~~~~~
+
+A release is built from a full clone, since a shallow one does not hold the
+older commits, by checking out its commit in a clean folder:
+
+.. code-block:: text
+
+   git clone <repository> notornis-zt
+   cd notornis-zt
+   git checkout 8b3250c
+   make signoff
+
+=======  =======  ==============================================================
+release  commit   commands after ``git checkout``
+=======  =======  ==============================================================
+2.0      a59f5c2  ``make signoff SIGNOFF_ARGS=--release`` and
+                  ``make GRADE=1250 signoff SIGNOFF_ARGS=--release``
+1.3      8b3250c  ``make signoff``, with release 1.3's own testbench, which passes
+                  its runs at 888.89 ps (run bench-02)
+1.2.1    ae200e3  ``make signoff``, which builds release 1.2's layout, its metal
+                  change and both hand-offs
+1.2      eb025b9  ``make signoff``, as does release 1.2.1's commit
+1.1      331e973  ``make signoff``, which gives the layout of runs full-07 and
+                  full-08
+1.0      cfcde6a  ``make signoff`` on a host with at least 15 cores
+=======  =======  ==============================================================
+
+Each commit's ``runs/signoff.csv`` holds its own release's figures, so
+``SIGNOFF_ARGS=--release`` judges a release against its own record. From
+release 1.3 on, the RTL and flow build release 1.3's layouts.
+
+Release 1.0's makefiles tie steps to CPUs 0 to 14 (``taskset``).
+``TILE_CPUS`` and ``TOP_CPUS`` move some of them, but the top's route and
+reports stay on CPUs 7 to 14 in ``flow/top/top.mk``. Its final GDS files
+carry the date of their run in their header records, so their bytes differ
+from build to build. A rebuild of cfcde6a in this way reproduced run
+full-03's tile views and top DEF byte for byte. In that release the tile's
+views must be made by a make call of their own after the tile is routed,
+as its ``make signoff`` does, because a single call of ``make route-tile
+tile-abstract`` on a clean build takes the views from the placed tile.
+
+The sign-off's ``lock`` check compares a checkout with today's locked files,
+not with those of the release's day. Run as ``signoff run
+signoff/nzt_top.toml --only lock`` at each release commit, against the lock
+that holds the tall derivative's limits, it fails on these files and passes
+its other items:
+
+=======  =======  ==============================================================
+release  commit   locked files missing or changed
+=======  =======  ==============================================================
+2.0      a59f5c2  ``signoff/nzt_top_tall.limits.toml``
+1.3      8b3250c  that file, ``signoff/nzt_tile_1250.limits.toml``,
+                  ``signoff/nzt_top_1250.limits.toml`` and ``tb/nzt_tb.sv``
+1.2.1    ae200e3  those of release 1.3 and ``tb/nzt_tb_pkg.sv``
+1.2      eb025b9  those of release 1.2.1 and ``signoff/nzt_top_eco.limits.toml``
+1.1      331e973  those of release 1.2
+1.0      cfcde6a  those of release 1.2
+=======  =======  ==============================================================
+
+The limits files are missing because the commits predate them. Release
+2.0's testbench is locked again, and every older commit holds the testbench
+that its release was signed off with. No release commit can therefore give
+SIGNOFF PASS against today's lock, and a release is judged by the rest of
+its run.
+
 Release 2.0
 -----------
 
@@ -154,11 +317,8 @@ Known weaknesses
 * CI passes but took 42.5 minutes beside both release runs at a59f5c2 (30
   minutes at fa81cb0 on a less loaded machine), over the 20 minutes aimed
   at. The RTL sign-off checks of both tops take most of it.
-* Sign-off's ``lock`` check at release 1.3's tag fails on the 1.25 GHz
-  grade's two limit files, which the tag predates, and at older tags also
-  on the testbench and the changed top's limits. The testbench is out of
-  the lock until release 2.0's review locks it again, after which every
-  older tag fails on it too (Building older releases).
+* Today's ``lock`` check fails at every release commit, at a59f5c2 on the
+  tall derivative's limits alone (Building a release).
 * The 1.25 GHz grade's delay cells meet the aim on the release layout c6
   (6,239) and on seeds 2 and 3 (5,837 and 5,877), but seed 2's top reads
   +3.8 ps of hold in sign-off, under the aim of +5 ps, on
@@ -244,19 +404,6 @@ Known weaknesses
   <../runs/build-01-repeatable.rst>`__).
 * The SRAMs have a typical view only, so timing through them is an
   estimate, and their power is the specification's figure.
-
-Building older releases
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 builds from its tag as before (``git checkout v1.3``, then
-``make signoff``), with its own testbench, which passes its runs at
-888.89 ps (run bench-02). The sign-off's ``lock`` check compares a checkout
-with today's locked files. At ``v1.3`` it now fails on the 1.25 GHz grade's
-two limit files, which the tag predates, and nothing else, since
-``tb/nzt_tb.sv`` is out of the lock. Once release 2.0's testbench is locked
-again, the check fails at ``v1.3`` and every older tag on ``tb/nzt_tb.sv``
-as well, because each tag holds the testbench it was signed off with. An
-older release is then judged by the rest of its run.
 
 Release 1.3
 -----------
@@ -388,24 +535,6 @@ full-15    8b3250c    ``make signoff`` with ``--release`` from a clean
 
 CI on another clean checkout of 8b3250c passed 20 of 20 in 15.0 minutes.
 
-Building older releases
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each release builds from its tag as it was released: ``git checkout v1.2.1``
-(commit ae200e3), ``v1.2`` (eb025b9), ``v1.1`` (331e973) or ``v1.0``
-(cfcde6a), then ``make signoff``. Release 1.2.1's run builds release 1.2's
-layout and its metal change, and both hand-offs. Each tag's
-``runs/signoff.csv`` holds its own release's figures, so ``--release`` judges
-it against its own record.
-
-The sign-off's ``lock`` check compares a checkout with today's locked files,
-not with those of the tag's day. The locked testbench is now release
-1.2.1's, so at every older tag the check fails on ``tb/nzt_tb.sv`` and
-``tb/nzt_tb_pkg.sv``, and at v1.0, v1.1 and v1.2, which predate it, also on
-``signoff/nzt_top_eco.limits.toml``. Its other items pass. An older release
-is therefore judged by the rest of its run; the tag's testbench is the one
-that release was signed off with.
-
 Release 1.2.1
 -------------
 
@@ -478,13 +607,6 @@ full-11    ae200e3    ``make signoff`` with ``--release`` from a clean
                       changed top 31), the layouts those of the working
                       folder byte for byte
 ========== =========  ====================================================
-
-Building release 1.2
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2's layout and views are built by release 1.2.1's commit and its
-tag ``v1.2.1`` as well as by its own tag ``v1.2`` (commit eb025b9); from
-release 1.3 on, the RTL and flow build release 1.3.
 
 Release 1.2
 -----------
@@ -572,15 +694,6 @@ full-10    eb025b9    ``make signoff`` with ``--release`` from a clean
                       levels (tile 28 checks, top 30), the layout that of
                       full-09 byte for byte
 ========== =========  ====================================================
-
-Building release 1.1
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 builds from its tag as it did when it was released:
-``git checkout v1.1`` (commit 331e973, in case tags are not kept), then
-``make signoff``, which gives the layout of runs full-07 and full-08. Its
-``runs/signoff.csv`` holds that layout's figures, so ``--release`` judges
-it against its own record.
 
 Release 1.1
 -----------
@@ -681,22 +794,6 @@ Known weaknesses
   router clears.
 * The weaknesses of release 1.0 below that concern the gather's AND tree,
   the DRC sample, the SRAM views and the surviving mutant stand as they were.
-
-Building release 1.0
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.0 stays buildable from its commit cfcde6a (tag ``v1.0``): check it
-out into a clean folder and run ``make signoff`` there, with the same tools.
-Its makefiles tie steps to CPUs 0 to 14 (``taskset``), so the host needs at
-least 15 cores; ``TILE_CPUS`` and ``TOP_CPUS`` move some of them, but the
-top's route and reports are tied to CPUs 7 to 14 in ``flow/top/top.mk``. Its
-final GDS files carry the date of their run in their header records, so
-their bytes differ from build to build. A rebuild of commit cfcde6a in this
-way reproduced run full-03's tile views and top DEF byte for byte. In that
-release the tile's views must be made by a make call of their own after
-the tile is routed, as its ``make signoff`` does; a single call of ``make
-route-tile tile-abstract`` on a clean build takes the views from the placed
-tile.
 
 Release 1.0
 -----------
