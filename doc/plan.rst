@@ -793,6 +793,217 @@ the AND unread, 10 of the tile's 20 control mutants survived the sign-off of
 ``nzt_tile_1250``. The copy is written for four evaluators, the sizing above.
 The mask stream at the pass-mask port is unchanged, with or without stall.
 
+Tall outline
+------------
+
+``nzt_top_tall`` is the block of the 1.125 GHz grade laid out for a slot at
+most 240 um wide and 440 um tall. Its RTL, function, ports, the edge of each
+port, clocks, modes, constraints and targets are those of ``nzt_top``. It is
+built from ``nzt_top``'s synthesized netlist, and its eight tiles are
+release 2.0's tile as a hard macro (GDS 7674c1b4, LEF b8a07f4e), with the
+tile's timing views and sign-off as released. The floorplan, pins, power
+grid, clock tree and routing are its own. Its settings stand in
+``flow/top/config_tall.mk`` and its plan in ``flow/top/geometry_tall.tcl``,
+both chosen by ``OUTLINE=tall``, and it builds in ``build/top_tall``. Every
+setting that ``nzt_top`` uses is unchanged, and both grades still build
+release 2.0's layouts byte for byte.
+
+Floorplan
+~~~~~~~~~
+
+The width is set by the SRAM row, which is 216.6 um long with its pin
+channels, and the tile array is therefore two tiles wide and four rows
+tall. A band across the middle of the die holds the SRAM row, with a strip
+on each side of it. Tiles 0 to 3 stand below the band as placed and tiles 4
+to 7 above it mirrored about the x axis (``MX``), so that the pin edge of
+every tile faces its strip and no tile stands more than one row from that
+strip. The near rows (tiles 0 and 1, tiles 4 and 5) border the strips. The
+far rows are reached over the near rows on M7, the only signal layer over a
+tile, and through the channel between the rows.
+
+=====================  ===================================================
+region                 extent, um
+=====================  ===================================================
+die                    231.12 x 416.88 (96,350 um2, 10.9% over nzt_top's
+                       86,912 um2)
+lower tile rows        x 2.16 to 136.08; tiles 2 and 3 at y 8.64, tiles 0
+                       and 1 at y 82.08, up to 142.29; columns 13.82 apart,
+                       rows 13.23 apart
+lower strip            y 142.29 to 166.32 (24.03 high): stages S and R and
+                       the broadcast drivers, then the arbiter over the
+                       east end of the tile rows and stage G, the output
+                       queue and the counters east of them
+band                   y 166.32 to 250.32: the SRAM row from x 12.096,
+                       raw 0 (MY), raw 1, plane 0 (MY), plane 1, plane 2
+                       (MY), plane 3, raw 2, as in ``nzt_top``
+upper strip            y 250.32 to 274.32 (24.0 high): stages S and R and
+                       the broadcast drivers, the fill parser at its east
+                       end
+upper tile rows        tiles 4 and 5 at y 274.32 and tiles 6 and 7 at y
+                       347.76, up to 407.97, all ``MX``
+west column            x 1.08 to 12.096 beside the band and both strips:
+                       stage I, beside the quad pins
+side regions           x 146.016 to 230.04 beside the tile rows: APB at the
+                       south edge, the fill wires from the north edge, and
+                       the trunks of the clock tree
+=====================  ===================================================
+
+Each unit stands where its data arrives. Quads enter on the west edge
+into stage I in the west column. Stages S and R and the broadcast registers
+fill both strips, which feed the tiles on their side, and the broadcast's
+shared bits cross the band on M5 and M7 over the SRAMs. The tiles' outputs
+rise over the near rows on M7 to the strips and run east to stage G, the
+output queue and the counters, placed in the lower strip east of the tile
+array, beside the pass-mask pins. Fill beats enter on the north edge over
+the upper side region and run down it to the fill parser at the east end of
+the upper strip, which writes the SRAM row along the band. The arbiter
+stands in the lower strip between the tiles' ``stall`` pins and stage G,
+and the APB block in the south corner of the lower side region by its
+pins. Rows are cut between the tile columns, west of the tiles and in the
+10 um gap between the tiles and the side regions, so that no repeater pulls
+the far rows' wires sideways into the row channels, and the row channels
+are soft blockages. Below M7 the sliver between the west edge and the tile
+rows is shut, since the scan wires of stage I's chains overflowed it on
+their way from the south edge (run tall-03). The top's regions are named
+as in ``nzt_top`` (``stage_i``, ``arbiter``, ``gather``, ``apb``) with
+``fill`` for the fill parser, and are found by name.
+
+The floorplan departs from the first cut of the derivative's review in the
+heights of the strips and of the row channels, and in the place of the
+``clk`` pin. The first cut planned strips of about 30 um below the band and
+35 um above it. At the trial global route with the tile abstracts, 30 and
+35 um strips used at most 50% and 45% of the horizontal tracks across any
+cut line through them (run tall-01), and 24 um strips 64% and 62% (run
+tall-04), against 60% across release 2.0's strip, whose routes close. The
+cut lines are counted by ``scripts/guide_cuts.py`` on the trial route's
+guides. The trial routes overflowed in the row channels, and in the upper
+strip only on a trial that shut the gap beside the tiles (run tall-02), so
+the strips are 24 um and the row channels 13.23 um instead of
+``nzt_top``'s 11.07. The broadcast's shared bits reach both tiles of a far
+row, and many of their routes join the two pins along the channel rather
+than over the near row. With 11.07 um channels the trial routes
+overflowed by 266 to 2,705 tracks there on five placements (runs tall-01
+and tall-02), and with 13.23 um channels and the sliver shut by 11 to 33
+on three (run tall-04). The die is 10.9% larger than ``nzt_top``'s, set by
+the SRAM row's length and by four tile rows, two strips and two row
+channels in its height.
+
+Pins
+~~~~
+
+==================  ========  =====  ==========================================
+interface           edge      layer  stretch, um
+==================  ========  =====  ==========================================
+quad port (922)     west      M4     level with the band and both strips, y
+                                     142.29 to 274.32
+fill port (258)     north     M5     over the upper side region, x 146.0 to
+                                     231.1
+pass-mask port      east      M4     level with stage G in the lower strip, y
+(42)                                 142.29 to 166.32
+APB port (82)       south     M5     under the lower side region, x 146.0 to
+                                     186.0
+``clk``, ``rst_n``  south     M5     under the gap between the tile columns,
+                                     x 62.2 to 76.0
+scan ports (43)     south     M5     under the tile rows, x 4.16 to 144.0
+==================  ========  =====  ==========================================
+
+Pins are placed by the pin placer within these stretches after a first
+placement. The ports of the top's own chains are then moved under their
+chains' ends, each clear of every other pin on the edge. No pin table is
+used, since the outline is new.
+
+Power grid and clock
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is ``nzt_top``'s, read from the same script: M1 and M2 rails, M5
+straps 5.4 um apart, the M8 and M9 mesh on a 5.4 um pitch, the tiles' M6
+straps stacked to M9 on one column of plain cuts, and M5 straps over the
+SRAMs' M4 pins. Sign-off feeds each rail from points on the M9 straps under
+16 um bump pads, each rail's bumps on a 50 um pitch, the ``VSS`` bumps
+offset by half a pitch in both directions and the field centred on the die,
+as ``scripts/top_bump_sources.py`` writes them into
+``signoff/nzt_top_tall.toml``.
+
+``clk`` and ``rst_n`` enter on the south edge under the gap between the
+tile columns, and the trunk rises through the gap and the lower row channel
+to the lower strip, where it branches to the strips, the band, the side
+regions and the tiles' clock pins. From there the deepest gated branches,
+the quad input's 919 registers in the west column and the fill parser's 256
+in the north-east, stand about equally far. With the pin under the lower
+side region the quad input's branch was the farthest from the pin and came
+up to 51 ps late, and the tree spread over 104 to 133 ps (run tall-03).
+Placing every clock gate at the centre of its registers, as the 1.25 GHz
+grade does, made the quad input's branch later still in this column, so it
+is not used. Port registers more than 15 ps from the mean arrival move to
+another leaf after routing (25 ps in ``nzt_top``), because the port
+registers stand up to 400 um apart and the first cut's tree left them 45 ps
+apart. The insertion through both levels is longer than ``nzt_top``'s,
+about 410 to 470 ps at SS against the limit of 595 ps, because the farthest
+tile's clock pin stands about 380 um of trunk from the ``clk`` pin.
+
+Budgets
+~~~~~~~
+
+The port budgets are the specification's and the same as ``nzt_top``'s.
+The paths that the outline lengthens were measured on the routed top of the
+flow's own placement (run tall-04), at SS with the tiles' timing models:
+
+=============================  ==========  ===============  ==========
+path                           length, um  budget           slack, ps
+=============================  ==========  ===============  ==========
+fill port to the fill parser   106         444 ps (port)    +91.5
+fill parser to the SRAM        252         one period       +113.7
+writes
+broadcast to the farthest      327         533 ps (tile     +103.5
+tile                                       inputs)
+stall to the tiles' ``stall``  282         533 ps (tile     +137.0
+pins                                       inputs)
+stall to the top's clock gate  222         one period       +223.9
+enables
+tiles' outputs to stage G      299         666 ps (75%)     +148.4
+``pm_ready`` to the arbiter    90          489 ps (port)    +99.1
+``scan_in`` to the farthest    348         534 ps (port)    +85.6
+tile
+farthest tile to ``scan_out``  348         534 ps (port)    +89.5
+=============================  ==========  ===============  ==========
+
+Lengths are Manhattan distances from start to end. ``make
+report-budgets-top`` gives these paths on any routed top. Port skew is the
+spread of the ``clk`` port registers' arrivals, which stand up to about 400
+um apart (quad at the west edge, fill at the north-east, pass mask at the
+east, scan under the tiles), with the aim of 34.4 ps at every corner and
+sign-off's bar of 44.4 ps.
+
+Targets
+~~~~~~~
+
+The derivative keeps the 1.125 GHz grade's targets, with the outline's:
+
+==============================================  ==========================
+target                                          aim
+==============================================  ==========================
+outline                                         within 240 x 440 um, as
+                                                small as the floorplan
+                                                allows
+setup at SS, 5% OCV, 27 ps uncertainty, at the  +10 ps or more
+top with tile models and flat
+hold at FF, both modes                          +5 ps or more
+``clk`` port skew at every corner               at most 34.4 ps (sign-off
+                                                44.4 ps)
+insertion and skew through both levels, SS      at most 595 ps and 85 ps
+latency, peak, stress                           the locked goals, on the
+                                                RTL and the routed netlist
+SLVT share of the block                         at most 25%
+static drop, summed                             at most 3%
+power at TT, sustained workload                 at most 148.4 mW
+delay cells in the block                        at most 7,500
+tile input minimum                              30 ps or more
+==============================================  ==========================
+
+The worst stall and broadcast slacks are reported from flat timing. Three
+placements of the same netlist are built. The release layout meets every
+aim, and the other two are reported, with the cause of each miss.
+
 RTL freeze
 ----------
 
