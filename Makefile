@@ -5,6 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
+# outline of the top: empty for nzt_top's, tall for the derivative nzt_top_tall
+OUTLINE ?=
+OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+TOP_LEVEL := nzt_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+
 .PHONY: all
 all: synth-tile place-tile
 

@@ -4,7 +4,7 @@
 # one corner a session, from its func constraints without the ports' driving cell;
 # its SDC of each mode is written out with the budgets resolved at the slow corner.
 HANDOFF_ROOT        ?= $(TOP_ROOT)/build
-HANDOFF             := $(HANDOFF_ROOT)/handoff$(GRADE_SUFFIX)
+HANDOFF             := $(HANDOFF_ROOT)/handoff$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 HANDOFF_LAYOUT      := $(TOP_FINAL)
 HANDOFF_DESIGN      := $(TOP_DESIGN)
 HANDOFF_OWN_VARS     =
@@ -106,7 +106,7 @@ handoff-stress:
 
 # flat timing from the own check's reports, made again first unless they are newer
 # than the layouts of both levels
-HANDOFF_FLAT ?= $(HANDOFF_ROOT)/own$(GRADE_SUFFIX)/flat
+HANDOFF_FLAT ?= $(HANDOFF_ROOT)/own$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/flat
 HANDOFF_FLAT_RUNS := func:SS shift:SS func:FF shift:FF
 HANDOFF_FLAT_REPORTS = $(foreach run,$(HANDOFF_FLAT_RUNS),$(HANDOFF_FLAT)/$(subst :,_,$(run)).rpt)
 HANDOFF_FLAT_ARGS = $(foreach run,$(HANDOFF_FLAT_RUNS),--report $(subst :, ,$(run)) $(HANDOFF_FLAT)/$(subst :,_,$(run)).rpt)

@@ -154,6 +154,60 @@ def check_floorplan(design, macros, results, args):
     results.check("plane store middle", abs(plane_middle - array_middle) <= args.max_offset,
                   f"{plane_middle:.2f} um against the array's {array_middle:.2f} um")
 
+    check_sram_pins(srams, macros, die, results, args)
+    check_pins(design, array_top, max(b[3] for b, *_ in srams), "strip and SRAM row", results, args)
+
+
+def check_floorplan_tall(design, macros, results, args):
+    unit = design["unit"]
+    die = [v / unit for v in design["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    results.check("die", width <= args.max_width and height <= args.max_height,
+                  f"{width:.2f} x {height:.2f} um, at most {args.max_width} x {args.max_height}")
+
+    # two tile rows under the band as placed, two over it mirrored
+    tiles = {}
+    for name, entry in design["components"].items():
+        found = re.fullmatch(r"u_tile(\d)", name)
+        if found and entry["master"] == TILE and entry["at"]:
+            tiles[int(found.group(1))] = box(design, macros, name)
+    results.check("tiles", sorted(tiles) == list(range(8)), f"{len(tiles)} of 8 tiles placed")
+    if len(tiles) != 8:
+        return
+    srams = [(box(design, macros, name), entry["master"], entry["orient"], name)
+             for name, entry in design["components"].items() if entry["master"] in SRAMS]
+    results.check("srams", len(srams) == 7, f"{len(srams)} of 7 SRAMs")
+    if not srams:
+        return
+    band_bottom = min(b[1] for b, *_ in srams)
+    band_top = max(b[3] for b, *_ in srams)
+    lower_top = max(tiles[t][3] for t in range(4))
+    upper_bottom = min(tiles[t][1] for t in range(4, 8))
+    results.check("sram band", lower_top <= band_bottom and band_top <= upper_bottom,
+                  f"SRAMs from {band_bottom:.2f} to {band_top:.2f} um, tiles up to {lower_top:.2f} "
+                  f"and from {upper_bottom:.2f} um")
+    strips = (band_bottom - lower_top, upper_bottom - band_top)
+    results.check("strips", min(strips) >= args.min_strip,
+                  f"{strips[0]:.2f} um below the band and {strips[1]:.2f} um above, at least {args.min_strip}")
+
+    pairs = [(0, 1), (2, 3), (4, 5), (6, 7)]
+    order_good = all(tiles[a][2] < tiles[b][0] and tiles[a][1] == tiles[b][1] for a, b in pairs)
+    order_good = order_good and tiles[2][3] < tiles[0][1] and tiles[4][3] < tiles[6][1]
+    results.check("tile order", order_good,
+                  "pairs west to east, tiles 0 and 1 nearer the band than 2 and 3, 4 and 5 nearer than 6 and 7")
+    gaps = [tiles[b][0] - tiles[a][2] for a, b in pairs]
+    gaps += [tiles[0][1] - tiles[2][3], tiles[6][1] - tiles[4][3]]
+    results.check("tile channels", all(0 < gap <= args.max_channel for gap in gaps),
+                  f"{min(gaps):.2f} to {max(gaps):.2f} um, at most {args.max_channel}")
+    orients = [design["components"][f"u_tile{t}"]["orient"] for t in range(8)]
+    results.check("tile orientation", orients[:4] == ["N"] * 4 and orients[4:] == ["FS"] * 4,
+                  f"{orients}, every pin edge facing the band")
+
+    check_sram_pins(srams, macros, die, results, args)
+    check_pins(design, lower_top, upper_bottom, "the band with its strips", results, args)
+
+
+def check_sram_pins(srams, macros, die, results, args):
     srams.sort()
     bad = []
     for index, (b, master, orient, name) in enumerate(srams):
@@ -178,6 +232,10 @@ def check_floorplan(design, macros, results, args):
             bad.append(f"{name} faces no partner")
     results.check("sram orientation", not bad, "; ".join(bad) or "every pin edge faces a channel, pairs MY and R0")
 
+
+def check_pins(design, strip_bottom, sram_top, span, results, args):
+    unit = design["unit"]
+
     # pins by side and layer
     wrong = []
     for name, pin in design["pins"].items():
@@ -188,12 +246,10 @@ def check_floorplan(design, macros, results, args):
     layers = {pin["layer"] for name, pin in design["pins"].items() if name not in ("VDD", "VSS")}
     results.check("pin layers", layers <= SIGNAL_LAYERS, f"pins on {sorted(layers)}")
     quad = [pin for name, pin in design["pins"].items() if name.startswith("quad_")]
-    strip_bottom = array_top
-    sram_top = max(b[3] for b, *_ in srams)
     ys = sorted(pin["at"][1] / unit for pin in quad)
     spans = ys[0] >= strip_bottom - 1 and ys[-1] <= sram_top + 1
     results.check("quad pins", spans and all(pin["layer"] in HORIZONTAL for pin in quad),
-                  f"{len(quad)} pins from {ys[0]:.2f} to {ys[-1]:.2f} um, strip and SRAM row "
+                  f"{len(quad)} pins from {ys[0]:.2f} to {ys[-1]:.2f} um, {span} "
                   f"{strip_bottom:.2f} to {sram_top:.2f} um")
     pitch = min((b - a for a, b in zip(ys, ys[1:])), default=0)
     results.check("quad pin pitch", pitch >= args.min_pin_pitch - 1e-6,
@@ -326,12 +382,17 @@ def main():
     parser.add_argument("--apb-chain", type=int, default=3)
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--max-length", type=int, default=1500)
+    parser.add_argument("--outline", choices=("wide", "tall"), default="wide")
+    parser.add_argument("--min-strip", type=float, default=25.0)
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     macros = read_lef(args.lef)
     results = Results()
-    check_floorplan(design, macros, results, args)
+    if args.outline == "tall":
+        check_floorplan_tall(design, macros, results, args)
+    else:
+        check_floorplan(design, macros, results, args)
     check_chains(design, results, args)
     print(f"{'FAIL' if results.failed else 'PASS'}  nzt_top floorplan, {results.failed} checks failed")
     sys.exit(1 if results.failed else 0)

@@ -1,5 +1,5 @@
 OWN_ROOT     := $(abspath $(or $(realpath build),build))
-OWN_BUILD    := $(OWN_ROOT)/own$(GRADE_SUFFIX)
+OWN_BUILD    := $(OWN_ROOT)/own$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 OWN_THREADS  ?= 4
 # an optional prefix for the tools' commands, such as a CPU set; none is pinned here
 OWN_PIN      ?=
@@ -8,15 +8,15 @@ OWN_SCRIPTS  := scripts/own
 include tools/own.mk
 
 # the top's latest layout: routed, then with its tree, then placed
-OWN_TOP_RESULTS := $(OWN_ROOT)/top$(GRADE_SUFFIX)/flow/results/asap7/nzt_top/base
-OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
+OWN_TOP_RESULTS := $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/flow/results/asap7/nzt_top/base
+OWN_TOP_DB   ?= $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/final/nzt_top.odb $(OWN_TOP_RESULTS)/6_final.odb \
                   $(OWN_TOP_RESULTS)/5_route.odb $(OWN_TOP_RESULTS)/4_cts.odb) $(OWN_TOP_RESULTS)/3_place.odb)
 OWN_TOP_TREE ?= $(if $(filter %/3_place.odb,$(OWN_TOP_DB)),0,1)
 OWN_TOP_ROUTED ?= $(if $(filter %/3_place.odb %/4_cts.odb,$(OWN_TOP_DB)),0,1)
 
 # the top's SPEF from its flow or its sign-off, or else extracted here from a routed top
-own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top_$(1).spef \
-  $(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
+own_top_spef = $(or $(firstword $(wildcard $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/final/nzt_top_$(1).spef \
+  $(OWN_ROOT)/signoff/$(TOP_LEVEL)/parasitics/$(2).spef)),$(if $(filter 1,$(OWN_TOP_ROUTED)),$(OWN_FLAT)/nzt_top_extracted.spef))
 OWN_TOP_SPEF_SS ?= $(call own_top_spef,slow,SS)
 OWN_TOP_SPEF_TT ?= $(call own_top_spef,typ,TT)
 OWN_TOP_SPEF_FF ?= $(call own_top_spef,fast,FF)
@@ -53,8 +53,8 @@ own-checks:
 # spare groups of the routed layouts, every cell where placement fixed it
 OWN_SPARES := $(OWN_BUILD)/spares
 OWN_TILE_PLACED_DEF ?= $(OWN_ROOT)/tile$(GRADE_SUFFIX)/place/nzt_tile_placed.def
-OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.def
-OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/nzt_top_placed.def
+OWN_TOP_ROUTED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/final/nzt_top.def
+OWN_TOP_PLACED_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/nzt_top_placed.def
 # spare cells that a metal-only change put to use, if any
 OWN_SPARES_USED ?=
 
@@ -139,8 +139,8 @@ own-utilization: $(OWN_FLAT)/nzt_top.v
 # static drop: the top's at the tile pins and the tile's own, summed per rail, each from
 # the newest sign-off run that wrote one, and only if that run read the layout in hand
 OWN_TILE_IR ?= $(OWN_ROOT)/signoff/nzt_tile$(GRADE_SUFFIX)/ir
-OWN_TOP_IR  ?= $(or $(firstword $(shell ls -td $(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/ir $(OWN_ROOT)/signoff/top-*/ir 2>/dev/null)),$(OWN_ROOT)/signoff/nzt_top$(GRADE_SUFFIX)/ir)
-OWN_TOP_SIGNOFF_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/final/nzt_top.def
+OWN_TOP_IR  ?= $(or $(firstword $(shell ls -td $(OWN_ROOT)/signoff/$(TOP_LEVEL)/ir $(OWN_ROOT)/signoff/top-*/ir 2>/dev/null)),$(OWN_ROOT)/signoff/$(TOP_LEVEL)/ir)
+OWN_TOP_SIGNOFF_DEF ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/final/nzt_top.def
 
 own-ir-sum:
 	mkdir -p $(OWN_BUILD)
@@ -151,7 +151,7 @@ own-ir-sum:
 
 # four-state run of the RTL from X: reset, then traffic on every port
 OWN_XCHECK := $(OWN_BUILD)/xcheck
-OWN_DESIGN ?= $(if $(GRADE),designs/nzt_top$(GRADE_SUFFIX).json,design.json)
+OWN_DESIGN ?= $(if $(GRADE)$(OUTLINE),designs/$(TOP_LEVEL).json,design.json)
 OWN_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 OWN_MODELS := $(wildcard sim/models/*.sv)
 OWN_XCHECK_CYCLES ?= 20000
@@ -172,7 +172,7 @@ own-xcheck:
 # are renamed for each Vt, and a 50 ps clock-to-QN delay keeps flops behind clock gates
 # from racing those on the bare clock in a zero-delay run.
 OWN_FLUSH := $(OWN_BUILD)/flush
-OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)/flow/reports/asap7/nzt_top/base/scan_chains.txt
+OWN_TOP_CHAINS  ?= $(OWN_ROOT)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)/flow/reports/asap7/nzt_top/base/scan_chains.txt
 OWN_TILE_CHAINS ?= $(OWN_ROOT)/tile$(GRADE_SUFFIX)/flow/scan_chains.txt
 OWN_FLUSH_NETLIST ?= $(OWN_FLAT)/nzt_top.v
 own_chain_lengths = $$(awk 'FNR == 1 { file++ } file == 1 { top[$$1]++ } file == 2 { tile[$$1]++ } \

@@ -30,7 +30,7 @@ signoff-tile:
 	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/nzt_top$(GRADE_SUFFIX).toml -j 8 $(SIGNOFF_ARGS)
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 $(SIGNOFF_ARGS)
 
 signoff-eco:
 	signoff run signoff/nzt_top_eco.toml -j 8 $(SIGNOFF_ARGS)
@@ -55,8 +55,8 @@ signoff:
 # 1.25 GHz grade's top
 DRC_SEEDS ?= 2 3
 DRC_CORES ?= 5
-DRC_CONFIG ?= nzt_top$(GRADE_SUFFIX)
-DRC_PREFIX = build/signoff/$(if $(filter nzt_top_eco,$(DRC_CONFIG)),eco-drc,drc$(GRADE_SUFFIX))-seed
+DRC_CONFIG ?= $(TOP_LEVEL)
+DRC_PREFIX = build/signoff/$(if $(filter nzt_top_eco,$(DRC_CONFIG)),eco-drc,drc$(GRADE_SUFFIX)$(OUTLINE_SUFFIX))-seed
 .PHONY: drc-draws drc-cover-eco
 drc-draws:
 	for seed in $(DRC_SEEDS); do \

@@ -30,6 +30,7 @@ export ADDITIONAL_LIBS     = $(TOP_TILE_LIB) \
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)macros.tcl
+export TOP_REGIONS_TCL     = $(TOP_FLOW_DIR)regions.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -47,6 +48,7 @@ export REVISION_CELLS      = u_apb_regs.u_port.u_revision.u_bit*
 # placement
 # pins follow a first placement, and the chains follow both, ahead of the second
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins.tcl
+export TOP_PIN_TABLE      = $(TOP_FLOW_DIR)pin_places.txt
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)scan_stitch.tcl
 
 # No buffers on the ports: the quad port's settled just east of stage I's

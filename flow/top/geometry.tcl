@@ -79,3 +79,15 @@ proc top_plan {} {
     sram_row [list $array_x $sram_y [expr {$x + $raw_width}] [expr {$sram_y + $sram_height}]] \
     tiles $tiles srams $srams
 }
+
+# the scan ports' stretch of the south edge, east of the APB pins
+proc top_scan_span {plan} {
+  lassign [dict get $plan die] - - die_width -
+  lassign [dict get $plan sram_row] row_x - - -
+  list [expr {$row_x + 41.0}] [expr {$die_width - 1.0}]
+}
+
+# a derivative's outline redefines the plan
+if {[info exists ::env(TOP_OUTLINE)] && $::env(TOP_OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] geometry_$::env(TOP_OUTLINE).tcl]
+}

@@ -36,4 +36,4 @@ foreach {master kind count} {fakeram_256x128 plane 4 fakeram7_256x256 raw 3} {
   if {$placed != $count} { error "placed $placed $master, expected $count" }
 }
 
-source [file join [file dirname [info script]] regions.tcl]
+source $::env(TOP_REGIONS_TCL)

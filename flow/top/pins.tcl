@@ -27,7 +27,7 @@ set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:${apb_east}
 # Release 1.3 keeps release 1.2's pins, so each signal pin is placed where
 # that top has it, and the pin placer leaves placed pins where they are. The
 # regions above hold for a pin that the table does not list.
-set places [open [file join [file dirname [info script]] pin_places.txt]]
+set places [open $::env(TOP_PIN_TABLE)]
 set placed 0
 foreach line [split [read $places] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue

@@ -8,11 +8,7 @@ set band [expr {round($::env(SCAN_BAND_UM) * [$block getDbUnitsPerMicron])}]
 
 # the scan ports' stretch of the south edge, as the pin constraints give it
 source [file join [file dirname [info script]] geometry.tcl]
-set plan [top_plan]
-lassign [dict get $plan die] - - die_width -
-lassign [dict get $plan sram_row] row_x - - -
-set ::top_scan_west [expr {$row_x + 41.0}]
-set ::top_scan_east [expr {$die_width - 1.0}]
+lassign [top_scan_span [top_plan]] ::top_scan_west ::top_scan_east
 
 proc top_clock_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
@@ -49,16 +45,38 @@ proc top_driver {net} {
 proc top_pin_under {block bterm inst} {
   if {![info exists ::top_pin_places]} {
     set ::top_pin_places {}
-    set places [open [file join $::env(TOP_FLOW_DIR) pin_places.txt]]
-    foreach line [split [read $places] \n] {
-      if {$line ne "" && [string index $line 0] ne "#"} { dict set ::top_pin_places [lindex $line 0] 1 }
+    if {$::env(TOP_PIN_TABLE) ne ""} {
+      set places [open $::env(TOP_PIN_TABLE)]
+      foreach line [split [read $places] \n] {
+        if {$line ne "" && [string index $line 0] ne "#"} { dict set ::top_pin_places [lindex $line 0] 1 }
+      }
+      close $places
     }
-    close $places
   }
   if {[dict exists $::top_pin_places [$bterm getName]]} return
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {[lindex [top_center $inst] 0] / double($dbu)}]
   set x [expr {min(max($x, $::top_scan_west), $::top_scan_east)}]
+
+  # clear of every other pin on the edge, by whole steps eastward and then from the west end
+  set step 0.384
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {$other eq $bterm} continue
+    foreach pin [$other getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
+    }
+  }
+  for {set tries 0} {1} {incr tries} {
+    if {$tries > 2000} { error "no free place for [$bterm getName] on the south edge" }
+    set clear 1
+    foreach other $taken {
+      if {abs($other - $x) < $step} { set clear 0; break }
+    }
+    if {$clear} break
+    set x [expr {$x + $step > $::top_scan_east ? $::top_scan_west : $x + $step}]
+  }
   place_pin -pin_name [$bterm getName] -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary -placed_status
 }
 

@@ -1,19 +1,25 @@
 TOP_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
-TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top$(GRADE_SUFFIX)
+# outline: empty for nzt_top's, tall for the derivative nzt_top_tall
+OUTLINE       ?=
+OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+TOP_LEVEL     := nzt_top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
+TOP_BUILD     ?= $(realpath $(TOP_ROOT)/build)/top$(GRADE_SUFFIX)$(OUTLINE_SUFFIX)
 TOP_THREADS   ?= 4
 # an optional prefix for the tools' commands, such as a CPU set; runs repeat at a
 # given thread count whatever cores they get, so none is pinned here
 TOP_PIN       ?=
 TOP_TILE_LEF  ?= $(TOP_ROOT)/build/tile$(GRADE_SUFFIX)/abstract/nzt_tile.lef
 TOP_TILE_LIB  ?= $(TOP_ROOT)/build/tile$(GRADE_SUFFIX)/abstract/nzt_tile_slow.lib
-TOP_CONFIG     = $(TOP_ROOT)/flow/top/config$(GRADE_SUFFIX).mk
-TOP_DESIGN     = $(TOP_ROOT)/$(if $(GRADE),designs/nzt_top$(GRADE_SUFFIX).json,design.json)
+TOP_CONFIG     = $(TOP_ROOT)/flow/top/config$(GRADE_SUFFIX)$(OUTLINE_SUFFIX).mk
+TOP_DESIGN     = $(TOP_ROOT)/$(if $(GRADE)$(OUTLINE),designs/$(TOP_LEVEL).json,design.json)
 TOP_FUNC_SDC_FILE  = $(TOP_ROOT)/constraints/nzt_top$(GRADE_SUFFIX)_func.sdc
 TOP_SHIFT_SDC_FILE = $(TOP_ROOT)/constraints/nzt_top$(GRADE_SUFFIX)_shift.sdc
 TOP_RESULTS    = $(TOP_BUILD)/flow/results/asap7/nzt_top/base
 TOP_REPORTS    = $(TOP_BUILD)/flow/reports/asap7/nzt_top/base
-TOP_NETLIST    = $(TOP_BUILD)/synth/nzt_top.v
+# an outline shares its grade's synthesized netlist
+TOP_SYNTH      = $(if $(OUTLINE),$(realpath $(TOP_ROOT)/build)/top$(GRADE_SUFFIX),$(TOP_BUILD))/synth
+TOP_NETLIST    = $(TOP_SYNTH)/nzt_top.v
 TOP_PLACED_DEF = $(TOP_BUILD)/nzt_top_placed.def
 TOP_PLATFORM   = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR    = $(TOP_PLATFORM)/lib/NLDM
@@ -51,17 +57,17 @@ TOP_CI_TARGETS = synth-top place-top check-top early-top
 .PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top ir-estimate-top top-tile-stub top-picture
 
 synth-top:
-	mkdir -p $(TOP_BUILD)/synth
-	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
+	mkdir -p $(TOP_SYNTH)
+	cd $(TOP_ROOT) && SYNTH_TOP=nzt_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(TOP_THREADS) \
 	  SYNTH_DONT_USE="$(TOP_DONT_USE_SYNTH)" SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	  SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FUNC_SDC_FILE) \
 	  SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) SYNTH_DONT_TOUCH="*u_icg* *u_revision.u_bit*" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_KEEP_MODULES="$(SYNTH_BY_MODULE)" \
-	  $(TOP_PIN) $(SYNTH_RUN) > $(TOP_BUILD)/synth/synth.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
-	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(TOP_NETLIST) | tee $(TOP_BUILD)/synth/cells.txt
+	  $(TOP_PIN) $(SYNTH_RUN) > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	python3 $(TOP_ROOT)/scripts/top_cell_count.py $(TOP_NETLIST) | tee $(TOP_SYNTH)/cells.txt
 	python3 $(TOP_ROOT)/flow/common/cell_report.py --netlist $(TOP_NETLIST) --top nzt_top \
-	  --log $(TOP_BUILD)/synth/synth.log > $(TOP_BUILD)/synth/modules.txt
+	  --log $(TOP_SYNTH)/synth.log > $(TOP_SYNTH)/modules.txt
 
 # floorplan, macros, grid, taps, scan, pins and placement; every stage keeps its database
 place-top: $(TOP_NETLIST)
@@ -117,15 +123,20 @@ route-trial-top:
 # on the placed DEF where it is newer than the netlist, else on the netlist
 TOP_EARLY_INPUT = $(if $(shell test $(TOP_PLACED_DEF) -nt $(TOP_NETLIST) && echo newer),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 early-top:
-	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/nzt_top$(GRADE_SUFFIX).toml --early $(TOP_EARLY_INPUT)
+	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_EARLY_INPUT)
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
-  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef
+  --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_CHECK_OUTLINE)
+TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-height 440 --min-strip 24)
 
 # spare groups by area, as the lattice of flow/top/spares.tcl gives them on this floorplan
 include $(TOP_ROOT)/flow/common/spares.mk
-TOP_SPARE_GROUPS = stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
-  raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
+TOP_SPARE_GROUPS = $(if $(OUTLINE),$(TOP_SPARE_GROUPS_$(OUTLINE)),stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
+  raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3)
+TOP_SPARE_GROUPS_tall = stage_i=5 arbiter=2 gather=3 apb=6 fill=9 lower_strip=4 upper_strip=5 \
+  raw0_raw1=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
+# a group that the check must miss once it is taken out
+TOP_SPARE_DROPPED = spare_$(if $(OUTLINE),fill,gather)_3_
 TOP_SPARE_CHECK = python3 $(TOP_ROOT)/scripts/check_spares.py --lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   --cells $(SPARE_CELLS) --groups $(TOP_SPARE_GROUPS) --distance $(SPARE_REACH) \
   --revision 'u_apb_regs.u_port.u_revision.u_bit*'
@@ -134,7 +145,7 @@ check-top:
 	$(TOP_CHECK) --def $(TOP_PLACED_DEF)
 	$(TOP_SPARE_CHECK) --def $(TOP_PLACED_DEF)
 	mkdir -p $(TOP_BUILD)/check
-	sed '/^ *- spare_gather_3_/d' $(TOP_PLACED_DEF) > $(TOP_BUILD)/check/spare_missing.def
+	sed '/^ *- $(TOP_SPARE_DROPPED)/d' $(TOP_PLACED_DEF) > $(TOP_BUILD)/check/spare_missing.def
 	! $(TOP_SPARE_CHECK) --def $(TOP_BUILD)/check/spare_missing.def > $(TOP_BUILD)/check/spare_missing.log
 	grep "^FAIL  count " $(TOP_BUILD)/check/spare_missing.log
 
@@ -187,6 +198,16 @@ report-routed-top:
 	TOP_DB=$(TOP_FINAL)/nzt_top.odb $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/delay_cells.tcl > $(TOP_FINAL)/delay_cells.rpt 2>&1 \
 	  || { tail -20 $(TOP_FINAL)/delay_cells.rpt; exit 1; }
 	grep "^delay cells" $(TOP_FINAL)/delay_cells.rpt
+
+# the plan's long paths at SS in function, on the wires that report-routed-top extracted
+.PHONY: report-budgets-top
+report-budgets-top:
+	cd $(TOP_BUILD) && PLATFORM_DIR=$(TOP_PLATFORM) TOP_DB=$(TOP_FINAL)/nzt_top.odb TOP_SPEF=$(TOP_FINAL)/nzt_top_slow.spef \
+	  TOP_SDC=$(TOP_FUNC_SDC_FILE) \
+	  TOP_LIBS="$(call top_cell_libs,SS) $(TOP_LIB_DIR)/fakeram_256x128.lib $(TOP_LIB_DIR)/fakeram7_256x256.lib $(TOP_TILE_VIEWS)nzt_tile_slow.lib" \
+	  $(TOP_PIN) $(PNR_RUN) $(TOP_ROOT)/flow/top/report_budgets.tcl > $(TOP_FINAL)/budgets.rpt 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/budgets.rpt; exit 1; }
+	grep "^budget" $(TOP_FINAL)/budgets.rpt
 
 # delay cells by chain at FF against the hold that their endpoints need at the
 # routed repair's margin, with their power where sign-off's power run is given

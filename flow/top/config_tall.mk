@@ -1,0 +1,18 @@
+# the tall outline: nzt_top's settings with the differences below, by stage
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# floorplan: the tall plan, its regions and row cuts
+export TOP_OUTLINE        = tall
+export TOP_REGIONS_TCL    = $(TOP_FLOW_DIR)regions_tall.tcl
+
+# spare groups in the tall plan's areas
+export POST_TAPCELL_TCL   = $(TOP_FLOW_DIR)spares_tall.tcl
+
+# pins by interface and edge; release 1.2's pin table is nzt_top's alone
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)pins_tall.tcl
+export TOP_PIN_TABLE      =
+
+# routed clock step: the port registers stand up to 400 um apart, and the tree
+# left them 45 ps apart on the first cut, so those more than 15 ps from the
+# mean move to another leaf (25 ps in nzt_top)
+export TOP_PORT_WINDOW = 15
