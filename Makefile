@@ -37,6 +37,10 @@ CI_TARGETS += $(SPEED_CI_TARGETS)
 speed-%:
 	$(MAKE) --no-print-directory GRADE=1250 $*
 
+# any target of the tall derivative, such as tall-place-top
+tall-%:
+	$(MAKE) --no-print-directory OUTLINE=tall $*
+
 .PHONY: ci
 ci:
 	bash scripts/ci.sh $(CI_TARGETS)

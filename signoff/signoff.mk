@@ -39,7 +39,8 @@ signoff-eco:
 # and the hand-off. The tile's views come from a make of their own, since the routed
 # database that they are written from is looked for when make reads its files.
 # A metal-only change (make eco, signoff-eco, own-checks-eco) is not part of it.
-.PHONY: signoff
+.PHONY: signoff tile-release-check
+ifeq ($(OUTLINE),)
 signoff:
 	$(MAKE) synth-tile place-tile route-tile
 	$(MAKE) tile-abstract
@@ -49,6 +50,20 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) own-checks
 	$(MAKE) handoff
+else
+# A derivative outline takes the tile as its grade's make signoff left it,
+# which must be release 2.0's tile (run full-21) with its passing sign-off.
+signoff: tile-release-check
+	$(MAKE) synth-top place-top route-top report-routed-top report-budgets-top
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
+	$(MAKE) handoff
+endif
+
+tile-release-check:
+	sha256sum -c signoff/tile_release.sha256
+	python3 -c "import json, sys; report = json.load(open('build/signoff/nzt_tile/report.json')); \
+	  print('tile sign-off', report['verdict']); sys.exit(report['verdict'] != 'PASS')"
 
 # further draws of the top's sampled DRC windows on the routed top, each in its own
 # folder; DRC_CONFIG=nzt_top_eco draws them on the changed top, GRADE=1250 on the

@@ -58,7 +58,7 @@ proc top_pin_under {block bterm inst} {
   set x [expr {[lindex [top_center $inst] 0] / double($dbu)}]
   set x [expr {min(max($x, $::top_scan_west), $::top_scan_east)}]
 
-  # clear of every other pin on the edge, by whole steps eastward and then from the west end
+  # the nearest place clear of every other pin on the edge, in whole steps either way
   set step 0.384
   set taken {}
   foreach other [$block getBTerms] {
@@ -68,15 +68,18 @@ proc top_pin_under {block bterm inst} {
       if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] }
     }
   }
-  for {set tries 0} {1} {incr tries} {
-    if {$tries > 2000} { error "no free place for [$bterm getName] on the south edge" }
+  set wanted $x
+  set found 0
+  for {set tries 0} {$tries <= 4000} {incr tries} {
+    set x [expr {$wanted + ($tries % 2 ? 1 : -1) * (($tries + 1) / 2) * $step}]
+    if {$x < $::top_scan_west || $x > $::top_scan_east} continue
     set clear 1
     foreach other $taken {
       if {abs($other - $x) < $step} { set clear 0; break }
     }
-    if {$clear} break
-    set x [expr {$x + $step > $::top_scan_east ? $::top_scan_west : $x + $step}]
+    if {$clear} { set found 1; break }
   }
+  if {!$found} { error "no free place for [$bterm getName] on the south edge" }
   place_pin -pin_name [$bterm getName] -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary -placed_status
 }
 

@@ -127,7 +127,7 @@ early-top:
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_CHECK_OUTLINE)
-TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-height 440 --min-strip 24)
+TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-height 440 --min-strip 24 --max-channel 14)
 
 # spare groups by area, as the lattice of flow/top/spares.tcl gives them on this floorplan
 include $(TOP_ROOT)/flow/common/spares.mk
