@@ -44,3 +44,11 @@ tall-%:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh $(CI_TARGETS)
+
+# nzt_top_tall is nzt_top in another outline: its design description may differ in the flow's
+# configuration alone
+SHARED_DESIGNS ?= design.json designs/nzt_top_tall.json
+
+.PHONY: check-shared-design
+check-shared-design:
+	python3 scripts/check_shared_design.py $(SHARED_DESIGNS) --may-differ flow.config

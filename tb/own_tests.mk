@@ -140,9 +140,9 @@ test-fill-valid-mutant:
 	cat $(MUTANT_DIR)/verdicts.txt
 	grep -q '^PASS  RTL' $(MUTANT_DIR)/verdicts.txt && grep -q '^KILLED' $(MUTANT_DIR)/verdicts.txt
 
-# Each check above must fail on a bad input: a changed copy of an RTL module or of the
-# vectors under build/, given in place of the original. A case passes here only when the
-# check fails with the message named.
+# Each check above must fail on a bad input: a changed copy of an RTL module, of the
+# vectors or of a design description under build/, given in place of the original. A case
+# passes here only when the check fails with the message named.
 TEST_BAD := $(OWN_BUILD)/tests-bad
 comma := ,
 test_expect_fail = ! $(MAKE) --no-print-directory $(1) OWN_TESTS=$(TEST_BAD)/$(strip $(2)) > $(TEST_BAD)/$(strip $(2)).log 2>&1 \
@@ -185,6 +185,10 @@ test-bad-inputs:
 	  release_bench_edited,^release bench: body is blob)
 	@$(call test_expect_fail,test-release-counts RELEASE_BENCH=$(TEST_BAD)/nzt_tb_v1.3_peak.sv,\
 	  release_peak_longer,^differs +test-peak: release [0-9]+ quads)
+	sed 's#"rtl/nzt_grade_1125.sv"#"rtl/nzt_grade_1250.sv"#' designs/nzt_top_tall.json > $(TEST_BAD)/nzt_top_tall.json
+	! cmp -s designs/nzt_top_tall.json $(TEST_BAD)/nzt_top_tall.json
+	@$(call test_expect_fail,check-shared-design SHARED_DESIGNS="design.json $(TEST_BAD)/nzt_top_tall.json",\
+	  tall_design_other_grade,^FAIL +files .*only in .*nzt_top_tall.json: "rtl/nzt_grade_1250.sv")
 	for copy in $(TEST_BAD)/rtl_*/*.sv; do cmp -s $$copy rtl/$$(basename $$copy) && { echo "unchanged: $$copy"; exit 1; }; done; true
 
 # Both speed grades run every bench run with the pass-mask port written out each cycle. The two
