@@ -12,6 +12,8 @@ TIMER_SEPARATE_INPUTS = $(abspath tools/timer_separate_inputs.tcl)
 BENCH_RANDOM ?= $(OWN_BUILD)/bench-random
 BENCH_SEEDS  ?= 1 2 3
 BENCH_FILES   = tb/nzt_tb_pkg.sv tb/nzt_tb.sv tb/nzt_tb_probe.sv
+BENCH_THREADS ?= 3
+CORES.bench-random-start = $(BENCH_THREADS)
 
 .PHONY: bench-random-start
 bench-random-start:
@@ -23,7 +25,7 @@ bench-random-start:
 	  while read -r run; do \
 	    name=$$(echo $$run | tr -d + | tr ' =' ',-'),start-$$seed; \
 	    log=$(BENCH_RANDOM)/$$name.log; \
-	    if $(OWN_PIN) $(call SIM_SEEDED_RUN,$$seed) --two-state=random:$$seed --two-state-module nzt_top \
+	    if $(OWN_PIN) $(call SIM_LIMITED_RUN,$$seed,$(BENCH_THREADS)) --two-state=random:$$seed --two-state-module nzt_top \
 	         $(OWN_RTL) $(OWN_MODELS) $(BENCH_FILES) --top nzt_tb $$run +probe > $$log 2>&1 \
 	       && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; \
 	    then echo "PASS  $$name" >> $(BENCH_RANDOM)/verdicts.txt; \
