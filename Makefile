@@ -24,14 +24,26 @@ include signoff/signoff.mk
 include signoff/own.mk
 include tb/own_tests.mk
 
-# continuous integration; the top's own list, if its include sets one, runs after the tile's
-CI_TARGETS = signoff-function-top signoff-function-tile bench-random-start test-vectors test-registers \
-  test-registers-verilator test-sram-writes test-sram-writes-verilator test-fill-valid-mutant test-gather-valid test-gather-valid-mutant test-reset-edges-mutant test-release-counts synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)
+# continuous integration: the targets side by side, longest first, within CI_CORES cores.
+# Targets joined by colons form a chain and run in that order, each on what the one before
+# built; a chain that begins with a target of another chain waits for it. The top's own list,
+# if its include sets one, follows the tile's.
+CI_CORES   ?= $(shell nproc)
+CI_TIMEOUT ?= 2400
+empty :=
+space := $(empty) $(empty)
+ci_chain = $(subst $(space),:,$(strip $(1)))
 
-# the 1.25 GHz grade: the top's RTL checks, since its gather differs, and both levels' early sign-off
-SPEED_CI_TARGETS = $(addprefix speed-,signoff-function-top synth-tile place-tile check-tile tile-abstract early-tile \
-  synth-top place-top check-top early-top)
-CI_TARGETS += $(SPEED_CI_TARGETS)
+CI_TARGETS = speed-signoff-function-top signoff-function-top \
+  $(call ci_chain,synth-tile place-tile check-tile flush-tile equivalence-tile tile-abstract early-tile $(TOP_CI_TARGETS)) \
+  $(call ci_chain,$(addprefix speed-,synth-tile place-tile check-tile tile-abstract early-tile \
+    synth-top place-top check-top early-top)) \
+  signoff-function-tile $(foreach target,$(BENCH_RUNS_TARGETS),bench-runs:$(target)) bench-random-start \
+  test-registers-verilator test-registers test-fill-valid-mutant test-vectors check-shared-design
+
+# the derivative nzt_top_tall places synth-top's netlist in its own outline
+TALL_CI_TARGETS ?=
+CI_TARGETS += $(if $(TALL_CI_TARGETS),$(call ci_chain,synth-top $(TALL_CI_TARGETS)))
 
 # any target of the 1.25 GHz grade, such as speed-place-top
 speed-%:
@@ -41,9 +53,14 @@ speed-%:
 tall-%:
 	$(MAKE) --no-print-directory OUTLINE=tall $*
 
+# a target's cores are those that its include declares as CORES.TARGET, else one
+ci_cores = $(or $(CORES.$(1)),$(CORES.$(1:speed-%=%)),1)
+ci_job = $(call ci_chain,$(foreach target,$(subst :, ,$(1)),$(target)=$(call ci_cores,$(target))))
+
 .PHONY: ci
 ci:
-	bash scripts/ci.sh $(CI_TARGETS)
+	python3 scripts/ci.py --cores $(CI_CORES) --timeout $(CI_TIMEOUT) --logs build/ci \
+	  $(foreach job,$(CI_TARGETS),$(call ci_job,$(job)))
 
 # nzt_top_tall is nzt_top in another outline: its design description may differ in the flow's
 # configuration alone

@@ -1,4 +1,6 @@
 SIGNOFF_CORES ?= 4
+CORES.signoff-function-top = $(SIGNOFF_CORES)
+CORES.signoff-function-tile = $(SIGNOFF_CORES)
 
 .PHONY: signoff-function-top signoff-function-tile signoff-tile signoff-top signoff-eco signoff-bench-eco \
   signoff-function-eco

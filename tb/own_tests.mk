@@ -31,6 +31,17 @@ sram_total = awk '/^sram writes: / { total += $$3 } END { print "SRAM writes che
 .PHONY: test-vectors test-registers test-registers-verilator test-sram-writes test-sram-writes-verilator \
   test-fill-valid-mutant test-bad-inputs
 
+# cores in CI
+CORES.test-registers = $(TEST_THREADS)
+CORES.test-registers-verilator = $(TEST_THREADS)
+CORES.test-sram-writes = $(TEST_THREADS)
+CORES.test-sram-writes-verilator = $(TEST_THREADS)
+CORES.test-fill-valid-mutant = $(TEST_THREADS)
+CORES.test-gather-valid = $(TEST_THREADS)
+CORES.test-gather-valid-mutant = $(TEST_THREADS)
+CORES.test-reset-edges-mutant = $(TEST_THREADS)
+CORES.test-release-counts = $(TEST_THREADS)
+
 # the generator must still write the committed vectors, its command line aside
 test-vectors:
 	rm -rf $(OWN_TESTS)/vectors && mkdir -p $(OWN_TESTS)/vectors
@@ -88,6 +99,14 @@ test-registers-verilator: $(TEST_BIN)/registers
 $(BENCH_RUNS): design.json
 	mkdir -p $(@D)
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $@
+
+# The targets that read the run list, longest first. CI writes the list once with bench-runs
+# before it starts them, since side by side each would write it.
+BENCH_RUNS_TARGETS := test-gather-valid-mutant test-reset-edges-mutant test-sram-writes-verilator \
+  test-gather-valid test-release-counts test-sram-writes
+
+.PHONY: bench-runs
+bench-runs: $(BENCH_RUNS)
 
 test-sram-writes: $(BENCH_RUNS)
 	mkdir -p $(OWN_TESTS)/sram-writes

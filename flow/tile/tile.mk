@@ -42,6 +42,15 @@ content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).
 .PHONY: synth-tile place-tile tile-abstract equivalence-tile early-tile check-tile flush-tile FORCE
 FORCE:
 
+# cores in CI
+CORES.synth-tile = $(THREADS)
+CORES.place-tile = $(THREADS)
+CORES.check-tile = $(THREADS)
+CORES.flush-tile = $(THREADS)
+CORES.equivalence-tile = $(THREADS)
+CORES.tile-abstract = $(THREADS)
+CORES.early-tile = $(SIGNOFF_CORES)
+
 # synthesis
 TILE_SYNTH := $(TILE_BUILD)/synth
 synth-tile: $(TILE_SYNTH)/nzt_tile.v
@@ -170,7 +179,7 @@ flush-tile: $(TILE_PLACE)/nzt_tile_placed.def flow/tile/scan_flush_tb.sv
 	    -e 's/^\tbuf (QN, int_fwire_IQN);/\tbuf #(0.05) (QN, int_fwire_IQN);/' > $(TILE_FLUSH)/cells_$$vt.v; \
 	done
 	grep -v '^ TAPCELL_ASAP7_75t_L .*();$$' $(TILE_FLUSH_NETLIST) > $(TILE_FLUSH)/nzt_tile.v
-	$(TILE_PIN) $(SIM_RUN) $(TILE_FLUSH)/cells_L.v $(TILE_FLUSH)/cells_SL.v $(TILE_FLUSH)/nzt_tile.v \
+	$(TILE_PIN) $(call SIM_LIMITED_RUN,1,$(THREADS)) $(TILE_FLUSH)/cells_L.v $(TILE_FLUSH)/cells_SL.v $(TILE_FLUSH)/nzt_tile.v \
 	  flow/tile/scan_flush_tb.sv --top scan_flush_tb \
 	  $$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' \
 	    $(TILE_BUILD)/flow/scan_chains.txt) > $(TILE_FLUSH)/flush.log 2>&1 || { tail -20 $(TILE_FLUSH)/flush.log; exit 1; }
@@ -184,7 +193,7 @@ flush-routed-tile: $(TILE_BUILD)/final/nzt_tile.def
 
 # sign-off before routing, on the placed DEF
 early-tile: $(TILE_PLACE)/nzt_tile_placed.def
-	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml --early $<
+	signoff run signoff/nzt_tile$(GRADE_SUFFIX).toml --early $< -j $(SIGNOFF_CORES)
 
 # floorplan and scan targets; the check must also fail on each kind of bad input below
 # the grade's configuration includes the shared one, which holds the settings that the check reads

@@ -53,6 +53,9 @@ TOP_FLOW       = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP
                  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_CI_TARGETS = synth-top place-top check-top early-top
+CORES.synth-top = $(TOP_THREADS)
+CORES.place-top = $(TOP_THREADS)
+CORES.early-top = $(SIGNOFF_CORES)
 
 .PHONY: synth-top place-top early-top check-top check-top-faults route-trial-top ir-estimate-top top-tile-stub top-picture
 
@@ -123,7 +126,7 @@ route-trial-top:
 # on the placed DEF where it is newer than the netlist, else on the netlist
 TOP_EARLY_INPUT = $(if $(shell test $(TOP_PLACED_DEF) -nt $(TOP_NETLIST) && echo newer),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 early-top:
-	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_EARLY_INPUT)
+	cd $(TOP_ROOT) && $(TOP_PIN) signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES)
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_CHECK_OUTLINE)
