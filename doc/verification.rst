@@ -778,6 +778,79 @@ function of about 15 MB of C++, so ``test-sram-writes-verilator`` compiles
 it without optimization, which took 86 s against more than 10 minutes at
 ``-O1``.
 
+Continuous integration
+----------------------
+
+The test command ``.ci/run`` checks that the tools are installed and runs
+``make ci``, which hands the targets of ``CI_TARGETS`` to ``scripts/ci.py``.
+The runner starts each target as a make call of its own as soon as the
+targets before it have passed and its cores fit, so that the cores of the
+running targets never add up to more than ``CI_CORES``. It starts the ready
+targets in the order of ``CI_TARGETS``, which lists the longest first. Each
+target declares its cores as ``CORES.TARGET`` beside its rule, from the
+thread count that it runs at. A target that declares none counts one core,
+and a ``speed-`` target counts as many as its 1.125 GHz twin.
+
+==================  ============  ==============================================
+variable            default       use
+==================  ============  ==============================================
+``CI_CORES``        ``nproc``     bound on the declared cores of the running
+                    (15)          targets
+``CI_TIMEOUT``      2,400 s       a target still running then is stopped
+``SIGNOFF_CORES``   4             jobs of each sign-off run, RTL checks and
+                                  early runs
+``THREADS``         6             the tile's synthesis, placement, checks, scan
+                                  flush, equivalence and views
+``TOP_THREADS``     4             the top's synthesis and placement
+``TEST_THREADS``    3             the own tests in the simulator and Verilator
+``BENCH_THREADS``   3             ``bench-random-start``
+==================  ============  ==============================================
+
+Targets joined by colons in ``CI_TARGETS`` form a chain and run in that
+order. A chain that begins with a target of another chain waits for that
+target, so a chain is added with one line, such as ``CI_TARGETS += $(call
+ci_chain,synth-top place-top-wide check-top-wide)``.
+
+===============  =============================================  ======================================
+chain            targets                                        why in order
+===============  =============================================  ======================================
+1.125 GHz flow   ``synth-tile``, ``place-tile``,                each reads what the one before built,
+                 ``check-tile``, ``flush-tile``,                and every step on the tile's placement
+                 ``equivalence-tile``, ``tile-abstract``,       rewrites the content stamps under
+                 ``early-tile``, ``synth-top``, ``place-top``,  ``build/tile/synth/`` and
+                 ``check-top``, ``early-top``                   ``build/tile/place/``
+1.25 GHz flow    the same with ``speed-``, without the flush    the same, under ``build/tile_1250/``
+                 and equivalence
+run list         ``bench-runs``, then each of the six targets   each would write
+                 that read the bench's runs                     ``build/own/tests/bench_runs.txt``
+derivative       ``synth-top``, then ``TALL_CI_TARGETS``        the derivative places ``synth-top``'s
+                 (empty until its flow is in)                   netlist
+===============  =============================================  ======================================
+
+Every other target writes a folder of its own: the RTL sign-offs
+``build/signoff/function-top``, ``function-tile`` and ``function-top_1250``,
+the early sign-offs ``build/signoff/NAME.early``, ``bench-random-start``
+``build/own/bench-random``, and each own test its folder or its own files
+under ``build/own/tests/``. ``check-shared-design`` writes nothing.
+
+Each result is printed as the target ends, as ``PASS`` or ``FAIL`` with its
+seconds, followed for a failure by the last 40 lines of its log
+``build/ci/TARGET.log``. A target fails when it exits non-zero, ends on a
+signal or outlasts ``CI_TIMEOUT``, and every target after it in its chain
+then fails without running. The run closes with the failed targets, the
+wall time and the count of passed and failed targets, and exits non-zero on
+any failure. ``build/ci/times.tsv`` gives each target's cores, start,
+seconds and CPU time. Run ci-01 gives the times.
+
+``nzt_top_tall`` is ``nzt_top`` in another outline, and its design
+description ``designs/nzt_top_tall.json`` must name the same files, include
+paths, bench, clocks, resets and constraints as ``design.json``. ``make
+check-shared-design`` compares the two key by key, nested keys such as
+``bench.plusargs`` apart, and fails on any difference other than
+``flow.config``, with the entries that differ. ``make test-bad-inputs`` sees
+it fail on a copy of the derivative's description that lists the 1.25 GHz
+grade's package (``tall_design_other_grade``).
+
 Known gaps
 ----------
 

@@ -66,6 +66,7 @@ full-19     2026-12-24  1c0a6b7  both   release      +92.0    0      +7.3       
 full-20     2026-12-24  1c0a6b7  both   release      +82.3    0      +6.6       -         0      4,498.7
 full-21     2026-12-24  a59f5c2  both   release      +92.0    0      +7.3       -         0      4,517.0
 full-22     2026-12-24  a59f5c2  both   release      +82.3    0      +6.6       -         0      4,498.7
+ci-01       2026-12-25  ed2985d  all    CI           -        -      -          -         -      -
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -192,6 +193,7 @@ full-19     ``full-19-release.rst``, first release commit of 2.0: ``make signoff
 full-20     ``full-19-release.rst``, first release commit of 2.0: ``make GRADE=1250 signoff --release``
 full-21     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make signoff --release``, clone without tags
 full-22     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make GRADE=1250 signoff --release``
+ci-01       ``ci-01-parallel.rst``, CI's targets side by side within 15 cores, 2,393 s serially and 950 s
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
