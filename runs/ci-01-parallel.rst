@@ -115,12 +115,19 @@ whole CI                      2,393   950
 CI passed 36 of 36 in 950 s (15.8 minutes). Its processes used 6,338 s of
 CPU, 6.7 cores on average.
 
+CI was run again at 36d2db2, whose code is that of ed2985d, with a load
+average of 16.0 at its start and 13.7 at its end (median 17.0 and peak 24.0).
+It passed 36 of 36 in 875 s (14.6 minutes). The RTL sign-offs of both tops
+took 659 and 667 s and ``signoff-function-tile`` 317 s, and the 1.25 GHz
+grade's flow started at 641 s and ended the run.
+
 Weaknesses
 ----------
 
-* The 1.25 GHz grade's flow waited until 745 s. Its first steps declare six
-  cores, which were never free while both RTL sign-offs and the 1.125 GHz
-  flow or ``signoff-function-tile`` ran, and it then ended the run. The
+* The 1.25 GHz grade's flow waited until 745 s (641 s in the second run).
+  Its first steps declare six cores, which were never free while both RTL
+  sign-offs and the 1.125 GHz flow or ``signoff-function-tile`` ran, and it
+  then ended the run. The
   declared counts are thread counts, and most steps use far fewer on average
   (the tile's placement 32 s of CPU in 26 s).
 * The RTL sign-offs of both tops took 745 and 755 s side by side against 591
