@@ -42,7 +42,7 @@ CI_TARGETS = speed-signoff-function-top signoff-function-top \
   test-registers-verilator test-registers test-fill-valid-mutant test-vectors check-shared-design
 
 # the derivative nzt_top_tall places synth-top's netlist in its own outline
-TALL_CI_TARGETS ?=
+TALL_CI_TARGETS ?= tall-place-top tall-check-top tall-early-top
 CI_TARGETS += $(if $(TALL_CI_TARGETS),$(call ci_chain,synth-top $(TALL_CI_TARGETS)))
 
 # any target of the 1.25 GHz grade, such as speed-place-top
@@ -54,7 +54,7 @@ tall-%:
 	$(MAKE) --no-print-directory OUTLINE=tall $*
 
 # a target's cores are those that its include declares as CORES.TARGET, else one
-ci_cores = $(or $(CORES.$(1)),$(CORES.$(1:speed-%=%)),1)
+ci_cores = $(or $(CORES.$(1)),$(CORES.$(1:speed-%=%)),$(CORES.$(1:tall-%=%)),1)
 ci_job = $(call ci_chain,$(foreach target,$(subst :, ,$(1)),$(target)=$(call ci_cores,$(target))))
 
 .PHONY: ci
