@@ -859,14 +859,20 @@ the upper side region and run down it to the fill parser at the east end of
 the upper strip, which writes the SRAM row along the band. The arbiter
 stands in the lower strip between the tiles' ``stall`` pins and stage G,
 and the APB block in the south corner of the lower side region by its
-pins. Rows are cut between the tile columns, west of the tiles and in the
+pins, in a region 55 um tall, where its clock's leaves find rows. Rows are cut between the tile columns, west of the tiles and in the
 10 um gap between the tiles and the side regions, so that no repeater pulls
 the far rows' wires sideways into the row channels, and the row channels
 are soft blockages. Below M7 the sliver between the west edge and the tile
 rows is shut, since the scan wires of stage I's chains overflowed it on
 their way from the south edge (run tall-03). The top's regions are named
 as in ``nzt_top`` (``stage_i``, ``arbiter``, ``gather``, ``apb``) with
-``fill`` for the fill parser, and are found by name.
+``fill`` for the fill parser, and are found by name. Rows are also cut
+under and over the tile rows and in the side regions outside the APB and
+fill regions, since some 270 registers of the broadcast and the quad hold
+had spread there, up to 150 um from a spare group (run tall-04). Each height
+of the core that is then left with no row at all gets a row of one site at
+the east edge, too narrow for a cell, because the sign-off's placement check
+stops on such a gap.
 
 The floorplan departs from the first cut of the derivative's review in the
 heights of the strips and of the row channels, and in the place of the
@@ -919,27 +925,34 @@ The grid is ``nzt_top``'s, read from the same script: M1 and M2 rails, M5
 straps 5.4 um apart, the M8 and M9 mesh on a 5.4 um pitch, the tiles' M6
 straps stacked to M9 on one column of plain cuts, and M5 straps over the
 SRAMs' M4 pins. Sign-off feeds each rail from points on the M9 straps under
-16 um bump pads, each rail's bumps on a 50 um pitch, the ``VSS`` bumps
-offset by half a pitch in both directions and the field centred on the die,
-as ``scripts/top_bump_sources.py`` writes them into
-``signoff/nzt_top_tall.toml``.
+16 um bump pads, each rail's bumps on a 50 um pitch and the ``VSS`` bumps
+offset by half a pitch in both directions, as ``scripts/top_bump_sources.py``
+writes them into ``signoff/nzt_top_tall.toml``. The field is centred in y,
+and in x its first ``VDD`` column stands at 19 um, so that a ``VDD`` and a
+``VSS`` column flank each tile column (40 ``VDD`` and 32 ``VSS`` bumps).
+Centred in x as in ``nzt_top``, the field put a ``VDD`` column over the
+west tiles' centres and the nearest ``VSS`` column 24 um away, and ``VSS``
+dropped by 2.95% at ``u_tile6`` against the top's 2.5% (run tall-05).
 
 ``clk`` and ``rst_n`` enter on the south edge under the gap between the
 tile columns, and the trunk rises through the gap and the lower row channel
 to the lower strip, where it branches to the strips, the band, the side
-regions and the tiles' clock pins. From there the deepest gated branches,
-the quad input's 919 registers in the west column and the fill parser's 256
-in the north-east, stand about equally far. With the pin under the lower
-side region the quad input's branch was the farthest from the pin and came
-up to 51 ps late, and the tree spread over 104 to 133 ps (run tall-03).
-Placing every clock gate at the centre of its registers, as the 1.25 GHz
-grade does, made the quad input's branch later still in this column, so it
-is not used. Port registers more than 15 ps from the mean arrival move to
-another leaf after routing (25 ps in ``nzt_top``), because the port
-registers stand up to 400 um apart and the first cut's tree left them 45 ps
-apart. The insertion through both levels is longer than ``nzt_top``'s,
-about 410 to 470 ps at SS against the limit of 595 ps, because the farthest
-tile's clock pin stands about 380 um of trunk from the ``clk`` pin.
+regions and the tiles' clock pins. From the pin, the quad input's registers
+stand about 280 um away, the far tiles' clock pins about 385 um and the
+fill parser's registers about 455 um. With the pin under the lower side
+region the quad input's branch was the farthest, came up to 51 ps late,
+and the tree spread over 104 to 133 ps (run tall-03). Placing every clock
+gate at the centre of its registers, as the 1.25 GHz grade does, made the
+quad input's branch later still in this narrow column, so it is not used.
+After routing, port registers more than 15 ps from the mean arrival move to
+another leaf (25 ps in ``nzt_top``), because the port registers stand up to
+400 um apart and the first cut's tree left them 45 ps apart. A gated
+branch of port registers that comes late as a whole, as the quad input's
+919 registers do by 12 to 30 ps on most placements, takes its gate's clock
+from a net one or two buffers nearer the root where no leaf within reach
+brings it back (``TOP_GATES_UP``). The insertion through both levels is
+longer than ``nzt_top``'s, about 400 to 530 ps at SS against the limit of
+595 ps.
 
 Budgets
 ~~~~~~~

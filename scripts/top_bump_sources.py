@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--unit", type=int, default=1000)
     parser.add_argument("--vsrc", help="also write NET.vsrc files (x, y, size, volts) into this folder")
     parser.add_argument("--volts", type=float, default=0.7, help="supply for the VDD sources")
+    parser.add_argument("--first-x", type=float, help="x of the first VDD bump column, um, in place of the centred field")
     args = parser.parse_args()
 
     with open(args.def_file) as text:
@@ -52,6 +53,8 @@ def main():
     for low, high in ((x0, x1), (y0, y1)):
         count = int((high - low - args.pad - args.pitch / 2) // args.pitch) + 1
         margins.append(low + (high - low - (count - 1) * args.pitch - args.pitch / 2) / 2)
+    if args.first_x is not None:
+        margins[0] = args.first_x
     for net, shapes in sorted(straps(args.def_file, "M9").items()):
         points = []
         shift = args.pitch / 2 if net == "VSS" else 0.0

@@ -141,6 +141,8 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # mean of both levels, from which the hold repair then times the inputs.
 export TOP_PORT_WINDOW    ?= 25
 export TOP_PORT_REACH     ?= 25
+# a late gate whose port registers no leaf brings back may take its clock nearer the root (1)
+export TOP_GATES_UP       ?= 0
 export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
 # buffers ahead of the gather's data gate, which the tiles' out_valid enables
 export TOP_GATHER_SKEW_STAGES ?= 2

@@ -16,3 +16,8 @@ export TOP_PIN_TABLE      =
 # left them 45 ps apart on the first cut, so those more than 15 ps from the
 # mean move to another leaf (25 ps in nzt_top)
 export TOP_PORT_WINDOW = 15
+
+# The quad input's 919 registers stand behind one gate in the west column, and
+# that branch came 12 to 30 ps late on the mean with no leaf within reach that
+# made it up (run tall-05), so a late gate may take its clock nearer the root.
+export TOP_GATES_UP = 1

@@ -220,6 +220,20 @@ dict for {gate_name members} $gates {
   set reach [expr {2 * $::env(TOP_PORT_REACH) * 1000}]
   set choice [port_leaf_choice [$gate findITerm CLK] $current [expr {-$gate_mean}]]
   set reach [expr {$::env(TOP_PORT_REACH) * 1000}]
+
+  # A late gate may instead take its clock from a net one or two buffers
+  # nearer the root, ahead of its own leaf.
+  if {$::env(TOP_GATES_UP) && $gate_mean > 0} {
+    set from [lindex [top_mid_arrival [get_pins $gate_name/CLK] -scene slow] 1]
+    set cell [port_leaf_driver [$gate findITerm CLK]]
+    for {set level 0} {$level < 2 && $cell ne "" && [string match BUF* [[$cell getMaster] getName]]} {incr level} {
+      set input [$cell findITerm A]
+      set change [expr {[lindex [top_mid_arrival [get_pins [$cell getName]/A] -scene slow] 1] - $from}]
+      set now [expr {$choice eq "" ? abs($gate_mean) : abs($gate_mean + [lindex $choice 1])}]
+      if {abs($gate_mean + $change) < $now} { set choice [list [[$input getNet] getName] $change] }
+      set cell [port_leaf_driver $input]
+    }
+  }
   if {$choice eq ""} {
     puts [format "port_leaves: gate %s stays, no leaf of its root within reach" $gate_name]
     continue

@@ -38,7 +38,7 @@ top_region $block arbiter {u_arbiter.*} [list $arbiter_x0 $lower_top $arbiter_x1
 # row on M7 instead of running east along the row channel
 top_region $block gather {u_gather.* u_output_queue.* u_apb_regs.u_reg_file.* u_apb_regs.u_req_sync.*} \
   [list $side_x $lower_top $core_x1 $sram_y]
-set apb_top [expr {$core_y0 + 40.0}]
+set apb_top [expr {$core_y0 + 55.0}]
 set fill_top [expr {$upper_y + 40.0}]
 top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} \
   [list $side_x $core_y0 $core_x1 $apb_top]
