@@ -837,15 +837,15 @@ band                   y 166.32 to 250.32: the SRAM row from x 12.096,
                        raw 0 (MY), raw 1, plane 0 (MY), plane 1, plane 2
                        (MY), plane 3, raw 2, as in ``nzt_top``
 upper strip            y 250.32 to 274.32 (24.0 high): stages S and R and
-                       the broadcast drivers, the fill parser at its east
-                       end
+                       the broadcast drivers
 upper tile rows        tiles 4 and 5 at y 274.32 and tiles 6 and 7 at y
                        347.76, up to 407.97, all ``MX``
 west column            x 1.08 to 12.096 beside the band and both strips:
                        stage I, beside the quad pins
 side regions           x 146.016 to 230.04 beside the tile rows: APB at the
-                       south edge, the fill wires from the north edge, and
-                       the trunks of the clock tree
+                       south edge (55 um tall), the fill parser over the
+                       whole upper side region and the upper strip's east
+                       end
 =====================  ===================================================
 
 Each unit stands where its data arrives. Quads enter on the west edge
@@ -855,8 +855,8 @@ shared bits cross the band on M5 and M7 over the SRAMs. The tiles' outputs
 rise over the near rows on M7 to the strips and run east to stage G, the
 output queue and the counters, placed in the lower strip east of the tile
 array, beside the pass-mask pins. Fill beats enter on the north edge over
-the upper side region and run down it to the fill parser at the east end of
-the upper strip, which writes the SRAM row along the band. The arbiter
+the upper side region into the fill parser, which stands between them and
+the band and writes the SRAM row along it. The arbiter
 stands in the lower strip between the tiles' ``stall`` pins and stage G,
 and the APB block in the south corner of the lower side region by its
 pins, in a region 55 um tall, where its clock's leaves find rows. Rows are cut between the tile columns, west of the tiles and in the
@@ -866,13 +866,16 @@ are soft blockages. Below M7 the sliver between the west edge and the tile
 rows is shut, since the scan wires of stage I's chains overflowed it on
 their way from the south edge (run tall-03). The top's regions are named
 as in ``nzt_top`` (``stage_i``, ``arbiter``, ``gather``, ``apb``) with
-``fill`` for the fill parser, and are found by name. Rows are also cut
-under and over the tile rows and in the side regions outside the APB and
-fill regions, since some 270 registers of the broadcast and the quad hold
-had spread there, up to 150 um from a spare group (run tall-04). Each height
-of the core that is then left with no row at all gets a row of one site at
-the east edge, too narrow for a cell, because the sign-off's placement check
-stops on such a gap.
+``fill`` for the fill parser, and are found by name. The fill region takes
+the whole upper side region, between the fill pins and the band. Rows are
+also cut under and over the tile rows and in the lower side region between
+the APB region and the lower strip, since some 270 registers of the
+broadcast and the quad hold had spread there, up to 150 um from a spare
+group (run tall-04). Each height of the core that is then left with no row
+at all, beside the lower tile rows, gets a row of one site under a tile or
+in its halo, where no cell can stand, because the sign-off's placement check
+stops on such a gap (run tall-05). ``flow/top/rows_tall.tcl`` makes them
+after the grid, which would remove a row that no strap reaches.
 
 The floorplan departs from the first cut of the derivative's review in the
 heights of the strips and of the row channels, and in the place of the

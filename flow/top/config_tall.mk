@@ -21,3 +21,10 @@ export TOP_PORT_WINDOW = 15
 # that branch came 12 to 30 ps late on the mean with no leaf within reach that
 # made it up (run tall-05), so a late gate may take its clock nearer the root.
 export TOP_GATES_UP = 1
+
+# a row of one site under a tile at each height that the cuts leave without a row
+export POST_PDN_TCL = $(TOP_FLOW_DIR)rows_tall.tcl
+
+# The release layout is the second draw of global placement, the one of three
+# that met every aim (run tall-06); the default draw missed hold and port skew.
+export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2

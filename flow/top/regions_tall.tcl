@@ -39,10 +39,10 @@ top_region $block arbiter {u_arbiter.*} [list $arbiter_x0 $lower_top $arbiter_x1
 top_region $block gather {u_gather.* u_output_queue.* u_apb_regs.u_reg_file.* u_apb_regs.u_req_sync.*} \
   [list $side_x $lower_top $core_x1 $sram_y]
 set apb_top [expr {$core_y0 + 55.0}]
-set fill_top [expr {$upper_y + 40.0}]
 top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} \
   [list $side_x $core_y0 $core_x1 $apb_top]
-top_region $block fill {u_fill_parser.*} [list $side_x $sram_top $core_x1 $fill_top]
+# the fill parser in the whole upper side region, between its pins and the band
+top_region $block fill {u_fill_parser.*} [list $side_x $sram_top $core_x1 $core_y1]
 
 # the far rows' pins take their wires from M7 through the channel between the
 # tile rows, so the placer keeps logic out of it and leaves it to repair buffers
@@ -73,9 +73,8 @@ foreach {bottom top} [list $lower_y $lower_top $upper_y $upper_top] {
 # the regions: registers spread under and over the tile rows and into the side
 # regions, farther than the spare groups reach (run tall-04).
 lappend keep_out [list $core_x0 $core_y0 $side_x $lower_y]
-lappend keep_out [list $core_x0 $upper_top $side_x $core_y1]
 lappend keep_out [list $side_x $apb_top $core_x1 $lower_top]
-lappend keep_out [list $side_x $fill_top $core_x1 $core_y1]
+lappend keep_out [list $core_x0 $upper_top $side_x $core_y1]
 
 # The sliver between the west edge and the tiles took the scan wires of stage
 # I's chains from their south-edge ports and overflowed, so below M7 it is shut

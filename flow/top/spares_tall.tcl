@@ -70,22 +70,3 @@ set revision [lsort [lmap cell [get_cells $::env(REVISION_CELLS)] { get_full_nam
 spares::beside $revision $apb_first
 spares::write_report $::env(SPARE_REPORT)
 
-# The sign-off's placement check fails where a height of the core has no row
-# at all, as beside the tile rows once their side rows are cut. Each such
-# height gets a row of one site at the east edge, too narrow for any cell.
-set core [$block getCoreArea]
-set any_row [lindex [$block getRows] 0]
-set site [$any_row getSite]
-set height [$site getHeight]
-set any_y [[$any_row getBBox] yMin]
-set any_orient [$any_row getOrient]
-set heights {}
-foreach row [$block getRows] { dict set heights [[$row getBBox] yMin] 1 }
-set added 0
-for {set y [$core yMin]} {$y + $height <= [$core yMax]} {incr y $height} {
-  if {[dict exists $heights $y]} continue
-  set orient [expr {(($y - $any_y) / $height) % 2 == 0 ? $any_orient : ($any_orient eq "R0" ? "MX" : "R0")}]
-  odb::dbRow_create $block ROW_HOLD_$y $site [expr {[$core xMax] - [$site getWidth]}] $y $orient HORIZONTAL 1 [$site getWidth]
-  incr added
-}
-puts "spares: $added rows of one site where a height had none"
