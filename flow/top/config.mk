@@ -154,6 +154,8 @@ export TOP_TILE_FLOPS     ?= 1684
 # setup slack, in ps, that the same ECO aims for on the routed wires by sizing
 # and threshold swaps alone: the top's aim of +69.2 ps with room for sign-off
 export TOP_ROUTED_SETUP_MARGIN ?= 85
+# the slew ECO also reads the scan enable's nets, with scan_en left free (1)
+export TOP_ECO_SCAN_SLEWS ?= 0
 # The routed hold repair pads every end under its margin and also keeps slack
 # in hand at ends that meet it (all), or pads only the ends under the margin
 # (missed), by the hook in tools/. On layout c5 the first padded and slowed

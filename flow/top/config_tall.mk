@@ -25,6 +25,12 @@ export TOP_GATES_UP = 1
 # a row of one site under a tile at each height that the cuts leave without a row
 export POST_PDN_TCL = $(TOP_FLOW_DIR)rows_tall.tcl
 
-# The release layout is the second draw of global placement, the one of three
-# that met every aim (run tall-06); the default draw missed hold and port skew.
-export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2
+# The release layout is the third draw of global placement, the best of three
+# (run tall-07): on the default draw the port registers stood 49.9 ps apart, on
+# the second the fill port had 0.5 ps of setup.
+export GLOBAL_PLACEMENT_ARGS ?= -random_seed 3
+
+# The slew ECO reads the scan enable's nets too: held at 0 in function, their
+# slews went unseen, and sign-off read 365 ps against 320 on 18 of its pins
+# across the tall die (run tall-06).
+export TOP_ECO_SCAN_SLEWS = 1

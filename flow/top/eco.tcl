@@ -41,7 +41,10 @@ proc eco_pin_location {pin} {
 # one, mends nothing.
 proc eco_mend_slews {round} {
   set_max_transition 272 [current_design]
+  # scan_en is held at 0 in function, which hides the slews on its own nets
+  if {$::env(TOP_ECO_SCAN_SLEWS)} { unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)] }
   with_output_to_variable text {report_check_types -max_slew -violators}
+  if {$::env(TOP_ECO_SCAN_SLEWS)} { set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)] }
   set done {}
   set count 0
   foreach line [split $text \n] {

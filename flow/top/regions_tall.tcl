@@ -41,8 +41,7 @@ top_region $block gather {u_gather.* u_output_queue.* u_apb_regs.u_reg_file.* u_
 set apb_top [expr {$core_y0 + 55.0}]
 top_region $block apb {u_apb_regs.u_port.* u_apb_regs.u_apb_reset_sync.* u_apb_regs.u_ack_sync.* u_apb_regs.u_core_reset_sync.*} \
   [list $side_x $core_y0 $core_x1 $apb_top]
-# the fill parser in the whole upper side region, between its pins and the band
-top_region $block fill {u_fill_parser.*} [list $side_x $sram_top $core_x1 $core_y1]
+top_region $block fill {u_fill_parser.*} [list $side_x $sram_top $core_x1 [expr {$upper_y + 40.0}]]
 
 # the far rows' pins take their wires from M7 through the channel between the
 # tile rows, so the placer keeps logic out of it and leaves it to repair buffers

@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
   if {[um [$box yMin]] >= $sram_top} { set upper_bottom [expr {min($upper_bottom, [um [$box yMin]])}] }
 }
 
+set core [$block getCoreArea]
 set areas {}
 foreach name {stage_i arbiter gather apb fill} {
   dict set areas $name [region_box $block $name]
@@ -48,6 +49,11 @@ lassign [dict get $areas arbiter] arbiter_west - - -
 lassign [dict get $areas gather] east_edge - - -
 dict set areas lower_strip [list $west_edge $lower_top $arbiter_west $sram_bottom]
 dict set areas upper_strip [list $west_edge $sram_top $east_edge $upper_bottom]
+
+# the upper side region over the fill region keeps its rows, so that every
+# height has one, and registers may stand there
+lassign [dict get $areas fill] - - - fill_top
+dict set areas upper_side [list $east_edge $fill_top [um [$core xMax]] [um [$core yMax]]]
 
 # pin channels between SRAMs that leave rows between them
 foreach left [lrange $srams 0 end-1] right [lrange $srams 1 end] {

@@ -136,7 +136,7 @@ TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-h
 include $(TOP_ROOT)/flow/common/spares.mk
 TOP_SPARE_GROUPS = $(if $(OUTLINE),$(TOP_SPARE_GROUPS_$(OUTLINE)),stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
   raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3)
-TOP_SPARE_GROUPS_tall = stage_i=5 arbiter=2 gather=3 apb=6 fill=18 lower_strip=4 upper_strip=5 \
+TOP_SPARE_GROUPS_tall = stage_i=5 arbiter=2 gather=3 apb=6 fill=9 lower_strip=4 upper_strip=5 upper_side=12 \
   raw0_raw1=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
 # a group that the check must miss once it is taken out
 TOP_SPARE_DROPPED = spare_$(if $(OUTLINE),fill,gather)_3_
