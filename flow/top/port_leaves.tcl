@@ -30,12 +30,16 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
 set leaves {}
+# An SRAM's own clock buffer is no leaf: registers moved onto it shared its
+# heavy clock pin, with 67 ps of clock slew at TT against 60 (run tall-07).
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   set values {}
+  set sram 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} { set sram 1 }
     # the database escapes the brackets of bus bits, the timer's names do not
     set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[dict exists $arrivals $name]} {
@@ -45,7 +49,7 @@ foreach net [$block getNets] {
       if {[lindex $arrival 0] eq "clk"} { lappend values [lindex $arrival 1] }
     }
   }
-  if {$driver eq "" || ![llength $values] || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {$sram || $driver eq "" || ![llength $values] || ![string match BUF* [[$driver getMaster] getName]]} continue
   dict set leaves [$net getName] [list [port_leaf_root $net] [$driver getLocation] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength [$net getITerms]]]
 }
