@@ -143,6 +143,8 @@ export TOP_PORT_WINDOW    ?= 25
 export TOP_PORT_REACH     ?= 25
 # a late gate whose port registers no leaf brings back may take its clock nearer the root (1)
 export TOP_GATES_UP       ?= 0
+# a leaf more than this many um from its registers' centre moves there after the tree (0: none)
+export TOP_LEAVES_AT_SINKS ?= 0
 export TOP_CLOCK_TARGETS  ?= gather_skew_0* 15
 # buffers ahead of the gather's data gate, which the tiles' out_valid enables
 export TOP_GATHER_SKEW_STAGES ?= 2

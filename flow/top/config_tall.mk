@@ -34,3 +34,8 @@ export GLOBAL_PLACEMENT_ARGS ?= -random_seed 3
 # slews went unseen, and sign-off read 365 ps against 320 on 18 of its pins
 # across the tall die (run tall-06).
 export TOP_ECO_SCAN_SLEWS = 1
+
+# Leaves legalized far from their registers beside the cut rows move to them
+# after the tree: an APB spare's leaf stood 60 um away in a row channel, with
+# 65 ps of clock slew at TT against 60 (run tall-07).
+export TOP_LEAVES_AT_SINKS = 30

@@ -2,6 +2,48 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# A leaf of the tree that stands far from its registers, where the legalizer
+# found no row nearer, moves to their centre; its wire to them otherwise
+# carried up to 87 ps of clock slew at TT against sign-off's 60 (run tall-07).
+if {$::env(TOP_LEAVES_AT_SINKS) > 0} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]]} {
+        set count -1
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$driver eq "" || $count <= 0 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $::env(TOP_LEAVES_AT_SINKS) * 1000} continue
+    # inside a placement region only its members may stand, so the leaf joins it
+    foreach region [[ord::get_db_block] getRegions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+      set group [[ord::get_db_block] findGroup [$region getName]]
+      if {$group ne "NULL" && [$driver getGroup] eq "NULL"} { $group addInst $driver }
+    }
+    $driver setLocation $x $y
+    incr moved
+  }
+  detailed_placement
+  puts "cts_repair: $moved leaves moved to the centre of their registers"
+}
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
