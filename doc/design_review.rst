@@ -93,7 +93,8 @@ Tall outline
 The first cut of the tall outline (a central band with the SRAM row, a strip
 on each side, two tile rows below as placed and two above mirrored) was read
 for faults before any flow change. The plan's Tall outline section answers
-each finding.
+each finding. The plan's departures from the first cut were then reviewed
+apart from its drafting, and rows R21 to R30 are those findings.
 
 =====  ========  ==================================================  =================================================  ========================================
 id     severity  failing case                                        fix                                                covered by
@@ -115,6 +116,58 @@ R20    medium    Fill data routed across the upper tile rows would   The fill pi
                                                                      register at most. M7 over the upper near row
                                                                      carries 43% of its tracks at the trial route, no
                                                                      more than over the lower near row (44%).
+R21    high      The 24 um strips run hotter than release 2.0's      The outline was judged after the tree too, on      runs tall-06 and tall-07 (overflow by
+                 strip (64% and 62% of the horizontal tracks at the  three draws of each committed flow. At 34b1022     draw), ``make route-trial-top
+                 busiest cut against 59%), and they were judged at   the routes overflowed by 46 to 66 tracks after     OUTLINE=tall``, sign-off's drc
+                 the trial route alone, where some placements        the tree and by 22 to 36 before it, and detailed
+                 overflowed by 774 to 1,081 tracks after the tree.   routing left no violation on any. The strips stay
+                                                                     24 um.
+R22    high      With ``clk`` under the gap between the tile         Insertion through both levels at SS reads 396 to   run tall-07, ``make own-clock-insertion
+                 columns the trunk has no rows for 142 um, and the   496 ps on the three draws of 34b1022, and its      OUTLINE=tall`` on the release layout,
+                 quad input's branch (281 um), the far tiles' clock  spread 59.7 to 94.7 ps; on the release layout at   sign-off's clocks
+                 pins (385 um) and the fill parser (457 um) do not   950f50f it reads 425.4 to 493.5 ps, 68.1 ps. A
+                 stand equally far, so insertion and skew were not   late gated branch takes its gate's clock nearer
+                 shown to meet 595 ps and 85 ps.                     the root (``TOP_GATES_UP``). The plan gives the
+                                                                     distances.
+R23    medium    The routed clock step moves single registers        A late gated branch of port registers takes its    runs tall-05 and tall-07, sign-off's
+                 within 25 um and delays only early ones, so a       gate's clock one or two buffers nearer the root    clocks (port skew against 44.4 ps)
+                 whole gated branch that comes late stays, and port  where no leaf within reach brings it back. On the
+                 skew read 80.6, 35.1 and 80.8 ps on three           release layout the port registers read 42.4 ps
+                 placements.                                         apart at SS in the flow's report, over the aim of
+                                                                     34.4 ps, and the swing between draws stays
+                                                                     (README, open items).
+R24    medium    274 flops stood outside every spare area, the       Rows are cut under and over the tile rows and in   ``make check-top OUTLINE=tall`` (reach),
+                 reset synchronizer 84 um from the nearest group,    the lower side region between the APB region and   ``make own-spares OUTLINE=tall``
+                 and cutting their rows would leave no room for the  the lower strip. The upper side region keeps its
+                 clock trunk and the fill wires.                     rows and has spare groups of its own, and the
+                                                                     fill wires run there. The clock trunk rises
+                                                                     through the gap between the tile columns. Every
+                                                                     register stands within 18.8 um of a group on the
+                                                                     release layout (58 groups).
+R25    medium    The scan paths to the upper tiles cross two tile    After the repairs the scan ports to and from the   ``make report-budgets-top OUTLINE=tall``
+                 rows and read +8.8 ps at placement, and the APB     farthest tiles read +83.7 and +93.2 ps of setup    (scan budgets), ``make check-top
+                 chain's ``scan_in`` wrapped to the far end of the   on run tall-06's routed top, and a stitched scan   OUTLINE=tall`` (chains)
+                 scan ports' stretch, about 170 um from its first    port takes the nearest free place on its stretch
+                 flop.                                               either way.
+R26    medium    The arbiter at the lower strip's east end puts the  ``make report-budgets-top`` gives the three        ``make report-budgets-top OUTLINE=tall``
+                 fill handshake across the band, and the plan's      handshakes. On run tall-06's routed top they read  on every routed top
+                 budgets left out ``fill_valid`` to the arbiter,     +62.2, +95.7 and +136.1 ps.
+                 ``fill_ready`` and ``quad_ready``.
+R27    medium    The upper tiles' ``out_valid`` runs 310 um to       The own flat timing of the release layout reports  ``make own-flat-timing OUTLINE=tall``
+                 stage G's gate enable, a path that only flat        it, and the hand-off's flat timing summary.
+                 timing sees (R18).
+R28    low       The trial layouts of the outline each missed some   Three draws of each committed flow are reported    runs tall-04, tall-06 and tall-07
+                 aim, and no layout was shown to meet them all.      with the cause of each miss; the release layout
+                                                                     is the draw that misses least, and what it misses
+                                                                     is listed.
+R29    low       With no pin table, the derivative's pins move with  The release layout fixes the derivative's pins     README, open items
+                 every placement.                                    for release 2.1. A later layout of the derivative
+                                                                     that must keep them needs a pin table written
+                                                                     from it, as release 1.3 keeps release 1.2's; none
+                                                                     is made yet.
+R30    low       A tall die with the mesh of ``nzt_top`` and         Sign-off judges the drop with the bump field of    sign-off's ir, drc and lvs on the
+                 mirrored tiles was not shown to meet the drop       the plan, and DRC and LVS on the merged GDS with   release layout
+                 limit, DRC or LVS.                                  the mirrored tiles.
 =====  ========  ==================================================  =================================================  ========================================
 
 Open

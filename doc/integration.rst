@@ -71,6 +71,42 @@ gate's enable from its own copy of the tiles' valid bits; nothing of it is
 visible at the ports, and the mask stream is the same cycle for cycle.
 Power and timing figures of each grade are in the README.
 
+Tall outline
+------------
+
+Release 2.1 adds ``nzt_top_tall``, the 1.125 GHz grade laid out for a slot
+at most 240 um wide and 440 um tall. Its function, ports, port budgets,
+clocks, modes, latency, register map and constraints are ``nzt_top``'s,
+and its eight tiles are release 2.0's tile (GDS 7674c1b4, LEF b8a07f4e). A
+chip integrates it as ``nzt_top``, with the outline, pins, supply pins and
+drop below. Its views come from ``make OUTLINE=tall handoff`` in
+``build/handoff_tall``, and their names are those of ``nzt_top`` (module
+``nzt_top``, LEF macro ``nzt_top``), so a chip uses one block or the other.
+
+=======================  =====================================================
+item                     ``nzt_top_tall``
+=======================  =====================================================
+outline                  231.12 x 416.88 um (96,349 um2, 10.9% more than
+                         ``nzt_top``'s 86,912 um2), origin at the lower left
+layers                   signals on M1 to M7, supply mesh on M8 and M9, as in
+                         ``nzt_top``
+west, M4                 ``quad_*``, y 142.3 to 274.3 um
+north, M5                ``fill_*``, x 146.0 to 231.1 um
+east, M4                 ``pm_*``, y 142.3 to 166.3 um
+south, M5                ``scan_*`` under the tile rows (x 4.2 to 144.0 um),
+                         ``clk`` and ``rst_n`` at x 62.2 to 76.0 um, the APB
+                         port with ``apb_pclk`` and ``apb_presetn`` at x 146.0
+                         to 186.0 um
+supply                   ``VDD`` and ``VSS`` on the M9 straps; the drop was
+                         computed with bumps on a 50 um pitch for each rail,
+                         ``VSS`` offset by half a pitch, the first ``VDD``
+                         column at x 19 um and the field centred in y
+=======================  =====================================================
+
+The pins sit where the release layout's pin placement put them, within
+those stretches, and the LEF gives each one. A chip that feeds the mesh
+from another bump field must repeat the drop analysis.
+
 Outline and pins
 ----------------
 

@@ -843,9 +843,9 @@ upper tile rows        tiles 4 and 5 at y 274.32 and tiles 6 and 7 at y
 west column            x 1.08 to 12.096 beside the band and both strips:
                        stage I, beside the quad pins
 side regions           x 146.016 to 230.04 beside the tile rows: APB at the
-                       south edge (55 um tall), the fill parser over the
-                       whole upper side region and the upper strip's east
-                       end
+                       south edge (55 um tall), the fill parser at the upper
+                       strip's east end and 40 um above it, and the fill
+                       wires from the north edge
 =====================  ===================================================
 
 Each unit stands where its data arrives. Quads enter on the west edge
@@ -855,8 +855,8 @@ shared bits cross the band on M5 and M7 over the SRAMs. The tiles' outputs
 rise over the near rows on M7 to the strips and run east to stage G, the
 output queue and the counters, placed in the lower strip east of the tile
 array, beside the pass-mask pins. Fill beats enter on the north edge over
-the upper side region into the fill parser, which stands between them and
-the band and writes the SRAM row along it. The arbiter
+the upper side region and run down it to the fill parser at the east end
+of the upper strip, which writes the SRAM row along the band. The arbiter
 stands in the lower strip between the tiles' ``stall`` pins and stage G,
 and the APB block in the south corner of the lower side region by its
 pins, in a region 55 um tall, where its clock's leaves find rows. Rows are cut between the tile columns, west of the tiles and in the
@@ -866,16 +866,20 @@ are soft blockages. Below M7 the sliver between the west edge and the tile
 rows is shut, since the scan wires of stage I's chains overflowed it on
 their way from the south edge (run tall-03). The top's regions are named
 as in ``nzt_top`` (``stage_i``, ``arbiter``, ``gather``, ``apb``) with
-``fill`` for the fill parser, and are found by name. The fill region takes
-the whole upper side region, between the fill pins and the band. Rows are
-also cut under and over the tile rows and in the lower side region between
-the APB region and the lower strip, since some 270 registers of the
-broadcast and the quad hold had spread there, up to 150 um from a spare
-group (run tall-04). Each height of the core that is then left with no row
-at all, beside the lower tile rows, gets a row of one site under a tile or
-in its halo, where no cell can stand, because the sign-off's placement check
-stops on such a gap (run tall-05). ``flow/top/rows_tall.tcl`` makes them
-after the grid, which would remove a row that no strap reaches.
+``fill`` for the fill parser, and are found by name. Rows are also cut
+under and over the tile rows and in the lower side region between the APB
+region and the lower strip, since some 270 registers of the broadcast and
+the quad hold had spread there, up to 150 um from a spare group (run
+tall-04). The upper side region over the fill region keeps its rows and
+has spare groups of its own. Each height of the core that is then left with
+no row at all, beside the lower tile rows, gets a row of one site under a
+tile or in its halo, where no cell can stand, because the sign-off's
+placement check stops on such a gap (runs tall-05 and tall-06).
+``flow/top/rows_tall.tcl`` makes them after the grid, which would remove a
+row that no strap reaches. With the fill region over the whole upper side
+region, its data gate stood at the band and its clock leaves 60 um from
+their registers, with 87 ps of clock slew at TT against sign-off's 60 ps
+(run tall-06), so the region stays 64 um tall.
 
 The floorplan departs from the first cut of the derivative's review in the
 heights of the strips and of the row channels, and in the place of the
@@ -953,7 +957,10 @@ another leaf (25 ps in ``nzt_top``), because the port registers stand up to
 branch of port registers that comes late as a whole, as the quad input's
 919 registers do by 12 to 30 ps on most placements, takes its gate's clock
 from a net one or two buffers nearer the root where no leaf within reach
-brings it back (``TOP_GATES_UP``). The insertion through both levels is
+brings it back (``TOP_GATES_UP``). The slew repair after routing also
+reads the nets of ``scan_en``, which the function mode holds at 0 and so
+hides: across the tall die 18 of their pins read 365 ps against the limit
+of 320 ps in sign-off (run tall-06). The insertion through both levels is
 longer than ``nzt_top``'s, about 400 to 530 ps at SS against the limit of
 595 ps.
 

@@ -8,8 +8,8 @@ tags are names in the working repository only.
 =======  =======  ======  ===============================================  ======================
 release  commit   tag     content                                          release runs
 =======  =======  ======  ===============================================  ======================
-2.1      none     none    ``nzt_top_tall``, the block in a tall outline,   none yet
-                          in progress
+2.1      pending  none    ``nzt_top_tall``, the block in a tall outline,   in progress
+                          beside both grades of 2.0
 2.0      a59f5c2  v2.0    1.125 GHz grade on release 1.3's layouts,        full-21, full-22
                           1.25 GHz grade on layout c6
 1.3      8b3250c  v1.3    full-layer re-spin of the top with revision      full-15
@@ -22,8 +22,9 @@ release  commit   tag     content                                          relea
 =======  =======  ======  ===============================================  ======================
 
 Release 2.1 adds the level ``nzt_top_tall``, the same block at 1.125 GHz in
-a tall outline of at most 240 x 440 um. Its design description and locked
-limits are committed, its layout is being built, and it has no figures yet.
+a tall outline of 231.12 x 416.88 um for a slot of at most 240 x 440 um,
+with release 2.0's tile as a hard macro. Both grades of release 2.0 stay as
+they are, byte for byte.
 
 Building
 --------
@@ -35,7 +36,11 @@ sign-off command ``signoff``, which the project needs and does not contain.
 Results go to ``build/``. Every target below also runs for the 1.25 GHz
 grade as ``make GRADE=1250`` or with the prefix ``speed-``, in
 ``build/tile_1250``, ``build/top_1250``, ``build/own_1250`` and
-``build/handoff_1250``.
+``build/handoff_1250``. With ``OUTLINE=tall`` or the prefix ``tall-`` the
+top's targets run for the derivative ``nzt_top_tall``, in ``build/top_tall``,
+``build/own_tall`` and ``build/handoff_tall``; ``make OUTLINE=tall signoff``
+takes the tile that ``make signoff`` left, checks that it is release 2.0's,
+and builds, signs off, checks and hands off the derivative's top.
 
 ================================================  ================================================
 command                                           result
@@ -92,6 +97,15 @@ command                                           result
 ``make -f Makefile -f flow/trial.mk trial-800``   built layouts timed against the 1.25 GHz
                                                   grade's constraints, endpoints by group (run
                                                   trial-01)
+``make OUTLINE=tall route-trial-top``             the derivative's trial global route, its guides
+                                                  and their cut lines by ``scripts/guide_cuts.py``
+``make OUTLINE=tall report-budgets-top``          the plan's long paths on the derivative's
+                                                  routed top (``report-budgets-top`` serves
+                                                  ``nzt_top`` too)
+``make tile-release-check``                       the tile's views checked against release 2.0's
+                                                  and its sign-off report against PASS
+``make check-shared-design``                      ``nzt_top``'s and the derivative's design
+                                                  descriptions compared
 ``make ci``                                       the targets of CI, which ``.ci/run`` calls
 ================================================  ================================================
 
@@ -163,6 +177,26 @@ The limits files are missing because the commits predate them. Release
 that its release was signed off with. No release commit can therefore give
 SIGNOFF PASS against today's lock, and a release is judged by the rest of
 its run.
+
+Release 2.1
+-----------
+
+Release 2.1 holds the three products: both grades of release 2.0, whose
+layouts it rebuilds byte for byte, and ``nzt_top_tall``. The derivative
+keeps the 1.125 GHz grade's RTL, function, ports and the edge of each,
+clocks, modes, constraints and targets, reads ``nzt_top``'s synthesized
+netlist, and places release 2.0's tile (GDS 7674c1b4, LEF b8a07f4e) as a
+hard macro, checked by ``make tile-release-check``. Its floorplan, pins,
+bump field, clock tree and routing are its own, behind ``OUTLINE=tall``
+(``flow/top/config_tall.mk``, ``flow/top/geometry_tall.tcl``). The plan is
+in the specification (Tall outline), the review of its first cut and of its
+departures in the design review (R19 to R30), and the runs in tall-01 to
+tall-07. The release layout is global placement's third draw at 950f50f.
+
+Other changes: CI runs its targets side by side within ``nproc`` cores
+(run ci-01) and checks that the derivative's design description names
+``nzt_top``'s files; the README is short, with the older releases' tables
+here; the releases are named by their commits.
 
 Release 2.0
 -----------

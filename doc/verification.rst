@@ -823,8 +823,8 @@ chain            targets                                        why in order
                  and equivalence
 run list         ``bench-runs``, then each of the six targets   each would write
                  that read the bench's runs                     ``build/own/tests/bench_runs.txt``
-derivative       ``synth-top``, then ``TALL_CI_TARGETS``        the derivative places ``synth-top``'s
-                 (empty until its flow is in)                   netlist
+derivative       ``synth-top``, then ``tall-place-top``,        the derivative places ``synth-top``'s
+                 ``tall-check-top``, ``tall-early-top``         netlist
 ===============  =============================================  ======================================
 
 Every other target writes a folder of its own: the RTL sign-offs
@@ -850,6 +850,16 @@ check-shared-design`` compares the two key by key, nested keys such as
 ``flow.config``, with the entries that differ. ``make test-bad-inputs`` sees
 it fail on a copy of the derivative's description that lists the 1.25 GHz
 grade's package (``tall_design_other_grade``).
+
+Each level of the two is covered as follows. The RTL checks (design, bench,
+coverage and mutants) run on ``nzt_top``'s configuration in CI and in every
+sign-off of ``nzt_top``, and they judge the files that both descriptions
+name, so CI does not run them twice. The derivative's sign-off runs them
+again on its own configuration, with its gate-level runs, power run and
+stress test on its routed netlist. CI places ``nzt_top``'s synthesized
+netlist in the tall outline, checks its floorplan, scan chains and spare
+groups (``tall-check-top``) and runs the sign-off's early checks on it
+(``tall-early-top``).
 
 Known gaps
 ----------

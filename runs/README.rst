@@ -67,6 +67,13 @@ full-20     2026-12-24  1c0a6b7  both   release      +82.3    0      +6.6       
 full-21     2026-12-24  a59f5c2  both   release      +92.0    0      +7.3       -         0      4,517.0
 full-22     2026-12-24  a59f5c2  both   release      +82.3    0      +6.6       -         0      4,498.7
 ci-01       2026-12-25  ed2985d  all    CI           -        -      -          -         -      -
+tall-01     2026-12-25  ed3f43d  tall   GDS          +59.6    0      +7.3       29        0      -
+tall-02     2026-12-25  ed3f43d  tall   GDS          +55.1    0      +6.6       253       0      -
+tall-03     2026-12-25  ed3f43d  tall   GDS          +81.3    0      +7.3       75        0      -
+tall-04     2026-12-25  e34f3dd  tall   GDS          +69.6    0      +4.1       96        0      -
+tall-05     2026-12-25  e34f3dd  tall   sign-off     +60.3    0      +4.2       96        0      4,474.6
+tall-06     2026-12-25  015fe79  tall   sign-off     +62.6    0      +7.9       63        0      -
+tall-07     2026-12-25  950f50f  tall   GDS          +57.3    0      +7.2       65        0      -
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -194,13 +201,21 @@ full-20     ``full-19-release.rst``, first release commit of 2.0: ``make GRADE=1
 full-21     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make signoff --release``, clone without tags
 full-22     ``full-21-release.rst``, release 2.0 at a59f5c2: ``make GRADE=1250 signoff --release``
 ci-01       ``ci-01-parallel.rst``, CI's targets side by side within 15 cores, 2,393 s serially and 950 s
+tall-01     ``tall-01-first-cut.rst``, the derivative's first cut: trial routes, cut lines, a routed top
+tall-02     ``tall-02-outline.rst``, the strips, margins and the gap beside the tiles
+tall-03     ``tall-03-channels-clock.rst``, row channels, the west sliver, the clock's entry, gate places
+tall-04     ``tall-04-placements.rst``, three placements of ed3f43d and of e34f3dd, the spare groups' reach
+tall-05     ``tall-05-clock-signoff.rst``, attempts at the port registers' clock, the first sign-off
+tall-06     ``tall-06-signoff.rst``, three placements of 015fe79 and a sign-off of the second
+tall-07     ``tall-07-release-layout.rst``, three placements of 34b1022, the release layout at 950f50f
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02, ``top-06-routed.png`` that of top-06,
 ``full-02-routed.png`` that of full-02, ``full-07-routed.png`` that of
 full-07, ``full-09-routed.png`` that of full-09, ``top-21-routed.png`` the
-1.25 GHz grade's layout c5 and ``full-18-routed.png`` its layout c6.
+1.25 GHz grade's layout c5, ``full-18-routed.png`` its layout c6 and
+``tall-07-routed.png`` the derivative's release layout.
 
 ``top-floorplan.png`` is generated from the signed-off layout of full-09
 by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's, then

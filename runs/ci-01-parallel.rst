@@ -121,6 +121,14 @@ It passed 36 of 36 in 875 s (14.6 minutes). The RTL sign-offs of both tops
 took 659 and 667 s and ``signoff-function-tile`` 317 s, and the 1.25 GHz
 grade's flow started at 641 s and ended the run.
 
+With the derivative
+-------------------
+
+At 34b1022 CI holds the derivative's chain after ``synth-top``
+(``tall-place-top`` 41 s, ``tall-check-top`` 3 s, ``tall-early-top`` 53 s).
+On a shallow clone without tags and with an empty home it passed 39 of 39
+targets in 694 s, beside a sign-off run of the derivative's top on 8 jobs.
+
 Weaknesses
 ----------
 

@@ -25,7 +25,7 @@ The specification is [doc/plan.rst](doc/plan.rst), beside the
 |---|---|---|---|---|
 | release 2.0, 1.125 GHz | `nzt_tile`, `nzt_top` | a59f5c2 | release 1.3's, byte for byte | full-14 (record), full-19 and full-21 (release) |
 | release 2.0, 1.25 GHz (`GRADE=1250`) | `nzt_tile_1250`, `nzt_top_1250` | a59f5c2 | tile of run tile-07, top layout c6 | full-18 (record), full-20 and full-22 (release) |
-| release 2.1, tall outline | `nzt_top_tall` | in progress | being built | none yet |
+| release 2.1, tall outline (`OUTLINE=tall`) | `nzt_top_tall` on release 2.0's `nzt_tile` | 950f50f (layout) | layout of run tall-07, global placement's third draw | tall-07 (layout); release runs in progress |
 
 A clone carries no tags and may be shallow, so each release is named by its
 commit, and the tags (`v2.0` and older) exist in the working repository
@@ -36,10 +36,13 @@ runs of a59f5c2 started from clones without tags
 commit, 1c0a6b7, failed CI in such a clone, and a59f5c2 fixes that test
 without changing a design, constraint or flow file.
 
-`nzt_top_tall`, to be released as 2.1, is the same block at 1.125 GHz in a
-tall outline of at most 240 x 440 um. Its [design description](designs/nzt_top_tall.json)
-and [locked limits](signoff/nzt_top_tall.limits.toml) are committed, its
-layout is being built, and it has no figures yet.
+`nzt_top_tall`, released as 2.1, is the same block at 1.125 GHz in a tall
+outline of 231.12 x 416.88 um for a slot of at most 240 x 440 um: the SRAM
+row in a band across the middle, a 24 um strip on each side, two tile rows
+below as placed and two above mirrored, and release 2.0's tile as a hard
+macro. It is built from `nzt_top`'s netlist and design files, with its own
+floorplan, pins, bump field, tree and routing ([doc/plan.rst](doc/plan.rst),
+Tall outline; [doc/integration.rst](doc/integration.rst), Tall outline).
 
 ## Targets and results
 
@@ -47,22 +50,25 @@ The figures are those of release 2.0, commit a59f5c2, whose release runs
 rebuilt the measured layouts byte for byte. Each figure comes from the run
 named in its column or cell, [runs/README.rst](runs/README.rst) gives the
 commit of every run, and a grade's own aim stands in parentheses. Both
-grades meet every target in the table, and `signoff/pending` is empty.
+grades meet every target in the table, and `signoff/pending` is empty. The
+tall column is the flow's routed report of the derivative's release layout
+at 950f50f (run tall-07), whose port registers' spread is the flow's own
+measure; its sign-off figures come from the release runs of 2.1.
 
-| target | limit | 1.125 GHz (full-14) | 1.25 GHz (full-18) |
-|---|---|---|---|
-| setup at SS, tile / top with tile models / flat | met with 27 ps uncertainty | +73.4 / +92.0 / +65.8 ps (+73.4 / +69.2 / +62.7) | +55.1 (tile-07) / +82.3 / +50.8 ps (+10 each) |
-| hold at FF, tile / top / flat | met with 10 ps uncertainty | +8.3 / +7.3 / +7.5 ps | +8.5 (tile-07) / +6.6 / +7.0 ps (+5 each) |
-| `clk` port skew at SS / TT / FF | 44.4 ps, 40 ps at 1.25 GHz | 16.1 / 13.1 / 12.3 ps (34.4) | 18.4 / 14.2 / 11.5 ps (30) |
-| clock insertion through both levels, SS | at most 595 ps, skew within 100 ps | 309.9 to 388.6 ps, skew 78.7 ps (85) | 352.8 to 402.9 ps, skew 50.1 ps (85) |
-| latency, peak, stress with `pm_ready` low 30% | 12 cycles, 32 pixels a cycle, 21.952 to 22.848 | 9, 32.00, 22.483 | 9, 32.00, 22.483 |
-| power at TT, sustained workload | | 145.5 mW (147.4) | 158.82 mW (166.5) |
-| static drop, summed at a tile | at most 3% | 2.37% | 2.63% |
-| SLVT share of the block | at most 25% | 3.17% | 7.04% |
-| delay cells in the block | | 6,894 (7,500) | 6,239, run top-22 (7,500) |
-| tile input minimum | at least 30 ps | 42.4 ps | 38.5 ps |
-| outline of tile and top | 3,616 and 86,912 um2 | 60.048 x 60.21 and 307.152 x 282.96 um | the same, with the same pins |
-| sign-off with `--release` | SIGNOFF PASS | tile 28 checks, top 30 (full-19, full-21) | tile 28, top 30 (full-20, full-22) |
+| target | limit | 1.125 GHz (full-14) | 1.25 GHz (full-18) | tall, 1.125 GHz (tall-07, flow's report) |
+|---|---|---|---|---|
+| setup at SS, tile / top with tile models / flat | met with 27 ps uncertainty | +73.4 / +92.0 / +65.8 ps (+73.4 / +69.2 / +62.7) | +55.1 (tile-07) / +82.3 / +50.8 ps (+10 each) | +57.3 ps at the top (+10) |
+| hold at FF, tile / top / flat | met with 10 ps uncertainty | +8.3 / +7.3 / +7.5 ps | +8.5 (tile-07) / +6.6 / +7.0 ps (+5 each) | +7.2 ps at the top (+5) |
+| `clk` port skew at SS / TT / FF | 44.4 ps, 40 ps at 1.25 GHz | 16.1 / 13.1 / 12.3 ps (34.4) | 18.4 / 14.2 / 11.5 ps (30) | 42.4 / 27.2 / 18.9 ps (34.4), see open items |
+| clock insertion through both levels, SS | at most 595 ps, skew within 100 ps | 309.9 to 388.6 ps, skew 78.7 ps (85) | 352.8 to 402.9 ps, skew 50.1 ps (85) | 425.4 to 493.5 ps, skew 68.1 ps (85) |
+| latency, peak, stress with `pm_ready` low 30% | 12 cycles, 32 pixels a cycle, 21.952 to 22.848 | 9, 32.00, 22.483 | 9, 32.00, 22.483 | the same RTL; release run |
+| power at TT, sustained workload | | 145.5 mW (147.4) | 158.82 mW (166.5) | release run (148.4) |
+| static drop, summed at a tile | at most 3% | 2.37% | 2.63% | release run |
+| SLVT share of the block | at most 25% | 3.17% | 7.04% | release run |
+| delay cells in the block | | 6,894 (7,500) | 6,239, run top-22 (7,500) | 6,034 at the top (7,500) |
+| tile input minimum | at least 30 ps | 42.4 ps | 38.5 ps | release run |
+| outline of tile and top | 3,616 and 86,912 um2 | 60.048 x 60.21 and 307.152 x 282.96 um | the same, with the same pins | the tile's; 231.12 x 416.88 um (96,349 um2) |
+| sign-off with `--release` | SIGNOFF PASS | tile 28 checks, top 30 (full-19, full-21) | tile 28, top 30 (full-20, full-22) | release run |
 
 ## Building and testing
 
@@ -79,6 +85,7 @@ and the build of each older release by its commit are in
 |---|---|
 | `make signoff` | the 1.125 GHz grade built and signed off at both levels, with the own checks and the hand-off (`SIGNOFF_ARGS=--release` judges the release bars) |
 | `make GRADE=1250 signoff` | the same for the 1.25 GHz grade |
+| `make OUTLINE=tall signoff` | after `make signoff`: the tile checked against release 2.0's, and the derivative's top built, signed off, checked and handed off in `build/handoff_tall` |
 | `make synth-tile place-tile route-tile tile-abstract` | the routed tile, its GDS, LEF and Liberty views |
 | `make synth-top place-top route-top` | the routed top, its GDS with the tiles merged |
 | `make signoff-tile`, `make signoff-top` | the sign-off of one level |
@@ -88,16 +95,33 @@ and the build of each older release by its commit are in
 The test command is `.ci/run`, which runs `make ci` and prints each target's
 result and a closing count. It covers the RTL sign-off checks (lock, design,
 bench, coverage, mutants), the bench from random start states, the own
-tests, and each grade's flow through placement with its floorplan, scan and
-equivalence checks and the early sign-off of both levels. At a59f5c2 it
-passed 34 of 34 targets.
+tests, each grade's flow through placement with its floorplan, scan and
+equivalence checks and the early sign-off of both levels, the derivative's
+placement with its checks and early sign-off, and the check that the
+derivative's design description names `nzt_top`'s files. It runs its
+targets side by side within `nproc` cores ([runs/ci-01-parallel.rst](runs/ci-01-parallel.rst)):
+at 34b1022 it passed 39 of 39 in 11.6 minutes beside a sign-off run.
 
 ## Open items
 
-Each item is given in full in [doc/releases.rst](doc/releases.rst) (Release 2.0, Known weaknesses).
+Each item of release 2.0 is given in full in [doc/releases.rst](doc/releases.rst) (Release 2.0, Known weaknesses).
 
-- CI took 42.5 minutes beside both release runs, over the 20 minutes aimed
-  at ([runs/full-21-release.rst](runs/full-21-release.rst)).
+- The derivative's `clk` port registers stand up to 400 um apart, and their
+  spread swings with placement: 42.4 ps at SS on the release layout in the
+  flow's report, over the aim of 34.4 ps, and 39.9 to 61.0 ps on other draws.
+  The quad input's 919 registers behind one gate in an 11 um column and the
+  fill parser's gated branch set it; three attempts aimed at it are in
+  [runs/tall-05-clock-signoff.rst](runs/tall-05-clock-signoff.rst), and
+  sign-off judges its own figure against 44.4 ps.
+- Of the derivative's three draws only the release layout met hold and the
+  spread aims; the other two missed hold (-5.6 ps), port skew or setup, each
+  with its cause in [runs/tall-06-signoff.rst](runs/tall-06-signoff.rst) and
+  [runs/tall-07-release-layout.rst](runs/tall-07-release-layout.rst).
+- The derivative's pins come from its release layout's pin placement; a
+  later layout that must keep them needs a pin table written from it
+  ([doc/design_review.rst](doc/design_review.rst), R29).
+- CI's length depends on the machine's load; its two top RTL sign-offs set
+  it ([runs/ci-01-parallel.rst](runs/ci-01-parallel.rst)).
 - Today's lock check fails at every release commit, at a59f5c2 on the tall
   derivative's limits alone ([doc/releases.rst](doc/releases.rst)).
 - The 1.25 GHz top's hold is +6.6 ps on c6, and +3.8 ps, under its aim, on
