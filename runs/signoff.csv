@@ -108,3 +108,26 @@ nzt_top_eco,setup_slack_ns,0.051655
 nzt_top_eco,synth_cells,12089
 nzt_top_eco,timed_endpoints,34194
 nzt_top_eco,wire_length_um,959364
+nzt_top_tall,bench_latency_cycles,9
+nzt_top_tall,bench_peak_pixels_per_cycle,32
+nzt_top_tall,bench_stress_cycles,20000
+nzt_top_tall,bench_stress_masks_compared,14062
+nzt_top_tall,bench_stress_pixels_per_cycle,22.483
+nzt_top_tall,bench_stress_quads_checked,14062
+nzt_top_tall,bench_stress_quads_lost,0
+nzt_top_tall,bench_stress_quads_repeated,0
+nzt_top_tall,bench_stress_quads_sent,14062
+nzt_top_tall,bench_stress_ready_low_pct,29.7
+nzt_top_tall,cell_area_um2,4553.54
+nzt_top_tall,core_area_um2,94954.3
+nzt_top_tall,die_area_um2,96349.3
+nzt_top_tall,excepted_endpoints,308
+nzt_top_tall,exceptions,14
+nzt_top_tall,hold_slack_ns,0.007144
+nzt_top_tall,max_delays_ns,0.88889
+nzt_top_tall,period_ns,0.88889
+nzt_top_tall,power_mw,142.945
+nzt_top_tall,setup_slack_ns,0.053567
+nzt_top_tall,synth_cells,12089
+nzt_top_tall,timed_endpoints,34196
+nzt_top_tall,wire_length_um,886886
