@@ -104,8 +104,18 @@ supply                   ``VDD`` and ``VSS`` on the M9 straps; the drop was
 =======================  =====================================================
 
 The pins sit where the release layout's pin placement put them, within
-those stretches, and the LEF gives each one. A chip that feeds the mesh
-from another bump field must repeat the drop analysis.
+those stretches, and the LEF gives each of its 1,352 pins. A chip that feeds
+the mesh from another bump field must repeat the drop analysis.
+
+=====================  ==============================================
+figure (run full-23)   ``nzt_top_tall``
+=====================  ==============================================
+drop, top              2.27% on ``VDD``, 1.98% on ``VSS``
+drop summed at a tile  2.51% on ``VDD``, 2.25% on ``VSS``
+power at TT            142.95 mW in the sustained workload
+clock insertion, SS    401.1 to 464.2 ps through both levels, skew
+                       63.1 ps
+=====================  ==============================================
 
 Outline and pins
 ----------------

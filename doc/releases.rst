@@ -8,7 +8,7 @@ tags are names in the working repository only.
 =======  =======  ======  ===============================================  ======================
 release  commit   tag     content                                          release runs
 =======  =======  ======  ===============================================  ======================
-2.1      pending  none    ``nzt_top_tall``, the block in a tall outline,   in progress
+2.1      1353a07  v2.1    ``nzt_top_tall``, the block in a tall outline,   full-23 (runs 23 to 25)
                           beside both grades of 2.0
 2.0      a59f5c2  v2.0    1.125 GHz grade on release 1.3's layouts,        full-21, full-22
                           1.25 GHz grade on layout c6
@@ -192,6 +192,20 @@ bump field, clock tree and routing are its own, behind ``OUTLINE=tall``
 in the specification (Tall outline), the review of its first cut and of its
 departures in the design review (R19 to R30), and the runs in tall-01 to
 tall-07. The release layout is global placement's third draw at 950f50f.
+
+Release 2.1 is commit 1353a07, tagged ``v2.1`` in the working repository.
+Its release runs (run full-23) started from three clones of it without tags:
+``make signoff SIGNOFF_ARGS=--release``, ``make GRADE=1250 signoff
+SIGNOFF_ARGS=--release``, and the tile's build and sign-off followed by
+``make OUTLINE=tall signoff SIGNOFF_ARGS=--release``. All six levels gave
+SIGNOFF PASS, with every own check and the three hand-offs. Both grades
+rebuilt release 2.0's layouts byte for byte (tile GDS 7674c1b4 and fa8d46e3,
+tile LEF b8a07f4e, top GDS 553a9598 and fdf4c976, top DEF ed2e5803 and
+b3f67d53); the derivative's top is GDS f718333a and DEF f55e5e9c. Its
+figures against the aims are in the README and in run full-23. The
+``lock`` check was not applicable in those clones, which stand where no copy
+of the specification's lock lies beside them, and ``signoff lock`` passed in
+the working repository at 1353a07.
 
 Other changes: CI runs its targets side by side within ``nproc`` cores
 (run ci-01) and checks that the derivative's design description names

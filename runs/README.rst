@@ -74,6 +74,7 @@ tall-04     2026-12-25  e34f3dd  tall   GDS          +69.6    0      +4.1       
 tall-05     2026-12-25  e34f3dd  tall   sign-off     +60.3    0      +4.2       96        0      4,474.6
 tall-06     2026-12-25  015fe79  tall   sign-off     +62.6    0      +7.9       63        0      -
 tall-07     2026-12-25  950f50f  tall   GDS          +57.3    0      +7.2       65        0      -
+full-23     2026-12-25  1353a07  all    release      +53.6    0      +7.1       -         0      4,553.5
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
@@ -208,6 +209,7 @@ tall-04     ``tall-04-placements.rst``, three placements of ed3f43d and of e34f3
 tall-05     ``tall-05-clock-signoff.rst``, attempts at the port registers' clock, the first sign-off
 tall-06     ``tall-06-signoff.rst``, three placements of 015fe79 and a sign-off of the second
 tall-07     ``tall-07-release-layout.rst``, three placements of 34b1022, the release layout at 950f50f
+full-23     ``full-23-release.rst``, release 2.1 at 1353a07: both grades and the derivative, ``--release``
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the

@@ -23,9 +23,9 @@ The specification is [doc/plan.rst](doc/plan.rst), beside the
 
 | product | levels | commit | layouts | runs |
 |---|---|---|---|---|
-| release 2.0, 1.125 GHz | `nzt_tile`, `nzt_top` | a59f5c2 | release 1.3's, byte for byte | full-14 (record), full-19 and full-21 (release) |
-| release 2.0, 1.25 GHz (`GRADE=1250`) | `nzt_tile_1250`, `nzt_top_1250` | a59f5c2 | tile of run tile-07, top layout c6 | full-18 (record), full-20 and full-22 (release) |
-| release 2.1, tall outline (`OUTLINE=tall`) | `nzt_top_tall` on release 2.0's `nzt_tile` | 950f50f (layout) | layout of run tall-07, global placement's third draw | tall-07 (layout); release runs in progress |
+| release 2.0, 1.125 GHz | `nzt_tile`, `nzt_top` | a59f5c2, and 1353a07 in release 2.1 | release 1.3's, byte for byte | full-14 (record), full-21 and full-23 (release) |
+| release 2.0, 1.25 GHz (`GRADE=1250`) | `nzt_tile_1250`, `nzt_top_1250` | a59f5c2, and 1353a07 in release 2.1 | tile of run tile-07, top layout c6 | full-18 (record), full-22 and full-23 (release) |
+| release 2.1, tall outline (`OUTLINE=tall`) | `nzt_top_tall` on release 2.0's `nzt_tile` | 1353a07 | layout of run tall-07, global placement's third draw | tall-07 (layout), full-23 (release) |
 
 A clone carries no tags and may be shallow, so each release is named by its
 commit, and the tags (`v2.0` and older) exist in the working repository
@@ -49,26 +49,26 @@ Tall outline; [doc/integration.rst](doc/integration.rst), Tall outline).
 The figures are those of release 2.0, commit a59f5c2, whose release runs
 rebuilt the measured layouts byte for byte. Each figure comes from the run
 named in its column or cell, [runs/README.rst](runs/README.rst) gives the
-commit of every run, and a grade's own aim stands in parentheses. Both
-grades meet every target in the table, and `signoff/pending` is empty. The
-tall column is the flow's routed report of the derivative's release layout
-at 950f50f (run tall-07), whose port registers' spread is the flow's own
-measure; its sign-off figures come from the release runs of 2.1.
+commit of every run, and a grade's own aim stands in parentheses. Release
+2.1 (commit 1353a07, run full-23) rebuilt both grades' layouts byte for
+byte and signed off all three products with `--release`. Every product
+meets every target in the table, and `signoff/pending` is empty. The tall
+column is run full-23's, from sign-off and the own checks.
 
-| target | limit | 1.125 GHz (full-14) | 1.25 GHz (full-18) | tall, 1.125 GHz (tall-07, flow's report) |
+| target | limit | 1.125 GHz (full-14) | 1.25 GHz (full-18) | tall, 1.125 GHz (full-23) |
 |---|---|---|---|---|
-| setup at SS, tile / top with tile models / flat | met with 27 ps uncertainty | +73.4 / +92.0 / +65.8 ps (+73.4 / +69.2 / +62.7) | +55.1 (tile-07) / +82.3 / +50.8 ps (+10 each) | +57.3 ps at the top (+10) |
-| hold at FF, tile / top / flat | met with 10 ps uncertainty | +8.3 / +7.3 / +7.5 ps | +8.5 (tile-07) / +6.6 / +7.0 ps (+5 each) | +7.2 ps at the top (+5) |
-| `clk` port skew at SS / TT / FF | 44.4 ps, 40 ps at 1.25 GHz | 16.1 / 13.1 / 12.3 ps (34.4) | 18.4 / 14.2 / 11.5 ps (30) | 42.4 / 27.2 / 18.9 ps (34.4), see open items |
-| clock insertion through both levels, SS | at most 595 ps, skew within 100 ps | 309.9 to 388.6 ps, skew 78.7 ps (85) | 352.8 to 402.9 ps, skew 50.1 ps (85) | 425.4 to 493.5 ps, skew 68.1 ps (85) |
-| latency, peak, stress with `pm_ready` low 30% | 12 cycles, 32 pixels a cycle, 21.952 to 22.848 | 9, 32.00, 22.483 | 9, 32.00, 22.483 | the same RTL; release run |
-| power at TT, sustained workload | | 145.5 mW (147.4) | 158.82 mW (166.5) | release run (148.4) |
-| static drop, summed at a tile | at most 3% | 2.37% | 2.63% | release run |
-| SLVT share of the block | at most 25% | 3.17% | 7.04% | release run |
+| setup at SS, tile / top with tile models / flat | met with 27 ps uncertainty | +73.4 / +92.0 / +65.8 ps (+73.4 / +69.2 / +62.7) | +55.1 (tile-07) / +82.3 / +50.8 ps (+10 each) | the tile's / +53.6 / +53.6 ps (+10) |
+| hold at FF, tile / top / flat | met with 10 ps uncertainty | +8.3 / +7.3 / +7.5 ps | +8.5 (tile-07) / +6.6 / +7.0 ps (+5 each) | the tile's / +7.1 / +7.2 ps (+5) |
+| `clk` port skew at SS / TT / FF | 44.4 ps, 40 ps at 1.25 GHz | 16.1 / 13.1 / 12.3 ps (34.4) | 18.4 / 14.2 / 11.5 ps (30) | 28.2 ps in sign-off (34.4) |
+| clock insertion through both levels, SS | at most 595 ps, skew within 100 ps | 309.9 to 388.6 ps, skew 78.7 ps (85) | 352.8 to 402.9 ps, skew 50.1 ps (85) | 401.1 to 464.2 ps, skew 63.1 ps (85) |
+| latency, peak, stress with `pm_ready` low 30% | 12 cycles, 32 pixels a cycle, 21.952 to 22.848 | 9, 32.00, 22.483 | 9, 32.00, 22.483 | 9, 32.00, 22.483 |
+| power at TT, sustained workload | | 145.5 mW (147.4) | 158.82 mW (166.5) | 142.95 mW (148.4) |
+| static drop, summed at a tile | at most 3% | 2.37% | 2.63% | 2.51% |
+| SLVT share of the block | at most 25% | 3.17% | 7.04% | 3.27% |
 | delay cells in the block | | 6,894 (7,500) | 6,239, run top-22 (7,500) | 6,034 at the top (7,500) |
-| tile input minimum | at least 30 ps | 42.4 ps | 38.5 ps | release run |
-| outline of tile and top | 3,616 and 86,912 um2 | 60.048 x 60.21 and 307.152 x 282.96 um | the same, with the same pins | the tile's; 231.12 x 416.88 um (96,349 um2) |
-| sign-off with `--release` | SIGNOFF PASS | tile 28 checks, top 30 (full-19, full-21) | tile 28, top 30 (full-20, full-22) | release run |
+| tile input minimum | at least 30 ps | 42.4 ps | 38.5 ps | 38.7 ps |
+| outline of tile and top | 3,616 and 86,912 um2 | 60.048 x 60.21 and 307.152 x 282.96 um | the same, with the same pins | the tile's; 231.12 x 416.88 um, 96,349 um2 (within 240 x 440 um) |
+| sign-off with `--release` | SIGNOFF PASS | tile 28 checks, top 30 (full-21); 27 and 29 in full-23 | tile 28, top 30 (full-22); 27 and 29 in full-23 | top 29 checks (full-23) |
 
 ## Building and testing
 
@@ -107,12 +107,12 @@ at 34b1022 it passed 39 of 39 in 11.6 minutes beside a sign-off run.
 Each item of release 2.0 is given in full in [doc/releases.rst](doc/releases.rst) (Release 2.0, Known weaknesses).
 
 - The derivative's `clk` port registers stand up to 400 um apart, and their
-  spread swings with placement: 42.4 ps at SS on the release layout in the
-  flow's report, over the aim of 34.4 ps, and 39.9 to 61.0 ps on other draws.
-  The quad input's 919 registers behind one gate in an 11 um column and the
-  fill parser's gated branch set it; three attempts aimed at it are in
-  [runs/tall-05-clock-signoff.rst](runs/tall-05-clock-signoff.rst), and
-  sign-off judges its own figure against 44.4 ps.
+  spread swings with placement. Sign-off reads 28.2 ps on the release layout,
+  but the flow's own measure (each port register against the mean) reads
+  42.4 ps there and 39.9 to 61.0 ps on other draws. The quad input's 919
+  registers behind one gate in an 11 um column and the fill parser's gated
+  branch set it; the attempts are in
+  [runs/tall-05-clock-signoff.rst](runs/tall-05-clock-signoff.rst).
 - Of the derivative's three draws only the release layout met hold and the
   spread aims; the other two missed hold (-5.6 ps), port skew or setup, each
   with its cause in [runs/tall-06-signoff.rst](runs/tall-06-signoff.rst) and
@@ -122,6 +122,9 @@ Each item of release 2.0 is given in full in [doc/releases.rst](doc/releases.rst
   ([doc/design_review.rst](doc/design_review.rst), R29).
 - CI's length depends on the machine's load; its two top RTL sign-offs set
   it ([runs/ci-01-parallel.rst](runs/ci-01-parallel.rst)).
+- The release runs of 2.1 ran in clones with no copy of the lock beside
+  them, so their `lock` check was not applicable; `signoff lock` passed in
+  the working repository at 1353a07 ([runs/full-23-release.rst](runs/full-23-release.rst)).
 - Today's lock check fails at every release commit, at a59f5c2 on the tall
   derivative's limits alone ([doc/releases.rst](doc/releases.rst)).
 - The 1.25 GHz top's hold is +6.6 ps on c6, and +3.8 ps, under its aim, on
