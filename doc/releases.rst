@@ -202,7 +202,8 @@ SIGNOFF PASS, with every own check and the three hand-offs. Both grades
 rebuilt release 2.0's layouts byte for byte (tile GDS 7674c1b4 and fa8d46e3,
 tile LEF b8a07f4e, top GDS 553a9598 and fdf4c976, top DEF ed2e5803 and
 b3f67d53); the derivative's top is GDS f718333a and DEF f55e5e9c. Its
-figures against the aims are in the README and in run full-23. The
+figures against the aims are in the README and in run full-23. It meets
+every aim but the block's delay cells, 7,674 against 7,500. The
 ``lock`` check was not applicable in those clones, which stand where no copy
 of the specification's lock lies beside them, and ``signoff lock`` passed in
 the working repository at 1353a07.

@@ -82,9 +82,16 @@ latency, peak, stress (RTL and netlist)        9, 32, 22.483 / 22.483          l
 power at TT, sustained workload                142.95 mW                       148.4 mW
 static drop, top / summed                      2.27% / 2.51% (VDD)             2.5% / 3%
 SLVT share of the block                        3.27%                           25%
-delay cells at the top                         6,034                           7,500
+delay cells in the block                       7,674: 6,034 in the top,        7,500, missed
+                                               205 a tile
 tile input minimum                             38.7 ps                         30 ps
 =============================================  ==============================  =================
+
+The derivative misses one aim, the block's delay cells: its top holds
+6,034, against 5,254 in ``nzt_top``'s, and the quad input's registers take
+3,327 of them against 2,451. Their gated branch is clocked late of the mean
+(run tall-07), and the hold that the quad port's minimum delay of 0 asks
+grows with it. No attempt aimed at this count was made in this release.
 
 Flat figures are the own check's (``own-flat-timing``), insertion that of
 ``own-clock-insertion``, the drop sum that of ``own-ir-sum``. The stress

@@ -51,9 +51,11 @@ rebuilt the measured layouts byte for byte. Each figure comes from the run
 named in its column or cell, [runs/README.rst](runs/README.rst) gives the
 commit of every run, and a grade's own aim stands in parentheses. Release
 2.1 (commit 1353a07, run full-23) rebuilt both grades' layouts byte for
-byte and signed off all three products with `--release`. Every product
-meets every target in the table, and `signoff/pending` is empty. The tall
-column is run full-23's, from sign-off and the own checks.
+byte and signed off all three products with `--release`, and
+`signoff/pending` is empty. Both grades meet every target in the table. The
+derivative meets every target but the block's delay cells (7,674 against
+7,500, see open items). The tall column is run full-23's, from sign-off and
+the own checks.
 
 | target | limit | 1.125 GHz (full-14) | 1.25 GHz (full-18) | tall, 1.125 GHz (full-23) |
 |---|---|---|---|---|
@@ -65,7 +67,7 @@ column is run full-23's, from sign-off and the own checks.
 | power at TT, sustained workload | | 145.5 mW (147.4) | 158.82 mW (166.5) | 142.95 mW (148.4) |
 | static drop, summed at a tile | at most 3% | 2.37% | 2.63% | 2.51% |
 | SLVT share of the block | at most 25% | 3.17% | 7.04% | 3.27% |
-| delay cells in the block | | 6,894 (7,500) | 6,239, run top-22 (7,500) | 6,034 at the top (7,500) |
+| delay cells in the block | | 6,894 (7,500) | 6,239, run top-22 (7,500) | 7,674: 6,034 in the top, 205 a tile (7,500), missed |
 | tile input minimum | at least 30 ps | 42.4 ps | 38.5 ps | 38.7 ps |
 | outline of tile and top | 3,616 and 86,912 um2 | 60.048 x 60.21 and 307.152 x 282.96 um | the same, with the same pins | the tile's; 231.12 x 416.88 um, 96,349 um2 (within 240 x 440 um) |
 | sign-off with `--release` | SIGNOFF PASS | tile 28 checks, top 30 (full-21); 27 and 29 in full-23 | tile 28, top 30 (full-22); 27 and 29 in full-23 | top 29 checks (full-23) |
@@ -113,6 +115,13 @@ Each item of release 2.0 is given in full in [doc/releases.rst](doc/releases.rst
   registers behind one gate in an 11 um column and the fill parser's gated
   branch set it; the attempts are in
   [runs/tall-05-clock-signoff.rst](runs/tall-05-clock-signoff.rst).
+- The derivative's block holds 7,674 delay cells against the aim of 7,500:
+  6,034 in its top (5,254 in `nzt_top`'s) and 205 in each tile. The quad
+  input's registers take 3,327 of them against 2,451 in `nzt_top`, since
+  their gated branch is clocked late of the mean, which lengthens the hold
+  that their port's minimum delay of 0 asks. No attempt aimed at it was
+  made; draw e2 of run tall-04 held 5,553 in its top
+  ([runs/full-23-release.rst](runs/full-23-release.rst)).
 - Of the derivative's three draws only the release layout met hold and the
   spread aims; the other two missed hold (-5.6 ps), port skew or setup, each
   with its cause in [runs/tall-06-signoff.rst](runs/tall-06-signoff.rst) and
