@@ -137,3 +137,24 @@ seed 3   full-17's build (c5)      0        78,531         2,576
 
 No draw found a marker that sign-off judges. The three draws of c6 are
 expected to cover 48.8% of its windows.
+
+Release 2.1's derivative
+------------------------
+
+The derivative's release top (``nzt_top_tall``, GDS f718333a) had its
+sign-off's default draw in run full-23, and two further draws were started
+on the same GDS in the working folder (``signoff run
+signoff/nzt_top_tall.toml --only drc --seed N``, as ``make drc-draws
+OUTLINE=tall`` runs them, four cores each, side by side).
+
+=======  ========================  =======  =============  =========
+draw     run                       markers  stock markers  time, s
+=======  ========================  =======  =============  =========
+default  full-23                   0        80,889         2,114
+seed 2   working folder            -        -              -
+seed 3   working folder            -        -              -
+=======  ========================  =======  =============  =========
+
+The default draw found no marker that sign-off judges. The draws of seeds
+2 and 3 had not finished when release 2.1's records were committed, so
+they are not recorded here yet.
