@@ -151,10 +151,9 @@ OUTLINE=tall`` runs them, four cores each, side by side).
 draw     run                       markers  stock markers  time, s
 =======  ========================  =======  =============  =========
 default  full-23                   0        80,889         2,114
-seed 2   working folder            -        -              -
-seed 3   working folder            -        -              -
+seed 2   working folder            0        81,569         1,613
+seed 3   working folder            0        80,319         1,607
 =======  ========================  =======  =============  =========
 
-The default draw found no marker that sign-off judges. The draws of seeds
-2 and 3 had not finished when release 2.1's records were committed, so
-they are not recorded here yet.
+No draw found a marker that sign-off judges. Each draw checks 202 of the
+die's 1,008 windows.

@@ -100,5 +100,6 @@ hand-off of the derivative is in ``build/handoff_tall``: GDS, LEF (1,352
 pins), Liberty at three corners, netlist, SPEF, SDC of each mode, the clock
 insertion and skew report, flat timing and the stress results.
 
-Not run here: the further DRC draws of the derivative's top, which
-``runs/drc-draws.rst`` records.
+The two further DRC draws of the derivative's top (seeds 2 and 3) ran in
+the working folder on the same GDS, without a judged marker
+(``runs/drc-draws.rst``).

@@ -157,7 +157,8 @@ Each item of release 2.0 is given in full in [doc/releases.rst](doc/releases.rst
 - The top's global route overflows 277 tracks after the tree, cleared by the
   detailed router ([runs/full-14-release.rst](runs/full-14-release.rst)).
 - The DRC deck checks 180 of the top's 899 windows a draw, and release 1.3's
-  top had one draw, c6 three ([runs/drc-draws.rst](runs/drc-draws.rst)).
+  top had one draw, c6 three, and the derivative's top three of its 1,008
+  windows' 202 each, all without a judged marker ([runs/drc-draws.rst](runs/drc-draws.rst)).
 - No mutant of the sign-off's draw lands in revision 0x02, and its survivor
   is killed by an own test alone ([doc/verification.rst](doc/verification.rst)).
   Scan coverage of revision 0x02 is read from the netlist's structure
