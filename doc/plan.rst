@@ -345,14 +345,17 @@ Each reset enters its domain through ``nzt_reset_sync``: two flip-flops with
 asynchronous reset (outside the scan chains) followed by two plain
 flip-flops on the same clock. The domain's registers take the output as a
 synchronous reset, so the domain enters and leaves reset only at clock
-edges, and no output changes between edges.
+edges, and no output changes between edges. The arbiter also takes the
+third flip-flop's output, so that the readies fall one edge before the
+domain enters reset.
 
 ==================  ==========================================================
 event               effect
 ==================  ==========================================================
 ``rst_n`` falls     the ``clk`` domain is in reset from the third ``clk`` edge
-                    on; ``quad_ready``, ``fill_ready`` and ``pm_valid`` are
-                    low from that edge
+                    on; ``quad_ready`` and ``fill_ready`` are low from the
+                    second edge, so no quad or fill beat is taken at the
+                    third, and ``pm_valid`` is low from the third edge
 ``rst_n`` rises     the ``clk`` domain leaves reset at the fourth ``clk``
                     edge; the readies can rise at the edge after it
 ``apb_presetn``     the same for the ``apb_pclk`` domain, counted in
