@@ -35,10 +35,13 @@ module nzt_apb_regs (
   logic [31:0] ack_rdata;
 
   // apb_pclk side
+  // apb_pready needs no early reset: an access that completes at the edge at
+  // which this domain enters reset was served in full before that edge
   nzt_reset_sync u_apb_reset_sync (
     .clk(apb_pclk),
     .rst_in_n(apb_presetn),
-    .rst_out_n(rst_apb_n)
+    .rst_out_n(rst_apb_n),
+    .rst_next_n()
   );
 
   nzt_sync u_core_reset_sync (

@@ -3,6 +3,7 @@ module nzt_arbiter
 (
   input  logic       clk,
   input  logic       rst_core_n,
+  input  logic       rst_core_next_n,
   input  logic       pm_valid,
   input  logic       pm_ready,
   input  logic       fill_valid,
@@ -82,9 +83,10 @@ module nzt_arbiter
     end
   end
 
-  // readies are offered only in cycles in which stage I advances
-  assign quad_ready_next = rst_core_n & quad_turn & ~hold_next;
-  assign fill_ready_next = rst_core_n & fill_turn & ~hold_next;
+  // readies are offered only in cycles in which stage I advances, and fall with
+  // the reset's next value, so that none is high at the edge at which stage I is reset
+  assign quad_ready_next = rst_core_n & rst_core_next_n & quad_turn & ~hold_next;
+  assign fill_ready_next = rst_core_n & rst_core_next_n & fill_turn & ~hold_next;
 
   always_ff @(posedge clk) begin
     quad_ready <= quad_ready_next;

@@ -1,7 +1,8 @@
 module nzt_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_next_n
 );
 
   logic first_qn;
@@ -33,5 +34,8 @@ module nzt_reset_sync (
     third_q <= second_qn;
     rst_out_n <= third_q;
   end
+
+  // the value rst_out_n takes at the next edge
+  assign rst_next_n = third_q;
 
 endmodule

@@ -29,6 +29,7 @@ module nzt_top
 
 
   logic                       rst_core_n;
+  logic                       rst_core_next_n;
   logic [1:0]                 rst_tile_row_n;
   logic                       stall_west;
   logic                       stall_read;
@@ -83,9 +84,10 @@ module nzt_top
 
   // resets
   nzt_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (rst_core_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .rst_out_n  (rst_core_n),
+    .rst_next_n (rst_core_next_n)
   );
 
   // one copy for each tile row shortens the reset wires; the extra cycle is hidden by the reset length
@@ -97,6 +99,7 @@ module nzt_top
   nzt_arbiter u_arbiter (
     .clk              (clk),
     .rst_core_n       (rst_core_n),
+    .rst_core_next_n  (rst_core_next_n),
     .pm_valid         (pm_valid),
     .pm_ready         (pm_ready),
     .fill_valid       (fill_valid),
