@@ -96,14 +96,14 @@ a new layout. The revision byte names the function that software sees, so a
 new layout of the same function reads 0x4E5A5402 as well.
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and
-wrap. A write loads a counter with the written value, which is how software
+wrap, and a ``clk``-domain reset sets them to 0. A write loads a counter with the written value, which is how software
 clears it. ``IDENTITY_PASSES`` and ``EVALUATED`` count at stage G, when the
 tiles' results of a half-tile are gathered; ``HALF_TILES`` and
-``PIXELS_PASSED`` count when a mask is taken on the pass-mask port. All
-counters hold while ``COUNT_EN`` is 0.
+``PIXELS_PASSED`` count when a mask is taken on the pass-mask port. While
+``COUNT_EN`` is 0 the counters count no events, and writes still load them.
 
-An access to any other offset completes with ``apb_pslverr`` = 1, reads
-zero and writes nothing. An access to a ``clk``-domain register while that
+An access to any other offset completes with ``apb_pslverr`` = 1 after one
+wait state, reads zero and writes nothing. An access to a ``clk``-domain register while that
 domain is in reset completes with ``apb_pslverr`` = 1, reads zero and writes
 nothing. Once the ``clk`` domain has been in reset for three ``apb_pclk``
 cycles, such an access completes after exactly one wait state, without a
@@ -138,17 +138,22 @@ reset                                            wait state, since ``ID`` is in 
 APB access to a ``clk`` register during a        completes with ``apb_pslverr`` = 1, no effect
 ``clk``-domain reset
 APB access when ``apb_presetn`` falls            abandoned; ``apb_pready`` stays low until reset
-                                                 ends; a write in flight takes effect once or not
-                                                 at all, and the next access is unaffected
-APB access whose access phase starts in the      it waits with ``apb_pready`` low and starts when
-first cycles after ``apb_presetn`` rises         the domain leaves reset
+                                                 ends; a write in flight that the master drops
+                                                 takes effect once or not at all, and the next
+                                                 access is unaffected
+APB access whose access phase starts in the      it waits with ``apb_pready`` low and is taken at
+first cycles after ``apb_presetn`` rises         the fifth ``apb_pclk`` edge after the rise, the
+                                                 first out of reset, so an ``ID`` access completes
+                                                 at the sixth
 APB access in the first three ``apb_pclk``       may complete with ``apb_pslverr`` = 1 and no
 cycles after the ``clk`` domain leaves reset     effect, because the APB block sees the ``clk``
                                                  domain's reset through a synchronizer
-APB access that ends at the first or second      completes normally, because the ``apb_pclk``
-``apb_pclk`` edge after ``apb_presetn`` falls    domain enters reset at the third edge
+APB access that ends at the first, second or     completes normally, with correct data, because
+third ``apb_pclk`` edge after ``apb_presetn``    ``apb_pready`` seen at the third edge was loaded
+falls                                            at the second, before the domain entered reset
 APB access held by the master through an         served again as a new access once the domain
-``apb_presetn`` pulse                            leaves reset
+``apb_presetn`` pulse                            leaves reset; a write may then act twice, before
+                                                 the reset and when served again
 ``rst_n`` or ``apb_presetn`` changes at the      that edge may take the change or not: counting it
 instant of an edge of its domain's clock         as the first edge after the change, the domain
                                                  enters reset at the third or the fourth edge and

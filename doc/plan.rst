@@ -39,7 +39,7 @@ Quad port
 A quad transfer carries one half-tile for one primitive. It is taken at a
 rising edge of ``clk`` at which ``quad_valid`` and ``quad_ready`` are both
 high. The source must hold ``quad_valid`` and ``quad_data`` until the
-transfer is taken. ``quad_ready`` is driven from a register and never
+transfer is taken, except while ``rst_n`` is low. ``quad_ready`` is driven from a register and never
 depends on ``quad_valid`` in the same cycle.
 
 ``quad_data`` is 920 bits wide:
@@ -166,8 +166,9 @@ bits       width  field
 kind             data beats   what each data beat writes
 ===============  ===========  ==================================================
 0 plane row      2            beat 0: plane-store row bits 255:0 (macros 0, 1);
-                              beat 1: row bits 511:256 (macros 2, 3), with the
-                              format bit written as 0 whatever the data holds
+                              beat 1: row bits 511:256 (macros 2, 3), with
+                              row bits 511:480 written as 0 whatever the data
+                              holds
 1 raw half-row   3            beat k: raw-store macro k, row {slot[6:0], half};
                               every beat also writes plane-store macro 3 at row
                               ``slot`` with the format bit 1 and all other
@@ -199,9 +200,14 @@ once its header is taken, ``fill_ready`` is the only ready offered until its
 last data beat is taken. After the last beat of a packet the quad port is
 offered the next stage I slot, whether or not ``quad_valid`` is high. At
 any other packet boundary the fill port is offered the slot if
-``fill_valid`` is high, and the quad port otherwise. Both readies are low
-in a cycle in which stage I will not advance. A plane packet costs three
-quad slots and a raw packet four.
+``fill_valid`` is high, and the quad port otherwise. The arbiter samples
+``fill_valid`` at the edge that loads the readies, so ``fill_ready`` rises
+at a packet boundary only after ``fill_valid`` has been high. The fill
+source must therefore raise ``fill_valid`` without waiting for
+``fill_ready``. It may lower ``fill_valid`` before a beat is taken, and the
+slot offered to it then passes empty. Both readies are low in a cycle in
+which stage I will not advance. A plane packet costs three quad slots and a
+raw packet four.
 
 With ``EVALUATORS`` = 2 the quad port is offered at most every second
 slot, since each tile needs two cycles a quad.
@@ -381,8 +387,9 @@ parser, the output queue's pointers, ``stall_q``, the APB state and the
 counters and status bits. ``stall_q`` is held low in reset, so every stage
 clock gate is open and every valid bit is cleared.
 
-A ``clk``-domain reset discards every quad and fill beat in flight. Masks of
-quads taken before the domain entered reset are never delivered. The SRAM
+A ``clk``-domain reset discards every quad and fill beat in flight. After
+the edge at which the domain enters reset, no mask of an earlier quad is
+offered, and a mask offered before that edge can be taken at it. The SRAM
 contents are kept. Because a fill beat writes only when it leaves stage I,
 and a stall can hold it there, the packet whose beats were last taken may be
 partly written. After a ``clk``-domain reset the fill source must send
@@ -402,7 +409,9 @@ Clocks, modes and scan
 ----------------------
 
 ``clk`` times every register but those of the APB block, which
-``apb_pclk`` times. The two are asynchronous. Every flip-flop outside the
+``apb_pclk`` times. The two are asynchronous. ``apb_pclk`` may stop between
+or during APB accesses. The ``clk`` domain does not depend on it, and an
+access completes once ``apb_pclk`` runs again. Every flip-flop outside the
 reset synchronizers is a scan flip-flop. Each chain holds at most 1,500
 flip-flops of one clock and never ends on a synchronizer's first stage.
 
