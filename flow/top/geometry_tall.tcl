@@ -7,20 +7,26 @@ set ::tall_side_gap 10.0
 set ::tall_east_margin 2.0
 set ::tall_south_margin 8.64
 set ::tall_north_margin 8.64
-set ::tall_tile_channel 14.0
+set ::tall_tile_channel 12.0
 set ::tall_lower_strip 25.0
 set ::tall_upper_strip 25.0
 set ::tall_pin_channel 12.0
 set ::tall_back_gap 2.0
 set ::tall_core_inset 1.08
 
+# the longest tile pitch on a grid whose channel stays within the limit; the
+# tiles' pins are all on their M3 and M5 pin edge, so rows alone set the y grid
+proc tall_pitch {size step} {
+  expr {floor(($size + $::tall_tile_channel) / $step + 1e-6) * $step}
+}
+
 proc top_plan {} {
   lassign [top_master_size nzt_tile] tile_width tile_height
   lassign [top_master_size fakeram_256x128] plane_width sram_height
   lassign [top_master_size fakeram7_256x256] raw_width -
 
-  set pitch_x [top_snap_x [expr {$tile_width + $::tall_tile_channel}]]
-  set pitch_y [top_snap_y [expr {$tile_height + $::tall_tile_channel}]]
+  set pitch_x [tall_pitch $tile_width 0.432]
+  set pitch_y [tall_pitch $tile_height 0.27]
   set array_x [top_snap_x $::tall_array_west]
   set array_x1 [expr {$array_x + $pitch_x + $tile_width}]
 

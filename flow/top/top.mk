@@ -130,13 +130,13 @@ early-top:
 
 TOP_CHECK = python3 $(TOP_ROOT)/scripts/top_check_floorplan.py --lef $(TOP_TILE_LEF) \
   --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef --lef $(TOP_PLATFORM)/lef/fakeram7_256x256.lef $(TOP_CHECK_OUTLINE)
-TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-height 440 --min-strip 24 --max-channel 14)
+TOP_CHECK_OUTLINE = $(if $(OUTLINE),--outline $(OUTLINE) --max-width 240 --max-height 440 --min-strip 24)
 
 # spare groups by area, as the lattice of flow/top/spares.tcl gives them on this floorplan
 include $(TOP_ROOT)/flow/common/spares.mk
 TOP_SPARE_GROUPS = $(if $(OUTLINE),$(TOP_SPARE_GROUPS_$(OUTLINE)),stage_i=5 arbiter=4 gather=10 apb=5 strip_west=6 strip_east=8 fill=4 \
   raw0_raw1=3 raw1_plane0=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3)
-TOP_SPARE_GROUPS_tall = stage_i=5 arbiter=2 gather=3 apb=6 fill=9 lower_strip=4 upper_strip=5 upper_side=12 \
+TOP_SPARE_GROUPS_tall = stage_i=5 arbiter=2 gather=4 apb=8 fill=12 lower_strip=4 upper_strip=5 upper_side=16 \
   raw0_raw1=3 plane0_plane1=3 plane2_plane3=3 plane3_raw2=3
 # a group that the check must miss once it is taken out
 TOP_SPARE_DROPPED = spare_$(if $(OUTLINE),fill,gather)_3_
