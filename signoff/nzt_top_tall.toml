@@ -20,8 +20,8 @@ top_layer = "M7"
 # the field centred on the die
 # (written from the routed DEF by scripts/top_bump_sources.py)
 [power]
-sources.VDD = [["M9", 23.980, 15.607], ["M9", 23.980, 20.940], ["M9", 23.980, 26.273], ["M9", 18.580, 15.607], ["M9", 18.580, 20.940], ["M9", 18.580, 26.273], ["M9", 13.180, 15.607], ["M9", 13.180, 20.940], ["M9", 13.180, 26.273], ["M9", 23.980, 65.607], ["M9", 23.980, 70.940], ["M9", 23.980, 76.273], ["M9", 18.580, 65.607], ["M9", 18.580, 70.940], ["M9", 18.580, 76.273], ["M9", 13.180, 65.607], ["M9", 13.180, 70.940], ["M9", 13.180, 76.273], ["M9", 23.980, 115.607], ["M9", 23.980, 120.940], ["M9", 23.980, 126.273], ["M9", 18.580, 115.607], ["M9", 18.580, 120.940], ["M9", 18.580, 126.273], ["M9", 13.180, 115.607], ["M9", 13.180, 120.940], ["M9", 13.180, 126.273], ["M9", 23.980, 165.607], ["M9", 23.980, 170.940], ["M9", 23.980, 176.273], ["M9", 18.580, 165.607], ["M9", 18.580, 170.940], ["M9", 18.580, 176.273], ["M9", 13.180, 165.607], ["M9", 13.180, 170.940], ["M9", 13.180, 176.273], ["M9", 23.980, 215.607], ["M9", 23.980, 220.940], ["M9", 23.980, 226.273], ["M9", 18.580, 215.607], ["M9", 18.580, 220.940], ["M9", 18.580, 226.273], ["M9", 13.180, 215.607], ["M9", 13.180, 220.940], ["M9", 13.180, 226.273], ["M9", 23.980, 265.607], ["M9", 23.980, 270.940], ["M9", 23.980, 276.273], ["M9", 18.580, 265.607], ["M9", 18.580, 270.940], ["M9", 18.580, 276.273], ["M9", 13.180, 265.607], ["M9", 13.180, 270.940], ["M9", 13.180, 276.273], ["M9", 23.980, 315.607], ["M9", 23.980, 320.940], ["M9", 23.980, 326.273], ["M9", 18.580, 315.607], ["M9", 18.580, 320.940], ["M9", 18.580, 326.273], ["M9", 13.180, 315.607], ["M9", 13.180, 320.940], ["M9", 13.180, 326.273], ["M9", 23.980, 365.607], ["M9", 23.980, 370.940], ["M9", 23.980, 376.273], ["M9", 18.580, 365.607], ["M9", 18.580, 370.940], ["M9", 18.580, 376.273], ["M9", 13.180, 365.607], ["M9", 13.180, 370.940], ["M9", 13.180, 376.273], ["M9", 72.580, 15.607], ["M9", 72.580, 20.940], ["M9", 72.580, 26.273], ["M9", 67.180, 15.607], ["M9", 67.180, 20.940], ["M9", 67.180, 26.273], ["M9", 61.780, 15.607], ["M9", 61.780, 20.940], ["M9", 61.780, 26.273], ["M9", 72.580, 65.607], ["M9", 72.580, 70.940], ["M9", 72.580, 76.273], ["M9", 67.180, 65.607], ["M9", 67.180, 70.940], ["M9", 67.180, 76.273], ["M9", 61.780, 65.607], ["M9", 61.780, 70.940], ["M9", 61.780, 76.273], ["M9", 72.580, 115.607], ["M9", 72.580, 120.940], ["M9", 72.580, 126.273], ["M9", 67.180, 115.607], ["M9", 67.180, 120.940], ["M9", 67.180, 126.273], ["M9", 61.780, 115.607], ["M9", 61.780, 120.940], ["M9", 61.780, 126.273], ["M9", 72.580, 165.607], ["M9", 72.580, 170.940], ["M9", 72.580, 176.273], ["M9", 67.180, 165.607], ["M9", 67.180, 170.940], ["M9", 67.180, 176.273], ["M9", 61.780, 165.607], ["M9", 61.780, 170.940], ["M9", 61.780, 176.273], ["M9", 72.580, 215.607], ["M9", 72.580, 220.940], ["M9", 72.580, 226.273], ["M9", 67.180, 215.607], ["M9", 67.180, 220.940], ["M9", 67.180, 226.273], ["M9", 61.780, 215.607], ["M9", 61.780, 220.940], ["M9", 61.780, 226.273], ["M9", 72.580, 265.607], ["M9", 72.580, 270.940], ["M9", 72.580, 276.273], ["M9", 67.180, 265.607], ["M9", 67.180, 270.940], ["M9", 67.180, 276.273], ["M9", 61.780, 265.607], ["M9", 61.780, 270.940], ["M9", 61.780, 276.273], ["M9", 72.580, 315.607], ["M9", 72.580, 320.940], ["M9", 72.580, 326.273], ["M9", 67.180, 315.607], ["M9", 67.180, 320.940], ["M9", 67.180, 326.273], ["M9", 61.780, 315.607], ["M9", 61.780, 320.940], ["M9", 61.780, 326.273], ["M9", 72.580, 365.607], ["M9", 72.580, 370.940], ["M9", 72.580, 376.273], ["M9", 67.180, 365.607], ["M9", 67.180, 370.940], ["M9", 67.180, 376.273], ["M9", 61.780, 365.607], ["M9", 61.780, 370.940], ["M9", 61.780, 376.273], ["M9", 126.580, 15.607], ["M9", 126.580, 20.940], ["M9", 126.580, 26.273], ["M9", 121.180, 15.607], ["M9", 121.180, 20.940], ["M9", 121.180, 26.273], ["M9", 115.780, 15.607], ["M9", 115.780, 20.940], ["M9", 115.780, 26.273], ["M9", 126.580, 65.607], ["M9", 126.580, 70.940], ["M9", 126.580, 76.273], ["M9", 121.180, 65.607], ["M9", 121.180, 70.940], ["M9", 121.180, 76.273], ["M9", 115.780, 65.607], ["M9", 115.780, 70.940], ["M9", 115.780, 76.273], ["M9", 126.580, 115.607], ["M9", 126.580, 120.940], ["M9", 126.580, 126.273], ["M9", 121.180, 115.607], ["M9", 121.180, 120.940], ["M9", 121.180, 126.273], ["M9", 115.780, 115.607], ["M9", 115.780, 120.940], ["M9", 115.780, 126.273], ["M9", 126.580, 165.607], ["M9", 126.580, 170.940], ["M9", 126.580, 176.273], ["M9", 121.180, 165.607], ["M9", 121.180, 170.940], ["M9", 121.180, 176.273], ["M9", 115.780, 165.607], ["M9", 115.780, 170.940], ["M9", 115.780, 176.273], ["M9", 126.580, 215.607], ["M9", 126.580, 220.940], ["M9", 126.580, 226.273], ["M9", 121.180, 215.607], ["M9", 121.180, 220.940], ["M9", 121.180, 226.273], ["M9", 115.780, 215.607], ["M9", 115.780, 220.940], ["M9", 115.780, 226.273], ["M9", 126.580, 265.607], ["M9", 126.580, 270.940], ["M9", 126.580, 276.273], ["M9", 121.180, 265.607], ["M9", 121.180, 270.940], ["M9", 121.180, 276.273], ["M9", 115.780, 265.607], ["M9", 115.780, 270.940], ["M9", 115.780, 276.273], ["M9", 126.580, 315.607], ["M9", 126.580, 320.940], ["M9", 126.580, 326.273], ["M9", 121.180, 315.607], ["M9", 121.180, 320.940], ["M9", 121.180, 326.273], ["M9", 115.780, 315.607], ["M9", 115.780, 320.940], ["M9", 115.780, 326.273], ["M9", 126.580, 365.607], ["M9", 126.580, 370.940], ["M9", 126.580, 376.273], ["M9", 121.180, 365.607], ["M9", 121.180, 370.940], ["M9", 121.180, 376.273], ["M9", 115.780, 365.607], ["M9", 115.780, 370.940], ["M9", 115.780, 376.273], ["M9", 175.180, 15.607], ["M9", 175.180, 20.940], ["M9", 175.180, 26.273], ["M9", 169.780, 15.607], ["M9", 169.780, 20.940], ["M9", 169.780, 26.273], ["M9", 164.380, 15.607], ["M9", 164.380, 20.940], ["M9", 164.380, 26.273], ["M9", 175.180, 65.607], ["M9", 175.180, 70.940], ["M9", 175.180, 76.273], ["M9", 169.780, 65.607], ["M9", 169.780, 70.940], ["M9", 169.780, 76.273], ["M9", 164.380, 65.607], ["M9", 164.380, 70.940], ["M9", 164.380, 76.273], ["M9", 175.180, 115.607], ["M9", 175.180, 120.940], ["M9", 175.180, 126.273], ["M9", 169.780, 115.607], ["M9", 169.780, 120.940], ["M9", 169.780, 126.273], ["M9", 164.380, 115.607], ["M9", 164.380, 120.940], ["M9", 164.380, 126.273], ["M9", 175.180, 165.607], ["M9", 175.180, 170.940], ["M9", 175.180, 176.273], ["M9", 169.780, 165.607], ["M9", 169.780, 170.940], ["M9", 169.780, 176.273], ["M9", 164.380, 165.607], ["M9", 164.380, 170.940], ["M9", 164.380, 176.273], ["M9", 175.180, 215.607], ["M9", 175.180, 220.940], ["M9", 175.180, 226.273], ["M9", 169.780, 215.607], ["M9", 169.780, 220.940], ["M9", 169.780, 226.273], ["M9", 164.380, 215.607], ["M9", 164.380, 220.940], ["M9", 164.380, 226.273], ["M9", 175.180, 265.607], ["M9", 175.180, 270.940], ["M9", 175.180, 276.273], ["M9", 169.780, 265.607], ["M9", 169.780, 270.940], ["M9", 169.780, 276.273], ["M9", 164.380, 265.607], ["M9", 164.380, 270.940], ["M9", 164.380, 276.273], ["M9", 175.180, 315.607], ["M9", 175.180, 320.940], ["M9", 175.180, 326.273], ["M9", 169.780, 315.607], ["M9", 169.780, 320.940], ["M9", 169.780, 326.273], ["M9", 164.380, 315.607], ["M9", 164.380, 320.940], ["M9", 164.380, 326.273], ["M9", 175.180, 365.607], ["M9", 175.180, 370.940], ["M9", 175.180, 376.273], ["M9", 169.780, 365.607], ["M9", 169.780, 370.940], ["M9", 169.780, 376.273], ["M9", 164.380, 365.607], ["M9", 164.380, 370.940], ["M9", 164.380, 376.273], ["M9", 223.780, 15.607], ["M9", 223.780, 20.940], ["M9", 223.780, 26.273], ["M9", 218.380, 15.607], ["M9", 218.380, 20.940], ["M9", 218.380, 26.273], ["M9", 212.980, 15.607], ["M9", 212.980, 20.940], ["M9", 212.980, 26.273], ["M9", 223.780, 65.607], ["M9", 223.780, 70.940], ["M9", 223.780, 76.273], ["M9", 218.380, 65.607], ["M9", 218.380, 70.940], ["M9", 218.380, 76.273], ["M9", 212.980, 65.607], ["M9", 212.980, 70.940], ["M9", 212.980, 76.273], ["M9", 223.780, 115.607], ["M9", 223.780, 120.940], ["M9", 223.780, 126.273], ["M9", 218.380, 115.607], ["M9", 218.380, 120.940], ["M9", 218.380, 126.273], ["M9", 212.980, 115.607], ["M9", 212.980, 120.940], ["M9", 212.980, 126.273], ["M9", 223.780, 165.607], ["M9", 223.780, 170.940], ["M9", 223.780, 176.273], ["M9", 218.380, 165.607], ["M9", 218.380, 170.940], ["M9", 218.380, 176.273], ["M9", 212.980, 165.607], ["M9", 212.980, 170.940], ["M9", 212.980, 176.273], ["M9", 223.780, 215.607], ["M9", 223.780, 220.940], ["M9", 223.780, 226.273], ["M9", 218.380, 215.607], ["M9", 218.380, 220.940], ["M9", 218.380, 226.273], ["M9", 212.980, 215.607], ["M9", 212.980, 220.940], ["M9", 212.980, 226.273], ["M9", 223.780, 265.607], ["M9", 223.780, 270.940], ["M9", 223.780, 276.273], ["M9", 218.380, 265.607], ["M9", 218.380, 270.940], ["M9", 218.380, 276.273], ["M9", 212.980, 265.607], ["M9", 212.980, 270.940], ["M9", 212.980, 276.273], ["M9", 223.780, 315.607], ["M9", 223.780, 320.940], ["M9", 223.780, 326.273], ["M9", 218.380, 315.607], ["M9", 218.380, 320.940], ["M9", 218.380, 326.273], ["M9", 212.980, 315.607], ["M9", 212.980, 320.940], ["M9", 212.980, 326.273], ["M9", 223.780, 365.607], ["M9", 223.780, 370.940], ["M9", 223.780, 376.273], ["M9", 218.380, 365.607], ["M9", 218.380, 370.940], ["M9", 218.380, 376.273], ["M9", 212.980, 365.607], ["M9", 212.980, 370.940], ["M9", 212.980, 376.273]]
-sources.VSS = [["M9", 48.280, 40.607], ["M9", 48.280, 45.940], ["M9", 48.280, 51.273], ["M9", 42.880, 40.607], ["M9", 42.880, 45.940], ["M9", 42.880, 51.273], ["M9", 37.480, 40.607], ["M9", 37.480, 45.940], ["M9", 37.480, 51.273], ["M9", 48.280, 90.607], ["M9", 48.280, 95.940], ["M9", 48.280, 101.273], ["M9", 42.880, 90.607], ["M9", 42.880, 95.940], ["M9", 42.880, 101.273], ["M9", 37.480, 90.607], ["M9", 37.480, 95.940], ["M9", 37.480, 101.273], ["M9", 48.280, 140.607], ["M9", 48.280, 145.940], ["M9", 48.280, 151.273], ["M9", 42.880, 140.607], ["M9", 42.880, 145.940], ["M9", 42.880, 151.273], ["M9", 37.480, 140.607], ["M9", 37.480, 145.940], ["M9", 37.480, 151.273], ["M9", 48.280, 190.607], ["M9", 48.280, 195.940], ["M9", 48.280, 201.273], ["M9", 42.880, 190.607], ["M9", 42.880, 195.940], ["M9", 42.880, 201.273], ["M9", 37.480, 190.607], ["M9", 37.480, 195.940], ["M9", 37.480, 201.273], ["M9", 48.280, 240.607], ["M9", 48.280, 245.940], ["M9", 48.280, 251.273], ["M9", 42.880, 240.607], ["M9", 42.880, 245.940], ["M9", 42.880, 251.273], ["M9", 37.480, 240.607], ["M9", 37.480, 245.940], ["M9", 37.480, 251.273], ["M9", 48.280, 290.607], ["M9", 48.280, 295.940], ["M9", 48.280, 301.273], ["M9", 42.880, 290.607], ["M9", 42.880, 295.940], ["M9", 42.880, 301.273], ["M9", 37.480, 290.607], ["M9", 37.480, 295.940], ["M9", 37.480, 301.273], ["M9", 48.280, 340.607], ["M9", 48.280, 345.940], ["M9", 48.280, 351.273], ["M9", 42.880, 340.607], ["M9", 42.880, 345.940], ["M9", 42.880, 351.273], ["M9", 37.480, 340.607], ["M9", 37.480, 345.940], ["M9", 37.480, 351.273], ["M9", 48.280, 390.607], ["M9", 48.280, 395.940], ["M9", 48.280, 401.273], ["M9", 42.880, 390.607], ["M9", 42.880, 395.940], ["M9", 42.880, 401.273], ["M9", 37.480, 390.607], ["M9", 37.480, 395.940], ["M9", 37.480, 401.273], ["M9", 96.880, 40.607], ["M9", 96.880, 45.940], ["M9", 96.880, 51.273], ["M9", 91.480, 40.607], ["M9", 91.480, 45.940], ["M9", 91.480, 51.273], ["M9", 86.080, 40.607], ["M9", 86.080, 45.940], ["M9", 86.080, 51.273], ["M9", 96.880, 90.607], ["M9", 96.880, 95.940], ["M9", 96.880, 101.273], ["M9", 91.480, 90.607], ["M9", 91.480, 95.940], ["M9", 91.480, 101.273], ["M9", 86.080, 90.607], ["M9", 86.080, 95.940], ["M9", 86.080, 101.273], ["M9", 96.880, 140.607], ["M9", 96.880, 145.940], ["M9", 96.880, 151.273], ["M9", 91.480, 140.607], ["M9", 91.480, 145.940], ["M9", 91.480, 151.273], ["M9", 86.080, 140.607], ["M9", 86.080, 145.940], ["M9", 86.080, 151.273], ["M9", 96.880, 190.607], ["M9", 96.880, 195.940], ["M9", 96.880, 201.273], ["M9", 91.480, 190.607], ["M9", 91.480, 195.940], ["M9", 91.480, 201.273], ["M9", 86.080, 190.607], ["M9", 86.080, 195.940], ["M9", 86.080, 201.273], ["M9", 96.880, 240.607], ["M9", 96.880, 245.940], ["M9", 96.880, 251.273], ["M9", 91.480, 240.607], ["M9", 91.480, 245.940], ["M9", 91.480, 251.273], ["M9", 86.080, 240.607], ["M9", 86.080, 245.940], ["M9", 86.080, 251.273], ["M9", 96.880, 290.607], ["M9", 96.880, 295.940], ["M9", 96.880, 301.273], ["M9", 91.480, 290.607], ["M9", 91.480, 295.940], ["M9", 91.480, 301.273], ["M9", 86.080, 290.607], ["M9", 86.080, 295.940], ["M9", 86.080, 301.273], ["M9", 96.880, 340.607], ["M9", 96.880, 345.940], ["M9", 96.880, 351.273], ["M9", 91.480, 340.607], ["M9", 91.480, 345.940], ["M9", 91.480, 351.273], ["M9", 86.080, 340.607], ["M9", 86.080, 345.940], ["M9", 86.080, 351.273], ["M9", 96.880, 390.607], ["M9", 96.880, 395.940], ["M9", 96.880, 401.273], ["M9", 91.480, 390.607], ["M9", 91.480, 395.940], ["M9", 91.480, 401.273], ["M9", 86.080, 390.607], ["M9", 86.080, 395.940], ["M9", 86.080, 401.273], ["M9", 150.880, 40.607], ["M9", 150.880, 45.940], ["M9", 150.880, 51.273], ["M9", 145.480, 40.607], ["M9", 145.480, 45.940], ["M9", 145.480, 51.273], ["M9", 140.080, 40.607], ["M9", 140.080, 45.940], ["M9", 140.080, 51.273], ["M9", 150.880, 90.607], ["M9", 150.880, 95.940], ["M9", 150.880, 101.273], ["M9", 145.480, 90.607], ["M9", 145.480, 95.940], ["M9", 145.480, 101.273], ["M9", 140.080, 90.607], ["M9", 140.080, 95.940], ["M9", 140.080, 101.273], ["M9", 150.880, 140.607], ["M9", 150.880, 145.940], ["M9", 150.880, 151.273], ["M9", 145.480, 140.607], ["M9", 145.480, 145.940], ["M9", 145.480, 151.273], ["M9", 140.080, 140.607], ["M9", 140.080, 145.940], ["M9", 140.080, 151.273], ["M9", 150.880, 190.607], ["M9", 150.880, 195.940], ["M9", 150.880, 201.273], ["M9", 145.480, 190.607], ["M9", 145.480, 195.940], ["M9", 145.480, 201.273], ["M9", 140.080, 190.607], ["M9", 140.080, 195.940], ["M9", 140.080, 201.273], ["M9", 150.880, 240.607], ["M9", 150.880, 245.940], ["M9", 150.880, 251.273], ["M9", 145.480, 240.607], ["M9", 145.480, 245.940], ["M9", 145.480, 251.273], ["M9", 140.080, 240.607], ["M9", 140.080, 245.940], ["M9", 140.080, 251.273], ["M9", 150.880, 290.607], ["M9", 150.880, 295.940], ["M9", 150.880, 301.273], ["M9", 145.480, 290.607], ["M9", 145.480, 295.940], ["M9", 145.480, 301.273], ["M9", 140.080, 290.607], ["M9", 140.080, 295.940], ["M9", 140.080, 301.273], ["M9", 150.880, 340.607], ["M9", 150.880, 345.940], ["M9", 150.880, 351.273], ["M9", 145.480, 340.607], ["M9", 145.480, 345.940], ["M9", 145.480, 351.273], ["M9", 140.080, 340.607], ["M9", 140.080, 345.940], ["M9", 140.080, 351.273], ["M9", 150.880, 390.607], ["M9", 150.880, 395.940], ["M9", 150.880, 401.273], ["M9", 145.480, 390.607], ["M9", 145.480, 395.940], ["M9", 145.480, 401.273], ["M9", 140.080, 390.607], ["M9", 140.080, 395.940], ["M9", 140.080, 401.273], ["M9", 199.480, 40.607], ["M9", 199.480, 45.940], ["M9", 199.480, 51.273], ["M9", 194.080, 40.607], ["M9", 194.080, 45.940], ["M9", 194.080, 51.273], ["M9", 188.680, 40.607], ["M9", 188.680, 45.940], ["M9", 188.680, 51.273], ["M9", 199.480, 90.607], ["M9", 199.480, 95.940], ["M9", 199.480, 101.273], ["M9", 194.080, 90.607], ["M9", 194.080, 95.940], ["M9", 194.080, 101.273], ["M9", 188.680, 90.607], ["M9", 188.680, 95.940], ["M9", 188.680, 101.273], ["M9", 199.480, 140.607], ["M9", 199.480, 145.940], ["M9", 199.480, 151.273], ["M9", 194.080, 140.607], ["M9", 194.080, 145.940], ["M9", 194.080, 151.273], ["M9", 188.680, 140.607], ["M9", 188.680, 145.940], ["M9", 188.680, 151.273], ["M9", 199.480, 190.607], ["M9", 199.480, 195.940], ["M9", 199.480, 201.273], ["M9", 194.080, 190.607], ["M9", 194.080, 195.940], ["M9", 194.080, 201.273], ["M9", 188.680, 190.607], ["M9", 188.680, 195.940], ["M9", 188.680, 201.273], ["M9", 199.480, 240.607], ["M9", 199.480, 245.940], ["M9", 199.480, 251.273], ["M9", 194.080, 240.607], ["M9", 194.080, 245.940], ["M9", 194.080, 251.273], ["M9", 188.680, 240.607], ["M9", 188.680, 245.940], ["M9", 188.680, 251.273], ["M9", 199.480, 290.607], ["M9", 199.480, 295.940], ["M9", 199.480, 301.273], ["M9", 194.080, 290.607], ["M9", 194.080, 295.940], ["M9", 194.080, 301.273], ["M9", 188.680, 290.607], ["M9", 188.680, 295.940], ["M9", 188.680, 301.273], ["M9", 199.480, 340.607], ["M9", 199.480, 345.940], ["M9", 199.480, 351.273], ["M9", 194.080, 340.607], ["M9", 194.080, 345.940], ["M9", 194.080, 351.273], ["M9", 188.680, 340.607], ["M9", 188.680, 345.940], ["M9", 188.680, 351.273], ["M9", 199.480, 390.607], ["M9", 199.480, 395.940], ["M9", 199.480, 401.273], ["M9", 194.080, 390.607], ["M9", 194.080, 395.940], ["M9", 194.080, 401.273], ["M9", 188.680, 390.607], ["M9", 188.680, 395.940], ["M9", 188.680, 401.273]]
+sources.VDD = [["M9", 23.980, 14.527], ["M9", 23.980, 19.860], ["M9", 23.980, 25.193], ["M9", 18.580, 14.527], ["M9", 18.580, 19.860], ["M9", 18.580, 25.193], ["M9", 13.180, 14.527], ["M9", 13.180, 19.860], ["M9", 13.180, 25.193], ["M9", 23.980, 64.527], ["M9", 23.980, 69.860], ["M9", 23.980, 75.193], ["M9", 18.580, 64.527], ["M9", 18.580, 69.860], ["M9", 18.580, 75.193], ["M9", 13.180, 64.527], ["M9", 13.180, 69.860], ["M9", 13.180, 75.193], ["M9", 23.980, 114.527], ["M9", 23.980, 119.860], ["M9", 23.980, 125.193], ["M9", 18.580, 114.527], ["M9", 18.580, 119.860], ["M9", 18.580, 125.193], ["M9", 13.180, 114.527], ["M9", 13.180, 119.860], ["M9", 13.180, 125.193], ["M9", 23.980, 164.527], ["M9", 23.980, 169.860], ["M9", 23.980, 175.193], ["M9", 18.580, 164.527], ["M9", 18.580, 169.860], ["M9", 18.580, 175.193], ["M9", 13.180, 164.527], ["M9", 13.180, 169.860], ["M9", 13.180, 175.193], ["M9", 23.980, 214.527], ["M9", 23.980, 219.860], ["M9", 23.980, 225.193], ["M9", 18.580, 214.527], ["M9", 18.580, 219.860], ["M9", 18.580, 225.193], ["M9", 13.180, 214.527], ["M9", 13.180, 219.860], ["M9", 13.180, 225.193], ["M9", 23.980, 264.527], ["M9", 23.980, 269.860], ["M9", 23.980, 275.193], ["M9", 18.580, 264.527], ["M9", 18.580, 269.860], ["M9", 18.580, 275.193], ["M9", 13.180, 264.527], ["M9", 13.180, 269.860], ["M9", 13.180, 275.193], ["M9", 23.980, 314.527], ["M9", 23.980, 319.860], ["M9", 23.980, 325.193], ["M9", 18.580, 314.527], ["M9", 18.580, 319.860], ["M9", 18.580, 325.193], ["M9", 13.180, 314.527], ["M9", 13.180, 319.860], ["M9", 13.180, 325.193], ["M9", 23.980, 364.527], ["M9", 23.980, 369.860], ["M9", 23.980, 375.193], ["M9", 18.580, 364.527], ["M9", 18.580, 369.860], ["M9", 18.580, 375.193], ["M9", 13.180, 364.527], ["M9", 13.180, 369.860], ["M9", 13.180, 375.193], ["M9", 72.580, 14.527], ["M9", 72.580, 19.860], ["M9", 72.580, 25.193], ["M9", 67.180, 14.527], ["M9", 67.180, 19.860], ["M9", 67.180, 25.193], ["M9", 61.780, 14.527], ["M9", 61.780, 19.860], ["M9", 61.780, 25.193], ["M9", 72.580, 64.527], ["M9", 72.580, 69.860], ["M9", 72.580, 75.193], ["M9", 67.180, 64.527], ["M9", 67.180, 69.860], ["M9", 67.180, 75.193], ["M9", 61.780, 64.527], ["M9", 61.780, 69.860], ["M9", 61.780, 75.193], ["M9", 72.580, 114.527], ["M9", 72.580, 119.860], ["M9", 72.580, 125.193], ["M9", 67.180, 114.527], ["M9", 67.180, 119.860], ["M9", 67.180, 125.193], ["M9", 61.780, 114.527], ["M9", 61.780, 119.860], ["M9", 61.780, 125.193], ["M9", 72.580, 164.527], ["M9", 72.580, 169.860], ["M9", 72.580, 175.193], ["M9", 67.180, 164.527], ["M9", 67.180, 169.860], ["M9", 67.180, 175.193], ["M9", 61.780, 164.527], ["M9", 61.780, 169.860], ["M9", 61.780, 175.193], ["M9", 72.580, 214.527], ["M9", 72.580, 219.860], ["M9", 72.580, 225.193], ["M9", 67.180, 214.527], ["M9", 67.180, 219.860], ["M9", 67.180, 225.193], ["M9", 61.780, 214.527], ["M9", 61.780, 219.860], ["M9", 61.780, 225.193], ["M9", 72.580, 264.527], ["M9", 72.580, 269.860], ["M9", 72.580, 275.193], ["M9", 67.180, 264.527], ["M9", 67.180, 269.860], ["M9", 67.180, 275.193], ["M9", 61.780, 264.527], ["M9", 61.780, 269.860], ["M9", 61.780, 275.193], ["M9", 72.580, 314.527], ["M9", 72.580, 319.860], ["M9", 72.580, 325.193], ["M9", 67.180, 314.527], ["M9", 67.180, 319.860], ["M9", 67.180, 325.193], ["M9", 61.780, 314.527], ["M9", 61.780, 319.860], ["M9", 61.780, 325.193], ["M9", 72.580, 364.527], ["M9", 72.580, 369.860], ["M9", 72.580, 375.193], ["M9", 67.180, 364.527], ["M9", 67.180, 369.860], ["M9", 67.180, 375.193], ["M9", 61.780, 364.527], ["M9", 61.780, 369.860], ["M9", 61.780, 375.193], ["M9", 126.580, 14.527], ["M9", 126.580, 19.860], ["M9", 126.580, 25.193], ["M9", 121.180, 14.527], ["M9", 121.180, 19.860], ["M9", 121.180, 25.193], ["M9", 115.780, 14.527], ["M9", 115.780, 19.860], ["M9", 115.780, 25.193], ["M9", 126.580, 64.527], ["M9", 126.580, 69.860], ["M9", 126.580, 75.193], ["M9", 121.180, 64.527], ["M9", 121.180, 69.860], ["M9", 121.180, 75.193], ["M9", 115.780, 64.527], ["M9", 115.780, 69.860], ["M9", 115.780, 75.193], ["M9", 126.580, 114.527], ["M9", 126.580, 119.860], ["M9", 126.580, 125.193], ["M9", 121.180, 114.527], ["M9", 121.180, 119.860], ["M9", 121.180, 125.193], ["M9", 115.780, 114.527], ["M9", 115.780, 119.860], ["M9", 115.780, 125.193], ["M9", 126.580, 164.527], ["M9", 126.580, 169.860], ["M9", 126.580, 175.193], ["M9", 121.180, 164.527], ["M9", 121.180, 169.860], ["M9", 121.180, 175.193], ["M9", 115.780, 164.527], ["M9", 115.780, 169.860], ["M9", 115.780, 175.193], ["M9", 126.580, 214.527], ["M9", 126.580, 219.860], ["M9", 126.580, 225.193], ["M9", 121.180, 214.527], ["M9", 121.180, 219.860], ["M9", 121.180, 225.193], ["M9", 115.780, 214.527], ["M9", 115.780, 219.860], ["M9", 115.780, 225.193], ["M9", 126.580, 264.527], ["M9", 126.580, 269.860], ["M9", 126.580, 275.193], ["M9", 121.180, 264.527], ["M9", 121.180, 269.860], ["M9", 121.180, 275.193], ["M9", 115.780, 264.527], ["M9", 115.780, 269.860], ["M9", 115.780, 275.193], ["M9", 126.580, 314.527], ["M9", 126.580, 319.860], ["M9", 126.580, 325.193], ["M9", 121.180, 314.527], ["M9", 121.180, 319.860], ["M9", 121.180, 325.193], ["M9", 115.780, 314.527], ["M9", 115.780, 319.860], ["M9", 115.780, 325.193], ["M9", 126.580, 364.527], ["M9", 126.580, 369.860], ["M9", 126.580, 375.193], ["M9", 121.180, 364.527], ["M9", 121.180, 369.860], ["M9", 121.180, 375.193], ["M9", 115.780, 364.527], ["M9", 115.780, 369.860], ["M9", 115.780, 375.193], ["M9", 175.180, 14.527], ["M9", 175.180, 19.860], ["M9", 175.180, 25.193], ["M9", 169.780, 14.527], ["M9", 169.780, 19.860], ["M9", 169.780, 25.193], ["M9", 164.380, 14.527], ["M9", 164.380, 19.860], ["M9", 164.380, 25.193], ["M9", 175.180, 64.527], ["M9", 175.180, 69.860], ["M9", 175.180, 75.193], ["M9", 169.780, 64.527], ["M9", 169.780, 69.860], ["M9", 169.780, 75.193], ["M9", 164.380, 64.527], ["M9", 164.380, 69.860], ["M9", 164.380, 75.193], ["M9", 175.180, 114.527], ["M9", 175.180, 119.860], ["M9", 175.180, 125.193], ["M9", 169.780, 114.527], ["M9", 169.780, 119.860], ["M9", 169.780, 125.193], ["M9", 164.380, 114.527], ["M9", 164.380, 119.860], ["M9", 164.380, 125.193], ["M9", 175.180, 164.527], ["M9", 175.180, 169.860], ["M9", 175.180, 175.193], ["M9", 169.780, 164.527], ["M9", 169.780, 169.860], ["M9", 169.780, 175.193], ["M9", 164.380, 164.527], ["M9", 164.380, 169.860], ["M9", 164.380, 175.193], ["M9", 175.180, 214.527], ["M9", 175.180, 219.860], ["M9", 175.180, 225.193], ["M9", 169.780, 214.527], ["M9", 169.780, 219.860], ["M9", 169.780, 225.193], ["M9", 164.380, 214.527], ["M9", 164.380, 219.860], ["M9", 164.380, 225.193], ["M9", 175.180, 264.527], ["M9", 175.180, 269.860], ["M9", 175.180, 275.193], ["M9", 169.780, 264.527], ["M9", 169.780, 269.860], ["M9", 169.780, 275.193], ["M9", 164.380, 264.527], ["M9", 164.380, 269.860], ["M9", 164.380, 275.193], ["M9", 175.180, 314.527], ["M9", 175.180, 319.860], ["M9", 175.180, 325.193], ["M9", 169.780, 314.527], ["M9", 169.780, 319.860], ["M9", 169.780, 325.193], ["M9", 164.380, 314.527], ["M9", 164.380, 319.860], ["M9", 164.380, 325.193], ["M9", 175.180, 364.527], ["M9", 175.180, 369.860], ["M9", 175.180, 375.193], ["M9", 169.780, 364.527], ["M9", 169.780, 369.860], ["M9", 169.780, 375.193], ["M9", 164.380, 364.527], ["M9", 164.380, 369.860], ["M9", 164.380, 375.193], ["M9", 223.780, 14.527], ["M9", 223.780, 19.860], ["M9", 223.780, 25.193], ["M9", 218.380, 14.527], ["M9", 218.380, 19.860], ["M9", 218.380, 25.193], ["M9", 212.980, 14.527], ["M9", 212.980, 19.860], ["M9", 212.980, 25.193], ["M9", 223.780, 64.527], ["M9", 223.780, 69.860], ["M9", 223.780, 75.193], ["M9", 218.380, 64.527], ["M9", 218.380, 69.860], ["M9", 218.380, 75.193], ["M9", 212.980, 64.527], ["M9", 212.980, 69.860], ["M9", 212.980, 75.193], ["M9", 223.780, 114.527], ["M9", 223.780, 119.860], ["M9", 223.780, 125.193], ["M9", 218.380, 114.527], ["M9", 218.380, 119.860], ["M9", 218.380, 125.193], ["M9", 212.980, 114.527], ["M9", 212.980, 119.860], ["M9", 212.980, 125.193], ["M9", 223.780, 164.527], ["M9", 223.780, 169.860], ["M9", 223.780, 175.193], ["M9", 218.380, 164.527], ["M9", 218.380, 169.860], ["M9", 218.380, 175.193], ["M9", 212.980, 164.527], ["M9", 212.980, 169.860], ["M9", 212.980, 175.193], ["M9", 223.780, 214.527], ["M9", 223.780, 219.860], ["M9", 223.780, 225.193], ["M9", 218.380, 214.527], ["M9", 218.380, 219.860], ["M9", 218.380, 225.193], ["M9", 212.980, 214.527], ["M9", 212.980, 219.860], ["M9", 212.980, 225.193], ["M9", 223.780, 264.527], ["M9", 223.780, 269.860], ["M9", 223.780, 275.193], ["M9", 218.380, 264.527], ["M9", 218.380, 269.860], ["M9", 218.380, 275.193], ["M9", 212.980, 264.527], ["M9", 212.980, 269.860], ["M9", 212.980, 275.193], ["M9", 223.780, 314.527], ["M9", 223.780, 319.860], ["M9", 223.780, 325.193], ["M9", 218.380, 314.527], ["M9", 218.380, 319.860], ["M9", 218.380, 325.193], ["M9", 212.980, 314.527], ["M9", 212.980, 319.860], ["M9", 212.980, 325.193], ["M9", 223.780, 364.527], ["M9", 223.780, 369.860], ["M9", 223.780, 375.193], ["M9", 218.380, 364.527], ["M9", 218.380, 369.860], ["M9", 218.380, 375.193], ["M9", 212.980, 364.527], ["M9", 212.980, 369.860], ["M9", 212.980, 375.193]]
+sources.VSS = [["M9", 48.280, 39.527], ["M9", 48.280, 44.860], ["M9", 48.280, 50.193], ["M9", 42.880, 39.527], ["M9", 42.880, 44.860], ["M9", 42.880, 50.193], ["M9", 37.480, 39.527], ["M9", 37.480, 44.860], ["M9", 37.480, 50.193], ["M9", 48.280, 89.527], ["M9", 48.280, 94.860], ["M9", 48.280, 100.193], ["M9", 42.880, 89.527], ["M9", 42.880, 94.860], ["M9", 42.880, 100.193], ["M9", 37.480, 89.527], ["M9", 37.480, 94.860], ["M9", 37.480, 100.193], ["M9", 48.280, 139.527], ["M9", 48.280, 144.860], ["M9", 48.280, 150.193], ["M9", 42.880, 139.527], ["M9", 42.880, 144.860], ["M9", 42.880, 150.193], ["M9", 37.480, 139.527], ["M9", 37.480, 144.860], ["M9", 37.480, 150.193], ["M9", 48.280, 189.527], ["M9", 48.280, 194.860], ["M9", 48.280, 200.193], ["M9", 42.880, 189.527], ["M9", 42.880, 194.860], ["M9", 42.880, 200.193], ["M9", 37.480, 189.527], ["M9", 37.480, 194.860], ["M9", 37.480, 200.193], ["M9", 48.280, 239.527], ["M9", 48.280, 244.860], ["M9", 48.280, 250.193], ["M9", 42.880, 239.527], ["M9", 42.880, 244.860], ["M9", 42.880, 250.193], ["M9", 37.480, 239.527], ["M9", 37.480, 244.860], ["M9", 37.480, 250.193], ["M9", 48.280, 289.527], ["M9", 48.280, 294.860], ["M9", 48.280, 300.193], ["M9", 42.880, 289.527], ["M9", 42.880, 294.860], ["M9", 42.880, 300.193], ["M9", 37.480, 289.527], ["M9", 37.480, 294.860], ["M9", 37.480, 300.193], ["M9", 48.280, 339.527], ["M9", 48.280, 344.860], ["M9", 48.280, 350.193], ["M9", 42.880, 339.527], ["M9", 42.880, 344.860], ["M9", 42.880, 350.193], ["M9", 37.480, 339.527], ["M9", 37.480, 344.860], ["M9", 37.480, 350.193], ["M9", 48.280, 389.527], ["M9", 48.280, 394.860], ["M9", 48.280, 400.193], ["M9", 42.880, 389.527], ["M9", 42.880, 394.860], ["M9", 42.880, 400.193], ["M9", 37.480, 389.527], ["M9", 37.480, 394.860], ["M9", 37.480, 400.193], ["M9", 96.880, 39.527], ["M9", 96.880, 44.860], ["M9", 96.880, 50.193], ["M9", 91.480, 39.527], ["M9", 91.480, 44.860], ["M9", 91.480, 50.193], ["M9", 86.080, 39.527], ["M9", 86.080, 44.860], ["M9", 86.080, 50.193], ["M9", 96.880, 89.527], ["M9", 96.880, 94.860], ["M9", 96.880, 100.193], ["M9", 91.480, 89.527], ["M9", 91.480, 94.860], ["M9", 91.480, 100.193], ["M9", 86.080, 89.527], ["M9", 86.080, 94.860], ["M9", 86.080, 100.193], ["M9", 96.880, 139.527], ["M9", 96.880, 144.860], ["M9", 96.880, 150.193], ["M9", 91.480, 139.527], ["M9", 91.480, 144.860], ["M9", 91.480, 150.193], ["M9", 86.080, 139.527], ["M9", 86.080, 144.860], ["M9", 86.080, 150.193], ["M9", 96.880, 189.527], ["M9", 96.880, 194.860], ["M9", 96.880, 200.193], ["M9", 91.480, 189.527], ["M9", 91.480, 194.860], ["M9", 91.480, 200.193], ["M9", 86.080, 189.527], ["M9", 86.080, 194.860], ["M9", 86.080, 200.193], ["M9", 96.880, 239.527], ["M9", 96.880, 244.860], ["M9", 96.880, 250.193], ["M9", 91.480, 239.527], ["M9", 91.480, 244.860], ["M9", 91.480, 250.193], ["M9", 86.080, 239.527], ["M9", 86.080, 244.860], ["M9", 86.080, 250.193], ["M9", 96.880, 289.527], ["M9", 96.880, 294.860], ["M9", 96.880, 300.193], ["M9", 91.480, 289.527], ["M9", 91.480, 294.860], ["M9", 91.480, 300.193], ["M9", 86.080, 289.527], ["M9", 86.080, 294.860], ["M9", 86.080, 300.193], ["M9", 96.880, 339.527], ["M9", 96.880, 344.860], ["M9", 96.880, 350.193], ["M9", 91.480, 339.527], ["M9", 91.480, 344.860], ["M9", 91.480, 350.193], ["M9", 86.080, 339.527], ["M9", 86.080, 344.860], ["M9", 86.080, 350.193], ["M9", 96.880, 389.527], ["M9", 96.880, 394.860], ["M9", 96.880, 400.193], ["M9", 91.480, 389.527], ["M9", 91.480, 394.860], ["M9", 91.480, 400.193], ["M9", 86.080, 389.527], ["M9", 86.080, 394.860], ["M9", 86.080, 400.193], ["M9", 150.880, 39.527], ["M9", 150.880, 44.860], ["M9", 150.880, 50.193], ["M9", 145.480, 39.527], ["M9", 145.480, 44.860], ["M9", 145.480, 50.193], ["M9", 140.080, 39.527], ["M9", 140.080, 44.860], ["M9", 140.080, 50.193], ["M9", 150.880, 89.527], ["M9", 150.880, 94.860], ["M9", 150.880, 100.193], ["M9", 145.480, 89.527], ["M9", 145.480, 94.860], ["M9", 145.480, 100.193], ["M9", 140.080, 89.527], ["M9", 140.080, 94.860], ["M9", 140.080, 100.193], ["M9", 150.880, 139.527], ["M9", 150.880, 144.860], ["M9", 150.880, 150.193], ["M9", 145.480, 139.527], ["M9", 145.480, 144.860], ["M9", 145.480, 150.193], ["M9", 140.080, 139.527], ["M9", 140.080, 144.860], ["M9", 140.080, 150.193], ["M9", 150.880, 189.527], ["M9", 150.880, 194.860], ["M9", 150.880, 200.193], ["M9", 145.480, 189.527], ["M9", 145.480, 194.860], ["M9", 145.480, 200.193], ["M9", 140.080, 189.527], ["M9", 140.080, 194.860], ["M9", 140.080, 200.193], ["M9", 150.880, 239.527], ["M9", 150.880, 244.860], ["M9", 150.880, 250.193], ["M9", 145.480, 239.527], ["M9", 145.480, 244.860], ["M9", 145.480, 250.193], ["M9", 140.080, 239.527], ["M9", 140.080, 244.860], ["M9", 140.080, 250.193], ["M9", 150.880, 289.527], ["M9", 150.880, 294.860], ["M9", 150.880, 300.193], ["M9", 145.480, 289.527], ["M9", 145.480, 294.860], ["M9", 145.480, 300.193], ["M9", 140.080, 289.527], ["M9", 140.080, 294.860], ["M9", 140.080, 300.193], ["M9", 150.880, 339.527], ["M9", 150.880, 344.860], ["M9", 150.880, 350.193], ["M9", 145.480, 339.527], ["M9", 145.480, 344.860], ["M9", 145.480, 350.193], ["M9", 140.080, 339.527], ["M9", 140.080, 344.860], ["M9", 140.080, 350.193], ["M9", 150.880, 389.527], ["M9", 150.880, 394.860], ["M9", 150.880, 400.193], ["M9", 145.480, 389.527], ["M9", 145.480, 394.860], ["M9", 145.480, 400.193], ["M9", 140.080, 389.527], ["M9", 140.080, 394.860], ["M9", 140.080, 400.193], ["M9", 199.480, 39.527], ["M9", 199.480, 44.860], ["M9", 199.480, 50.193], ["M9", 194.080, 39.527], ["M9", 194.080, 44.860], ["M9", 194.080, 50.193], ["M9", 188.680, 39.527], ["M9", 188.680, 44.860], ["M9", 188.680, 50.193], ["M9", 199.480, 89.527], ["M9", 199.480, 94.860], ["M9", 199.480, 100.193], ["M9", 194.080, 89.527], ["M9", 194.080, 94.860], ["M9", 194.080, 100.193], ["M9", 188.680, 89.527], ["M9", 188.680, 94.860], ["M9", 188.680, 100.193], ["M9", 199.480, 139.527], ["M9", 199.480, 144.860], ["M9", 199.480, 150.193], ["M9", 194.080, 139.527], ["M9", 194.080, 144.860], ["M9", 194.080, 150.193], ["M9", 188.680, 139.527], ["M9", 188.680, 144.860], ["M9", 188.680, 150.193], ["M9", 199.480, 189.527], ["M9", 199.480, 194.860], ["M9", 199.480, 200.193], ["M9", 194.080, 189.527], ["M9", 194.080, 194.860], ["M9", 194.080, 200.193], ["M9", 188.680, 189.527], ["M9", 188.680, 194.860], ["M9", 188.680, 200.193], ["M9", 199.480, 239.527], ["M9", 199.480, 244.860], ["M9", 199.480, 250.193], ["M9", 194.080, 239.527], ["M9", 194.080, 244.860], ["M9", 194.080, 250.193], ["M9", 188.680, 239.527], ["M9", 188.680, 244.860], ["M9", 188.680, 250.193], ["M9", 199.480, 289.527], ["M9", 199.480, 294.860], ["M9", 199.480, 300.193], ["M9", 194.080, 289.527], ["M9", 194.080, 294.860], ["M9", 194.080, 300.193], ["M9", 188.680, 289.527], ["M9", 188.680, 294.860], ["M9", 188.680, 300.193], ["M9", 199.480, 339.527], ["M9", 199.480, 344.860], ["M9", 199.480, 350.193], ["M9", 194.080, 339.527], ["M9", 194.080, 344.860], ["M9", 194.080, 350.193], ["M9", 188.680, 339.527], ["M9", 188.680, 344.860], ["M9", 188.680, 350.193], ["M9", 199.480, 389.527], ["M9", 199.480, 394.860], ["M9", 199.480, 400.193], ["M9", 194.080, 389.527], ["M9", 194.080, 394.860], ["M9", 194.080, 400.193], ["M9", 188.680, 389.527], ["M9", 188.680, 394.860], ["M9", 188.680, 400.193]]
 
 [[mode]]
 name = "func"
