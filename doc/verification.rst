@@ -133,7 +133,13 @@ Resets
 
 Every reset pulse of the testbench lasts 20 ns, the specification's minimum
 length, except those of resets on an edge (below), which last up to one
-clock period more. After each ``rst_n`` pulse the testbench requires the arbitrated
+clock period more. After a fall of ``rst_n`` between edges, ``quad_ready``
+and ``fill_ready`` must be low as sampled at the third ``clk`` edge and
+after, and all three outputs of the ``clk`` domain must be low once it is
+in reset. At every rising edge the testbench also checks that no quad and
+no fill beat is taken while the domain is in reset by the reset table's
+count, which runs from the third edge after the fall to the fourth after
+the rise. After each ``rst_n`` pulse the testbench requires the arbitrated
 ready in the cycle after the fifth ``clk`` edge that follows the rise, and
 the reset's scoreboard flush and the packet sent again are checked as in
 normal traffic. An APB access that meets a reset must complete or be
@@ -167,6 +173,8 @@ an access in the first cycle after        ``reset_apb``: an ``ID`` or a
                                           cycle of the rise
 an access in the first cycle after        ``reset_both``: as for ``reset_apb``
 both
+``rst_n`` with both sources offering      ``reset_busy``, also at the end of
+and ``pm_ready`` high                     ``reset_core``
 ========================================  =====================================
 
 A register transfer lasts about seven pclk cycles (33 ns) from its setup
@@ -177,6 +185,36 @@ that meets ``rst_n`` must return the register's value without
 register must read its reset value, which a write served after the reset
 would have changed. A write that meets ``apb_presetn`` must have taken
 effect once or not at all.
+
+``+test=reset_busy`` holds ``quad_valid`` high, keeps two fill packets queued
+and ``pm_ready`` high, so that a ready is offered at every edge outside
+reset. Between packets the fill source holds its header back for a run of
+one or four quads. ``rst_n`` falls between edges, at 0.2 and at 0.7 of the
+period after an edge, and is placed so that the third edge after the fall
+is due each transfer of the pattern in turn: each quad of the run, the
+header and each data beat, for plane and for raw packets. That gives 48
+pulses of 20 ns, with traffic running again after each one. The testbench
+confirms every placement from the transfer taken at the second edge, and
+the source sends its last packet again after each reset. The test runs
+alone and at the end of ``reset_core``, after the steps of resets on an
+edge, so the count line of ``reset_core`` is unchanged. It adds 3,813 cycles
+to that run (27,408 in all), which took 2.2 s in the sign-off's Verilator
+runs, and the twelve runs took 12.8 s together at 888.89 ps and 13.6 s at
+800 ps, within the bench's budget of 40 s.
+
+On the RTL of commit ``e845265``, in which the readies fell together with
+the domain's entry, every one of the 48 falls fails, with a ready high at
+the second edge and its transfer taken at the third:
+
+.. code-block:: text
+
+   cycle 161: quad_ready 1 fill_ready 0 2 edges after rst_n fell, where the readies must be low
+   cycle 162: a quad taken 3 edges after rst_n fell, while the clk domain is in reset
+   cycle 292: a fill header taken 3 edges after rst_n fell, while the clk domain is in reset
+   cycle 424: a fill data beat taken 3 edges after rst_n fell, while the clk domain is in reset
+
+The ready check also fails ``late_ready``, ``reset_core`` and ``reset_both``
+on that RTL, and ``reset_apb`` passes there, since it leaves ``rst_n`` alone.
 
 In ``reset_core`` an access set up in the cycle in which ``rst_n`` rises, or
 one pclk cycle later, completes with ``apb_pslverr`` = 1 and has no effect,
@@ -194,13 +232,18 @@ the testbench counts that edge as the first after the change. The testbench
 knows a change to be on an edge when both fall in the same 1 ps time step,
 whichever of the two the simulator runs first. After a fall on an edge the
 ``clk`` domain may be up or in reset at the third edge and must be in reset
-from the fourth. After a rise on an edge it may be in reset or up at the
-fifth edge and must be up from the sixth. The domain counts as up at such an
-edge when ``quad_ready``, ``fill_ready`` or ``pm_valid`` is high, because one
-of them always is outside reset, and that edge is then checked as any edge
-before the reset. ``apb_pready`` may be high at the third ``apb_pclk`` edge
+from the fourth, and the readies may still be high after the second edge and
+must be low after the third. After a rise on an edge it may be in reset or up at the
+fifth edge and must be up from the sixth. Outside reset a ready or
+``pm_valid`` is always high. The readies fall one edge before the domain
+enters reset, so after a fall on an edge the domain counts as up at the
+third edge when ``pm_valid`` is high after it or a ready was high after the
+second edge. After a rise it counts as up at the fifth edge when a ready or
+``pm_valid`` is high. An edge at which the domain counts as up is checked as
+any edge before the reset. ``apb_pready`` may be high at the third ``apb_pclk`` edge
 after a fall on an edge. A change 1 ps or more from an edge is counted as in
-release 1.3's testbench, and so is every other check.
+release 1.3's testbench, and so is every other check, except that the
+readies must now be low one edge earlier after a fall.
 
 ``reset_core``, ``reset_apb`` and ``reset_both`` end with pulses of their
 resets whose fall and rise are both placed in one of these ways:
@@ -286,9 +329,9 @@ message of the reset checks. The verdicts are the same at both periods:
 ============================  =============================  ===============================
 change of the plain stage     ``clk`` domain alone           ``apb_pclk`` domain alone
 ============================  =============================  ===============================
-one stage more                killed by both sets, a ready   killed by both sets,
-                              high in reset at the first     ``apb_pready`` high in reset at
-                              pulse                          the first pulse
+one stage more                killed by both sets,           killed by both sets,
+                              ``pm_valid`` high in reset at  ``apb_pready`` high in reset at
+                              the first pulse                the first pulse
 one stage less                killed by both sets, a ready   killed by both sets, the held
                               high in reset after the rise   write ends after 4 edges
 entry alone one edge late     as one stage more              as one stage more
@@ -304,7 +347,13 @@ entry alone one edge early    killed by the steps beside an  killed by the steps
 ============================  =============================  ===============================
 
 Each change in both synchronizers fails as in the ``clk`` domain alone, since
-``reset_core`` runs first. Entry one edge early cannot fail a step on an
+``reset_core`` runs first. The mutants change only the plain stage's output,
+and the readies also follow the third flip-flop, which they leave as it is.
+The readies therefore fall at the second edge in every mutant, and one stage
+more and entry one edge late are caught by ``pm_valid`` still high at the
+third edge with both readies low, where the RTL of commit ``e845265`` showed
+``fill_ready`` high as well. Every other verdict and message is the same on
+both RTLs, and the target still gives 66 kills in 72 verdicts. Entry one edge early cannot fail a step on an
 edge, because the zero-delay run never takes a fall at its own edge, and the
 domain then enters at the third edge, which the specification allows. The
 target therefore requires that mutant to be killed by the steps beside an
@@ -911,8 +960,15 @@ Known gaps
 * The steps ahead of and behind an edge fix the order inside the time step
   for the zero-delay RTL. In a netlist the clock reaches the registers
   through buffers, so the order may differ, and either outcome is accepted.
-* At the third edge after a fall on an edge, and at the fifth after a rise,
-  the testbench takes the ``clk`` domain to be up when a ready or
+* At the third edge after a fall on an edge the testbench takes the ``clk``
+  domain to be up when ``pm_valid`` is high after it or a ready was high
+  after the second edge, and at the fifth after a rise when a ready or
   ``pm_valid`` is high. Outside reset the arbiter offers a port in every
   cycle without a stall, which the ready check requires from the fifth edge
-  after a rise, so all three are low only in reset.
+  after a rise, so all three are low only in reset and at the edge before
+  the domain enters it.
+* The synchronizer mutants of ``make test-reset-edges-mutant`` leave the
+  third flip-flop's output to the arbiter unchanged, so none of them moves
+  the readies' fall alone. The readies' fall is tested by ``reset_busy`` and
+  by the ready check, which every run applies, both seen to fail on the RTL
+  of commit ``e845265``.
