@@ -202,19 +202,10 @@ to that run (27,408 in all), which took 2.2 s in the sign-off's Verilator
 runs, and the twelve runs took 12.8 s together at 888.89 ps and 13.6 s at
 800 ps, within the bench's budget of 40 s.
 
-On the RTL of commit ``e845265``, in which the readies fell together with
-the domain's entry, every one of the 48 falls fails, with a ready high at
-the second edge and its transfer taken at the third:
-
-.. code-block:: text
-
-   cycle 161: quad_ready 1 fill_ready 0 2 edges after rst_n fell, where the readies must be low
-   cycle 162: a quad taken 3 edges after rst_n fell, while the clk domain is in reset
-   cycle 292: a fill header taken 3 edges after rst_n fell, while the clk domain is in reset
-   cycle 424: a fill data beat taken 3 edges after rst_n fell, while the clk domain is in reset
-
-The ready check also fails ``late_ready``, ``reset_core`` and ``reset_both``
-on that RTL, and ``reset_apb`` passes there, since it leaves ``rst_n`` alone.
+The transfer check and the ready check fail at every one of the 48 falls
+on RTL whose readies fall together with the domain's entry, and the ready
+check fails ``late_ready``, ``reset_core`` and ``reset_both`` there as well
+(run bench-03).
 
 In ``reset_core`` an access set up in the cycle in which ``rst_n`` rises, or
 one pclk cycle later, completes with ``apb_pslverr`` = 1 and has no effect,
@@ -243,7 +234,8 @@ second edge. After a rise it counts as up at the fifth edge when a ready or
 any edge before the reset. ``apb_pready`` may be high at the third ``apb_pclk`` edge
 after a fall on an edge. A change 1 ps or more from an edge is counted as in
 release 1.3's testbench, and so is every other check, except that the
-readies must now be low one edge earlier after a fall.
+readies must be low one edge earlier after a fall than that testbench
+required.
 
 ``reset_core``, ``reset_apb`` and ``reset_both`` end with pulses of their
 resets whose fall and rise are both placed in one of these ways:
@@ -351,9 +343,7 @@ Each change in both synchronizers fails as in the ``clk`` domain alone, since
 and the readies also follow the third flip-flop, which they leave as it is.
 The readies therefore fall at the second edge in every mutant, and one stage
 more and entry one edge late are caught by ``pm_valid`` still high at the
-third edge with both readies low, where the RTL of commit ``e845265`` showed
-``fill_ready`` high as well. Every other verdict and message is the same on
-both RTLs, and the target still gives 66 kills in 72 verdicts. Entry one edge early cannot fail a step on an
+third edge with both readies low (run bench-03). Entry one edge early cannot fail a step on an
 edge, because the zero-delay run never takes a fall at its own edge, and the
 domain then enters at the third edge, which the specification allows. The
 target therefore requires that mutant to be killed by the steps beside an
@@ -939,17 +929,15 @@ Known gaps
 * A ``FILL_ERRORS`` load against a bad header, and an access during a
   ``clk``-domain reset, are not in the register streams. The locked
   ``collide`` and ``reset_core`` runs test them.
-* The limit of five wait states for a write to ``ID`` set up right after
-  ``apb_presetn`` rises is the testbench's own. The interface gives one
-  wait state for such a write and says that an access in the first cycles
-  after the rise waits, but not for how long.
+* The testbench allows up to five wait states for a write to ``ID`` set up
+  right after ``apb_presetn`` rises, where the interface has such an access
+  taken at the fifth ``apb_pclk`` edge after the rise and completed at the
+  sixth, so it does not hold that edge exactly.
 * The SRAM write check names the macros' pins inside ``nzt_top``, so it runs
   on the RTL only, and a change of the stores' instance names stops it from
-  compiling, which fails its targets. It follows the plane store's table for
-  row bits 511:481, which are written as zero. The fill port's table says
-  that the second data beat writes row bits 511:256 with only the format bit
-  forced, and the locked scoreboard keeps those bits as written. No quad
-  reads them.
+  compiling, which fails its targets. It follows the plane store's and the
+  fill port's tables, which have row bits 511:480 written as zero. The
+  locked scoreboard keeps bits 511:481 as written, and no quad reads them.
 * The sign-off's mutant draw holds no mutant in revision 0x02's logic.
 * A held ``ID`` write must complete after the fifth ``apb_pclk`` edge from
   the rise of ``apb_presetn``. That is the testbench's reading of the
@@ -970,5 +958,5 @@ Known gaps
 * The synchronizer mutants of ``make test-reset-edges-mutant`` leave the
   third flip-flop's output to the arbiter unchanged, so none of them moves
   the readies' fall alone. The readies' fall is tested by ``reset_busy`` and
-  by the ready check, which every run applies, both seen to fail on the RTL
-  of commit ``e845265``.
+  by the ready check, which every run applies, both seen to fail on RTL
+  whose readies fall with the domain's entry (run bench-03).
