@@ -35,6 +35,7 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(TOP_FLOW_DIR)pdn.tcl
+export TOP_GRID_M5_OFFSET ?= 2.7
 
 # spare groups on a lattice that leaves no point of an area farther than
 # SPARE_DISTANCE from a group, and the revision ties beside one in the APB region

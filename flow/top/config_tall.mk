@@ -22,6 +22,13 @@ export TOP_PORT_WINDOW = 15
 # made it up (run tall-05), so a late gate may take its clock nearer the root.
 export TOP_GATES_UP = 1
 
+# The core grid's M5 straps 0.432 um west of nzt_top's, so that every pin
+# channel between two SRAMs holds two pairs of them between its rows' ends.
+# With the offset of 2.7 um the channel between planes 2 and 3 held one pair,
+# and a cluster of clock and repair buffers at its foot dropped 3.1% on VDD
+# against the top's 2.5% (run tall-08).
+export TOP_GRID_M5_OFFSET = 2.268
+
 # a row of one site under a tile at each height that the cuts leave without a row
 export POST_PDN_TCL = $(TOP_FLOW_DIR)rows_tall.tcl
 
