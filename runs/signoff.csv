@@ -49,19 +49,19 @@ nzt_top,bench_stress_quads_lost,0
 nzt_top,bench_stress_quads_repeated,0
 nzt_top,bench_stress_quads_sent,14062
 nzt_top,bench_stress_ready_low_pct,29.7
-nzt_top,cell_area_um2,4517.02
+nzt_top,cell_area_um2,4487.39
 nzt_top,core_area_um2,85641.8
 nzt_top,die_area_um2,86911.7
 nzt_top,excepted_endpoints,308
 nzt_top,exceptions,14
-nzt_top,hold_slack_ns,0.007281
+nzt_top,hold_slack_ns,0.007089
 nzt_top,max_delays_ns,0.88889
 nzt_top,period_ns,0.88889
-nzt_top,power_mw,145.463
-nzt_top,setup_slack_ns,0.092021
-nzt_top,synth_cells,12089
+nzt_top,power_mw,145.441
+nzt_top,setup_slack_ns,0.086876
+nzt_top,synth_cells,12207
 nzt_top,timed_endpoints,34196
-nzt_top,wire_length_um,949328
+nzt_top,wire_length_um,967960
 nzt_top_1250,bench_latency_cycles,9
 nzt_top_1250,bench_peak_pixels_per_cycle,32
 nzt_top_1250,bench_stress_cycles,20000
@@ -72,19 +72,19 @@ nzt_top_1250,bench_stress_quads_lost,0
 nzt_top_1250,bench_stress_quads_repeated,0
 nzt_top_1250,bench_stress_quads_sent,14062
 nzt_top_1250,bench_stress_ready_low_pct,29.7
-nzt_top_1250,cell_area_um2,4498.75
+nzt_top_1250,cell_area_um2,4462.22
 nzt_top_1250,core_area_um2,85641.8
 nzt_top_1250,die_area_um2,86911.7
 nzt_top_1250,excepted_endpoints,308
 nzt_top_1250,exceptions,14
-nzt_top_1250,hold_slack_ns,0.006555
+nzt_top_1250,hold_slack_ns,0.00644
 nzt_top_1250,max_delays_ns,0.8
 nzt_top_1250,period_ns,0.8
-nzt_top_1250,power_mw,158.82
-nzt_top_1250,setup_slack_ns,0.082299
-nzt_top_1250,synth_cells,12207
+nzt_top_1250,power_mw,158.906
+nzt_top_1250,setup_slack_ns,0.068474
+nzt_top_1250,synth_cells,12203
 nzt_top_1250,timed_endpoints,34214
-nzt_top_1250,wire_length_um,966319
+nzt_top_1250,wire_length_um,965153
 nzt_top_eco,bench_latency_cycles,9
 nzt_top_eco,bench_peak_pixels_per_cycle,32
 nzt_top_eco,bench_stress_cycles,20000
@@ -118,16 +118,16 @@ nzt_top_tall,bench_stress_quads_lost,0
 nzt_top_tall,bench_stress_quads_repeated,0
 nzt_top_tall,bench_stress_quads_sent,14062
 nzt_top_tall,bench_stress_ready_low_pct,29.7
-nzt_top_tall,cell_area_um2,4553.54
-nzt_top_tall,core_area_um2,94954.3
-nzt_top_tall,die_area_um2,96349.3
+nzt_top_tall,cell_area_um2,4822.09
+nzt_top_tall,core_area_um2,94459.7
+nzt_top_tall,die_area_um2,95850.1
 nzt_top_tall,excepted_endpoints,308
 nzt_top_tall,exceptions,14
-nzt_top_tall,hold_slack_ns,0.007144
+nzt_top_tall,hold_slack_ns,0.005738
 nzt_top_tall,max_delays_ns,0.88889
 nzt_top_tall,period_ns,0.88889
-nzt_top_tall,power_mw,142.945
-nzt_top_tall,setup_slack_ns,0.053567
-nzt_top_tall,synth_cells,12089
+nzt_top_tall,power_mw,143.854
+nzt_top_tall,setup_slack_ns,0.057915
+nzt_top_tall,synth_cells,12207
 nzt_top_tall,timed_endpoints,34196
-nzt_top_tall,wire_length_um,886886
+nzt_top_tall,wire_length_um,921710
