@@ -99,16 +99,16 @@ apart from its drafting, and rows R21 to R30 are those findings.
 =====  ========  ==================================================  =================================================  ========================================
 id     severity  failing case                                        fix                                                covered by
 =====  ========  ==================================================  =================================================  ========================================
-R19    medium    The 440 broadcast bits reach tiles on both sides    Both strips were judged at trial global routes     runs tall-01, tall-02 and tall-04 (trial
-                 of the SRAM row, so each strip of the tall outline  with the tile abstracts before the outline was     routes and their cut lines), ``make
+R19    medium    The 440 broadcast bits reach tiles on both sides    Both strips were judged at trial global routes     runs tall-01, tall-02, tall-04 and tall-08
+                 of the SRAM row, so each strip of the tall outline  with the tile abstracts before the outline was     (trial routes and their cut lines), ``make
                  carries about 1,436 nets, 59% of release 2.0's      fixed. Across the busiest cut line 24 um strips    check-top OUTLINE=tall`` (strips of at
                  strip, and the upper about 70% with the fill        carry 64% and 62% of their horizontal tracks,      least 24 um)
                  wires. Strips of 25 um would sit near the 48% at    against 60% in release 2.0's strip. The overflow
                  which release 2.0's trial route overflowed by       lay in the row channels, and in the upper strip
                  23,904 tracks.                                      only on a trial that shut the gap beside the
-                                                                     tiles. The strips are 24 um, the row channels
-                                                                     13.23 um, and the fill wires stay out of the
-                                                                     strips (R20).
+                                                                     tiles. The strips are 24 um, the tile channels
+                                                                     within 12 um (run tall-08), and the fill wires
+                                                                     stay out of the strips (R20).
 R20    medium    Fill data routed across the upper tile rows would   The fill pins stand on the north edge over the     run tall-04 (cut lines over the near
                  raise M7 over the upper near row from about 68% to  upper side region, and the fill data runs down     rows), ``make report-budgets-top
                  81% of its tracks, and no signal layer lies above   beside the tile rows to the fill parser at the     OUTLINE=tall`` (fill port to the parser)

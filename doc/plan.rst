@@ -836,12 +836,12 @@ tile, and through the channel between the rows.
 =====================  ===================================================
 region                 extent, um
 =====================  ===================================================
-die                    231.12 x 416.88 (96,350 um2, 10.9% over nzt_top's
+die                    231.12 x 414.72 (95,849 um2, 10.3% over nzt_top's
                        86,912 um2)
-lower tile rows        x 2.16 to 136.08; tiles 2 and 3 at y 8.64, tiles 0
-                       and 1 at y 82.08, up to 142.29; columns 13.82 apart,
-                       rows 13.23 apart
-lower strip            y 142.29 to 166.32 (24.03 high): stages S and R and
+lower tile rows        x 2.16 to 133.92; tiles 2 and 3 at y 8.64, tiles 0
+                       and 1 at y 80.73, up to 140.94; columns 11.664 um
+                       apart, rows 11.88 um apart
+lower strip            y 140.94 to 166.32 (25.38 high): stages S and R and
                        the broadcast drivers, then the arbiter over the
                        east end of the tile rows and stage G, the output
                        queue and the counters east of them
@@ -851,10 +851,10 @@ band                   y 166.32 to 250.32: the SRAM row from x 12.096,
 upper strip            y 250.32 to 274.32 (24.0 high): stages S and R and
                        the broadcast drivers
 upper tile rows        tiles 4 and 5 at y 274.32 and tiles 6 and 7 at y
-                       347.76, up to 407.97, all ``MX``
+                       346.41, up to 406.62, all ``MX``
 west column            x 1.08 to 12.096 beside the band and both strips:
                        stage I, beside the quad pins
-side regions           x 146.016 to 230.04 beside the tile rows: APB at the
+side regions           x 143.856 to 230.04 beside the tile rows: APB at the
                        south edge (55 um tall), the fill parser at the upper
                        strip's east end and 40 um above it, and the fill
                        wires from the north edge
@@ -894,23 +894,25 @@ their registers, with 87 ps of clock slew at TT against sign-off's 60 ps
 (run tall-06), so the region stays 64 um tall.
 
 The floorplan departs from the first cut of the derivative's review in the
-heights of the strips and of the row channels, and in the place of the
-``clk`` pin. The first cut planned strips of about 30 um below the band and
-35 um above it. At the trial global route with the tile abstracts, 30 and
-35 um strips used at most 50% and 45% of the horizontal tracks across any
-cut line through them (run tall-01), and 24 um strips 64% and 62% (run
-tall-04), against 60% across release 2.0's strip, whose routes close. The
-cut lines are counted by ``scripts/guide_cuts.py`` on the trial route's
-guides. The trial routes overflowed in the row channels, and in the upper
-strip only on a trial that shut the gap beside the tiles (run tall-02), so
-the strips are 24 um and the row channels 13.23 um instead of
-``nzt_top``'s 11.07. The broadcast's shared bits reach both tiles of a far
-row, and many of their routes join the two pins along the channel rather
-than over the near row. With 11.07 um channels the trial routes
-overflowed by 266 to 2,705 tracks there on five placements (runs tall-01
-and tall-02), and with 13.23 um channels and the sliver shut by 11 to 33
-on three (run tall-04). The die is 10.9% larger than ``nzt_top``'s, set by
-the SRAM row's length and by four tile rows, two strips and two row
+heights of the strips and in the place of the ``clk`` pin. The first cut
+planned strips of about 30 um below the band and 35 um above it. At the
+trial global route with the tile abstracts, 30 and 35 um strips used at most
+50% and 45% of the horizontal tracks across any cut line through them (run
+tall-01), and 24 um strips 64% and 62% (run tall-04), against 60% across
+release 2.0's strip, whose routes close. The cut lines are counted by
+``scripts/guide_cuts.py`` on the trial route's guides. The strips are
+therefore 24 um, and the lower one 25.38 um where the row grid puts it.
+
+The tile channels are within the specification's 12 um: 11.664 um between
+the columns, on the grid of M3, M5 and the sites, and 11.88 um between the
+rows. The rows stand on the row grid rather than on ``nzt_top``'s 2.16 um
+grid of rows and M4 tracks, because every pin of the tile lies on its M3
+and M5 pin edge. The broadcast's shared bits reach both tiles of a far row,
+and many of their routes join the two pins along the row channel rather
+than over the near row, so the global route overflows there, at the gap
+between the tile columns and mostly in the upper channel. The detailed
+router clears it (run tall-08). The die is 10.3% larger than ``nzt_top``'s,
+set by the SRAM row's length and by four tile rows, two strips and two row
 channels in its height.
 
 Pins
@@ -920,16 +922,16 @@ Pins
 interface           edge      layer  stretch, um
 ==================  ========  =====  ==========================================
 quad port (922)     west      M4     level with the band and both strips, y
-                                     142.29 to 274.32
-fill port (258)     north     M5     over the upper side region, x 146.0 to
+                                     140.94 to 274.32
+fill port (258)     north     M5     over the upper side region, x 143.9 to
                                      231.1
 pass-mask port      east      M4     level with stage G in the lower strip, y
-(42)                                 142.29 to 166.32
-APB port (82)       south     M5     under the lower side region, x 146.0 to
-                                     186.0
+(42)                                 140.94 to 166.32
+APB port (82)       south     M5     under the lower side region, x 143.9 to
+                                     183.9
 ``clk``, ``rst_n``  south     M5     under the gap between the tile columns,
-                                     x 62.2 to 76.0
-scan ports (43)     south     M5     under the tile rows, x 4.16 to 144.0
+                                     x 62.2 to 73.9
+scan ports (43)     south     M5     under the tile rows, x 4.16 to 141.9
 ==================  ========  =====  ==========================================
 
 Pins are placed by the pin placer within these stretches after a first
@@ -943,7 +945,11 @@ Power grid and clock
 The grid is ``nzt_top``'s, read from the same script: M1 and M2 rails, M5
 straps 5.4 um apart, the M8 and M9 mesh on a 5.4 um pitch, the tiles' M6
 straps stacked to M9 on one column of plain cuts, and M5 straps over the
-SRAMs' M4 pins. Sign-off feeds each rail from points on the M9 straps under
+SRAMs' M4 pins. The core's M5 straps stand 0.432 um west of ``nzt_top``'s
+(``TOP_GRID_M5_OFFSET``), so that every pin channel between two SRAMs holds
+two pairs of them between the ends of its rows. A channel fed by one pair
+dropped 3.1% at a cluster of clock and repair buffers at its foot (run
+tall-08). Sign-off feeds each rail from points on the M9 straps under
 16 um bump pads, each rail's bumps on a 50 um pitch and the ``VSS`` bumps
 offset by half a pitch in both directions, as ``scripts/top_bump_sources.py``
 writes them into ``signoff/nzt_top_tall.toml``. The field is centred in y,
@@ -980,26 +986,27 @@ Budgets
 ~~~~~~~
 
 The port budgets are the specification's and the same as ``nzt_top``'s.
-The paths that the outline lengthens were measured on the routed top of the
-flow's own placement (run tall-04), at SS with the tiles' timing models:
+The paths that the outline lengthens were measured on the routed release
+layout (run tall-08, draw e3), at SS with the tiles' timing models, each row
+giving the worst path of its group:
 
 =============================  ==========  ===============  ==========
 path                           length, um  budget           slack, ps
 =============================  ==========  ===============  ==========
-fill port to the fill parser   106         444 ps (port)    +91.5
-fill parser to the SRAM        252         one period       +113.7
+fill port to the fill parser   103         444 ps (port)    +64.1
+fill parser to the SRAM        253         one period       +147.1
 writes
-broadcast to the farthest      327         533 ps (tile     +103.5
-tile                                       inputs)
-stall to the tiles' ``stall``  282         533 ps (tile     +137.0
+broadcast to the tiles         188         533 ps (tile     +141.7
+                                           inputs)
+stall to the tiles' ``stall``  254         533 ps (tile     +207.3
 pins                                       inputs)
-stall to the top's clock gate  222         one period       +223.9
+stall to the top's clock gate  133         one period       +207.7
 enables
-tiles' outputs to stage G      299         666 ps (75%)     +148.4
-``pm_ready`` to the arbiter    90          489 ps (port)    +99.1
-``scan_in`` to the farthest    348         534 ps (port)    +85.6
+tiles' outputs to stage G      249         666 ps (75%)     +239.5
+``pm_ready`` to the arbiter    132         489 ps (port)    +157.2
+``scan_in`` to the farthest    347         534 ps (port)    +61.7
 tile
-farthest tile to ``scan_out``  348         534 ps (port)    +89.5
+farthest tile to ``scan_out``  347         534 ps (port)    +73.1
 =============================  ==========  ===============  ==========
 
 Lengths are Manhattan distances from start to end. ``make
