@@ -99,10 +99,10 @@ apart from its drafting, and rows R21 to R30 are those findings.
 =====  ========  ==================================================  =================================================  ========================================
 id     severity  failing case                                        fix                                                covered by
 =====  ========  ==================================================  =================================================  ========================================
-R19    medium    The 440 broadcast bits reach tiles on both sides    Both strips were judged at trial global routes     runs tall-01, tall-02, tall-04 and tall-08
-                 of the SRAM row, so each strip of the tall outline  with the tile abstracts before the outline was     (trial routes and their cut lines), ``make
-                 carries about 1,436 nets, 59% of release 2.0's      fixed. Across the busiest cut line 24 um strips    check-top OUTLINE=tall`` (strips of at
-                 strip, and the upper about 70% with the fill        carry 64% and 62% of their horizontal tracks,      least 24 um)
+R19    medium    The 440 broadcast bits reach tiles on both sides    Both strips were judged at trial global routes     runs tall-01, tall-02, tall-04 and
+                 of the SRAM row, so each strip of the tall outline  with the tile abstracts before the outline was     tall-08 (trial routes and their cut
+                 carries about 1,436 nets, 59% of release 2.0's      fixed. Across the busiest cut line 24 um strips    lines), ``make check-top OUTLINE=tall``
+                 strip, and the upper about 70% with the fill        carry 64% and 62% of their horizontal tracks,      (strips of at least 24 um)
                  wires. Strips of 25 um would sit near the 48% at    against 60% in release 2.0's strip. The overflow
                  which release 2.0's trial route overflowed by       lay in the row channels, and in the upper strip
                  23,904 tracks.                                      only on a trial that shut the gap beside the
@@ -122,19 +122,19 @@ R21    high      The 24 um strips run hotter than release 2.0's      The outline
                  the trial route alone, where some placements        the tree and by 22 to 36 before it, and detailed
                  overflowed by 774 to 1,081 tracks after the tree.   routing left no violation on any. The strips stay
                                                                      24 um.
-R22    high      With ``clk`` under the gap between the tile         Insertion through both levels at SS reads 396 to   run tall-07, ``make own-clock-insertion
-                 columns the trunk has no rows for 142 um, and the   496 ps on the three draws of 34b1022, and its      OUTLINE=tall`` on the release layout,
-                 quad input's branch (281 um), the far tiles' clock  spread 59.7 to 94.7 ps; on the release layout at   sign-off's clocks
-                 pins (385 um) and the fill parser (457 um) do not   950f50f it reads 425.4 to 493.5 ps, 68.1 ps. A
-                 stand equally far, so insertion and skew were not   late gated branch takes its gate's clock nearer
-                 shown to meet 595 ps and 85 ps.                     the root (``TOP_GATES_UP``). The plan gives the
-                                                                     distances.
-R23    medium    The routed clock step moves single registers        A late gated branch of port registers takes its    runs tall-05 and tall-07, sign-off's
-                 within 25 um and delays only early ones, so a       gate's clock one or two buffers nearer the root    clocks (port skew against 44.4 ps)
-                 whole gated branch that comes late stays, and port  where no leaf within reach brings it back. On the
-                 skew read 80.6, 35.1 and 80.8 ps on three           release layout the port registers read 42.4 ps
-                 placements.                                         apart at SS in the flow's report, over the aim of
-                                                                     34.4 ps, and the swing between draws stays
+R22    high      With ``clk`` under the gap between the tile         Insertion through both levels at SS reads 396 to   runs tall-07, tall-08 and full-24,
+                 columns the trunk has no rows for 142 um, and the   496 ps on the three draws of 34b1022, and its      ``make own-clock-insertion
+                 quad input's branch (281 um), the far tiles' clock  spread 59.7 to 94.7 ps; on release 2.2's layout    OUTLINE=tall`` on the release layout,
+                 pins (385 um) and the fill parser (457 um) do not   it reads 401.6 to 473.4 ps, 71.8 ps. A late gated  sign-off's clocks
+                 stand equally far, so insertion and skew were not   branch takes its gate's clock nearer the root
+                 shown to meet 595 ps and 85 ps.                     (``TOP_GATES_UP``). The plan gives the distances.
+R23    medium    The routed clock step moves single registers        A late gated branch of port registers takes its    runs tall-05, tall-07 and tall-08,
+                 within 25 um and delays only early ones, so a       gate's clock one or two buffers nearer the root    sign-off's clocks (port skew against
+                 whole gated branch that comes late stays, and port  where no leaf within reach brings it back. On      44.4 ps)
+                 skew read 80.6, 35.1 and 80.8 ps on three           release 2.2's layout the port registers read
+                 placements.                                         32.8, 34.7 and 37.4 ps apart at SS, TT and FF in
+                                                                     the flow's report, over the aim of 34.4 ps at TT
+                                                                     and FF, and the swing between draws stays
                                                                      (README, open items).
 R24    medium    274 flops stood outside every spare area, the       Rows are cut under and over the tile rows and in   ``make check-top OUTLINE=tall`` (reach),
                  reset synchronizer 84 um from the nearest group,    the lower side region between the APB region and   ``make own-spares OUTLINE=tall``
@@ -142,8 +142,8 @@ R24    medium    274 flops stood outside every spare area, the       Rows are cu
                  clock trunk and the fill wires.                     rows and has spare groups of its own, and the
                                                                      fill wires run there. The clock trunk rises
                                                                      through the gap between the tile columns. Every
-                                                                     register stands within 18.8 um of a group on the
-                                                                     release layout (58 groups).
+                                                                     register stands within 16.4 um of a group on
+                                                                     release 2.2's layout (68 groups).
 R25    medium    The scan paths to the upper tiles cross two tile    After the repairs the scan ports to and from the   ``make report-budgets-top OUTLINE=tall``
                  rows and read +8.8 ps at placement, and the APB     farthest tiles read +83.7 and +93.2 ps of setup    (scan budgets), ``make check-top
                  chain's ``scan_in`` wrapped to the far end of the   on run tall-06's routed top, and a stitched scan   OUTLINE=tall`` (chains)
@@ -160,8 +160,8 @@ R28    low       The trial layouts of the outline each missed some   Three draws
                  aim, and no layout was shown to meet them all.      with the cause of each miss; the release layout
                                                                      is the draw that misses least, and what it misses
                                                                      is listed.
-R29    low       With no pin table, the derivative's pins move with  The release layout fixes the derivative's pins     README, open items
-                 every placement.                                    for release 2.1. A later layout of the derivative
+R29    low       With no pin table, the derivative's pins move with  Each release layout fixes the derivative's pins    README, open items
+                 every placement.                                    for its release. A later layout of the derivative
                                                                      that must keep them needs a pin table written
                                                                      from it, as release 1.3 keeps release 1.2's; none
                                                                      is made yet.

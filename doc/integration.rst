@@ -5,46 +5,49 @@ Notornis-ZT is delivered as the hard block ``nzt_top``, with the hardened
 tile ``nzt_tile`` placed eight times inside it. The chip sees only the top:
 its ports, its abstract and its timing views. The ports and registers are
 given in ``doc/interface.rst`` and the function in ``doc/plan.rst``. This
-document describes release 1.3 (``doc/releases.rst``), a full-layer re-spin
-of the top with revision 0x02 of the function: the ``ID`` register reads
-0x4E5A5402, a write to it fails, and ``STATUS`` gains ``FILL_OVERRUN``, as in
-release 1.2.1. Figures come from run full-14, the whole sign-off of release
-1.3 in the working folder, and the hand-off package made from its build,
-unless another run is named. The ports, outline, pins, supply pins and port
-budgets are those of releases 1.0 to 1.2.1, and the tile is release 1.2's.
+document describes release 2.2 (``doc/releases.rst``): two speed grades in
+one outline and the tall outline ``nzt_top_tall``, with revision 0x02 of the
+function (``ID`` reads 0x4E5A5402). Figures come from the release 2.2 runs
+full-24 and full-25 unless another run is named. The ports, the wide
+outline, its pins and supply pins, and the port budgets are those of
+releases 1.0 to 2.1, and the tiles are release 2.0's.
 
-Changes against release 1.2.1
------------------------------
+Changes against release 2.1
+---------------------------
 
 =================  ================================================================
-item               release 1.3 against release 1.2.1
+item               release 2.2 against release 2.1
 =================  ================================================================
-function           the same, revision 0x02, read as 0x4E5A5402 (the revision byte
-                   names the function, not the layout)
-ports and pins     the same names, layers and places
-top LEF            the same as release 1.2.1's byte for byte, pins and obstructions
-top GDS, netlist,  new: the top is laid out again, with the same floorplan, grid,
-SPEF               macros' places and spare groups
-top Liberty        new timing models of the new layout; the arcs are within the
-                   same port budgets
+reset entry        ``quad_ready`` and ``fill_ready`` are low from the second
+                   ``clk`` edge after ``rst_n`` falls, so no quad or fill beat is
+                   taken at the third, where the ``clk`` domain enters reset
+                   (``doc/plan.rst``, Resets); every other port behaves as before
+top GDS, netlist,  new for all three tops, laid out again from the changed RTL
+SPEF, Liberty
+ports and pins     the same names, layers and edges; both grades' pins stand in
+                   release 1.2's places, from the same pin table
+tall outline       231.12 x 414.72 um (416.88 um tall before), with tile channels
+                   within 12 um; its pins stand within the same stretches but move
+                   with its new pin placement, and its bump field lies 1.08 um
+                   lower, centred in y
 tile views         the same, byte for byte
-scan               ``FILL_OVERRUN`` is scanned, on chain 0; the chains are stitched
-                   again on the new placement, so a tester's chain description
-                   must be taken from the new netlist
-spare cells        all free again; release 1.2.1's sixteen spares in use are tied
-                   and open as placed
+scan               the chains are stitched again on the new placements, so a
+                   tester's chain description must be taken from the new netlists
+spare cells        all free
 =================  ================================================================
 
-A chip that takes release 1.3 replaces the top's GDS, netlist, SPEF, Liberty
-and scan description. It keeps the top's LEF and the tile's views.
+A chip that takes release 2.2 replaces the top's GDS, netlist, SPEF, Liberty
+and scan description of its grade or outline. It keeps the tile's views,
+and for either grade the top's pins. A chip that takes the tall outline
+takes its new LEF as well.
 
 Speed grades
 ------------
 
 From release 2.0 the block comes in two speed grades, built from the same
-RTL into the same footprint. The 1.125 GHz grade is release 1.3's layout,
-unchanged to the byte. The 1.25 GHz grade has its own layouts of both
-levels, made by the same flow at 800 ps. Either drops into the same place.
+RTL into the same footprint. Each grade has its own layouts of both levels,
+made by the same flow, the faster one at 800 ps. Either drops into the same
+place.
 
 =======================  ======================================  ======================================
 item                     1.125 GHz grade                         1.25 GHz grade
@@ -74,8 +77,9 @@ Power and timing figures of each grade are in the README.
 Tall outline
 ------------
 
-Release 2.1 adds ``nzt_top_tall``, the 1.125 GHz grade laid out for a slot
-at most 240 um wide and 440 um tall. Its function, ports, port budgets,
+From release 2.1 the block also comes as ``nzt_top_tall``, the 1.125 GHz
+grade laid out for a slot at most 240 um wide and 440 um tall. Its
+function, ports, port budgets,
 clocks, modes, latency, register map and constraints are ``nzt_top``'s,
 and its eight tiles are release 2.0's tile (GDS 7674c1b4, LEF b8a07f4e). A
 chip integrates it as ``nzt_top``, with the outline, pins, supply pins and
@@ -86,17 +90,17 @@ drop below. Its views come from ``make OUTLINE=tall handoff`` in
 =======================  =====================================================
 item                     ``nzt_top_tall``
 =======================  =====================================================
-outline                  231.12 x 416.88 um (96,349 um2, 10.9% more than
+outline                  231.12 x 414.72 um (95,849 um2, 10.3% more than
                          ``nzt_top``'s 86,912 um2), origin at the lower left
 layers                   signals on M1 to M7, supply mesh on M8 and M9, as in
                          ``nzt_top``
-west, M4                 ``quad_*``, y 142.3 to 274.3 um
-north, M5                ``fill_*``, x 146.0 to 231.1 um
-east, M4                 ``pm_*``, y 142.3 to 166.3 um
-south, M5                ``scan_*`` under the tile rows (x 4.2 to 144.0 um),
-                         ``clk`` and ``rst_n`` at x 62.2 to 76.0 um, the APB
-                         port with ``apb_pclk`` and ``apb_presetn`` at x 146.0
-                         to 186.0 um
+west, M4                 ``quad_*``, y 140.9 to 274.3 um
+north, M5                ``fill_*``, x 143.9 to 231.1 um
+east, M4                 ``pm_*``, y 140.9 to 166.3 um
+south, M5                ``scan_*`` under the tile rows (x 4.2 to 141.9 um),
+                         ``clk`` and ``rst_n`` at x 62.2 to 73.9 um, the APB
+                         port with ``apb_pclk`` and ``apb_presetn`` at x 143.9
+                         to 183.9 um
 supply                   ``VDD`` and ``VSS`` on the M9 straps; the drop was
                          computed with bumps on a 50 um pitch for each rail,
                          ``VSS`` offset by half a pitch, the first ``VDD``
@@ -108,13 +112,13 @@ those stretches, and the LEF gives each of its 1,352 pins. A chip that feeds
 the mesh from another bump field must repeat the drop analysis.
 
 =====================  ==============================================
-figure (run full-23)   ``nzt_top_tall``
+figure (run full-24)   ``nzt_top_tall``
 =====================  ==============================================
-drop, top              2.27% on ``VDD``, 1.98% on ``VSS``
-drop summed at a tile  2.51% on ``VDD``, 2.25% on ``VSS``
-power at TT            142.95 mW in the sustained workload
-clock insertion, SS    401.1 to 464.2 ps through both levels, skew
-                       63.1 ps
+drop, top              2.48% on ``VDD``, 1.89% on ``VSS``
+drop summed at a tile  2.72% on ``VDD``, 2.16% on ``VSS``
+power at TT            143.85 mW in the sustained workload
+clock insertion, SS    401.6 to 473.4 ps through both levels, skew
+                       71.8 ps
 =====================  ==============================================
 
 Outline and pins
@@ -152,12 +156,12 @@ sparsely must repeat the drop analysis. The specification allows 3% of
 static drop on each rail, 2.5% in the top and 0.5% in the tiles.
 
 =====================  ==============================================
-figure                 value
+figure                 1.125 GHz grade
 =====================  ==============================================
 drop, top              2.10% (14.7 mV)
 drop, tile             0.27% (1.9 mV)
 drop summed at a tile  2.33% on ``VDD``, 2.37% on ``VSS``
-power at TT            145.5 mW in the sustained workload
+power at TT            145.44 mW in the sustained workload
 =====================  ==============================================
 
 Clocks
@@ -173,16 +177,17 @@ pin midway between its early and late arrival:
 ======  ============  ============  ========  ======================
 corner  earliest, ps  latest, ps    skew, ps  ``apb_pclk`` port regs
 ======  ============  ============  ========  ======================
-SS      309.9         388.6         78.7      117.7 to 133.5
-TT      228.1         286.5         58.3      84.6 to 98.0
-FF      181.7         229.3         47.7      66.1 to 78.4
+SS      348.4         416.9         68.5      97.2 to 102.6
+TT      260.7         302.7         42.0      69.1 to 74.2
+FF      203.6         239.7         36.1      53.5 to 58.7
 ======  ============  ============  ========  ======================
 
 The latest pins are the registers behind the gather's data gate, whose
 clock is taken later on purpose (``doc/plan.rst``, Timing budgets), and the
-earliest are registers of the APB register file. The SRAMs are clocked
-between 355.7 and 358.9 ps at SS. The skew through both levels is 78.7 ps,
-under the release's aim of 85 ps and the specification's 100 ps.
+earliest are registers of the quad input. The SRAMs are clocked between
+368.0 and 386.4 ps at SS. The skew through both levels is 68.5 ps, under
+the release's aim of 85 ps and the specification's 100 ps. These are the
+1.125 GHz grade's figures; the other products' are in the README.
 
 Port budgets
 ------------
@@ -191,7 +196,8 @@ Port budgets count from the mean clock arrival over all the registers of
 the port's clock, at each corner (``at_mean_arrival`` of the sign-off's
 SDC helper), not from the port registers alone. The written SDC of the
 hand-off ties them to the register nearest that mean through
-``-reference_pin``. At SS the mean of ``clk`` is 357.5 ps.
+``-reference_pin``. At SS the mean of ``clk`` is 369.2 ps in the 1.125 GHz
+grade.
 
 ==================  ======================================================
 port group          budget from the mean clock arrival
@@ -204,9 +210,10 @@ port group          budget from the mean clock arrival
 every input         minimum delay 0
 ==================  ======================================================
 
-The block's port registers lie within 16.1 ps of that mean at SS, 13.1 ps
-at TT and 12.3 ps at FF, against the specification's 44.4 ps (5% of the
-period).
+In the 1.125 GHz grade the block's port registers lie within 25.7 ps of
+that mean at SS, 10.9 ps at TT and 8.1 ps at FF in the flow's routed
+report, and sign-off reads their skew as 20.2 ps, against the
+specification's 44.4 ps (5% of the period).
 
 Timing views and exceptions
 ---------------------------
@@ -225,13 +232,14 @@ The top is signed off with the tiles read through their own timing models.
 Flat timing of both levels agrees with that within 1.7 ps on every
 boundary path but those behind the gather's AND tree of the eight tiles'
 ``out_valid``, where flat timing adds the delay of inputs that switch
-together (run top-07). Flat timing of the block meets setup by 65.8 ps at
-SS, inside the tiles, and hold by 7.5 ps at FF
-(``reports/flat_timing.txt``).
+together (run top-07). Flat timing of the 1.125 GHz block meets setup by
+29.4 ps at SS, on that AND tree from ``u_tile4``'s ``out_valid`` to the
+gather's data gate, and hold by 5.9 ps at FF (``reports/flat_timing.txt``).
 
 The tile assumes that its broadcast inputs (``in_*``) change no earlier than
 30 ps after its own reference clock at FF. The block meets that inside; the
-earliest tile pin of release 1.3 is reached at 42.4 ps.
+earliest tile pin is reached at 42.4 ps in the 1.125 GHz grade, 44.0 ps in
+the 1.25 GHz grade and 34.3 ps in the tall outline.
 
 The SRAMs have a typical view only and are timed with 10% of derate each
 way at every corner.
@@ -329,8 +337,8 @@ Views
 
 ``make handoff`` gathers the views of both levels under ``build/handoff/``
 from the routed databases, with a ``MANIFEST.sha256`` of every file. The top's
-views are those of release 1.3. Release 1.2.1's and 1.2's are built from their
-tags (``doc/releases.rst``). None is committed; each is rebuilt from the
+views are those of release 2.2. Older releases' are built from their commits
+(``doc/releases.rst``). None is committed; each is rebuilt from the
 repository by ``make signoff``.
 
 =====================  ===============================================  ====================================
@@ -408,13 +416,17 @@ Known weaknesses
 ----------------
 
 * The top's sign-off cannot see the joint-input delay on the gather's AND
-  tree; only flat timing does (run top-07). On one other placement of
-  release 1.3's flow it set flat setup to +36.5 ps (run top-19).
-* The top's worst hold is +7.3 ps at FF, inside the APB reset synchronizer.
+  tree; only flat timing does (run top-07). In release 2.2's 1.125 GHz
+  layout it sets flat setup to +29.4 ps, against release 1.3's aim of
+  +62.7 ps (run full-24).
+* The 1.125 GHz top's worst hold is +7.1 ps at FF in sign-off, and flat
+  timing's +5.9 ps, from ``pm_ready`` into the output queue.
 * The SRAM views are typical only.
-* Global routing after the clock tree overflows 277 tracks, which the
+* Global routing after the clock tree overflows 496 tracks in the 1.125
+  GHz top, 553 in the 1.25 GHz top and 133 in the tall one, which the
   detailed router clears.
-* The block holds 6,894 hold buffers and delay cells, most of them before
+* The 1.125 GHz block holds 6,788 hold buffers and delay cells, the tall
+  one 8,097, most of them before
   the quad input, broadcast and fill parser registers and the SRAM pins; the
   count moves with the placement (run top-19).
 * The sign-off's DRC checks a sample of windows in each run; the draws made

@@ -979,8 +979,8 @@ brings it back (``TOP_GATES_UP``). The slew repair after routing also
 reads the nets of ``scan_en``, which the function mode holds at 0 and so
 hides: across the tall die 18 of their pins read 365 ps against the limit
 of 320 ps in sign-off (run tall-06). The insertion through both levels is
-longer than ``nzt_top``'s, about 400 to 530 ps at SS against the limit of
-595 ps.
+longer than ``nzt_top``'s, about 400 to 475 ps at SS against the limit of
+595 ps (run full-24).
 
 Budgets
 ~~~~~~~

@@ -8,6 +8,9 @@ tags are names in the working repository only.
 =======  =======  ======  ===============================================  ======================
 release  commit   tag     content                                          release runs
 =======  =======  ======  ===============================================  ======================
+2.2      e486d63  v2.2    readies low one edge before the ``clk`` domain   full-25 (runs 25 to 27)
+                          enters reset; the three tops laid out again,
+                          the tall one with channels within 12 um
 2.1      1353a07  v2.1    ``nzt_top_tall``, the block in a tall outline,   full-23 (runs 23 to 25)
                           beside both grades of 2.0
 2.0      a59f5c2  v2.0    1.125 GHz grade on release 1.3's layouts,        full-21, full-22
@@ -21,10 +24,11 @@ release  commit   tag     content                                          relea
 1.0      cfcde6a  v1.0    the first hard block                             full-03
 =======  =======  ======  ===============================================  ======================
 
-Release 2.1 adds the level ``nzt_top_tall``, the same block at 1.125 GHz in
-a tall outline of 231.12 x 416.88 um for a slot of at most 240 x 440 um,
-with release 2.0's tile as a hard macro. Both grades of release 2.0 stay as
-they are, byte for byte.
+Release 2.2 holds the same three products as release 2.1: both speed grades
+and ``nzt_top_tall``. Its RTL lowers ``quad_ready`` and ``fill_ready`` one
+edge before the ``clk`` domain enters reset, so every top is laid out again,
+and the tall outline's tile channels are within the specification's 12 um.
+The tiles are release 2.0's, byte for byte.
 
 Building
 --------
@@ -128,6 +132,10 @@ older commits, by checking out its commit in a clean folder:
 =======  =======  ==============================================================
 release  commit   commands after ``git checkout``
 =======  =======  ==============================================================
+2.2      e486d63  ``make signoff SIGNOFF_ARGS=--release``, ``make GRADE=1250
+                  signoff SIGNOFF_ARGS=--release``, and after the first, ``make
+                  OUTLINE=tall signoff SIGNOFF_ARGS=--release``
+2.1      1353a07  the same three
 2.0      a59f5c2  ``make signoff SIGNOFF_ARGS=--release`` and
                   ``make GRADE=1250 signoff SIGNOFF_ARGS=--release``
 1.3      8b3250c  ``make signoff``, with release 1.3's own testbench, which passes
@@ -163,6 +171,7 @@ its other items:
 =======  =======  ==============================================================
 release  commit   locked files missing or changed
 =======  =======  ==============================================================
+2.1      1353a07  none while ``tb/nzt_tb.sv`` stands outside the lock
 2.0      a59f5c2  ``signoff/nzt_top_tall.limits.toml``
 1.3      8b3250c  that file, ``signoff/nzt_tile_1250.limits.toml``,
                   ``signoff/nzt_top_1250.limits.toml`` and ``tb/nzt_tb.sv``
@@ -177,6 +186,62 @@ The limits files are missing because the commits predate them. Release
 that its release was signed off with. No release commit can therefore give
 SIGNOFF PASS against today's lock, and a release is judged by the rest of
 its run.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit e486d63, tagged ``v2.2`` in the working repository.
+It mends one fault at the ports and one target of the tall outline.
+
+* Reset entry: with traffic running, a fall of ``rst_n`` between edges let
+  a quad or a fill beat be taken at the third ``clk`` edge after it, the
+  edge at which stage I takes its reset, and the transfer was lost. The
+  arbiter now loads both readies from the reset synchronizer's third stage
+  as well, so they are low from the second edge
+  (`Notornis-ZT specification <plan.rst>`__, Resets). The exit, ``pm_valid``
+  and the APB port are unchanged. The testbench's ``reset_busy`` run and
+  its transfer and ready checks fail on release 2.1's RTL (run bench-03).
+* Tall outline: the tile channels are 11.664 um between the columns and
+  11.88 um between the rows, within the specification's 12 um, and the
+  floorplan check holds every outline to 12 um. The die is 231.12 x 414.72
+  um. The core's M5 straps stand 0.432 um west of ``nzt_top``'s, so that
+  every SRAM pin channel holds two strap pairs (run tall-08).
+
+Every top is laid out again from the new RTL by the same flow: the 1.125 GHz
+grade's, the 1.25 GHz grade's and the derivative's, each on the default
+draw of its flow. The tiles, their views and sign-offs are release 2.0's.
+The pins of both grades come from release 1.2's pin table as before, and
+the derivative's from its pin placement within the same stretches. The
+figures are in the README, from runs full-24 (record runs) and full-25
+(release runs).
+
+Release 2.2 is commit e486d63. Its release runs (run full-25) started from
+three clones of it without tags, beside the specification's lock: ``make
+signoff SIGNOFF_ARGS=--release``, ``make GRADE=1250 signoff
+SIGNOFF_ARGS=--release``, and the tile's build and sign-off followed by
+``make OUTLINE=tall signoff SIGNOFF_ARGS=--release``. All six levels gave
+SIGNOFF PASS, the ``lock`` check included, with every own check and the
+three hand-offs. The layouts' digests begin with these digits:
+
+=================  ==========  ==========  ==========  ==========
+product            tile GDS    tile LEF    top GDS     top DEF
+=================  ==========  ==========  ==========  ==========
+1.125 GHz          7674c1b4    b8a07f4e    f3333ffb    d48e4a05
+1.25 GHz           fa8d46e3    b8a07f4e    e24cdd91    a92e48d0
+tall outline       7674c1b4    b8a07f4e    5c68b6ee    86a3af20
+=================  ==========  ==========  ==========  ==========
+
+Two aims are missed, and no attempt was made at either: the 1.125 GHz top's
+flat setup (+29.4 ps against release 1.3's aim of +62.7 ps) and the tall
+block's delay cells (8,097 against 7,500).
+
+The metal-only change of release 1.2.1 (``flow/eco``, ``signoff/nzt_top_eco.toml``
+and ``make eco``, ``signoff-eco`` and ``own-checks-eco``) is not needed by
+these layouts. It stays in the tree outside the build and CI, and runs at
+commit ae200e3, where ``eco/`` holds its patches. The equivalence of the
+synthesized top with that change's netlist (``flow/respin.mk``, ``make
+equivalence-respin``) holds for release 1.3's RTL and runs at commit
+8b3250c; release 2.2's readies differ from it.
 
 Release 2.1
 -----------

@@ -54,7 +54,7 @@ run                         what it checks
                             reset; ``rst_n`` in each cycle of a register
                             transfer; an access in each of the first pclk
                             cycles after ``rst_n`` rises; ``rst_n`` on and
-                            beside a ``clk`` edge
+                            beside a ``clk`` edge; ``reset_busy`` at the end
 ``+test=reset_apb``         ``apb_presetn`` alone in each pclk cycle of a
                             read and of a write transfer, and an access in
                             the first cycle after it; ``apb_presetn`` on

@@ -75,7 +75,15 @@ tall-05     2026-12-25  e34f3dd  tall   sign-off     +60.3    0      +4.2       
 tall-06     2026-12-25  015fe79  tall   sign-off     +62.6    0      +7.9       63        0      -
 tall-07     2026-12-25  950f50f  tall   GDS          +57.3    0      +7.2       65        0      -
 full-23     2026-12-25  1353a07  all    release      +53.6    0      +7.1       -         0      4,553.5
+bench-03    2026-12-25  5d29938  top    RTL checks   -        -      -          -         -      -
+tall-08     2026-12-25  b1ff593  tall   sign-off     +57.9    0      +5.7       133       0      4,822.1
+full-24     2026-12-25  b1ff593  all    sign-off     +86.9    0      +7.1       496       0      4,487.4
+full-25     2026-12-25  e486d63  all    release      +86.9    0      +7.1       -         0      4,487.4
 ==========  ==========  =======  =====  ===========  =======  =====  =========  ========  =====  ==========
+
+Full-24 and full-25 carry the 1.125 GHz top's figures; the other tops' are
+in their record. Tall-08's row is the sign-off of its draw e3, the release
+layout, whose overflow is the flow's after the tree.
 
 Top-19 traces the top's clock on release 1.3's RTL, estimated against routed,
 and gives the clock step on the routed wires of release 1.3 with its runs
@@ -210,14 +218,20 @@ tall-05     ``tall-05-clock-signoff.rst``, attempts at the port registers' clock
 tall-06     ``tall-06-signoff.rst``, three placements of 015fe79 and a sign-off of the second
 tall-07     ``tall-07-release-layout.rst``, three placements of 34b1022, the release layout at 950f50f
 full-23     ``full-23-release.rst``, release 2.1 at 1353a07: both grades and the derivative, ``--release``
+bench-03    ``bench-03-reset-entry.rst``, transfers at the reset's entry edge: cause, fix, test
+tall-08     ``tall-08-channels.rst``, channels within 12 um, seven draws, the grid in the SRAM pin channels
+full-24     ``full-24-release.rst``, the three new tops' sign-offs with ``--record`` and own checks
+full-25     ``full-24-release.rst``, release 2.2 at e486d63: both grades and the derivative, ``--release``
 ==========  ==============================================================
 
 ``tile-routed.png`` shows the routed tile of tile-01, ``top-routed.png`` the
 routed top of top-02, ``top-06-routed.png`` that of top-06,
 ``full-02-routed.png`` that of full-02, ``full-07-routed.png`` that of
 full-07, ``full-09-routed.png`` that of full-09, ``top-21-routed.png`` the
-1.25 GHz grade's layout c5, ``full-18-routed.png`` its layout c6 and
-``tall-07-routed.png`` the derivative's release layout.
+1.25 GHz grade's layout c5, ``full-18-routed.png`` its layout c6,
+``tall-07-routed.png`` the derivative's release 2.1 layout, ``tall-08-routed.png``
+its release 2.2 layout and ``full-24-routed.png`` the 1.125 GHz grade's
+release 2.2 top.
 
 ``top-floorplan.png`` is generated from the signed-off layout of full-09
 by ``flow/top/floorplan_picture.tcl`` (it was first drawn from top-06's, then
